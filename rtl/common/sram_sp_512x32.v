@@ -1,0 +1,34 @@
+// ============================================================================
+// sram_sp_512x32.v : single-port 512x32 SRAM wrapper
+// ============================================================================
+
+module sram_sp_512x32 (
+  input         clk,
+  input         enable,
+  input         write,
+  input  [8:0]  addr,
+  input  [31:0] wdata,
+  output [31:0] rdata
+);
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write & enable),
+    .A_REN       (~write & enable),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  ({32{1'b0}}),
+    .A_BIST_BM   ({32{1'b0}})
+  );
+
+endmodule
