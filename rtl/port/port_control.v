@@ -3,7 +3,7 @@
 // ============================================================================
 
 module port_control #(
-  parameter HYPOTHESES = 32
+  parameter HYPOTHESES = 17
 ) (
   input         clk,
   input         rst_n,

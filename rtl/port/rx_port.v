@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rx_port #(
-  parameter HYPOTHESES = 32
+  parameter HYPOTHESES = 17
 ) (
   input         core_clk,
   input         core_rst_n,

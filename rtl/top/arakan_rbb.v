@@ -56,7 +56,7 @@ module arakan_rbb (
 );
 
   // Must equal the rx_port default, because the ports take no override.
-  localparam COMBINE_HYPOTHESES = 32;
+  localparam COMBINE_HYPOTHESES = 17;
 
   // ---- clocks and resets -----------------------------------------------------
   wire       combine_clk;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module collision_detect #(
-  parameter HYPOTHESES = 32
+  parameter HYPOTHESES = 17
 ) (
   input                     combine_clk,
   input                     core_rst_sync_n,

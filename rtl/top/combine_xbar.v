@@ -3,7 +3,7 @@
 // ============================================================================
 
 module combine_xbar #(
-  parameter HYPOTHESES = 32
+  parameter HYPOTHESES = 17
 ) (
   input             combine_clk,
   input             core_rst_sync_n,
