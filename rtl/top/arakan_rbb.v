@@ -64,6 +64,7 @@ module arakan_rbb (
   wire       core_rst_sync_n;
   wire       host_clear;
   wire       core_clear_h;
+  wire       host_active;
   wire [3:0] en_port;
   wire       en_combine;
   wire       en_sched;
@@ -221,7 +222,7 @@ module arakan_rbb (
   clock_control u_clock_control (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
-    .hresetn         (hresetn),
+    .host_active     (host_active),
     .test_mode       (test_mode),
     .open_port       (open_port),
     .open_combine    (open_combine),
@@ -668,7 +669,8 @@ module arakan_rbb (
     .rq_rd_en     (rq_rd_en),
     .rq_rd_data   (rq_rd_data),
     .rq_rd_level  (rq_rd_level),
-    .rq_overflow  (rq_overflow)
+    .rq_overflow  (rq_overflow),
+    .host_active  (host_active)
   );
 
 endmodule

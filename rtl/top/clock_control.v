@@ -5,7 +5,7 @@
 module clock_control (
   input            core_clk,
   input            core_rst_n,
-  input            hresetn,
+  input            host_active,
   input            test_mode,
   input      [3:0] open_port,
   input            open_combine,
@@ -31,15 +31,15 @@ module clock_control (
     .rst_n     (core_rst_sync_n)
   );
 
-  // hresetn is sampled on both edges, so no path from the pin reaches an
-  // asynchronous reset pin of a core_clk flop.
+  // The host's reset arrives as an hclk register that hresetn clears, and
+  // both of its edges are sampled, so no core_clk flop is reset by the pin.
   sync_bit #(
     .WIDTH       (1),
     .RESET_VALUE (0)
   ) u_sync_hresetn (
     .clk   (core_clk),
     .rst_n (core_rst_sync_n),
-    .d     (hresetn),
+    .d     (host_active),
     .q     (hresetn_sync)
   );
 

@@ -17,7 +17,8 @@ module csr (
   output reg        rq_rd_en,
   input      [31:0] rq_rd_data,
   input      [9:0]  rq_rd_level,
-  input             rq_overflow
+  input             rq_overflow,
+  output reg        host_active
 );
 
   localparam [2:0]  WORD_ID       = 3'd0;
@@ -26,6 +27,17 @@ module csr (
   localparam [2:0]  WORD_RQ_LEVEL = 3'd3;
   localparam [2:0]  WORD_SCRATCH  = 3'd4;
   localparam [31:0] ID_VALUE      = 32'h4152_4B42;
+
+  // ---- host reset for the core side ---------------------------------------
+  // Cleared at once by hresetn and set on the first hclk edge after it, so
+  // the crossing into core_clk starts at a register and not at the pin.
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      host_active <= 1'b0;
+    end else begin
+      host_active <= 1'b1;
+    end
+  end
 
   // ---- core reset crossing -------------------------------------------------
   wire       ready_sync;
