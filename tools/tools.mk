@@ -1,0 +1,106 @@
+# ============================================================================
+# tools.mk : synthesis, simulation and equivalence commands
+# ============================================================================
+
+BUILD ?= build
+
+# ---- tools ----------------------------------------------------------------
+SYNTH_EXE    ?= gatesyn
+SIM_EXE      ?= poppy
+EQCHECK_EXE  ?= eqcheck
+TOOL_THREADS ?= 4
+
+SLOW_LIB      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_SLOW_LIBS = $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+                   RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
+
+# ---- sources --------------------------------------------------------------
+RTL_COMMON = $(sort $(wildcard rtl/common/*.v))
+RTL_PORT   = $(sort $(wildcard rtl/port/*.v))
+RTL_TOP    = $(sort $(wildcard rtl/top/*.v))
+
+# The top reads rx_port.v only for its ports, as the partition is a black box.
+RTL_rx_port    = $(RTL_COMMON) $(RTL_PORT)
+RTL_arakan_rbb = $(RTL_COMMON) rtl/port/rx_port.v $(RTL_TOP)
+
+# ---- synthesis ------------------------------------------------------------
+# Parameters of the top, as NAME=VALUE words (HYPOTHESES=24, say).
+SYNTH_PARAMETERS_rx_port    ?=
+SYNTH_PARAMETERS_arakan_rbb ?=
+
+# The top's synthesis reads the partition's slow view once the layout has
+# written it, and otherwise guesses the partition's port timing.
+PARTITION_SLOW_VIEW = $(wildcard $(BUILD)/rx_port/views/rx_port_slow.lib)
+
+SYNTH_NETLIST = $(BUILD)/$(1)/synth/$(1).v
+
+define synth_rules
+$(call SYNTH_NETLIST,$(1)): tools/synth.tcl $(RTL_$(1)) $(wildcard constraints/$(1)*.sdc) $(if $(filter arakan_rbb,$(1)),$(PARTITION_SLOW_VIEW))
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	PARTITION_VIEW=$(if $(filter arakan_rbb,$(1)),$(PARTITION_SLOW_VIEW)) \
+	    $(SYNTH_EXE) tools/synth.tcl $(1) $$(@D) constraints/$(1)_func.sdc $(SYNTH_PARAMETERS_$(1)) -- $(RTL_$(1)) \
+	    > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $$(@D)/synth.log
+
+.PHONY: synth-$(1)
+synth-$(1): $(call SYNTH_NETLIST,$(1))
+endef
+
+$(foreach level,rx_port arakan_rbb,$(eval $(call synth_rules,$(level))))
+
+# ---- equivalence ----------------------------------------------------------
+# eqcheck refuses links and inputs in its working folder, so each job runs in
+# the real build folder with its inputs one folder below. The scan outputs
+# leave both designs, and scan_en is held at 0.
+EQCHECK_CLOCKS_rx_port    = core_clk, adc_clk
+EQCHECK_CLOCKS_arakan_rbb = core_clk, adc_clk0, adc_clk1, adc_clk2, adc_clk3, hclk
+EQCHECK_BOX_arakan_rbb    = --blackbox rx_port
+
+# $(1) level, $(2) stage, $(3) netlist
+define eqcheck_rules
+$(BUILD)/$(1)/eqcheck_$(2)/report.json: $(3) $(RTL_$(1)) tools/eqcheck/job.yml tools/eqcheck/strip_ports.tcl
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/in
+	$(SYNTH_EXE) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
+	    $(EQCHECK_BOX_$(1)) --remove-port scan_out --findings $$(@D)/in/ref.findings \
+	    -o $$(@D)/in/ref.v $(RTL_$(1)) > $$(@D)/ref.log 2>&1
+	tclsh tools/eqcheck/strip_ports.tcl $(3) $$(@D)/in/net.v $(1) scan_out > $$(@D)/strip.log 2>&1
+	$(if $(filter synth,$(2)),cp -r $(BUILD)/$(1)/synth/stages $$(@D)/in/stages)
+	sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(EQCHECK_CLOCKS_$(1))|' \
+	    -e 's|@LIBS@|$(SLOW_LIB), $(subst $(space),$(comma)$(space),$(strip $(SRAM_SLOW_LIBS)))|' \
+	    -e 's|@HINTS@|$(if $(filter synth,$(2)),in/stages)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	    -e '/^#/d' tools/eqcheck/job.yml > $$(@D)/job.yml
+	cd $$$$(realpath $$(@D)) && $(EQCHECK_EXE) --config job.yml > eqcheck.log 2>&1; \
+	    status=$$$$?; tail -5 eqcheck.log; exit $$$$status
+
+.PHONY: eqcheck-$(2)-$(1)
+eqcheck-$(2)-$(1): $(BUILD)/$(1)/eqcheck_$(2)/report.json
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+$(foreach level,rx_port arakan_rbb,$(eval $(call eqcheck_rules,$(level),synth,$(call SYNTH_NETLIST,$(level)))))
+$(foreach level,rx_port arakan_rbb,$(eval $(call eqcheck_rules,$(level),place,$(BUILD)/$(level)/place/3_place.v)))
+
+.PHONY: eqcheck-synth eqcheck-place
+eqcheck-synth: eqcheck-synth-rx_port eqcheck-synth-arakan_rbb
+eqcheck-place: eqcheck-place-rx_port eqcheck-place-arakan_rbb
+
+# ---- simulation -----------------------------------------------------------
+# One run of the top's testbench: make bench BENCH_ARGS='+test=workload'.
+BENCH_ARGS ?= +test=workload
+BENCH_SEED ?= 1
+KIT_MODELS  = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+                sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(foreach sram,1P_512x32 1P_512x64 2P_512x32,sg13g2_sram/verilog/RM_IHPSG13_$(sram)_c2_bm_bist.v))
+BENCH_FILES = $(RTL_COMMON) $(RTL_PORT) $(RTL_TOP) $(KIT_MODELS) \
+              $(sort $(wildcard tb/model/*.sv tb/agents/*.sv)) tb/arakan_rbb_tb.sv
+
+.PHONY: bench
+bench:
+	$(SIM_EXE) sim $(BENCH_FILES) --top arakan_rbb_tb --seed $(BENCH_SEED) $(BENCH_ARGS)
