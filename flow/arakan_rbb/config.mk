@@ -1,0 +1,72 @@
+# ============================================================================
+# config.mk : layout settings of the top
+# ============================================================================
+
+LEVEL_DIR  := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS  = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# The placed partition's abstract and timing views, from the project's make.
+PARTITION_LEF      = $(filter %.lef,$(PARTITION_VIEWS))
+PARTITION_SLOW_LIB = $(filter %_slow.lib,$(PARTITION_VIEWS))
+PARTITION_TYP_LIB  = $(filter %_typ.lib,$(PARTITION_VIEWS))
+PARTITION_FAST_LIB = $(filter %_fast.lib,$(PARTITION_VIEWS))
+
+# ---- design ---------------------------------------------------------------
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = arakan_rbb
+export DESIGN_NICKNAME = arakan_rbb
+
+# ---- libraries ------------------------------------------------------------
+export CORNERS          = slow fast
+export ADDITIONAL_LEFS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef) $(PARTITION_LEF)
+export ADDITIONAL_GDS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export SLOW_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib) \
+                          $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib) \
+                          $(PARTITION_FAST_LIB)
+export TYP_LIB_FILES    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                          $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib) \
+                          $(PARTITION_TYP_LIB)
+
+# ---- floorplan ------------------------------------------------------------
+# 7,465 sites by 472 rows of core: four partitions, three channels and the
+# east column across; three rows for the port buffers, the partitions and
+# the strip up.
+export DIE_AREA  = 0 0 3598.56 1799.28
+export CORE_AREA = 7.68 7.56 3590.88 1791.72
+
+export PARTITION_CHANNEL    = 39.84
+export PARTITION_SOUTH_ROWS = 3
+
+export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = TopMetal1
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal4
+
+export POST_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
+export TAPCELL_TCL          = $(LEVEL_DIR)/rows.tcl
+export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
+
+# ---- placement ------------------------------------------------------------
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/place_repair.tcl
+# The top's logic is packed denser than its free area alone would give, to
+# keep the combining, scheduler and bridge paths short.
+export PLACE_DENSITY          = 0.72
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS            = core_clk:4 hclk:1
+export SCAN_FIRST_BIT         = 20
+
+# ---- timing repair --------------------------------------------------------
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT    = 100

@@ -1,0 +1,55 @@
+# ============================================================================
+# config.mk : layout settings of the port partition
+# ============================================================================
+
+LEVEL_DIR  := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS  = RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# ---- design ---------------------------------------------------------------
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = rx_port
+export DESIGN_NICKNAME = rx_port
+
+# ---- libraries ------------------------------------------------------------
+export CORNERS          = slow fast
+export ADDITIONAL_LEFS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export SLOW_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                          $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+
+# ---- floorplan ------------------------------------------------------------
+# 1,343 sites by 403 rows of core, with 16 sites and two rows of margin
+export DIE_AREA  = 0 0 660.00 1538.46
+export CORE_AREA = 7.68 7.56 652.32 1530.90
+
+export MAKE_TRACKS         = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+export IO_PLACER_H         = Metal3
+export IO_PLACER_V         = Metal2
+
+export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL         = $(COMMON_DIR)/rows.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+
+# ---- placement ------------------------------------------------------------
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(COMMON_DIR)/place_repair.tcl
+export PLACE_DENSITY_LB_ADDON        = 0.20
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export SCAN_CHAINS                   = core_clk:4 adc_clk:1
+export SCAN_FIRST_BIT                = 0
+
+# ---- timing repair --------------------------------------------------------
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT    = 100
