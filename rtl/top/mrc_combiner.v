@@ -132,9 +132,9 @@ module mrc_combiner #(
       s1_last    <= set_last;
       s1_r_i     <= issue_data[47:24];
       s1_r_q     <= issue_data[23:0];
-      s1_est_i   <= estimate_i[issue_index*8 +: 8];
-      s1_est_q   <= estimate_q[issue_index*8 +: 8];
-      s1_est_set <= estimate_set[issue_index];
+      s1_est_i   <= issue_in_range ? estimate_i[issue_index*8 +: 8] : 8'd0;
+      s1_est_q   <= issue_in_range ? estimate_q[issue_index*8 +: 8] : 8'd0;
+      s1_est_set <= issue_in_range & estimate_set[issue_index];
     end
   end
 
