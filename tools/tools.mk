@@ -54,40 +54,53 @@ $(foreach level,rx_port arakan_rbb,$(eval $(call synth_rules,$(level))))
 # eqcheck refuses links and inputs in its working folder, so each job runs in
 # the real build folder with its inputs one folder below. The scan outputs
 # leave both designs, and scan_en is held at 0.
-EQCHECK_CLOCKS_rx_port    = core_clk, adc_clk
-EQCHECK_CLOCKS_arakan_rbb = core_clk, adc_clk0, adc_clk1, adc_clk2, adc_clk3, hclk
-EQCHECK_BOX_arakan_rbb    = --blackbox rx_port
+EQUIV_CLOCKS_rx_port    = core_clk, adc_clk
+EQUIV_CLOCKS_arakan_rbb = core_clk, adc_clk0, adc_clk1, adc_clk2, adc_clk3, hclk
+EQUIV_BOX_arakan_rbb    = --blackbox rx_port
+EQUIV_BUDGET_S         ?= 900
+
+EQUIV_X_rx_port    = free
+EQUIV_X_arakan_rbb = free
+
+# Layout stages as STAGE:NAME of their database and netlist; CI proves the
+# flow's last one.
+LAYOUT_STAGES ?= place:3_place cts:4_cts route:5_route final:6_final
 
 # $(1) level, $(2) stage, $(3) netlist
-define eqcheck_rules
-$(BUILD)/$(1)/eqcheck_$(2)/report.json: $(3) $(RTL_$(1)) tools/eqcheck/job.yml tools/eqcheck/strip_ports.tcl
+# The synthesis stages guide every job. Each stage file gets the box ports of
+# the reference, because the partition is defined nowhere in them.
+define equiv_rules
+$(BUILD)/$(1)/equiv_$(2)/report.json: $(3) $(RTL_$(1)) tools/eqcheck/job.yml tools/eqcheck/strip_ports.tcl
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/in
 	$(SYNTH_EXE) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
-	    $(EQCHECK_BOX_$(1)) --remove-port scan_out --findings $$(@D)/in/ref.findings \
+	    $(EQUIV_BOX_$(1)) --remove-port scan_out --findings $$(@D)/in/ref.findings \
 	    -o $$(@D)/in/ref.v $(RTL_$(1)) > $$(@D)/ref.log 2>&1
 	tclsh tools/eqcheck/strip_ports.tcl $(3) $$(@D)/in/net.v $(1) scan_out > $$(@D)/strip.log 2>&1
-	$(if $(filter synth,$(2)),cp -r $(BUILD)/$(1)/synth/stages $$(@D)/in/stages)
-	sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(EQCHECK_CLOCKS_$(1))|' \
+	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/in/stages
+	for stage in $$(@D)/in/stages/*.v; do cat $$(@D)/in/ref.v.boxes >> $$$$stage; done
+	sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS_$(1))|' \
 	    -e 's|@LIBS@|$(SLOW_LIB), $(subst $(space),$(comma)$(space),$(strip $(SRAM_SLOW_LIBS)))|' \
-	    -e 's|@HINTS@|$(if $(filter synth,$(2)),in/stages)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	    -e 's|@X@|$(EQUIV_X_$(1))|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
 	    -e '/^#/d' tools/eqcheck/job.yml > $$(@D)/job.yml
 	cd $$$$(realpath $$(@D)) && $(EQCHECK_EXE) --config job.yml > eqcheck.log 2>&1; \
 	    status=$$$$?; tail -5 eqcheck.log; exit $$$$status
 
-.PHONY: eqcheck-$(2)-$(1)
-eqcheck-$(2)-$(1): $(BUILD)/$(1)/eqcheck_$(2)/report.json
+.PHONY: equiv-$(2)-$(1)
+equiv-$(2)-$(1): $(BUILD)/$(1)/equiv_$(2)/report.json
 endef
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
-$(foreach level,rx_port arakan_rbb,$(eval $(call eqcheck_rules,$(level),synth,$(call SYNTH_NETLIST,$(level)))))
-$(foreach level,rx_port arakan_rbb,$(eval $(call eqcheck_rules,$(level),place,$(BUILD)/$(level)/place/3_place.v)))
+$(foreach level,rx_port arakan_rbb, \
+    $(eval $(call equiv_rules,$(level),synth,$(call SYNTH_NETLIST,$(level)))) \
+    $(foreach stage,$(LAYOUT_STAGES), \
+        $(eval $(call equiv_rules,$(level),$(word 1,$(subst :, ,$(stage))),$(BUILD)/$(level)/$(subst :,/,$(stage)).v))))
 
-.PHONY: eqcheck-synth eqcheck-place
-eqcheck-synth: eqcheck-synth-rx_port eqcheck-synth-arakan_rbb
-eqcheck-place: eqcheck-place-rx_port eqcheck-place-arakan_rbb
+.PHONY: $(foreach stage,synth $(LAYOUT_STAGES),equiv-$(word 1,$(subst :, ,$(stage))))
+$(foreach stage,synth $(LAYOUT_STAGES),$(eval equiv-$(word 1,$(subst :, ,$(stage))): \
+    $(foreach level,rx_port arakan_rbb,equiv-$(word 1,$(subst :, ,$(stage)))-$(level))))
 
 # ---- simulation -----------------------------------------------------------
 # One run of the top's testbench: make bench BENCH_ARGS='+test=workload'.
