@@ -145,14 +145,35 @@ check: place
 	    echo "check: $$case refused as it must be"; \
 	done
 
+# ---- flow gate --------------------------------------------------------------
+# CI gates and proves the last stage that the flow reaches. Every case under
+# tests/cases/flow_gate_* adds constraints that the gate must refuse.
+FINAL_STAGE ?= place
+FINAL_NAME   = $(word 2,$(subst :, ,$(filter $(FINAL_STAGE):%,$(LAYOUT_STAGES))))
+
+FLOW_GATE = GATE_LEVEL=$(1) GATE_STAGE=$(FINAL_NAME) GATE_SDC="$(CURDIR)/$(SDC_$(1)) $(2)" \
+    GATE_PENDING=$(CURDIR)/signoff/pending GATE_DRC=$(abspath $(BUILD)/$(1)/route/reports/5_route_drc.rpt) \
+    $(call ORFS,$(1),$(FINAL_STAGE)) run RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=$(3)
+
+GATE_CASE = if $(call FLOW_GATE,$(2),$(CURDIR)/$(1)/constraints.sdc,gate_$(notdir $(1))) > /dev/null 2>&1; then \
+        echo "flow-gate: $(1) passes but must fail"; exit 1; \
+    fi; \
+    echo "flow-gate: $(1) refused as it must be"
+
+.PHONY: flow-gate
+flow-gate:
+	$(foreach level,$(LEVELS),$(call FLOW_GATE,$(level),,gate) &&) true
+	@$(foreach case,$(wildcard tests/cases/flow_gate_*),$(call GATE_CASE,$(case),$(file <$(case)/level));) true
+
 ci:
 	for level in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; \
 	done
-	$(MAKE) place
+	$(MAKE) $(FINAL_STAGE)
+	$(MAKE) flow-gate
 	$(MAKE) images
 	for level in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/place/3_place.def || exit 1; \
 	done
-	$(MAKE) eqcheck-place
+	$(MAKE) equiv-$(FINAL_STAGE)
 	$(MAKE) check
