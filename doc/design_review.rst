@@ -1,0 +1,119 @@
+Arakan-RBB Design Review
+========================
+
+Arakan-RBB's plan was reviewed before design work, against the Arakan-RBB
+requirements and the Arakan-RBB Architecture only. The review worked concrete
+cases through the plan (floorplan areas, timing budgets, clock and power plans
+and the design's own hazards) and kept only faults that it could show. Findings
+R1 to R15 are those of the Arakan-RBB Plan Review. Findings S1 to S4 came from
+a second review of the capture, reset and transmit rules, and their fixes are
+part of the Arakan-RBB Specification.
+
+The table gives each finding with its failing case, its severity, the fix or
+the reason for none, and the test or run that covers it. Runs named test=NAME
+are runs of the top's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two SRAMs side by side make a partition about 913 um wide, and four partitions need 3,773 um of a 3,700 um die
+     - high
+     - One facing SRAM pair per partition against a side edge, width budget 4 w + 3 c + e + 2 m (Arakan-RBB Specification, section 9.2)
+     - floorplan check in CI (partition, column and channel widths), first placement of both levels
+   * - R2
+     - Six top SRAMs (4,240 um of macros) do not fit along the 3,700 um north edge
+     - high
+     - Three facing pairs in the east column beside the inventory logic, no macro in the north strip
+     - first placement of the top and its layout picture, floorplan check in CI (macro orientation, empty strip)
+   * - R3
+     - Throughput goals counted samples dropped by design while the reader transmits
+     - high
+     - Samples are discarded uncounted while cap_run is low, both figures count cap_run-high time only, the workload transmits
+     - test=workload (FIGURE cycles_per_sample, FIGURE dropped_samples)
+   * - R4
+     - A region closes with work in flight, so a register access hangs, a held transmit command is taken twice, or the last pass is never classified
+     - high
+     - Each enable is the OR of open decision, pending request and busy, tx_interface is always-on
+     - test=gating (access to a closed port, capture end with a pass in flight), test=backpressure (reader stop with the skid full)
+   * - R5
+     - Register access to a closed port let the canceller adapt during transmit
+     - medium
+     - The DSP advances only with cap_run, a register wake opens the clock alone
+     - test=gating (poll during transmit, canc_code and DSP state unchanged)
+   * - R6
+     - No reset crossed between core_clk and hclk, so the host read stale queue words or an abandoned answer
+     - high
+     - Each reset is synchronized into the other domain as a synchronous clear of both queue pointers and handshake sides, ERROR until both are released
+     - test=core_reset, test=host_reset (mid-traffic, queue not empty, request in flight)
+   * - R7
+     - Synchronized hresetn lost an AHB write in the first cycle after release
+     - high
+     - hresetn is used directly in the hclk domain and timed with recovery and removal checks
+     - test=host_reset (write and read in the first hclk cycle after release), sign-off recovery and removal
+   * - R8
+     - A stopped ADC clock stalled combine_xbar and the reader
+     - medium
+     - stat_adc_stall after 64 core cycles, the port leaves comb_mask for the rest of the capture
+     - test=stall
+   * - R9
+     - FIFO flush on reopening used a frozen write pointer and replayed old samples
+     - low
+     - Wait 3 cycles for the synchronizer, then discard up to the write pointer seen
+     - testbench check of the first sample consumed after reopening against the model, in test=workload and test=gating
+   * - R10
+     - corr_* had no flow control and 120 of 160 burst results were lost
+     - high
+     - Registered corr_ready, two-entry skid per port, one result a port every 4 cycles, W at least H/8
+     - test=workload at the set HYPOTHESES and shortest window, test=backpressure (no result lost)
+   * - R11
+     - 512-sample snapshots missed Gen2 T2 at 320 kHz
+     - high
+     - Snapshots of 32 to 512 samples, captures ended by window count, T2 budget (Arakan-RBB Specification, section 8.3)
+     - test=latency (reply end to tx_cmd_valid at 320 kHz against 20 Tpri)
+   * - R12
+     - 24-bit correlator accumulators wrapped on full-scale input
+     - medium
+     - 26-bit accumulators saturated to 24 bits at each dump
+     - test=saturate (full-scale input over the longest window)
+   * - R13
+     - SRAM read budget left out capture setup and clock OCV
+     - medium
+     - SRAM clock pins 0.2 to 0.3 ns before their registers, budget counts setup and OCV (Arakan-RBB Specification, section 10.1)
+     - clock report (SRAM clock offsets), routed timing at the slow corner
+   * - R14
+     - Balancing all chains within 10% forced about 86 chains
+     - medium
+     - Balance within a domain only, with 5 chains a partition and 25 at the top
+     - scan shift simulation through every chain, scan check in CI
+   * - R15
+     - canc_code registers seen at the partition's clock pin break the port skew bar
+     - low
+     - None. Sign-off leaves a hardened block's clock pin out of the mean, and the timing view carries the internal latency
+     - flat timing of the canc_code and ADC paths across the hierarchy
+   * - S1
+     - cap_run fell in mid-pass, the pass froze and its results leaked into the next slot
+     - high
+     - cap_run falling aborts fill, pass and results in the port and combine_xbar before busy drops, every capture starts at sample 0
+     - test=gating (slot ended with a pass in flight, next capture checked from window 0), test=latency
+   * - S2
+     - An early end gave the ports different window counts and combine_xbar hung
+     - high
+     - A capture ends at a window count, cap_stop sends at least the largest stat_windows plus 2, combine_xbar drops an older mismatching key with align_error
+     - test=latency (early ends by cap_stop), test=stall, an assertion in the top that align_error never rises
+   * - S3
+     - hresetn alone cleared live core_clk logic asynchronously
+     - high
+     - hresetn enters core_clk through a two-flop synchronizer as the synchronous clear host_clear, which holds the sched gate open, and core_rst_n enters hclk as core_clear_h
+     - test=host_reset, test=core_reset, reset check (four-state) and the crossing check at sign-off
+   * - S4
+     - The scheduler could not tell when a transmission ended
+     - high
+     - Encoder rule (ready low from the cycle after the transfer until the last bit has left), tx_busy and tx_done from tx_interface, cap_run only after tx_done
+     - test=backpressure (encoder holds ready for the whole transmission), test=workload

@@ -1,0 +1,203 @@
+Arakan-RBB Integration Notes
+============================
+
+Arakan-RBB is delivered as one hardened block, arakan_rbb, which holds four
+placed copies of the port partition rx_port. It sits beside the analog front
+end, with every wide interface on its south edge in the front end's pin order.
+These notes give what a chip integrator needs at the block's boundary. Pin
+functions and registers are in the Arakan-RBB Interface, and the plan behind
+them in the Arakan-RBB Specification.
+
+
+1 Outline and pin order
+-----------------------
+
+The outline is a 2:1 rectangle of 3,598.56 um by 1,799.28 um (6.47 mm2), with
+its long edges north and south. It is derived in the Arakan-RBB
+Specification, section 9, from the synthesis at HYPOTHESES = 17, and is
+frozen with the sign-off limits.
+
+The pins are placed on three edges as listed below. Within each group the
+order runs west to east on the south edge and north to south on the west edge,
+and bus bits run from bit 0 upwards.
+
+=====  ==============================================================================================================
+Edge   Pins in order
+=====  ==============================================================================================================
+south  port 0 (adc_clk0, adc_valid0, adc_data0, canc_code0), then ports 1, 2 and 3 alike
+south  tx_cmd_data, tx_cmd_valid, tx_cmd_ready
+south  hclk, hresetn, then hsel, haddr, htrans, hwrite, hsize, hburst, hprot, hwdata, hready, hrdata, hreadyout, hresp
+north  core_clk alone, at the centre of the edge
+west   core_rst_n, scan_en, test_mode, scan_in, scan_out, north of port 0
+=====  ==============================================================================================================
+
+Each port's pins stand directly below that partition's own ADC and canceller
+pins. The transmit and AHB-Lite pins stand at the south end of the east column,
+east of port 3, so their paths do not cross a channel between partitions. The
+south and north pins are on Metal4 and the west-edge pins on Metal3, at a
+2.52 um pitch. Exact positions are those of the block's LEF.
+
+
+2 Clocks at the boundary
+------------------------
+
+The block takes three clock groups, all asynchronous to each other. None is
+generated or divided inside the block.
+
+==========  ===========  ============  ========================  ====================================================
+Clock       Frequency    Source        Insertion at the block    Notes
+==========  ===========  ============  ========================  ====================================================
+core_clk    128 MHz      chip clock    5.1 ns max, 4.8 planned   north-edge centre, feeds a trunk to six regional gates
+adc_clk0-3  32 MHz       each ADC      3.0 ns max, 1.5 planned   forwarded with the data, unknown phase to core_clk
+hclk        50 MHz       AHB fabric    4.6 ns max                AHB-Lite slave and report queue read side
+==========  ===========  ============  ========================  ====================================================
+
+Skew inside the block is at most 0.7 ns on core_clk and 0.5 ns on adc_clk and
+hclk. The measured insertion of each clock is given by the block's Liberty view
+and by the clock report of the final run, and is entered below once the block
+is routed.
+
+======================================  ================
+Figure                                  Value
+======================================  ================
+core_clk insertion, mean of registers   from final run
+core_clk skew, all levels               from final run
+adc_clk insertion, each port            from final run
+hclk insertion                          from final run
+======================================  ================
+
+The chip's clock tree must balance to the core_clk insertion of the block's
+view, because every port budget at the boundary other than the ADC inputs
+counts from the mean clock arrival at the block's registers. The ADC inputs
+count from adc_clk at the pin, because that clock is forwarded with the data.
+
+
+3 Port timing at the boundary
+-----------------------------
+
+The external delays below are those that the block is closed against. All
+times are at the slow corner in func mode, and each external delay is counted
+from the clock named.
+
+=================================  ==========  ======================  ===================================
+Ports                              Clock       Input delay             Output delay
+=================================  ==========  ======================  ===================================
+adc_dataN, adc_validN              adc_clkN    1.5 ns min, 14 ns max   (at the pin clock)
+canc_codeN                         core_clk                            3.5 ns
+tx_cmd_data, tx_cmd_valid          core_clk                            3.9 ns
+tx_cmd_ready                       core_clk    3.9 ns
+AHB-Lite inputs, hresetn included  hclk        9 ns
+hrdata, hreadyout, hresp           hclk                                10 ns
+scan_in, scan_out                  chain's     40% of the period       40% of the period
+=================================  ==========  ======================  ===================================
+
+Every input is timed with an sg13g2_buf_4 driver and every output with a 10 fF
+load. hresetn is timed as an hclk input with recovery and removal checks,
+because it is released synchronously to hclk and used directly. core_rst_n is
+asynchronous, and its path to every synchronizer inside is bounded to 7.8 ns.
+scan_en and test_mode are static in each mode. Each scan pin is timed against
+the clock of its chain (Arakan-RBB Interface, section 2).
+Crossings between the clock groups lie inside the block, each bounded there by
+set_max_delay of one core_clk period at most.
+
+Latencies in cycles at the boundary are listed in the Arakan-RBB Interface,
+section 6. Rows that hold a rule without a count there are filled from the
+frozen RTL.
+
+
+4 Timing models
+---------------
+
+The block is handed over with a Liberty view at the slow, typical and fast
+corners in each mode. So far the flow writes the partition's functional views
+at the three corners, from the placed partition, and the top is laid out
+against them. The top's own views are still to be added to the hand-off. Each view is written in a session with that corner alone,
+because a session with several corners loaded gives the fast view the slow
+clock-to-output and hides hold misses. Each is written from the constraints
+without the input driving cell, which a view would otherwise count into every
+arc. The views carry the clock latency inside the block in each arc.
+
+The two modes differ in case analysis and clock periods, as listed below.
+
+=====  ====================================  ==========================================
+Mode   Case analysis                         Clocks
+=====  ====================================  ==========================================
+func   scan_en = 0, test_mode = 0            core_clk 128 MHz, adc_clk 32 MHz, hclk 50 MHz
+shift  scan_en = 1, test_mode = 1            every clock at 25 MHz
+=====  ====================================  ==========================================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C for cells, -55 C for SRAMs). Hold is closed at the fast corner and setup at the slow
+corner, both with 5% derates on cells and nets. SRAM figures rest on the kit's
+Liberty models at the same corners.
+
+The hand-off views are GDS, LEF, Liberty, the netlist, SPEF and SDC by mode for
+both levels, to be built by the repository's Makefile.
+
+
+5 Power
+-------
+
+The block has one supply, VDD and VSS, with no power domain and no power
+switch. The grid of each level is listed below.
+
+=========  ==========  ==============================  ==========================================
+Level      Layer       Straps                          Use
+=========  ==========  ==============================  ==========================================
+rx_port    Metal1      rails                           standard cells
+rx_port    Metal5      2.0 um every 14 rows            core grid
+rx_port    Metal5      2.0 um every 10.08 um           over each SRAM's pin edge
+rx_port    TopMetal1   4.0 um every 75.6 um            the partition's supply pins
+top        Metal1      rails                           standard cells
+top        Metal5      as in the partition             over each SRAM's pin edge
+top        TopMetal1   4.0 um every 75.6 um            core grid
+top        TopMetal2   5.0 um every 75.6 um            the block's supply pins, over the whole die
+top        TopMetal2   one 2.0 um pair                 along the south core edge, for the port buffer rows
+=========  ==========  ==============================  ==========================================
+
+The top's TopMetal2 straps cross the partitions and join their TopMetal1
+supply pins. Every SRAM's Metal4 supply bars (VDD!, VDDARRAY! and VSS!) are
+crossed by the Metal5 straps over its pin edge.
+
+Static IR drop is limited to 3% per rail inside the block, split as 1.5% for
+the partition and 1.5% for the top, because the drops of the levels add. The
+drop of the chip's own grid up to the TopMetal2 straps comes on top of this
+and is the integrator's.
+
+
+6 Transmit encoder rule
+-----------------------
+
+The block does not see the air interface. It learns that a transmission has
+ended from tx_cmd_ready alone, so the outside transmit encoder must obey the
+following rule.
+
+* It accepts a command (tx_cmd_valid and tx_cmd_ready high on one core_clk
+  edge) only while it is idle.
+* It drops tx_cmd_ready in the cycle after the transfer.
+* It holds tx_cmd_ready low until the command's last bit has left the antenna.
+
+The transmission starts at the transfer. The block starts receiving only after
+tx_cmd_ready has been seen high again, at least 2 cycles after the transfer, so
+an encoder that raises ready early makes the ports listen to its own
+transmission. The block keeps at most one command outstanding.
+
+
+7 What the integrator must provide
+----------------------------------
+
+* core_clk at 128 MHz to the north-edge pin, balanced to the block's view.
+* Each ADC's clock forwarded beside its data, with data and valid changing 1.5
+  to 14 ns after the clock at the pin.
+* hclk at 50 MHz, and hresetn released synchronously to hclk.
+* core_rst_n held low for at least 2 hclk cycles, so that the hclk side sees
+  it through its synchronizer. Its assertion and release may be asynchronous.
+* scan_en and test_mode held at 0 in functional operation, and both at 1 with
+  every clock at 25 MHz in scan shift.
+* A transmit encoder that follows section 6.
+* A host that reads STATUS[0] before its first core-side access after either
+  reset, and that drains RQ_DATA fast enough for its read rate (5 words a tag).
+* The RF vector modulator on canc_code, which changes only while the port
+  receives.
+* Supply at the TopMetal2 straps, with the chip grid's drop budgeted outside
+  the block's 3%.

@@ -1,0 +1,1032 @@
+Arakan-RBB Specification
+========================
+
+Arakan-RBB is the receive baseband of a four-port UHF RFID reader, built in
+IHP SG13G2 for a 128 MHz core clock. Each antenna port delivers 12-bit I and Q
+samples from its own ADC at 32 MS/s, with the ADC clock forwarded beside the
+data. A port removes DC, cancels carrier leakage by steering the RF vector
+modulator, decimates by eight and correlates against Miller subcarrier
+templates. The top combines the four ports by maximal-ratio combining,
+classifies each Gen2 slot, runs the Q-algorithm scheduler that sends transmit
+commands, and keeps an inventory of up to 1,024 EPC records that a host reads
+over AHB-Lite.
+
+This document is the plan of the block. Pins, registers and protocols are
+given in the Arakan-RBB Interface, and the chip-level view in the Arakan-RBB
+Integration Notes. Where this document and the Arakan-RBB requirements differ,
+the requirements hold.
+
+
+1 Levels and modes
+------------------
+
+The block has two hardened levels. The port partition is hardened once and
+placed four times, all four in orientation R0.
+
+=========  ===========  ==================================  ==================  =================  ======
+Level      Module       Instances                           Planned cells       Synthesized cells  SRAMs
+=========  ===========  ==================================  ==================  =================  ======
+top        arakan_rbb   1                                   24,000 of its own   23,264 of its own  6
+partition  rx_port      u_port0, u_port1, u_port2, u_port3  26,500 each         26,289 each        2 each
+=========  ===========  ==================================  ==================  =================  ======
+
+HYPOTHESES (H), the number of correlator lanes, is the sizing parameter, with
+an accepted range of 4 to 40. It is set to 17, the value that brings rx_port
+nearest 26,500 cells, in rx_port and in the combine units alike. The top
+passes no parameter to the partition. The synthesized counts above are those
+of the synthesis at H = 17, before scan insertion.
+
+The block has two modes. In func, scan_en and test_mode are 0. In shift, both
+are 1 and every clock runs at 25 MHz.
+
+
+2 Clocks and resets
+-------------------
+
+The three clock groups below are asynchronous to each other. No clock is
+generated or divided inside the block, so rate changes use enables. The only
+cells on a clock path are the library's integrated clock gate
+(sg13g2_slgcp_1) and the buffers and inverters of the tree.
+
+=============  =============================  ===========  ============  ===================================================
+Clock          Pin (partition pin)            func period  shift period  Drives
+=============  =============================  ===========  ============  ===================================================
+core_clk       core_clk (core_clk)            7.8125 ns    40 ns         DSP, combining, scheduler, inventory, clock control
+adc_clk0..3    adc_clk0..adc_clk3 (adc_clk)   31.25 ns     40 ns         ADC capture and FIFO write side of one port
+hclk           hclk                           20 ns        40 ns         AHB slave, register file, report queue read side
+=============  =============================  ===========  ============  ===================================================
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+
+Both resets are active low and asserted asynchronously. Every register has an
+asynchronous active-low reset.
+
+* core_rst_n is synchronized (asynchronous assertion, two-flop release) into
+  core_clk by clock_control on the always-on branch and by each rx_port on the
+  port's gated clock, and into each adc_clk inside its rx_port.
+  Every enable register resets to 1, so every gate is open during and after
+  reset and the synchronizers behind a gate see their clock.
+* hresetn is the asynchronous reset of the hclk logic, used directly, because
+  AHB-Lite releases it synchronously to hclk. Its release is timed as an hclk
+  input with recovery and removal checks, so a transfer in the first hclk
+  cycle after hresetn rises is accepted.
+* hresetn clears an hclk register (host_active) at once, and the register
+  sets again on the first hclk edge after release. Its output reaches core_clk
+  only through a plain two-flop synchronizer (sync_bit), on both edges, so the
+  crossing starts at a register and not at the pin. The synchronized level
+  acts as a synchronous clear (host_clear) and never clears core_clk registers
+  asynchronously.
+* core_rst_n reaches hclk the same way and acts there only as the synchronous
+  clear core_clear_h.
+* test_mode = 1 bypasses every reset synchronizer, so the raw reset reaches the
+  registers in shift.
+
+The reset of one domain alone is specified in section 11.
+
+
+3 Data flow
+-----------
+
+One complex sample arrives at each port every four core cycles, and all four
+ports run at once. After decimation by eight a port produces one sample every
+32 core cycles (4 MS/s). The snapshot buffer collects S decimated samples into
+one of two SRAM banks while the correlator reads the other bank. Each
+correlator lane dumps a 48-bit result at the end of every integration window
+of W decimated samples. The results of all ports are aligned by window and
+hypothesis, combined, decided into bits, and classified once per slot.
+
+The DSP units (dc_remove, lms_canceller, decimator, snapshot_buffer and
+correlator) advance only while the port's cap_run is high. q_scheduler holds
+cap_run low while the reader transmits, so a clock opened for a register
+access changes no DSP state and canc_code holds.
+
+
+4 Port partition (rx_port)
+--------------------------
+
+The port's units are listed below in the order of the data flow.
+
+================  ===================  ==============================================================================
+Unit              Clock                Function
+================  ===================  ==============================================================================
+adc_capture       adc_clk              pin registers for adc_data and adc_valid, drop counter
+adc_fifo          adc_clk to core_clk  8-entry, 24-bit asynchronous FIFO with Gray pointers
+dc_remove         core_clk (gated)     first-order DC removal on I and Q, 16-bit output
+lms_canceller     core_clk (gated)     complex LMS leakage estimate, 10-bit I and Q codes on canc_code
+decimator         core_clk (gated)     24-tap FIR, output every eighth input
+snapshot_buffer   core_clk (gated)     two 512x32 SRAM banks used ping-pong
+correlator        core_clk (gated)     HYPOTHESES lanes of template generator and 26-bit I and Q accumulators
+port_control      core_clk (gated)     register slave, capture control, result serializer, status
+================  ===================  ==============================================================================
+
+The port's single clock gate (u_gate) sits at its core_clk pin and is enabled
+by core_clk_en. Every core_clk register of the port and both SRAMs are on the
+gated clock. The algorithms below are bit-accurate. All arithmetic is two's
+complement, ``>>>`` is an arithmetic right shift (floor), and sat_N(x) clamps x
+to the range -2^(N-1) to 2^(N-1)-1. One complex sample (I and Q, 12 bits each)
+is consumed per FIFO read. A unit updates only when its input sample is valid
+and the port's registered copy of cap_run is high.
+
+4.1 ADC capture and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+adc_capture registers adc_data (I in [23:12], Q in [11:0]) and adc_valid on
+every rising adc_clk edge. The registered pair is written into the FIFO when it
+is valid, the port is running (cap_run synchronized into adc_clk) and the FIFO
+has room. A valid sample that finds the FIFO full while the port is running
+increments the drop counter, which crosses into core_clk for the DROPPED
+register. Samples that arrive while the port is not running are discarded
+without being counted.
+
+The FIFO read side runs on the port's gated core_clk and reads nothing while
+cap_run is low. When the registered cap_run rises, the read side waits 3 core
+cycles so that its write-pointer synchronizer refreshes, then discards entries
+one a cycle up to the write pointer seen at that moment (the flush), and then
+delivers samples. Stale samples from before the transmission therefore never
+reach the canceller.
+
+stat_adc_stall counts core cycles since the last delivered sample while cap_run
+is high, with the flush excluded. The flag sets at a count of 64, and clears on
+the next delivered sample or when cap_run falls.
+
+4.2 DC removal
+~~~~~~~~~~~~~~
+
+Each component (I and Q) is processed alone with k = DC_CFG.dc_shift (1 to
+15). The accumulator dc_acc is 24 bits wide and resets to 0.
+
+.. code-block:: text
+
+   x16         = {x12, 4'b0}                                  16-bit signed
+   y           = sat_16(x16 - (dc_acc >>> 8))
+   dc_acc_next = dc_acc + (((x16 <<< 8) - dc_acc) >>> k)
+
+The difference ``(x16 <<< 8) - dc_acc`` is formed at 26 bits before the shift,
+and the sum is truncated back to 24 bits.
+
+4.3 LMS canceller
+~~~~~~~~~~~~~~~~~
+
+The error is e = (y_i, y_q) from dc_remove, the loop gain h = (h_i, h_q) comes
+from LOOP_GAIN (signed 8-bit each), and mu = LMS_CFG.mu_shift. The estimates
+w_i and w_q are 28 bits wide and reset to 0.
+
+.. code-block:: text
+
+   p_i = y_i*h_i + y_q*h_q                                    25-bit signed
+   p_q = y_q*h_i - y_i*h_q
+   w_i = sat_28(w_i - (p_i >>> mu))
+   w_q = sat_28(w_q - (p_q >>> mu))
+   canc_code = {w_i[27:18], w_q[27:18]}                       registered
+
+Writing CANC_FORCE with bit 31 set loads w_i = {CANC_FORCE[19:10], 18'b0} and
+w_q = {CANC_FORCE[9:0], 18'b0}. The canceller may be pipelined, but the update
+for sample n must be complete before sample n+1 arrives, four cycles later.
+
+4.4 Decimator
+~~~~~~~~~~~~~
+
+The decimator is a 24-tap FIR on y_i and y_q separately, with one output for
+every eighth input. Inputs are counted from the capture start, and output m is
+produced after input 8m+7 from inputs 8m-16 to 8m+7. Inputs before sample 0
+count as 0, because the delay line is cleared at cap_start. The coefficients
+are Q15 and symmetric, with a sum of 32768 (unity gain at DC).
+
+.. code-block:: text
+
+   c[0..23] = -73, -83, -92, -56, 92, 410, 928, 1625, 2425, 3205, 3828, 4175,
+              4175, 3828, 3205, 2425, 1625, 928, 410, 92, -56, -92, -83, -73
+   d = sat_16((sum over k = 0..23 of c[k] * y[n-k]) >>> 15)     n = 8m+7
+
+The delay line, the fill counter and the correlator state are cleared at
+cap_start.
+
+4.5 Snapshot buffer
+~~~~~~~~~~~~~~~~~~~
+
+Decimated samples {d_i[15:0], d_q[15:0]} are written to the fill bank at the
+address of the sample within its snapshot. The first snapshot of a capture uses
+bank 0, and the banks alternate from there. A snapshot closes when S samples
+are written, or when the capture's window count is reached (cap_windows times W
+samples in the capture). The capture then stops filling. stat_windows is the
+number of complete windows filled since cap_start (samples filled divided by W,
+rounded down) and is updated as samples are written.
+
+A closed snapshot is read by the pass at one sample per cycle, stalled while
+the serializer cannot take the next window dump, and the next snapshot fills
+the other bank meanwhile. The fill must never need a bank whose pass has not
+finished. If it does, that is an overrun, the capture aborts and STATUS[14]
+sets. With W of at least H/8 an overrun cannot occur (section 8.1), and at
+H = 17 every legal W (4 or more) meets that. A snapshot
+closed by the window count waits for the earlier pass without an overrun,
+because no more samples are written in that capture.
+
+4.6 Correlator
+~~~~~~~~~~~~~~
+
+Lane h (0 to H-1) has the frequency index fi = h >> 2 and the phase index
+pi = h & 3. For the n-th decimated sample of the capture (n counts across
+snapshots from 0), each lane forms a one-bit template and accumulates.
+
+.. code-block:: text
+
+   f_h        = (FREQ_BASE + fi * FREQ_STEP) mod 2^16
+   phase_h(n) = ((pi << 14) + n * f_h) mod 2^16
+   t          = phase_h(n)[15] ? -1 : +1
+   acc_i     += t * d_i
+   acc_q     += t * d_q                                       26-bit accumulators
+
+After the W-th sample of window j (j = n / W, rounded down) every lane dumps
+{sat_24(acc_i), sat_24(acc_q)} and restarts its accumulators from 0. A window
+holds at most 127 samples of magnitude 32768, so the 26-bit accumulators never
+wrap. The serializer sends the H results of window j in the order h = 0 to
+H-1, with corr_win = j and corr_hyp = h, and with corr_last = 1 on h = H-1 of
+the capture's final window. The pass stalls while the serializer still holds an
+unsent dump when the next dump is due.
+
+At H = 17, lanes 0 to 15 cover the four phases of frequency indexes 0 to 3,
+and lane 16 covers phase 0 of frequency index 4.
+
+The template frequency in hertz is f_h times 4 MHz / 2^16, so a subcarrier of
+BLF hertz needs a frequency word of BLF times 2^16 / 4 MHz. The reset value of
+FREQ_BASE (0x0A3D) is 160 kHz and that of FREQ_STEP (0x0042) is 4.03 kHz.
+
+4.7 Capture control
+~~~~~~~~~~~~~~~~~~~
+
+A capture runs from a cap_start pulse, which is sent only while cap_run is
+high, until its window count is reached. Every capture starts at sample 0,
+decimator output 0, window 0 and bank 0, with cleared accumulators, whatever
+the previous capture did.
+
+A capture ends at a window count, never at an arbitrary sample. cap_windows is
+sampled with cap_start as the capture length. A later cap_stop pulse samples
+cap_windows again as a new, lower count. If complete windows already filled
+exceed the new count, the port takes max(cap_windows, stat_windows), so no
+filled window is lost. q_scheduler always sends a stopping count that no port
+has passed (section 5.4), so every port ends after the same window and sends
+the same set of keys.
+
+The falling edge of cap_run aborts the fill, the pass and the serializer's
+store at once, and every result of that capture that has not been sent is
+discarded. The port's busy term stays high until the abort is complete, so the
+gate cannot close on a half-cleared capture, and no result of the aborted
+capture appears after a later cap_start.
+
+4.8 Port busy term
+~~~~~~~~~~~~~~~~~~
+
+stat_busy is registered and is high while any of the following holds:
+
+* reg_req is high and not yet acknowledged,
+* corr_valid is high,
+* a pass or serializer content is pending, or an abort is not yet complete,
+* the FIFO flush is running,
+* a capture is active (from cap_start to its last result) while cap_run is
+  high.
+
+
+5 Top (arakan_rbb)
+------------------
+
+The top's units are grouped below by the clock region that they sit in.
+
+================  ====================  ===========================================================================
+Unit              Region                Function
+================  ====================  ===========================================================================
+combine_xbar      combine               aligns the ports' results by window and hypothesis, two-entry skid per port
+mrc_combiner      combine               per-port channel estimates and one pipelined complex multiplier
+collision_detect  combine               detection, bit decisions, CRC-16 check and slot class
+q_scheduler       sched                 Gen2 Q-algorithm, command sequence, capture control, region decisions
+inventory         sched                 1,024 records of 128 bits, hash index, lookup and insert, report writes
+report_queue      sched (write), hclk   asynchronous queue from core_clk to hclk in the two-port SRAM
+tx_interface      always-on             transmit skid buffer at the pins, transmission tracking
+core_bridge       always-on             core side of the AHB handshake, address decode, target requests
+clock_control     always-on             six enable registers, reset synchronizers
+ahb_slave, csr    hclk                  AHB-Lite slave, hclk-side registers, hclk side of the handshakes
+================  ====================  ===========================================================================
+
+5.1 Combining crossbar
+~~~~~~~~~~~~~~~~~~~~~~
+
+combine_xbar takes corr_* from every port and keeps a two-entry skid per port,
+with corr_ready registered. Results of ports outside comb_mask are accepted and
+dropped. When every masked port presents the same key (corr_win, corr_hyp) at
+the head of its skid, the xbar pops that set and passes it to mrc_combiner, at
+most one set every 4 cycles.
+
+Keys are ordered by window, then by hypothesis. If the heads of the masked
+ports hold different keys, the results with the older key cannot be completed
+any more, so they are dropped and align_error is set. align_error is a sticky
+flag inside the top, cleared only by core_rst_n, and has no register in the
+map. The xbar then continues with the remaining heads and never waits for a key that has been
+passed. A port dropped from comb_mask while a set is pending no longer holds
+that set back. With the capture rules of section 4.7, align_error never occurs
+in normal operation.
+
+The fall of cap_run_any flushes the skids and any set in flight, and busy_xbar
+stays high until the flush is complete. cap_start clears the per-capture state.
+
+5.2 Maximal-ratio combiner
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each port p and hypothesis h, the channel estimate is taken from the first
+window of the capture where ``|r_i| + |r_q|`` of that port and hypothesis exceeds
+THR_CHAN. The estimate is ch = (r_i[23:16], r_q[23:16]), two signed 8-bit
+values, and it is used from the window that sets it onwards. Estimates are
+cleared at cap_start.
+
+.. code-block:: text
+
+   z_i = sum over p of (ch_i*r_i + ch_q*r_q)                  36-bit signed
+   z_q = sum over p of (ch_i*r_q - ch_q*r_i)
+
+The sums run over the masked ports that hold an estimate. A set with no such
+port gives z = 0. One pipelined complex multiplier serves all ports, one port
+per cycle, which is why the xbar sends at most one set every 4 cycles.
+
+5.3 Collision detection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+collision_detect works on one capture at a time.
+
+.. code-block:: text
+
+   e(w,h) = min(|z_i| + |z_q|, 2^32 - 1)
+   b(w)   = argmax over h of e(w,h)                           lowest h on ties
+
+Detection is the first window r with e(r, b(r)) > THR_DETECT, and the reply's
+hypothesis is h* = b(r). The decision axis is I if ``|z_i| >= |z_q|`` at (r, h*),
+and Q otherwise. Bit k (k = 0, 1, ...) is the XOR of the signs of the axis
+component of z at windows r+2k and r+2k+1 for h*, so each window holds half a
+data bit. The slot is collided when the number of windows w >= r with
+b(w) != h* exceeds COLL_LIMIT.
+
+det_valid pulses with det_win = r at detection. slot_valid pulses once per
+capture, as soon as expect_bits bits are decoded or at corr_last if fewer are.
+slot_bits holds the first received bit at bit expect_bits-1. The class is
+given by the table below.
+
+===============================================  ===============  ==========
+Condition                                        RN16 capture     EPC capture
+===============================================  ===============  ==========
+no detection                                     EMPTY (0)        EMPTY (0)
+more than COLL_LIMIT windows off h*              COLLIDED (2)     COLLIDED (2)
+capture ended before all bits were decoded       COLLIDED (2)     COLLIDED (2)
+CRC-16 residue is not 0x1D0F                     not checked      COLLIDED (2)
+otherwise                                        SINGLE (1)       SINGLE (1)
+===============================================  ===============  ==========
+
+An RN16 reply has 16 bits. An EPC reply has 128 bits ({PC, EPC, CRC}), and the
+Gen2 CRC-16 (preset 0xFFFF, polynomial 0x1021) over all 128 bits must leave the
+residue 0x1D0F.
+
+5.4 Scheduler and slot sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+q_scheduler runs inventory rounds while CTRL.run is 1. A round starts with
+QUERY and has 2^Q slots, and each later slot starts with QUERYREP, or with
+QUERYADJUST when Q has changed. Each slot runs as follows:
+
+1. The command is offered to tx_interface, and the scheduler waits for tx_done.
+   The capture settings of CAPCFG and CAPCFG2 are sampled at tx_done.
+2. The ports in the read zone are opened. cap_run rises for them two cycles
+   later, and cap_start follows one cycle after cap_run, with
+   cap_windows = the RN16 window count and expect_bits = 16.
+3. On det_valid the scheduler sends cap_stop with
+   cap_windows = max(det_win + 2*expect_bits + 1, max over the running ports of
+   stat_windows + 2), unless that is not below the current count.
+4. On slot_valid, cap_run falls. EMPTY and COLLIDED update the Q-algorithm and
+   go on to the next slot.
+5. SINGLE sends ACK with the RN16, waits for tx_done, and runs a second capture
+   with the EPC window count and expect_bits = 128.
+6. A SINGLE EPC capture requests an inventory insert and the next slot follows.
+   Any other EPC result sends NAK first.
+
+collision_detect raises slot_valid at corr_last at the latest, so every
+capture ends with a class. With a reply timeout set (CAPCFG2[25:16] not 0),
+a capture that has filled that many windows without a detection is ended by
+cap_stop with cap_windows = max over the running ports of stat_windows + 2,
+and the slot ends EMPTY. If every port of a capture has been dropped from
+comb_mask for a stall, the slot ends EMPTY at once.
+
+THR_DETECT, THR_CHAN, COLL_LIMIT and the reply timeout act at once, so they
+should be written between rounds. QCFG.Q is loaded when CTRL.run is set while
+the scheduler is idle, QCFG.C is used at every update, and the session,
+target, dr and M fields are sampled into each QUERY. Clearing CTRL.run lets
+a command already decided (including an ACK or NAK) go out, aborts a running
+capture by lowering cap_run, and starts no new capture or slot.
+
+The Q-algorithm follows Gen2 Annex D in steps of 1/16. Qfp is an 8-bit value
+with four fraction bits, loaded with QCFG.Q when the rounds start, and C is
+QCFG.C in sixteenths. Each QUERY carries the current Q.
+
+.. code-block:: text
+
+   EMPTY:     Qfp = max(0, Qfp - C)
+   COLLIDED:  Qfp = min(15.0, Qfp + C)
+   SINGLE:    Qfp unchanged
+   Q          = round(Qfp)                                    0.5 rounds up
+
+When Q changes, the next slot command is QUERYADJUST (up or down) and the slot
+count of the round starts again at 1 with 2^Q slots. Otherwise the command is
+QUERYREP. After 2^Q slots of a round, a new QUERY starts the next round.
+QUERYREP and QUERYADJUST carry the session of the round's QUERY.
+
+The scheduler holds at most one transmit command outstanding. It offers a
+command only with cmd_ready and sends no other until tx_done. cap_run rises
+only after tx_done and falls before any transmit.
+
+5.5 Transmit interface
+~~~~~~~~~~~~~~~~~~~~~~
+
+tx_interface is a two-entry skid buffer on the always-on branch. tx_cmd_valid
+and tx_cmd_data come from registers, and tx_cmd_ready enters a register and
+never reaches tx_cmd_valid combinationally. The outside encoder accepts a
+command only while idle, drops tx_cmd_ready in the cycle after the transfer and
+holds it low until the command's last bit has left the antenna. tx_interface
+registers both pins and so learns of a transfer one cycle after it. It raises
+tx_busy then and keeps it until the registered tx_cmd_ready is seen high again
+at least 2 cycles after the transfer, and one cycle later it pulses tx_done.
+The scheduler therefore knows when each transmission ends. An encoder that
+keeps tx_cmd_ready high cannot take the next entry before it has been driven.
+
+5.6 Inventory and report queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Record r (0 to 1023) is 128 bits, {PC[15:0], EPC[95:0], CRC[15:0]}. It is held
+in the SRAM pair 0 and 1 when r[9] is 0, and in the pair 2 and 3 otherwise, at
+address r[8:0], with the high 64 bits in the even SRAM and the low 64 bits in
+the odd one. The hash index holds 512 words of two 16-bit slots
+{valid, tag[4:0], index[9:0]}, addressed by a CRC-16 hash of the EPC and probed
+for a free or matching slot. A new EPC takes the next free record and reports
+new = 1. A known EPC reports new = 0 and keeps its record.
+
+The inventory clear (CTRL[8]) walks the 512 hash words writing 0, in 512
+cycles, and sets the record count to 0. The same walk runs once after
+core_rst_n is released, because the SRAM contents are undefined at power-up.
+Inserts wait for the walk to finish.
+
+Each tag read writes one report of 5 words into the queue, the header
+{8'hA5, new, port_mask[3:0], 9'b0, record_index[9:0]} followed by the 128-bit
+record in 4 words, most significant first. A report that does not fit whole is
+dropped and counted in RQ_DROPS. The queue is the two-port SRAM, written by
+port A on sched_clk and read by port B on hclk, with 10-bit Gray pointers
+synchronized both ways.
+
+5.7 AHB bridge
+~~~~~~~~~~~~~~
+
+ahb_slave and csr answer the hclk-side registers themselves. For a core-side
+address they raise a request toggle (hreq_toggle) with the write flag, address
+and data held stable, and the core side answers with an acknowledge toggle and
+stable read data and error flag. Each toggle crosses by a two-flop
+synchronizer, and the data fields are qualified by it. core_bridge decodes the
+address and drives one target with the reg_* protocol (request held until a
+one-cycle acknowledge). The targets are the sched registers and the four
+ports. core_bridge answers CYCLES and unmapped core addresses itself.
+
+
+6 Memories
+----------
+
+All 14 SRAMs are the kit's, each behind a wrapper whose macro instance is named
+u_macro. BIST inputs are tied inactive, A_DLY and B_DLY are tied high, and byte
+masks are tied high. Read data appears after the clock edge of the read and is
+registered directly by the user, with no logic in front.
+
+=====================  ================================  ========================  ================  ===================
+Use                    Macro                             Count                     Size (um)         Clocks
+=====================  ================================  ========================  ================  ===================
+snapshot ping-pong     RM_IHPSG13_1P_512x32_c2_bm_bist   8 (2 per partition)       416.64 x 191.34   port gated core_clk
+EPC records            RM_IHPSG13_1P_512x64_c2_bm_bist   4                         784.48 x 191.34   sched_clk
+hash index             RM_IHPSG13_1P_512x32_c2_bm_bist   1                         416.64 x 191.34   sched_clk
+report queue           RM_IHPSG13_2P_512x32_c2_bm_bist   1                         685.49 x 219.77   A sched_clk, B hclk
+=====================  ================================  ========================  ================  ===================
+
+Every pin of these macros is on the bottom edge on Metal2, and their
+obstructions cover Metal1 to Metal4. They are placed R0 or MX only, in facing
+pairs (R0 above MX) around a band that holds the registers on their pins.
+
+
+7 Clock structure and region gating
+-----------------------------------
+
+A planned trunk carries core_clk from the north-edge pin to six regional gates.
+Every gate is sg13g2_slgcp_1 behind the clock_gate wrapper, with its SCE pin on
+scan_en.
+
+==============  =====================================  ============  =====================================================
+Region          Gate                                   Enable        Contents
+==============  =====================================  ============  =====================================================
+port0..port3    u_portN/u_gate, within 20 um of pin    en_port[N]    all core_clk logic of the partition, its two SRAMs
+combine         u_gate_combine, beside the combiner    en_combine    combine_xbar, mrc_combiner, collision_detect
+sched           u_gate_sched, at the strip's east end  en_sched      q_scheduler, inventory, report queue write port
+always-on       none                                   none          clock_control, core_bridge, tx_interface, reset synchronizers
+==============  =====================================  ============  =====================================================
+
+7.1 Gating policy
+~~~~~~~~~~~~~~~~~
+
+The six enable registers sit in clock_control on the always-on branch and
+reset to 1. Each register drives its gate's enable pin through wire and
+buffers only. Every cycle each enable loads the OR of three terms:
+
+* the scheduler's registered open decision for the region,
+* a register request pending for the region (request high and not yet
+  acknowledged), from core_bridge,
+* the region's busy term.
+
+A port is open while CTRL.run is 1, the port is in the read zone and a capture
+phase is under way. The combine region is open while a capture is pending, and
+sched is open while CTRL.run is 1. While host_clear is high, the sched enable
+is held at 1 so that the report queue's write pointer is cleared. A region
+therefore closes only once it is idle, and only the closing waits.
+
+When an open decision rises at edge k, the enable register is 1 after edge k+1
+and the gate passes edge k+2, inside the required third edge. q_scheduler
+raises open_port[p] at least 2 cycles before cap_run_p rises, so the port's
+registered copy of cap_run sees a running clock. A port that opens for a
+register access alone changes no DSP state, because its cap_run stays low.
+
+The busy terms of the regions are listed below.
+
+==========  =========================================================================================
+Region      Busy while
+==========  =========================================================================================
+port N      stat_busy of the port (section 4.8)
+combine     busy_xbar, busy_mrc or busy_cd, high with a set, sum or slot class in flight or a flush not complete
+sched       a scheduler command or capture step in flight, inventory busy, or a report write in flight
+==========  =========================================================================================
+
+7.2 Clock latency budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk is an H-tree of placed buffers on Metal5 and TopMetal1 with double
+width and spacing. It ends at the four partitions' core_clk pins and at the two
+top gates, and it is balanced to each gate's clock pin, with each partition's
+pin-to-gate delay taken from its timing view. The tree builder works only below
+the gates and on the always-on branch, with leaf clusters of 8 at most. The
+budget at the slow corner is given below.
+
+============================================  =========================================
+Segment                                       Budget
+============================================  =========================================
+core_clk pin to the six gates (trunk)         2.0 ns, spread 0.1 ns planned, 0.25 ns required
+gate to registers                             2.8 ns
+gate to SRAM clock pins                       0.2 to 0.3 ns less than to the registers on their pins
+core_clk insertion, all registers             4.8 ns planned, 5.1 ns required
+core_clk skew, all registers of every level   0.7 ns
+adc_clk insertion                             1.5 ns planned, 3.0 ns required
+hclk insertion                                4.6 ns
+adc_clk and hclk skew                         0.5 ns
+============================================  =========================================
+
+At least 90% of the core_clk registers sit behind a regional gate. About 300
+always-on registers stand against over 20,000 gated ones.
+
+
+8 Rates and latencies
+---------------------
+
+8.1 Throughput
+~~~~~~~~~~~~~~
+
+A snapshot of S decimated samples takes 32 S core cycles to fill. The pass
+reads one sample per cycle, but the top takes one result from each port every
+4 cycles and a window yields H results, so a pass takes 4 H S / W cycles. The
+pass fits in the next fill whenever W >= H/8. The shortest window is therefore
+W = max(4, ceil(H/8)), which is 4 at the set H = 17 and would be 5 at H = 40.
+The shortest snapshot is S = 32 (cap_slen_log2 = 5) and the longest S = 512.
+
+The locked goals are a sustained 4.00 core cycles per consumed sample on the
+slowest port and no dropped sample, both counted over cap_run-high time only.
+The workload figures are defined in section 12.
+
+8.2 Supported BLF range
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A window holds half a data bit. For Miller encoding with M subcarrier cycles a
+bit, W = M x 2 MHz / BLF decimated samples, which must be a whole number
+between the shortest window and 127. The supported BLF range is 40 kHz to
+320 kHz, with M = 2, 4 or 8. The upper limit is set by the T2 budget below and
+the lower by the 127-sample window. The table gives examples.
+
+=========  =====  =====  ==============
+BLF        M      W      Frequency word
+=========  =====  =====  ==============
+40 kHz     2      100    655
+160 kHz    4      50     2621
+250 kHz    2      16     4096
+320 kHz    4      25     5243
+320 kHz    8      50     5243
+=========  =====  =====  ==============
+
+Where the quotient is not a whole number (M = 2 at 320 kHz gives 12.5), the
+windows drift across the reply, and that M is not supported at that BLF.
+
+8.3 T2 budget
+~~~~~~~~~~~~~
+
+Gen2 allows at most T2 = 20 Tpri between the end of a tag reply and the
+reader's next command. At the highest supported BLF of 320 kHz that is 62.5 us,
+or 8,000 core cycles. The table gives an upper bound for each step after the
+reply's last symbol.
+
+==============================================  =====================  ======================
+Step                                            Cycles                 S = 64, W = 8, H = 17
+==============================================  =====================  ======================
+fill to the stopping window (two windows)       64 W                   512
+ADC pins, FIFO and FIR span (24 inputs)         104                    104
+pass still running on the other bank            4 H S / W              544
+pass of the last snapshot                       4 H S / W              544
+combining, decision, command, tx_interface      fixed by the RTL       to be filled
+total                                                                  1,704 + fixed part
+==============================================  =====================  ======================
+
+The fixed part is the latency from the last set popped by combine_xbar to
+tx_cmd_valid, and it is entered from the RTL (Arakan-RBB Interface, section
+6). With W = 8 and H = 17 the longest snapshot that keeps the total under
+8,000 cycles at 320 kHz is S = 256 (4,968 cycles plus the fixed part). At
+lower BLF, T2 grows in proportion and longer snapshots fit. The capture
+settings must meet
+
+.. code-block:: text
+
+   64 W + 104 + 8 H S / W + fixed part  <  20 x 128 MHz / BLF
+
+The testbench's T2 run measures the real figure at 320 kHz.
+
+
+9 Floorplan
+-----------
+
+The die is a 2:1 rectangle with its long edges north and south. Each level's
+core is sized from the synthesized cell area, the area of the scan flops that
+replace every register after the floorplan, and the SRAMs, at a starting
+utilization near 62%. Placement rows are 3.78 um high and sites 0.48 um wide,
+so every size below is a whole number of rows or sites. The figures come from
+the synthesis at HYPOTHESES = 17.
+
+=============================  ===========  ============
+Figure                         rx_port      arakan_rbb
+=============================  ===========  ============
+Cells (synthesis)              26,289       23,264 own
+Registers                      3,852        4,751
+Cell area, um2                 402,989      401,667 own
+Scan flop increase, um2        55,911       68,985
+SRAM area, um2                 159,440      830,780
+=============================  ===========  ============
+
+The layout follows the data flow from the south pins northward.
+
+* The four partitions stand in a row along the south edge in port order, west
+  to east, all R0, separated by plain channels that hold no standard cells.
+* Each partition has its ADC and canceller pins on its south edge, above the
+  top's pins of that port, and its core_clk pin and the corr_*, reg_*, cap_*
+  and stat_* pins along its north edge. Inside, the ADC capture and FIFO sit at
+  the south edge, and the two SRAMs form one facing pair against a side edge.
+* A strip north of the partitions runs over the full width. core_clk enters at
+  the centre of the north edge and the trunk runs along the strip. The combine
+  region sits at the strip's centre and q_scheduler at its east end. Every
+  correlator bus runs in this strip, and no macro stands in it.
+* The east column, east of port 3 from the south edge to the strip, holds the
+  six top SRAMs as three facing pairs (EPC 0 and 1, EPC 2 and 3, hash index and
+  report queue) with the inventory logic beside them. Its south end holds
+  tx_interface and ahb_slave, whose pins are on the south edge.
+
+9.1 Partition outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition core holds its cells and SRAMs at 63% starting utilization.
+
+.. code-block:: text
+
+   (402,989 + 55,911 + 159,440) um2 / 0.63  =  981,494 um2
+
+Its height follows from the top's height budget (section 9.2) and its width
+from the area. The core is 1,343 sites by 403 rows (644.64 um by 1,523.34 um,
+63.0%). A margin of 16 sites left and right and two rows at top and bottom
+gives a die of 660.00 um by 1,538.46 um. No power ring is needed, because the
+supply pins are the TopMetal1 straps.
+
+The two SRAMs (416.64 um by 191.34 um) stand flush with the east core edge as
+one facing pair, bank 0 in MX at y = 703.08 um and bank 1 in R0 at
+y = 948.78 um. Their register band of 54.36 um lies between the two pin edges.
+West of the pair 208.6 um of rows remain for the correlator, and the ADC
+capture path keeps the whole south part. The clock gate u_gate stands on the
+top row below core_clk, 9.1 um from the pin.
+
+The ADC and canceller pins are on the south edge in the top's order at a
+4.80 um pitch. core_clk is at the centre of the north edge, with the register
+and reset pins west of it and the result, capture and status pins east of it,
+at a 2.88 um pitch. The twelve scan and test pins are on the west edge, the
+highest 30 um below the north-west corner.
+
+9.2 Width and height budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row of partitions, the channels, the east column and the core margins set
+the die width W. The partition, the rows of port buffers under it, the strip
+and the margins set the height H.
+
+.. code-block:: text
+
+   W  =  4 w + 3 c + e + 2 m
+   H  =  2 m' + r + h + s
+   W  =  2 H
+
+Solving for whole rows and sites, with c at most 40 um and e near 825 um,
+gives the figures below.
+
+=====  =====================  ===========  ==================================
+Term   Meaning                Value        Note
+=====  =====================  ===========  ==================================
+w      partition width        660.00 um    1,375 sites
+c      channel                39.84 um     83 sites, hard placement blockage
+e      east column            823.68 um    1,716 sites
+m      margin left, right     7.68 um      16 sites
+h      partition height       1,538.46 um  407 rows
+r      port buffer rows       11.34 um     3 rows under the partitions
+s      strip                  234.36 um    62 rows
+m'     margin top, bottom     7.56 um      2 rows
+W      die width              3,598.56 um  4 x 660.00 + 3 x 39.84 + 823.68 + 2 x 7.68
+H      die height             1,799.28 um  2 x 7.56 + 11.34 + 1,538.46 + 234.36
+=====  =====================  ===========  ==================================
+
+W / H is 2.000 and the die is 6.47 mm2. The strip is taller than the first
+estimate of 170 um because the partition came out smaller and the 2:1 outline
+must be filled. The strip takes that height rather than a wider column, since
+every correlator bus and the combining logic lie in it. Two SRAMs side by side
+would make a partition about 913 um wide and the row would not fit, which is
+why each partition has one facing pair.
+
+The top's own cells and SRAMs fill 60.9% of the core left to them (the strip,
+the east column and the port buffer rows).
+
+.. code-block:: text
+
+   (470,652 + 830,780) um2 / (3,583.20 x 234.36 + 823.68 x 1,549.80 + 4 x 660.00 x 7.56) um2
+
+9.3 Placement of the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions stand on the third row, at x = 7.68, 707.52, 1,407.36 and
+2,107.20 um. The east column starts at x = 2,767.20 um. Its six SRAMs stand
+flush with the east core edge as three facing pairs, each with a 14-row
+(52.92 um) register band and three rows between pairs, as listed below.
+
+=================================  ======  ========  ========
+Instance                           Orient  x (um)    y (um)
+=================================  ======  ========  ========
+u_inventory.u_sram_record1         R0      2,806.08  1,364.58
+u_inventory.u_sram_record0         MX      2,806.08  1,120.32
+u_inventory.u_sram_record3         R0      2,806.08  914.76
+u_inventory.u_sram_record2         MX      2,806.08  670.50
+u_inventory.u_sram_index           R0      3,174.24  464.94
+u_report_queue.u_sram              MX      2,904.96  192.25
+=================================  ======  ========  ========
+
+The report queue's pair is the lowest, next to the AHB logic at the column's
+south end, and the EPC pairs stand right below the strip, next to the
+scheduler at its east end. u_gate_combine stands at the strip centre
+(x = 1,795.20 um) and u_gate_sched at its east end (x = 3,566.40 um), both on
+the strip's middle row. The west-edge pins are at a 2.52 um pitch above the
+partitions.
+
+
+10 Budgets
+----------
+
+The paths below set the structure of the RTL and the floorplan. Figures are at
+the slow corner unless stated. The core_clk period less its setup uncertainty
+of 0.234 ns leaves 7.578 ns.
+
+10.1 SRAM read path
+~~~~~~~~~~~~~~~~~~~
+
+Clock to A_DOUT is 6.38 to 6.56 ns at the expected load, and 6.89 ns with the
+5% late derate. A_DOUT goes into a register within 50 um of the pin, with no
+logic in front.
+
+==========================================  ==========
+Term                                        ns
+==========================================  ==========
+available (7.8125 less 0.234)               7.578
+clock to A_DOUT with derate                 -6.89
+capture register setup                      -0.30
+clock OCV on 2.5 ns of separate clock path  -0.25
+slack with equal clock arrivals             0.14
+SRAM clock 0.2 to 0.3 ns early              +0.2 to +0.3
+planned slack                               0.34 to 0.44
+==========================================  ==========
+
+SRAM input hold needs 0.85 ns on the address and up to 1.05 ns on the data at
+the slow corner (0.34 and 0.41 ns at the fast corner). This costs about 0.9 ns
+of delay cells an input, some 1,500 cells, which are counted in the cell
+budget.
+
+10.2 Gate enable path
+~~~~~~~~~~~~~~~~~~~~~
+
+A regional gate is clocked about 3 ns before the always-on register that
+launches its enable, because the gate sits at the end of the trunk and the
+register at a leaf. The route from clock_control to the farthest gate (about
+1.6 mm) gets what is left of the period.
+
+==========================================  ==========
+Term                                        ns
+==========================================  ==========
+period                                      7.8125
+launch clock later than gate clock          -3.0
+setup uncertainty                           -0.23
+register clock to output and gate setup     -0.9
+left for the route                          3.7
+==========================================  ==========
+
+The enable register drives the gate with no logic in between. Every gating
+check must show positive setup and hold slack at both corners in both modes.
+
+10.3 ADC input path
+~~~~~~~~~~~~~~~~~~~
+
+ADC data and valid change 1.5 to 14 ns after adc_clk at the pin, in a
+31.25 ns period, and are captured on the rising edge by the pin registers.
+These budgets count from the clock at the pin, because the clock is forwarded
+with the data. Setup has 31.25 - 14 - 0.94 = 16.3 ns plus the clock insertion
+for the input path and register setup. Hold requires the data path to be
+longer than the adc_clk insertion at the pin register less 1.45 ns
+(1.5 ns less the 0.05 ns hold uncertainty) plus the register's hold time. With
+the planned insertion of 1.5 ns little or no delay is needed.
+
+10.4 Port budgets
+~~~~~~~~~~~~~~~~~
+
+All port budgets other than the ADC inputs count from the mean clock arrival
+at the registers. The table gives the time left inside the block.
+
+=================  ========  ================  ==================  ===============================================
+Ports              Clock     External delay    Left in the block   Rule
+=================  ========  ================  ==================  ===============================================
+adc_data, valid    adc_clkN  1.5 to 14 ns      see section 10.3    pin registers beside the pins
+canc_code          core_clk  3.5 ns out        4.08 ns             registers at the partition's south edge
+tx_cmd_*           core_clk  3.9 ns in, out    3.68 ns             skid registers at the pins
+AHB-Lite inputs    hclk      9 ns in           10.4 ns             hresetn included, with recovery and removal
+AHB-Lite outputs   hclk      10 ns out         9.4 ns              hreadyout, hresp and hrdata registered
+=================  ========  ================  ==================  ===============================================
+
+Every input of the top is timed with an sg13g2_buf_4 driver and every output
+with a 10 fF load. The partition's paths reach the top through its timing view,
+whose arcs carry its internal clock latency. Crossings between clocks use Gray pointers,
+handshakes and synchronizers only, each bounded by set_max_delay of 7.8 ns at
+most without clock latency. corr_* and corr_ready cross up to 1.6 mm in one
+cycle and are registered at both ends.
+
+10.5 Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets split each core_clk period between the top and
+rx_port. Every register of both levels is planned at the same insertion of
+about 4.8 ns (2.0 ns of trunk and 2.8 ns below the regional gate), so both
+levels count from the mean clock arrival at their own registers. An input
+budget is the time after that mean edge at which the top delivers the signal
+at the partition pin, and an output budget is the time that the top needs from
+the partition pin to its own capturing register. The setup uncertainty of
+0.234 ns comes off the partition's share. The budgets are given below.
+
+=====================================  =========  ============  ====================
+Ports                                  Direction  Budget (ns)   Partition share (ns)
+=====================================  =========  ============  ====================
+reg_req, reg_write, reg_addr,          input      0.0 to 3.5    4.08
+reg_wdata, cap_*, corr_ready
+reg_ack, reg_rdata, corr_*, stat_*     output     0.0 to 4.5    3.08
+core_clk_en                            input      0.0 to 4.2    0.35 to the gate
+canc_code                              output     0.0 to 3.8    3.78
+adc_valid, adc_data                    input      1.5 to 14.0   counted from the pin
+scan_in, scan_out                      both       40% of the    60% of the period
+                                                  period
+=====================================  =========  ============  ====================
+
+The longest strip input is cap_* from q_scheduler at the east end of the strip
+to port 0 at the west end, about 2.9 mm. About 0.6 ns of clock to output and
+1.5 ns for the buffered route leave about 1.4 ns of the top's 3.5 ns as margin.
+The partition's 4.08 ns holds the buffer tree of cap_start to the correlator
+lanes behind the north-edge registers. The strip outputs leave registers at
+the partition's north edge. The top's 4.5 ns covers the same route the other
+way, the OR that stat_busy passes in clock_control, and the capture setup.
+
+core_clk_en goes straight to the enable pin of the partition's gate, which
+stands within 20 um of the core_clk pin and is clocked about 2.8 ns before the
+partition's mean register edge. The gating check therefore ends at about
+7.8125 - 2.8 - 0.23 - 0.25 (gate setup) = 4.55 ns after the mean edge. The
+top needs the enable register's clock to output and up to 1.6 mm of route
+(section 10.2), so its budget is 4.2 ns. The remaining 0.35 ns holds the
+20 um route inside the partition and any growth of its gate-to-register
+latency over 2.8 ns.
+
+The canc_code registers stand at the partition's south edge above the top's
+pins. The top's 3.5 ns at its pins plus about 0.3 ns for its output buffer and
+the short route give 3.8 ns at the partition pin. The ADC inputs keep the
+top's window, because the forwarded clock and the data take the same short
+route from the top's pins to the partition's. Each scan pin has 40% of its
+chain's clock period at each end. Every minimum is 0.0 ns, so hold at the
+partition pins is checked against an edge at the mean arrival. The flat timing
+script checks that the two levels' shares add up, because sign-off times each
+level alone.
+
+10.6 Static IR drop
+~~~~~~~~~~~~~~~~~~~
+
+Static IR drop is 3% per rail in total, because the levels' drops add. The
+partition has 1.5% and the top 1.5%, and each level's sign-off limits hold its
+own share.
+
+
+11 Reset of each domain alone
+-----------------------------
+
+Every reset below may arrive at any time, including in mid-traffic. No port
+accepts a transfer while the logic behind it is in reset, and the other side
+recovers without outside help.
+
+11.1 core_rst_n alone
+~~~~~~~~~~~~~~~~~~~~~
+
+* Every core_clk register of both levels and every adc_clk register is reset,
+  and every enable register goes to 1.
+* canc_code goes to 0, tx_cmd_valid is low, and ADC samples are discarded.
+* core_clear_h clears the hclk side of the AHB handshake and the report
+  queue's read pointer, and the write pointer is reset, so the queue is empty.
+* AHB accesses to core-side addresses, including one already waiting, end in
+  the two-cycle ERROR response. hclk-side registers answer OKAY, with
+  STATUS[0] = 0 and RQ_LEVEL = 0, and SCRATCH keeps its value.
+* After release, STATUS[0] rises once the hclk side has seen the release, and
+  core-side accesses are accepted from then on. The inventory clear walk runs
+  first, so records from before the reset are gone.
+
+11.2 hresetn alone
+~~~~~~~~~~~~~~~~~~
+
+* Every hclk register is reset asynchronously, including SCRATCH and the
+  report queue's read pointer.
+* In core_clk, host_clear is high from the synchronized hresetn. It clears the
+  core side of the AHB handshake and the queue's write pointer, and holds the
+  sched enable at 1. A target request already raised by core_bridge is
+  withdrawn and its region is kept open. The target may still complete it, so
+  a write in flight may or may not take effect. Its late answer is discarded,
+  and no new request starts until that answer has come or 127 core cycles have
+  passed.
+* While host_clear is high, and until the core side is ready again, the queue
+  has no room, so reports are dropped and counted in RQ_DROPS. Rounds, captures and transmit commands go on, and the
+  sched and port registers keep their values.
+* An AHB transfer in the first hclk cycle after hresetn rises is accepted. An
+  hclk-side register answers OKAY after its usual wait state. A core-side
+  address answers ERROR
+  until STATUS[0] shows that the core side has seen hresetn released.
+
+11.3 adc_clk
+~~~~~~~~~~~~
+
+adc_clk has no reset pin of its own, and its logic is reset by core_rst_n. An
+ADC clock that stops during a capture leaves its FIFO empty. After 64 core
+cycles without a sample stat_adc_stall sets, and the scheduler drops the port
+from comb_mask for the rest of the capture, including the snapshot under way.
+The other ports go on, and the slot is classified from them.
+
+
+12 Verification figures
+-----------------------
+
+The top's sustained workload runs full inventory rounds, transmit included,
+with all four ports in the read zone, and prints two figures.
+
+==================================  ==================================================================================  ======
+Figure                              Definition                                                                          Goal
+==================================  ==================================================================================  ======
+FIGURE cycles_per_sample            slowest port, CYCLES_RUN over SAMPLES_RUN deltas, two decimals, over a time in
+                                    which cap_run stays high for at least 2,048 samples on every port                   4.00
+FIGURE dropped_samples              sum over the ports of DROPPED deltas over the workload                              0
+==================================  ==================================================================================  ======
+
+
+13 Test structure
+-----------------
+
+Every register is a scan flop. Chains stay within one clock domain, never end
+on a synchronizer's first stage, and are balanced within 10% inside a domain.
+In shift, scan_en opens every clock gate through its SCE pin and test_mode
+bypasses the reset synchronizers.
+
+===========  ========================  =========================================================
+Level        Scan pins                 Chains
+===========  ========================  =========================================================
+rx_port      scan_in[4:0], scan_out    4 on core_clk (chains 0 to 3), 1 on adc_clk (chain 4)
+arakan_rbb   scan_in[24:0], scan_out   20 through the partitions (bits 5p to 5p+4 to port p),
+                                       4 on core_clk and 1 on hclk of the top's own (20 to 24)
+===========  ========================  =========================================================
+
+All scan pins are declared in the RTL, with scan_out tied to 0 there, so that
+LEF and RTL agree. The chains are stitched in layout after the first global
+placement. In the first placement the partition's core_clk chains held 887 to
+888 flops and its adc_clk chain 301, and the top's own core_clk chains held
+1,130 to 1,131 flops and its hclk chain 229.
