@@ -16,7 +16,8 @@
     "top": "arakan_rbb_tb",
     "files": ["tb/model/*.sv", "tb/agents/*.sv", "tb/arakan_rbb_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=canc", "+test=backpressure", "+test=saturate"]
+    "plusargs": ["+test=workload", "+test=canc", "+test=backpressure", "+test=saturate", "+test=latency",
+                 "+test=stall", "+test=gating", "+test=core_reset", "+test=host_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/model/*.sv",

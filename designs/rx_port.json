@@ -14,7 +14,8 @@
               "tb/model/*.sv", "tb/agents/*.sv", "tb/arakan_rbb_tb.sv"],
     "inc": [],
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload", "+test=canc", "+test=backpressure", "+test=saturate"]
+    "plusargs": ["+test=workload", "+test=canc", "+test=backpressure", "+test=saturate", "+test=latency",
+                 "+test=stall", "+test=gating", "+test=core_reset", "+test=host_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/model/*.sv",

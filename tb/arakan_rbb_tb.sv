@@ -1,0 +1,1576 @@
+// ============================================================================
+// arakan_rbb_tb.sv : self-checking top-level testbench of arakan_rbb
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module arakan_rbb_tb;
+
+  import rbb_model_pkg::*;
+
+  // ---- clocks ----------------------------------------------------------------------
+
+  real   period_ns = 7.8125;
+  logic  core_clk  = 0;
+  logic  hclk      = 0;
+  logic  core_rst_n = 0;
+  logic  hresetn    = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.8125;
+    forever #(period_ns / 2.0) core_clk = !core_clk;
+  end
+
+  initial forever #10.0 hclk = !hclk;
+
+  // ---- design ----------------------------------------------------------------------
+
+  wire        adc_clk [4];
+  wire        adc_valid [4];
+  wire [23:0] adc_data [4];
+  wire [19:0] canc_code [4];
+  wire [31:0] tx_cmd_data;
+  wire        tx_cmd_valid;
+  wire        tx_cmd_ready;
+  wire        hsel;
+  wire [31:0] haddr;
+  wire [1:0]  htrans;
+  wire        hwrite;
+  wire [2:0]  hsize;
+  wire [2:0]  hburst;
+  wire [3:0]  hprot;
+  wire [31:0] hwdata;
+  wire [31:0] hrdata;
+  wire        hreadyout;
+  wire        hresp;
+  wire [24:0] scan_out;
+
+  arakan_rbb dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .adc_clk0     (adc_clk[0]),
+    .adc_valid0   (adc_valid[0]),
+    .adc_data0    (adc_data[0]),
+    .canc_code0   (canc_code[0]),
+    .adc_clk1     (adc_clk[1]),
+    .adc_valid1   (adc_valid[1]),
+    .adc_data1    (adc_data[1]),
+    .canc_code1   (canc_code[1]),
+    .adc_clk2     (adc_clk[2]),
+    .adc_valid2   (adc_valid[2]),
+    .adc_data2    (adc_data[2]),
+    .canc_code2   (canc_code[2]),
+    .adc_clk3     (adc_clk[3]),
+    .adc_valid3   (adc_valid[3]),
+    .adc_data3    (adc_data[3]),
+    .canc_code3   (canc_code[3]),
+    .tx_cmd_data  (tx_cmd_data),
+    .tx_cmd_valid (tx_cmd_valid),
+    .tx_cmd_ready (tx_cmd_ready),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hburst       (hburst),
+    .hprot        (hprot),
+    .hwdata       (hwdata),
+    .hready       (hreadyout),
+    .hrdata       (hrdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (25'h0),
+    .scan_out     (scan_out)
+  );
+
+  // ---- agents ----------------------------------------------------------------------
+
+  adc_source u_adc0 (.port_index(2'd0), .adc_clk(adc_clk[0]), .adc_valid(adc_valid[0]), .adc_data(adc_data[0]));
+  adc_source u_adc1 (.port_index(2'd1), .adc_clk(adc_clk[1]), .adc_valid(adc_valid[1]), .adc_data(adc_data[1]));
+  adc_source u_adc2 (.port_index(2'd2), .adc_clk(adc_clk[2]), .adc_valid(adc_valid[2]), .adc_data(adc_data[2]));
+  adc_source u_adc3 (.port_index(2'd3), .adc_clk(adc_clk[3]), .adc_valid(adc_valid[3]), .adc_data(adc_data[3]));
+
+  tx_encoder u_tx (
+    .core_clk     (core_clk),
+    .tx_cmd_data  (tx_cmd_data),
+    .tx_cmd_valid (tx_cmd_valid),
+    .tx_cmd_ready (tx_cmd_ready)
+  );
+
+  ahb_master u_ahb (
+    .hclk      (hclk),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  // ---- register map ------------------------------------------------------------------
+
+  localparam logic [31:0] A_ID         = 32'h000;
+  localparam logic [31:0] A_STATUS     = 32'h004;
+  localparam logic [31:0] A_RQ_DATA    = 32'h008;
+  localparam logic [31:0] A_RQ_LEVEL   = 32'h00C;
+  localparam logic [31:0] A_SCRATCH    = 32'h010;
+  localparam logic [31:0] A_CTRL       = 32'h100;
+  localparam logic [31:0] A_CAPCFG     = 32'h104;
+  localparam logic [31:0] A_CAPCFG2    = 32'h108;
+  localparam logic [31:0] A_QCFG       = 32'h10C;
+  localparam logic [31:0] A_THR_DETECT = 32'h110;
+  localparam logic [31:0] A_THR_CHAN   = 32'h114;
+  localparam logic [31:0] A_COLL_LIMIT = 32'h118;
+  localparam logic [31:0] A_INV_COUNT  = 32'h11C;
+  localparam logic [31:0] A_SLOT_STATS = 32'h120;
+  localparam logic [31:0] A_ROUNDS     = 32'h124;
+  localparam logic [31:0] A_CYCLES     = 32'h128;
+  localparam logic [31:0] A_RQ_DROPS   = 32'h12C;
+
+  localparam int P_PORT_ID     = 0;
+  localparam int P_DC_CFG      = 1;
+  localparam int P_LMS_CFG     = 2;
+  localparam int P_LOOP_GAIN   = 3;
+  localparam int P_FREQ_BASE   = 4;
+  localparam int P_FREQ_STEP   = 5;
+  localparam int P_CANC_READ   = 6;
+  localparam int P_CANC_FORCE  = 7;
+  localparam int P_SAMPLES_RUN = 8;
+  localparam int P_CYCLES_RUN  = 9;
+  localparam int P_DROPPED     = 10;
+  localparam int P_STATUS      = 11;
+  localparam int P_LAST_RESULT = 12;
+  localparam int P_RESULTS     = 13;
+
+  function automatic logic [31:0] port_address(int port, int index);
+    return 32'h200 + 32'h40 * port + 4 * index;
+  endfunction
+
+  // ---- bench state -----------------------------------------------------------------
+
+  string         test_name;
+  realtime       watchdog_ns = 2_000_000.0;
+  int            hyp_count = 32;
+  int            wlen = 16;
+  int            freq_word = 4096;
+  int            amp = 1900;
+  int            pilot_amp = 1045;
+  int            reply_window = 2;
+  int            live_ports = 4;
+  bit            verbose = 0;
+  int            mark_delay = 8;
+  bit            tags_on = 1;
+  bit            gated_mode = 0;
+  tag_population tags;
+  port_model     models [4];
+  combine_model  combiner;
+  longint        reply_end_index = -1;
+  realtime       reply_end_time = 0;
+  bit            reply_pending = 0;
+  int            reply_kind [$];
+
+  // ---- ADC source access -----------------------------------------------------------
+
+  function automatic void adc_set_gated(bit value);
+    u_adc0.gated = value;
+    u_adc1.gated = value;
+    u_adc2.gated = value;
+    u_adc3.gated = value;
+  endfunction
+
+  function automatic void adc_set_pattern(int value);
+    u_adc0.pattern = value;
+    u_adc1.pattern = value;
+    u_adc2.pattern = value;
+    u_adc3.pattern = value;
+  endfunction
+
+  function automatic void adc_set_noise(int level);
+    u_adc0.noise_level = level;
+    u_adc1.noise_level = level;
+    u_adc2.noise_level = level;
+    u_adc3.noise_level = level;
+  endfunction
+
+  function automatic void adc_mark();
+    u_adc0.mark_request = 1;
+    u_adc1.mark_request = 1;
+    u_adc2.mark_request = 1;
+    u_adc3.mark_request = 1;
+  endfunction
+
+  function automatic void adc_stop();
+    u_adc0.stop_request = 1;
+    u_adc1.stop_request = 1;
+    u_adc2.stop_request = 1;
+    u_adc3.stop_request = 1;
+  endfunction
+
+  function automatic void adc_clock(int port, bit enable);
+    case (port)
+      0:       u_adc0.clock_enable = enable;
+      1:       u_adc1.clock_enable = enable;
+      2:       u_adc2.clock_enable = enable;
+      default: u_adc3.clock_enable = enable;
+    endcase
+  endfunction
+
+  function automatic int history_size(int port);
+    case (port)
+      0:       return u_adc0.history.size();
+      1:       return u_adc1.history.size();
+      2:       return u_adc2.history.size();
+      default: return u_adc3.history.size();
+    endcase
+  endfunction
+
+  function automatic bit [23:0] history_sample(int port, int index);
+    case (port)
+      0:       return u_adc0.history[index];
+      1:       return u_adc1.history[index];
+      2:       return u_adc2.history[index];
+      default: return u_adc3.history[index];
+    endcase
+  endfunction
+
+  function automatic longint adc_index(int port);
+    case (port)
+      0:       return u_adc0.index;
+      1:       return u_adc1.index;
+      2:       return u_adc2.index;
+      default: return u_adc3.index;
+    endcase
+  endfunction
+
+  // ---- AHB helpers -------------------------------------------------------------------
+
+  task automatic ahb_read(input logic [31:0] address, output logic [31:0] data);
+    bit error;
+    u_ahb.access(0, address, 32'h0, data, error);
+    if (error) fail($sformatf("AHB read of %03h answered ERROR", address[11:0]));
+  endtask
+
+  task automatic ahb_write(input logic [31:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    u_ahb.access(1, address, data, unused, error);
+    if (error) fail($sformatf("AHB write of %03h answered ERROR", address[11:0]));
+  endtask
+
+  task automatic expect_read(input logic [31:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: read %03h expected %08h seen %08h", what, address[11:0], expected, data));
+  endtask
+
+  task automatic port_read(input int port, input int index, output logic [31:0] data);
+    ahb_read(port_address(port, index), data);
+  endtask
+
+  task automatic port_write(input int port, input int index, input logic [31:0] data);
+    ahb_write(port_address(port, index), data);
+  endtask
+
+  task automatic wait_core_ready(input int limit_cycles);
+    logic [31:0] status;
+    int          tries;
+    tries = 0;
+    forever begin
+      ahb_read(A_STATUS, status);
+      if (status[0]) break;
+      tries++;
+      if (tries > limit_cycles) begin
+        fail("STATUS[0] never showed the core side ready");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_clear_done();
+    logic [31:0] ctrl;
+    int          tries;
+    tries = 0;
+    forever begin
+      ahb_read(A_CTRL, ctrl);
+      if (!ctrl[8]) break;
+      tries++;
+      if (tries > 200) begin
+        fail("inventory clear walk never finished (CTRL[8] stuck)");
+        break;
+      end
+    end
+  endtask
+
+  // ---- reset ---------------------------------------------------------------------------
+
+  task automatic reset_both();
+    core_rst_n = 0;
+    hresetn    = 0;
+    repeat (8) @(posedge hclk);
+    #3;
+    core_rst_n = 1;
+    @(posedge hclk);
+    #1;
+    hresetn = 1;
+    wait_core_ready(100);
+    wait_clear_done();
+  endtask
+
+  task automatic read_hypotheses();
+    logic [31:0] id;
+    int          value;
+    expect_read(A_ID, 32'h4152_4B42, "ID");
+    for (int p = 0; p < 4; p++) begin
+      port_read(p, P_PORT_ID, id);
+      if (id[31:16] != 16'h5250)
+        fail($sformatf("port %0d PORT_ID %08h", p, id));
+      value = id[15:0];
+      if (p == 0) hyp_count = value;
+      else if (value != hyp_count)
+        fail($sformatf("port %0d HYPOTHESES %0d differs from port 0 (%0d)", p, value, hyp_count));
+    end
+    if (hyp_count < 4 || hyp_count > 64) begin
+      fail($sformatf("HYPOTHESES %0d outside the model's range", hyp_count));
+      hyp_count = 32;
+    end
+    note($sformatf("HYPOTHESES = %0d", hyp_count));
+    for (int p = 0; p < 4; p++) models[p] = new(hyp_count);
+    combiner = new(hyp_count);
+  endtask
+
+  // ---- configuration -------------------------------------------------------------------
+
+  int cfg_slen      = 6;
+  int cfg_rn16      = 40;
+  int cfg_epc       = 300;
+  int cfg_timeout   = 12;
+  int cfg_q         = 2;
+  int cfg_c         = 5;
+  int cfg_mcode     = 1;
+  longint cfg_thr_detect = 0;
+  longint cfg_thr_chan   = 70000;
+  int cfg_coll      = 4;
+  int cfg_dc_shift  = 10;
+  int cfg_mu_shift  = 12;
+  int cfg_gain_i    = 127;
+  int cfg_gain_q    = 0;
+  int cfg_freq_step = -1;
+
+  // Lanes step down by a quarter cycle a window from the reply's frequency.
+  // Closer lanes correlate almost as well as the matched one, and their
+  // near-ties move b(w) often enough to make clean replies look collided.
+  function automatic int lane_step();
+    return (cfg_freq_step >= 0) ? cfg_freq_step : (65536 - 16384 / wlen) & 16'hFFFF;
+  endfunction
+
+  task automatic configure();
+    ahb_write(A_CAPCFG, cfg_slen | (wlen << 8) | (cfg_rn16 << 16));
+    ahb_write(A_CAPCFG2, cfg_epc | (cfg_timeout << 16));
+    ahb_write(A_QCFG, cfg_q | (cfg_c << 8) | (cfg_mcode << 20));
+    ahb_write(A_THR_DETECT, cfg_thr_detect[31:0]);
+    ahb_write(A_THR_CHAN, cfg_thr_chan[31:0]);
+    ahb_write(A_COLL_LIMIT, cfg_coll);
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, P_FREQ_BASE, freq_word);
+      port_write(p, P_FREQ_STEP, lane_step());
+      port_write(p, P_DC_CFG, cfg_dc_shift);
+      port_write(p, P_LMS_CFG, cfg_mu_shift);
+      port_write(p, P_LOOP_GAIN, (cfg_gain_i & 8'hFF) | ((cfg_gain_q & 8'hFF) << 8));
+      models[p].freq_base = freq_word;
+      models[p].freq_step = lane_step();
+      models[p].dc_shift  = cfg_dc_shift;
+      models[p].mu_shift  = cfg_mu_shift;
+      models[p].gain_i    = cfg_gain_i;
+      models[p].gain_q    = cfg_gain_q;
+    end
+    expect_read(A_CAPCFG, cfg_slen | (wlen << 8) | (cfg_rn16 << 16), "CAPCFG read back");
+    expect_read(A_THR_DETECT, cfg_thr_detect[31:0], "THR_DETECT read back");
+  endtask
+
+  // Runs the model on an ideal reply and places THR_DETECT between the pilot
+  // window's energy and the weakest data window's.
+  function automatic void calibrate();
+    port_model    trial [4];
+    combine_model trial_combine;
+    int           sample_i;
+    int           sample_q;
+    longint       pilot_energy;
+    longint       data_energy;
+    int           windows;
+    windows = reply_window + 12;
+    air_clear();
+    air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, 128'h96C3, 16);
+    for (int p = 0; p < 4; p++) begin
+      trial[p] = new(hyp_count);
+      trial[p].freq_base = freq_word;
+      trial[p].freq_step = lane_step();
+      trial[p].start_capture(windows, wlen);
+      for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
+        air_sample(p, n, sample_i, sample_q);
+        trial[p].push(clamp12(sample_i), clamp12(sample_q));
+      end
+    end
+    air_clear();
+    trial_combine = new(hyp_count);
+    trial_combine.thr_chan   = cfg_thr_chan;
+    trial_combine.thr_detect = 64'hFFFF_FFFF;
+    pilot_energy = 0;
+    data_energy  = 64'hFFFF_FFFF;
+
+    // with a port that may drop out, every three-port mask must still detect
+    for (int drop = -1; drop < 4; drop++) begin
+      bit [3:0] mask;
+      if (drop >= 0 && live_ports == 4) break;
+      mask = 4'hF;
+      if (drop >= 0) mask[drop] = 0;
+      trial_combine.run(trial, mask, windows, 16, 0);
+      for (int w = 0; w < windows; w++) begin
+        if (w < reply_window && trial_combine.energy[w] > pilot_energy) pilot_energy = trial_combine.energy[w];
+        if (w >= reply_window && w < reply_window + 8 && trial_combine.energy[w] < data_energy)
+          data_energy = trial_combine.energy[w];
+      end
+    end
+    cfg_thr_detect = (pilot_energy + data_energy) / 2;
+    note($sformatf("calibration W=%0d f=%0d: pilot e=%0d data e=%0d THR_DETECT=%0d", wlen, freq_word,
+                   pilot_energy, data_energy, cfg_thr_detect));
+    if (data_energy < pilot_energy + pilot_energy / 4)
+      fail("calibration: data and pilot energies too close for a threshold");
+  endfunction
+
+  // Decodes an ideal EPC reply with the model and tells whether it comes out
+  // SINGLE with the right bits.
+  function automatic bit ideal_reply_decodes();
+    port_model    trial [4];
+    combine_model trial_combine;
+    int           sample_i;
+    int           sample_q;
+    int           windows;
+    bit [127:0]   record;
+    record  = 128'h3000_E200_3412_0123_4567_89AB_0055_48FD;
+    windows = reply_window + 257;
+    air_clear();
+    air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, record, 128);
+    for (int p = 0; p < 4; p++) begin
+      trial[p] = new(hyp_count);
+      trial[p].freq_base = freq_word;
+      trial[p].freq_step = lane_step();
+      trial[p].start_capture(windows, wlen);
+      for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
+        air_sample(p, n, sample_i, sample_q);
+        trial[p].push(clamp12(sample_i), clamp12(sample_q));
+      end
+    end
+    air_clear();
+    trial_combine = new(hyp_count);
+    trial_combine.thr_chan   = cfg_thr_chan;
+    trial_combine.thr_detect = cfg_thr_detect;
+    trial_combine.coll_limit = cfg_coll;
+    trial_combine.run(trial, 4'hF, windows, 128, 1);
+    return trial_combine.slot_class == CLASS_SINGLE && trial_combine.bits == record;
+  endfunction
+
+  // Chooses the first lane step with which an ideal reply decodes cleanly.
+  function automatic void pick_step();
+    int candidates [5];
+    candidates = '{(65536 - 16384 / wlen) & 16'hFFFF, 16384 / wlen, 12288, 32768 / wlen,
+                   (65536 - 32768 / wlen) & 16'hFFFF};
+    foreach (candidates[k]) begin
+      cfg_freq_step = candidates[k];
+      calibrate();
+      if (ideal_reply_decodes()) begin
+        note($sformatf("lane step %0d", cfg_freq_step));
+        return;
+      end
+    end
+    fail($sformatf("no lane step decodes an ideal reply at W=%0d, f=%0d", wlen, freq_word));
+  endfunction
+
+  task automatic start_reader(input bit [3:0] zone);
+    ahb_write(A_CTRL, 1 | (zone << 4));
+  endtask
+
+  task automatic stop_reader();
+    ahb_write(A_CTRL, 0);
+  endtask
+
+  // ---- tag model and reference marks ----------------------------------------------------
+
+  // At the end of every transmission the tags react to the command, and the
+  // ADC sources restart their sample index at the expected capture start.
+  always begin
+    int repliers [$];
+    bit epc_reply [$];
+    bit [127:0] data;
+    @(u_tx.finished);
+    reply_kind.delete();
+    reply_pending = 0;
+    if (tags_on && tags != null) begin
+      air_clear();
+      tags.command(u_tx.current, repliers, epc_reply);
+      for (int k = 0; k < repliers.size(); k++) begin
+        data = epc_reply[k] ? tags.record(repliers[k]) : {112'h0, tags.tags[repliers[k]].rn16};
+        air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, data,
+                epc_reply[k] ? 128 : 16);
+        reply_kind.push_back(epc_reply[k] ? 128 : 16);
+        if (verbose)
+          note($sformatf("tag %0d answers %08h with %s %h", repliers[k], u_tx.current, epc_reply[k] ? "EPC" : "RN16",
+                         epc_reply[k] ? data : data[15:0]));
+      end
+      if (air.size() > 0) begin
+        reply_end_index = reply_end(0);
+        reply_pending = 1;
+      end
+    end
+    repeat (mark_delay) @(posedge core_clk);
+    #1;
+    adc_mark();
+  end
+
+  always @(u_tx.transferred) begin
+    if (gated_mode) adc_stop();
+  end
+
+  // Time at which port 0 sent the last sample of the current reply.
+  always @(posedge adc_clk[0]) begin
+    if (reply_pending && adc_index(0) == reply_end_index - 1) begin
+      reply_end_time = $realtime + 5.0;
+      reply_pending  = 0;
+    end
+  end
+
+  // ---- canceller pin trace ------------------------------------------------------------
+
+  bit [19:0] canc_trace [4][$];
+  realtime   canc_change_time [4];
+
+  always @(canc_code[0]) begin canc_trace[0].push_back(canc_code[0]); canc_change_time[0] = $realtime; end
+  always @(canc_code[1]) begin canc_trace[1].push_back(canc_code[1]); canc_change_time[1] = $realtime; end
+  always @(canc_code[2]) begin canc_trace[2].push_back(canc_code[2]); canc_change_time[2] = $realtime; end
+  always @(canc_code[3]) begin canc_trace[3].push_back(canc_code[3]); canc_change_time[3] = $realtime; end
+
+  // ---- watchdog and end ------------------------------------------------------------------
+
+  task automatic finish_bench();
+    if (u_ahb.timed_out) fail("AHB access timed out");
+    $display("checks done: %0d errors", error_count);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running", test_name));
+        finish_bench();
+      end
+    end
+  end
+
+  // ---- report queue --------------------------------------------------------------------
+
+  typedef struct {
+    bit         is_new;
+    bit [3:0]   mask;
+    int         index;
+    bit [127:0] record;
+  } report_t;
+
+  report_t reports [$];
+
+  task automatic drain_reports();
+    logic [31:0] level;
+    logic [31:0] word;
+    report_t     report;
+    ahb_read(A_RQ_LEVEL, level);
+    while (level[9:0] >= 5) begin
+      ahb_read(A_RQ_DATA, word);
+      if (word[31:24] != 8'hA5 || word[18:10] != 0)
+        fail($sformatf("report header %08h malformed", word));
+      report.is_new = word[23];
+      report.mask   = word[22:19];
+      report.index  = word[9:0];
+      for (int k = 0; k < 4; k++) begin
+        ahb_read(A_RQ_DATA, word);
+        report.record = {report.record[95:0], word};
+      end
+      reports.push_back(report);
+      note($sformatf("report: new=%0d mask=%h index=%0d record=%032h", report.is_new, report.mask,
+                     report.index, report.record));
+      level = level - 5;
+    end
+  endtask
+
+  function automatic int find_tag(bit [127:0] record);
+    for (int i = 0; i < tags.tags.size(); i++)
+      if (tags.record(i) == record) return i;
+    return -1;
+  endfunction
+
+  // ---- counters ----------------------------------------------------------------------------
+
+  logic [31:0] samples_mark [4];
+  logic [31:0] cycles_mark [4];
+  logic [31:0] dropped_mark [4];
+  logic [31:0] results_mark [4];
+
+  task automatic read_counters(output logic [31:0] samples [4], output logic [31:0] cycles [4]);
+    for (int p = 0; p < 4; p++) begin
+      port_read(p, P_CYCLES_RUN, cycles[p]);
+      port_read(p, P_SAMPLES_RUN, samples[p]);
+    end
+  endtask
+
+  // ============================================================================
+  // ---- gated captures: bit-accurate model comparison -------------------------------
+  // ============================================================================
+
+  // In these runs every ADC stream stops at each transfer and starts again 40
+  // core cycles after the transmission ends, after cap_run has risen and
+  // before the stall counter can fire, so the first valid sample after the
+  // mark is the capture's sample 0.
+
+  logic [31:0] prev_samples [4];
+  logic [31:0] prev_results [4];
+  int          captures_checked = 0;
+  int          expect_bits_now = 16;
+  int          last_class = -1;
+  bit [127:0]  last_bits;
+  int          last_det_win = -1;
+  int          last_result_count [4];
+
+  task automatic check_canc_trace(input int port, input longint first, input longint count, ref bit [19:0] codes [$]);
+    int position;
+    position = 0;
+    foreach (canc_trace[port][k]) begin
+      while (position < codes.size() && codes[position] != canc_trace[port][k]) position++;
+      if (position >= codes.size()) begin
+        fail($sformatf("port %0d canc_code %05h at the pins is not a model code after samples %0d..%0d",
+                       port, canc_trace[port][k], first, first + count));
+        return;
+      end
+    end
+  endtask
+
+  // Compares one finished capture of every port with the model.
+  task automatic check_capture(input bit [3:0] mask, input bit expect_crc);
+    logic [31:0] samples;
+    logic [31:0] results;
+    logic [31:0] last;
+    logic [31:0] canc;
+    logic [31:0] dropped;
+    logic [31:0] status;
+    longint      consumed;
+    longint      sent_results;
+    int          windows;
+    int          min_windows;
+    bit [19:0]   codes [$];
+    bit [23:0]   sample;
+
+    min_windows = 1 << 20;
+    for (int p = 0; p < 4; p++) begin
+      port_read(p, P_SAMPLES_RUN, samples);
+      port_read(p, P_RESULTS, results);
+      port_read(p, P_LAST_RESULT, last);
+      port_read(p, P_CANC_READ, canc);
+      port_read(p, P_DROPPED, dropped);
+      port_read(p, P_STATUS, status);
+      consumed     = longint'(samples - prev_samples[p]);
+      sent_results = longint'(results - prev_results[p]);
+      prev_samples[p] = samples;
+      prev_results[p] = results;
+      last_result_count[p] = int'(sent_results);
+      if (status[0]) fail($sformatf("port %0d cap_run still high during transmit", p));
+      if (dropped != 0) fail($sformatf("port %0d DROPPED = %0d in a gated run", p, dropped));
+      if (consumed > history_size(p)) begin
+        fail($sformatf("port %0d consumed %0d samples but only %0d were sent after the mark",
+                       p, consumed, history_size(p)));
+        consumed = history_size(p);
+      end
+      windows = int'((sent_results + hyp_count - 1) / hyp_count);
+      if (mask[p] && sent_results / hyp_count < min_windows) min_windows = int'(sent_results / hyp_count);
+
+      // model over exactly the consumed samples
+      codes.delete();
+      codes.push_back(models[p].code());
+      models[p].start_capture(windows, wlen);
+      for (longint n = 0; n < consumed; n++) begin
+        sample = history_sample(p, int'(n));
+        models[p].push($signed(sample[23:12]), $signed(sample[11:0]));
+        codes.push_back(models[p].code());
+      end
+      check_canc_trace(p, models[p].consumed - consumed, consumed, codes);
+      canc_trace[p].delete();
+      if (canc[19:0] != models[p].code())
+        fail($sformatf("port %0d CANC_READ %05h, model %05h after %0d samples", p, canc[19:0],
+                       models[p].code(), consumed));
+      if (canc_code[p] != models[p].code())
+        fail($sformatf("port %0d canc_code pins %05h, model %05h after %0d samples", p, canc_code[p],
+                       models[p].code(), consumed));
+      if (sent_results > 0) begin
+        if (models[p].results.size() < sent_results)
+          fail($sformatf("port %0d sent %0d results, model has %0d from %0d samples", p, sent_results,
+                         models[p].results.size(), consumed));
+        else if (last != {models[p].results[sent_results - 1].acc_i[23:0],
+                          models[p].results[sent_results - 1].acc_q[23:16]})
+          fail($sformatf("port %0d LAST_RESULT %08h, model %06h_%06h (result %0d, window %0d hyp %0d)", p,
+                         last, models[p].results[sent_results - 1].acc_i[23:0],
+                         models[p].results[sent_results - 1].acc_q[23:0], sent_results - 1,
+                         models[p].results[sent_results - 1].window, models[p].results[sent_results - 1].hyp));
+      end
+      note($sformatf("port %0d capture: %0d samples, %0d results, canc %05h, last %08h", p, consumed,
+                     sent_results, canc[19:0], last));
+    end
+
+    if (min_windows == (1 << 20)) min_windows = 0;
+    combiner.thr_detect = cfg_thr_detect;
+    combiner.thr_chan   = cfg_thr_chan;
+    combiner.coll_limit = cfg_coll;
+    combiner.run(models, mask, min_windows, expect_bits_now, expect_crc);
+    last_class   = combiner.slot_class;
+    last_bits    = combiner.bits;
+    last_det_win = combiner.det_win;
+    note($sformatf("model slot: class %0d, detection window %0d, h* %0d, %0d bits %h, %0d off-h* windows",
+                   combiner.slot_class, combiner.det_win, combiner.best_hyp, combiner.bit_count,
+                   combiner.bits, combiner.off_count));
+    captures_checked++;
+  endtask
+
+  // Checks the command that followed a capture against the model's class.
+  function automatic void check_next_command(bit [31:0] command, bit after_epc);
+    int opcode;
+    opcode = command[31:28];
+    if (!after_epc && last_class == CLASS_SINGLE) begin
+      if (opcode != OP_ACK)
+        fail($sformatf("model decoded RN16 %04h (SINGLE), design sent %08h", last_bits[15:0], command));
+      else if (command[15:0] != last_bits[15:0])
+        fail($sformatf("ACK carries RN16 %04h, model decoded %04h", command[15:0], last_bits[15:0]));
+    end else begin
+      if (opcode != OP_QUERY && opcode != OP_QUERYREP && opcode != OP_QUERYADJUST)
+        fail($sformatf("after class %0d the design sent %08h, expected a slot command", last_class, command));
+    end
+  endfunction
+
+  // Polls every port during a transmission and checks that no DSP state moves.
+  task automatic poll_during_transmit(input int rounds);
+    logic [31:0] first [4][6];
+    logic [31:0] again;
+    bit [19:0]   pins [4];
+    int          index [6] = '{P_CANC_READ, P_SAMPLES_RUN, P_CYCLES_RUN, P_STATUS, P_LAST_RESULT, P_RESULTS};
+    for (int p = 0; p < 4; p++) begin
+      pins[p] = canc_code[p];
+      for (int k = 0; k < 6; k++) port_read(p, index[k], first[p][k]);
+    end
+    for (int r = 0; r < rounds; r++)
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 6; k++) begin
+          port_read(p, index[k], again);
+          if (again != first[p][k])
+            fail($sformatf("port %0d register %0d moved during transmit: %08h to %08h", p, index[k],
+                           first[p][k], again));
+        end
+    for (int p = 0; p < 4; p++)
+      if (canc_code[p] != pins[p])
+        fail($sformatf("port %0d canc_code moved during transmit: %05h to %05h", p, pins[p], canc_code[p]));
+  endtask
+
+  int next_command = 0;
+
+  // Takes the next command from the encoder's record, in order.
+  task automatic wait_transfer(input int limit_cycles, output bit [31:0] command);
+    for (int c = 0; c < limit_cycles && u_tx.commands.size() <= next_command; c++)
+      @(posedge core_clk);
+    if (u_tx.commands.size() <= next_command) begin
+      fail($sformatf("no transmit command within %0d core cycles", limit_cycles));
+      command = 0;
+    end else begin
+      command = u_tx.commands[next_command];
+      next_command++;
+    end
+  endtask
+
+  task automatic gated_setup();
+    gated_mode = 1;
+    mark_delay = 40;
+    adc_set_gated(1);
+    u_tx.hold = 1;
+    for (int p = 0; p < 4; p++) begin
+      port_read(p, P_SAMPLES_RUN, prev_samples[p]);
+      port_read(p, P_RESULTS, prev_results[p]);
+      canc_trace[p].delete();
+    end
+  endtask
+
+  // One slot of a gated run: waits for the next command, compares the capture
+  // that ended with it, then lets the transmission finish.
+  task automatic gated_step(input bit first, input bit expect_crc, input bit after_epc, output bit [31:0] command);
+    wait_transfer(400000, command);
+    repeat (40) @(posedge core_clk);
+    if (!first) begin
+      check_capture(4'hF, expect_crc);
+      check_next_command(command, after_epc);
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        port_read(p, P_SAMPLES_RUN, prev_samples[p]);
+        port_read(p, P_RESULTS, prev_results[p]);
+        canc_trace[p].delete();
+      end
+    end
+    poll_during_transmit(1);
+    expect_bits_now = (command[31:28] == OP_ACK) ? 128 : 16;
+    u_tx.hold = 0;
+    @(u_tx.finished);
+    u_tx.hold = 1;
+  endtask
+
+  // ============================================================================
+  // ---- tests -------------------------------------------------------------------------
+  // ============================================================================
+
+  // ---- sustained workload -----------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [31:0] samples_a [4];
+    logic [31:0] cycles_a [4];
+    logic [31:0] samples_b [4];
+    logic [31:0] cycles_b [4];
+    logic [31:0] value;
+    logic [31:0] status;
+    longint      delta_samples;
+    longint      delta_cycles;
+    longint      worst_num;
+    longint      worst_den;
+    longint      dropped_sum;
+    int          figure_hundredths;
+    bit          measured;
+    int          read_count;
+    int          seen [$];
+    int          rounds_after;
+    int          command_count;
+
+    watchdog_ns = 30_000_000.0;
+    tag_setup(3, 7);
+    pick_step();
+    configure();
+    for (int p = 0; p < 4; p++) port_read(p, P_DROPPED, dropped_mark[p]);
+    start_reader(4'hF);
+
+    measured = 0;
+    rounds_after = -1;
+    command_count = 0;
+    forever begin
+      // measurement window inside the first EPC capture
+      if (!measured && u_tx.commands.size() > 0 && u_tx.commands[u_tx.commands.size() - 1][31:28] == OP_ACK
+          && !u_tx.busy) begin
+        repeat (600) @(posedge core_clk);
+        read_counters(samples_a, cycles_a);
+        port_read(0, P_STATUS, status);
+        repeat (12000) @(posedge core_clk);
+        read_counters(samples_b, cycles_b);
+        port_read(0, P_STATUS, value);
+        if (!status[0] || !value[0] || u_tx.busy) begin
+          note("measurement window left the capture, trying the next EPC capture");
+        end else begin
+          worst_num = 0;
+          worst_den = 1;
+          measured = 1;
+          for (int p = 0; p < 4; p++) begin
+            delta_samples = longint'(samples_b[p] - samples_a[p]);
+            delta_cycles  = longint'(cycles_b[p] - cycles_a[p]);
+            note($sformatf("port %0d window: %0d cycles, %0d samples", p, delta_cycles, delta_samples));
+            if (delta_samples < 2048) begin
+              fail($sformatf("port %0d measured only %0d samples with cap_run high", p, delta_samples));
+              delta_samples = 1;
+            end
+            if (delta_cycles * worst_den > worst_num * delta_samples) begin
+              worst_num = delta_cycles;
+              worst_den = delta_samples;
+            end
+          end
+          figure_hundredths = int'((worst_num * 100 + worst_den / 2) / worst_den);
+          $display("FIGURE cycles_per_sample %0d.%02d", figure_hundredths / 100, figure_hundredths % 100);
+        end
+      end
+
+      drain_reports();
+      seen.delete();
+      foreach (tags.tags[i]) if (tags.tags[i].reads > 0) seen.push_back(i);
+      if (seen.size() == tags.tags.size() && rounds_after < 0) begin
+        ahb_read(A_ROUNDS, value);
+        rounds_after = value;
+      end
+      if (rounds_after >= 0) begin
+        ahb_read(A_ROUNDS, value);
+        if (value > rounds_after && measured) break;
+      end
+      if ($realtime > 25_000_000.0) begin
+        fail("workload: not every tag read within 25 ms of simulated time");
+        break;
+      end
+      repeat (2000) @(posedge core_clk);
+    end
+
+    stop_reader();
+    repeat (4000) @(posedge core_clk);
+    drain_reports();
+
+    // figures
+    if (!measured) fail("workload: no measurement window with cap_run high");
+    dropped_sum = 0;
+    for (int p = 0; p < 4; p++) begin
+      port_read(p, P_DROPPED, value);
+      dropped_sum = dropped_sum + longint'(value - dropped_mark[p]);
+    end
+    $display("FIGURE dropped_samples %0d", dropped_sum);
+
+    // tags read against tags placed
+    foreach (tags.tags[i])
+      if (tags.tags[i].reads == 0) fail($sformatf("tag %0d was never acknowledged", i));
+    seen.delete();
+    foreach (reports[k]) begin
+      int tag;
+      tag = find_tag(reports[k].record);
+      if (tag < 0) begin
+        fail($sformatf("report %0d holds a record no tag sent: %032h", k, reports[k].record));
+        continue;
+      end
+      if (reports[k].mask != 4'hF) fail($sformatf("report %0d port mask %h, expected f", k, reports[k].mask));
+      if (reports[k].is_new != !(tag inside {seen}))
+        fail($sformatf("report %0d new=%0d for tag %0d", k, reports[k].is_new, tag));
+      if (!(tag inside {seen})) seen.push_back(tag);
+    end
+    if (seen.size() != tags.tags.size())
+      fail($sformatf("report queue named %0d of %0d tags", seen.size(), tags.tags.size()));
+    expect_read(A_INV_COUNT, tags.tags.size(), "INV_COUNT after the workload");
+    expect_read(A_RQ_DROPS, 0, "RQ_DROPS after the workload");
+    ahb_read(A_SLOT_STATS, value);
+    note($sformatf("SLOT_STATS empty %0d single %0d collided %0d, %0d commands", value[7:0], value[15:8],
+                   value[23:16], u_tx.commands.size()));
+    if (value[15:8] < tags.tags.size()) fail("SLOT_STATS counts fewer single slots than tags read");
+  endtask
+
+
+  // ---- canceller and correlator, bit-accurate (R5, R9) --------------------------------------
+
+  task automatic test_canc();
+    bit [31:0]   command;
+    logic [31:0] value;
+    bit [19:0]   start_code [4] = '{20'h0F0C3, 20'h81F07, 20'h3FE01, 20'hC0040};
+
+    watchdog_ns = 3_000_000.0;
+    tags_on = 0;
+    adc_set_pattern(1);
+    wlen           = 8;
+    cfg_slen       = 5;
+    cfg_rn16       = 10;
+    cfg_timeout    = 30;
+    cfg_dc_shift   = 4;
+    cfg_mu_shift   = 6;
+    cfg_gain_i     = 90;
+    cfg_gain_q     = -37;
+    cfg_thr_detect = 64'hFFFF_FFFF;
+    configure();
+
+    // forced start codes
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, P_CANC_FORCE, 32'h8000_0000 | start_code[p]);
+      models[p].force_code(start_code[p]);
+    end
+    repeat (20) @(posedge core_clk);
+    for (int p = 0; p < 4; p++) begin
+      port_read(p, P_CANC_READ, value);
+      if (value[19:0] != start_code[p] || canc_code[p] != start_code[p])
+        fail($sformatf("port %0d CANC_FORCE %05h: CANC_READ %05h, pins %05h", p, start_code[p], value[19:0],
+                       canc_code[p]));
+      port_read(p, P_CANC_FORCE, value);
+      if (value[31]) fail($sformatf("port %0d CANC_FORCE bit 31 did not clear", p));
+    end
+
+    gated_setup();
+    start_reader(4'hF);
+    gated_step(1, 0, 0, command);
+    for (int k = 0; k < 3; k++) gated_step(0, 0, 0, command);
+    stop_reader();
+    if (captures_checked != 3) fail($sformatf("%0d captures compared, expected 3", captures_checked));
+  endtask
+
+  // ---- back-pressure at the shortest window (R10) --------------------------------------------
+
+  task automatic test_backpressure();
+    bit [31:0]   command;
+    logic [31:0] value;
+    int          needed;
+
+    watchdog_ns = 6_000_000.0;
+    wlen      = (hyp_count + 7) / 8;
+    if (wlen < 4) wlen = 4;
+    freq_word = 65536 / wlen;
+    amp       = 2000;
+    pilot_amp = 1400;
+    cfg_slen  = 5;
+    cfg_rn16  = 48;
+    cfg_q     = 0;
+    cfg_mcode = 1;
+    tags = new(11);
+    tags.add(96'hE200_3412_0123_4567_89AB_0055);
+    pick_step();
+    configure();
+    gated_setup();
+    start_reader(4'hF);
+
+    // QUERY, then the RN16 capture
+    gated_step(1, 0, 0, command);
+    if (command[31:28] != OP_QUERY) fail($sformatf("first command %08h is not QUERY", command));
+    gated_step(0, 0, 0, command);
+    if (last_class != CLASS_SINGLE) fail("model does not decode the RN16 reply; stimulus unusable");
+    if (last_bits[15:0] != tags.tags[0].rn16)
+      fail($sformatf("model decoded RN16 %04h, tag sent %04h", last_bits[15:0], tags.tags[0].rn16));
+    needed = hyp_count * (last_det_win + 32);
+    for (int p = 0; p < 4; p++)
+      if (last_result_count[p] < needed)
+        fail($sformatf("port %0d sent %0d results, the decision needs %0d", p, last_result_count[p], needed));
+
+    // EPC capture
+    gated_step(0, 1, 1, command);
+    if (last_class != CLASS_SINGLE) fail("model does not decode the EPC reply");
+    if (last_bits != tags.record(0))
+      fail($sformatf("model decoded %032h, tag sent %032h", last_bits, tags.record(0)));
+    needed = hyp_count * (last_det_win + 256);
+    for (int p = 0; p < 4; p++)
+      if (last_result_count[p] < needed)
+        fail($sformatf("port %0d sent %0d results, the decision needs %0d", p, last_result_count[p], needed));
+    stop_reader();
+    u_tx.hold = 0;
+    repeat (3000) @(posedge core_clk);
+    drain_reports();
+    if (reports.size() != 1) fail($sformatf("%0d reports after one tag read", reports.size()));
+    else if (reports[0].record != tags.record(0) || !reports[0].is_new || reports[0].mask != 4'hF || reports[0].index != 0)
+      fail($sformatf("report new=%0d mask=%h index=%0d record %032h", reports[0].is_new, reports[0].mask,
+                     reports[0].index, reports[0].record));
+    expect_read(A_INV_COUNT, 1, "INV_COUNT after one read");
+  endtask
+
+  // ---- full-scale correlation over the longest window (R12) -----------------------------------
+
+  task automatic test_saturate();
+    bit [31:0] command;
+    longint    largest;
+
+    watchdog_ns = 3_000_000.0;
+    tags_on = 0;
+    wlen           = 127;
+    freq_word      = 258;
+    cfg_freq_step  = 0;
+    cfg_slen       = 9;
+    cfg_rn16       = 3;
+    cfg_timeout    = 20;
+    cfg_dc_shift   = 15;
+    cfg_thr_detect = 64'hFFFF_FFFF;
+    for (int p = 0; p < 4; p++) begin
+      port_gain[p]  = 16;
+      port_angle[p] = (p == 3) ? 3 : 2;
+      port_dc_i[p]  = 0;
+      port_dc_q[p]  = 0;
+    end
+    configure();
+
+    // the tone lines up with lane H-1, whose result is the last one sent
+    air_clear();
+    air_add_tone(16, wlen, freq_word, 2047, ((hyp_count - 1) & 3) << 14);
+    gated_setup();
+    start_reader(4'hF);
+    gated_step(1, 0, 0, command);
+    gated_step(0, 0, 0, command);
+    largest = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (models[p].results.size() == 0) continue;
+      if (magnitude(models[p].results[models[p].results.size() - 1].acc_i) > largest)
+        largest = magnitude(models[p].results[models[p].results.size() - 1].acc_i);
+    end
+    note($sformatf("largest last-result magnitude %0d", largest));
+    if (largest < 4_000_000) fail("full-scale stimulus did not reach the top of the 24-bit range");
+    stop_reader();
+  endtask
+
+
+  // ---- common continuous-traffic setup ------------------------------------------------------
+
+  task automatic tag_setup(input int count, input int seed);
+    bit [95:0] epc [4] = '{96'h3008_33B2_DDD9_0140_0000_0001, 96'hE280_1160_6000_0204_A1B2_C3D4,
+                           96'h0123_4567_89AB_CDEF_0F1E_2D3C, 96'hAD00_1234_5678_9ABC_DEF0_7731};
+    tags = new(seed);
+    for (int i = 0; i < count; i++) tags.add(epc[i]);
+  endtask
+
+  task automatic wait_command(input int opcode, input int limit_cycles, output bit [31:0] command);
+    command = 0;
+    for (int k = 0; k < 64; k++) begin
+      wait_transfer(limit_cycles, command);
+      if (command == 0 || command[31:28] == opcode) break;
+    end
+    if (command[31:28] != opcode) fail($sformatf("no command with opcode %0d arrived", opcode));
+  endtask
+
+  task automatic wait_reports(input int words, input int limit_us);
+    logic [31:0] level;
+    for (int k = 0; k < limit_us / 20; k++) begin
+      ahb_read(A_RQ_LEVEL, level);
+      if (level[9:0] >= words) return;
+      #20000.0;
+    end
+    fail($sformatf("report queue did not reach %0d words", words));
+  endtask
+
+  function automatic void check_reports(int first, bit [3:0] mask);
+    for (int k = first; k < reports.size(); k++) begin
+      if (find_tag(reports[k].record) < 0)
+        fail($sformatf("report %0d holds a record no tag sent: %032h", k, reports[k].record));
+      if (reports[k].mask != mask)
+        fail($sformatf("report %0d port mask %h, expected %h", k, reports[k].mask, mask));
+    end
+  endfunction
+
+  // ---- reply end to next command at 320 kHz (R11) -------------------------------------------
+
+  task automatic test_latency();
+    bit [31:0] command;
+    realtime   gap;
+    int        cycles;
+    int        count;
+
+    watchdog_ns = 3_000_000.0;
+    wlen      = 25;
+    freq_word = 5243;
+    cfg_mcode = 2;
+    cfg_q     = 0;
+    cfg_slen  = 6;
+    tag_setup(1, 5);
+    pick_step();
+    configure();
+    start_reader(4'hF);
+    wait_command(OP_ACK, 200000, command);
+    gap    = u_tx.valid_rise_time - reply_end_time;
+    cycles = int'(gap / period_ns);
+    note($sformatf("T2 at BLF 320 kHz: reply end %0.1f ns, ACK valid %0.1f ns, %0d core cycles (limit 8000)",
+                   reply_end_time, u_tx.valid_rise_time, cycles));
+    if (reply_end_time <= 0 || gap <= 0) fail("reply end not seen before the ACK");
+    else if (cycles > 8000) fail($sformatf("T2 of %0d core cycles exceeds 20 Tpri (8000)", cycles));
+    if (command[15:0] != tags.tags[0].rn16)
+      fail($sformatf("ACK RN16 %04h, tag sent %04h", command[15:0], tags.tags[0].rn16));
+
+    // stopping the reader aborts the EPC capture and starts nothing new
+    repeat (3000) @(posedge core_clk);
+    stop_reader();
+    count = u_tx.commands.size();
+    repeat (20000) @(posedge core_clk);
+    if (u_tx.commands.size() != count) fail("a command was sent after the reader stopped");
+    if (tx_cmd_valid) fail("tx_cmd_valid high after the reader stopped");
+  endtask
+
+  // ---- stopped ADC clock (R8) -----------------------------------------------------------------
+
+  task automatic test_stall();
+    bit [31:0]   command;
+    logic [31:0] status;
+    logic [31:0] consumed_before;
+    logic [31:0] consumed_after;
+
+    watchdog_ns = 4_000_000.0;
+    wlen       = 16;
+    freq_word  = 4096;
+    cfg_q      = 0;
+    live_ports = 3;
+    pilot_amp  = 800;
+    tag_setup(1, 9);
+    pick_step();
+    configure();
+    start_reader(4'hF);
+    wait_command(OP_QUERY, 20000, command);
+    @(u_tx.finished);
+
+    // port 2 loses its clock in the middle of the RN16 reply
+    while (adc_index(0) < 8 * wlen * (reply_window + 8)) @(posedge core_clk);
+    adc_clock(2, 0);
+    wait_transfer(200000, command);
+    if (command[31:28] != OP_ACK || command[15:0] != tags.tags[0].rn16)
+      fail($sformatf("with port 2 stalled the design sent %08h, expected ACK %04h", command, tags.tags[0].rn16));
+    @(u_tx.finished);
+    repeat (2000) @(posedge core_clk);
+    port_read(2, P_STATUS, status);
+    if (!status[0] || !status[3])
+      fail($sformatf("port 2 STATUS %08h during the EPC capture, expected cap_run and stat_adc_stall", status));
+    port_read(0, P_STATUS, status);
+    if (status[3]) fail("port 0 shows stat_adc_stall");
+
+    // the EPC is decoded from the three live ports
+    wait_transfer(400000, command);
+    repeat (3000) @(posedge core_clk);
+    drain_reports();
+    if (reports.size() != 1) fail($sformatf("%0d reports with port 2 stalled, expected 1", reports.size()));
+    else begin
+      check_reports(0, 4'b1011);
+      if (!reports[0].is_new) fail("first report not marked new");
+    end
+
+    // clock back: the port delivers again in the next capture
+    adc_clock(2, 1);
+    port_read(2, P_SAMPLES_RUN, consumed_before);
+    wait_transfer(400000, command);
+    @(u_tx.finished);
+    repeat (1500) @(posedge core_clk);
+    port_read(2, P_STATUS, status);
+    port_read(2, P_SAMPLES_RUN, consumed_after);
+    if (status[3]) fail("port 2 still stalled after its clock returned");
+    if (consumed_after == consumed_before) fail("port 2 consumed no sample after its clock returned");
+    for (int p = 0; p < 4; p++) begin
+      port_read(p, P_DROPPED, consumed_after);
+      if (consumed_after != 0) fail($sformatf("port %0d DROPPED %0d", p, consumed_after));
+    end
+    stop_reader();
+  endtask
+
+  // ---- region gating with work in flight (R4) ---------------------------------------------------
+
+  task automatic test_gating();
+    bit [31:0]   command;
+    logic [31:0] value;
+    logic [31:0] stats;
+    logic [31:0] results [2];
+    int          slots;
+    int          count;
+    logic [31:0] samples [2];
+
+    watchdog_ns = 4_000_000.0;
+    wlen        = 16;
+    freq_word   = 4096;
+    cfg_slen    = 9;
+    cfg_timeout = 12;
+    tag_setup(0, 3);
+    pick_step();
+    configure();
+    ahb_write(A_SLOT_STATS, 0);
+    start_reader(4'b0011);
+
+    // A: ports 2 and 3 stay closed; their registers answer at any time
+    for (int k = 0; k < 6; k++) begin
+      repeat (1500 + 2300 * k) @(posedge core_clk);
+      for (int p = 2; p < 4; p++) begin
+        expect_read(port_address(p, P_PORT_ID), 32'h5250_0000 + hyp_count, "closed port PORT_ID");
+        port_write(p, P_LOOP_GAIN, 32'h0000_3A00 + k);
+        expect_read(port_address(p, P_LOOP_GAIN), 32'h0000_3A00 + k, "closed port LOOP_GAIN");
+        expect_read(port_address(p, P_SAMPLES_RUN), 0, "closed port SAMPLES_RUN");
+        expect_read(port_address(p, P_RESULTS), 0, "closed port RESULTS");
+      end
+    end
+
+    // C: every capture ends with a class although its last pass runs after the fill
+    wait_command(OP_QUERYREP, 200000, command);
+    count = next_command;
+    for (int k = 0; k < 3; k++) wait_transfer(200000, command);
+    ahb_read(A_SLOT_STATS, stats);
+    slots = 0;
+    for (int c = 0; c < u_tx.commands.size() - 1; c++)
+      if (u_tx.commands[c][31:28] inside {OP_QUERY, OP_QUERYREP, OP_QUERYADJUST}) slots++;
+    if (stats[7:0] < slots || stats[15:8] != 0 || stats[23:16] != 0)
+      fail($sformatf("SLOT_STATS %06h after %0d finished empty slots", stats[23:0], slots));
+    for (int p = 0; p < 2; p++) begin
+      port_read(p, P_RESULTS, results[p]);
+      if (results[p] == 0 || results[p] % hyp_count != 0)
+        fail($sformatf("port %0d RESULTS %0d not whole windows", p, results[p]));
+    end
+    if (results[0] != results[1]) fail($sformatf("RESULTS differ: %0d and %0d", results[0], results[1]));
+
+    // B: a command waits in the skid while the reader stops
+    @(u_tx.finished);
+    u_tx.block = 1;
+    for (int c = 0; c < 200000 && !tx_cmd_valid; c++) @(posedge core_clk);
+    if (!tx_cmd_valid) fail("no command offered while the encoder was blocked");
+    stop_reader();
+    repeat (3000) @(posedge core_clk);
+    if (!tx_cmd_valid) fail("the held command was withdrawn when the reader stopped");
+    count = u_tx.commands.size();
+    for (int p = 0; p < 2; p++) port_read(p, P_SAMPLES_RUN, samples[p]);
+    u_tx.block = 0;
+    repeat (100) @(posedge core_clk);
+    if (u_tx.commands.size() != count + 1)
+      fail($sformatf("%0d transfers of the held command, expected 1", u_tx.commands.size() - count));
+    repeat (20000) @(posedge core_clk);
+    if (u_tx.commands.size() != count + 1) fail("a command was sent after the reader stopped");
+    if (tx_cmd_valid) fail("tx_cmd_valid high after the held command left");
+    for (int p = 0; p < 2; p++) begin
+      port_read(p, P_SAMPLES_RUN, value);
+      if (value != samples[p]) fail($sformatf("port %0d ran a capture after the reader stopped", p));
+    end
+    expect_read(port_address(3, P_PORT_ID), 32'h5250_0000 + hyp_count, "PORT_ID with every region idle");
+  endtask
+
+  // ---- core_rst_n alone in mid-traffic (R6) ---------------------------------------------------
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          error;
+    bit [31:0]   command;
+
+    watchdog_ns = 8_000_000.0;
+    wlen      = 16;
+    freq_word = 4096;
+    cfg_q     = 1;
+    tag_setup(2, 21);
+    pick_step();
+    configure();
+    ahb_write(A_SCRATCH, 32'hC0FF_EE11);
+    start_reader(4'hF);
+    wait_reports(5, 4000);
+
+    // a core-side read waits on the handshake when the reset arrives
+    fork
+      u_ahb.access(0, port_address(0, P_PORT_ID), 0, data, error);
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        @(posedge hclk);
+        #7.3;
+        core_rst_n = 0;
+      end
+    join
+    if (!error) fail($sformatf("core-side read cut by core_rst_n ended OKAY with %08h", data));
+
+    // while the core is in reset
+    for (int k = 0; k < 200; k++) begin
+      @(posedge core_clk);
+      if (tx_cmd_valid) fail("tx_cmd_valid high during core_rst_n");
+    end
+    for (int p = 0; p < 4; p++)
+      if (canc_code[p] != 0) fail($sformatf("canc_code%0d %05h during core_rst_n", p, canc_code[p]));
+    expect_read(A_ID, 32'h4152_4B42, "ID during core reset");
+    ahb_read(A_STATUS, value);
+    if (value[0] || value[1]) fail($sformatf("STATUS %08h during core reset", value));
+    expect_read(A_RQ_LEVEL, 0, "RQ_LEVEL during core reset");
+    expect_read(A_RQ_DATA, 0, "RQ_DATA during core reset");
+    expect_read(A_SCRATCH, 32'hC0FF_EE11, "SCRATCH kept through core reset");
+    u_ahb.access(0, A_CTRL, 0, data, error);
+    if (!error) fail("core-side read during core_rst_n ended OKAY");
+    u_ahb.access(1, port_address(1, P_LOOP_GAIN), 32'h55, data, error);
+    if (!error) fail("core-side write during core_rst_n ended OKAY");
+
+    // release, with a core-side read in the first hclk cycle after it
+    @(posedge hclk);
+    #1;
+    core_rst_n = 1;
+    u_ahb.drive_address(0, port_address(0, P_PORT_ID), 3'b010);
+    u_ahb.finish(0, 0, data, error);
+    if (!error && data != 32'h5250_0000 + hyp_count)
+      fail($sformatf("first read after core reset returned %08h", data));
+    expect_read(A_SCRATCH, 32'hC0FF_EE11, "SCRATCH right after core reset");
+    wait_core_ready(200);
+    wait_clear_done();
+
+    // state after the reset
+    expect_read(A_INV_COUNT, 0, "INV_COUNT after core reset");
+    expect_read(A_RQ_LEVEL, 0, "RQ_LEVEL after core reset");
+    ahb_read(A_CTRL, value);
+    if (value[0]) fail("CTRL.run survived core reset");
+    expect_read(A_CAPCFG, 32'h0028_0806, "CAPCFG reset value");
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_SAMPLES_RUN), 0, "SAMPLES_RUN after core reset");
+      expect_read(port_address(p, P_LOOP_GAIN), 32'h7F, "LOOP_GAIN reset value");
+    end
+
+    // the reader works again from a clean inventory
+    for (int p = 0; p < 4; p++) models[p] = new(hyp_count);
+    foreach (tags.tags[i]) begin
+      tags.tags[i].done = 0;
+      tags.tags[i].acknowledged = 0;
+      tags.tags[i].replying = 0;
+    end
+    reports.delete();
+    configure();
+    start_reader(4'hF);
+    wait_reports(5, 4000);
+    drain_reports();
+    stop_reader();
+    if (reports.size() == 0) fail("no report after core reset");
+    else begin
+      check_reports(0, 4'hF);
+      if (!reports[0].is_new || reports[0].index != 0)
+        fail($sformatf("first report after core reset: new=%0d index=%0d", reports[0].is_new, reports[0].index));
+    end
+  endtask
+
+  // ---- hresetn alone in mid-traffic (R6, R7) ----------------------------------------------------
+
+  task automatic test_host_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          error;
+    int          count;
+    int          tries;
+
+    watchdog_ns = 8_000_000.0;
+    wlen      = 16;
+    freq_word = 4096;
+    cfg_q     = 1;
+    tag_setup(2, 33);
+    pick_step();
+    configure();
+    ahb_write(A_SCRATCH, 32'h5A5A_1234);
+    ahb_write(A_CAPCFG2, cfg_epc | (cfg_timeout << 16));
+    start_reader(4'hF);
+    wait_reports(5, 4000);
+
+    // abandon a core-side read of CAPCFG2 in its data phase
+    @(posedge hclk);
+    #1;
+    u_ahb.drive_address(0, A_CAPCFG2, 3'b010);
+    @(posedge hclk);
+    #1;
+    u_ahb.release_bus();
+    @(posedge hclk);
+    @(posedge hclk);
+    #3.7;
+    hresetn = 0;
+    count = u_tx.commands.size();
+    #60000.0;
+    if (u_tx.commands.size() == count) fail("no transmit command while hresetn was low");
+
+    // release, with a write in the first hclk cycle after it
+    @(posedge hclk);
+    #1;
+    hresetn = 1;
+    u_ahb.drive_address(1, A_SCRATCH, 3'b010);
+    u_ahb.finish(1, 32'h1357_9BDF, data, error);
+    if (error) fail("write in the first cycle after hresetn answered ERROR");
+    expect_read(A_SCRATCH, 32'h1357_9BDF, "SCRATCH written in the first cycle after hresetn");
+
+    // the next core read returns its own data, after ERROR while not ready
+    tries = 0;
+    forever begin
+      u_ahb.access(0, A_CAPCFG, 0, data, error);
+      if (!error) break;
+      tries++;
+      if (tries > 200) begin
+        fail("core-side reads still ERROR long after hresetn");
+        break;
+      end
+    end
+    if (!error && data != (cfg_slen | (wlen << 8) | (cfg_rn16 << 16)))
+      fail($sformatf("CAPCFG read after hresetn returned %08h (abandoned CAPCFG2 is %08h)", data,
+                     cfg_epc | (cfg_timeout << 16)));
+    ahb_read(A_RQ_LEVEL, value);
+    if (value[9:0] % 5 != 0) fail($sformatf("RQ_LEVEL %0d after hresetn is not whole reports", value[9:0]));
+
+    // a read in the first cycle after a second hresetn pulse
+    #1000.0;
+    @(posedge hclk);
+    #2.1;
+    hresetn = 0;
+    #1000.0;
+    @(posedge hclk);
+    #1;
+    hresetn = 1;
+    u_ahb.drive_address(0, A_ID, 3'b010);
+    u_ahb.finish(0, 0, data, error);
+    if (error || data != 32'h4152_4B42)
+      fail($sformatf("ID read in the first cycle after hresetn: error %0d data %08h", error, data));
+    expect_read(A_SCRATCH, 0, "SCRATCH after hresetn");
+    wait_core_ready(200);
+
+    // traffic goes on: the second tag's report arrives whole
+    reports.delete();
+    wait_reports(5, 3000);
+    drain_reports();
+    stop_reader();
+    check_reports(0, 4'hF);
+    if (reports.size() == 0) fail("no report after hresetn");
+    else if (!reports[0].is_new) fail("report after hresetn not marked new");
+    expect_read(A_INV_COUNT, 2, "INV_COUNT after both tags");
+  endtask
+
+  // ---- model self-test on an ideal reply -----------------------------------------------------
+
+  task automatic test_model_selftest();
+    port_model    trial [4];
+    combine_model trial_combine;
+    int           sample_i;
+    int           sample_q;
+    int           windows;
+    bit [127:0]   record;
+    int           delta;
+    int           delta_cycles;
+    bit [3:0]     delta_mask;
+    tags = new(7);
+    tags.add(96'h3008_33B2_DDD9_0140_0000_0001);
+    record = tags.record(0);
+    if (!$value$plusargs("delta=%d", delta)) delta = 0;
+    if (!$value$plusargs("step=%d", cfg_freq_step)) cfg_freq_step = -1;
+    if (!$value$plusargs("wlen=%d", wlen)) wlen = 16;
+    if (!$value$plusargs("cycles=%d", delta_cycles)) delta_cycles = 1;
+    freq_word = delta_cycles * 65536 / wlen;
+    if (!$value$plusargs("live=%d", live_ports)) live_ports = 4;
+    calibrate();
+    windows = reply_window + 257;
+    air_clear();
+    air_add(longint'(8 * wlen * (reply_window - 1) + delta), wlen, freq_word, amp, pilot_amp, record, 128);
+    for (int p = 0; p < 4; p++) begin
+      trial[p] = new(hyp_count);
+      trial[p].freq_base = freq_word;
+      trial[p].freq_step = lane_step();
+      trial[p].start_capture(windows, wlen);
+      for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
+        air_sample(p, n, sample_i, sample_q);
+        trial[p].push(clamp12(sample_i), clamp12(sample_q));
+      end
+    end
+    air_clear();
+    trial_combine = new(hyp_count);
+    trial_combine.thr_chan   = cfg_thr_chan;
+    trial_combine.thr_detect = cfg_thr_detect;
+    if (!$value$plusargs("mask=%h", delta_mask)) delta_mask = 4'hF;
+    if (!$value$plusargs("live=%d", live_ports)) live_ports = 4;
+    trial_combine.run(trial, delta_mask, windows, 128, 1);
+    note($sformatf("selftest: class %0d det %0d h* %0d bits %032h off %0d crc residue %04h",
+                   trial_combine.slot_class, trial_combine.det_win, trial_combine.best_hyp,
+                   trial_combine.bits, trial_combine.off_count, crc16_bits(trial_combine.bits, 128)));
+    note($sformatf("selftest: record   %032h", record));
+    for (int w = 0; w < 12; w++)
+      note($sformatf("window %0d best %0d e %0d", w, trial_combine.window_best[w], trial_combine.energy[w]));
+  endtask
+
+  // ---- main ------------------------------------------------------------------------------
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
+    reset_both();
+    read_hypotheses();
+    case (test_name)
+      "workload": test_workload();
+      "model_selftest": test_model_selftest();
+      "canc":           test_canc();
+      "backpressure":   test_backpressure();
+      "saturate":       test_saturate();
+      "latency":        test_latency();
+      "stall":          test_stall();
+      "gating":         test_gating();
+      "core_reset":     test_core_reset();
+      "host_reset":     test_host_reset();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule

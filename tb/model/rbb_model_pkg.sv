@@ -1,0 +1,605 @@
+// ============================================================================
+// rbb_model_pkg.sv : reference model of the port and combining paths
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package rbb_model_pkg;
+
+  // ---- bench log ------------------------------------------------------------
+
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count = error_count + 1;
+    $display("BENCH ERROR %t: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %t: %s", $realtime, message);
+  endfunction
+
+  // ---- arithmetic -----------------------------------------------------------
+
+  function automatic longint sat(longint value, int bits);
+    longint high;
+    longint low;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    low  = -(longint'(1) <<< (bits - 1));
+    if (value > high) return high;
+    if (value < low) return low;
+    return value;
+  endfunction
+
+  function automatic longint wrap(longint value, int bits);
+    longint field;
+    field = value & ((longint'(1) <<< bits) - 1);
+    if (field >= (longint'(1) <<< (bits - 1))) field = field - (longint'(1) <<< bits);
+    return field;
+  endfunction
+
+  function automatic longint magnitude(longint value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic int fir_coefficient(int tap);
+    case (tap)
+      0, 23:   return -73;
+      1, 22:   return -83;
+      2, 21:   return -92;
+      3, 20:   return -56;
+      4, 19:   return 92;
+      5, 18:   return 410;
+      6, 17:   return 928;
+      7, 16:   return 1625;
+      8, 15:   return 2425;
+      9, 14:   return 3205;
+      10, 13:  return 3828;
+      default: return 4175;
+    endcase
+  endfunction
+
+  // ---- CRC-16 (Gen2) --------------------------------------------------------
+
+  function automatic bit [15:0] crc16_bits(bit [127:0] data, int count);
+    bit [15:0] crc;
+    bit        feedback;
+    crc = 16'hFFFF;
+    for (int i = count - 1; i >= 0; i--) begin
+      feedback = crc[15] ^ data[i];
+      crc = {crc[14:0], 1'b0};
+      if (feedback) crc = crc ^ 16'h1021;
+    end
+    return crc;
+  endfunction
+
+  // ---- port pipeline --------------------------------------------------------
+
+  typedef struct {
+    int     window;
+    int     hyp;
+    longint acc_i;
+    longint acc_q;
+  } corr_result_t;
+
+  class port_model;
+    int     hypotheses;
+    int     dc_shift;
+    int     mu_shift;
+    int     gain_i;
+    int     gain_q;
+    int     freq_base;
+    int     freq_step;
+    longint dc_i;
+    longint dc_q;
+    longint est_i;
+    longint est_q;
+    longint hist_i [24];
+    longint hist_q [24];
+    longint acc_i [64];
+    longint acc_q [64];
+    int     inputs;
+    int     filled;
+    int     windows;
+    int     wlen;
+    bit     capturing;
+    longint consumed;
+    corr_result_t results [$];
+
+    function new(int hyp_count);
+      hypotheses = hyp_count;
+      reset();
+    endfunction
+
+    function void reset();
+      dc_shift  = 10;
+      mu_shift  = 12;
+      gain_i    = 127;
+      gain_q    = 0;
+      freq_base = 16'h0A3D;
+      freq_step = 16'h0042;
+      dc_i      = 0;
+      dc_q      = 0;
+      est_i     = 0;
+      est_q     = 0;
+      capturing = 0;
+      consumed  = 0;
+      results.delete();
+    endfunction
+
+    function void force_code(bit [19:0] code);
+      est_i = longint'($signed(code[19:10])) <<< 18;
+      est_q = longint'($signed(code[9:0])) <<< 18;
+    endfunction
+
+    function bit [19:0] code();
+      bit [27:0] wi;
+      bit [27:0] wq;
+      wi = est_i[27:0];
+      wq = est_q[27:0];
+      return {wi[27:18], wq[27:18]};
+    endfunction
+
+    function void start_capture(int window_count, int window_length);
+      capturing = 1;
+      inputs    = 0;
+      filled    = 0;
+      windows   = window_count;
+      wlen      = window_length;
+      for (int k = 0; k < 24; k++) begin
+        hist_i[k] = 0;
+        hist_q[k] = 0;
+      end
+      for (int h = 0; h < 64; h++) begin
+        acc_i[h] = 0;
+        acc_q[h] = 0;
+      end
+      results.delete();
+    endfunction
+
+    function void correlate(longint d_i, longint d_q);
+      longint n;
+      int     freq;
+      int     phase;
+      for (int h = 0; h < hypotheses; h++) begin
+        n     = filled;
+        freq  = (freq_base + (h >> 2) * freq_step) & 16'hFFFF;
+        phase = int'((longint'((h & 3) << 14) + n * freq) & 16'hFFFF);
+        if (phase[15]) begin
+          acc_i[h] = acc_i[h] - d_i;
+          acc_q[h] = acc_q[h] - d_q;
+        end else begin
+          acc_i[h] = acc_i[h] + d_i;
+          acc_q[h] = acc_q[h] + d_q;
+        end
+      end
+      filled = filled + 1;
+      if (filled % wlen == 0) begin
+        for (int h = 0; h < hypotheses; h++) begin
+          corr_result_t result;
+          result.window = (filled / wlen) - 1;
+          result.hyp    = h;
+          result.acc_i  = sat(acc_i[h], 24);
+          result.acc_q  = sat(acc_q[h], 24);
+          results.push_back(result);
+          acc_i[h] = 0;
+          acc_q[h] = 0;
+        end
+      end
+    endfunction
+
+    function void push(int sample_i, int sample_q);
+      longint x_i;
+      longint x_q;
+      longint y_i;
+      longint y_q;
+      longint p_i;
+      longint p_q;
+      longint sum_i;
+      longint sum_q;
+
+      // dc removal
+      x_i  = longint'(sample_i) * 16;
+      x_q  = longint'(sample_q) * 16;
+      y_i  = sat(x_i - (dc_i >>> 8), 16);
+      y_q  = sat(x_q - (dc_q >>> 8), 16);
+      dc_i = wrap(dc_i + (wrap(x_i * 256 - dc_i, 26) >>> dc_shift), 24);
+      dc_q = wrap(dc_q + (wrap(x_q * 256 - dc_q, 26) >>> dc_shift), 24);
+
+      // canceller
+      p_i   = wrap(y_i * gain_i + y_q * gain_q, 25);
+      p_q   = wrap(y_q * gain_i - y_i * gain_q, 25);
+      est_i = sat(est_i - (p_i >>> mu_shift), 28);
+      est_q = sat(est_q - (p_q >>> mu_shift), 28);
+      consumed = consumed + 1;
+
+      // decimator and correlator
+      if (!capturing) return;
+      for (int k = 23; k > 0; k--) begin
+        hist_i[k] = hist_i[k - 1];
+        hist_q[k] = hist_q[k - 1];
+      end
+      hist_i[0] = y_i;
+      hist_q[0] = y_q;
+      inputs = inputs + 1;
+      if (inputs % 8 != 0) return;
+      if (filled >= windows * wlen) return;
+      sum_i = 0;
+      sum_q = 0;
+      for (int k = 0; k < 24; k++) begin
+        sum_i = sum_i + fir_coefficient(k) * hist_i[k];
+        sum_q = sum_q + fir_coefficient(k) * hist_q[k];
+      end
+      correlate(sat(sum_i >>> 15, 16), sat(sum_q >>> 15, 16));
+    endfunction
+
+    function bit [31:0] last_result();
+      corr_result_t result;
+      bit [23:0] field_i;
+      bit [23:0] field_q;
+      if (results.size() == 0) return 0;
+      result  = results[results.size() - 1];
+      field_i = result.acc_i[23:0];
+      field_q = result.acc_q[23:0];
+      return {field_i, field_q[23:16]};
+    endfunction
+  endclass
+
+  // ---- combining and slot decision -----------------------------------------
+
+  localparam int CLASS_EMPTY    = 0;
+  localparam int CLASS_SINGLE   = 1;
+  localparam int CLASS_COLLIDED = 2;
+
+  class combine_model;
+    int         hypotheses;
+    longint     thr_detect;
+    longint     thr_chan;
+    int         coll_limit;
+    bit         detected;
+    int         det_win;
+    int         best_hyp;
+    bit         axis_q;
+    int         slot_class;
+    bit [127:0] bits;
+    int         bit_count;
+    int         off_count;
+    longint     energy [$];
+    int         window_best [$];
+
+    function new(int hyp_count);
+      hypotheses = hyp_count;
+      coll_limit = 4;
+    endfunction
+
+    function void run(port_model ports [4], bit [3:0] mask, int windows, int expect_bits, bit expect_crc);
+      bit     est_set [4][64];
+      longint est_i [4][64];
+      longint est_q [4][64];
+      longint z_i [64];
+      longint z_q [64];
+      longint e [64];
+      longint r_i;
+      longint r_q;
+      longint axis_value;
+      bit     first_sign;
+      bit     this_sign;
+      int     best;
+      int     index;
+
+      detected   = 0;
+      det_win    = -1;
+      best_hyp   = -1;
+      axis_q     = 0;
+      bits       = 0;
+      bit_count  = 0;
+      off_count  = 0;
+      first_sign = 0;
+      energy.delete();
+      window_best.delete();
+      for (int p = 0; p < 4; p++)
+        for (int h = 0; h < 64; h++)
+          est_set[p][h] = 0;
+
+      for (int w = 0; w < windows; w++) begin
+        for (int h = 0; h < hypotheses; h++) begin
+          z_i[h] = 0;
+          z_q[h] = 0;
+          for (int p = 0; p < 4; p++) begin
+            if (!mask[p]) continue;
+            index = w * hypotheses + h;
+            if (index >= ports[p].results.size()) begin
+              fail($sformatf("model: port %0d has no result for window %0d", p, w));
+              return;
+            end
+            r_i = ports[p].results[index].acc_i;
+            r_q = ports[p].results[index].acc_q;
+            if (!est_set[p][h] && (magnitude(r_i) + magnitude(r_q) > thr_chan)) begin
+              est_set[p][h] = 1;
+              est_i[p][h]   = r_i >>> 16;
+              est_q[p][h]   = r_q >>> 16;
+            end
+            if (est_set[p][h]) begin
+              z_i[h] = z_i[h] + est_i[p][h] * r_i + est_q[p][h] * r_q;
+              z_q[h] = z_q[h] + est_i[p][h] * r_q - est_q[p][h] * r_i;
+            end
+          end
+          z_i[h] = wrap(z_i[h], 36);
+          z_q[h] = wrap(z_q[h], 36);
+          e[h]   = magnitude(z_i[h]) + magnitude(z_q[h]);
+          if (e[h] > 64'hFFFF_FFFF) e[h] = 64'hFFFF_FFFF;
+        end
+
+        best = 0;
+        for (int h = 1; h < hypotheses; h++)
+          if (e[h] > e[best]) best = h;
+        energy.push_back(e[best]);
+        window_best.push_back(best);
+
+        if (!detected && e[best] > thr_detect) begin
+          detected = 1;
+          det_win  = w;
+          best_hyp = best;
+          axis_q   = !(magnitude(z_i[best]) >= magnitude(z_q[best]));
+        end
+
+        if (detected && bit_count < expect_bits) begin
+          if (best != best_hyp) off_count = off_count + 1;
+          axis_value = axis_q ? z_q[best_hyp] : z_i[best_hyp];
+          this_sign  = axis_value < 0;
+          if ((w - det_win) % 2 == 0) begin
+            first_sign = this_sign;
+          end else begin
+            bits      = {bits[126:0], first_sign ^ this_sign};
+            bit_count = bit_count + 1;
+          end
+        end
+      end
+
+      if (!detected)
+        slot_class = CLASS_EMPTY;
+      else if (off_count > coll_limit)
+        slot_class = CLASS_COLLIDED;
+      else if (bit_count < expect_bits)
+        slot_class = CLASS_COLLIDED;
+      else if (expect_crc && crc16_bits(bits, 128) != 16'h1D0F)
+        slot_class = CLASS_COLLIDED;
+      else
+        slot_class = CLASS_SINGLE;
+    endfunction
+  endclass
+
+  // ---- tag replies on the air -------------------------------------------------
+
+  // A reply is a Miller subcarrier whose halves of a bit each fill one
+  // correlator window. Indexes count each port's own ADC samples from the
+  // bench's reference mark, which the bench places at capture sample 0.
+  typedef struct {
+    longint start;
+    int     half_len;
+    int     pilot_halves;
+    int     pilot_amp;
+    int     amp;
+    int     freq;
+    int     phase0;
+    bit     signs [$];
+  } reply_t;
+
+  reply_t air [$];
+  int     port_gain [4] = '{16, 15, 14, 13};
+  int     port_angle [4] = '{0, 1, 2, 3};
+  int     port_dc_i [4] = '{120, -80, 40, 0};
+  int     port_dc_q [4] = '{-60, 100, 0, -30};
+
+  function automatic void miller_signs(bit [127:0] data, int count, ref bit signs [$]);
+    bit level;
+    bit previous;
+    level = 0;
+    previous = 1;
+    signs.delete();
+    for (int i = count - 1; i >= 0; i--) begin
+      if (!previous && !data[i]) level = !level;
+      signs.push_back(level);
+      if (data[i]) level = !level;
+      signs.push_back(level);
+      previous = data[i];
+    end
+  endfunction
+
+  function automatic void air_add(longint start, int wlen, int freq, int amp, int pilot_amp,
+                                  bit [127:0] data, int count);
+    reply_t reply;
+    reply.start        = start;
+    reply.half_len     = 8 * wlen;
+    reply.pilot_halves = (pilot_amp != 0) ? 1 : 0;
+    reply.pilot_amp    = pilot_amp;
+    reply.amp          = amp;
+    reply.freq         = freq;
+    reply.phase0       = 0;
+    miller_signs(data, count, reply.signs);
+    air.push_back(reply);
+  endfunction
+
+  // Unmodulated subcarrier at a template phase (16-bit phase units).
+  function automatic void air_add_tone(int halves, int wlen, int freq, int amp, int phase0);
+    reply_t reply;
+    reply.start        = 0;
+    reply.half_len     = 8 * wlen;
+    reply.pilot_halves = 0;
+    reply.pilot_amp    = 0;
+    reply.amp          = amp;
+    reply.freq         = freq;
+    reply.phase0       = phase0;
+    reply.signs.delete();
+    for (int k = 0; k < halves; k++) reply.signs.push_back(0);
+    air.push_back(reply);
+  endfunction
+
+  function automatic longint reply_end(int slot);
+    return air[slot].start + longint'(air[slot].half_len) * (air[slot].pilot_halves + air[slot].signs.size());
+  endfunction
+
+  function automatic void air_clear();
+    air.delete();
+  endfunction
+
+  // Sample of one port at index, 12-bit I and Q before the noise and clamp.
+  function automatic void air_sample(int port, longint index, output int sample_i, output int sample_q);
+    longint offset;
+    longint phase;
+    int     half;
+    int     level;
+    int     value;
+    bit     negative;
+    value = 0;
+    for (int slot = 0; slot < air.size(); slot++) begin
+      offset = index - air[slot].start;
+      if (offset < 0 || index >= reply_end(slot)) continue;
+      half = int'(offset / air[slot].half_len);
+      if (half < air[slot].pilot_halves) begin
+        level    = air[slot].pilot_amp;
+        negative = air[slot].signs[0];
+      end else begin
+        level    = air[slot].amp;
+        negative = air[slot].signs[half - air[slot].pilot_halves];
+      end
+      // the 4.5-sample offset lines the subcarrier up with the FIR centre
+      phase = (2 * index + 9) * air[slot].freq + 16 * longint'(air[slot].phase0);
+      if (phase[19]) negative = !negative;
+      value = value + (negative ? -level : level);
+    end
+    value = value * port_gain[port] / 16;
+    case (port_angle[port])
+      0:       begin sample_i = value;  sample_q = 0;      end
+      1:       begin sample_i = 0;      sample_q = value;  end
+      2:       begin sample_i = value;  sample_q = value;  end
+      default: begin sample_i = value;  sample_q = -value; end
+    endcase
+    sample_i = sample_i + port_dc_i[port];
+    sample_q = sample_q + port_dc_q[port];
+  endfunction
+
+  function automatic int clamp12(int value);
+    if (value > 2047) return 2047;
+    if (value < -2048) return -2048;
+    return value;
+  endfunction
+
+  // ---- Gen2 tag population ---------------------------------------------------
+
+  localparam int OP_QUERY       = 1;
+  localparam int OP_QUERYREP    = 2;
+  localparam int OP_QUERYADJUST = 3;
+  localparam int OP_ACK         = 4;
+  localparam int OP_NAK         = 5;
+
+  typedef struct {
+    bit [15:0] pc;
+    bit [95:0] epc;
+    bit [15:0] rn16;
+    int        slot;
+    bit        replying;
+    bit        acknowledged;
+    bit        done;
+    int        reads;
+  } tag_t;
+
+  class tag_population;
+    tag_t tags [$];
+    int   q;
+    int   seed;
+
+    function new(int random_seed);
+      seed = random_seed;
+      q = 0;
+    endfunction
+
+    function int next_random();
+      seed = seed * 1103515245 + 12345;
+      return (seed >>> 8) & 32'h7FFF_FFFF;
+    endfunction
+
+    function void add(bit [95:0] epc);
+      tag_t tag;
+      tag.pc           = 16'h3000;
+      tag.epc          = epc;
+      tag.rn16         = 0;
+      tag.slot         = 0;
+      tag.replying     = 0;
+      tag.acknowledged = 0;
+      tag.done         = 0;
+      tag.reads        = 0;
+      tags.push_back(tag);
+    endfunction
+
+    function bit [127:0] record(int index);
+      bit [111:0] body;
+      bit [15:0]  crc;
+      body = {tags[index].pc, tags[index].epc};
+      crc  = ~crc16_bits({16'h0, body}, 112);
+      return {body, crc};
+    endfunction
+
+    function void pick(int index);
+      tags[index].slot = next_random() % (1 << q);
+    endfunction
+
+    // Returns the tags that reply, each with its reply bits.
+    function void command(bit [31:0] word, ref int repliers [$], ref bit epc_reply [$]);
+      int opcode;
+      opcode = word[31:28];
+      repliers.delete();
+      epc_reply.delete();
+      for (int i = 0; i < tags.size(); i++) begin
+        bit was_replying;
+        if (tags[i].done) continue;
+        was_replying = tags[i].replying;
+        tags[i].replying = 0;
+        if (tags[i].acknowledged && opcode != OP_ACK) begin
+          tags[i].acknowledged = 0;
+          if (opcode != OP_NAK) begin
+            tags[i].done = 1;
+            continue;
+          end
+        end
+        case (opcode)
+          OP_QUERY: begin
+            q = word[27:24];
+            pick(i);
+          end
+          OP_QUERYADJUST: begin
+            if (word[1:0] == 2'b01 && q < 15) q = q + 1;
+            if (word[1:0] == 2'b11 && q > 0) q = q - 1;
+            pick(i);
+          end
+          OP_QUERYREP: begin
+            if (was_replying) tags[i].slot = 32'h7FFF;
+            else if (tags[i].slot > 0) tags[i].slot = tags[i].slot - 1;
+          end
+          OP_ACK: begin
+            if (was_replying && word[15:0] == tags[i].rn16) begin
+              tags[i].acknowledged = 1;
+              tags[i].reads = tags[i].reads + 1;
+              repliers.push_back(i);
+              epc_reply.push_back(1);
+            end else begin
+              tags[i].slot = 32'h7FFF;
+            end
+            continue;
+          end
+          default: begin
+            tags[i].slot = 32'h7FFF;
+            continue;
+          end
+        endcase
+        if (tags[i].slot == 0) begin
+          tags[i].replying = 1;
+          tags[i].rn16 = next_random() & 16'hFFFF;
+          repliers.push_back(i);
+          epc_reply.push_back(0);
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
