@@ -523,6 +523,7 @@ module arakan_rbb (
     .slot_valid      (slot_valid),
     .slot_class      (slot_class),
     .slot_bits       (slot_bits),
+    .align_error     (align_error),
     .cmd_valid       (cmd_valid),
     .cmd_data        (cmd_data),
     .cmd_ready       (cmd_ready),

@@ -14,9 +14,9 @@ module clock_control (
   input      [3:0] busy_port,
   input            busy_combine,
   input            busy_sched,
-  output reg [3:0] en_port,
-  output reg       en_combine,
-  output reg       en_sched,
+  output     [3:0] en_port,
+  output           en_combine,
+  output           en_sched,
   output           core_rst_sync_n,
   output reg       host_clear
 );
@@ -53,17 +53,40 @@ module clock_control (
 
   // ---- region enables ------------------------------------------------------
   // Each enable register drives its gate with nothing after it.
-  always @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      en_port    <= 4'b1111;
-      en_combine <= 1'b1;
-      en_sched   <= 1'b1;
-    end else begin
-      en_port    <= open_port | req_pending[3:0] | busy_port;
-      en_combine <= open_combine | req_pending[4] | busy_combine;
-      en_sched   <= open_sched | req_pending[5] | busy_sched | host_clear;
+  wire [3:0] next_port;
+  wire       next_combine;
+  wire       next_sched;
+
+  assign next_port    = open_port | req_pending[3:0] | busy_port;
+  assign next_combine = open_combine | req_pending[4] | busy_combine;
+  assign next_sched   = open_sched | req_pending[5] | busy_sched | host_clear;
+
+  genvar region;
+
+  generate
+    for (region = 0; region < 4; region = region + 1) begin : gen_port_enable
+      enable_register u_enable (
+        .clk   (core_clk),
+        .rst_n (core_rst_sync_n),
+        .d     (next_port[region]),
+        .q     (en_port[region])
+      );
     end
-  end
+  endgenerate
+
+  enable_register u_enable_combine (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (next_combine),
+    .q     (en_combine)
+  );
+
+  enable_register u_enable_sched (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (next_sched),
+    .q     (en_sched)
+  );
 
   // ---- opening latency checks ----------------------------------------------
   // No reset qualifier is needed because every enable register resets to 1.

@@ -33,6 +33,7 @@ module q_scheduler (
   input              slot_valid,
   input      [1:0]   slot_class,
   input      [127:0] slot_bits,
+  input              align_error,
   output reg         cmd_valid,
   output reg [31:0]  cmd_data,
   input              cmd_ready,
@@ -208,7 +209,7 @@ module q_scheduler (
       ADDR_THR_CHAN:   read_word = cfg_thr_chan;
       ADDR_COLL_LIMIT: read_word = {26'd0, cfg_coll_limit};
       ADDR_INV_COUNT:  read_word = {21'd0, inv_count};
-      ADDR_SLOT_STATS: read_word = {8'd0, count_collided, count_single, count_empty};
+      ADDR_SLOT_STATS: read_word = {7'd0, align_error, count_collided, count_single, count_empty};
       ADDR_ROUNDS:     read_word = rounds;
       ADDR_RQ_DROPS:   read_word = rq_drops;
       default:         read_word = 32'd0;
