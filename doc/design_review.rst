@@ -26,62 +26,62 @@ are runs of the top's testbench.
      - Two SRAMs side by side make a partition about 913 um wide, and four partitions need 3,773 um of a 3,700 um die
      - high
      - One facing SRAM pair per partition against a side edge, width budget 4 w + 3 c + e + 2 m (Arakan-RBB Specification, section 9.2)
-     - floorplan check in CI (partition, column and channel widths), first placement of both levels
+     - floorplan check (partition, column and channel widths), first placement of both levels
    * - R2
      - Six top SRAMs (4,240 um of macros) do not fit along the 3,700 um north edge
      - high
      - Three facing pairs in the east column beside the inventory logic, no macro in the north strip
-     - first placement of the top and its layout picture, floorplan check in CI (macro orientation, empty strip)
+     - first placement of the top and its layout picture, floorplan check (macro orientation, empty strip)
    * - R3
      - Throughput goals counted samples dropped by design while the reader transmits
      - high
      - Samples are discarded uncounted while cap_run is low, both figures count cap_run-high time only, the workload transmits
-     - test=workload (FIGURE cycles_per_sample, FIGURE dropped_samples)
+     - test=workload, which prints FIGURE cycles_per_sample 4.00 and FIGURE dropped_samples 0
    * - R4
      - A region closes with work in flight, so a register access hangs, a held transmit command is taken twice, or the last pass is never classified
      - high
      - Each enable is the OR of open decision, pending request and busy, tx_interface is always-on
-     - test=gating (access to a closed port, capture end with a pass in flight), test=backpressure (reader stop with the skid full)
+     - test=gating (registers of the closed ports 2 and 3 read and written during rounds, every capture classified although its last pass runs after the fill, a command held by the encoder while the reader stops is transferred once)
    * - R5
      - Register access to a closed port let the canceller adapt during transmit
      - medium
      - The DSP advances only with cap_run, a register wake opens the clock alone
-     - test=gating (poll during transmit, canc_code and DSP state unchanged)
+     - test=canc, test=backpressure and test=saturate (port registers and canc_code polled during every transmission and unchanged), test=gating (SAMPLES_RUN and RESULTS of the closed ports stay 0)
    * - R6
      - No reset crossed between core_clk and hclk, so the host read stale queue words or an abandoned answer
      - high
      - Each reset is synchronized into the other domain as a synchronous clear of both queue pointers and handshake sides, ERROR until both are released
-     - test=core_reset, test=host_reset (mid-traffic, queue not empty, request in flight)
+     - test=core_reset (core-side read cut by core_rst_n ends in ERROR, queue holding a report, RQ_LEVEL and RQ_DATA 0 during the reset, empty queue and inventory after it), test=host_reset (core-side read abandoned in its data phase, the next read returns its own data, RQ_LEVEL whole reports)
    * - R7
      - Synchronized hresetn lost an AHB write in the first cycle after release
      - high
      - hresetn is used directly in the hclk domain and timed with recovery and removal checks
-     - test=host_reset (write and read in the first hclk cycle after release), sign-off recovery and removal
+     - test=host_reset (SCRATCH write and ID read in the first hclk cycle after release), recovery and removal checks at sign-off
    * - R8
      - A stopped ADC clock stalled combine_xbar and the reader
      - medium
      - stat_adc_stall after 64 core cycles, the port leaves comb_mask for the rest of the capture
-     - test=stall
+     - test=stall (port 2 loses its clock in the RN16 reply, ACK and EPC decoded from the other three ports, report mask 1011, the port recovers when its clock returns)
    * - R9
      - FIFO flush on reopening used a frozen write pointer and replayed old samples
      - low
      - Wait 3 cycles for the synchronizer, then discard up to the write pointer seen
-     - testbench check of the first sample consumed after reopening against the model, in test=workload and test=gating
+     - test=canc, test=backpressure and test=saturate (each capture compared with the model from the first sample sent after the transmission, no port consumes more samples than were sent)
    * - R10
      - corr_* had no flow control and 120 of 160 burst results were lost
      - high
      - Registered corr_ready, two-entry skid per port, one result a port every 4 cycles, W at least H/8
-     - test=workload at the set HYPOTHESES and shortest window, test=backpressure (no result lost)
+     - test=backpressure (W = 4, S = 32, RN16 and EPC decoded by the design, results counted and the last one compared with the model), test=workload at W = 16
    * - R11
      - 512-sample snapshots missed Gen2 T2 at 320 kHz
      - high
      - Snapshots of 32 to 512 samples, captures ended by window count, T2 budget (Arakan-RBB Specification, section 8.3)
-     - test=latency (reply end to tx_cmd_valid at 320 kHz against 20 Tpri)
+     - test=latency, which measured 926 of 8,000 core cycles from the reply end to tx_cmd_valid of the ACK at 320 kHz (M = 4, W = 25, S = 64)
    * - R12
      - 24-bit correlator accumulators wrapped on full-scale input
      - medium
      - 26-bit accumulators saturated to 24 bits at each dump
-     - test=saturate (full-scale input over the longest window)
+     - test=saturate (full-scale tone over W = 127 compared with the model, largest result at least 4,000,000), sat_24 itself cannot clamp (Arakan-RBB Specification, section 14)
    * - R13
      - SRAM read budget left out capture setup and clock OCV
      - medium
@@ -91,7 +91,7 @@ are runs of the top's testbench.
      - Balancing all chains within 10% forced about 86 chains
      - medium
      - Balance within a domain only, with 5 chains a partition and 25 at the top
-     - scan shift simulation through every chain, scan check in CI
+     - scan shift simulation through every chain, scan check
    * - R15
      - canc_code registers seen at the partition's clock pin break the port skew bar
      - low
@@ -101,12 +101,12 @@ are runs of the top's testbench.
      - cap_run fell in mid-pass, the pass froze and its results leaked into the next slot
      - high
      - cap_run falling aborts fill, pass and results in the port and combine_xbar before busy drops, every capture starts at sample 0
-     - test=gating (slot ended with a pass in flight, next capture checked from window 0), test=latency
+     - test=gating (captures ended by the reply timeout at S = 512 are all classified, RESULTS whole windows and equal on both ports), test=latency (reader stopped during the EPC capture, no command follows)
    * - S2
      - An early end gave the ports different window counts and combine_xbar hung
      - high
      - A capture ends at a window count, cap_stop sends at least the largest stat_windows plus 2, combine_xbar drops an older mismatching key with align_error
-     - test=latency (early ends by cap_stop), test=stall, an assertion in the top that align_error never rises
+     - test=latency and test=stall (RN16 captures ended by cap_stop after detection, ACK and EPC correct), align_error not covered yet
    * - S3
      - hresetn alone cleared live core_clk logic asynchronously
      - high
@@ -116,4 +116,4 @@ are runs of the top's testbench.
      - The scheduler could not tell when a transmission ended
      - high
      - Encoder rule (ready low from the cycle after the transfer until the last bit has left), tx_busy and tx_done from tx_interface, cap_run only after tx_done
-     - test=backpressure (encoder holds ready for the whole transmission), test=workload
+     - test=backpressure, test=canc and test=saturate (the encoder holds ready low until the testbench ends each transmission), test=workload, and in every run the encoder model checks that no command is offered during a transmission and that tx_cmd_valid and tx_cmd_data hold until the transfer

@@ -101,8 +101,7 @@ Crossings between the clock groups lie inside the block, each bounded there by
 set_max_delay of one core_clk period at most.
 
 Latencies in cycles at the boundary are listed in the Arakan-RBB Interface,
-section 6. Rows that hold a rule without a count there are filled from the
-frozen RTL.
+section 6.
 
 
 4 Timing models
@@ -177,7 +176,9 @@ following rule.
 * It drops tx_cmd_ready in the cycle after the transfer.
 * It holds tx_cmd_ready low until the command's last bit has left the antenna.
 
-The transmission starts at the transfer. The block starts receiving only after
+The transmission starts at the transfer. tx_cmd_valid stays high for one cycle
+after the transfer, in which the rule keeps tx_cmd_ready low, and that cycle is
+never taken as a second transfer. The block starts receiving only after
 tx_cmd_ready has been seen high again, at least 2 cycles after the transfer, so
 an encoder that raises ready early makes the ports listen to its own
 transmission. The block keeps at most one command outstanding.
@@ -189,14 +190,18 @@ transmission. The block keeps at most one command outstanding.
 * core_clk at 128 MHz to the north-edge pin, balanced to the block's view.
 * Each ADC's clock forwarded beside its data, with data and valid changing 1.5
   to 14 ns after the clock at the pin.
-* hclk at 50 MHz, and hresetn released synchronously to hclk.
-* core_rst_n held low for at least 2 hclk cycles, so that the hclk side sees
-  it through its synchronizer. Its assertion and release may be asynchronous.
+* hclk at 50 MHz, and hresetn held low for at least one hclk period and
+  released synchronously to hclk.
+* core_rst_n of any width that meets the reset pulse width of the library's
+  flip-flops. Its assertion and release may be asynchronous. The core side
+  stays not ready until the hclk side has confirmed its own clear, so a short
+  pulse is still seen by both domains.
 * scan_en and test_mode held at 0 in functional operation, and both at 1 with
   every clock at 25 MHz in scan shift.
 * A transmit encoder that follows section 6.
 * A host that reads STATUS[0] before its first core-side access after either
-  reset, and that drains RQ_DATA fast enough for its read rate (5 words a tag).
+  reset, writes QCFG.M, THR_DETECT and THR_CHAN before it sets CTRL.run, and
+  drains RQ_DATA fast enough for its read rate (5 words a tag).
 * The RF vector modulator on canc_code, which changes only while the port
   receives.
 * Supply at the TopMetal2 straps, with the chip grid's drop budgeted outside

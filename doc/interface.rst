@@ -85,13 +85,13 @@ cap_stop        in   1      core_clk    one-cycle pulse, load cap_windows as the
 cap_windows     in   10     core_clk    capture length in windows, sampled with cap_start and with cap_stop
 cap_slen_log2   in   4      core_clk    snapshot length S = 2^cap_slen_log2, 5 to 9
 cap_wlen        in   7      core_clk    window length W in decimated samples, 4 to 127
-corr_valid      out  1      core_clk    result valid
+corr_valid      out  1      core_clk    result offer, one cycle
 corr_data       out  48     core_clk    {sat_24(acc_i), sat_24(acc_q)}
 corr_hyp        out  6      core_clk    hypothesis h
 corr_win        out  10     core_clk    window index since cap_start
 corr_last       out  1      core_clk    last result of the capture
 corr_ready      in   1      core_clk    result taken, registered at the top
-stat_busy       out  1      core_clk    region busy term
+stat_busy       out  1      core_clk    region busy term, resets to 1
 stat_adc_stall  out  1      core_clk    no FIFO sample for 64 core cycles while cap_run is high
 stat_windows    out  10     core_clk    complete windows filled since cap_start
 scan_en         in   1      async       scan shift enable, also the gate's SCE
@@ -110,25 +110,35 @@ scan_out[24:20] is tied 0 in the RTL.
 ----------------
 
 The slave is a 32-bit AHB-Lite slave on hclk that decodes haddr[11:0].
+haddr[31:12], hburst and hprot are not used, so the map repeats every 4 KB and
+a burst is served as single transfers. A transfer is taken in an address phase
+where hsel, hready and htrans[1] are high. IDLE and BUSY transfers get a
+zero-wait OKAY. A transfer in the first hclk cycle after hresetn rises is
+accepted.
 
-* Only aligned word transfers (hsize = 3'b010, haddr[1:0] = 0) are legal.
-  Any other size or alignment ends in the two-cycle ERROR response.
-* A transfer is taken in an address phase where hsel, hready and htrans[1] are
-  high. IDLE and BUSY transfers get a zero-wait OKAY.
-* Every NONSEQ or SEQ transfer has at least one wait state, because hreadyout,
-  hresp and hrdata are registered. hburst and hprot are ignored, and a burst is
-  served as single transfers.
-* An hclk-side register answers after one wait state.
-* A core-side address waits, with hreadyout low, for the handshake to
-  core_clk and back (section 6).
-* The ERROR response takes two cycles, the first with hreadyout low and hresp
-  high, the second with both high.
-* A transfer in the first hclk cycle after hresetn rises is accepted.
+hreadyout, hresp and hrdata are registered, so every NONSEQ or SEQ transfer has
+at least one wait state. The data phase of each kind of transfer is given
+below.
 
-A core-side access ends in ERROR while STATUS[0] is 0, that is, while the
-hclk side has not seen core_rst_n released or the core side has not seen
-hresetn released. An unmapped address ends in ERROR. A write to a read-only
-register is ignored and answers OKAY.
+==========================================  ===========  ==========================================================
+Transfer                                    Wait states  Response
+==========================================  ===========  ==========================================================
+hclk-side register other than RQ_DATA       1            OKAY
+RQ_DATA, queue empty or not                 4            OKAY, the pop passes through a registered SRAM output
+core-side register                          5 to 7       OKAY, or ERROR from the core side (section 6)
+error known at the address phase            0            ERROR, two cycles
+==========================================  ===========  ==========================================================
+
+The following errors are known at the address phase: hsize other than
+3'b010, haddr[1:0] not 0, an address in 0x014 to 0x0FC or 0x400 to 0xFFC, and
+a core-side address while STATUS[0] is 0. The ERROR response then starts in
+the first cycle of the data phase, with hresp high and hreadyout low, and ends
+in the second, with both high.
+
+The core side answers ERROR for 0x130 to 0x1FC and for 0x300 to 0x3FC, after
+the wait states of the handshake. A core-side access still waiting when
+STATUS[0] falls ends in ERROR at once. hrdata reads 0 in the data phase of a
+write. A write to a read-only register is ignored and answers OKAY.
 
 
 4 Registers
@@ -177,16 +187,19 @@ The fields of the hclk-side registers are given below.
 Register    Bits      Meaning
 ==========  ========  =========================================================================================
 ID          [31:0]    0x4152_4B42
-STATUS      [0]       core side ready, set once the hclk side has seen core_rst_n released and the core side hresetn
+STATUS      [0]       core side ready, 1 once the hclk side has seen core_rst_n released and the core side hresetn
 STATUS      [1]       report queue not empty
 STATUS      [2]       queue overflow, sticky, set when a report is dropped for lack of room
 RQ_DATA     [31:0]    a read pops one word, oldest first. An empty queue reads 0 and pops nothing
-RQ_LEVEL    [9:0]     words in the queue as seen from hclk. A write with bit 2 set clears STATUS[2]
+RQ_LEVEL    [9:0]     words in the queue as seen from hclk, 0 to 512. A write with bit 2 set clears STATUS[2]
 SCRATCH     [31:0]    free for software
 ==========  ========  =========================================================================================
 
-STATUS[2] is cleared only by a write to 0x00C with bit 2 set and by hresetn.
-Other bits of all hclk-side registers read 0.
+STATUS[2] is cleared only by hresetn and by a write to 0x00C with bit 2 set.
+A drop that arrives in the cycle of that write keeps it set. Other bits of all
+hclk-side registers read 0. STATUS[0] is 0 while the hclk side holds its copy
+of the core reset (core_clear_h), which also keeps the queue's read side
+empty.
 
 4.3 Scheduler registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,13 +212,13 @@ Register    Bits      Reset           Meaning
 ==========  ========  ==============  ======================================================================
 CTRL        [0]       0               run, inventory rounds while 1
 CTRL        [7:4]     0xF             read-zone port mask, bit p for port p
-CTRL        [8]       0               write 1 to clear the inventory, reads 0
+CTRL        [8]       1               write 1 to clear the inventory, reads 1 while a clear walk runs
 CAPCFG      [3:0]     6               snapshot length S = 2^slen_log2, written values clamped to 5 to 9
 CAPCFG      [14:8]    8               window length W, at least H/8, written values below 4 read 4
 CAPCFG      [25:16]   40              RN16 capture length in windows
 CAPCFG2     [9:0]     264             EPC capture length in windows
 CAPCFG2     [25:16]   0               reply timeout in windows after cap_start, 0 turns it off
-QCFG        [3:0]     2               Q loaded when the rounds start
+QCFG        [3:0]     2               Q of each QUERY
 QCFG        [11:8]    5               C in sixteenths
 QCFG        [17:16]   0               session
 QCFG        [18]      0               target
@@ -218,23 +231,26 @@ INV_COUNT   [10:0]    0               records held, 0 to 1024
 SLOT_STATS  [7:0]     0               empty slots, wraps
 SLOT_STATS  [15:8]    0               single slots, wraps
 SLOT_STATS  [23:16]   0               collided slots, wraps
+SLOT_STATS  [24]      0               align_error, sticky, cleared only by core_rst_n
 ROUNDS      [31:0]    0               rounds started, wraps
 CYCLES      [31:0]    0               free-running core_clk count on the always-on branch, wraps
-RQ_DROPS    [31:0]    0               reports dropped for a full queue, wraps
+RQ_DROPS    [31:0]    0               reports dropped for a full or cleared queue, wraps
 ==========  ========  ==============  ======================================================================
 
-The reset value of QCFG.M selects FM0, which the ports do not receive, so M
-must be written before CTRL.run is set. SLOT_STATS counts the slot results of
-RN16 captures, and a write of any data clears all three counts. INV_COUNT,
-ROUNDS, CYCLES and RQ_DROPS ignore writes.
+CTRL[8] reads 1 after reset because the clear walk runs once after core_rst_n
+is released. The reset value of QCFG.M selects FM0, which the ports do not
+receive, so M must be written before CTRL.run is set. The reset values of
+THR_DETECT and THR_CHAN are starting points only, because the signal scale
+depends on the front end, and the host sets both. SLOT_STATS counts the slot
+results of RN16 captures only. A write of any data to SLOT_STATS clears the
+three counts and leaves bit 24. INV_COUNT, ROUNDS, CYCLES and RQ_DROPS ignore
+writes, and CYCLES is cleared only by core_rst_n.
 
 4.4 Port registers
 ~~~~~~~~~~~~~~~~~~
 
 Each port holds 16 registers at word index i of its reg_addr, which the AHB
-sees at 0x200 + 0x40p + 4i. A write to a read-only or reserved register is
-ignored and acknowledged. Counters 8, 9, 10 and 13 clear when written, with any
-data.
+sees at 0x200 + 0x40p + 4i. They are listed below.
 
 ===  ===========  ======  ===============  =======================================================================
 Idx  Name         Access  Reset            Fields
@@ -246,7 +262,7 @@ Idx  Name         Access  Reset            Fields
 4    FREQ_BASE    RW      0x0000_0A3D      [15:0] frequency word of frequency index 0
 5    FREQ_STEP    RW      0x0000_0042      [15:0] frequency word step between frequency indexes
 6    CANC_READ    RO      0                [19:0] canc_code as driven
-7    CANC_FORCE   RW      0                [19:0] code to load, [31] write 1 to load w_i and w_q, self-clearing
+7    CANC_FORCE   RW      0                [19:0] code to load, [31] write 1 to load w_i and w_q, reads 0
 8    SAMPLES_RUN  RO      0                samples consumed from the FIFO while cap_run is high, wraps
 9    CYCLES_RUN   RO      0                core cycles with cap_run high, wraps
 10   DROPPED      RO      0                samples discarded by the FIFO write side for lack of room while running
@@ -258,8 +274,17 @@ Idx  Name         Access  Reset            Fields
 15   reserved     RO      0
 ===  ===========  ======  ===============  =======================================================================
 
-Values outside the ranges given are not supported. STATUS[14] sets on an
-overrun and clears at the next cap_start. A write returns reg_rdata = 0.
+Values outside the ranges given are not supported. A write to a read-only or
+reserved register is ignored and acknowledged. Counters 8, 9, 10 and 13 clear
+when written, with any data, and a clear wins over an increment in the same
+cycle. DROPPED is the write side's 32-bit Gray count, synchronized into
+core_clk, less a base taken at the last clear.
+
+STATUS[1] is high from cap_start until the fill, the pass and the serializer
+are all empty, and it falls at once when cap_run falls or on an overrun.
+STATUS[2] is high while a snapshot waits for its pass or is being read, and
+while SRAM reads or a window dump are in flight. STATUS[14] sets on an overrun
+and clears at the next cap_start.
 
 4.5 Report format
 ~~~~~~~~~~~~~~~~~
@@ -287,63 +312,95 @@ capture. A report is written whole or not at all.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The requester raises reg_req with reg_write, reg_addr and reg_wdata stable and
-holds them until it sees reg_ack. The port answers with reg_ack high for
-exactly one cycle, and reg_rdata is valid in that cycle. The requester drops
-reg_req in the cycle after it sees reg_ack, and a new request may start one
-cycle later. The port registers reg_req, so reg_ack comes in the second cycle
-after reg_req rises, and a write takes effect at the acknowledge. The same
-protocol is used by core_bridge towards the sched target (sched_req,
-sched_ack).
+holds them until it sees reg_ack. The port registers reg_req and the fields,
+so when reg_req rises at edge k, reg_ack rises at edge k+2 and is high for
+exactly one cycle. reg_rdata is valid in that cycle and is 0 for a write. A
+write takes effect at the edge where reg_ack rises. The port answers a request
+once and then waits until it sees reg_req low, so a request held high after its
+acknowledge is not served twice. The requester drops reg_req in the cycle
+after it sees reg_ack, and a new request may start one cycle later.
 
-The one exception is hresetn. core_bridge then withdraws a request before its
-acknowledge, and the target may still complete it and send one late
-acknowledge, which core_bridge ignores.
+core_bridge uses the same protocol towards the sched target (sched_req,
+sched_ack). That target does not register sched_req, so sched_ack rises one
+cycle after sched_req.
 
-A request to a closed port opens its gate through core_bridge's pending bit.
-The request is served normally, and the port's DSP state and canc_code do not
-change, because cap_run stays low.
+A request to a closed port or a closed sched region opens its gate through
+core_bridge's pending bit, which adds one cycle (section 6). The request is
+served normally, and the port's DSP state and canc_code do not change, because
+cap_run stays low.
+
+The one exception to the protocol is a host reset (section 7). core_bridge then
+withdraws a request before its acknowledge. Every target must either
+acknowledge within 127 core cycles or not at all once the request has been
+withdrawn.
 
 5.2 Capture control (cap_*)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cap_* signals come from registers in q_scheduler.
+The cap_* signals come from registers in q_scheduler. The port registers all
+of them once before use.
 
 * cap_run is a level. The port's DSP advances only while it is high, and its
   fall aborts the capture (Arakan-RBB Specification, section 4.7).
-* cap_start is a one-cycle pulse, sent only while cap_run is high and at least
-  one cycle after cap_run rose. It starts a capture at sample 0 and samples
-  cap_windows, cap_slen_log2 and cap_wlen.
-* cap_stop is a one-cycle pulse during a capture. It samples cap_windows as the
-  new window count, and the port uses max(cap_windows, stat_windows).
-* cap_slen_log2 and cap_wlen are static from cap_start to the end of the
-  capture. cap_windows matters only in the cycles of cap_start and cap_stop.
+* cap_start is a one-cycle pulse, sent only while cap_run is high, one cycle
+  after cap_run rose. It starts a capture at sample 0 and latches
+  cap_windows, cap_slen_log2 and cap_wlen. A cap_start during a capture
+  restarts it.
+* cap_stop is a one-cycle pulse during a capture. It loads cap_windows as the
+  new window count, with the rules of the Arakan-RBB Specification,
+  section 4.7.
+* cap_windows matters only in the cycles of cap_start and cap_stop. A
+  cap_windows of 0 at cap_start gives an empty capture, with no result and no
+  corr_last.
 
-A cap_start while a capture is active restarts the capture at sample 0. A
-cap_stop with no capture active is ignored. cap_run, cap_start and cap_stop go
-to every port, and cap_run_p is low for a port outside the read zone.
+cap_slen_log2 outside 5 to 9 and cap_wlen below 4 are not supported. cap_run,
+cap_start and cap_stop go to every port, and cap_run_p is low for a port
+outside the read zone.
+
+Sample 0 of a capture is the first sample that the FIFO delivers in or after
+the cycle in which the port's registered copy of cap_start is high, that is
+one cycle after cap_start at the pin.
 
 5.3 Result stream (corr_*)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 corr_valid, corr_data, corr_hyp, corr_win and corr_last come from registers in
 the port, and corr_ready from a register in combine_xbar. A result transfers on
-a core_clk edge where corr_valid and corr_ready are both high. While corr_valid
-is high and corr_ready low, the result is held unchanged. corr_ready may be
-high without corr_valid. Because corr_ready is registered, combine_xbar keeps a
-two-entry skid per port and lowers corr_ready early enough that no result is
-lost.
+a core_clk edge where corr_valid and corr_ready are both high.
+
+corr_valid is an offer that is high for one cycle and followed by at least one
+idle cycle, so a port sends at most one result every 2 cycles. The port sees
+corr_ready through its own register, so it learns in the idle cycle whether
+the offer was taken. An offer that was not taken is repeated with the same
+fields after one idle cycle, or after two on every second miss, so that a
+corr_ready that toggles in step with the offers cannot starve the port. No
+result is sent twice or lost. corr_valid does not stay high until the result
+is taken.
+
+combine_xbar keeps a two-entry skid per port and drives corr_ready as "the
+skid is not full after this edge". During a flush corr_ready stays high, and a
+late result is taken and dropped.
 
 Within one capture, keys arrive in increasing order of (corr_win, corr_hyp),
-with corr_hyp running 0 to H-1 in every window. corr_last is 1 on exactly one
-result per completed capture, the last one. An aborted capture sends no
-corr_last.
+with corr_hyp running 0 to H-1 in every window. corr_last is 1 on hypothesis
+H-1 of window count-1, where count is the capture's window count at the time
+of the offer. A completed capture therefore has exactly one result with
+corr_last. An aborted capture sends no corr_last. A cap_stop that lowers the
+count to windows already sent also leaves the capture without corr_last, which
+the scheduler's stopping rule prevents.
 
 5.4 Status (stat_*)
 ~~~~~~~~~~~~~~~~~~~
 
-stat_busy, stat_adc_stall and stat_windows are registered. stat_windows is the
-number of complete windows filled since cap_start and never decreases within a
-capture. It is cleared at cap_start.
+stat_busy, stat_adc_stall and stat_windows are registered, and stat_busy
+resets to 1. stat_windows is the number of complete windows filled since
+cap_start. It never decreases within a capture, holds its value on an
+overrun, and is cleared at cap_start.
+
+stat_adc_stall counts only while the FIFO read side is delivering, so the
+3-cycle wait and the flush after cap_run rises are not counted. It sets after
+64 cycles without a sample and clears on the next sample or when cap_run
+falls.
 
 5.5 Transmit commands (tx_cmd_*)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,14 +408,21 @@ capture. It is cleared at cap_start.
 tx_cmd_* is a valid and ready interface on core_clk. A command transfers on an
 edge where tx_cmd_valid and tx_cmd_ready are both high. tx_cmd_valid and
 tx_cmd_data come from registers, and tx_cmd_data is stable while tx_cmd_valid
-is high. tx_cmd_valid stays high until the transfer. tx_cmd_ready enters a
-register and never reaches tx_cmd_valid combinationally.
+is high. tx_cmd_ready enters a register and never reaches tx_cmd_valid
+combinationally.
+
+tx_interface sees a transfer through its registered copies of both pins, one
+cycle after the edge of the transfer. tx_cmd_valid therefore stays high for one
+cycle after the transfer, with the same or the next command's data. The cycle
+after a transfer that has been seen is never taken as a second transfer, and
+the encoder rule below keeps tx_cmd_ready low in it.
 
 The outside encoder must obey the following rule. It accepts a command only
 while idle, drops tx_cmd_ready in the cycle after the transfer, and holds it
 low until the command's last bit has left the antenna. The transmission starts
-at the transfer. The block takes the first cycle in which tx_cmd_ready is high
-again, at least 2 cycles after the transfer, as the end of the transmission.
+at the transfer. tx_busy rises one cycle after the transfer. The first edge at
+least 2 cycles after the transfer at which tx_cmd_ready is sampled high ends
+the transmission, and tx_done pulses in the cycle in which tx_busy falls.
 
 The command word carries the opcode in tx_cmd_data[31:28]. Bits not listed are
 0.
@@ -368,7 +432,7 @@ Opcode    Command      Fields
 ========  ===========  ===================================================================================
 1         QUERY        [27:24] Q, [23:22] session, [21] target, [20] dr, [19:18] M
 2         QUERYREP     [23:22] session
-3         QUERYADJUST  [23:22] session, [1:0] updn (2'b01 up, 2'b11 down, 2'b00 unchanged)
+3         QUERYADJUST  [23:22] session, [1:0] updn (2'b01 up, 2'b11 down)
 4         ACK          [15:0] RN16
 5         NAK          none
 ========  ===========  ===================================================================================
@@ -377,32 +441,127 @@ Opcode    Command      Fields
 6 Latencies
 -----------
 
-The latencies below are counted in cycles of the clock named. Rows marked
-open hold a rule whose cycle count is taken from the frozen RTL and entered
-by the integrator.
+A latency of n cycles means that a change registered or sampled at edge k of
+the clock named shows at edge k+n. The latencies are given below.
 
-============================================  ==========  ==================================================
-Path                                          Cycles      Rule
-============================================  ==========  ==================================================
-open decision to gate passing an edge         2 core      decision at edge k, enable at k+1, gate at k+2
-cap_run rise to first sample delivered        3 core +    3-cycle wait, then one discard a cycle (flush)
-                                              flush
-FIFO stall flag                               64 core     cycles without a sample while cap_run is high
-adc_clk pin to FIFO write                     open        pin register, then FIFO write
-reg_req to reg_ack, port open                 2 core      reg_req registered in the port
-reg_req to reg_ack, port closed               open        plus up to 2 while the gate opens
-AHB hclk-side register                        2 hclk      one wait state, then the data phase ends
-AHB read of RQ_DATA                           5 hclk      four wait states for the pop
-AHB core-side register                        open        about 10 hclk, two toggles through two flops each
-AHB ERROR                                     2 hclk      after the address phase
-tx_cmd_ready sampled high to tx_done          2 core      first sample at least 2 cycles after the transfer
-tx_done to cap_run rising                     3 core      ports opened, then cap_run two cycles later
-cap_run rising to cap_start                   1 core      cap_start in the cycle after cap_run
-last combined set to tx_cmd_valid             open        fixed part of the T2 budget
-core_rst_n release to STATUS[0] = 1           open        about 7 core and 6 hclk, through both clears
-hresetn release to STATUS[0] = 1              open        about 4 core and 7 hclk, hclk to core and back
-inventory clear walk                          512 core    one hash word a cycle
-============================================  ==========  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Path
+     - Cycles
+     - Rule
+   * - adc_data at the pin to FIFO write
+     - 1 adc_clk
+     - pin register at edge a, FIFO entry written at a+1
+   * - FIFO write to FIFO output
+     - 2 to 3 core
+     - the first core_clk edge after the write samples the pointer, the output register loads 2 edges later, when the 4-cycle spacing allows
+   * - FIFO output spacing
+     - 4 core
+     - at most one sample every 4 cycles
+   * - registered cap_run rise to flush start
+     - 4 core
+     - 3-cycle wait, then one discard a cycle up to the write pointer seen
+   * - FIFO stall flag
+     - 64 core
+     - cycles without a sample while delivering
+   * - FIFO output to dc_remove output
+     - 1 core
+     - the DC estimate updates one cycle later
+   * - FIFO output to canc_code
+     - 6 core
+     - dc_remove, two product stages, step, estimate, code register
+   * - reg_ack of a CANC_FORCE load to canc_code
+     - 2 core
+     - w_i and w_q loaded after 1 cycle, code register after 2
+   * - dc_remove output of input 8m+7 to decimator output m
+     - 6 core
+     - three multiplies a component, one a cycle
+   * - pass read to correlator input
+     - 4 core
+     - address register, SRAM, data register, bank select
+   * - last sample of a window to window dump
+     - 1 core
+     - dump loads the lane stores
+   * - FREQ_BASE or FREQ_STEP write to lane frequencies
+     - 1 + i core
+     - frequency index i is rebuilt in a registered chain
+   * - reg_req to reg_ack, port open
+     - 2 core
+     - reg_req registered in the port
+   * - reg_req to reg_ack, port closed
+     - 3 core
+     - enable register at k+1, first gated edge at k+2
+   * - sched_req to sched_ack
+     - 1 core, 2 closed
+     - sched_req not registered in the target
+   * - AHB core-side access, core part
+     - 3 to 7 core
+     - from the first core_clk edge that samples the request toggle to the answer toggle: 3 for CYCLES and unmapped addresses, 5 for the sched target, 6 for the sched target closed or a port, 7 for a closed port
+   * - AHB core-side access, hclk part
+     - 2 hclk
+     - hreadyout rises 2 edges after the first hclk edge that samples the answer toggle
+   * - AHB core-side access, total at 50 and 128 MHz
+     - 5 to 7 wait states
+     - 5 for CYCLES and unmapped addresses, 6 for the sched target and an open port, 6 or 7 for a closed port, one more for a synchronizer that resolves late
+   * - AHB hclk-side register
+     - 1 wait state
+     - data phase of 2 hclk
+   * - AHB read of RQ_DATA
+     - 4 wait states
+     - pop, SRAM read and registered output, also on an empty queue
+   * - AHB ERROR
+     - 2 hclk
+     - no wait state before the response
+   * - cmd_valid to tx_cmd_valid
+     - 1 core
+     - with room in tx_interface
+   * - transfer to tx_busy
+     - 1 core
+     - tx_cmd_valid stays high in the same cycle
+   * - tx_cmd_ready sampled high to tx_done
+     - 1 core
+     - sample at least 2 cycles after the transfer, tx_busy falls with tx_done
+   * - tx_done to open decision
+     - 1 core
+     - open_port and open_combine rise at the edge that samples tx_done
+   * - open decision to gate passing an edge
+     - 2 core
+     - enable at k+1, gate at k+2
+   * - open decision to cap_run and comb_mask
+     - 2 core
+     - held while tx_busy is high
+   * - cap_run rising to cap_start
+     - 1 core
+     - capture settings sampled at the same edge
+   * - cap_start to stall and window guard end
+     - 7 core
+     - stall flags and window counts ignored before
+   * - set popped by combine_xbar to z_valid
+     - 9 core
+     - six-stage pipeline, one port a cycle
+   * - z_valid of the last hypothesis of a window to det_valid or slot_valid
+     - 4 core
+     - magnitude, item, window close, decision
+   * - det_valid to cap_stop
+     - 3 core
+     - stop count formed over two cycles
+   * - last combined set to tx_cmd_valid of ACK or NAK
+     - 16 core
+     - fixed part of the T2 budget
+   * - last combined set to tx_cmd_valid of QUERY, QUERYREP or QUERYADJUST
+     - 17 core
+     - one more cycle through the slot decision
+   * - core_rst_n release to STATUS[0] = 1
+     - 7 core + 6 hclk
+     - core ready at the 7th core_clk edge, STATUS[0] at the 6th hclk edge that follows
+   * - hresetn release to STATUS[0] = 1
+     - 8 hclk
+     - host_active at the 1st hclk edge, core ready 4 core_clk edges later, STATUS[0] 6 hclk edges after that, 9 hclk if a synchronizer resolves late
+   * - inventory clear walk
+     - 512 core
+     - one hash word a cycle
 
 
 7 Requests that meet
@@ -419,51 +578,73 @@ fixed by the table below, or the order is stated to be free.
      - Outcome
    * - AHB clear of a counter (SLOT_STATS, port counters 8, 9, 10 and 13) in the cycle of a scheduler or port update
      - The write wins. The counter reads 0 and the update of that cycle is lost.
-   * - AHB write of CAPCFG or CAPCFG2 window counts, S or W in mid-capture
-     - The capture in progress keeps its settings. The new values are sampled at the next tx_done.
-   * - AHB write of THR_DETECT, THR_CHAN, COLL_LIMIT or the reply timeout in mid-capture
-     - The new value acts from the next cycle, in the capture in progress.
+   * - AHB write of CAPCFG, CAPCFG2, THR_DETECT, THR_CHAN or COLL_LIMIT in mid-capture
+     - The capture in progress keeps its settings. The new values are sampled at the next cap_start.
    * - AHB write of QCFG during rounds
-     - Q is loaded only when rounds start. C acts at the next update. Session, target, dr and M go into the next QUERY.
+     - Q, C and session are loaded at the next QUERY. Target, dr and M go into the next QUERY. QUERYREP and QUERYADJUST keep the session of the round's QUERY.
    * - AHB write of CTRL.run = 0 in mid-slot
-     - A command already decided (an ACK or NAK included) goes out, a running capture is aborted, and no new capture or slot starts.
+     - A command already offered stays offered until it is taken and runs to tx_done. An ACK or NAK already decided is offered too. A wake or capture in progress is aborted, and no new capture or slot starts.
+   * - AHB write of CTRL.run = 1 during a clear walk
+     - Rounds start after the walk.
    * - AHB write of CTRL[8] during a round
-     - The clear runs after the inventory access in progress, and a pending insert waits for it.
-   * - Report to a full queue
-     - The whole report is dropped, RQ_DROPS counts it and STATUS[2] sets.
+     - The clear runs after the inventory access in progress. A pending clear is served before a pending insert.
+   * - Report to a full queue, or while the core side is not ready
+     - The whole report is dropped and RQ_DROPS counts it. STATUS[2] sets for a full queue.
    * - Clear of STATUS[2] and a new overflow in one hclk cycle
      - STATUS[2] stays set.
    * - RQ_DATA read on an empty queue
-     - Reads 0 and pops nothing.
+     - Reads 0 and pops nothing, after the usual 4 wait states.
    * - RQ_DATA read while a report is being written
      - The order is free. The read sees the words synchronized so far, in order.
    * - Two masked ports present different keys
-     - The older key is dropped with align_error, and the newer waits for the other ports.
+     - Every masked port whose head holds the lowest key drops that head in the same cycle, and align_error sets (SLOT_STATS[24]). The other heads wait.
    * - Port results outside comb_mask
-     - Accepted and dropped.
+     - Accepted and dropped, one head a cycle.
    * - Port dropped from comb_mask while a set waits for it
      - The set completes with the remaining ports.
+   * - Every port dropped from comb_mask during a capture
+     - The slot ends EMPTY.
+   * - slot_valid outside a capture
+     - Ignored.
+   * - Detection and reply timeout in one capture
+     - Each may send one cap_stop. A timeout is not acted on after a detection.
+   * - Round finished and Q changed in the same slot
+     - The new round wins and a QUERY is sent.
    * - Register access to a closed port
-     - The gate opens and the access completes. DSP state and canc_code do not change.
+     - The gate opens and the access completes one cycle later than to an open port. DSP state and canc_code do not change.
    * - Register access and a capture in one port
      - The order is free, and both complete.
-   * - cap_stop after a port has passed the new count
-     - The port keeps its filled windows, max(cap_windows, stat_windows).
+   * - CANC_FORCE load while a sample is in the canceller
+     - A sample already in the last canceller stage can still be applied on top of the forced value.
+   * - cap_stop with a count at or below the windows filled
+     - The count becomes the windows filled, including a window completing in that cycle. The fill ends at once and the open snapshot closes with all its samples. Samples of an incomplete window are read by the pass but never dumped.
+   * - cap_stop with a count above the current one
+     - Accepted, the capture grows.
+   * - cap_stop after the fill has ended or in the cycle the fill reaches its count
+     - Ignored.
    * - cap_stop count as sent by q_scheduler
      - At least the largest stat_windows of the running ports plus 2, so no port has passed it.
-   * - cap_run falls with a pass or results in flight
-     - The port and combine_xbar discard them, and busy stays high until they have.
+   * - cap_start during a capture
+     - The capture restarts at sample 0.
    * - cap_start in the cycle where cap_run falls
      - cap_run wins and no capture starts.
+   * - cap_run falls with a pass or results in flight
+     - Fill, pass, decimator and serializer stop at once and discard their content, and busy stays high until they have. A sample already read from the FIFO still passes through dc_remove and the canceller, so canc_code can change up to 6 cycles after the port's registered cap_run falls.
+   * - Snapshot closes while the other bank's pass is pending
+     - Overrun, unless the capture ends at that close. The write that would close the snapshot is dropped, stat_windows holds, fill, pass and serializer stop, and STATUS[14] sets.
+   * - corr_ready low at an offer
+     - The offer is repeated with the same fields (section 5.3).
    * - core_rst_n during a core-side AHB access
      - The access ends in ERROR.
    * - core_rst_n while tx_cmd_valid is high
      - tx_cmd_valid drops and the command is lost. The encoder sees no transfer.
    * - hresetn during a core-side AHB access
-     - The hclk side is reset. The core side withdraws the target request, so a write in flight may or may not take effect, and the late answer is discarded. New requests wait for that answer or 127 core cycles.
+     - The hclk side is reset. core_bridge withdraws the target request at once and marks the target stale, so a write in flight may or may not take effect, and a late acknowledge is discarded. No new access starts until every stale target has acknowledged or 127 core cycles have passed.
    * - Either reset with words in the queue
      - Both pointers clear and the queue is empty, so no stale word is read.
    * - AHB access in the first hclk cycle after hresetn or core_rst_n rises
      - An hclk-side register answers OKAY. A core-side address answers ERROR until STATUS[0] is 1.
    * - tx_cmd_ready high while no command is offered
      - No effect.
+   * - tx_cmd_ready high in the cycle after a transfer
+     - Not taken as a second transfer. The encoder rule forbids it.

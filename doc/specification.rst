@@ -64,8 +64,8 @@ asynchronous active-low reset.
 * core_rst_n is synchronized (asynchronous assertion, two-flop release) into
   core_clk by clock_control on the always-on branch and by each rx_port on the
   port's gated clock, and into each adc_clk inside its rx_port.
-  Every enable register resets to 1, so every gate is open during and after
-  reset and the synchronizers behind a gate see their clock.
+  Every gate enable is 1 during and after reset, so every gate is open and
+  the synchronizers behind a gate see their clock.
 * hresetn is the asynchronous reset of the hclk logic, used directly, because
   AHB-Lite releases it synchronously to hclk. Its release is timed as an hclk
   input with recovery and removal checks, so a transfer in the first hclk
@@ -143,11 +143,16 @@ cap_run is low. When the registered cap_run rises, the read side waits 3 core
 cycles so that its write-pointer synchronizer refreshes, then discards entries
 one a cycle up to the write pointer seen at that moment (the flush), and then
 delivers samples. Stale samples from before the transmission therefore never
-reach the canceller.
+reach the canceller. The read side delivers at most one sample every 4 core
+cycles, and dc_remove, the canceller and the decimator rely on that spacing.
 
-stat_adc_stall counts core cycles since the last delivered sample while cap_run
-is high, with the flush excluded. The flag sets at a count of 64, and clears on
-the next delivered sample or when cap_run falls.
+Sample 0 of a capture is the first sample that the FIFO delivers in or after
+the cycle in which the port's registered cap_start is high.
+
+stat_adc_stall counts core cycles without a delivered sample, only while the
+read side is delivering, so the wait and the flush are excluded. The flag sets
+after 64 such cycles, and clears on the next delivered sample or when cap_run
+falls.
 
 4.2 DC removal
 ~~~~~~~~~~~~~~
@@ -180,8 +185,17 @@ w_i and w_q are 28 bits wide and reset to 0.
    canc_code = {w_i[27:18], w_q[27:18]}                       registered
 
 Writing CANC_FORCE with bit 31 set loads w_i = {CANC_FORCE[19:10], 18'b0} and
-w_q = {CANC_FORCE[9:0], 18'b0}. The canceller may be pipelined, but the update
-for sample n must be complete before sample n+1 arrives, four cycles later.
+w_q = {CANC_FORCE[9:0], 18'b0} one cycle after reg_ack, and canc_code shows
+the forced code one cycle later. A sample already in the last canceller stage
+at that time is still applied on top of the forced value.
+
+dc_remove registers its output one cycle after the FIFO output and updates its
+estimate one cycle later. The canceller is pipelined over two product stages,
+a step stage, the estimate and the code register, so canc_code changes 6
+cycles after the FIFO output of the sample. The update for sample n is
+complete before sample n+1 arrives. A sample read from the FIFO while cap_run
+is high is processed in full, so canc_code can change up to 6 cycles after the
+registered cap_run falls.
 
 4.4 Decimator
 ~~~~~~~~~~~~~
@@ -199,7 +213,8 @@ are Q15 and symmetric, with a sum of 32768 (unity gain at DC).
    d = sat_16((sum over k = 0..23 of c[k] * y[n-k]) >>> 15)     n = 8m+7
 
 The delay line, the fill counter and the correlator state are cleared at
-cap_start.
+cap_start. The decimator takes inputs only while the fill is running, and
+output m is registered 6 cycles after input 8m+7 leaves dc_remove.
 
 4.5 Snapshot buffer
 ~~~~~~~~~~~~~~~~~~~
@@ -212,14 +227,20 @@ samples in the capture). The capture then stops filling. stat_windows is the
 number of complete windows filled since cap_start (samples filled divided by W,
 rounded down) and is updated as samples are written.
 
-A closed snapshot is read by the pass at one sample per cycle, stalled while
-the serializer cannot take the next window dump, and the next snapshot fills
-the other bank meanwhile. The fill must never need a bank whose pass has not
-finished. If it does, that is an overrun, the capture aborts and STATUS[14]
-sets. With W of at least H/8 an overrun cannot occur (section 8.1), and at
-H = 17 every legal W (4 or more) meets that. A snapshot
-closed by the window count waits for the earlier pass without an overrun,
-because no more samples are written in that capture.
+A closed snapshot is read by the pass at one sample per cycle, and the next
+snapshot fills the other bank meanwhile. Only the read of a window's last
+sample waits, while the serializer still holds a dump or a dump is in flight.
+A pass read reaches the correlator 4 cycles after it starts, and the window
+dump loads one cycle after the last sample of the window.
+
+An overrun is flagged only when a snapshot closes and the fill must go on
+into the other bank while that bank's pass is still pending. The write that
+would close the snapshot is then dropped, stat_windows holds, the fill, the
+pass and the serializer stop, and STATUS[14] sets until the next cap_start. A
+snapshot closed at the capture's end waits for the earlier pass without an
+overrun, because no more samples are written. With W of at least H/8 an
+overrun cannot occur (section 8.1), and at H = 17 every legal W (4 or more)
+meets that.
 
 4.6 Correlator
 ~~~~~~~~~~~~~~
@@ -240,9 +261,15 @@ After the W-th sample of window j (j = n / W, rounded down) every lane dumps
 {sat_24(acc_i), sat_24(acc_q)} and restarts its accumulators from 0. A window
 holds at most 127 samples of magnitude 32768, so the 26-bit accumulators never
 wrap. The serializer sends the H results of window j in the order h = 0 to
-H-1, with corr_win = j and corr_hyp = h, and with corr_last = 1 on h = H-1 of
-the capture's final window. The pass stalls while the serializer still holds an
-unsent dump when the next dump is due.
+H-1, with corr_win = j and corr_hyp = h. corr_last is 1 on h = H-1 of window
+count-1, with the window count that holds when the result is offered. Each
+result is offered for one cycle and repeated until taken (Arakan-RBB
+Interface, section 5.3).
+
+The template hardware keeps one phase accumulator per frequency index, and the
+four lanes of an index take its top two bits plus their quarter-turn offset.
+The frequency words are rebuilt in a registered chain, one index per cycle,
+after a write of FREQ_BASE or FREQ_STEP.
 
 At H = 17, lanes 0 to 15 cover the four phases of frequency indexes 0 to 3,
 and lane 16 covers phase 0 of frequency index 4.
@@ -259,24 +286,37 @@ high, until its window count is reached. Every capture starts at sample 0,
 decimator output 0, window 0 and bank 0, with cleared accumulators, whatever
 the previous capture did.
 
-A capture ends at a window count, never at an arbitrary sample. cap_windows is
-sampled with cap_start as the capture length. A later cap_stop pulse samples
-cap_windows again as a new, lower count. If complete windows already filled
-exceed the new count, the port takes max(cap_windows, stat_windows), so no
-filled window is lost. q_scheduler always sends a stopping count that no port
-has passed (section 5.4), so every port ends after the same window and sends
-the same set of keys.
+A capture ends at a window count, never at an arbitrary sample. cap_windows,
+cap_slen_log2 and cap_wlen are latched at cap_start. A cap_windows of 0 gives
+an empty capture with no result. A cap_start during a capture restarts it.
 
-The falling edge of cap_run aborts the fill, the pass and the serializer's
-store at once, and every result of that capture that has not been sent is
-discarded. The port's busy term stays high until the abort is complete, so the
+A later cap_stop sets the count to max(cap_windows, windows filled), where a
+window completing in the same cycle counts as filled, so no filled window is
+lost. The rules are as follows:
+
+* If the new count equals the windows filled, the fill ends at once and the
+  open snapshot closes with all its samples. Samples of an incomplete window
+  are read by the pass but never dumped.
+* cap_stop may also raise the count while the fill runs.
+* cap_stop is ignored once the fill has ended, and in the cycle in which the
+  fill reaches its count.
+* If the count drops to windows already sent, no result carries corr_last.
+
+q_scheduler always sends a stopping count that no port has passed
+(section 5.4), so every port ends after the same window and sends the same set
+of keys with corr_last on the last one.
+
+The falling edge of cap_run aborts the fill, the decimator, the pass and the
+serializer's store at once, and every result of that capture that has not been
+sent is discarded. The port's busy term stays high until the abort is complete, so the
 gate cannot close on a half-cleared capture, and no result of the aborted
 capture appears after a later cap_start.
 
 4.8 Port busy term
 ~~~~~~~~~~~~~~~~~~
 
-stat_busy is registered and is high while any of the following holds:
+stat_busy is registered, resets to 1, and is high while any of the following
+holds:
 
 * reg_req is high and not yet acknowledged,
 * corr_valid is high,
@@ -309,32 +349,40 @@ ahb_slave, csr    hclk                  AHB-Lite slave, hclk-side registers, hcl
 5.1 Combining crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
 
-combine_xbar takes corr_* from every port and keeps a two-entry skid per port,
-with corr_ready registered. Results of ports outside comb_mask are accepted and
-dropped. When every masked port presents the same key (corr_win, corr_hyp) at
-the head of its skid, the xbar pops that set and passes it to mrc_combiner, at
-most one set every 4 cycles.
+combine_xbar takes corr_* from every port and keeps a two-entry skid per port.
+corr_ready is registered as "the skid is not full after this edge". Ports
+outside comb_mask have their head dropped every cycle.
 
-Keys are ordered by window, then by hypothesis. If the heads of the masked
-ports hold different keys, the results with the older key cannot be completed
-any more, so they are dropped and align_error is set. align_error is a sticky
-flag inside the top, cleared only by core_rst_n, and has no register in the
-map. The xbar then continues with the remaining heads and never waits for a key that has been
-passed. A port dropped from comb_mask while a set is pending no longer holds
-that set back. With the capture rules of section 4.7, align_error never occurs
-in normal operation.
+A set pops only when every masked port has a head, all masked heads hold the
+same key {corr_win, corr_hyp}, and at least 4 cycles have passed since the
+last set. The set takes set_win and set_hyp from the lowest-numbered masked
+port, set_last as the OR of the masked heads' corr_last, and set_mask as
+comb_mask at the pop. set_data_p is undefined where set_mask[p] is 0.
 
-The fall of cap_run_any flushes the skids and any set in flight, and busy_xbar
-stays high until the flush is complete. cap_start clears the per-capture state.
+Keys are ordered by window, then by hypothesis. If every masked port has a
+head but the keys differ, the results with the lowest key cannot be completed
+any more. Every masked port whose head holds the lowest key drops it in that
+cycle, and align_error sets. align_error is sticky, is cleared only by
+core_rst_n, and reads as SLOT_STATS[24]. The xbar never waits for a key that
+has been passed, and a port dropped from comb_mask no longer holds a set back.
+With the capture rules of section 4.7, align_error never sets in normal
+operation.
+
+Every combine unit treats cap_start and a low cap_run_any as a flush, held
+while cap_run_any is low. The skids empty with corr_ready high, so a late
+result is taken and dropped, and the pipeline valids, the estimate flags and
+the decode state clear. busy_xbar stays high until the flush is complete.
 
 5.2 Maximal-ratio combiner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each port p and hypothesis h, the channel estimate is taken from the first
-window of the capture where ``|r_i| + |r_q|`` of that port and hypothesis exceeds
-THR_CHAN. The estimate is ch = (r_i[23:16], r_q[23:16]), two signed 8-bit
-values, and it is used from the window that sets it onwards. Estimates are
-cleared at cap_start.
+window of the capture where ``|r_i| + |r_q|`` of that port and hypothesis
+exceeds THR_CHAN. The 25-bit sum is compared unsigned and strictly greater
+against the 32-bit threshold. The estimate is ch = (r_i[23:16], r_q[23:16]),
+two signed 8-bit values, and it is used from the window that sets it onwards,
+that window included. A flush clears only the flags that mark an estimate as
+set, and the values stay until overwritten.
 
 .. code-block:: text
 
@@ -342,8 +390,10 @@ cleared at cap_start.
    z_q = sum over p of (ch_i*r_q - ch_q*r_i)
 
 The sums run over the masked ports that hold an estimate. A set with no such
-port gives z = 0. One pipelined complex multiplier serves all ports, one port
-per cycle, which is why the xbar sends at most one set every 4 cycles.
+port gives z = 0, and a hypothesis of H or more contributes 0. One pipelined
+complex multiplier of six stages serves all ports, one port per cycle, which is
+why the xbar sends at most one set every 4 cycles. z_valid follows set_valid
+by 9 cycles.
 
 5.3 Collision detection
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,17 +405,30 @@ collision_detect works on one capture at a time.
    e(w,h) = min(|z_i| + |z_q|, 2^32 - 1)
    b(w)   = argmax over h of e(w,h)                           lowest h on ties
 
+A window closes when a result with hypothesis H-1 or with z_last arrives, or
+when a result of another window arrives. Results of a window arrive in
+increasing h, and only a strictly greater e replaces the best, so ties keep the
+lowest hypothesis.
+
 Detection is the first window r with e(r, b(r)) > THR_DETECT, and the reply's
-hypothesis is h* = b(r). The decision axis is I if ``|z_i| >= |z_q|`` at (r, h*),
-and Q otherwise. Bit k (k = 0, 1, ...) is the XOR of the signs of the axis
+hypothesis is h* = b(r). The decision axis is I if ``|z_i| >= |z_q|`` at
+(r, h*), and Q otherwise. The sign of a component is its MSB, so zero counts
+as positive. Bit k (k = 0, 1, ...) is the XOR of the signs of the axis
 component of z at windows r+2k and r+2k+1 for h*, so each window holds half a
-data bit. The slot is collided when the number of windows w >= r with
-b(w) != h* exceeds COLL_LIMIT.
+data bit. If h* is missing from a window, the sign of the previous half is
+used again. Bits shift in at bit 0, so the first bit ends at bit
+expect_bits-1 of slot_bits. The CRC-16 runs one bit at a time as the bits are
+decided.
+
+The collision count is the number of windows w >= r with b(w) != h*, up to the
+window that completes the last bit. It saturates at 127. The slot is collided
+when the count exceeds COLL_LIMIT.
 
 det_valid pulses with det_win = r at detection. slot_valid pulses once per
-capture, as soon as expect_bits bits are decoded or at corr_last if fewer are.
-slot_bits holds the first received bit at bit expect_bits-1. The class is
-given by the table below.
+capture, at the close of window r+2N-1 when N = expect_bits bits are decoded,
+or at corr_last if fewer are. With expect_bits = 0 the result comes at
+detection. slot_bits and slot_class hold until the next cap_start. busy_cd is
+high from detection to the slot result. The class is given by the table below.
 
 ===============================================  ===============  ==========
 Condition                                        RN16 capture     EPC capture
@@ -389,33 +452,44 @@ QUERY and has 2^Q slots, and each later slot starts with QUERYREP, or with
 QUERYADJUST when Q has changed. Each slot runs as follows:
 
 1. The command is offered to tx_interface, and the scheduler waits for tx_done.
-   The capture settings of CAPCFG and CAPCFG2 are sampled at tx_done.
-2. The ports in the read zone are opened. cap_run rises for them two cycles
-   later, and cap_start follows one cycle after cap_run, with
-   cap_windows = the RN16 window count and expect_bits = 16.
-3. On det_valid the scheduler sends cap_stop with
-   cap_windows = max(det_win + 2*expect_bits + 1, max over the running ports of
-   stat_windows + 2), unless that is not below the current count.
+2. The ports in the read zone are opened at the edge k that samples tx_done.
+   cap_run, cap_run_any and comb_mask follow at k+2, but not while tx_busy is
+   high, and cap_start at k+3, with cap_windows = the RN16 window count and
+   expect_bits = 16.
+3. Two cycles after the first det_valid the scheduler forms the stopping count
+   max(det_win + 2*expect_bits + 1, max over the running ports of
+   stat_windows + 2) and sends it with cap_stop, only if it is lower than the
+   current count.
 4. On slot_valid, cap_run falls. EMPTY and COLLIDED update the Q-algorithm and
-   go on to the next slot.
+   go on to the next slot. A slot_class of 3 is treated as COLLIDED.
 5. SINGLE sends ACK with the RN16, waits for tx_done, and runs a second capture
    with the EPC window count and expect_bits = 128.
 6. A SINGLE EPC capture requests an inventory insert and the next slot follows.
-   Any other EPC result sends NAK first.
+   Any other EPC result sends NAK, waits for tx_done, and goes on to the next
+   slot command with no capture.
+
+CAPCFG, CAPCFG2, THR_DETECT, THR_CHAN and COLL_LIMIT are sampled at the edge
+that raises cap_start and hold for the whole capture. For 7 cycles after
+cap_start the stall flags and window counts are ignored, because the ports and
+the maximum pipeline may still hold values of the previous capture. After that
+a port whose stall flag is set leaves comb_mask for the rest of the capture.
 
 collision_detect raises slot_valid at corr_last at the latest, so every
 capture ends with a class. With a reply timeout set (CAPCFG2[25:16] not 0),
-a capture that has filled that many windows without a detection is ended by
-cap_stop with cap_windows = max over the running ports of stat_windows + 2,
-and the slot ends EMPTY. If every port of a capture has been dropped from
-comb_mask for a stall, the slot ends EMPTY at once.
+once the largest stat_windows of the running ports reaches the timeout with no
+detection, cap_stop is sent with cap_windows = that maximum + 2, once per
+capture, and the slot ends EMPTY. If every port of a capture has been dropped
+from comb_mask, the slot ends EMPTY at once. slot_valid outside a capture is
+ignored. SLOT_STATS counts the results of RN16 captures only.
 
-THR_DETECT, THR_CHAN, COLL_LIMIT and the reply timeout act at once, so they
-should be written between rounds. QCFG.Q is loaded when CTRL.run is set while
-the scheduler is idle, QCFG.C is used at every update, and the session,
-target, dr and M fields are sampled into each QUERY. Clearing CTRL.run lets
-a command already decided (including an ACK or NAK) go out, aborts a running
-capture by lowering cap_run, and starts no new capture or slot.
+Q, C and the session are loaded from QCFG at every QUERY, and target, dr and M
+are placed in each QUERY. QUERYREP and QUERYADJUST carry the session of the
+round's QUERY. The reset values of THR_DETECT and THR_CHAN (Arakan-RBB
+Interface, section 4.3) assume no signal scale, so the host sets both before
+the first round. Clearing CTRL.run lets a command already offered, or an ACK or
+NAK already decided, go out and run to tx_done. It aborts a wake or a capture
+by lowering cap_run and starts no new capture or slot. Setting CTRL.run starts
+rounds only after a clear walk has finished.
 
 The Q-algorithm follows Gen2 Annex D in steps of 1/16. Qfp is an 8-bit value
 with four fraction bits, loaded with QCFG.Q when the rounds start, and C is
@@ -430,12 +504,16 @@ QCFG.C in sixteenths. Each QUERY carries the current Q.
 
 When Q changes, the next slot command is QUERYADJUST (up or down) and the slot
 count of the round starts again at 1 with 2^Q slots. Otherwise the command is
-QUERYREP. After 2^Q slots of a round, a new QUERY starts the next round.
-QUERYREP and QUERYADJUST carry the session of the round's QUERY.
+QUERYREP. After 2^Q slots of a round, a new QUERY starts the next round, and a
+finished round takes precedence over an adjust. The round length uses the Q of
+the last QUERY or QUERYADJUST.
 
 The scheduler holds at most one transmit command outstanding. It offers a
 command only with cmd_ready and sends no other until tx_done. cap_run rises
-only after tx_done and falls before any transmit.
+only after tx_done and falls before any transmit. busy_sched is the registered
+OR of a scheduler state other than idle, a busy inventory, an insert pending or
+in flight, and the inv_req and inv_clear pulses, and open_sched is the
+registered CTRL.run.
 
 5.5 Transmit interface
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -445,11 +523,13 @@ and tx_cmd_data come from registers, and tx_cmd_ready enters a register and
 never reaches tx_cmd_valid combinationally. The outside encoder accepts a
 command only while idle, drops tx_cmd_ready in the cycle after the transfer and
 holds it low until the command's last bit has left the antenna. tx_interface
-registers both pins and so learns of a transfer one cycle after it. It raises
-tx_busy then and keeps it until the registered tx_cmd_ready is seen high again
-at least 2 cycles after the transfer, and one cycle later it pulses tx_done.
-The scheduler therefore knows when each transmission ends. An encoder that
-keeps tx_cmd_ready high cannot take the next entry before it has been driven.
+registers both pins and so learns of a transfer one cycle after it. tx_cmd_valid
+therefore stays high for one cycle after the transfer, which the encoder rule
+makes harmless, and that cycle is never taken as a second transfer. tx_busy
+rises then and stays high until the registered tx_cmd_ready is seen high again
+at least 2 cycles after the transfer. tx_done pulses in the cycle in which
+tx_busy falls, so the scheduler knows when each transmission ends. cmd_ready is
+low only while both entries are full and during reset.
 
 5.6 Inventory and report queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,21 +538,44 @@ Record r (0 to 1023) is 128 bits, {PC[15:0], EPC[95:0], CRC[15:0]}. It is held
 in the SRAM pair 0 and 1 when r[9] is 0, and in the pair 2 and 3 otherwise, at
 address r[8:0], with the high 64 bits in the even SRAM and the low 64 bits in
 the odd one. The hash index holds 512 words of two 16-bit slots
-{valid, tag[4:0], index[9:0]}, addressed by a CRC-16 hash of the EPC and probed
-for a free or matching slot. A new EPC takes the next free record and reports
-new = 1. A known EPC reports new = 0 and keeps its record.
+{valid, tag[4:0], index[9:0]}. A new EPC takes the next free record, index
+INV_COUNT, and reports new = 1.
+
+The hash is the CRC-16 (polynomial 0x1021, preset 0xFFFF, MSB first) of the
+96-bit EPC, record[111:16].
+
+.. code-block:: text
+
+   word address = crc[8:0]
+   tag          = crc[13:9] ^ {3'b000, crc[15:14]}
+
+The probe reads one hash word a cycle after the SRAM's two-cycle latency and
+looks at slot 0 before slot 1. It stops at the first empty slot or at a slot
+whose tag matches. A tag match is confirmed by reading the record's EPC, which
+takes 4 cycles. On a mismatch the probe goes on at slot 1 of the same word or
+at the next word. A known EPC keeps its record, and its report carries the
+128 bits received, the stored index and new = 0. An unknown EPC that finds no
+free slot after all 512 words is not stored, and is reported with index 0x3FF
+and new = 0.
 
 The inventory clear (CTRL[8]) walks the 512 hash words writing 0, in 512
 cycles, and sets the record count to 0. The same walk runs once after
-core_rst_n is released, because the SRAM contents are undefined at power-up.
-Inserts wait for the walk to finish.
+core_rst_n is released, because the SRAM contents are undefined at power-up,
+so inv_busy and inv_clearing reset to 1. A pending clear is served before a
+pending insert. inv_done pulses for inserts only.
 
 Each tag read writes one report of 5 words into the queue, the header
 {8'hA5, new, port_mask[3:0], 9'b0, record_index[9:0]} followed by the 128-bit
-record in 4 words, most significant first. A report that does not fit whole is
-dropped and counted in RQ_DROPS. The queue is the two-port SRAM, written by
-port A on sched_clk and read by port B on hclk, with 10-bit Gray pointers
-synchronized both ways.
+record in 4 words, most significant first. The inventory checks once that
+rq_wr_free is at least 5 and then writes the 5 words back to back. A report
+that does not fit is dropped, RQ_DROPS counts it and rq_wr_drop pulses, which
+sets STATUS[2].
+
+The queue is the two-port SRAM of 512 words, written by port A on sched_clk and
+read by port B on hclk, with 10-bit Gray pointers synchronized both ways.
+rq_wr_free is exact for the queue's own writes and errs low while reads are
+crossing, and rq_rd_level is exact after each pop. The write side holds
+rq_wr_free at 0 while host_clear is high or the core side is not ready.
 
 5.7 AHB bridge
 ~~~~~~~~~~~~~~
@@ -484,7 +587,23 @@ stable read data and error flag. Each toggle crosses by a two-flop
 synchronizer, and the data fields are qualified by it. core_bridge decodes the
 address and drives one target with the reg_* protocol (request held until a
 one-cycle acknowledge). The targets are the sched registers and the four
-ports. core_bridge answers CYCLES and unmapped core addresses itself.
+ports. core_bridge answers CYCLES and unmapped core addresses itself. The
+sched target acknowledges every word index and reads 0 for indexes 12 to 63,
+which core_bridge never sends.
+
+core_bridge raises core_ready for csr and report_queue only when the core side
+is out of reset, host_clear is low, and the hclk side has confirmed its own
+clear. csr reports that clear with clear_done_h, which resets to 1, and
+core_ready rises 2 core cycles after clear_done_h is seen. In hclk,
+core_clear_h rises straight from the synchronizer of core_ready and falls 4
+hclk cycles after core_ready is seen, when the queue pointer crossings have
+settled. STATUS[0] is the inverse of core_clear_h. cack_error resets to 1, so
+an answer that a reset cut short reads as ERROR.
+
+When host_clear rises while a target holds its request, core_bridge drops the
+request at once, marks the target stale and keeps its pending bit high, so its
+region stays open, and swallows its late acknowledge. No new access starts
+until every stale target has acknowledged or 127 core cycles have passed.
 
 
 6 Memories
@@ -528,9 +647,12 @@ always-on       none                                   none          clock_contr
 7.1 Gating policy
 ~~~~~~~~~~~~~~~~~
 
-The six enable registers sit in clock_control on the always-on branch and
-reset to 1. Each register drives its gate's enable pin through wire and
-buffers only. Every cycle each enable loads the OR of three terms:
+The six enable registers sit in clock_control on the always-on branch. Each
+is a library flip-flop instantiated in the RTL that holds the complement of
+the enable, resets to 0 and drives its gate's enable pin from its Q_N output,
+so no inverter stands between register and gate, only wire and buffers. Every
+enable is therefore 1 during and after reset. Every cycle each enable loads
+the OR of three terms:
 
 * the scheduler's registered open decision for the region,
 * a register request pending for the region (request high and not yet
@@ -640,22 +762,22 @@ fill to the stopping window (two windows)       64 W                   512
 ADC pins, FIFO and FIR span (24 inputs)         104                    104
 pass still running on the other bank            4 H S / W              544
 pass of the last snapshot                       4 H S / W              544
-combining, decision, command, tx_interface      fixed by the RTL       to be filled
-total                                                                  1,704 + fixed part
+combining, decision, command, tx_interface      16                     16
+total                                                                  1,720
 ==============================================  =====================  ======================
 
-The fixed part is the latency from the last set popped by combine_xbar to
-tx_cmd_valid, and it is entered from the RTL (Arakan-RBB Interface, section
-6). With W = 8 and H = 17 the longest snapshot that keeps the total under
-8,000 cycles at 320 kHz is S = 256 (4,968 cycles plus the fixed part). At
-lower BLF, T2 grows in proportion and longer snapshots fit. The capture
-settings must meet
+The fixed part of 16 cycles runs from the last set popped by combine_xbar to
+tx_cmd_valid of the ACK (Arakan-RBB Interface, section 6). With W = 8 and
+H = 17 the longest snapshot that keeps the total under 8,000 cycles at
+320 kHz is S = 256 (4,984 cycles). At lower BLF, T2 grows in proportion and
+longer snapshots fit. The capture settings must meet
 
 .. code-block:: text
 
-   64 W + 104 + 8 H S / W + fixed part  <  20 x 128 MHz / BLF
+   64 W + 104 + 8 H S / W + 16  <  20 x 128 MHz / BLF
 
-The testbench's T2 run measures the real figure at 320 kHz.
+The testbench's T2 run measures the real figure at 320 kHz (Arakan-RBB Design
+Review, finding R11).
 
 
 9 Floorplan
@@ -953,7 +1075,7 @@ recovers without outside help.
 ~~~~~~~~~~~~~~~~~~~~~
 
 * Every core_clk register of both levels and every adc_clk register is reset,
-  and every enable register goes to 1.
+  and every gate enable goes to 1.
 * canc_code goes to 0, tx_cmd_valid is low, and ADC samples are discarded.
 * core_clear_h clears the hclk side of the AHB handshake and the report
   queue's read pointer, and the write pointer is reset, so the queue is empty.
@@ -1030,3 +1152,33 @@ LEF and RTL agree. The chains are stitched in layout after the first global
 placement. In the first placement the partition's core_clk chains held 887 to
 888 flops and its adc_clk chain 301, and the top's own core_clk chains held
 1,130 to 1,131 flops and its hclk chain 229.
+
+
+14 Known limitations
+--------------------
+
+The design follows the rules of this document, and the following weaknesses
+of those rules and of the testbench are known.
+
+* The collision rule is weak for closely spaced lanes. With the reset
+  FREQ_STEP of 0x0042 the lanes of neighbouring frequency indexes nearly tie.
+  At W = 16 the testbench's reference model counted 4 to 7 windows off h* on
+  clean EPC replies whose start moved by 3 to 12 samples, against a
+  COLL_LIMIT of 4. An earlier build at H = 32 classed replies with a good CRC
+  as COLLIDED, with 26 to 30 windows off h*. The testbench therefore chooses
+  FREQ_STEP for each setting, trying first a quarter cycle per window below
+  the reply frequency (64512 at W = 16).
+* Decoding starts at the first window above THR_DETECT, so a real Gen2 Miller
+  preamble would be read as data bits. The testbench's tag model follows the
+  same rule and starts each reply with one half-amplitude pilot window, so
+  that the channel estimate is set before the detection window.
+* sat_24 can never clamp, because a window of at most 127 samples of
+  magnitude 32768 stays below 2^23. The saturation is kept as specified. The
+  plan review's case of 257 samples cannot occur with W of at most 127.
+* A full inventory reports an unknown EPC with index 0x3FF and new = 0, which
+  the host cannot tell from a read of the known record 1023.
+* QCFG.M resets to FM0, which the ports cannot receive, so the host must set M
+  before it sets CTRL.run.
+* The testbench's transmit encoder holds each command for 400 to 1,200 core
+  cycles by opcode, far shorter than a real Gen2 command, so round timings in
+  simulation are shorter than on air.
