@@ -207,6 +207,11 @@ module mrc_combiner #(
   assign weight_i = ~s2_use ? 8'd0 : s2_est_set ? s2_est_i : take ? s2_r_i[23:16] : 8'd0;
   assign weight_q = ~s2_use ? 8'd0 : s2_est_set ? s2_est_q : take ? s2_r_q[23:16] : 8'd0;
 
+  // The estimate write is decoded per entry with constant selects. A variable
+  // part-select on the left is lowered by synthesis to a shift with a negative
+  // offset, and Verilator mis-reads that shift in the written-back netlist.
+  integer entry;
+
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       estimate_i   <= {ENTRIES*8{1'b0}};
@@ -215,9 +220,13 @@ module mrc_combiner #(
     end else if (flush) begin
       estimate_set <= {ENTRIES{1'b0}};
     end else if (take) begin
-      estimate_i[s2_index*8 +: 8] <= s2_r_i[23:16];
-      estimate_q[s2_index*8 +: 8] <= s2_r_q[23:16];
-      estimate_set[s2_index]      <= 1'b1;
+      for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+        if (s2_index == entry[INDEX_BITS-1:0]) begin
+          estimate_i[entry*8 +: 8] <= s2_r_i[23:16];
+          estimate_q[entry*8 +: 8] <= s2_r_q[23:16];
+          estimate_set[entry]      <= 1'b1;
+        end
+      end
     end
   end
 
