@@ -10,4 +10,7 @@ LAYOUT_EXE     ?= /usr/local/bin/laypnr
 LAYOUT_VERSION := $(shell $(LAYOUT_EXE) -version 2>/dev/null | head -1)
 
 # ---- flow variables -------------------------------------------------------
-LAYOUT_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_REPORT_TCL=$(CURDIR)/tools/layout_report.tcl
+LAYOUT_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_REPORT_TCL=$(CURDIR)/tools/layout_report.tcl \
+                    LAYER_PARASITICS_FILE=$(CURDIR)/tools/layout_rc.tcl \
+                    LAYOUT_TRUNK_TCL=$(CURDIR)/tools/layout_cts_trunk.tcl \
+                    LAYOUT_ROUTED_REPAIR_TCL=$(CURDIR)/tools/layout_route_repair.tcl

@@ -1,0 +1,9 @@
+# ============================================================================
+# layout_rc.tcl : laypnr wire estimates from the extraction rules
+# ============================================================================
+
+# The kit's layer values alone priced clock nets about 10% above extraction,
+# which moved the SRAM clock offsets and hold repair.  laypnr's estimates
+# follow the extraction rules once it has them.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(RCX_RULES)

@@ -1,0 +1,12 @@
+# ============================================================================
+# layout_route_repair.tcl : laypnr repair of the routed design
+# ============================================================================
+
+# laypnr repairs slew, capacitance, setup and hold on extracted parasitics,
+# reroutes what it changed and keeps only rounds that gain.  Its repair of
+# limits keeps a tenth in hand, as the routed detours in the top's east
+# column left pins just over their slew limits without it.
+set_propagated_clock [all_clocks]
+repair_routed_timing -setup_margin 0.0 -hold_margin 0.05 -more_rounds \
+  -design_args "-slew_margin 10 -cap_margin 10" \
+  -extract_args "-ext_model_file $::env(RCX_RULES)"
