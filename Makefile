@@ -13,7 +13,7 @@ export FLOW_HOME PDK_ROOT
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place views images check ci
+.PHONY: FORCE synth floorplan place cts route final views images check ci
 
 include tools/tools.mk
 include tools/layout.mk
@@ -26,16 +26,27 @@ NETLIST_rx_port    ?= $(call SYNTH_NETLIST,rx_port)
 NETLIST_arakan_rbb ?= $(call SYNTH_NETLIST,arakan_rbb)
 SDC_rx_port        ?= constraints/rx_port_func.sdc
 SDC_arakan_rbb     ?= constraints/arakan_rbb_func.sdc
+SHIFT_SDC_rx_port    ?= constraints/rx_port_shift.sdc
+SHIFT_SDC_arakan_rbb ?= constraints/arakan_rbb_shift.sdc
 
-# Pictures and views are made after placement and do not start it again.
-COMMON_FILES = $(filter-out %/image.tcl %/views.tcl,$(sort $(wildcard flow/common/*.tcl))) tools/layout.mk
-LEVEL_FILES  = $(sort $(wildcard flow/$(1)/*)) $(COMMON_FILES)
+# Pictures and views are made from a saved stage and do not start it again.
+# Scripts named after a later stage (cts_*, route_*, final_*, and the tool's
+# layout_cts_* and layout_route_* hooks) start only that stage and the ones
+# after it.
+LATE_FILES   = $(foreach stage,cts route final,$(wildcard flow/*/$(stage)_*.tcl))
+COMMON_FILES = $(filter-out %/image.tcl %/views.tcl %/clock_report.tcl $(LATE_FILES),$(sort $(wildcard flow/common/*.tcl))) tools/layout.mk tools/layout_rc.tcl
+LEVEL_FILES  = $(filter-out $(LATE_FILES),$(sort $(wildcard flow/$(1)/*))) $(COMMON_FILES)
+STAGE_FILES  = $(sort $(wildcard flow/common/$(2)_*.tcl flow/$(1)/$(2)_*.tcl tools/layout_$(2)_*.tcl))
 SDC_FILES    = $(sort $(wildcard constraints/$(1)*.sdc))
 
-# The top is laid out against the placed partition's abstract and views.
-PARTITION_VIEWS = $(addprefix $(BUILD)/rx_port/views/,rx_port.lef rx_port_slow.lib rx_port_typ.lib rx_port_fast.lib)
+# The top is laid out against the routed partition's abstract, views and
+# layout.  The clock files give the partition's pin-to-gate delay at each
+# corner, to which the top's trunk is balanced.
+PARTITION_VIEWS = $(addprefix $(BUILD)/rx_port/views/,rx_port.lef rx_port_slow.lib rx_port_typ.lib rx_port_fast.lib \
+                    rx_port_slow_clock.tcl rx_port_typ_clock.tcl rx_port_fast_clock.tcl)
+PARTITION_GDS   = $(BUILD)/rx_port/final/6_final.gds
 VIEWS_rx_port    :=
-VIEWS_arakan_rbb := $(PARTITION_VIEWS)
+VIEWS_arakan_rbb := $(PARTITION_VIEWS) $(PARTITION_GDS)
 
 # ---- content stamps ---------------------------------------------------------
 # A stage runs again only when the content of its inputs changes: each stamp
@@ -55,7 +66,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     LOG_DIR=$(abspath $(BUILD)/$(1)/$(2))/logs \
     REPORTS_DIR=$(abspath $(BUILD)/$(1)/$(2))/reports \
     OBJECTS_DIR=$(abspath $(BUILD)/$(1)/$(2))/objects \
-    PARTITION_VIEWS="$(abspath $(PARTITION_VIEWS))" \
+    PARTITION_VIEWS="$(abspath $(PARTITION_VIEWS))" PARTITION_GDS=$(abspath $(PARTITION_GDS)) \
+    LEVEL_SDC=$(CURDIR)/$(SDC_$(1)) \
     NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_TOOL_VARS)
 
 # Stage report, DEF and netlist of a saved database.
@@ -94,27 +106,71 @@ $(BUILD)/$(1)/place/3_place.odb: $(BUILD)/$(1)/place/inputs.sha256
 $(BUILD)/$(1)/place/3_place.png: $(BUILD)/$(1)/place/3_place.odb flow/common/image.tcl
 	$$(call STAGE_IMAGE,$(1),place,3_place)
 
-.PHONY: floorplan-$(1) place-$(1)
+# clock tree
+$(BUILD)/$(1)/cts/inputs.sha256: FORCE | $(BUILD)/$(1)/place/3_place.odb
+	$$(call stamp,$(1) cts,$(BUILD)/$(1)/place/inputs.sha256 $(call STAGE_FILES,$(1),cts))
+
+$(BUILD)/$(1)/cts/4_cts.odb: $(BUILD)/$(1)/cts/inputs.sha256
+	find $$(@D) -mindepth 1 ! -name inputs.sha256 -delete
+	mkdir -p $$(@D)/logs
+	cp $(BUILD)/$(1)/place/3_place.odb $(BUILD)/$(1)/place/3_place.sdc $$(@D)/
+	$$(call ORFS,$(1),cts) do-cts
+	printf 'set ::clock_tree_built 1\nsource $(CURDIR)/$(SHIFT_SDC_$(1))\n' > $$(@D)/4_cts_shift.sdc
+	cd $$(@D) && $$(call ORFS,$(1),cts) run RUN_SCRIPT=$(CURDIR)/flow/common/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift > /dev/null
+	$$(call STAGE_REPORT,$(1),cts,4_cts)
+
+# routing
+# Detailed routing starts only when the global route's check passes.
+$(BUILD)/$(1)/route/inputs.sha256: FORCE | $(BUILD)/$(1)/cts/4_cts.odb
+	$$(call stamp,$(1) route,$(BUILD)/$(1)/cts/inputs.sha256 $(call STAGE_FILES,$(1),route))
+
+$(BUILD)/$(1)/route/5_route.odb: $(BUILD)/$(1)/route/inputs.sha256
+	find $$(@D) -mindepth 1 ! -name inputs.sha256 -delete
+	mkdir -p $$(@D)/logs
+	cp $(BUILD)/$(1)/cts/4_cts.odb $(BUILD)/$(1)/cts/4_cts.sdc $$(@D)/
+	$$(call ORFS,$(1),route) do-5_1_grt
+	$$(call ORFS,$(1),route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call STAGE_REPORT,$(1),route,5_route)
+
+# final database, parasitics and GDS
+$(BUILD)/$(1)/final/inputs.sha256: FORCE | $(BUILD)/$(1)/route/5_route.odb
+	$$(call stamp,$(1) final,$(BUILD)/$(1)/route/inputs.sha256 $(call STAGE_FILES,$(1),final))
+
+$(BUILD)/$(1)/final/6_final.odb $(BUILD)/$(1)/final/6_final.def $(BUILD)/$(1)/final/6_final.gds &: $(BUILD)/$(1)/final/inputs.sha256
+	find $$(@D) -mindepth 1 ! -name inputs.sha256 -delete
+	mkdir -p $$(@D)/logs
+	cp $(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc $$(@D)/
+	$$(call ORFS,$(1),final) do-finish
+	$$(call ORFS,$(1),final) do-gds
+	$$(call STAGE_REPORT,$(1),final,6_final)
+
+$(BUILD)/$(1)/final/6_final.png: $(BUILD)/$(1)/final/6_final.def flow/common/image.tcl
+	$$(call STAGE_IMAGE,$(1),final,6_final)
+
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/place/3_place.odb
+cts-$(1): $(BUILD)/$(1)/cts/4_cts.odb
+route-$(1): $(BUILD)/$(1)/route/5_route.odb
+final-$(1): $(BUILD)/$(1)/final/6_final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ---- partition views ----------------------------------------------------------
-# One session for each corner: with several loaded, the fast view would take
-# the slow clock-to-output.  The constraints leave out the port drivers, which a
-# view would count into every arc.
-$(BUILD)/rx_port/views/inputs.sha256: FORCE | $(BUILD)/rx_port/place/3_place.odb
-	$(call stamp,rx_port views,$(BUILD)/rx_port/place/inputs.sha256 flow/common/views.tcl $(call SDC_FILES,rx_port))
+# Written from the routed partition, one session for each corner: with several
+# loaded, the fast view would take the slow clock-to-output.  The constraints
+# leave out the port drivers, which a view would count into every arc.
+$(BUILD)/rx_port/views/inputs.sha256: FORCE | $(BUILD)/rx_port/final/6_final.odb
+	$(call stamp,rx_port views,$(BUILD)/rx_port/final/inputs.sha256 flow/common/views.tcl $(call SDC_FILES,rx_port))
 
 $(PARTITION_VIEWS) &: $(BUILD)/rx_port/views/inputs.sha256
 	find $(@D) -mindepth 1 ! -name inputs.sha256 -delete
 	mkdir -p $(@D)/logs
-	cp $(BUILD)/rx_port/place/3_place.odb $(@D)/
-	echo "source $(CURDIR)/$(SDC_rx_port)" > $(@D)/3_place.sdc
+	cp $(BUILD)/rx_port/final/6_final.odb $(@D)/
+	printf 'set ::clock_tree_built 1\nsource $(CURDIR)/$(SDC_rx_port)\n' > $(@D)/6_final.sdc
 	for corner in slow typ fast; do \
-	    SKIP_DRIVERS=1 VIEW_SOURCE=3_place $(call ORFS,rx_port,views) CORNERS=$$corner run \
+	    SKIP_DRIVERS=1 VIEW_SOURCE=6_final $(call ORFS,rx_port,views) CORNERS=$$corner run \
 	        RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1; \
 	done
 
@@ -123,9 +179,9 @@ $(PARTITION_VIEWS) &: $(BUILD)/rx_port/views/inputs.sha256
 # partition is laid out and its views written before the top is started.
 synth:  $(foreach level,$(LEVELS),synth-$(level))
 views:  $(PARTITION_VIEWS)
-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/3_place.png)
+images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/3_place.png $(BUILD)/$(level)/final/6_final.png)
 
-floorplan place:
+floorplan place cts route final:
 	$(MAKE) views
 	$(MAKE) $(foreach level,$(LEVELS),$@-$(level))
 
@@ -145,10 +201,159 @@ check: place
 	    echo "check: $$case refused as it must be"; \
 	done
 
+# ---- clock report, flat timing, scan shift and reset check ------------------
+# Each runs on one stage of both levels (CHECK_STAGE). The flat checks link
+# the top's netlist with the partition's, and read the stage's extracted
+# parasitics where the flow wrote them, or else estimates from its database.
+# Every case under tests/cases/NAME_* patches a netlist of its level (or the
+# RTL file named in its file) with patch.sed, and the check NAME must then
+# fail with a line that matches its expect.
+include tools/sim.mk
+
+# A level may be taken at a stage of its own (CHECK_STAGE_rx_port=final).
+CHECK_STAGE ?= place
+CHECKS_DIR  ?= $(BUILD)/checks
+CHECK_DIR    = $(abspath $(CHECKS_DIR))/$(CHECK_STAGE)
+LEVEL_STAGE  = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
+CHECK_FILE   = $(abspath $(BUILD))/$(1)/$(call LEVEL_STAGE,$(1))/$(word 2,$(subst :, ,$(filter \
+                 $(call LEVEL_STAGE,$(1)):%,$(LAYOUT_STAGES))))$(2)
+CHECK_TREE   = $(if $(filter place,$(call LEVEL_STAGE,arakan_rbb)),0,1)
+CHECK_NETLIST_rx_port    = $(call CHECK_FILE,rx_port,.v)
+CHECK_NETLIST_arakan_rbb = $(call CHECK_FILE,arakan_rbb,.v)
+
+CHECK_RUN = $(call ORFS,$(1),check) WORK_HOME=$(CHECK_DIR) RESULTS_DIR=$(CHECK_DIR) LOG_DIR=$(CHECK_DIR)/logs \
+    REPORTS_DIR=$(CHECK_DIR)/reports OBJECTS_DIR=$(CHECK_DIR)/objects \
+    run RUN_SCRIPT=$(CURDIR)/scripts/$(2) RUN_LOG_NAME_STEM=$(3) > /dev/null 2>&1
+
+SHOW_LOG = if grep -q '$(2)' $(1); then sed -n '/$(2)/,$$p' $(1); else tail -5 $(1); fi
+
+PARASITICS = mkdir -p $(CHECK_DIR)/parasitics && \
+    if [ -f $(call CHECK_FILE,$(1),.spef) ]; then \
+        ln -sf $(call CHECK_FILE,$(1),.spef) $(CHECK_DIR)/parasitics/$(1).spef; \
+    else \
+        CHECK_DB=$(call CHECK_FILE,$(1),.odb) CHECK_SPEF=$(CHECK_DIR)/parasitics/$(1).spef \
+            $(call CHECK_RUN,$(1),parasitics.tcl,$(1)_parasitics) \
+        || { tail -3 $(CHECK_DIR)/logs/$(1)_parasitics.log; exit 1; }; \
+    fi
+
+# $(1) script, $(2) top netlist, $(3) partition netlist, $(4) run name
+FLAT_CHECK = FLAT_TOP_NETLIST=$(2) FLAT_PARTITION_NETLIST=$(3) FLAT_PARASITICS=$(CHECK_DIR)/parasitics \
+    FLAT_CLOCK_TREE=$(CHECK_TREE) CHECK_STAGE=$(CHECK_STAGE) $(call CHECK_RUN,arakan_rbb,$(1).tcl,$(4)) \
+    && grep -q '^$(1): PASS' $(CHECK_DIR)/logs/$(4).log
+
+# A case's patched copy of its level's netlist, in $${patched}.
+PATCH_NETLIST = name=$$(basename $${case}); level=$$(cat $${case}/level); \
+    original=$(CHECK_NETLIST_rx_port); \
+    if [ $${level} = arakan_rbb ]; then original=$(CHECK_NETLIST_arakan_rbb); fi; \
+    patched=$(CHECK_DIR)/cases/$${name}.v; mkdir -p $(CHECK_DIR)/cases; \
+    sed -f $${case}/patch.sed $${original} > $${patched} || exit 1; \
+    if cmp -s $${patched} $${original}; then \
+        echo "$${case}: the patch changes nothing"; exit 1; \
+    fi
+
+# $(1) check, $(2) run name: the case must fail, with its expected line.
+CASE_VERDICT = if grep -Eq "$$(cat $${case}/expect)" $(2); then \
+        echo "$(1): $${case} refused as it must be"; \
+    else \
+        echo "$(1): $${case} is not refused as expected"; tail -5 $(2); exit 1; \
+    fi
+
+FLAT_CASES = for case in $(wildcard tests/cases/$(1)_*); do \
+        $(PATCH_NETLIST); \
+        top=$(CHECK_NETLIST_arakan_rbb); partition=$(CHECK_NETLIST_rx_port); \
+        if [ $${level} = arakan_rbb ]; then top=$${patched}; else partition=$${patched}; fi; \
+        if $(call FLAT_CHECK,$(1),$${top},$${partition},$${name}); then \
+            echo "$(1): $${case} passes but must fail"; exit 1; \
+        fi; \
+        $(call CASE_VERDICT,$(1),$(CHECK_DIR)/logs/$${name}.log); \
+    done
+
+.PHONY: clock-report flat-timing scan-shift reset-check
+clock-report flat-timing:
+	@echo "$@: $(CHECK_STAGE) of $(LEVELS), parasitics in $(CHECK_DIR)/parasitics"
+	@$(foreach level,$(LEVELS),$(call PARASITICS,$(level)) &&) true
+	@$(call FLAT_CHECK,$(subst -,_,$@),$(CHECK_NETLIST_arakan_rbb),$(CHECK_NETLIST_rx_port),$(subst -,_,$@)); \
+	    status=$$?; $(call SHOW_LOG,$(CHECK_DIR)/logs/$(subst -,_,$@).log,^[A-Z][a-z]* [a-z]* of ); \
+	    $(call FLAT_CASES,$(subst -,_,$@)); exit $$status
+
+# Chain lengths come from the netlist's connections, and every chain must
+# deliver its pattern at scan_out after exactly that many shift edges.
+SCAN_NETLISTS_rx_port    = $(CHECK_NETLIST_rx_port)
+SCAN_NETLISTS_arakan_rbb = $(CHECK_NETLIST_arakan_rbb) $(CHECK_NETLIST_rx_port)
+
+# $(1) level, $(2) netlists, $(3) run name
+SCAN_SHIFT = SCAN_TOP=$(1) SCAN_NETLISTS="$(2)" SCAN_LENGTHS=$(CHECK_DIR)/$(3)_chains.txt \
+        $(call CHECK_RUN,$(1),scan_chains.tcl,$(3)_chains) \
+    && $(call SIM_CHECK,$(1)_scan_tb,$(2) tb/scan/scan_shift_check.v tb/scan/$(1)_scan_tb.v, \
+        +lengths=$(CHECK_DIR)/$(3)_chains.txt,$(CHECK_DIR)/logs/$(3).log) \
+    && grep -q '^scan_shift: PASS' $(CHECK_DIR)/logs/$(3).log
+
+scan-shift:
+	@mkdir -p $(CHECK_DIR)/logs
+	@status=0; \
+	for level in $(LEVELS); do \
+	    netlists="$(SCAN_NETLISTS_rx_port)"; \
+	    if [ $${level} = arakan_rbb ]; then netlists="$(SCAN_NETLISTS_arakan_rbb)"; fi; \
+	    $(call SCAN_SHIFT,$${level},$${netlists},scan_$${level}) || status=1; \
+	    $(call SHOW_LOG,$(CHECK_DIR)/logs/scan_$${level}_chains.log,^Scan chains); \
+	    $(call SHOW_LOG,$(CHECK_DIR)/logs/scan_$${level}.log,^  chain); \
+	done; \
+	for case in $(wildcard tests/cases/scan_shift_*); do \
+	    $(PATCH_NETLIST); \
+	    netlists=$${patched}; \
+	    if [ $${level} = arakan_rbb ]; then netlists="$${patched} $(CHECK_NETLIST_rx_port)"; fi; \
+	    if $(call SCAN_SHIFT,$${level},$${netlists},$${name}); then \
+	        echo "scan-shift: $${case} passes but must fail"; exit 1; \
+	    fi; \
+	    $(call CASE_VERDICT,scan-shift,$(CHECK_DIR)/logs/$${name}.log); \
+	done; \
+	exit $$status
+
+# Both resets are held and released with every clock running, and no
+# control output may then be unknown, on the RTL and on the stage's netlist.
+RESET_RTL_rx_port    = $(RTL_COMMON) $(RTL_PORT)
+RESET_RTL_arakan_rbb = $(RTL_COMMON) $(RTL_PORT) $(RTL_TOP)
+
+# $(1) level, $(2) design files, $(3) run name
+RESET_CHECK = $(call SIM_CHECK,$(1)_reset_tb,$(2) tb/reset/$(1)_reset_tb.v,,$(CHECK_DIR)/logs/$(3).log) \
+    && grep -q '^reset_check: PASS' $(CHECK_DIR)/logs/$(3).log
+
+reset-check:
+	@mkdir -p $(CHECK_DIR)/logs
+	@status=0; \
+	for level in $(LEVELS); do \
+	    rtl="$(RESET_RTL_rx_port)"; netlists="$(SCAN_NETLISTS_rx_port)"; \
+	    if [ $${level} = arakan_rbb ]; then rtl="$(RESET_RTL_arakan_rbb)"; netlists="$(SCAN_NETLISTS_arakan_rbb)"; fi; \
+	    for view in rtl netlist; do \
+	        if [ $$view = rtl ]; then files=$$rtl; else files=$${netlists}; fi; \
+	        echo "reset-check: $${level} $$view"; \
+	        $(call RESET_CHECK,$${level},$${files},reset_$${level}_$$view) || status=1; \
+	        $(call SHOW_LOG,$(CHECK_DIR)/logs/reset_$${level}_$$view.log,^  result); \
+	    done; \
+	done; \
+	for case in $(wildcard tests/cases/reset_check_*); do \
+	    name=$$(basename $${case}); level=$$(cat $${case}/level); copy=$(CHECK_DIR)/cases/$${name}; \
+	    rtl="$(RESET_RTL_rx_port)"; \
+	    if [ $${level} = arakan_rbb ]; then rtl="$(RESET_RTL_arakan_rbb)"; fi; \
+	    rm -rf $$copy; files=""; \
+	    for file in $$rtl; do \
+	        mkdir -p $$copy/$$(dirname $$file); cp $$file $$copy/$$file; files="$${files} $$copy/$$file"; \
+	    done; \
+	    sed -f $${case}/patch.sed $$(cat $${case}/file) > $$copy/$$(cat $${case}/file) || exit 1; \
+	    if cmp -s $$copy/$$(cat $${case}/file) $$(cat $${case}/file); then \
+	        echo "$${case}: the patch changes nothing"; exit 1; \
+	    fi; \
+	    if $(call RESET_CHECK,$${level},$${files},$${name}); then \
+	        echo "reset-check: $${case} passes but must fail"; exit 1; \
+	    fi; \
+	    $(call CASE_VERDICT,reset-check,$(CHECK_DIR)/logs/$${name}.log); \
+	done; \
+	exit $$status
+
 # ---- flow gate --------------------------------------------------------------
 # CI gates and proves the last stage that the flow reaches. Every case under
 # tests/cases/flow_gate_* adds constraints that the gate must refuse.
-FINAL_STAGE ?= place
+FINAL_STAGE ?= final
 FINAL_NAME   = $(word 2,$(subst :, ,$(filter $(FINAL_STAGE):%,$(LAYOUT_STAGES))))
 
 FLOW_GATE = GATE_LEVEL=$(1) GATE_STAGE=$(FINAL_NAME) GATE_SDC="$(CURDIR)/$(SDC_$(1)) $(2)" \
@@ -167,7 +372,7 @@ flow-gate:
 
 ci:
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 4 || exit 1; \
 	done
 	$(MAKE) $(FINAL_STAGE)
 	$(MAKE) flow-gate
@@ -177,3 +382,4 @@ ci:
 	done
 	$(MAKE) equiv-$(FINAL_STAGE)
 	$(MAKE) check
+	$(MAKE) scan-shift reset-check CHECK_STAGE=$(FINAL_STAGE)

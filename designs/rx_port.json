@@ -10,7 +10,7 @@
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "arakan_rbb_tb",
-    "files": ["rtl/common/sram_sp_512x64.v", "rtl/common/sram_dp_512x32.v", "rtl/top/*.v",
+    "files": ["rtl/common/sram_sp_512x64.v", "rtl/common/sram_dp_512x32.v", "rtl/common/enable_register.v", "rtl/top/*.v",
               "tb/model/*.sv", "tb/agents/*.sv", "tb/arakan_rbb_tb.sv"],
     "inc": [],
     "instance": "dut.u_port0",

@@ -112,3 +112,10 @@ reason = "FIFO Gray pointers, the Gray drop count and the registered cap_run, ea
 scheme = "qualified"
 from   = ["u_fifo.entry*"]
 reason = "FIFO words, read only behind the synchronized write pointer, which shows them written and still"
+
+# ---- structure ------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+          "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
+reason = "no port register has a field in bits 30 to 20 (CANC_FORCE uses 31 and 19 to 0), so the register slave reads none of them"

@@ -21,7 +21,7 @@ export DESIGN_NICKNAME = arakan_rbb
 # ---- libraries ------------------------------------------------------------
 export CORNERS          = slow fast
 export ADDITIONAL_LEFS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef) $(PARTITION_LEF)
-export ADDITIONAL_GDS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export ADDITIONAL_GDS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds) $(PARTITION_GDS)
 export SLOW_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                           $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib) \
                           $(PARTITION_SLOW_LIB)
@@ -70,3 +70,27 @@ export SCAN_FIRST_BIT         = 20
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT    = 100
+
+# ---- clock tree -------------------------------------------------------------
+# The trunk is placed by hand (cts_trunk.tcl), which adds the tree builder's
+# nets to CTS_ARGS.  Leaf clusters hold 8 registers at most, the library's
+# fanout limit.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(LEVEL_DIR)/cts_trunk.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts_balance.tcl
+
+# ---- routing ----------------------------------------------------------------
+# Repairs at global route keep a fifth of each slew and capacitance limit in
+# hand for the detailed router's detours.
+export SLEW_MARGIN                  = 20
+export CAP_MARGIN                   = 20
+export POST_DETAIL_ROUTE_TCL        = $(COMMON_DIR)/route_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(COMMON_DIR)/route_check.tcl
+export ROUTE_SETUP_LIMIT            = -0.2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Plain fill only, because decap cells break the kit's rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

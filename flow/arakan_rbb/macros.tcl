@@ -54,8 +54,13 @@ set column_y1 [expr {$partition_y + $height}]
 # ---- east column ----------------------------------------------------------------
 # Three facing pairs stand flush with the east core edge, each with its lower
 # SRAM mirrored so that both pin rows face a band of registers.  From the
-# strip down: EPC records 0 and 1, records 2 and 3, then the report queue
+# strip down: EPC records 0 and 2, records 1 and 3, then the report queue
 # under the hash index, next to the AHB logic at the column's south end.
+# Records 0 and 2 hold the high half of every record and 1 and 3 the low
+# half, so each band takes one half's write data and read mux whole.  Paired
+# 0 with 1 and 2 with 3, all 128 write bits and the read data of the lower
+# pair ran between the bands, over TopMetal1 and the narrow corridor west of
+# the SRAMs, and global routing overflowed there.
 set records [insts_of RM_IHPSG13_1P_512x64*]
 set index   [insts_of RM_IHPSG13_1P_512x32*]
 set queue   [insts_of RM_IHPSG13_2P_512x32*]
@@ -63,8 +68,8 @@ if {[llength $records] != 4 || [llength $index] != 1 || [llength $queue] != 1} {
   error "macros: expected four record SRAMs, one index and one queue"
 }
 set pairs [list \
-  [list [lindex $records 0] [lindex $records 1]] \
-  [list [lindex $records 2] [lindex $records 3]] \
+  [list [lindex $records 0] [lindex $records 2]] \
+  [list [lindex $records 1] [lindex $records 3]] \
   [list [lindex $queue 0] [lindex $index 0]]]
 
 set band_rows 14

@@ -93,3 +93,27 @@ proc place_cell_near {inst x y} {
   $inst setLocation $snapped [$box yMin]
   $inst setPlacementStatus FIRM
 }
+
+# Places a cell on the site of any row nearest to a point.
+proc place_on_nearest_row {inst x y} {
+  set block  [ord::get_db_block]
+  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width  [[$inst getMaster] getWidth]
+  set target_x [expr {round($x * $dbu) - $width / 2}]
+  set target_y [expr {round($y * $dbu)}]
+  set best {}
+  foreach row [$block getRows] {
+    set box  [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set row_x [expr {min(max($target_x, [$box xMin]), [$box xMax] - $width)}]
+    set row_x [expr {[$box xMin] + (($row_x - [$box xMin]) / $site) * $site}]
+    set distance [expr {abs($row_x - $target_x) + abs([$box yMin] - $target_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $row $row_x]
+    }
+  }
+  lassign $best distance row row_x
+  $inst setOrient [$row getOrient]
+  $inst setLocation $row_x [[$row getBBox] yMin]
+  $inst setPlacementStatus PLACED
+}

@@ -11,6 +11,15 @@ if {[llength [all_clocks]] == 0} {
 }
 if {[string match 3_* $stage]} {
   estimate_parasitics -placement
+} elseif {[string match 4_* $stage]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+} elseif {[regexp {^[56]_} $stage]} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stage.spef
+  read_spef $::env(RESULTS_DIR)/$stage.spef
 }
 
 # ---- timing -------------------------------------------------------------------
@@ -31,6 +40,11 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 # Tool's own summary of the failing paths, where it has one.
 if {[info exists ::env(LAYOUT_REPORT_TCL)]} {
   source $::env(LAYOUT_REPORT_TCL)
+}
+
+# Clock figures once the tree stands.
+if {[regexp {^[456]_} $stage]} {
+  source [file join [file dirname [info script]] clock_report.tcl]
 }
 
 # ---- area -------------------------------------------------------------------

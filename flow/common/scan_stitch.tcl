@@ -77,7 +77,7 @@ proc keep_synchronizers_together {ordered} {
   set firsts {}
   set rest {}
   foreach inst $ordered {
-    if {[regexp {(^|[./])meta(_reg)?(\[|$|_)} [$inst getName]]} {
+    if {[regexp {(^|[./])meta(_reg)?(\[|$|_|\$)} [$inst getName]]} {
       lappend firsts $inst
     } else {
       lappend rest $inst
@@ -170,3 +170,52 @@ foreach spec $::env(SCAN_CHAINS) {
 dict for {clock insts} $registers {
   error "scan_stitch: [llength $insts] registers on '$clock' have no chain"
 }
+
+# ---- port buffers ---------------------------------------------------------------
+# The ports were buffered before the chains existed, so every scan port whose
+# net now meets logic directly gets a buffer of its own beside the pin.
+proc port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set others {}
+  foreach iterm [$net getITerms] {
+    lappend others $iterm
+  }
+  if {$others eq {} || ([llength $others] == 1 &&
+      [string match sg13g2_buf_* [[[[lindex $others 0] getInst] getMaster] getName]])} {
+    return 0
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "port_buffer_$name"]
+  set inner  [odb::dbNet_create $block "port_net_$name"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  # Placed at the pin, pulled inside the core; legalization follows.
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    incr buffered [port_buffer $bterm]
+  }
+}
+puts "scan_stitch: $buffered scan ports buffered"

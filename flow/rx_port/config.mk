@@ -53,3 +53,25 @@ export SCAN_FIRST_BIT                = 0
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT    = 100
+
+# ---- clock tree -------------------------------------------------------------
+# Leaf clusters hold 8 registers at most, the library's fanout limit.  Skew
+# is bounded, since the tree builder would otherwise spend it on timing.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_DIR)/cts_sram_detach.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/cts_repair.tcl
+
+# ---- routing ----------------------------------------------------------------
+# Repairs at global route keep a fifth of each slew and capacitance limit in
+# hand for the detailed router's detours.
+export SLEW_MARGIN                  = 20
+export CAP_MARGIN                   = 20
+export POST_DETAIL_ROUTE_TCL        = $(COMMON_DIR)/route_repair.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(COMMON_DIR)/route_check.tcl
+export ROUTE_SETUP_LIMIT            = -0.2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Plain fill only, because decap cells break the kit's rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

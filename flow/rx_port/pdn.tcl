@@ -14,16 +14,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---- core grid --------------------------------------------------------------
 # TopMetal1 straps are the partition's supply pins, where the top's TopMetal2
-# straps land.  Metal5 straps run across the whole core, over the SRAMs too.
-# Each lies on a rail of its own net, every 14 rows, because one over a rail
-# of the other net would block that rail's via stacks to TopMetal1.
+# straps land, and each joins the rails below it by via stacks.  The core has
+# no Metal5 straps: lying along the rails, they would be joined to them by via
+# arrays as long as the core is wide, whose Metal2 and Metal4 bars wall off
+# every vertical track.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5    -width 2.00 -pitch 52.92 -offset 21.68 -spacing 24.46
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 75.60 -offset 20.00
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ---- SRAM grid --------------------------------------------------------------
 # The SRAMs' supply pins are Metal4 bars along their pin edge; denser Metal5
