@@ -109,8 +109,8 @@ set_max_delay 7.8 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # The partitions synchronize core_rst_n themselves, so their reset pins are
-# named as the ends of the same bound.
-set_max_delay 7.8 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_port*/core_rst_n]
+# named as the ends of the same bound, with no port at the other end.
+set_max_delay 7.8 -ignore_clock_latency -to [get_pins u_port*/core_rst_n]
 
 # ---- crossings ------------------------------------------------------------
 # hclk and core_clk are asynchronous. Their paths are the AHB request and

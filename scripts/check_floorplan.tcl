@@ -514,7 +514,7 @@ foreach bit [lsort -integer $scan_outs] {
   if {[dict size $clocks] != 1} {
     lappend broken "$bit:clocks [dict keys $clocks]"
   }
-  if {[regexp {(^|[./])meta(_reg)?(\[|$|_)} $last_name]} {
+  if {[regexp {(^|[./])meta(_reg)?(\[|$|_|\$)} $last_name]} {
     lappend broken "$bit:ends on $last_name"
   }
   dict lappend chain_lengths [lindex [dict keys $clocks] 0] $length
