@@ -1,0 +1,139 @@
+Arakan-RBB Runs
+===============
+
+Every run that decided something is listed below, with the stage it reached
+and its main figures. Setup and hold are the worst slack over the modes and
+corners named in the source column (flow: the stage report at the slow corner
+for setup and both corners for hold; sign-off: the sign-off command's slack
+check on the routed layout). Overflow is the global router's count of
+overflowed tracks, and DRC the router's violations after its last iteration.
+Area is the standard-cell area without fill. A dash marks a figure that the
+run did not produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 10 9 7 9 10 6 10 13
+
+   * - Run
+     - Level
+     - Stage
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - arakan_rbb
+     - synthesis
+     - -2.00 (ideal)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - synthesis_sizing
+   * - S3
+     - rx_port
+     - synthesis
+     - -1.04 (ideal)
+     - -84.5
+     - -
+     - -
+     - -
+     - 402,989
+     - synthesis_sizing
+   * - S3
+     - arakan_rbb
+     - synthesis
+     - -3.23 (ideal)
+     - -337.3
+     - -
+     - -
+     - -
+     - 401,667 (own)
+     - synthesis_sizing
+   * - P1
+     - arakan_rbb
+     - placement
+     - -1.22 (flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - first_placement
+   * - P3
+     - rx_port
+     - placement
+     - +0.529 (flow)
+     - 0
+     - -0.373
+     - -
+     - -
+     - 473,489
+     - first_placement
+   * - P3
+     - arakan_rbb
+     - placement
+     - +0.365 (flow)
+     - 0
+     - -0.596
+     - -
+     - -
+     - 503,139
+     - first_placement
+   * - L1
+     - rx_port
+     - global route
+     - -
+     - -
+     - -
+     - 27,943
+     - -
+     - -
+     - layout_partition
+   * - L4
+     - rx_port
+     - GDS
+     - +0.698 (sign-off)
+     - 0
+     - +0.078
+     - 50
+     - 0
+     - 480,509
+     - layout_partition
+   * - T1
+     - arakan_rbb
+     - global route
+     - -
+     - -
+     - -
+     - 13,906
+     - -
+     - -
+     - layout_top
+   * - T2
+     - arakan_rbb
+     - detailed route
+     - -0.443 (sign-off)
+     - -
+     - +0.012
+     - 6,005
+     - 0
+     - -
+     - layout_top
+   * - T4
+     - arakan_rbb
+     - GDS
+     - +0.025 (sign-off)
+     - 0
+     - +0.052
+     - 5,382
+     - 0
+     - 536,186
+     - layout_top
+
+Hold at placement is before any hold repair, with ideal clocks. Hold was
+repaired from the clock tree on.
