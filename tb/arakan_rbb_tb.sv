@@ -13,8 +13,8 @@ module arakan_rbb_tb;
   real   period_ns = 7.8125;
   logic  core_clk  = 0;
   logic  hclk      = 0;
-  logic  core_rst_n = 0;
-  logic  hresetn    = 0;
+  logic  core_rst_n = 1;
+  logic  hresetn    = 1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.8125;
@@ -96,6 +96,7 @@ module arakan_rbb_tb;
 
   tx_encoder u_tx (
     .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
     .tx_cmd_data  (tx_cmd_data),
     .tx_cmd_valid (tx_cmd_valid),
     .tx_cmd_ready (tx_cmd_ready)
@@ -170,6 +171,8 @@ module arakan_rbb_tb;
   int            mark_delay = 8;
   bit            tags_on = 1;
   bit            gated_mode = 0;
+  bit            clocks_at_mark = 0;
+  int            history_skip [4] = '{0, 0, 0, 0};
   tag_population tags;
   port_model     models [4];
   combine_model  combiner;
@@ -222,6 +225,21 @@ module arakan_rbb_tb;
       2:       u_adc2.clock_enable = enable;
       default: u_adc3.clock_enable = enable;
     endcase
+  endfunction
+
+  function automatic void adc_timing(real half_period, int burst_on, int burst_off);
+    u_adc0.half_period = half_period;
+    u_adc1.half_period = half_period;
+    u_adc2.half_period = half_period;
+    u_adc3.half_period = half_period;
+    u_adc0.burst_on    = burst_on;
+    u_adc1.burst_on    = burst_on;
+    u_adc2.burst_on    = burst_on;
+    u_adc3.burst_on    = burst_on;
+    u_adc0.burst_off   = burst_off;
+    u_adc1.burst_off   = burst_off;
+    u_adc2.burst_off   = burst_off;
+    u_adc3.burst_off   = burst_off;
   endfunction
 
   function automatic int history_size(int port);
@@ -313,7 +331,10 @@ module arakan_rbb_tb;
 
   // ---- reset ---------------------------------------------------------------------------
 
+  // Both resets fall after time 0, so that flops whose clock is stopped see
+  // the asynchronous reset too.
   task automatic reset_both();
+    #1;
     core_rst_n = 0;
     hresetn    = 0;
     repeat (8) @(posedge hclk);
@@ -534,6 +555,10 @@ module arakan_rbb_tb;
     repeat (mark_delay) @(posedge core_clk);
     #1;
     adc_mark();
+    if (clocks_at_mark) begin
+      for (int p = 0; p < 4; p++) adc_clock(p, 1);
+      clocks_at_mark = 0;
+    end
   end
 
   always @(u_tx.transferred) begin
@@ -693,10 +718,10 @@ module arakan_rbb_tb;
       last_result_count[p] = int'(sent_results);
       if (status[0]) fail($sformatf("port %0d cap_run still high during transmit", p));
       if (dropped != 0) fail($sformatf("port %0d DROPPED = %0d in a gated run", p, dropped));
-      if (consumed > history_size(p)) begin
-        fail($sformatf("port %0d consumed %0d samples but only %0d were sent after the mark",
-                       p, consumed, history_size(p)));
-        consumed = history_size(p);
+      if (consumed + history_skip[p] > history_size(p)) begin
+        fail($sformatf("port %0d consumed %0d samples but only %0d were sent after the mark, %0d of them lost",
+                       p, consumed, history_size(p), history_skip[p]));
+        consumed = history_size(p) - history_skip[p];
       end
       windows = int'((sent_results + hyp_count - 1) / hyp_count);
       if (mask[p] && sent_results / hyp_count < min_windows) min_windows = int'(sent_results / hyp_count);
@@ -706,7 +731,7 @@ module arakan_rbb_tb;
       codes.push_back(models[p].code());
       models[p].start_capture(windows, wlen);
       for (longint n = 0; n < consumed; n++) begin
-        sample = history_sample(p, int'(n));
+        sample = history_sample(p, int'(n) + history_skip[p]);
         models[p].push($signed(sample[23:12]), $signed(sample[11:0]));
         codes.push_back(models[p].code());
       end
@@ -963,17 +988,35 @@ module arakan_rbb_tb;
 
   // ---- canceller and correlator, bit-accurate (R5, R9) --------------------------------------
 
+  // Reads one port's STATUS until the next transmit command and returns the
+  // OR of every value seen.
+  task automatic watch_status(input int port, input int limit_cycles, output logic [31:0] seen);
+    logic [31:0] status;
+    realtime     deadline;
+    seen  = 0;
+    deadline = $realtime + limit_cycles * period_ns;
+    while ($realtime < deadline && u_tx.commands.size() <= next_command) begin
+      port_read(port, P_STATUS, status);
+      seen = seen | status;
+    end
+  endtask
+
   task automatic test_canc();
     bit [31:0]   command;
     logic [31:0] value;
+    logic [31:0] seen;
+    logic [31:0] samples [4];
+    logic [31:0] dropped [4];
     bit [19:0]   start_code [4] = '{20'h0F0C3, 20'h81F07, 20'h3FE01, 20'hC0040};
 
     watchdog_ns = 3_000_000.0;
     tags_on = 0;
     adc_set_pattern(1);
-    wlen           = 8;
+    wlen           = 40;
+    freq_word      = 4321;
+    cfg_freq_step  = 1237;
     cfg_slen       = 5;
-    cfg_rn16       = 10;
+    cfg_rn16       = 6;
     cfg_timeout    = 30;
     cfg_dc_shift   = 4;
     cfg_mu_shift   = 6;
@@ -997,12 +1040,67 @@ module arakan_rbb_tb;
       if (value[31]) fail($sformatf("port %0d CANC_FORCE bit 31 did not clear", p));
     end
 
+    // The ADC clocks were stopped through the reset, so each adc_clk domain
+    // leaves reset at its second edge and cap_run needs two more. The first
+    // two samples after the clocks start are therefore lost.
     gated_setup();
+    mark_delay     = 16;
+    clocks_at_mark = 1;
+    history_skip   = '{2, 2, 2, 2};
     start_reader(4'hF);
     gated_step(1, 0, 0, command);
-    for (int k = 0; k < 3; k++) gated_step(0, 0, 0, command);
+    watch_status(0, 5000, seen);
+    if (seen[2:0] != 3'b111)
+      fail($sformatf("port 0 STATUS during a capture never showed cap_run, capture and pass active (%08h)", seen));
+    gated_step(0, 0, 0, command);
+    history_skip = '{0, 0, 0, 0};
+
+    // samples in bursts faster than the read side, which the FIFO absorbs
+    adc_timing(10.0, 12, 8);
+    gated_step(0, 0, 0, command);
+    adc_timing(15.625, 0, 0);
+
+    // A capture cut by CTRL.run, then a clean one. Windows are longer than
+    // snapshots, so the cut leaves the pass and every lane in mid-window.
+    repeat (4321) @(posedge core_clk);
     stop_reader();
-    if (captures_checked != 3) fail($sformatf("%0d captures compared, expected 3", captures_checked));
+    repeat (2000) @(posedge core_clk);
+    check_capture(4'hF, 0);
+    ahb_read(port_address(0, P_STATUS), value);
+    if (value[2:0] != 0) fail($sformatf("port 0 STATUS %08h after the capture was aborted", value));
+    start_reader(4'hF);
+    gated_step(1, 0, 0, command);
+    gated_step(0, 0, 0, command);
+    if (captures_checked != 4) fail($sformatf("%0d captures compared, expected 4", captures_checked));
+
+    // ADC 25% fast: every sample while running is consumed or counted as
+    // dropped. The last comparison read the counters before this capture.
+    adc_timing(12.0, 0, 0);
+    repeat (3000) @(posedge core_clk);
+    adc_stop();
+    repeat (300) @(posedge core_clk);
+    for (int p = 0; p < 4; p++) begin
+      port_read(p, P_SAMPLES_RUN, value);
+      samples[p] = value - prev_samples[p];
+      port_read(p, P_DROPPED, dropped[p]);
+      note($sformatf("port %0d fast ADC: %0d sent, %0d consumed, %0d dropped", p, history_size(p), samples[p],
+                     dropped[p]));
+      if (dropped[p] == 0) fail($sformatf("port %0d dropped nothing from a fast ADC", p));
+      if (samples[p] + dropped[p] != history_size(p))
+        fail($sformatf("port %0d: %0d consumed and %0d dropped of %0d sent", p, samples[p], dropped[p],
+                       history_size(p)));
+    end
+
+    // counter clears
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, P_DROPPED, 0);
+      port_write(p, P_SAMPLES_RUN, 32'hFFFF_FFFF);
+      expect_read(port_address(p, P_DROPPED), 0, "DROPPED after its clear");
+      expect_read(port_address(p, P_SAMPLES_RUN), 0, "SAMPLES_RUN after its clear");
+    end
+    stop_reader();
+    u_tx.hold = 0;
+    adc_timing(15.625, 0, 0);
   endtask
 
   // ---- back-pressure at the shortest window (R10) --------------------------------------------
@@ -1555,6 +1653,8 @@ module arakan_rbb_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
     $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
+    if (test_name == "canc")
+      for (int p = 0; p < 4; p++) adc_clock(p, 0);
     reset_both();
     read_hypotheses();
     case (test_name)

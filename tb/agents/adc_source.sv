@@ -29,6 +29,10 @@ module adc_source (
   longint    sent         = 0;
   int        lfsr         = 1;
   bit [23:0] history [$];
+  real       half_period  = 15.625;
+  int        burst_on     = 0;
+  int        burst_off    = 0;
+  int        burst_count  = 0;
 
   // ---- clock ---------------------------------------------------------------------
 
@@ -47,7 +51,7 @@ module adc_source (
     lfsr      = 32'h1234_5678 + port_index;
     #(phase_ns);
     forever begin
-      #15.625;
+      #(half_period);
       adc_clk = clock_enable ? !adc_clk : 1'b0;
     end
   end
@@ -87,12 +91,22 @@ module adc_source (
     return {sample_i[11:0], sample_q[11:0]};
   endfunction
 
+  // A burst pattern sends burst_on samples, then leaves burst_off edges
+  // without a sample.
+  function automatic bit burst_gap();
+    if (burst_on == 0) return 0;
+    burst_count = (burst_count + 1) % (burst_on + burst_off);
+    return burst_count >= burst_on;
+  endfunction
+
   // Data changes 5 ns after the forwarded clock edge, inside the ADC's
   // clock-to-out window.
   always @(posedge adc_clk) begin
     #5;
     if (mark_request) begin
+      // a stop left over from before the mark is stale
       mark_request = 0;
+      stop_request = 0;
       index        = 0;
       history.delete();
       if (gated) streaming = 1;
@@ -101,7 +115,7 @@ module adc_source (
       stop_request = 0;
       streaming    = 0;
     end
-    if (!gated || streaming) begin
+    if ((!gated || streaming) && !burst_gap()) begin
       adc_data  = make_sample(index);
       adc_valid = 1;
       history.push_back(adc_data);

@@ -6,6 +6,7 @@
 
 module tx_encoder (
   input  logic        core_clk,
+  input  logic        core_rst_n,
   input  logic [31:0] tx_cmd_data,
   input  logic        tx_cmd_valid,
   output logic        tx_cmd_ready
@@ -42,8 +43,13 @@ module tx_encoder (
   // encoder rule keeps ready low. That cycle is not taken as a new offer.
   bit linger = 0;
 
+  // Nothing is taken while the design is in reset, where its outputs may
+  // still hold their power-up values at the first edge.
   always @(posedge core_clk) begin
-    if (linger) begin
+    if (!core_rst_n) begin
+      linger         = 0;
+      previous_valid = 0;
+    end else if (linger) begin
       linger = 0;
       if (tx_cmd_ready) fail("tx_cmd_ready high in the cycle after a transfer");
       previous_valid = 0;
