@@ -134,6 +134,46 @@ run did not produce.
      - 0
      - 536,186
      - layout_top
+   * - F1
+     - rx_port
+     - GDS
+     - +0.507 (flow)
+     - 0
+     - +0.105
+     - -
+     - 0
+     - 484,793
+     - final_checks
+   * - F1
+     - arakan_rbb
+     - GDS
+     - +0.464 (flat)
+     - 0
+     - +0.070
+     - -
+     - 0
+     - 535,063
+     - final_checks
+   * - X1
+     - rx_port
+     - sign-off
+     - +0.512 (sign-off)
+     - 0
+     - +0.101
+     - -
+     - 0
+     - 484,793
+     - signoff_rx_port
+   * - X2
+     - arakan_rbb
+     - sign-off
+     - +0.067 (sign-off)
+     - 0
+     - +0.063
+     - -
+     - 0
+     - 535,063
+     - signoff_top
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

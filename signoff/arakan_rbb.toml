@@ -89,10 +89,17 @@ reason = "scan flops and chains are added in layout; the RTL declares the ports 
 
 # ---- crossings ------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_port0.core_rst_n", "u_port1.core_rst_n", "u_port2.core_rst_n", "u_port3.core_rst_n"]
+modes  = ["func"]
+reason = "each partition releases core_rst_n through reset synchronizers of its own, which the partition's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "outside reset, released through clock_control's reset_sync and inside each partition"
+reason = "outside reset, released through clock_control's reset_sync"
 
 [[crossing]]
 scheme = "other"
@@ -102,11 +109,19 @@ reason = "test_mode bypasses the reset synchronizers in shift, and the reset is 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["hresetn", "u_ahb_slave.hreq_toggle", "u_core_bridge.cack_toggle", "u_core_bridge.core_ready", "u_csr.clear_done_h",
+from   = ["u_csr.host_active", "u_ahb_slave.hreq_toggle", "u_core_bridge.cack_toggle", "u_core_bridge.core_ready", "u_csr.clear_done_h",
           "u_report_queue.read_pointer_gray", "u_report_queue.write_pointer_gray", "u_report_queue.drop_toggle"]
-reason = "hresetn into core_clk, the AHB request and answer toggles, the reset handshakes and the report queue's Gray pointers and drop toggle, each into a two-flop sync_bit"
+reason = "the host reset (host_active, cleared by hresetn) into core_clk, the AHB request and answer toggles, the reset handshakes and the report queue's Gray pointers and drop toggle, each into a two-flop sync_bit"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_slave.hreq_write", "u_ahb_slave.hreq_addr", "u_ahb_slave.hreq_wdata", "u_core_bridge.cack_rdata", "u_core_bridge.cack_error"]
 reason = "request and answer fields, held still from their toggle until the other side answers"
+
+# ---- structure ------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]",
+          "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]",
+          "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "hburst", "hprot", "htrans[0]"]
+reason = "the slave decodes a 4 KB window (haddr[11:0]) and takes single transfers, so the fabric's upper address bits, burst type and protection carry nothing it uses, and htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
