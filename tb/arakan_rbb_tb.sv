@@ -269,7 +269,7 @@ module arakan_rbb_tb;
     endcase
   endfunction
 
-  // ---- AHB helpers -------------------------------------------------------------------
+  // ---- AHB tasks ---------------------------------------------------------------------
 
   task automatic ahb_read(input logic [31:0] address, output logic [31:0] data);
     bit error;
