@@ -70,8 +70,10 @@ mutant figures were last measured before the latest testbench changes.
 
 ## Targets and results
 
-The table below holds the specification's targets against the figures
-measured at commit 87a414f for the layout and sign-off figures and b7e5b0f for the testbench. Each figure names the run that made it (runs/).
+The table below holds the specification's targets against the measured
+figures. Layout and sign-off figures come from commit 87a414f, testbench and
+mutant figures from commit b7e5b0f. Each figure names the run that made it
+(runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -87,7 +89,7 @@ measured at commit 87a414f for the layout and sign-off figures and b7e5b0f for t
 | hclk insertion and skew | 4.6 ns, 0.5 ns | 0.596 ns, 0.031 ns | F1 |
 | Plain channels between partitions | at most 40 um | 39.84 um | P3 |
 | Die | 2:1, 62% starting utilization | 3,598.56 x 1,799.28 um, 62.2% over the free core | P3 |
-| Router violations | 0 | 0 at both levels | L4, T4 |
+| Router violations | 0 | 0 at both levels | X1, X2 |
 | cycles_per_sample | at most 4.00 | 4.00 | test=workload |
 | dropped_samples | 0 | 0 | test=workload |
 | Reply end to tx_cmd_valid at 320 kHz | at most 8,000 cycles | 926 cycles | test=latency |
