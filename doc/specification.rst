@@ -684,8 +684,9 @@ sched       a scheduler command or capture step in flight, inventory busy, or a 
 7.2 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The trunk is an H-tree of placed buffers on Metal5 and TopMetal1 with double
-width and spacing. It ends at the four partitions' core_clk pins and at the two
+The trunk is a tree of placed buffers on Metal5 and TopMetal1 with double
+width and spacing. Its six ends are not symmetric, so it is built as a star of
+branch buffers from one root under the north pin rather than an H-tree. It ends at the four partitions' core_clk pins and at the two
 top gates, and it is balanced to each gate's clock pin, with each partition's
 pin-to-gate delay taken from its timing view. The tree builder works only below
 the gates and on the always-on branch, with leaf clusters of 8 at most. The
@@ -813,8 +814,10 @@ The layout follows the data flow from the south pins northward.
   region sits at the strip's centre and q_scheduler at its east end. Every
   correlator bus runs in this strip, and no macro stands in it.
 * The east column, east of port 3 from the south edge to the strip, holds the
-  six top SRAMs as three facing pairs (EPC 0 and 1, EPC 2 and 3, hash index and
-  report queue) with the inventory logic beside them. Its south end holds
+  six top SRAMs as three facing pairs (EPC records 0 and 2, records 1 and 3,
+  hash index and report queue) with the inventory logic beside them. Records 0
+  and 2 hold the high half of every record and 1 and 3 the low half, so each
+  pair's band takes one half's write data and read multiplexer locally. Its south end holds
   tx_interface and ahb_slave, whose pins are on the south edge.
 
 9.1 Partition outline
@@ -901,10 +904,10 @@ flush with the east core edge as three facing pairs, each with a 14-row
 =================================  ======  ========  ========
 Instance                           Orient  x (um)    y (um)
 =================================  ======  ========  ========
-u_inventory.u_sram_record1         R0      2,806.08  1,364.58
+u_inventory.u_sram_record2         R0      2,806.08  1,364.58
 u_inventory.u_sram_record0         MX      2,806.08  1,120.32
 u_inventory.u_sram_record3         R0      2,806.08  914.76
-u_inventory.u_sram_record2         MX      2,806.08  670.50
+u_inventory.u_sram_record1         MX      2,806.08  670.50
 u_inventory.u_sram_index           R0      3,174.24  464.94
 u_report_queue.u_sram              MX      2,904.96  192.25
 =================================  ======  ========  ========

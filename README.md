@@ -45,8 +45,9 @@ Closed:
 Open (each stands in signoff/pending with its figure):
 
 - Mutants: the bench catches fewer mutants than the bars ask at both levels
-  (rx_port 23 of 30 and 12 of 20, top 17 of 30 and 10 of 20, against 85% and
-  70%).
+  (rx_port 23 of 30 and 12 of 20, top 18 of 30 and 10 of 20, against 85% and
+  70%). Most survivors corrupt a correlator lane that the bench sees only
+  through the decoded outcome.
 - Two SRAM clock offsets in the east column (hash index 0.346 ns, report
   queue 0.197 ns) lie outside the window of 0.2 to 0.3 ns.
 - The partitions' reset pins are reported unconstrained by the flow's own
@@ -65,8 +66,7 @@ no Metal5 straps outside its SRAMs, because straps along the rails walled off
 every vertical track (run L1).
 
 The known limitations of the design (collision rule, preamble, saturation,
-full inventory) are listed in doc/specification.rst, section 14. The top's
-mutant figures were last measured before the latest testbench changes.
+full inventory) are listed in doc/specification.rst, section 14.
 
 ## Targets and results
 
@@ -96,7 +96,7 @@ mutant figures from commit b7e5b0f. Each figure names the run that made it
 | Cells of rx_port | about 26,500 | 26,289 | S3 |
 | Cells of the top's own logic | about 24,000 | 23,173 | F1 synthesis |
 | Coverage, lines and branches | at least 90% | pass at both levels | sign-off coverage |
-| Mutants caught | 85% and 70% | rx_port 77% and 60%, top 57% and 50% | sign-off mutants |
+| Mutants caught | 85% and 70% | rx_port 77% and 60%, top 60% and 50% | sign-off mutants |
 | Setup and hold at sign-off, every mode and corner | positive | rx_port +0.512 / +0.101 ns, top +0.067 / +0.063 ns | X1, X2 |
 | Static IR drop, per level | at most 1.5% | rx_port 0.064%, top 0.150% | X1, X2 |
 | DRC and LVS | no marker | 0 and pass at both levels | X1, X2 |
