@@ -138,7 +138,7 @@ foreach mode $modes {
   }
 }
 
-# ---- report procedures-----------------------------------------------------
+# ---- report procedures ----------------------------------------------------
 # Parses report_checks -format end: one row a path, every other line known.
 proc check_rows {args} {
   with_output_to_variable text [concat report_checks $args -format end -digits 3 -no_line_splits]
