@@ -75,3 +75,9 @@ max = 4.0
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# Outline at RTL freeze: 2:1 die at 62% starting utilization
+# (3,598.56 um x 1,799.28 um, Arakan-RBB Specification, section 9.2)
+[[goal]]
+figure = "die_area_um2"
+max = 6480000

@@ -33,3 +33,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: partition die 660.00 um x 1,538.46 um at 63% core
+# utilization (Arakan-RBB Specification, section 9.1)
+[[goal]]
+figure = "die_area_um2"
+max = 1016000
