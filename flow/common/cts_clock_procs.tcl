@@ -15,40 +15,77 @@ proc is_register {inst} {
   regexp {^sg13g2_s?df} [[$inst getMaster] getName]
 }
 
-# Registers whose data come from the port's outputs or go to its inputs.
+# Registers on an SRAM port's pins: those that take its read data or drive
+# its inputs through buffers and delay cells only, as the clock report counts
+# them. Registers behind other logic are left out, since their paths have
+# slack of their own.
+proc is_buffer_inst {inst} {
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+proc registers_after_net {net depth} {
+  set found {}
+  if {$net eq "NULL" || $depth > 64} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found [$inst getName]
+    } elseif {[is_buffer_inst $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[registers_after_net [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc register_before_net {net depth} {
+  if {$net eq "NULL" || $depth > 64} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      return [$inst getName]
+    }
+    if {[is_buffer_inst $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          return [register_before_net [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
 proc port_registers {inst_name port} {
-  set outputs {}
-  set inputs {}
+  set registers {}
   foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![string match ${port}_* $pin] || $pin eq "${port}_CLK" || [$iterm getNet] eq "NULL"} {
       continue
     }
     if {[$iterm isOutputSignal]} {
-      lappend outputs [get_pins "$inst_name/$pin"]
+      lappend registers {*}[registers_after_net [$iterm getNet] 0]
     } elseif {[$iterm isInputSignal]} {
-      lappend inputs [get_pins "$inst_name/$pin"]
+      set register [register_before_net [$iterm getNet] 0]
+      if {$register ne ""} {
+        lappend registers $register
+      }
     }
   }
-  set registers {}
-  if {$outputs ne {}} {
-    foreach cell [get_fanout -from $outputs -endpoints_only -only_cells] {
-      lappend registers [get_full_name $cell]
-    }
-  }
-  if {$inputs ne {}} {
-    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
-      lappend registers [get_full_name $cell]
-    }
-  }
-  set found {}
-  foreach name [lsort -unique $registers] {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst ne "NULL" && [is_register $inst]} {
-      lappend found $name
-    }
-  }
-  return $found
+  return [lsort -unique $registers]
 }
 
 proc register_mean {registers {scene slow}} {
