@@ -19,7 +19,8 @@ if {[string match 3_* $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$stage.spef
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+  source [file join [file dirname [info script]] corner_parasitics.tcl]
+  read_corner_parasitics $::env(RESULTS_DIR)/$stage.spef
 }
 
 # ---- timing -------------------------------------------------------------------
