@@ -228,13 +228,14 @@ CHECK_RUN = $(call ORFS,$(1),check) WORK_HOME=$(CHECK_DIR) RESULTS_DIR=$(CHECK_D
 SHOW_LOG = if grep -q '$(2)' $(1); then sed -n '/$(2)/,$$p' $(1); else tail -5 $(1); fi
 
 PARASITICS = mkdir -p $(CHECK_DIR)/parasitics && \
-    if [ -f $(call CHECK_FILE,$(1),.spef) ]; then \
-        ln -sf $(call CHECK_FILE,$(1),.spef) $(CHECK_DIR)/parasitics/$(1).spef; \
-    else \
-        CHECK_DB=$(call CHECK_FILE,$(1),.odb) CHECK_SPEF=$(CHECK_DIR)/parasitics/$(1).spef \
+    nominal=$(call CHECK_FILE,$(1),.spef); \
+    if [ ! -f $${nominal} ]; then \
+        nominal=$(CHECK_DIR)/parasitics/$(1)_nominal.spef; \
+        CHECK_DB=$(call CHECK_FILE,$(1),.odb) CHECK_SPEF=$${nominal} \
             $(call CHECK_RUN,$(1),parasitics.tcl,$(1)_parasitics) \
         || { tail -3 $(CHECK_DIR)/logs/$(1)_parasitics.log; exit 1; }; \
-    fi
+    fi; \
+    tclsh scripts/scale_parasitics.tcl $${nominal} $(CHECK_DIR)/parasitics/$(1) slow fast
 
 # $(1) script, $(2) top netlist, $(3) partition netlist, $(4) run name
 FLAT_CHECK = FLAT_TOP_NETLIST=$(2) FLAT_PARTITION_NETLIST=$(3) FLAT_PARASITICS=$(CHECK_DIR)/parasitics \
@@ -370,19 +371,41 @@ flow-gate:
 	$(foreach level,$(LEVELS),$(call FLOW_GATE,$(level),,gate) &&) true
 	@$(foreach case,$(wildcard tests/cases/flow_gate_*),$(call GATE_CASE,$(case),$(file <$(case)/level));) true
 
+# ---- continuous integration -------------------------------------------------
+# The sign-off command's function checks of both levels run beside the flow,
+# and the equivalence proof beside the floorplan, scan and reset checks. Each
+# step's wall time and exit status go to $(CI_TIMES).
+CI_TIMES        = $(BUILD)/ci_times.txt
+CI_LOGS         = $(BUILD)/ci_logs
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+TIMED           = start=$$(date +%s); $(2); status=$$?; \
+    echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_TIMES); exit $$status
+
 ci:
+	@mkdir -p $(CI_LOGS) && : > $(CI_TIMES)
+	@status=0; functions=""; \
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 4 || exit 1; \
-	done
-	$(MAKE) $(FINAL_STAGE)
-	$(MAKE) flow-gate
-	$(MAKE) images
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/place/3_place.def || exit 1; \
-	done
-	$(MAKE) equiv-$(FINAL_STAGE)
-	$(MAKE) check
-	$(MAKE) scan-shift reset-check CHECK_STAGE=$(FINAL_STAGE)
+	    ( $(call TIMED,function checks $$level,$(SIGNOFF) run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j 4 \
+	        > $(CI_LOGS)/function_$$level.log 2>&1) ) & functions="$$functions $$!"; \
+	done; \
+	( $(call TIMED,flow to $(FINAL_STAGE),$(MAKE) $(FINAL_STAGE)) ) || status=1; \
+	if [ $$status = 0 ]; then \
+	    ( $(call TIMED,flow gate,$(MAKE) flow-gate) ) || status=1; \
+	    ( $(call TIMED,images,$(MAKE) images) ) || status=1; \
+	    for level in $(LEVELS); do \
+	        ( $(call TIMED,early $$level,$(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/place/3_place.def) ) \
+	        || status=1; \
+	    done; \
+	    ( $(call TIMED,equivalence,$(MAKE) equiv-$(FINAL_STAGE) > $(CI_LOGS)/equivalence.log 2>&1) ) & equivalence=$$!; \
+	    ( $(call TIMED,floorplan check,$(MAKE) check) ) || status=1; \
+	    ( $(call TIMED,scan shift and reset,$(MAKE) scan-shift reset-check CHECK_STAGE=$(FINAL_STAGE)) ) || status=1; \
+	    wait $$equivalence || status=1; \
+	    tail -n 5 $(CI_LOGS)/equivalence.log; \
+	fi; \
+	for pid in $$functions; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -n 12 $(CI_LOGS)/function_$$level.log; done; \
+	cat $(CI_TIMES); \
+	exit $$status
 
 # ---- sign-off -------------------------------------------------------------
 # Every level is rebuilt to GDS, then judged whole, the partition first, and
