@@ -185,6 +185,23 @@ floorplan place cts route final:
 	$(MAKE) views
 	$(MAKE) $(foreach level,$(LEVELS),$@-$(level))
 
+# ---- pin order --------------------------------------------------------------
+# doc/pin_order.rst is written from the final DEF of both levels, with each
+# pin's clock from the level's functional constraints, and committed.
+PIN_ORDER_TABLE  = doc/pin_order.rst
+PIN_ORDER_LEVELS = arakan_rbb rx_port
+PIN_ORDER_ROWS   = $(abspath $(BUILD))/pin_order
+
+PIN_ORDER = PIN_ORDER_LEVEL=$(1) PIN_ORDER_DEF=$(abspath $(BUILD)/$(1)/final/6_final.def) \
+    PIN_ORDER_LEVELS="$(PIN_ORDER_LEVELS)" PIN_ORDER_ROWS=$(PIN_ORDER_ROWS) \
+    PIN_ORDER_TABLE=$(CURDIR)/$(PIN_ORDER_TABLE) $(call ORFS,$(1),pin_order) run \
+    RUN_SCRIPT=$(CURDIR)/scripts/pin_order.tcl RUN_LOG_NAME_STEM=pin_order
+
+.PHONY: pin-order
+pin-order:
+	rm -rf $(PIN_ORDER_ROWS)
+	$(foreach level,$(PIN_ORDER_LEVELS),$(call PIN_ORDER,$(level)) &&) true
+
 # ---- checks -----------------------------------------------------------------
 # The floorplan check reads a DEF in the flow's setting of a level; every case
 # under tests/cases/floorplan_* is a bad layout that it must refuse.
