@@ -203,19 +203,32 @@ pin-order:
 	$(foreach level,$(PIN_ORDER_LEVELS),$(call PIN_ORDER,$(level)) &&) true
 
 # ---- checks -----------------------------------------------------------------
-# The floorplan check reads a DEF in the flow's setting of a level; every case
-# under tests/cases/floorplan_* is a bad layout that it must refuse.
-FLOORPLAN_CHECK = CHECK_LEVEL=$(1) CHECK_DEF=$(abspath $(2)) $(call ORFS,$(1),check) run \
-    RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(3)
+# The floorplan check reads a DEF in the flow's setting of a level and holds
+# its pins to the committed pin order. Every case under tests/cases/floorplan_*
+# is a bad layout that it must refuse: its layout.def, or the level's placed
+# DEF changed by its patch.sed, and then with a line that matches its expect
+# where it has one.
+FLOORPLAN_CHECK = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_PIN_ORDER=$(CURDIR)/$(PIN_ORDER_TABLE) \
+    $(call ORFS,$(1),check) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(3)
 
 check: place
-	$(foreach level,$(LEVELS),$(call FLOORPLAN_CHECK,$(level),$(BUILD)/$(level)/place/3_place.def,$(level)) &&) true
+	$(foreach level,$(LEVELS),$(call FLOORPLAN_CHECK,$(level),$(abspath $(BUILD)/$(level)/place/3_place.def),$(level)) &&) true
 	@for case in $(wildcard tests/cases/floorplan_*); do \
-	    level=$$(cat $$case/level); \
-	    if $(call FLOORPLAN_CHECK,$$level,$$case/layout.def,$$(basename $$case)) > /dev/null 2>&1; then \
+	    name=$$(basename $$case); level=$$(cat $$case/level); layout=$(CURDIR)/$$case/layout.def; \
+	    if [ -f $$case/patch.sed ]; then \
+	        placed=$(abspath $(BUILD))/$$level/place/3_place.def; layout=$(abspath $(BUILD))/$$level/check/$$name.def; \
+	        mkdir -p $(BUILD)/$$level/check; \
+	        sed -f $$case/patch.sed $$placed > $$layout || exit 1; \
+	        if cmp -s $$layout $$placed; then echo "check: $$case: the patch changes nothing"; exit 1; fi; \
+	    fi; \
+	    if $(call FLOORPLAN_CHECK,$$level,$$layout,$$name) > /dev/null 2>&1; then \
 	        echo "check: $$case passes but must fail"; exit 1; \
 	    fi; \
-	    echo "check: $$case refused as it must be"; \
+	    log=$(BUILD)/$$level/check/logs/$$name.log; \
+	    if [ -f $$case/expect ] && ! grep -Eq "$$(cat $$case/expect)" $$log; then \
+	        echo "check: $$case is not refused as expected"; tail -5 $$log; exit 1; \
+	    fi; \
+	    echo "check: $$case refused as it must be"; grep '^FAIL' $$log || true; \
 	done
 
 # ---- clock report, flat timing, scan shift and reset check ------------------

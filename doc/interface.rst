@@ -648,3 +648,24 @@ fixed by the table below, or the order is stated to be free.
      - No effect.
    * - tx_cmd_ready high in the cycle after a transfer
      - Not taken as a second transfer. The encoder rule forbids it.
+
+
+8 Pin order
+-----------
+
+Every signal pin of both levels is placed in the order given below. The south
+and north edges are read west to east and the west and east edges north to
+south, and the edges follow one another as south, north, west and east. On the
+top's south edge the analog front end's pins of ports 0 to 3 come first, west
+to east, then the transmit commands and then AHB-Lite. Positions are the pin
+centres in each level's own coordinates.
+
+The clock of an input or output is the one that the level's functional
+constraints name for its delay, and a clock pin carries its own clock. Async
+marks a reset or a test input that is constant in func. The table is written
+from the final DEF of each level by the pin order script (make pin-order) and
+committed with the layout. The floorplan check holds each placed level to it,
+so a pin that is missing from the table, off its edge or layer, or out of
+order on its edge fails.
+
+.. include:: pin_order.rst

@@ -196,6 +196,11 @@ proc pin_side {name} {
   return [list inside 0]
 }
 
+proc pin_layer {name} {
+  set bpin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+  [[lindex [$bpin getBoxes] 0] getTechLayer] getName
+}
+
 proc bus {base width} {
   set bits {}
   for {set bit 0} {$bit < $width} {incr bit} {
@@ -218,53 +223,113 @@ proc pins_lowest {names} {
   return $lowest
 }
 
-# Pins of a list must all stand on the side, in the given order, west to east
-# or north to south.
-proc check_pin_row {rule side names} {
-  set wrong {}
-  set previous ""
-  set out_of_order 0
-  foreach name $names {
-    lassign [pin_side $name] pin_edge position
-    if {$pin_edge ne $side} {
-      lappend wrong "$name:$pin_edge"
-      continue
+# Group names with each run of one group counted once.
+proc group_runs {groups} {
+  set runs {}
+  foreach group $groups {
+    if {[lindex $runs end] ne $group} {
+      lappend runs $group
     }
-    if {$previous ne "" && $position < $previous} {
-      incr out_of_order
-    }
-    set previous $position
   }
-  verdict $rule [expr {[llength $wrong] == 0 && $out_of_order == 0}] \
-    "[llength $names] pins on the $side edge, $out_of_order out of order [lrange $wrong 0 4]"
+  return $runs
 }
 
+# ---- pin order ----------------------------------------------------------------------
+# committed rows of this level
+set table {}
+set channel [open $::env(CHECK_PIN_ORDER)]
+foreach line [split [read $channel] \n] {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 0 || [regexp {^\.\.|^=+(\s+=+)*\s*$|^Level\s} $line]} {
+    continue
+  }
+  if {[llength $fields] != 9} {
+    error "check_floorplan: unparsed line in the pin order: $line"
+  }
+  if {[lindex $fields 0] eq $level} {
+    lappend table $fields
+  }
+}
+close $channel
+
+# Every signal pin is in the table, on the table's edge and layer.
+set listed [dict create]
+foreach row $table {
+  dict set listed [lindex $row 1] $row
+}
+set signal_pins 0
+set unlisted {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_pins
+    if {![dict exists $listed [$bterm getName]]} {
+      lappend unlisted [$bterm getName]
+    }
+  }
+}
+set missing {}
+set misplaced {}
+set on_edge [dict create]
+foreach row $table {
+  lassign $row row_level name edge layer
+  lassign [pin_side $name] pin_edge position
+  if {$pin_edge eq "none"} {
+    lappend missing $name
+  } elseif {$pin_edge ne $edge || [pin_layer $name] ne $layer} {
+    lappend misplaced "$name:$pin_edge/[pin_layer $name]"
+  } else {
+    dict set on_edge $name $position
+  }
+}
+verdict pin_table [expr {[llength $table] > 0 && [llength $missing] == 0 && [llength $unlisted] == 0}] \
+  "[llength $table] pins in the pin order, $signal_pins placed, [llength $missing] missing,\
+   [llength $unlisted] not in the order [join [lrange [concat $missing $unlisted] 0 4]]"
+verdict pin_edges [expr {[llength $misplaced] == 0}] \
+  "[llength $misplaced] pins off the edge or layer of the pin order [join [lrange $misplaced 0 4]]"
+
+# Each edge holds its pins, and so its groups, in the table's order: west to
+# east on the south and north edges, north to south on the others.  Two pins
+# at one position fail too, since their order can't be told.
+foreach edge {south north west east} {
+  set expected {}
+  set expected_groups {}
+  set placed {}
+  foreach row $table {
+    lassign $row row_level name row_edge layer x y direction clock group
+    if {$row_edge ne $edge} {
+      continue
+    }
+    lappend expected_groups $group
+    if {[dict exists $on_edge $name]} {
+      lappend expected $name
+      lappend placed [list [dict get $on_edge $name] $name $group]
+    }
+  }
+  if {$expected_groups eq ""} {
+    continue
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set names [lmap pin $placed {lindex $pin 1}]
+  set positions [lsort -unique [lmap pin $placed {lindex $pin 0}]]
+  set out_of_order ""
+  foreach name $names want $expected {
+    if {$name ne $want} {
+      set out_of_order ", committed [group_runs $expected_groups], first out of order $name"
+      break
+    }
+  }
+  set ok [expr {$out_of_order eq "" && [llength $positions] == [llength $names]}]
+  set along [expr {$edge in {south north} ? "west to east" : "north to south"}]
+  verdict pin_order_$edge $ok \
+    "[llength $names] pins $along, groups [group_runs [lmap pin $placed {lindex $pin 2}]]$out_of_order"
+}
+
+# ---- pins of each level -------------------------------------------------------------
 if {$level eq "rx_port"} {
-  check_pin_row pins_south south [concat adc_clk adc_valid [bus adc_data 24] [bus canc_code 20]]
-  set north {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp {^(core_|reg_|corr_|cap_|stat_)} [$bterm getName]]} {
-      lappend north [$bterm getName]
-    }
-  }
-  set wrong {}
-  foreach name $north {
-    if {[lindex [pin_side $name] 0] ne "north"} {
-      lappend wrong $name
-    }
-  }
-  verdict pins_north [expr {[llength $wrong] == 0}] "[llength $north] pins on the north edge [lrange $wrong 0 4]"
-  check_pin_row pins_west west [concat scan_en test_mode [bus scan_in 5] [bus scan_out 5]]
   set lowest [pins_lowest [concat scan_en test_mode [bus scan_in 5] [bus scan_out 5]]]
   verdict scan_pins_north [expr {$lowest > [$die yMin] + 0.75 * [$die dy]}] \
     [format "scan pins above %.0f um of %.0f" [um $lowest] [um [$die dy]]]
 } else {
-  set south {}
-  foreach port {0 1 2 3} {
-    lappend south adc_clk$port adc_valid$port {*}[bus adc_data$port 24] {*}[bus canc_code$port 20]
-  }
-  lappend south {*}[bus tx_cmd_data 32] tx_cmd_valid tx_cmd_ready hclk hresetn
-  check_pin_row pins_south south $south
   set north_pins {}
   foreach bterm [$block getBTerms] {
     if {[lindex [pin_side [$bterm getName]] 0] eq "north"} {
@@ -274,7 +339,6 @@ if {$level eq "rx_port"} {
   set clock_x [lindex [pin_side core_clk] 1]
   verdict pins_north [expr {$north_pins eq "core_clk" && abs($clock_x - ([$die xMin] + [$die xMax]) / 2) < 20 * $dbu}] \
     "only core_clk, at the centre: $north_pins"
-  check_pin_row pins_west west [concat core_rst_n scan_en test_mode [bus scan_in 25] [bus scan_out 25]]
   set partition_top 0
   foreach inst $partitions {
     set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
