@@ -6,4 +6,5 @@
 # which moved the SRAM clock offsets and hold repair.  laypnr's estimates
 # follow the extraction rules once it has them.
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. flow common via_resistance.tcl]
 set_extraction_rules_file $::env(RCX_RULES)
