@@ -41,3 +41,5 @@ set ::routed_repair_hold_margin 0.08
 if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)]} {
   source $::env(LAYOUT_ROUTED_REPAIR_TCL)
 }
+
+source [file join [file dirname [info script]] route_sram_clock.tcl]
