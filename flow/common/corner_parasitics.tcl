@@ -23,3 +23,16 @@ proc read_corner_parasitics {spef} {
     read_spef -corner $corner $scaled
   }
 }
+
+# Extraction rules of one corner: the nominal rules with their coupling and
+# fringe capacitance scaled, for steps that estimate or extract with one set
+# of rules.
+proc write_corner_rules {corner file} {
+  set scale [dict get $::corner_capacitance $corner]
+  exec awk -v scale=$scale {
+    /^DIST count/ { table = 1; print; next }
+    /^END DIST/   { table = 0; print; next }
+    table && NF == 4 { printf "%s %.6g %.6g %s\n", $1, $2 * scale, $3 * scale, $4; next }
+    { print }
+  } $::env(RCX_RULES) > $file
+}

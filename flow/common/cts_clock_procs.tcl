@@ -11,6 +11,26 @@ proc clock_arrival {pin {scene slow}} {
   expr {($early + $late) / 2.0}
 }
 
+# Latest rising clock arrival at a pin at the slow corner, as the clock
+# report reads it.
+proc late_clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]
+  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "late_clock_arrival: no clock arrival at [get_full_name $pin]: $text"
+  }
+  return $late
+}
+
+# How much earlier an SRAM clock pin is clocked than the mean of the
+# registers on its port's pins, by latest arrivals.
+proc sram_offset {inst_name pin registers} {
+  set sum 0.0
+  foreach name $registers {
+    set sum [expr {$sum + [late_clock_arrival [get_pins $name/CLK]]}]
+  }
+  expr {$sum / [llength $registers] - [late_clock_arrival [get_pins $inst_name/$pin]]}
+}
+
 proc is_register {inst} {
   regexp {^sg13g2_s?df} [[$inst getMaster] getName]
 }

@@ -4,8 +4,9 @@
 
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
 # net of the tree that brings the pin closest to 0.25 ns before the mean
-# arrival of the registers on that port's pins (slow corner, estimated
-# wires).  A net whose driver stands over 250 um away feeds the buffer only
+# arrival of the registers on that port's pins (latest arrivals at the slow
+# corner, on wires estimated from the slow corner's extraction rules, as the
+# clock report reads them on the routed layout).  A net whose driver stands over 250 um away feeds the buffer only
 # through a feed cell beside that driver, because a long branch added to a
 # tree net moved the routed offset by up to 0.1 ns.  Nets already at the
 # fanout limit of 8 are left out.
@@ -16,7 +17,18 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] cts_clock_procs.tcl]
+source [file join [file dirname [info script]] corner_parasitics.tcl]
 source [file join [file dirname [info script]] pins.tcl]
+
+# ---- slow-corner estimates --------------------------------------------------------
+# Estimates follow one set of extraction rules for every corner, so the
+# slow corner's are taken for the choice and the nominal ones given back
+# after it.
+set sram_rules $::env(RESULTS_DIR)/rules_slow.rules
+write_corner_rules slow $sram_rules
+if {[info commands use_extraction_rules] ne ""} {
+  use_extraction_rules $sram_rules
+}
 
 # ---- tree nets ----------------------------------------------------------------
 # Nets of the tree between the registers' clock pins and the gate or the port,
@@ -200,10 +212,9 @@ foreach entry $::sram_clock_pins {
           sram_chain $net $kind $feed_cell $cell $input $feeds $feed_net $buffer
           estimate_parasitics -placement
           # A net of the other polarity gives the pin no rising clock.
-          if {[catch {clock_arrival [get_pins $inst_name/$pin]} at]} {
+          if {[catch {sram_offset $inst_name $pin $registers} offset]} {
             continue
           }
-          set offset [expr {[register_mean $registers] - $at}]
           set miss [expr {abs($offset - $sram_offset_aim)}]
           if {$best eq {} || $miss < [lindex $best 0]} {
             set best [list $miss $net $kind $feed_cell $cell $offset]
@@ -235,5 +246,8 @@ foreach entry $::sram_clock_pins {
   set_dont_touch [get_cells $kept]
   puts [format "cts_sram_clock: %s/%s from %s through %s %s and %s, %.3f ns before %d registers" \
           $inst_name $pin [$net getName] $kind $feed_cell $cell $offset [llength $registers]]
+}
+if {[info commands use_extraction_rules] ne ""} {
+  use_extraction_rules $::env(RCX_RULES)
 }
 estimate_parasitics -placement

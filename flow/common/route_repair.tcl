@@ -24,14 +24,13 @@ set_propagated_clock [all_clocks]
 # corner, then reads slower wires than sign-off does, and its margin is
 # widened to cover that.
 set ::routed_repair_rules $::env(RESULTS_DIR)/rules_slow.rules
-set scale [dict get $::corner_capacitance slow]
-exec awk -v scale=$scale {
-  /^DIST count/ { table = 1; print; next }
-  /^END DIST/   { table = 0; print; next }
-  table && NF == 4 { printf "%s %.6g %.6g %s\n", $1, $2 * scale, $3 * scale, $4; next }
-  { print }
-} $::env(RCX_RULES) > $::routed_repair_rules
+write_corner_rules slow $::routed_repair_rules
 set ::routed_repair_hold_margin 0.08
+
+# Sign-off's extraction read the top's always-on trunk branch at 0.21 pF
+# where the flow's reads 0.30 pF, which moves capture clocks by up to 0.3 ns
+# between the two, so setup is repaired to 0.1 ns in hand.
+set ::routed_repair_setup_margin 0.1
 
 # ---- repair ---------------------------------------------------------------------
 # Nets that detailed routing led round crowded places break slew and
@@ -43,3 +42,4 @@ if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)]} {
 }
 
 source [file join [file dirname [info script]] route_sram_clock.tcl]
+source [file join [file dirname [info script]] route_mend.tcl]

@@ -16,22 +16,6 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] cts_clock_procs.tcl]
 source [file join [file dirname [info script]] corner_parasitics.tcl]
 
-proc late_clock_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]
-  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    error "route_sram_clock: no clock arrival at [get_full_name $pin]"
-  }
-  return $late
-}
-
-proc sram_offset {inst_name pin registers} {
-  set sum 0.0
-  foreach name $registers {
-    set sum [expr {$sum + [late_clock_arrival [get_pins $name/CLK]]}]
-  }
-  expr {$sum / [llength $registers] - [late_clock_arrival [get_pins $inst_name/$pin]]}
-}
-
 # Driver of a net, or "" for a port.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
