@@ -8,3 +8,8 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. flow common via_resistance.tcl]
 set_extraction_rules_file $::env(RCX_RULES)
+
+# Estimates of later steps follow this rules file.
+proc use_extraction_rules {file} {
+  set_extraction_rules_file $file
+}
