@@ -29,9 +29,9 @@ RTL_arakan_rbb = $(RTL_COMMON) rtl/port/rx_port.v $(RTL_TOP)
 SYNTH_PARAMETERS_rx_port    ?=
 SYNTH_PARAMETERS_arakan_rbb ?=
 
-# The top's synthesis reads the partition's slow view once the layout has
-# written it, and otherwise guesses the partition's port timing.
-PARTITION_SLOW_VIEW = $(wildcard $(BUILD)/rx_port/views/rx_port_slow.lib)
+# The top's synthesis reads the partition's slow functional model once the
+# layout has written it, and otherwise guesses the partition's port timing.
+PARTITION_SLOW_VIEW = $(wildcard $(BUILD)/rx_port/views/rx_port_func_slow.lib)
 
 SYNTH_NETLIST = $(BUILD)/$(1)/synth/$(1).v
 
