@@ -39,14 +39,22 @@ LEVEL_FILES  = $(filter-out $(LATE_FILES),$(sort $(wildcard flow/$(1)/*))) $(COM
 STAGE_FILES  = $(sort $(wildcard flow/common/$(2)_*.tcl flow/$(1)/$(2)_*.tcl tools/layout_$(2)_*.tcl))
 SDC_FILES    = $(sort $(wildcard constraints/$(1)*.sdc))
 
-# The top is laid out against the routed partition's abstract, views and
-# layout.  The clock files give the partition's pin-to-gate delay at each
-# corner, to which the top's trunk is balanced.
-PARTITION_VIEWS = $(addprefix $(BUILD)/rx_port/views/,rx_port.lef rx_port_slow.lib rx_port_typ.lib rx_port_fast.lib \
-                    rx_port_slow_clock.tcl rx_port_typ_clock.tcl rx_port_fast_clock.tcl)
-PARTITION_GDS   = $(BUILD)/rx_port/final/6_final.gds
+# The top is laid out against the routed partition's abstract, its
+# functional models and layout, and the clock tree's shift step reads the
+# shift models.  The clock files give the partition's pin-to-gate delay at
+# each corner, to which the top's trunk is balanced.
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow typ fast
+VIEW_FILES    = $(addprefix $(BUILD)/$(1)/views/$(1),.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) \
+                  $(foreach mode,$(VIEW_MODES),_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).lib)))
+MODE_VIEWS    = $(addprefix $(BUILD)/$(1)/views/$(1),.lef $(foreach corner,$(VIEW_CORNERS),_$(2)_$(corner).lib))
+
+PARTITION_CLOCKS      = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/rx_port/views/rx_port_$(corner)_clock.tcl)
+PARTITION_VIEWS       = $(call MODE_VIEWS,rx_port,func) $(PARTITION_CLOCKS)
+PARTITION_SHIFT_VIEWS = $(call MODE_VIEWS,rx_port,shift)
+PARTITION_GDS         = $(BUILD)/rx_port/final/6_final.gds
 VIEWS_rx_port    :=
-VIEWS_arakan_rbb := $(PARTITION_VIEWS) $(PARTITION_GDS)
+VIEWS_arakan_rbb := $(PARTITION_VIEWS) $(PARTITION_SHIFT_VIEWS) $(PARTITION_GDS)
 
 # ---- content stamps ---------------------------------------------------------
 # A stage runs again only when the content of its inputs changes: each stamp
@@ -116,7 +124,8 @@ $(BUILD)/$(1)/cts/4_cts.odb: $(BUILD)/$(1)/cts/inputs.sha256
 	cp $(BUILD)/$(1)/place/3_place.odb $(BUILD)/$(1)/place/3_place.sdc $$(@D)/
 	$$(call ORFS,$(1),cts) do-cts
 	printf 'set ::clock_tree_built 1\nsource $(CURDIR)/$(SHIFT_SDC_$(1))\n' > $$(@D)/4_cts_shift.sdc
-	cd $$(@D) && $$(call ORFS,$(1),cts) run RUN_SCRIPT=$(CURDIR)/flow/common/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift > /dev/null
+	cd $$(@D) && $$(call ORFS,$(1),cts) $(if $(VIEWS_$(1)),PARTITION_VIEWS="$(abspath $(PARTITION_SHIFT_VIEWS))") run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift > /dev/null
 	$$(call STAGE_REPORT,$(1),cts,4_cts)
 
 # routing
@@ -157,32 +166,59 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# ---- partition views ----------------------------------------------------------
-# Written from the routed partition, one session for each corner: with several
-# loaded, the fast view would take the slow clock-to-output.  The constraints
-# leave out the port drivers, which a view would count into every arc.
-$(BUILD)/rx_port/views/inputs.sha256: FORCE | $(BUILD)/rx_port/final/6_final.odb
-	$(call stamp,rx_port views,$(BUILD)/rx_port/final/inputs.sha256 flow/common/views.tcl $(call SDC_FILES,rx_port))
+# ---- views --------------------------------------------------------------------
+# Written from each level's final database: the abstract, netlist and
+# parasitics in one session, then the constraints of each mode and a model
+# for each mode and corner in a session of its own, because with several
+# corners loaded the fast model would take the slow clock-to-output.  The
+# models' constraints leave out the port drivers, which a model would count
+# into every arc.  The top's sessions load the partition's models of the same
+# mode.  The reset ports end only on asynchronous reset pins, so their checks
+# become recovery and removal.
+VIEW_RESETS_rx_port    := core_rst_n
+VIEW_RESETS_arakan_rbb := core_rst_n hresetn
+VIEW_GATE_CLOCK_rx_port := core_clk
 
-$(PARTITION_VIEWS) &: $(BUILD)/rx_port/views/inputs.sha256
-	find $(@D) -mindepth 1 ! -name inputs.sha256 -delete
-	mkdir -p $(@D)/logs
-	cp $(BUILD)/rx_port/final/6_final.odb $(@D)/
-	printf 'set ::clock_tree_built 1\nsource $(CURDIR)/$(SDC_rx_port)\n' > $(@D)/6_final.sdc
-	for corner in slow typ fast; do \
-	    SKIP_DRIVERS=1 VIEW_SOURCE=6_final $(call ORFS,rx_port,views) CORNERS=$$corner run \
-	        RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1; \
-	done
+# $(1) level, $(2) step, $(3) mode, $(4) corners
+VIEW_STEP = VIEW_SOURCE=6_final VIEW_STEP=$(2) VIEW_MODE=$(3) VIEW_CONSTRAINTS=$(CURDIR)/constraints \
+    VIEW_RESETS="$(VIEW_RESETS_$(1))" VIEW_GATE_CLOCK=$(VIEW_GATE_CLOCK_$(1)) SKIP_DRIVERS=$(if $(filter model,$(2)),1,0) \
+    $(call ORFS,$(1),views) CORNERS="$(4)" \
+    $(if $(VIEWS_$(1)),PARTITION_VIEWS="$(abspath $(call MODE_VIEWS,rx_port,$(or $(3),func)) $(if $(filter func,$(or $(3),func)),$(PARTITION_CLOCKS)))") \
+    run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(2)$(if $(3),_$(3))$(if $(filter model,$(2)),_$(4)) > /dev/null
+
+# A constraint file stands alone: it sources nothing and names no path of
+# the build machine.
+SDC_ALONE = ! grep -HnE '(^|[[:space:];[])source[[:space:]]|(^|[[:space:]{"[])/[A-Za-z]' $(1)
+
+define view_rules
+$(BUILD)/$(1)/views/inputs.sha256: FORCE | $(BUILD)/$(1)/final/6_final.odb $(VIEWS_$(1))
+	$$(call stamp,$(1) views,$(BUILD)/$(1)/final/inputs.sha256 flow/common/views.tcl $(call SDC_FILES,$(1)))
+
+$(call VIEW_FILES,$(1)) $(if $(VIEW_GATE_CLOCK_$(1)),$(PARTITION_CLOCKS)) &: $(BUILD)/$(1)/views/inputs.sha256
+	find $$(@D) -mindepth 1 ! -name inputs.sha256 -delete
+	mkdir -p $$(@D)/logs
+	ln -s $(abspath $(BUILD)/$(1)/final/6_final.odb) $$(@D)/
+	echo 'set ::clock_tree_built 1' > $$(@D)/views.sdc
+	$$(call VIEW_STEP,$(1),layout,,slow)
+	$(foreach mode,$(VIEW_MODES),$$(call VIEW_STEP,$(1),sdc,$(mode),$(VIEW_CORNERS)) && \
+	    $(foreach corner,$(VIEW_CORNERS),$$(call VIEW_STEP,$(1),model,$(mode),$(corner)) &&)) true
+	$$(call SDC_ALONE,$(foreach mode,$(VIEW_MODES),$$(@D)/$(1)_$(mode).sdc))
+
+.PHONY: views-$(1)
+views-$(1): $(call VIEW_FILES,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # ---- stage targets ------------------------------------------------------------
-# The top's synthesis reads the partition's view when it exists, so the
+# The top's synthesis reads the partition's model when it exists, so the
 # partition is laid out and its views written before the top is started.
 synth:  $(foreach level,$(LEVELS),synth-$(level))
-views:  $(PARTITION_VIEWS)
+views:  $(foreach level,$(LEVELS),views-$(level))
 images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/3_place.png $(BUILD)/$(level)/final/6_final.png)
 
 floorplan place cts route final:
-	$(MAKE) views
+	$(MAKE) views-rx_port
 	$(MAKE) $(foreach level,$(LEVELS),$@-$(level))
 
 # ---- checks -----------------------------------------------------------------

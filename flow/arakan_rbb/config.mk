@@ -7,7 +7,8 @@ COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_CELLS  = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# The placed partition's abstract and timing views, from the project's make.
+# The routed partition's abstract and its models of one mode, from the
+# project's make: functional ones, and shift ones for the tree's shift step.
 PARTITION_LEF      = $(filter %.lef,$(PARTITION_VIEWS))
 PARTITION_SLOW_LIB = $(filter %_slow.lib,$(PARTITION_VIEWS))
 PARTITION_TYP_LIB  = $(filter %_typ.lib,$(PARTITION_VIEWS))
