@@ -108,10 +108,6 @@ set_output_delay {*}$host_ref -min 0.0          [get_ports {scan_out[24]}]
 set_max_delay 7.8 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# The partitions synchronize core_rst_n themselves, so their reset pins are
-# named as the ends of the same bound, with no port at the other end.
-set_max_delay 7.8 -ignore_clock_latency -to [get_pins u_port*/core_rst_n]
-
 # ---- crossings ------------------------------------------------------------
 # hclk and core_clk are asynchronous. Their paths are the AHB request and
 # answer toggles and the report queue's Gray pointers into two-flop
