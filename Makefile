@@ -386,6 +386,52 @@ reset-check:
 	done; \
 	exit $$status
 
+# ---- model check ----------------------------------------------------------------
+# The top is timed with the partition's models of each mode and flat, from
+# the views of both levels, and the worst slack through each pin group of
+# every partition instance is compared.  A group with a path in one view
+# only fails.  Every case under tests/cases/model_check_* patches a view's
+# netlist of its level with patch.sed for the flat view, and the check must
+# then fail with a line that matches its expect.
+MODEL_CHECK_DIR   = $(abspath $(CHECKS_DIR))/model
+MODEL_CHECK_SKIP := core_clk adc_clk
+
+# $(1) view, $(2) mode, $(3) top netlist, $(4) partition netlist, $(5) folder
+MODEL_VIEW = { MODEL_CHECK_VIEW=$(1) MODEL_CHECK_MODE=$(2) MODEL_CHECK_DIR=$(5) MODEL_CHECK_SKIP="$(MODEL_CHECK_SKIP)" \
+    MODEL_CHECK_PARTITION=rx_port MODEL_CHECK_NETLIST=$(3) MODEL_CHECK_PARASITICS=$(MODEL_CHECK_DIR)/parasitics \
+    FLAT_TOP_NETLIST=$(3) FLAT_PARTITION_NETLIST=$(4) FLAT_PARASITICS=$(MODEL_CHECK_DIR)/parasitics FLAT_CLOCK_TREE=1 \
+    $(call ORFS,arakan_rbb,check) WORK_HOME=$(5) RESULTS_DIR=$(5) LOG_DIR=$(5)/logs REPORTS_DIR=$(5)/reports \
+    OBJECTS_DIR=$(5)/objects CORNERS="$(VIEW_CORNERS)" PARTITION_VIEWS="$(abspath $(call MODE_VIEWS,rx_port,$(2)))" \
+    run RUN_SCRIPT=$(CURDIR)/scripts/model_check.tcl RUN_LOG_NAME_STEM=$(1)_$(2) > /dev/null 2>&1 \
+    || { tail -3 $(5)/logs/$(1)_$(2).log; false; }; }
+
+MODEL_COMPARE = MODEL_CHECK_VIEW=compare MODEL_CHECK_DIR=$(1) tclsh scripts/model_check.tcl > $(1)/compare.log 2>&1
+
+MODEL_TOP       = $(abspath $(BUILD))/arakan_rbb/views/arakan_rbb.v
+MODEL_PARTITION = $(abspath $(BUILD))/rx_port/views/rx_port.v
+
+.PHONY: model-check
+model-check:
+	@rm -rf $(MODEL_CHECK_DIR) && mkdir -p $(MODEL_CHECK_DIR)/parasitics $(MODEL_CHECK_DIR)/logs
+	@$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS), \
+	    ln -s $(abspath $(BUILD))/$(level)/views/$(level)_$(corner).spef $(MODEL_CHECK_DIR)/parasitics/ &&)) true
+	@$(call MODEL_VIEW,flat,func,$(MODEL_TOP),$(MODEL_PARTITION),$(MODEL_CHECK_DIR)) \
+	    $(foreach mode,$(VIEW_MODES),&& $(call MODEL_VIEW,model,$(mode),$(MODEL_TOP),$(MODEL_PARTITION),$(MODEL_CHECK_DIR)))
+	@$(call MODEL_COMPARE,$(MODEL_CHECK_DIR)); status=$$?; cat $(MODEL_CHECK_DIR)/compare.log; \
+	for case in $(wildcard tests/cases/model_check_*); do \
+	    name=$$(basename $${case}); level=$$(cat $${case}/level); folder=$(MODEL_CHECK_DIR)/cases/$${name}; \
+	    original=$(abspath $(BUILD))/$${level}/views/$${level}.v; patched=$${folder}/$${level}.v; \
+	    mkdir -p $${folder}/logs && cp $(MODEL_CHECK_DIR)/model_*.txt $${folder}/ || exit 1; \
+	    sed -f $${case}/patch.sed $${original} > $${patched} || exit 1; \
+	    if cmp -s $${patched} $${original}; then echo "$${case}: the patch changes nothing"; exit 1; fi; \
+	    top=$(MODEL_TOP); partition=$(MODEL_PARTITION); \
+	    if [ $${level} = arakan_rbb ]; then top=$${patched}; else partition=$${patched}; fi; \
+	    $(call MODEL_VIEW,flat,func,$${top},$${partition},$${folder}) || exit 1; \
+	    if $(call MODEL_COMPARE,$${folder}); then echo "model-check: $${case} passes but must fail"; exit 1; fi; \
+	    $(call CASE_VERDICT,model-check,$${folder}/compare.log); \
+	done; \
+	exit $$status
+
 # ---- flow gate --------------------------------------------------------------
 # CI gates and proves the last stage that the flow reaches. Every case under
 # tests/cases/flow_gate_* adds constraints that the gate must refuse.
