@@ -210,6 +210,16 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
+# ---- committed views -------------------------------------------------------------
+# The abstracts and models of both levels are kept under views/, and
+# sign-off compares them with the ones just built.
+COMMITTED_VIEWS = $(foreach level,$(LEVELS),$(filter %.lef %.lib,$(call VIEW_FILES,$(level))))
+
+.PHONY: views-commit
+views-commit: $(COMMITTED_VIEWS)
+	$(foreach level,$(LEVELS),rm -rf views/$(level) && mkdir -p views/$(level) && \
+	    cp $(filter %.lef %.lib,$(call VIEW_FILES,$(level))) views/$(level)/ &&) true
+
 # ---- stage targets ------------------------------------------------------------
 # The top's synthesis reads the partition's model when it exists, so the
 # partition is laid out and its views written before the top is started.

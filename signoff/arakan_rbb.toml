@@ -33,7 +33,16 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "rx_port"
 lef  = "build/rx_port/views/rx_port.lef"
 gds  = "build/rx_port/final/6_final.gds"
-lib  = { slow = "build/rx_port/views/rx_port_slow.lib", typical = "build/rx_port/views/rx_port_typ.lib", fast = "build/rx_port/views/rx_port_fast.lib" }
+lib  = { slow = "build/rx_port/views/rx_port_func_slow.lib", typical = "build/rx_port/views/rx_port_func_typ.lib", fast = "build/rx_port/views/rx_port_func_fast.lib" }
+
+# ---- committed views ------------------------------------------------------
+[[rebuilt]]
+committed = "views/arakan_rbb/*.lef"
+built     = "build/arakan_rbb/views/*.lef"
+
+[[rebuilt]]
+committed = "views/arakan_rbb/*.lib"
+built     = "build/arakan_rbb/views/*.lib"
 
 # ---- port budgets ---------------------------------------------------------
 # The functional budgets hold in shift too, where every clock runs at 40 ns.

@@ -30,6 +30,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# ---- committed views ------------------------------------------------------
+[[rebuilt]]
+committed = "views/rx_port/*.lef"
+built     = "build/rx_port/views/*.lef"
+
+[[rebuilt]]
+committed = "views/rx_port/*.lib"
+built     = "build/rx_port/views/*.lib"
+
 # ---- port budgets ---------------------------------------------------------
 # Register slave, capture control and result ready from the top's strip
 [[timing.port]]
