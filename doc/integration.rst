@@ -104,17 +104,42 @@ Latencies in cycles at the boundary are listed in the Arakan-RBB Interface,
 section 6.
 
 
-4 Timing models
----------------
+4 Hand-off views
+----------------
 
-The block is handed over with a Liberty view at the slow, typical and fast
-corners in each mode. So far the flow writes the partition's functional views
-at the three corners, from the placed partition, and the top is laid out
-against them. The top's own views are still to be added to the hand-off. Each view is written in a session with that corner alone,
-because a session with several corners loaded gives the fast view the slow
-clock-to-output and hides hold misses. Each is written from the constraints
-without the input driving cell, which a view would otherwise count into every
-arc. The views carry the clock latency inside the block in each arc.
+Both levels are handed over as GDS, LEF, Liberty, netlist, SPEF and SDC, all
+written by ``make views`` from each level's final database, the partition's
+before the top is laid out and the top's after its final stage. The table
+below lists the views of one level, LEVEL being rx_port or arakan_rbb.
+
+========================  =======  =====  ==========  ================================================  ==============================================
+File                      Level    Mode   Corner      Built                                             Checked against
+========================  =======  =====  ==========  ================================================  ==============================================
+final/6_final.gds         both     any    any         final stage of the layout flow                    sign-off's DRC and LVS
+LEVEL.lef                 both     any    any         abstract of the final database, closed up to      sign-off's check of the partition's abstract
+                                                      the top routing layer, supply pins on the straps  against its layout, at the top; committed copy
+LEVEL_MODE_CORNER.lib     both     func,  slow, typ,  one session for each mode and corner, from        flat timing of both levels (make model-check);
+                                   shift  fast        the extracted layout, without input drivers       committed copy
+LEVEL.v                   both     any    any         netlist of the final database                     equal to the final stage's netlist, which the
+                                                                                                        equivalence checker proves against the RTL
+LEVEL_CORNER.spef         both     any    slow, typ,  one extraction with the kit's via resistances,    every loaded net annotated in the flat timing
+                                          fast        capacitance scaled by 1.12, 1 and 0.88            of make model-check
+LEVEL_MODE.sdc            both     func,  any         the mode's constraints after the clock tree,      no source command and no path of the build
+                                   shift              with input drivers, written out alone             machine (make views)
+rx_port_CORNER_clock.tcl  rx_port  func   slow, typ,  delay from core_clk to the clock gate             read by the top's trunk; not checked
+                                          fast
+========================  =======  =====  ==========  ================================================  ==============================================
+
+Each model is written in a session with one corner alone, because a session
+with several corners loaded gives the fast model the slow clock-to-output and
+hides hold misses. Each is written from the constraints without the input
+driving cell, which a model would otherwise count into every arc. The models
+carry the clock insertion of the level on each clock pin, setup and hold on
+every input that reaches a register, and a delay on every output. The top's
+models are written with the partition's models of the same mode and corner.
+core_rst_n at both levels and hresetn at the top end only on asynchronous
+reset pins, so their checks are recovery and removal, and core_rst_n has no
+removal check because its hold is not timed.
 
 The two modes differ in case analysis and clock periods, as listed below.
 
@@ -126,12 +151,35 @@ shift  scan_en = 1, test_mode = 1            every clock at 25 MHz
 =====  ====================================  ==========================================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C for cells, -55 C for SRAMs). Hold is closed at the fast corner and setup at the slow
-corner, both with 5% derates on cells and nets. SRAM figures rest on the kit's
-Liberty models at the same corners.
+(1.32 V, -40 C for cells, -55 C for SRAMs). Hold is closed at the fast corner
+and setup at the slow corner, both with 5% derates on cells and nets. SRAM
+figures rest on the kit's Liberty models at the same corners.
 
-The hand-off views are GDS, LEF, Liberty, the netlist, SPEF and SDC by mode for
-both levels, to be built by the repository's Makefile.
+The partition's models were compared with flat timing of both levels at every
+pin of the four partitions. The table below gives, for each mode and corner,
+the largest difference in worst slack through one pin group, the model's less
+the flat figure, where a positive figure means the model is optimistic.
+
+=====  ======  =================  ===================  ===================
+Mode   Corner  Setup, core_rst_n  Setup, other pins    Hold
+=====  ======  =================  ===================  ===================
+func   slow    +0.385 ns          -0.181 to +0.033 ns  -0.464 to +0.052 ns
+func   typ     +0.244 ns          -0.102 to +0.010 ns  -0.257 to +0.040 ns
+func   fast    +0.160 ns          -0.043 to +0.019 ns  -0.134 to +0.031 ns
+shift  slow    +1.119 ns          -0.487 to +0.513 ns  -0.465 to +0.052 ns
+shift  typ     +0.694 ns          -0.308 to +0.324 ns  -0.295 to +0.040 ns
+shift  fast    +0.458 ns          -0.192 to +0.216 ns  -0.197 to +0.031 ns
+=====  ======  =================  ===================  ===================
+
+The model is optimistic on core_rst_n. Its recovery arc is timed against the
+partition's clock pin, while the top's bound on core_rst_n leaves clock
+latency out, so the two views do not time the same check, and the size of the
+gap is not yet explained. The flat slack there is at least 2.902 ns. In
+shift, the ADC inputs count from the mean clock arrival at the adc_clk
+registers, which lie inside the partition. The model hides them, so with the
+model these inputs count from the clock at its source. The worst slack over all groups agrees within 0.03 ns (setup
+0.206 ns against 0.207 ns on reg_rdata, hold 0.530 ns against 0.559 ns on
+scan_in, both at func slow).
 
 
 5 Power

@@ -17,8 +17,9 @@ AHB-Lite.
 The design is **not signed off**: the last whole sign-off runs ended in
 SIGNOFF FAIL at both levels (runs X1 and X2). Both levels are built at full
 size from a clean checkout to routed GDS: synthesis, scan, floorplan, power grid,
-placement, the planned core_clk trunk and clock trees, routing and the
-partition's LEF and timing views. The RTL is frozen at commit 8efc9d1; a
+placement, the planned core_clk trunk and clock trees, routing, and the
+hand-off views of both levels (LEF, timing models by mode and corner,
+netlists, parasitics and constraints). The RTL is frozen at commit 8efc9d1; a
 later RTL change needs a reason from a report, a review or a failing test.
 
 Closed:
@@ -50,8 +51,6 @@ Open (each stands in signoff/pending with its figure):
   through the decoded outcome.
 - Two SRAM clock offsets in the east column (hash index 0.346 ns, report
   queue 0.197 ns) lie outside the window of 0.2 to 0.3 ns.
-- The partitions' reset pins are reported unconstrained by the flow's own
-  check at the top.
 - The top's whole run failed on its levels check, because the partition's run
   is not PASS; its structure and crossings failures were mended in the
   configuration and passed when those two checks were run alone.
@@ -113,9 +112,12 @@ checks at both levels, the flow from synthesis to GDS at full size, the
 flow gate on the last stage, `signoff run --early` on both placed layouts,
 the equivalence proof of the final netlists against the RTL, the floorplan
 and scan check, and the scan shift and four-state reset checks. `make final`
-builds both levels to GDS and the partition's LEF and timing views under
-build/. `make signoff` rebuilds every level and runs the whole sign-off and
-the project's own checks.
+builds both levels to GDS and the partition's views under build/. `make views`
+writes the hand-off views of both levels into build/LEVEL/views/, `make
+model-check` compares the partition's models with flat timing at its pins,
+and `make views-commit` copies the abstracts and models into views/.
+`make signoff` rebuilds every level and runs the whole sign-off and the
+project's own checks.
 
 The project needs the machine's `signoff` command (the sign-off), the tools
 listed in tools/README.rst for synthesis, layout, simulation and equivalence,
@@ -128,7 +130,8 @@ Verilator, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 |---|---|
 | doc/specification.rst | plan, floorplan and clocking, algorithms, budgets |
 | doc/interface.rst | pins, registers, protocols, latencies |
-| doc/integration.rst | notes for chip integration |
+| doc/integration.rst | notes for chip integration, hand-off views |
+| views/README.rst | the committed abstracts and models |
 | doc/design_review.rst | review findings and the runs that cover them |
 | runs/runs.rst | runs table and run records |
 | tools/README.rst | tool versions and which tool runs each step |
