@@ -477,15 +477,16 @@ ci:
 	$(MAKE) scan-shift reset-check CHECK_STAGE=$(FINAL_STAGE)
 
 # ---- sign-off -------------------------------------------------------------
-# Every level is rebuilt to GDS, then judged whole, the partition first, and
-# the project's own checks run on the final netlists. Each step runs even
-# when an earlier one fails, and the target fails if any did.
+# Every level is rebuilt to GDS with its views, then judged whole, the
+# partition first, and the project's own checks run on the final netlists
+# and views. Each step runs even when an earlier one fails, and the target
+# fails if any did.
 .PHONY: signoff
 signoff:
-	$(MAKE) final images
+	$(MAKE) final images views
 	@status=0; \
 	for level in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(LAYOUT_THREADS) || status=1; \
 	done; \
-	$(MAKE) -k clock-report flat-timing scan-shift reset-check CHECK_STAGE=final || status=1; \
+	$(MAKE) -k clock-report flat-timing scan-shift reset-check model-check CHECK_STAGE=final || status=1; \
 	exit $$status
