@@ -150,32 +150,10 @@ proc write_abstract {file} {
 }
 
 # ---- extraction -----------------------------------------------------------
-# One extraction with the kit's via resistances, scaled to the corners:
-# capacitance 12% up at slow and 12% down at fast, resistance as extracted.
-array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
-
-proc kit_cut_resistances {} {
-  set lef [open $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef]
-  set values {}
-  set layer ""
-  set cut 0
-  while {[gets $lef line] >= 0} {
-    if {[regexp {^LAYER (\S+)} $line -> layer]} {
-      set cut 0
-    } elseif {[regexp {^\s+TYPE CUT ;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
-      dict set values $layer $ohms
-    } elseif {[regexp {^END (\S+)} $line -> ended] && $ended eq $layer} {
-      set cut 0
-    }
-  }
-  close $lef
-  if {[dict size $values] == 0} {
-    error "views: no via resistance in the kit's technology LEF"
-  }
-  return $values
-}
+# One extraction with the kit's via resistances, scaled to the corners as
+# sign-off scales them: capacitance up at slow and down at fast, resistance
+# as extracted.
+source [file join [file dirname [info script]] corner_parasitics.tcl]
 
 proc write_corner_spefs {raw} {
   foreach corner {slow typ fast} {
@@ -184,7 +162,7 @@ proc write_corner_spefs {raw} {
     set header ""
     while {[gets $input line] >= 0} {
       if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)$} $line -> unit scale_unit]} {
-        set line "*C_UNIT [expr {$unit * $::capacitance_scale($corner)}] $scale_unit"
+        set line "*C_UNIT [expr {$unit * [dict get $::corner_capacitance $corner]}] $scale_unit"
         puts $output $line
         set header done
         break
@@ -258,9 +236,7 @@ switch $step {
     drop_stamp $out/$name.lef
     drop_stamp $out/$name.v
 
-    dict for {layer ohms} [kit_cut_resistances] {
-      [$tech findLayer $layer] setResistance $ohms
-    }
+    source [file join [file dirname [info script]] via_resistance.tcl]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/$name.spef
