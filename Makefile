@@ -501,7 +501,9 @@ CI_TIMES        = $(BUILD)/ci_times.txt
 CI_LOGS         = $(BUILD)/ci_logs
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 TIMED           = start=$$(date +%s); $(2); status=$$?; \
-    echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_TIMES); exit $$status
+    echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" >> $(TIMES); exit $$status
+
+ci: TIMES = $(CI_TIMES)
 
 ci:
 	@mkdir -p $(CI_LOGS) && : > $(CI_TIMES)
@@ -531,15 +533,29 @@ ci:
 
 # ---- sign-off -------------------------------------------------------------
 # Every level is rebuilt to GDS with its views, then judged whole, the
-# partition first, and the project's own checks run on the final netlists
-# and views. Each step runs even when an earlier one fails, and the target
-# fails if any did.
+# partition first, with its figures written to runs/signoff.csv, and the
+# project's own checks run on the final netlists and views. Each step runs
+# even when an earlier one fails, and the target fails if any did. Wall
+# times and exit codes go to $(SIGNOFF_TIMES), the sign-off command's output
+# to $(SIGNOFF_LOGS).
+SIGNOFF_TIMES    = $(BUILD)/signoff_times.txt
+SIGNOFF_LOGS     = $(BUILD)/signoff_logs
+SIGNOFF_RUN_ARGS ?= --record
+OWN_CHECKS       = check clock-report flat-timing scan-shift reset-check model-check
+
 .PHONY: signoff
+signoff: TIMES = $(SIGNOFF_TIMES)
 signoff:
-	$(MAKE) final images views
+	@mkdir -p $(SIGNOFF_LOGS) && : > $(SIGNOFF_TIMES)
 	@status=0; \
+	( $(call TIMED,layout and views,$(MAKE) final images views) ) || status=1; \
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(LAYOUT_THREADS) || status=1; \
+	    ( $(call TIMED,sign-off $$level,$(SIGNOFF) run signoff/$$level.toml -j $(LAYOUT_THREADS) $(SIGNOFF_RUN_ARGS) \
+	        > $(SIGNOFF_LOGS)/$$level.log 2>&1) ) || status=1; \
+	    tail -n 45 $(SIGNOFF_LOGS)/$$level.log; \
 	done; \
-	$(MAKE) -k clock-report flat-timing scan-shift reset-check model-check CHECK_STAGE=final || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    ( $(call TIMED,$$check,$(MAKE) $$check CHECK_STAGE=final) ) || status=1; \
+	done; \
+	cat $(SIGNOFF_TIMES); \
 	exit $$status
