@@ -280,8 +280,8 @@ check: place
 # ---- clock report, flat timing, scan shift and reset check ------------------
 # Each runs on one stage of both levels (CHECK_STAGE). The flat checks link
 # the top's netlist with the partition's, and read the stage's extracted
-# parasitics where the flow wrote them, or else estimates from its database.
-# Every case under tests/cases/NAME_* patches a netlist of its level (or the
+# parasitics where the flow wrote them, or else estimates from its database,
+# scaled to each corner. Their reports go to CHECK_DIR/NAME.txt. Every case under tests/cases/NAME_* patches a netlist of its level (or the
 # RTL file named in its file) with patch.sed, and the check NAME must then
 # fail with a line that matches its expect.
 include tools/sim.mk
@@ -350,7 +350,8 @@ clock-report flat-timing:
 	@echo "$@: $(CHECK_STAGE) of $(LEVELS), parasitics in $(CHECK_DIR)/parasitics"
 	@$(foreach level,$(LEVELS),$(call PARASITICS,$(level)) &&) true
 	@$(call FLAT_CHECK,$(subst -,_,$@),$(CHECK_NETLIST_arakan_rbb),$(CHECK_NETLIST_rx_port),$(subst -,_,$@)); \
-	    status=$$?; $(call SHOW_LOG,$(CHECK_DIR)/logs/$(subst -,_,$@).log,^[A-Z][a-z]* [a-z]* of ); \
+	    status=$$?; { $(call SHOW_LOG,$(CHECK_DIR)/logs/$(subst -,_,$@).log,^[A-Z][a-z]* [a-z]* of ); } \
+	    | tee $(CHECK_DIR)/$(subst -,_,$@).txt; \
 	    $(call FLAT_CASES,$(subst -,_,$@)); exit $$status
 
 # Chain lengths come from the netlist's connections, and every chain must
