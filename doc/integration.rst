@@ -5,17 +5,44 @@ Arakan-RBB is delivered as one hardened block, arakan_rbb, which holds four
 placed copies of the port partition rx_port. It sits beside the analog front
 end, with every wide interface on its south edge in the front end's pin order.
 These notes give what a chip integrator needs at the block's boundary. Pin
-functions and registers are in the Arakan-RBB Interface, and the plan behind
-them in the Arakan-RBB Specification.
+functions and registers are in the Arakan-RBB Interface and the plan behind
+them in the Arakan-RBB Specification. The views handed over, and their
+rebuild by ``make views``, are listed in section 4.
 
 
-1 Outline and pin order
------------------------
+1 Placement, outline and pin order
+----------------------------------
+
+The block is placed in orientation R0, with its south edge facing the analog
+front end, so that the pins of ports 0 to 3 meet the front end in port order
+from west to east. The abstract declares no symmetry. A mirrored or rotated
+block would reverse the port order or turn the wide interfaces away from the
+front end.
 
 The outline is a 2:1 rectangle of 3,598.56 um by 1,799.28 um (6.47 mm2), with
 its long edges north and south. It is derived in the Arakan-RBB
 Specification, section 9, from the synthesis at HYPOTHESES = 17, and is
-frozen with the sign-off limits.
+frozen with the sign-off limits. The core spans x = 7.68 to 3,590.88 um and
+y = 7.56 to 1,791.72 um.
+
+The four partitions stand in a row along the south edge, above three rows of
+port buffers and separated by channels of 39.84 um. They are listed below in
+the block's own coordinates.
+
+========  ======  ===============  ===================
+Instance  Orient  Origin (um)      Size (um)
+========  ======  ===============  ===================
+u_port0   R0      7.68, 18.90      660.00 x 1,538.46
+u_port1   R0      707.52, 18.90    660.00 x 1,538.46
+u_port2   R0      1,407.36, 18.90  660.00 x 1,538.46
+u_port3   R0      2,107.20, 18.90  660.00 x 1,538.46
+========  ======  ===============  ===================
+
+A strip north of the partitions holds the clock trunk and the combining
+logic, and the east column beside port 3 holds the top's six SRAMs
+(Arakan-RBB Specification, section 9.3). The abstract obstructs Metal1 to
+TopMetal1 over the whole outline, and TopMetal2 carries the block's supply
+straps (section 5). The chip therefore routes no signal across the block.
 
 The pins are placed on three edges as listed below. Within each group the
 order runs west to east on the south edge and north to south on the west edge,
@@ -35,70 +62,104 @@ Each port's pins stand directly below that partition's own ADC and canceller
 pins. The transmit and AHB-Lite pins stand at the south end of the east column,
 east of port 3, so their paths do not cross a channel between partitions. The
 south and north pins are on Metal4 and the west-edge pins on Metal3, at a
-2.52 um pitch. Exact positions are those of the block's LEF.
+2.52 um pitch. Exact positions are those of the block's LEF, and the
+Arakan-RBB Interface, section 8, lists them.
 
 
 2 Clocks at the boundary
 ------------------------
 
 The block takes three clock groups, all asynchronous to each other. None is
-generated or divided inside the block.
+generated or divided inside the block. Each clock enters at a pin of its own,
+as listed below with its frequency in each mode.
 
-==========  ===========  ============  ========================  ====================================================
-Clock       Frequency    Source        Insertion at the block    Notes
-==========  ===========  ============  ========================  ====================================================
-core_clk    128 MHz      chip clock    5.1 ns max, 4.8 planned   north-edge centre, feeds a trunk to six regional gates
-adc_clk0-3  32 MHz       each ADC      3.0 ns max, 1.5 planned   forwarded with the data, unknown phase to core_clk
-hclk        50 MHz       AHB fabric    4.6 ns max                AHB-Lite slave and report queue read side
-==========  ===========  ============  ========================  ====================================================
+==========  =====  ===================  ========  ========  =============================================
+Clock       Edge   Pin x (um)           func      shift     Source and use
+==========  =====  ===================  ========  ========  =============================================
+core_clk    north  1,799.52             128 MHz   25 MHz    chip clock, feeds a trunk to six regional gates
+adc_clk0-3  south  229.92, 929.76,      32 MHz    25 MHz    each ADC, forwarded beside its data, unknown
+                   1,629.60, 2,329.44                       phase to core_clk
+hclk        south  2,966.88             50 MHz    25 MHz    AHB fabric, AHB-Lite slave and report queue
+                                                            read side
+==========  =====  ===================  ========  ========  =============================================
 
-Skew inside the block is at most 0.7 ns on core_clk and 0.5 ns on adc_clk and
-hclk. The measured insertion of each clock is given by the block's Liberty view
-and by the clock report of the final run, and is entered below once the block
-is routed.
+The insertion of each clock from its pin to the block's registers is given
+below, as read by the clock report of run K4 (slow corner, func mode, latest
+rising arrival with derates) against the limits of the Arakan-RBB
+Specification, section 7.2. The insertion runs from the earliest to the
+latest register.
 
-======================================  ================
-Figure                                  Value
-======================================  ================
-core_clk insertion, mean of registers   from final run
-core_clk skew, all levels               from final run
-adc_clk insertion, each port            from final run
-hclk insertion                          from final run
-======================================  ================
+==========  =========  ===============  =================  =========  ==========
+Clock       Registers  Insertion (ns)   Limit (ns)         Skew (ns)  Limit (ns)
+==========  =========  ===============  =================  =========  ==========
+core_clk    18,727     1.974 to 2.385   5.1, 4.8 planned   0.410      0.7
+adc_clk0-3  301 each   0.477 to 0.493   3.0, 1.5 planned   0.015      0.5
+hclk        229        0.497 to 0.513   4.6                0.016      0.5
+==========  =========  ===============  =================  =========  ==========
 
-The chip's clock tree must balance to the core_clk insertion of the block's
-view, because every port budget at the boundary other than the ADC inputs
-counts from the mean clock arrival at the block's registers. The ADC inputs
-count from adc_clk at the pin, because that clock is forwarded with the data.
+The trunk brings core_clk to the six regional gates' clock pins within
+0.070 ns of each other (K4, limit 0.25 ns), and 98.8% of the core_clk
+registers sit behind a gate.
+
+The constraints set no source latency. Every port budget other than the ADC
+inputs counts from the edge at the block's register of mean arrival. The
+chip's clock tree must therefore treat the core_clk pin as a sink with the
+block's own insertion behind it, and balance the chip registers that talk to
+the block against that insertion. The same holds for hclk and the AHB fabric's
+registers. Each Liberty view carries the insertion on its clock pins
+(section 4), and the chip balances to the view that it integrates rather
+than to the figures above. The budgets of section 3 hold no allowance for
+skew or jitter between the chip's registers and that mean edge, so both come
+out of the chip's share.
+
+The ADC clocks need no balance, because the ADC inputs count from adc_clkN at
+the pin. The chip routes each ADC clock beside its data so that the window of
+section 3 holds at the block's pins.
 
 
 3 Port timing at the boundary
 -----------------------------
 
 The external delays below are those that the block is closed against. All
-times are at the slow corner in func mode, and each external delay is counted
-from the clock named.
+times are at the slow corner in func mode. Each delay counts from the edge of
+the clock named at the block's register of mean arrival, except the ADC
+inputs, which count from adc_clkN at the pin.
 
-=================================  ==========  ======================  ===================================
-Ports                              Clock       Input delay             Output delay
-=================================  ==========  ======================  ===================================
-adc_dataN, adc_validN              adc_clkN    1.5 ns min, 14 ns max   (at the pin clock)
-canc_codeN                         core_clk                            3.5 ns
-tx_cmd_data, tx_cmd_valid          core_clk                            3.9 ns
-tx_cmd_ready                       core_clk    3.9 ns
-AHB-Lite inputs, hresetn included  hclk        9 ns
-hrdata, hreadyout, hresp           hclk                                10 ns
-scan_in, scan_out                  chain's     40% of the period       40% of the period
-=================================  ==========  ======================  ===================================
+=================================  ==========  ====================  ===================
+Ports                              Clock       Input delay (ns)      Output delay (ns)
+=================================  ==========  ====================  ===================
+adc_dataN, adc_validN              adc_clkN    1.5 to 14.0, at pin
+canc_codeN                         core_clk                          0.0 to 3.5
+tx_cmd_data, tx_cmd_valid          core_clk                          0.0 to 3.9
+tx_cmd_ready                       core_clk    0.0 to 3.9
+AHB-Lite inputs, hresetn included  hclk        0.0 to 9.0
+hrdata, hreadyout, hresp           hclk                              0.0 to 10.0
+scan bits 5p to 5p+3, 20 to 23     core_clk    0.0 to 3.125          0.0 to 3.125
+scan bits 5p+4                     adc_clkp    0.0 to 3.125          0.0 to 3.125
+scan bit 24                        hclk        0.0 to 3.125          0.0 to 3.125
+core_rst_n                         none        asynchronous
+scan_en, test_mode                 none        static in each mode
+=================================  ==========  ====================  ===================
+
+An input delay gives the earliest and the latest change of the signal at the
+pin after the edge. An output delay is the time that the chip needs from the
+pin to its capturing register, setup included, and its minimum of 0 ns means
+that the chip's own path must cover that register's hold time. In shift every
+clock runs at 25 MHz and the same budgets hold, except that each scan pin has
+16 ns (40% of the 40 ns period) and the ADC inputs count from the mean arrival
+at the adc_clk registers, because no sample is captured.
 
 Every input is timed with an sg13g2_buf_4 driver and every output with a 10 fF
-load. hresetn is timed as an hclk input with recovery and removal checks,
-because it is released synchronously to hclk and used directly. core_rst_n is
-asynchronous, and its path to every synchronizer inside is bounded to 7.8 ns.
-scan_en and test_mode are static in each mode. Each scan pin is timed against
-the clock of its chain (Arakan-RBB Interface, section 2).
-Crossings between the clock groups lie inside the block, each bounded there by
-set_max_delay of one core_clk period at most.
+load. The chip's own timing with the block's models (section 4) puts its real
+drivers and loads in their place.
+
+hresetn is timed as an hclk input with recovery and removal checks, because it
+is released synchronously to hclk and used directly, so the chip launches its
+release from a register on hclk within the window above. core_rst_n is
+asynchronous in both directions. Its path inside the block to every
+synchronizer is bounded to 7.8 ns and its hold is not timed, so the chip owes
+it no timing. Crossings between the clock groups lie inside the block, each
+bounded there by set_max_delay of one core_clk period at most.
 
 Latencies in cycles at the boundary are listed in the Arakan-RBB Interface,
 section 6.
@@ -186,13 +247,33 @@ scan_in, both at func slow).
 -------
 
 The block has one supply, VDD and VSS, with no power domain and no power
-switch. The grid of each level is listed below.
+switch. Its supply pins are the top's TopMetal2 straps, as the abstract and
+the top's grid give them. They run east to west over the whole core width,
+from x = 7.68 to 3,590.88 um, and are listed below by the lower edge of each
+strap.
+
+===  =========  ==========  ==================================  =================================
+Net  Layer      Width (um)  y of the straps (um)                Use
+===  =========  ==========  ==================================  =================================
+VSS  TopMetal2  5.0         35.06, then every 75.6 to 1,773.86  core grid, over the whole die
+VDD  TopMetal2  5.0         72.86, then every 75.6 to 1,736.06  core grid, over the whole die
+VSS  TopMetal2  2.0         6.86                                port buffer rows, south core edge
+VDD  TopMetal2  2.0         10.86                               port buffer rows, south core edge
+===  =========  ==========  ==================================  =================================
+
+TopMetal2 is the kit's top metal, and nothing of the chip's can cross the
+straps above them. The chip grid must join every strap, the narrow south pair
+included, at the block's west and east edges on TopMetal2, and must place no
+other shape on TopMetal2 over the block. The straps stop at the core edges,
+7.68 um inside the outline, and each joint reaches across that margin.
+
+The grid of each level below the supply pins is listed below.
 
 =========  ==========  ==============================  ==========================================
 Level      Layer       Straps                          Use
 =========  ==========  ==============================  ==========================================
 rx_port    Metal1      rails                           standard cells
-rx_port    Metal5      2.0 um every 14 rows            core grid
+rx_port    Metal5      1.2 um every 75.6 um            core grid, midway between rails
 rx_port    Metal5      2.0 um every 10.08 um           over each SRAM's pin edge
 rx_port    TopMetal1   4.0 um every 75.6 um            the partition's supply pins
 top        Metal1      rails                           standard cells
@@ -203,16 +284,96 @@ top        TopMetal2   one 2.0 um pair                 along the south core edge
 =========  ==========  ==============================  ==========================================
 
 The top's TopMetal2 straps cross the partitions and join their TopMetal1
-supply pins. Every SRAM's Metal4 supply bars (VDD!, VDDARRAY! and VSS!) are
-crossed by the Metal5 straps over its pin edge.
+supply pins. The partition's core Metal5 straps join TopMetal1 only. Every
+SRAM's Metal4 supply bars (VDD!, VDDARRAY! and VSS!) are crossed by the Metal5
+straps over its pin edge.
 
-Static IR drop is limited to 3% per rail inside the block, split as 1.5% for
-the partition and 1.5% for the top, because the drops of the levels add. The
-drop of the chip's own grid up to the TopMetal2 straps comes on top of this
-and is the integrator's.
+Static IR drop is limited to 3% per rail inside the block. Because the drops
+of the levels add, the limit is shared between them, and each level's sign-off
+limits hold its own share. The shares and the measured drops are given below.
+
+==========  =======  ===========  ==========================================
+Level       Share    Static drop  Run
+==========  =======  ===========  ==========================================
+rx_port     1.5%     0.066%       K4, sign-off's IR check on the routed partition
+arakan_rbb  1.5%     0.150%       X2, sign-off's IR check on the routed top
+==========  =======  ===========  ==========================================
+
+The top's figure was taken on the layout of run F1 and was not measured again
+after the rebuild of run K4. In the same run the top drew 138.2 mW on the
+sign-off workload, of which 105.4 mW was in the macros and partitions. The
+drop of the chip's own grid up to the TopMetal2 straps comes on top of the
+block's 3% and is the integrator's.
 
 
-6 Transmit encoder rule
+6 Reset
+-------
+
+Both resets are active low and asserted asynchronously, and every register of
+the block has an asynchronous reset. The two resets are independent, and
+either may be asserted alone at any time, in mid-traffic included (Arakan-RBB
+Specification, section 11). What each one resets and how it is released are
+given below.
+
+==========  ====================================  ====================================  ====================================
+Reset       Resets                                Release inside the block              Required of the chip
+==========  ====================================  ====================================  ====================================
+core_rst_n  every core_clk register of both       two-flop synchronizers into           any width that meets the flip-flops'
+            levels and every adc_clk register     core_clk in clock_control and in      reset pulse width, asserted and
+                                                  each partition, and into each         released asynchronously
+                                                  adc_clk in its partition
+hresetn     every hclk register, SCRATCH and the  used directly                         low for at least one hclk period,
+            report queue's read pointer                                                 released synchronously to hclk
+                                                                                        (section 3)
+==========  ====================================  ====================================  ====================================
+
+Each reset reaches the other domain only through a two-flop synchronizer, as a
+synchronous clear (core_clear_h in hclk, host_clear in core_clk), and never as
+an asynchronous reset there. Every gate enable is 1 during and after reset, so
+the synchronizers behind the regional gates see their clock. A synchronizer
+releases only on edges of its own clock, and the logic of a clock that is
+stopped at release stays in reset until the clock runs.
+
+At power-up both resets are held low with every clock running, and they may
+be released in either order. The steps after each release are listed below
+(Arakan-RBB Interface, section 6).
+
+==================================================  ==========================================
+Event                                               Latency
+==================================================  ==========================================
+core_rst_n released to STATUS[0] = 1                7 core_clk edges, then 6 hclk edges
+hresetn released to STATUS[0] = 1                   8 hclk edges, 9 if a synchronizer resolves late
+first AHB transfer after hresetn rises              accepted in the first hclk cycle
+inventory clear walk after core_rst_n is released   512 core_clk cycles, rounds start after it
+==================================================  ==========================================
+
+No port accepts a transfer while the logic behind it is in reset, and the
+domain that is not in reset recovers without outside help. The behaviour at
+the boundary is given below.
+
+==========================  ========================================  ========================================
+Boundary                    core_rst_n low alone                      hresetn low alone
+==========================  ========================================  ========================================
+canc_codeN                  0                                         unaffected, captures go on
+tx_cmd_*                    tx_cmd_valid low, a command on offer      commands go on
+                            is lost and the encoder sees no transfer
+adc_dataN, adc_validN       samples discarded                         samples taken while the port runs
+AHB hclk-side registers     OKAY, with STATUS[0] = 0 and              slave in reset, hreadyout high and
+                            RQ_LEVEL = 0, SCRATCH kept                hresp OKAY
+AHB core-side addresses     two-cycle ERROR, an access already        a request in flight is withdrawn, and a
+                            waiting included                          write may or may not take effect
+after release               core side ready at STATUS[0] = 1, old     core-side addresses answer ERROR until
+                            records cleared by the clear walk         STATUS[0] = 1
+report queue                emptied                                   emptied, new reports dropped and counted
+                                                                      in RQ_DROPS until the core side is ready
+==========================  ========================================  ========================================
+
+The project's reset check (make reset-check) holds and releases both resets
+with every clock running, on the RTL and on the netlists of the layout, and
+fails if any control output is then unknown.
+
+
+7 Transmit encoder rule
 -----------------------
 
 The block does not see the air interface. It learns that a transmission has
@@ -232,25 +393,62 @@ an encoder that raises ready early makes the ports listen to its own
 transmission. The block keeps at most one command outstanding.
 
 
-7 What the integrator must provide
+8 Scan test
+-----------
+
+Every register of the block is a scan flop on one of 25 chains. A chain stays
+within one clock domain and never ends on a synchronizer's first stage. The
+chains are listed below with their lengths from the floorplan check of run
+K4, where p is the port number (0 to 3).
+
+=========================  ==========  ========  ==========================
+scan_in and scan_out bits  Level       Clock     Flops per chain (K4)
+=========================  ==========  ========  ==========================
+5p to 5p+3                 u_portp     core_clk  887, 888, 888, 888
+5p+4                       u_portp     adc_clkp  301
+20 to 23                   arakan_rbb  core_clk  1,130, 1,131, 1,131, 1,131
+24                         arakan_rbb  hclk      229
+=========================  ==========  ========  ==========================
+
+In shift, scan_en and test_mode are both 1 and every clock runs at 25 MHz.
+scan_en opens every clock gate through its SCE pin and selects the scan path.
+test_mode bypasses every reset synchronizer and lets core_rst_n reach the
+registers directly, and both resets must be held high while the chains shift.
+Each scan pin is timed against the clock of its chain, with 16 ns at each end
+(section 3). The longest chain takes 1,131 shift edges to load or unload.
+
+The project's scan shift check (make scan-shift) reads each chain's length
+from the final netlists and drives every clock from one 25 MHz source, with
+scan_en and test_mode at 1 and both resets released. It shifts a known pattern
+through all 25 chains. A chain passes only when scan_out shows each bit after
+exactly its length in shift edges, which flushes every chain from end to end.
+Of the test modes only shift is constrained and signed off. No capture mode is
+timed, and the hand-off holds no test patterns.
+
+
+9 What the integrator must provide
 ----------------------------------
 
-* core_clk at 128 MHz to the north-edge pin, balanced to the block's view.
+* Placement in R0 with the south edge facing the analog front end, and no
+  signal routed across the block (section 1).
+* core_clk at 128 MHz to the north-edge pin, with the chip's registers that
+  talk to the block balanced to the insertion of the block's view, and hclk
+  likewise at 50 MHz (section 2).
 * Each ADC's clock forwarded beside its data, with data and valid changing 1.5
   to 14 ns after the clock at the pin.
-* hclk at 50 MHz, and hresetn held low for at least one hclk period and
-  released synchronously to hclk.
+* hresetn held low for at least one hclk period and released synchronously to
+  hclk.
 * core_rst_n of any width that meets the reset pulse width of the library's
   flip-flops. Its assertion and release may be asynchronous. The core side
   stays not ready until the hclk side has confirmed its own clear, so a short
   pulse is still seen by both domains.
 * scan_en and test_mode held at 0 in functional operation, and both at 1 with
-  every clock at 25 MHz in scan shift.
-* A transmit encoder that follows section 6.
+  every clock at 25 MHz and both resets high in scan shift (section 8).
+* A transmit encoder that follows section 7.
 * A host that reads STATUS[0] before its first core-side access after either
   reset, writes QCFG.M, THR_DETECT and THR_CHAN before it sets CTRL.run, and
   drains RQ_DATA fast enough for its read rate (5 words a tag).
 * The RF vector modulator on canc_code, which changes only while the port
   receives.
-* Supply at the TopMetal2 straps, with the chip grid's drop budgeted outside
-  the block's 3%.
+* Supply joined to every TopMetal2 strap at the west and east edges, with the
+  chip grid's drop budgeted outside the block's 3% (section 5).
