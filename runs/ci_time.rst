@@ -1,0 +1,48 @@
+Run C1: where continuous integration spends its time
+====================================================
+
+CI (``.ci/run``, which calls ``make ci``) took 2,692 s on the landing of
+commit 5e29cbb, against an aim of 30 minutes. Its steps then ran one after
+another: the sign-off command's lock, design, bench, coverage and mutant
+checks of the partition and then of the top, the flow to GDS of both levels,
+the flow gate, the pictures, ``--early`` on both placed layouts, the
+equivalence proof and the project's own checks. The mutant checks alone rerun
+the bench once for each of 50 mutants a level, and took about 12 and 20
+minutes.
+
+None of the steps repeats another's work, and each reads only its own inputs
+until the flow has finished: the function checks read the RTL and the bench,
+the flow the RTL and the layout scripts. ``make ci`` now starts the function
+checks of both levels in the background (4 threads each) and runs the flow
+(4 threads) beside them. Once the flow has finished, the equivalence proof
+runs beside the floorplan, scan shift and reset checks. Each step writes its
+wall time and exit status to build/ci_times.txt, and nothing that CI checked
+before was dropped.
+
+Run C1 is ``.ci/run`` on a fresh clone of commit 2366414 into an empty
+build folder, with an empty HOME and only PATH, PDK_ROOT and TERM set. It passed in
+1,320 s of wall time (22 minutes), set by the top's function checks:
+
+::
+
+  flow to final: 574 s, exit 0
+  flow gate: 5 s, exit 0
+  images: 12 s, exit 0
+  early rx_port: 27 s, exit 0
+  early arakan_rbb: 32 s, exit 0
+  floorplan check: 4 s, exit 0
+  scan shift and reset: 8 s, exit 0
+  equivalence: 16 s, exit 0
+  function checks rx_port: 759 s, exit 0
+  function checks arakan_rbb: 1320 s, exit 0
+
+==========================================  ===========  ===========
+Figure                                      Before       C1
+==========================================  ===========  ===========
+CI wall time                                2,692 s      1,320 s
+Threads at once, at most                    4            12
+Steps left out                              none         none
+==========================================  ===========  ===========
+
+The mutant checks (757 s and 1,318 s) remain the longest steps. They grow
+with each run that the bench gains, since every mutant reruns the bench.
