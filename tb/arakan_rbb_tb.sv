@@ -180,6 +180,9 @@ module arakan_rbb_tb;
   realtime       reply_end_time = 0;
   bit            reply_pending = 0;
   int            reply_kind [$];
+  int            interferer_freq = 0;
+  bit            tags_forget = 0;
+  bit            round_known = 0;
 
   // ---- ADC source access -----------------------------------------------------------
 
@@ -378,6 +381,9 @@ module arakan_rbb_tb;
   int cfg_q         = 2;
   int cfg_c         = 5;
   int cfg_mcode     = 1;
+  int cfg_session   = 0;
+  bit cfg_target    = 0;
+  bit cfg_dr        = 0;
   longint cfg_thr_detect = 0;
   longint cfg_thr_chan   = 70000;
   int cfg_coll      = 4;
@@ -397,7 +403,8 @@ module arakan_rbb_tb;
   task automatic configure();
     ahb_write(A_CAPCFG, cfg_slen | (wlen << 8) | (cfg_rn16 << 16));
     ahb_write(A_CAPCFG2, cfg_epc | (cfg_timeout << 16));
-    ahb_write(A_QCFG, cfg_q | (cfg_c << 8) | (cfg_mcode << 20));
+    ahb_write(A_QCFG, cfg_q | (cfg_c << 8) | (cfg_session << 16) | (cfg_target << 18) | (cfg_dr << 19) |
+                      (cfg_mcode << 20));
     ahb_write(A_THR_DETECT, cfg_thr_detect[31:0]);
     ahb_write(A_THR_CHAN, cfg_thr_chan[31:0]);
     ahb_write(A_COLL_LIMIT, cfg_coll);
@@ -517,11 +524,13 @@ module arakan_rbb_tb;
   endfunction
 
   task automatic start_reader(input bit [3:0] zone);
+    round_known = 0;
     ahb_write(A_CTRL, 1 | (zone << 4));
   endtask
 
   task automatic stop_reader();
     ahb_write(A_CTRL, 0);
+    round_known = 0;
   endtask
 
   // ---- tag model and reference marks ----------------------------------------------------
@@ -537,6 +546,14 @@ module arakan_rbb_tb;
     reply_pending = 0;
     if (tags_on && tags != null) begin
       air_clear();
+      // applied at a slot command, whatever order the processes woke in
+      if (tags_forget && u_tx.current[31:28] inside {OP_QUERY, OP_QUERYREP, OP_QUERYADJUST}) begin
+        foreach (tags.tags[i]) begin
+          tags.tags[i].done         = 0;
+          tags.tags[i].acknowledged = 0;
+        end
+        tags_forget = 0;
+      end
       tags.command(u_tx.current, repliers, epc_reply);
       for (int k = 0; k < repliers.size(); k++) begin
         data = epc_reply[k] ? tags.record(repliers[k]) : {112'h0, tags.tags[repliers[k]].rn16};
@@ -547,6 +564,12 @@ module arakan_rbb_tb;
           note($sformatf("tag %0d answers %08h with %s %h", repliers[k], u_tx.current, epc_reply[k] ? "EPC" : "RN16",
                          epc_reply[k] ? data : data[15:0]));
       end
+      if (interferer_freq != 0 && u_tx.current[31:28] inside {OP_QUERY, OP_QUERYREP, OP_QUERYADJUST}) begin
+        air_add(longint'(8 * wlen * (reply_window - 1)), wlen, interferer_freq, amp, pilot_amp, 128'h5C3A, 16);
+        reply_kind.push_back(16);
+        interferer_freq = 0;
+      end
+      if (u_tx.current[31:28] inside {OP_QUERY, OP_QUERYREP, OP_QUERYADJUST}) slot_repliers = air.size();
       if (air.size() > 0) begin
         reply_end_index = reply_end(0);
         reply_pending = 1;
@@ -564,6 +587,130 @@ module arakan_rbb_tb;
   always @(u_tx.transferred) begin
     if (gated_mode) adc_stop();
   end
+
+  // ---- command fields and Q-algorithm reference --------------------------------------------
+
+  // The class of each RN16 slot is taken from the air: an ACK means SINGLE,
+  // no reply means EMPTY, and replies that drew no ACK mean COLLIDED.
+  bit slot_open      = 0;
+  bit slot_acked     = 0;
+  int slot_repliers  = 0;
+  int ref_qfp        = 0;
+  int ref_q_sent     = 0;
+  int ref_c          = 0;
+  int ref_session    = 0;
+  int ref_slot_count = 0;
+  int ref_empty      = 0;
+  int ref_single     = 0;
+  int ref_collided   = 0;
+  int slot_commands  = 0;
+
+  function automatic int rounded_q(int qfp);
+    return (qfp >> 4) + ((qfp >> 3) & 1);
+  endfunction
+
+  function automatic void check_command_fields(bit [31:0] command);
+    case (int'(command[31:28]))
+      OP_QUERY:
+        if (command[27:24] != cfg_q[3:0] || command[23:22] != cfg_session[1:0] || command[21] != cfg_target ||
+            command[20] != cfg_dr || command[19:18] != cfg_mcode[1:0] || command[17:0] != 0)
+          fail($sformatf("QUERY %08h, QCFG holds Q %0d session %0d target %0d dr %0d M %0d", command, cfg_q,
+                         cfg_session, cfg_target, cfg_dr, cfg_mcode));
+      OP_QUERYREP:
+        if (command[27:24] != 0 || command[21:0] != 0 || (round_known && command[23:22] != ref_session[1:0]))
+          fail($sformatf("QUERYREP %08h, round session %0d", command, ref_session));
+      OP_QUERYADJUST:
+        if (command[27:24] != 0 || command[21:2] != 0 || !(command[1:0] inside {2'b01, 2'b11}) ||
+            (round_known && command[23:22] != ref_session[1:0]))
+          fail($sformatf("QUERYADJUST %08h, round session %0d", command, ref_session));
+      OP_ACK:
+        if (command[27:16] != 0) fail($sformatf("ACK %08h has bits set outside the RN16", command));
+      OP_NAK:
+        if (command[27:0] != 0) fail($sformatf("NAK %08h has bits set", command));
+      default:
+        fail($sformatf("command %08h has no known opcode", command));
+    endcase
+  endfunction
+
+  always @(u_tx.transferred) begin
+    bit [31:0] command;
+    int        opcode;
+    int        expected;
+    int        q_now;
+    command = u_tx.current;
+    opcode  = command[31:28];
+    check_command_fields(command);
+    if (opcode == OP_ACK) begin
+      if (round_known && slot_open && !slot_acked) ref_single++;
+      slot_acked = 1;
+    end
+    if (opcode inside {OP_QUERY, OP_QUERYREP, OP_QUERYADJUST}) begin
+      slot_commands++;
+
+      // result of the slot that just ended
+      if (round_known && slot_open) begin
+        if (!slot_acked && slot_repliers == 0) begin
+          ref_empty++;
+          ref_qfp = (ref_qfp > ref_c) ? ref_qfp - ref_c : 0;
+        end else if (!slot_acked) begin
+          ref_collided++;
+          ref_qfp = (ref_qfp + ref_c > 240) ? 240 : ref_qfp + ref_c;
+        end
+        q_now = rounded_q(ref_qfp);
+        if (ref_slot_count == (1 << ref_q_sent)) expected = OP_QUERY;
+        else if (q_now != ref_q_sent) expected = OP_QUERYADJUST;
+        else expected = OP_QUERYREP;
+        if (opcode != expected)
+          fail($sformatf("Q-algorithm: %08h after slot %0d of %0d (Q %0d, Qfp %0d/16), expected opcode %0d", command,
+                         ref_slot_count, 1 << ref_q_sent, ref_q_sent, ref_qfp, expected));
+        else if (opcode == OP_QUERYADJUST && command[1:0] != ((q_now > ref_q_sent) ? 2'b01 : 2'b11))
+          fail($sformatf("QUERYADJUST %08h, Q goes from %0d to %0d", command, ref_q_sent, q_now));
+      end
+
+      // round state after this command
+      case (opcode)
+        OP_QUERY: begin
+          ref_qfp        = cfg_q << 4;
+          ref_q_sent     = cfg_q;
+          ref_c          = cfg_c;
+          ref_session    = cfg_session;
+          ref_slot_count = 1;
+          round_known    = 1;
+        end
+        OP_QUERYADJUST: begin
+          ref_q_sent     = rounded_q(ref_qfp);
+          ref_slot_count = 1;
+        end
+        default: ref_slot_count++;
+      endcase
+      slot_open     = round_known;
+      slot_acked    = 0;
+      slot_repliers = 0;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    round_known  = 0;
+    ref_empty    = 0;
+    ref_single   = 0;
+    ref_collided = 0;
+  end
+
+  task automatic clear_slot_stats();
+    ahb_write(A_SLOT_STATS, 0);
+    ref_empty    = 0;
+    ref_single   = 0;
+    ref_collided = 0;
+  endtask
+
+  // Read while a command is held or just taken, so every finished slot is counted.
+  task automatic check_slot_stats(input string where);
+    logic [31:0] stats;
+    ahb_read(A_SLOT_STATS, stats);
+    if (stats[7:0] != ref_empty[7:0] || stats[15:8] != ref_single[7:0] || stats[23:16] != ref_collided[7:0])
+      fail($sformatf("%s: SLOT_STATS %06h, expected empty %0d single %0d collided %0d", where, stats[23:0],
+                     ref_empty, ref_single, ref_collided));
+  endtask
 
   // Time at which port 0 sent the last sample of the current reply.
   always @(posedge adc_clk[0]) begin
@@ -634,6 +781,39 @@ module arakan_rbb_tb;
       note($sformatf("report: new=%0d mask=%h index=%0d record=%032h", report.is_new, report.mask,
                      report.index, report.record));
       level = level - 5;
+    end
+  endtask
+
+  // Pops the queue one word at a time while the reader is stopped, with
+  // RQ_LEVEL and STATUS[1] read after every pop.
+  task automatic drain_reports_by_word();
+    logic [31:0] level;
+    logic [31:0] status;
+    logic [31:0] words [$];
+    report_t     report;
+    int          total;
+    ahb_read(A_RQ_LEVEL, level);
+    total = level[9:0];
+    if (total % 5 != 0) fail($sformatf("RQ_LEVEL %0d with the reader stopped is not whole reports", total));
+    for (int k = 1; k <= total; k++) begin
+      ahb_read(A_RQ_DATA, level);
+      words.push_back(level);
+      expect_read(A_RQ_LEVEL, total - k, "RQ_LEVEL after a pop");
+      ahb_read(A_STATUS, status);
+      if (status[1] != (k < total)) fail($sformatf("STATUS %08h with %0d words left", status, total - k));
+    end
+    expect_read(A_RQ_DATA, 0, "RQ_DATA of an empty queue");
+    expect_read(A_RQ_LEVEL, 0, "RQ_LEVEL after a pop of an empty queue");
+    while (words.size() >= 5) begin
+      level = words.pop_front();
+      if (level[31:24] != 8'hA5 || level[18:10] != 0) fail($sformatf("report header %08h malformed", level));
+      report.is_new = level[23];
+      report.mask   = level[22:19];
+      report.index  = level[9:0];
+      for (int k = 0; k < 4; k++) report.record = {report.record[95:0], words.pop_front()};
+      reports.push_back(report);
+      note($sformatf("report: new=%0d mask=%h index=%0d record=%032h", report.is_new, report.mask, report.index,
+                     report.record));
     end
   endtask
 
@@ -840,7 +1020,15 @@ module arakan_rbb_tb;
   // One slot of a gated run: waits for the next command, compares the capture
   // that ended with it, then lets the transmission finish.
   task automatic gated_step(input bit first, input bit expect_crc, input bit after_epc, output bit [31:0] command);
+    gated_hold(first, expect_crc, after_epc, command);
+    gated_release();
+  endtask
+
+  // The first half of a step, which leaves the transmission held so that the
+  // bench can change settings before the next capture.
+  task automatic gated_hold(input bit first, input bit expect_crc, input bit after_epc, output bit [31:0] command);
     wait_transfer(400000, command);
+    check_slot_stats("held command");
     repeat (40) @(posedge core_clk);
     if (!first) begin
       check_capture(4'hF, expect_crc);
@@ -854,6 +1042,9 @@ module arakan_rbb_tb;
     end
     poll_during_transmit(1);
     expect_bits_now = (command[31:28] == OP_ACK) ? 128 : 16;
+  endtask
+
+  task automatic gated_release();
     u_tx.hold = 0;
     @(u_tx.finished);
     u_tx.hold = 1;
@@ -1073,6 +1264,37 @@ module arakan_rbb_tb;
     gated_step(0, 0, 0, command);
     if (captures_checked != 4) fail($sformatf("%0d captures compared, expected 4", captures_checked));
 
+    // full-scale square wave, which saturates dc_remove both ways
+    gated_hold(0, 0, 0, command);
+    adc_set_pattern(2);
+    gated_release();
+
+    // loop gain 0 and mu 0: every estimate holds its forced code
+    gated_hold(0, 0, 0, command);
+    adc_set_pattern(1);
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, P_LOOP_GAIN, 0);
+      port_write(p, P_LMS_CFG, 0);
+      port_write(p, P_CANC_FORCE, 32'h8000_0000 | start_code[p]);
+      models[p].gain_i   = 0;
+      models[p].gain_q   = 0;
+      models[p].mu_shift = 0;
+      models[p].force_code(start_code[p]);
+    end
+    gated_release();
+    gated_hold(0, 0, 0, command);
+    for (int p = 0; p < 4; p++) begin
+      if (canc_code[p] != start_code[p])
+        fail($sformatf("port %0d canc_code %05h moved from %05h with loop gain 0", p, canc_code[p], start_code[p]));
+      port_write(p, P_LOOP_GAIN, (cfg_gain_i & 8'hFF) | ((cfg_gain_q & 8'hFF) << 8));
+      port_write(p, P_LMS_CFG, cfg_mu_shift);
+      models[p].gain_i   = cfg_gain_i;
+      models[p].gain_q   = cfg_gain_q;
+      models[p].mu_shift = cfg_mu_shift;
+    end
+    gated_release();
+    if (captures_checked != 7) fail($sformatf("%0d captures compared, expected 7", captures_checked));
+
     // ADC 25% fast: every sample while running is consumed or counted as
     // dropped. The last comparison read the counters before this capture.
     adc_timing(12.0, 0, 0);
@@ -1127,9 +1349,16 @@ module arakan_rbb_tb;
     gated_setup();
     start_reader(4'hF);
 
-    // QUERY, then the RN16 capture
+    // first slot: a second reply two frequency indexes higher collides
+    interferer_freq = (freq_word + 2 * lane_step()) & 16'hFFFF;
     gated_step(1, 0, 0, command);
     if (command[31:28] != OP_QUERY) fail($sformatf("first command %08h is not QUERY", command));
+    gated_step(0, 0, 0, command);
+    if (last_class != CLASS_COLLIDED || combiner.off_count > 32)
+      fail($sformatf("model class %0d with %0d windows off h* for two replies; stimulus unusable", last_class,
+                     combiner.off_count));
+
+    // QUERY again, then the RN16 capture
     gated_step(0, 0, 0, command);
     if (last_class != CLASS_SINGLE) fail("model does not decode the RN16 reply; stimulus unusable");
     if (last_bits[15:0] != tags.tags[0].rn16)
@@ -1139,7 +1368,8 @@ module arakan_rbb_tb;
       if (last_result_count[p] < needed)
         fail($sformatf("port %0d sent %0d results, the decision needs %0d", p, last_result_count[p], needed));
 
-    // EPC capture
+    // EPC capture; the tag forgets its read and answers the next QUERY
+    tags_forget = 1;
     gated_step(0, 1, 1, command);
     if (last_class != CLASS_SINGLE) fail("model does not decode the EPC reply");
     if (last_bits != tags.record(0))
@@ -1148,15 +1378,25 @@ module arakan_rbb_tb;
     for (int p = 0; p < 4; p++)
       if (last_result_count[p] < needed)
         fail($sformatf("port %0d sent %0d results, the decision needs %0d", p, last_result_count[p], needed));
+
+    // the same EPC read again
+    gated_step(0, 0, 0, command);
+    if (command[31:28] != OP_ACK) fail($sformatf("second read of the tag: %08h, expected ACK", command));
+    gated_step(0, 1, 1, command);
     stop_reader();
     u_tx.hold = 0;
     repeat (3000) @(posedge core_clk);
-    drain_reports();
-    if (reports.size() != 1) fail($sformatf("%0d reports after one tag read", reports.size()));
-    else if (reports[0].record != tags.record(0) || !reports[0].is_new || reports[0].mask != 4'hF || reports[0].index != 0)
-      fail($sformatf("report new=%0d mask=%h index=%0d record %032h", reports[0].is_new, reports[0].mask,
-                     reports[0].index, reports[0].record));
-    expect_read(A_INV_COUNT, 1, "INV_COUNT after one read");
+    drain_reports_by_word();
+    if (reports.size() != 2) fail($sformatf("%0d reports after two reads of one tag", reports.size()));
+    for (int k = 0; k < reports.size(); k++)
+      if (reports[k].record != tags.record(0) || reports[k].is_new != (k == 0) || reports[k].mask != 4'hF ||
+          reports[k].index != 0)
+        fail($sformatf("report %0d new=%0d mask=%h index=%0d record %032h", k, reports[k].is_new, reports[k].mask,
+                       reports[k].index, reports[k].record));
+
+    // a read of CTRL, with hwdata[8] high in its data phase, clears nothing
+    expect_read(A_CTRL, 0, "CTRL after the reader stopped");
+    expect_read(A_INV_COUNT, 1, "INV_COUNT after two reads of one tag");
   endtask
 
   // ---- full-scale correlation over the longest window (R12) -----------------------------------
@@ -1335,6 +1575,18 @@ module arakan_rbb_tb;
       port_read(p, P_DROPPED, consumed_after);
       if (consumed_after != 0) fail($sformatf("port %0d DROPPED %0d", p, consumed_after));
     end
+
+    // port 0 stalls in an empty slot
+    adc_clock(0, 0);
+    wait_transfer(400000, command);
+    @(u_tx.finished);
+    repeat (1500) @(posedge core_clk);
+    port_read(0, P_STATUS, status);
+    if (!status[0] || !status[3])
+      fail($sformatf("port 0 STATUS %08h with its clock stopped, expected cap_run and stat_adc_stall", status));
+    port_read(1, P_STATUS, status);
+    if (status[3]) fail("port 1 shows stat_adc_stall while port 0 is stalled");
+    adc_clock(0, 1);
     stop_reader();
   endtask
 
@@ -1343,9 +1595,7 @@ module arakan_rbb_tb;
   task automatic test_gating();
     bit [31:0]   command;
     logic [31:0] value;
-    logic [31:0] stats;
     logic [31:0] results [2];
-    int          slots;
     int          count;
     logic [31:0] samples [2];
 
@@ -1357,7 +1607,7 @@ module arakan_rbb_tb;
     tag_setup(0, 3);
     pick_step();
     configure();
-    ahb_write(A_SLOT_STATS, 0);
+    clear_slot_stats();
     start_reader(4'b0011);
 
     // A: ports 2 and 3 stay closed; their registers answer at any time
@@ -1376,12 +1626,10 @@ module arakan_rbb_tb;
     wait_command(OP_QUERYREP, 200000, command);
     count = next_command;
     for (int k = 0; k < 3; k++) wait_transfer(200000, command);
-    ahb_read(A_SLOT_STATS, stats);
-    slots = 0;
-    for (int c = 0; c < u_tx.commands.size() - 1; c++)
-      if (u_tx.commands[c][31:28] inside {OP_QUERY, OP_QUERYREP, OP_QUERYADJUST}) slots++;
-    if (stats[7:0] < slots || stats[15:8] != 0 || stats[23:16] != 0)
-      fail($sformatf("SLOT_STATS %06h after %0d finished empty slots", stats[23:0], slots));
+    check_slot_stats("gating");
+    if (ref_empty < 3 || ref_single != 0 || ref_collided != 0)
+      fail($sformatf("gating: %0d empty, %0d single, %0d collided slots without a tag", ref_empty, ref_single,
+                     ref_collided));
     for (int p = 0; p < 2; p++) begin
       port_read(p, P_RESULTS, results[p]);
       if (results[p] == 0 || results[p] % hyp_count != 0)
@@ -1411,6 +1659,36 @@ module arakan_rbb_tb;
       if (value != samples[p]) fail($sformatf("port %0d ran a capture after the reader stopped", p));
     end
     expect_read(port_address(3, P_PORT_ID), 32'h5250_0000 + hyp_count, "PORT_ID with every region idle");
+    closed_port_sweep();
+  endtask
+
+  int hclk_count = 0;
+
+  always @(posedge hclk) hclk_count++;
+
+  // 25 hclk periods are exactly 64 core_clk periods, so a read placed at the
+  // same hclk count modulo 25 meets the same clock phases. With every region
+  // idle each port opens its gate for the read and adds the same core cycle,
+  // so all four must answer with equal wait states at every phase.
+  task automatic closed_port_sweep();
+    int waits [4][25];
+    int spread;
+    spread = 0;
+    for (int phase = 0; phase < 25; phase++)
+      for (int p = 0; p < 4; p++) begin
+        @(posedge hclk);
+        while (hclk_count % 25 != phase) @(posedge hclk);
+        expect_read(port_address(p, P_PORT_ID), 32'h5250_0000 + hyp_count, "PORT_ID of a closed port");
+        waits[p][phase] = u_ahb.last_wait;
+      end
+    for (int phase = 0; phase < 25; phase++) begin
+      if (waits[0][phase] != waits[0][0]) spread = 1;
+      for (int p = 1; p < 4; p++)
+        if (waits[p][phase] != waits[0][phase])
+          fail($sformatf("closed port %0d answered with %0d wait states, port 0 with %0d, at phase %0d", p,
+                         waits[p][phase], waits[0][phase], phase));
+    end
+    if (!spread) fail("closed-port reads: every phase gave the same wait states, so the sweep shows nothing");
   endtask
 
   // ---- core_rst_n alone in mid-traffic (R6) ---------------------------------------------------

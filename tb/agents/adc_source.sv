@@ -17,6 +17,7 @@ module adc_source (
 
   localparam int PATTERN_AIR    = 0;
   localparam int PATTERN_RANDOM = 1;
+  localparam int PATTERN_SQUARE = 2;
 
   bit        clock_enable = 1;
   bit        gated        = 0;
@@ -76,6 +77,10 @@ module adc_source (
         sample_q = ((draw >>> 12) & 12'hFFF) - 2048;
         sample_i = sample_i / 2 + port_dc_i[port_index] * 4;
         sample_q = sample_q / 2 + port_dc_q[port_index] * 4;
+      end
+      PATTERN_SQUARE: begin
+        sample_i = at[4] ? -2048 : 2047;
+        sample_q = at[3] ? 2047 : -2048;
       end
       default: begin
         air_sample(port_index, at, sample_i, sample_q);

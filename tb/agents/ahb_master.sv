@@ -75,7 +75,9 @@ module ahb_master (
     hsel   = 0;
     htrans = 2'b00;
     hwrite = 0;
-    if (write) hwdata = wdata;
+    // hwdata is unused in a read's data phase; all ones there makes a
+    // target that samples it anyway show up.
+    hwdata = write ? wdata : 32'hFFFF_FFFF;
     first_error_cycle = 0;
     waited = 0;
     forever begin
