@@ -266,6 +266,8 @@ package rbb_model_pkg;
     int         off_count;
     longint     energy [$];
     int         window_best [$];
+    longint     sum_i [$];
+    longint     sum_q [$];
 
     function new(int hyp_count);
       hypotheses = hyp_count;
@@ -297,6 +299,8 @@ package rbb_model_pkg;
       first_sign = 0;
       energy.delete();
       window_best.delete();
+      sum_i.delete();
+      sum_q.delete();
       for (int p = 0; p < 4; p++)
         for (int h = 0; h < 64; h++)
           est_set[p][h] = 0;
@@ -326,6 +330,8 @@ package rbb_model_pkg;
           end
           z_i[h] = wrap(z_i[h], 36);
           z_q[h] = wrap(z_q[h], 36);
+          sum_i.push_back(z_i[h]);
+          sum_q.push_back(z_q[h]);
           e[h]   = magnitude(z_i[h]) + magnitude(z_q[h]);
           if (e[h] > 64'hFFFF_FFFF) e[h] = 64'hFFFF_FFFF;
         end
