@@ -87,104 +87,6 @@ module arakan_rbb_tb;
     .scan_out     (scan_out)
   );
 
-  // ---- partition boundaries and combining outputs ------------------------------------
-
-  port_monitor u_mon0 (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .port_index   (2'd0),
-    .cap_run      (dut.u_port0.cap_run),
-    .cap_start    (dut.u_port0.cap_start),
-    .corr_valid   (dut.u_port0.corr_valid),
-    .corr_data    (dut.u_port0.corr_data),
-    .corr_hyp     (dut.u_port0.corr_hyp),
-    .corr_win     (dut.u_port0.corr_win),
-    .corr_last    (dut.u_port0.corr_last),
-    .corr_ready   (dut.u_port0.corr_ready),
-    .stat_windows (dut.u_port0.stat_windows),
-    .reg_req      (dut.u_port0.reg_req),
-    .reg_write    (dut.u_port0.reg_write),
-    .reg_addr     (dut.u_port0.reg_addr),
-    .reg_ack      (dut.u_port0.reg_ack),
-    .reg_rdata    (dut.u_port0.reg_rdata)
-  );
-
-  port_monitor u_mon1 (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .port_index   (2'd1),
-    .cap_run      (dut.u_port1.cap_run),
-    .cap_start    (dut.u_port1.cap_start),
-    .corr_valid   (dut.u_port1.corr_valid),
-    .corr_data    (dut.u_port1.corr_data),
-    .corr_hyp     (dut.u_port1.corr_hyp),
-    .corr_win     (dut.u_port1.corr_win),
-    .corr_last    (dut.u_port1.corr_last),
-    .corr_ready   (dut.u_port1.corr_ready),
-    .stat_windows (dut.u_port1.stat_windows),
-    .reg_req      (dut.u_port1.reg_req),
-    .reg_write    (dut.u_port1.reg_write),
-    .reg_addr     (dut.u_port1.reg_addr),
-    .reg_ack      (dut.u_port1.reg_ack),
-    .reg_rdata    (dut.u_port1.reg_rdata)
-  );
-
-  port_monitor u_mon2 (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .port_index   (2'd2),
-    .cap_run      (dut.u_port2.cap_run),
-    .cap_start    (dut.u_port2.cap_start),
-    .corr_valid   (dut.u_port2.corr_valid),
-    .corr_data    (dut.u_port2.corr_data),
-    .corr_hyp     (dut.u_port2.corr_hyp),
-    .corr_win     (dut.u_port2.corr_win),
-    .corr_last    (dut.u_port2.corr_last),
-    .corr_ready   (dut.u_port2.corr_ready),
-    .stat_windows (dut.u_port2.stat_windows),
-    .reg_req      (dut.u_port2.reg_req),
-    .reg_write    (dut.u_port2.reg_write),
-    .reg_addr     (dut.u_port2.reg_addr),
-    .reg_ack      (dut.u_port2.reg_ack),
-    .reg_rdata    (dut.u_port2.reg_rdata)
-  );
-
-  port_monitor u_mon3 (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .port_index   (2'd3),
-    .cap_run      (dut.u_port3.cap_run),
-    .cap_start    (dut.u_port3.cap_start),
-    .corr_valid   (dut.u_port3.corr_valid),
-    .corr_data    (dut.u_port3.corr_data),
-    .corr_hyp     (dut.u_port3.corr_hyp),
-    .corr_win     (dut.u_port3.corr_win),
-    .corr_last    (dut.u_port3.corr_last),
-    .corr_ready   (dut.u_port3.corr_ready),
-    .stat_windows (dut.u_port3.stat_windows),
-    .reg_req      (dut.u_port3.reg_req),
-    .reg_write    (dut.u_port3.reg_write),
-    .reg_addr     (dut.u_port3.reg_addr),
-    .reg_ack      (dut.u_port3.reg_ack),
-    .reg_rdata    (dut.u_port3.reg_rdata)
-  );
-
-  combine_monitor u_combine_mon (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .cap_start  (dut.cap_start),
-    .z_valid    (dut.z_valid),
-    .z_win      (dut.z_win),
-    .z_hyp      (dut.z_hyp),
-    .z_i        (dut.z_i),
-    .z_q        (dut.z_q),
-    .det_valid  (dut.det_valid),
-    .det_win    (dut.det_win),
-    .slot_valid (dut.slot_valid),
-    .slot_class (dut.slot_class),
-    .slot_bits  (dut.slot_bits)
-  );
-
   // ---- agents ----------------------------------------------------------------------
 
   adc_source u_adc0 (.port_index(2'd0), .adc_clk(adc_clk[0]), .adc_valid(adc_valid[0]), .adc_data(adc_data[0]));
@@ -468,71 +370,8 @@ module arakan_rbb_tb;
     note($sformatf("HYPOTHESES = %0d", hyp_count));
     for (int p = 0; p < 4; p++) models[p] = new(hyp_count);
     combiner = new(hyp_count);
-    u_mon0.hyp_count = hyp_count;
-    u_mon1.hyp_count = hyp_count;
-    u_mon2.hyp_count = hyp_count;
-    u_mon3.hyp_count = hyp_count;
+    monitor_setup();
   endtask
-
-  function automatic void monitor_results(int port, ref corr_result_t results [$]);
-    case (port)
-      0:       results = u_mon0.taken;
-      1:       results = u_mon1.taken;
-      2:       results = u_mon2.taken;
-      default: results = u_mon3.taken;
-    endcase
-  endfunction
-
-  // Every result that crossed a partition boundary, all lanes, against the model.
-  function automatic void check_boundary_results(int port, longint sent_results);
-    corr_result_t seen [$];
-    monitor_results(port, seen);
-    if (seen.size() != sent_results)
-      fail($sformatf("port %0d: %0d results crossed the boundary, RESULTS counted %0d", port, seen.size(),
-                     sent_results));
-    foreach (seen[k]) begin
-      if (k >= models[port].results.size()) break;
-      if (seen[k] != models[port].results[k]) begin
-        fail($sformatf("port %0d result %0d: window %0d hyp %0d %06h_%06h, model window %0d hyp %0d %06h_%06h", port,
-                       k, seen[k].window, seen[k].hyp, seen[k].acc_i[23:0], seen[k].acc_q[23:0],
-                       models[port].results[k].window, models[port].results[k].hyp,
-                       models[port].results[k].acc_i[23:0], models[port].results[k].acc_q[23:0]));
-        break;
-      end
-    end
-  endfunction
-
-  // The combined sums and the slot decision of a capture against the model.
-  function automatic void check_combining(int windows, int expect_bits);
-    int index;
-    int compared;
-    compared = 0;
-    foreach (u_combine_mon.sums[k]) begin
-      if (u_combine_mon.sums[k].window >= windows) continue;
-      index = u_combine_mon.sums[k].window * hyp_count + u_combine_mon.sums[k].hyp;
-      if (index >= combiner.sum_i.size()) continue;
-      compared++;
-      if (u_combine_mon.sums[k].z_i != combiner.sum_i[index] || u_combine_mon.sums[k].z_q != combiner.sum_q[index]) begin
-        fail($sformatf("combined window %0d hyp %0d: z %0d %0d, model %0d %0d", u_combine_mon.sums[k].window,
-                       u_combine_mon.sums[k].hyp, u_combine_mon.sums[k].z_i, u_combine_mon.sums[k].z_q,
-                       combiner.sum_i[index], combiner.sum_q[index]));
-        break;
-      end
-    end
-    if (compared != windows * hyp_count)
-      fail($sformatf("%0d combined sums for %0d whole windows of %0d hypotheses", compared, windows, hyp_count));
-    if (u_combine_mon.slots > 1) fail($sformatf("%0d slot results in one capture", u_combine_mon.slots));
-    if (u_combine_mon.detections > 1) fail($sformatf("%0d detections in one capture", u_combine_mon.detections));
-    if (u_combine_mon.detections == 1 && u_combine_mon.detected_win != combiner.det_win)
-      fail($sformatf("detection in window %0d, model %0d", u_combine_mon.detected_win, combiner.det_win));
-    if (u_combine_mon.slots == 1) begin
-      if (u_combine_mon.slot_result != combiner.slot_class)
-        fail($sformatf("slot class %0d, model %0d", u_combine_mon.slot_result, combiner.slot_class));
-      else if (combiner.detected && combiner.bit_count == expect_bits &&
-               u_combine_mon.slot_word != combiner.bits)
-        fail($sformatf("slot bits %032h, model %032h", u_combine_mon.slot_word, combiner.bits));
-    end
-  endfunction
 
   // ---- configuration -------------------------------------------------------------------
 
@@ -896,8 +735,7 @@ module arakan_rbb_tb;
 
   task automatic finish_bench();
     if (u_ahb.timed_out) fail("AHB access timed out");
-    note($sformatf("boundary offers %0d %0d %0d %0d, missed %0d %0d %0d %0d", u_mon0.offers, u_mon1.offers,
-                   u_mon2.offers, u_mon3.offers, u_mon0.misses, u_mon1.misses, u_mon2.misses, u_mon3.misses));
+    monitor_summary();
     $display("checks done: %0d errors", error_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -1683,75 +1521,6 @@ module arakan_rbb_tb;
     check_align_error();
   endtask
 
-  // ---- mismatching keys at the crossbar (S2) --------------------------------------------
-
-  // Port 1 offers window w-1 in place of window w, hypothesis 0, once the
-  // crossbar will take it. The crossbar must drop that older key, then the
-  // other ports' key w/0 that port 1 has passed, and set align_error.
-  bit [9:0] forced_window;
-
-  task automatic force_older_key(input int window);
-    forever begin
-      @(posedge dut.u_port1.corr_valid);
-      #1;
-      if (dut.u_port1.corr_win == window && dut.u_port1.corr_hyp == 0 && dut.u_port1.corr_ready) break;
-    end
-    u_mon1.key_forced = 1;
-    forced_window = 10'(window - 1);
-    force dut.u_port1.corr_win = forced_window;
-    @(posedge core_clk);
-    #1;
-    release dut.u_port1.corr_win;
-    u_mon1.key_forced = 0;
-  endtask
-
-  task automatic check_align_error();
-    bit [31:0]   command;
-    logic [31:0] stats;
-    int          older;
-    int          passed;
-    int          next;
-
-    // an empty slot with the forced key
-    check_slot_stats("before the forced key");
-    ahb_read(A_SLOT_STATS, stats);
-    if (stats[24]) fail($sformatf("SLOT_STATS %08h: align_error set before any forced key", stats));
-    tags_on = 0;
-    air_clear();
-    start_reader(4'hF);
-    wait_command(OP_QUERY, 20000, command);
-    force_older_key(2);
-    wait_transfer(200000, command);
-    older  = 0;
-    passed = 0;
-    next   = 0;
-    foreach (u_combine_mon.sums[k]) begin
-      if (u_combine_mon.sums[k].window == 1 && u_combine_mon.sums[k].hyp == 0) older++;
-      if (u_combine_mon.sums[k].window == 2 && u_combine_mon.sums[k].hyp == 0) passed++;
-      if (u_combine_mon.sums[k].window == 2 && u_combine_mon.sums[k].hyp == 1) next++;
-    end
-    if (older != 1 || passed != 0 || next != 1)
-      fail($sformatf("sets after the forced key: window 1/0 %0d times, 2/0 %0d, 2/1 %0d; expected 1, 0, 1", older,
-                     passed, next));
-    ahb_read(A_SLOT_STATS, stats);
-    if (!stats[24]) fail($sformatf("SLOT_STATS %08h: align_error not set by the forced key", stats));
-    check_slot_stats("slot with the forced key");
-    if (ref_empty != 1) fail($sformatf("%0d empty slots counted, expected the one with the forced key", ref_empty));
-
-    // the next slot reads the tag cleanly
-    tags_on     = 1;
-    tags_forget = 1;
-    wait_transfer(200000, command);
-    if (command[31:28] != OP_ACK || command[15:0] != tags.tags[0].rn16)
-      fail($sformatf("slot after the forced key sent %08h, expected ACK %04h", command, tags.tags[0].rn16));
-    stop_reader();
-    repeat (2000) @(posedge core_clk);
-
-    // align_error is sticky through a clear of the counts
-    ahb_write(A_SLOT_STATS, 0);
-    expect_read(A_SLOT_STATS, 32'h0100_0000, "SLOT_STATS after its clear with align_error set");
-  endtask
-
   // ---- stopped ADC clock (R8) -----------------------------------------------------------------
 
   task automatic test_stall();
@@ -2159,6 +1928,274 @@ module arakan_rbb_tb;
     for (int w = 0; w < 12; w++)
       note($sformatf("window %0d best %0d e %0d", w, trial_combine.window_best[w], trial_combine.energy[w]));
   endtask
+
+  // ============================================================================
+  // ---- partition boundary checks ---------------------------------------------------
+  // ============================================================================
+
+  // These checks name signals inside the design, which the sign-off bench
+  // must not do (the top's flattened mutant builds hold no such scopes), so
+  // they are compiled only with PORT_BOUNDARY_CHECKS defined.
+
+`ifdef PORT_BOUNDARY_CHECKS
+
+  // ---- partition boundaries and combining outputs ------------------------------------
+
+  port_monitor u_mon0 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .port_index   (2'd0),
+    .cap_run      (dut.u_port0.cap_run),
+    .cap_start    (dut.u_port0.cap_start),
+    .corr_valid   (dut.u_port0.corr_valid),
+    .corr_data    (dut.u_port0.corr_data),
+    .corr_hyp     (dut.u_port0.corr_hyp),
+    .corr_win     (dut.u_port0.corr_win),
+    .corr_last    (dut.u_port0.corr_last),
+    .corr_ready   (dut.u_port0.corr_ready),
+    .stat_windows (dut.u_port0.stat_windows),
+    .reg_req      (dut.u_port0.reg_req),
+    .reg_write    (dut.u_port0.reg_write),
+    .reg_addr     (dut.u_port0.reg_addr),
+    .reg_ack      (dut.u_port0.reg_ack),
+    .reg_rdata    (dut.u_port0.reg_rdata)
+  );
+
+  port_monitor u_mon1 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .port_index   (2'd1),
+    .cap_run      (dut.u_port1.cap_run),
+    .cap_start    (dut.u_port1.cap_start),
+    .corr_valid   (dut.u_port1.corr_valid),
+    .corr_data    (dut.u_port1.corr_data),
+    .corr_hyp     (dut.u_port1.corr_hyp),
+    .corr_win     (dut.u_port1.corr_win),
+    .corr_last    (dut.u_port1.corr_last),
+    .corr_ready   (dut.u_port1.corr_ready),
+    .stat_windows (dut.u_port1.stat_windows),
+    .reg_req      (dut.u_port1.reg_req),
+    .reg_write    (dut.u_port1.reg_write),
+    .reg_addr     (dut.u_port1.reg_addr),
+    .reg_ack      (dut.u_port1.reg_ack),
+    .reg_rdata    (dut.u_port1.reg_rdata)
+  );
+
+  port_monitor u_mon2 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .port_index   (2'd2),
+    .cap_run      (dut.u_port2.cap_run),
+    .cap_start    (dut.u_port2.cap_start),
+    .corr_valid   (dut.u_port2.corr_valid),
+    .corr_data    (dut.u_port2.corr_data),
+    .corr_hyp     (dut.u_port2.corr_hyp),
+    .corr_win     (dut.u_port2.corr_win),
+    .corr_last    (dut.u_port2.corr_last),
+    .corr_ready   (dut.u_port2.corr_ready),
+    .stat_windows (dut.u_port2.stat_windows),
+    .reg_req      (dut.u_port2.reg_req),
+    .reg_write    (dut.u_port2.reg_write),
+    .reg_addr     (dut.u_port2.reg_addr),
+    .reg_ack      (dut.u_port2.reg_ack),
+    .reg_rdata    (dut.u_port2.reg_rdata)
+  );
+
+  port_monitor u_mon3 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .port_index   (2'd3),
+    .cap_run      (dut.u_port3.cap_run),
+    .cap_start    (dut.u_port3.cap_start),
+    .corr_valid   (dut.u_port3.corr_valid),
+    .corr_data    (dut.u_port3.corr_data),
+    .corr_hyp     (dut.u_port3.corr_hyp),
+    .corr_win     (dut.u_port3.corr_win),
+    .corr_last    (dut.u_port3.corr_last),
+    .corr_ready   (dut.u_port3.corr_ready),
+    .stat_windows (dut.u_port3.stat_windows),
+    .reg_req      (dut.u_port3.reg_req),
+    .reg_write    (dut.u_port3.reg_write),
+    .reg_addr     (dut.u_port3.reg_addr),
+    .reg_ack      (dut.u_port3.reg_ack),
+    .reg_rdata    (dut.u_port3.reg_rdata)
+  );
+
+  combine_monitor u_combine_mon (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cap_start  (dut.cap_start),
+    .z_valid    (dut.z_valid),
+    .z_win      (dut.z_win),
+    .z_hyp      (dut.z_hyp),
+    .z_i        (dut.z_i),
+    .z_q        (dut.z_q),
+    .det_valid  (dut.det_valid),
+    .det_win    (dut.det_win),
+    .slot_valid (dut.slot_valid),
+    .slot_class (dut.slot_class),
+    .slot_bits  (dut.slot_bits)
+  );
+
+  function automatic void monitor_setup();
+    u_mon0.hyp_count = hyp_count;
+    u_mon1.hyp_count = hyp_count;
+    u_mon2.hyp_count = hyp_count;
+    u_mon3.hyp_count = hyp_count;
+  endfunction
+
+  function automatic void monitor_summary();
+    note($sformatf("boundary offers %0d %0d %0d %0d, missed %0d %0d %0d %0d", u_mon0.offers, u_mon1.offers,
+                   u_mon2.offers, u_mon3.offers, u_mon0.misses, u_mon1.misses, u_mon2.misses, u_mon3.misses));
+  endfunction
+
+  function automatic void monitor_results(int port, ref corr_result_t results [$]);
+    case (port)
+      0:       results = u_mon0.taken;
+      1:       results = u_mon1.taken;
+      2:       results = u_mon2.taken;
+      default: results = u_mon3.taken;
+    endcase
+  endfunction
+
+  // Every result that crossed a partition boundary, all lanes, against the model.
+  function automatic void check_boundary_results(int port, longint sent_results);
+    corr_result_t seen [$];
+    monitor_results(port, seen);
+    if (seen.size() != sent_results)
+      fail($sformatf("port %0d: %0d results crossed the boundary, RESULTS counted %0d", port, seen.size(),
+                     sent_results));
+    foreach (seen[k]) begin
+      if (k >= models[port].results.size()) break;
+      if (seen[k] != models[port].results[k]) begin
+        fail($sformatf("port %0d result %0d: window %0d hyp %0d %06h_%06h, model window %0d hyp %0d %06h_%06h", port,
+                       k, seen[k].window, seen[k].hyp, seen[k].acc_i[23:0], seen[k].acc_q[23:0],
+                       models[port].results[k].window, models[port].results[k].hyp,
+                       models[port].results[k].acc_i[23:0], models[port].results[k].acc_q[23:0]));
+        break;
+      end
+    end
+  endfunction
+
+  // The combined sums and the slot decision of a capture against the model.
+  function automatic void check_combining(int windows, int expect_bits);
+    int index;
+    int compared;
+    compared = 0;
+    foreach (u_combine_mon.sums[k]) begin
+      if (u_combine_mon.sums[k].window >= windows) continue;
+      index = u_combine_mon.sums[k].window * hyp_count + u_combine_mon.sums[k].hyp;
+      if (index >= combiner.sum_i.size()) continue;
+      compared++;
+      if (u_combine_mon.sums[k].z_i != combiner.sum_i[index] || u_combine_mon.sums[k].z_q != combiner.sum_q[index]) begin
+        fail($sformatf("combined window %0d hyp %0d: z %0d %0d, model %0d %0d", u_combine_mon.sums[k].window,
+                       u_combine_mon.sums[k].hyp, u_combine_mon.sums[k].z_i, u_combine_mon.sums[k].z_q,
+                       combiner.sum_i[index], combiner.sum_q[index]));
+        break;
+      end
+    end
+    if (compared != windows * hyp_count)
+      fail($sformatf("%0d combined sums for %0d whole windows of %0d hypotheses", compared, windows, hyp_count));
+    if (u_combine_mon.slots > 1) fail($sformatf("%0d slot results in one capture", u_combine_mon.slots));
+    if (u_combine_mon.detections > 1) fail($sformatf("%0d detections in one capture", u_combine_mon.detections));
+    if (u_combine_mon.detections == 1 && u_combine_mon.detected_win != combiner.det_win)
+      fail($sformatf("detection in window %0d, model %0d", u_combine_mon.detected_win, combiner.det_win));
+    if (u_combine_mon.slots == 1) begin
+      if (u_combine_mon.slot_result != combiner.slot_class)
+        fail($sformatf("slot class %0d, model %0d", u_combine_mon.slot_result, combiner.slot_class));
+      else if (combiner.detected && combiner.bit_count == expect_bits &&
+               u_combine_mon.slot_word != combiner.bits)
+        fail($sformatf("slot bits %032h, model %032h", u_combine_mon.slot_word, combiner.bits));
+    end
+  endfunction
+
+  // ---- mismatching keys at the crossbar (S2) --------------------------------------------
+
+  // Port 1 offers window w-1 in place of window w, hypothesis 0, once the
+  // crossbar will take it. The crossbar must drop that older key, then the
+  // other ports' key w/0 that port 1 has passed, and set align_error.
+  bit [9:0] forced_window;
+
+  task automatic force_older_key(input int window);
+    forever begin
+      @(posedge dut.u_port1.corr_valid);
+      #1;
+      if (dut.u_port1.corr_win == window && dut.u_port1.corr_hyp == 0 && dut.u_port1.corr_ready) break;
+    end
+    u_mon1.key_forced = 1;
+    forced_window = 10'(window - 1);
+    force dut.u_port1.corr_win = forced_window;
+    @(posedge core_clk);
+    #1;
+    release dut.u_port1.corr_win;
+    u_mon1.key_forced = 0;
+  endtask
+
+  task automatic check_align_error();
+    bit [31:0]   command;
+    logic [31:0] stats;
+    int          older;
+    int          passed;
+    int          next;
+
+    // an empty slot with the forced key
+    check_slot_stats("before the forced key");
+    ahb_read(A_SLOT_STATS, stats);
+    if (stats[24]) fail($sformatf("SLOT_STATS %08h: align_error set before any forced key", stats));
+    tags_on = 0;
+    air_clear();
+    start_reader(4'hF);
+    wait_command(OP_QUERY, 20000, command);
+    force_older_key(2);
+    wait_transfer(200000, command);
+    older  = 0;
+    passed = 0;
+    next   = 0;
+    foreach (u_combine_mon.sums[k]) begin
+      if (u_combine_mon.sums[k].window == 1 && u_combine_mon.sums[k].hyp == 0) older++;
+      if (u_combine_mon.sums[k].window == 2 && u_combine_mon.sums[k].hyp == 0) passed++;
+      if (u_combine_mon.sums[k].window == 2 && u_combine_mon.sums[k].hyp == 1) next++;
+    end
+    if (older != 1 || passed != 0 || next != 1)
+      fail($sformatf("sets after the forced key: window 1/0 %0d times, 2/0 %0d, 2/1 %0d; expected 1, 0, 1", older,
+                     passed, next));
+    ahb_read(A_SLOT_STATS, stats);
+    if (!stats[24]) fail($sformatf("SLOT_STATS %08h: align_error not set by the forced key", stats));
+    check_slot_stats("slot with the forced key");
+    if (ref_empty != 1) fail($sformatf("%0d empty slots counted, expected the one with the forced key", ref_empty));
+
+    // the next slot reads the tag cleanly
+    tags_on     = 1;
+    tags_forget = 1;
+    wait_transfer(200000, command);
+    if (command[31:28] != OP_ACK || command[15:0] != tags.tags[0].rn16)
+      fail($sformatf("slot after the forced key sent %08h, expected ACK %04h", command, tags.tags[0].rn16));
+    stop_reader();
+    repeat (2000) @(posedge core_clk);
+
+    // align_error is sticky through a clear of the counts
+    ahb_write(A_SLOT_STATS, 0);
+    expect_read(A_SLOT_STATS, 32'h0100_0000, "SLOT_STATS after its clear with align_error set");
+  endtask
+
+`else
+
+  function automatic void monitor_setup();
+  endfunction
+
+  function automatic void monitor_summary();
+  endfunction
+
+  function automatic void check_boundary_results(int port, longint sent_results);
+  endfunction
+
+  function automatic void check_combining(int windows, int expect_bits);
+  endfunction
+
+  task automatic check_align_error();
+  endtask
+
+`endif
 
   // ---- main ------------------------------------------------------------------------------
 
