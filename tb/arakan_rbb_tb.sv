@@ -182,6 +182,9 @@ module arakan_rbb_tb;
   int            reply_kind [$];
   int            interferer_freq = 0;
   bit            tags_forget = 0;
+  bit            epc_corrupt = 0;
+  int            reply_phase = 0;
+  bit [3:0]      zone_mask = 4'hF;
   bit            round_known = 0;
 
   // ---- ADC source access -----------------------------------------------------------
@@ -438,7 +441,7 @@ module arakan_rbb_tb;
     int           windows;
     windows = reply_window + 12;
     air_clear();
-    air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, 128'h96C3, 16);
+    air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, 128'h96C3, 16, reply_phase);
     for (int p = 0; p < 4; p++) begin
       trial[p] = new(hyp_count);
       trial[p].freq_base = freq_word;
@@ -460,7 +463,7 @@ module arakan_rbb_tb;
     for (int drop = -1; drop < 4; drop++) begin
       bit [3:0] mask;
       if (drop >= 0 && live_ports == 4) break;
-      mask = 4'hF;
+      mask = zone_mask;
       if (drop >= 0) mask[drop] = 0;
       trial_combine.run(trial, mask, windows, 16, 0);
       for (int w = 0; w < windows; w++) begin
@@ -508,6 +511,36 @@ module arakan_rbb_tb;
     return trial_combine.slot_class == CLASS_SINGLE && trial_combine.bits == record;
   endfunction
 
+  // h* of an ideal RN16 reply over the read zone, or -1 if it does not decode.
+  function automatic int ideal_best_hyp();
+    port_model    trial [4];
+    combine_model trial_combine;
+    int           sample_i;
+    int           sample_q;
+    int           windows;
+    windows = reply_window + 40;
+    air_clear();
+    air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, 128'h5A3C, 16, reply_phase);
+    for (int p = 0; p < 4; p++) begin
+      trial[p] = new(hyp_count);
+      trial[p].freq_base = freq_word;
+      trial[p].freq_step = lane_step();
+      trial[p].start_capture(windows, wlen);
+      for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
+        air_sample(p, n, sample_i, sample_q);
+        trial[p].push(clamp12(sample_i), clamp12(sample_q));
+      end
+    end
+    air_clear();
+    trial_combine = new(hyp_count);
+    trial_combine.thr_chan   = cfg_thr_chan;
+    trial_combine.thr_detect = cfg_thr_detect;
+    trial_combine.coll_limit = cfg_coll;
+    trial_combine.run(trial, zone_mask, windows, 16, 0);
+    if (trial_combine.slot_class != CLASS_SINGLE || trial_combine.bits[15:0] != 16'h5A3C) return -1;
+    return trial_combine.best_hyp;
+  endfunction
+
   // Chooses the first lane step with which an ideal reply decodes cleanly.
   function automatic void pick_step();
     int candidates [5];
@@ -542,6 +575,7 @@ module arakan_rbb_tb;
     int repliers [$];
     bit epc_reply [$];
     bit [127:0] data;
+    int transfers;
     @(u_tx.finished);
     reply_kind.delete();
     reply_pending = 0;
@@ -558,8 +592,12 @@ module arakan_rbb_tb;
       tags.command(u_tx.current, repliers, epc_reply);
       for (int k = 0; k < repliers.size(); k++) begin
         data = epc_reply[k] ? tags.record(repliers[k]) : {112'h0, tags.tags[repliers[k]].rn16};
+        if (epc_reply[k] && epc_corrupt) begin
+          data[40]    = !data[40];
+          epc_corrupt = 0;
+        end
         air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, data,
-                epc_reply[k] ? 128 : 16);
+                epc_reply[k] ? 128 : 16, reply_phase);
         reply_kind.push_back(epc_reply[k] ? 128 : 16);
         if (verbose)
           note($sformatf("tag %0d answers %08h with %s %h", repliers[k], u_tx.current, epc_reply[k] ? "EPC" : "RN16",
@@ -576,12 +614,17 @@ module arakan_rbb_tb;
         reply_pending = 1;
       end
     end
+    // A command taken before the mark (the slot command after a NAK) has no
+    // capture in between, so its own end places the mark.
+    transfers = u_tx.commands.size();
     repeat (mark_delay) @(posedge core_clk);
     #1;
-    adc_mark();
-    if (clocks_at_mark) begin
-      for (int p = 0; p < 4; p++) adc_clock(p, 1);
-      clocks_at_mark = 0;
+    if (u_tx.commands.size() == transfers) begin
+      adc_mark();
+      if (clocks_at_mark) begin
+        for (int p = 0; p < 4; p++) adc_clock(p, 1);
+        clocks_at_mark = 0;
+      end
     end
   end
 
@@ -965,6 +1008,9 @@ module arakan_rbb_tb;
         fail($sformatf("model decoded RN16 %04h (SINGLE), design sent %08h", last_bits[15:0], command));
       else if (command[15:0] != last_bits[15:0])
         fail($sformatf("ACK carries RN16 %04h, model decoded %04h", command[15:0], last_bits[15:0]));
+    end else if (after_epc && last_class != CLASS_SINGLE) begin
+      if (opcode != OP_NAK)
+        fail($sformatf("after an EPC capture of class %0d the design sent %08h, expected NAK", last_class, command));
     end else begin
       if (opcode != OP_QUERY && opcode != OP_QUERYREP && opcode != OP_QUERYADJUST)
         fail($sformatf("after class %0d the design sent %08h, expected a slot command", last_class, command));
@@ -1035,7 +1081,7 @@ module arakan_rbb_tb;
     check_slot_stats("held command");
     repeat (40) @(posedge core_clk);
     if (!first) begin
-      check_capture(4'hF, expect_crc);
+      check_capture(zone_mask, expect_crc);
       check_next_command(command, after_epc);
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -1383,24 +1429,32 @@ module arakan_rbb_tb;
       if (last_result_count[p] < needed)
         fail($sformatf("port %0d sent %0d results, the decision needs %0d", p, last_result_count[p], needed));
 
-    // the same EPC read again
+    // a corrupted EPC reply draws a NAK, and the next slot has no capture
+    epc_corrupt = 1;
     gated_step(0, 0, 0, command);
     if (command[31:28] != OP_ACK) fail($sformatf("second read of the tag: %08h, expected ACK", command));
+    gated_step(0, 1, 1, command);
+    if (last_class == CLASS_SINGLE) fail("model decoded the corrupted EPC reply; stimulus unusable");
+    gated_step(0, 0, 0, command);
+
+    // the same EPC read again
+    gated_step(0, 0, 0, command);
+    if (command[31:28] != OP_ACK) fail($sformatf("third read of the tag: %08h, expected ACK", command));
     gated_step(0, 1, 1, command);
     stop_reader();
     u_tx.hold = 0;
     repeat (3000) @(posedge core_clk);
     drain_reports_by_word();
-    if (reports.size() != 2) fail($sformatf("%0d reports after two reads of one tag", reports.size()));
+    if (reports.size() != 2) fail($sformatf("%0d reports after three reads of one tag, one of them NAKed", reports.size()));
     for (int k = 0; k < reports.size(); k++)
-      if (reports[k].record != tags.record(0) || reports[k].is_new != (k == 0) || reports[k].mask != 4'hF ||
-          reports[k].index != 0)
+      if (reports[k].record != tags.record(0) || reports[k].is_new != (k == 0) ||
+          reports[k].mask != 4'hF || reports[k].index != 0)
         fail($sformatf("report %0d new=%0d mask=%h index=%0d record %032h", k, reports[k].is_new, reports[k].mask,
                        reports[k].index, reports[k].record));
 
     // a read of CTRL, with hwdata[8] high in its data phase, clears nothing
     expect_read(A_CTRL, 0, "CTRL after the reader stopped");
-    expect_read(A_INV_COUNT, 1, "INV_COUNT after two reads of one tag");
+    expect_read(A_INV_COUNT, 1, "INV_COUNT after three reads of one tag");
   endtask
 
   // ---- full-scale correlation over the longest window (R12) -----------------------------------
@@ -1519,6 +1573,32 @@ module arakan_rbb_tb;
     if (u_tx.commands.size() != count) fail("a command was sent after the reader stopped");
     if (tx_cmd_valid) fail("tx_cmd_valid high after the reader stopped");
     check_align_error();
+    check_port0_alone();
+  endtask
+
+  // ---- one port alone on a quarter-turn lane ----------------------------------------------
+
+  // Port 0 reads the tag alone, with the reply a quarter turn later, so that
+  // a lane of phase index 1 or 3 and port 0's own estimate decide the read.
+  task automatic check_port0_alone();
+    bit [31:0] command;
+    int        best;
+    zone_mask   = 4'b0001;
+    reply_phase = 49152;
+    calibrate();
+    best = ideal_best_hyp();
+    note($sformatf("port 0 alone: THR_DETECT %0d, h* %0d", cfg_thr_detect, best));
+    if (best < 0 || best % 2 != 1) fail($sformatf("port 0 alone: ideal reply gives h* %0d; stimulus unusable", best));
+    ahb_write(A_THR_DETECT, cfg_thr_detect[31:0]);
+    tags_on     = 1;
+    tags_forget = 1;
+    start_reader(zone_mask);
+    wait_command(OP_ACK, 200000, command);
+    if (command[15:0] != tags.tags[0].rn16)
+      fail($sformatf("port 0 alone: ACK RN16 %04h, tag sent %04h", command[15:0], tags.tags[0].rn16));
+    stop_reader();
+    zone_mask   = 4'hF;
+    reply_phase = 0;
   endtask
 
   // ---- stopped ADC clock (R8) -----------------------------------------------------------------

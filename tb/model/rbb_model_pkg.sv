@@ -413,7 +413,7 @@ package rbb_model_pkg;
   endfunction
 
   function automatic void air_add(longint start, int wlen, int freq, int amp, int pilot_amp,
-                                  bit [127:0] data, int count);
+                                  bit [127:0] data, int count, int phase0 = 0);
     reply_t reply;
     reply.start        = start;
     reply.half_len     = 8 * wlen;
@@ -421,7 +421,7 @@ package rbb_model_pkg;
     reply.pilot_amp    = pilot_amp;
     reply.amp          = amp;
     reply.freq         = freq;
-    reply.phase0       = 0;
+    reply.phase0       = phase0;
     miller_signs(data, count, reply.signs);
     air.push_back(reply);
   endfunction
