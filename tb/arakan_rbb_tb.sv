@@ -2129,12 +2129,25 @@ module arakan_rbb_tb;
                    u_mon2.offers, u_mon3.offers, u_mon0.misses, u_mon1.misses, u_mon2.misses, u_mon3.misses));
   endfunction
 
+  // Hands over a port's record, so that a step without a capture finds none.
   function automatic void monitor_results(int port, ref corr_result_t results [$]);
     case (port)
-      0:       results = u_mon0.taken;
-      1:       results = u_mon1.taken;
-      2:       results = u_mon2.taken;
-      default: results = u_mon3.taken;
+      0: begin
+        results = u_mon0.taken;
+        u_mon0.taken.delete();
+      end
+      1: begin
+        results = u_mon1.taken;
+        u_mon1.taken.delete();
+      end
+      2: begin
+        results = u_mon2.taken;
+        u_mon2.taken.delete();
+      end
+      default: begin
+        results = u_mon3.taken;
+        u_mon3.taken.delete();
+      end
     endcase
   endfunction
 
@@ -2187,6 +2200,9 @@ module arakan_rbb_tb;
                u_combine_mon.slot_word != combiner.bits)
         fail($sformatf("slot bits %032h, model %032h", u_combine_mon.slot_word, combiner.bits));
     end
+    u_combine_mon.sums.delete();
+    u_combine_mon.detections = 0;
+    u_combine_mon.slots      = 0;
   endfunction
 
   // ---- mismatching keys at the crossbar (S2) --------------------------------------------
