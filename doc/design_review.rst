@@ -7,7 +7,9 @@ cases through the plan (floorplan areas, timing budgets, clock and power plans
 and the design's own hazards) and kept only faults that it could show. Findings
 R1 to R15 are those of the Arakan-RBB Plan Review. Findings S1 to S4 came from
 a second review of the capture, reset and transmit rules, and their fixes are
-part of the Arakan-RBB Specification.
+part of the Arakan-RBB Specification. Findings C1 to C8 came from reading the
+first full pass (layout, sign-off runs X1 and X2, clock report and flat
+timing of run F1, the bench's mutant figures and the time CI took).
 
 The table gives each finding with its failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Runs named test=NAME
@@ -117,3 +119,43 @@ are runs of the top's testbench.
      - high
      - Encoder rule (ready low from the cycle after the transfer until the last bit has left), tx_busy and tx_done from tx_interface, cap_run only after tx_done
      - test=backpressure, test=canc and test=saturate (the encoder holds ready low until the testbench ends each transmission), test=workload, and in every run the encoder model checks that no command is offered during a transmission and that tx_cmd_valid and tx_cmd_data hold until the transfer
+   * - C1
+     - The bench saw the correlator lanes, the crossbar and the scheduler only through LAST_RESULT and the decoded outcome, so 12 of 30 mutants of the top and 7 of 30 of the partition survived
+     - medium
+     - Checks at the design's pins: a command-stream and Q-algorithm reference for every slot, exact SLOT_STATS, collided, NAK and repeat reads, a word-by-word queue drain with RQ_LEVEL, saturating and zero-gain canceller captures, a closed-port timing sweep, a port 0 stall and a read by port 0 alone. Bit-exact scoreboards of the partitions' boundaries and the combiner stand behind PORT_BOUNDARY_CHECKS, since the sign-off bench may not reach inside the design. The partition stays open: 5 of its 30 sampled mutants cannot be reached through the top's pins
+     - sign-off's mutant check: top 26 of 30 and 14 of 20 (bars met); partition 23 of 30 and 13 of 20 (25 and 18 with the boundary checks defined)
+   * - C2
+     - The partition's last whole run failed on the bench's gate-level run from the all-ones start, and its figures were never recorded
+     - medium
+     - The encoder model ignores the handshake while reset is low (a bench fault). The partition is run whole with --record from make signoff
+     - the whole sign-off run of both levels from one make signoff, with its figures recorded
+   * - C3
+     - Two east-column SRAM clocks lay outside 0.2 to 0.3 ns after routing (hash index 0.346, report queue 0.197 ns)
+     - medium
+     - The tree stage counts the clock report's registers and aims on slow-corner latest arrivals; after routing, each SRAM outside the window gets the buffer and feed sizes nearest 0.25 ns. Two stay out by 0.008 and 0.013 ns (hash index 0.192, record 1 0.313 ns), listed open
+     - clock report (runs K1 to K4)
+   * - C4
+     - The partition's view gave core_rst_n only a setup arc, so the top reported u_port0..3/core_rst_n unconstrained
+     - medium
+     - The views label core_rst_n's checks (and hresetn's at the top) as recovery and removal, and the top's exception on the partitions' reset pins is gone
+     - the flow gate's unconstrained rule (28 unread AHB inputs only), make model-check
+   * - C5
+     - The partition's grid had no core Metal5 straps, against the specification's grid on Metal5 and TopMetal1
+     - low
+     - A pair of 1.2 um Metal5 straps every 75.6 um midway between rails, joined to TopMetal1 only; overflow 49 to 35 tracks, 0 router violations, drop 0.064 to 0.066%
+     - run K1 and sign-off's grid and IR checks
+   * - C6
+     - The top's sign-off setup slack was +0.067 ns against +0.464 ns flat, on the partitions' register answers to core_bridge
+     - high
+     - The flow, the flat checks and the views read one extraction scaled to each corner (capacitance 1.12 and 0.88) with the kit's via resistances, the routed repair extracts with the slow corner's rules and keeps 0.1 ns in hand. Sign-off setup +0.338 ns (run K4)
+     - sign-off's slack check and flat timing (runs K2 to K4)
+   * - C7
+     - align_error (SLOT_STATS[24]) was read by no run, and no stimulus at the pins can make the ports' window keys differ
+     - low
+     - test=latency with PORT_BOUNDARY_CHECKS forces an older key on u_port1's corr_win and checks the drop of it and of the key passed, the flag, that a clear of the counts keeps it, and that the next slot reads the tag
+     - test=latency with the define, in the simulator only; the sign-off bench cannot reach it, so align_error stays uncovered there
+   * - C8
+     - CI took 2,692 s against an aim of 30 minutes
+     - low
+     - The function checks of both levels run beside the flow, and the equivalence proof beside the own checks; nothing was dropped
+     - run C1 (1,320 s)
