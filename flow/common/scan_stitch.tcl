@@ -72,12 +72,13 @@ proc serpentine {insts band} {
 }
 
 # A synchronizer's first stage must shift straight into its second stage, so
-# its output gains no load beyond the next register of the same pair.
+# its output gains no load beyond the next register of the same pair.  The
+# database keeps a bus bit's brackets escaped (meta\[9\]).
 proc keep_synchronizers_together {ordered} {
   set firsts {}
   set rest {}
   foreach inst $ordered {
-    if {[regexp {(^|[./])meta(_reg)?(\[|$|_|\$)} [$inst getName]]} {
+    if {[regexp {(^|[./])meta(_reg)?(\\?\[|$|_|\$)} [$inst getName]]} {
       lappend firsts $inst
     } else {
       lappend rest $inst
