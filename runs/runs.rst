@@ -174,6 +174,66 @@ run did not produce.
      - 0
      - 535,063
      - signoff_top
+   * - K1
+     - rx_port
+     - final
+     - +0.499 (flow)
+     - 0
+     - +0.075
+     - 35
+     - 0
+     - 484,461
+     - layout_closure
+   * - K2
+     - arakan_rbb
+     - final
+     - +0.478 (sign-off)
+     - 0
+     - +0.018
+     - 4,914
+     - 0
+     - 532,677
+     - layout_closure
+   * - K3
+     - arakan_rbb
+     - final
+     - +0.019 (flow)
+     - 0
+     - +0.062
+     - -
+     - 2
+     - -
+     - layout_closure
+   * - K4
+     - rx_port
+     - final
+     - +0.536 (sign-off)
+     - 0
+     - +0.101
+     - 114
+     - 0
+     - 479,375
+     - layout_closure
+   * - K4
+     - arakan_rbb
+     - final
+     - +0.338 (sign-off)
+     - 0
+     - +0.072
+     - 3,744
+     - 0
+     - 529,259
+     - layout_closure
+   * - C1
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci_time
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.
