@@ -132,8 +132,8 @@ are runs of the top's testbench.
    * - C3
      - Two east-column SRAM clocks lay outside 0.2 to 0.3 ns after routing (hash index 0.346, report queue 0.197 ns)
      - medium
-     - The tree stage counts the clock report's registers and aims on slow-corner latest arrivals; after routing, each SRAM outside the window gets the buffer and feed sizes nearest 0.25 ns. Two stay out by 0.008 and 0.013 ns (hash index 0.192, record 1 0.313 ns), listed open
-     - clock report (runs K1 to K4)
+     - The tree stage counts the clock report's registers and aims on slow-corner latest arrivals; after routing, each SRAM outside the window gets the buffer and feed sizes nearest 0.25 ns. On the release build six stay out (hash index 0.321, bank 0 of each partition 0.314 to 0.315, report queue 0.163 ns), listed open; the resizing reads the partition's bank 0 0.06 ns lower in the partition's own session than the flat report does
+     - clock report (runs K1 to K4, V3)
    * - C4
      - The partition's view gave core_rst_n only a setup arc, so the top reported u_port0..3/core_rst_n unconstrained
      - medium
@@ -147,8 +147,8 @@ are runs of the top's testbench.
    * - C6
      - The top's sign-off setup slack was +0.067 ns against +0.464 ns flat, on the partitions' register answers to core_bridge
      - high
-     - The flow, the flat checks and the views read one extraction scaled to each corner (capacitance 1.12 and 0.88) with the kit's via resistances, the routed repair extracts with the slow corner's rules and keeps 0.1 ns in hand. Sign-off setup +0.338 ns (run K4)
-     - sign-off's slack check and flat timing (runs K2 to K4)
+     - The flow, the flat checks and the views read one extraction scaled to each corner (capacitance 1.12 and 0.88) with the kit's via resistances, the routed repair extracts with the slow corner's rules and keeps 0.1 ns in hand. Sign-off setup +0.338 ns (run K4) and +0.146 ns on the release build (V2)
+     - sign-off's slack check and flat timing (runs K2 to K4, V2, V3)
    * - C7
      - align_error (SLOT_STATS[24]) was read by no run, and no stimulus at the pins can make the ports' window keys differ
      - low

@@ -234,6 +234,56 @@ run did not produce.
      - -
      - -
      - ci_time
+   * - Y1
+     - rx_port
+     - sign-off
+     - +0.536 (sign-off)
+     - 0
+     - +0.101
+     - -
+     - 0
+     - 479,375
+     - signoff_closure
+   * - Y2
+     - arakan_rbb
+     - sign-off
+     - +0.338 (sign-off)
+     - 0
+     - +0.071
+     - -
+     - 0
+     - 529,259
+     - signoff_closure
+   * - V1
+     - rx_port
+     - release
+     - +0.444 (sign-off)
+     - 0
+     - +0.080
+     - -
+     - 0
+     - 483,576
+     - signoff_closure
+   * - V2
+     - arakan_rbb
+     - release
+     - +0.146 (sign-off)
+     - 0
+     - +0.074
+     - -
+     - 0
+     - 530,703
+     - signoff_closure
+   * - V3
+     - both
+     - own checks
+     - +0.102 (flat)
+     - 0
+     - +0.060
+     - -
+     - -
+     - -
+     - signoff_closure
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

@@ -1,5 +1,5 @@
-Runs Y1 to Y4: make signoff from a fresh clone
-==============================================
+Runs Y1, Y2 and V1 to V3: make signoff and the release build
+============================================================
 
 1 Runs Y1 and Y2
 ----------------
@@ -84,3 +84,67 @@ Synthesized cells                  26,287       23,266 own
 =================================  ===========  ===========
 
 Y1's and Y2's figures were recorded in runs/signoff.csv.
+
+
+2 The release build (runs V1 to V3)
+-----------------------------------
+
+The release build is commit f9b4dbe, which carries the scan fix and the views
+written from it, laid out at 8 threads on a fresh clone into an empty build
+folder (``make final views``, 471 s). Its layouts gave the committed views
+byte for byte. A release run compares its figures with runs/signoff.csv and
+cannot record them, so the figures of the release build were first written
+by runs of the checks that make them alone (``--only bench, size, placement,
+routing, slack, exceptions, constrained, power --record``), the top's power
+again once the partition's run had ended, since the top counts each copy of
+the partition with the power of the partition's own run.
+
+Run V3 is the project's own checks on the release build:
+
+=====================  ======  ==============================================
+Check                  Result  Figures
+=====================  ======  ==============================================
+floorplan check        pass    utilization 64.4% and 62.1%, channels 39.84 um,
+                               every pin in the committed order
+clock report           fail    6 of 14 SRAM offsets out, every other figure in
+flat timing            pass    setup +0.102 ns, hold +0.060 ns, 8 scenes
+scan shift             pass    25 chains, longest 1,131
+reset check            pass    rx_port and top, RTL and netlist
+model check            pass    setup within 0.002 ns at the worst group
+=====================  ======  ==============================================
+
+The clock report is kept whole in runs/clock_report.txt.
+
+Runs V1 and V2 are ``signoff run --release -j 8`` of rx_port and then of the
+top on the release build. Both end in SIGNOFF FAIL, because a release admits
+no open item; each fails only on items of signoff/pending.
+
+::
+
+  V1  FAIL  mutants      fail all: 76.667 % (at least 85), 23 of 30 caught
+                         fail control: 65 % (at least 70), 13 of 20 caught
+      SIGNOFF FAIL rx_port (not signed off): 30 passed; failed: mutants
+  V2  FAIL  gatesim      fail synth/test=canc: fails from seed2, seed3
+                         fail final/test=canc: fails from seed2, seed3
+      FAIL  levels       fail rx_port: build/signoff/rx_port/report.json says FAIL
+      SIGNOFF FAIL arakan_rbb (not signed off): 30 passed; failed: gatesim, levels
+
+The crossing check, which failed in Y2, passes in V2 (7 of 7), as do DRC,
+LVS, slack, IR, the top's mutants, the rebuilt views and the record of
+figures at both levels.
+
+=================================  ===========  ===========
+Figure                             V1 rx_port   V2 top
+=================================  ===========  ===========
+Setup slack, sign-off (ns)         +0.444       +0.146
+Hold slack, sign-off (ns)          +0.080       +0.074
+Static IR drop                     0.050%       0.100%
+Power on the workload              25.9 mW      136.4 mW
+Router violations                  0            0
+Mutants, all and control           76.7%, 65%   86.7%, 70%
+Synthesized cells                  26,287       23,215 own
+Wall time                          978 s        1,414 s
+=================================  ===========  ===========
+
+The top's setup slack fell from +0.338 ns (Y2) to +0.146 ns with the new scan
+order, which moved the top's placement. It is still 1.9% of the period.
