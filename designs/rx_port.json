@@ -9,13 +9,11 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "bench": {
-    "top": "arakan_rbb_tb",
-    "files": ["rtl/common/sram_sp_512x64.v", "rtl/common/sram_dp_512x32.v", "rtl/common/enable_register.v", "rtl/top/*.v",
-              "tb/model/*.sv", "tb/agents/*.sv", "tb/arakan_rbb_tb.sv"],
+    "top": "rx_port_tb",
+    "files": ["tb/model/*.sv", "tb/rx_port_tb.sv"],
     "inc": [],
-    "instance": "dut.u_port0",
-    "plusargs": ["+test=workload", "+test=canc", "+test=backpressure", "+test=saturate", "+test=latency",
-                 "+test=stall", "+test=gating", "+test=core_reset", "+test=host_reset"]
+    "plusargs": ["+test=workload", "+test=canc", "+test=backpressure", "+test=capture", "+test=restart",
+                 "+test=settings", "+test=registers", "+test=overrun", "+test=stall", "+test=reset"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/model/*.sv",

@@ -23,13 +23,6 @@ sdc  = ["constraints/rx_port_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# The top's memories, for the top's testbench in which the partition is tested
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
 # ---- committed views ------------------------------------------------------
 [[rebuilt]]
 committed = "views/rx_port/*.lef"
