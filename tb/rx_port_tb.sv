@@ -265,6 +265,8 @@ module rx_port_tb;
   int        offer_id        = -1;
   int        result_index    = 0;
   int        count_now       = 0;
+  int        size_now        = 64;
+  int        wlen_now        = 8;
   longint    count_cycle     = 0;
   longint    start_edge      = -1000;
   longint    run_rise_edge   = -1000;
@@ -369,6 +371,15 @@ module rx_port_tb;
     end
   endfunction
 
+  // The pass reads a snapshot only once it has closed, at S samples or at
+  // the capture's window count.
+  function automatic int close_point(int window);
+    int point;
+    point = (((window + 1) * wlen_now - 1) / size_now + 1) * size_now;
+    if (point > count_now * wlen_now) point = count_now * wlen_now;
+    return point;
+  endfunction
+
   function automatic void watch_offer(longint k);
     corr_result_t expected;
     bit           last_expected;
@@ -409,6 +420,9 @@ module rx_port_tb;
     end
     if (stat_windows <= corr_win)
       complain($sformatf("offer of window %0d with stat_windows %0d", corr_win, stat_windows));
+    if (model.filled < close_point(expected.window))
+      complain($sformatf("offer of window %0d after %0d decimated samples, before its snapshot of %0d closed",
+                         expected.window, model.filled, size_now));
   endfunction
 
   function automatic void watch_inputs(longint k);
@@ -427,6 +441,8 @@ module rx_port_tb;
       capture_open = 1'b1;
       result_index = 0;
       count_now    = s_windows;
+      size_now     = 1 << s_slen;
+      wlen_now     = s_wlen;
       count_cycle  = k;
       start_edge   = k;
       last_taken   = 1'b0;
@@ -1051,17 +1067,19 @@ module rx_port_tb;
 
   // ---- restart sweep -------------------------------------------------------------------
 
-  // Restarts land at every cycle of a window's dump period.
+  // Restarts land at every cycle of a window's dump period. The stream
+  // stops once the first snapshot is filled, so no pause moves the restart.
   task automatic test_restart();
     run_on();
     set_frequency(16'h3000, 16'h0F00);
     start_capture(40, 5, 4);
     stream_on = 1'b1;
-    for (int offset = 0; offset < 44; offset++) begin
+    for (int offset = 0; offset < 48; offset++) begin
+      while (model.filled < 32) tick();
+      stream_on = 1'b0;
       wait (corr_valid == 1'b1);
       tick(offset);
-      stream_pause();
-      start_capture((offset == 43) ? 10 : 40, 5, 4);
+      start_capture((offset == 47) ? 10 : 40, 5, 4);
       stream_on = 1'b1;
     end
     wait_results(60000, "last restart");
@@ -1095,6 +1113,11 @@ module rx_port_tb;
     wait_results(80000, "S 256, W 33");
 
     // settings at the pins move only at cap_start and cap_stop
+    start_capture(60, 9, 4);
+    cap_slen_log2 = 4'd5;
+    cap_wlen      = 7'd9;
+    stream_on     = 1'b1;
+    wait_results(80000, "snapshot length moved at the pins");
     set_frequency(16'h0C4A, 16'h0133);
     start_capture(14, 6, 8);
     stream_on = 1'b1;
