@@ -34,8 +34,9 @@ module rx_port_tb;
   localparam int STREAM_RANDOM = 0;
   localparam int STREAM_SQUARE = 1;
   localparam int STREAM_ZERO   = 2;
+  localparam int STREAM_FIR    = 3;
 
-  // ---- clocks and reset --------------------------------------------------------------
+  // ---- clocks and reset ---------------------------------------------------------------
 
   real  period_ns   = 7.8125;
   real  adc_half_ns = 15.625;
@@ -60,7 +61,7 @@ module rx_port_tb;
     end
   end
 
-  // ---- design ------------------------------------------------------------------------
+  // ---- design -------------------------------------------------------------------------
 
   logic        adc_valid     = 1'b0;
   logic [23:0] adc_data      = 24'd0;
@@ -124,7 +125,7 @@ module rx_port_tb;
     .scan_out       (scan_out)
   );
 
-  // ---- bench state -------------------------------------------------------------------
+  // ---- bench state --------------------------------------------------------------------
 
   string     test_name    = "workload";
   realtime   watchdog_ns  = 1_000_000.0;
@@ -144,11 +145,11 @@ module rx_port_tb;
     return low + (next_noise() % (high - low + 1));
   endfunction
 
-  // ---- ADC stream --------------------------------------------------------------------
+  // ---- ADC stream ---------------------------------------------------------------------
 
   // Samples are sent 5 ns after the forwarded edge. A tracked sample enters
   // the model as it is sent, which is the order in which the port consumes
-  // it; the tests keep the stream stopped while the port could discard one.
+  // it. The tests stop the stream wherever the port could discard a sample.
   bit        stream_on       = 1'b0;
   bit        stream_tracked  = 1'b1;
   int        stream_mode     = STREAM_RANDOM;
@@ -163,6 +164,7 @@ module rx_port_tb;
   longint    last_send_cycle = -1000;
   longint    resume_cycle    = -1000;
   int        square_phase    = 0;
+  int        pattern_index   = 0;
   bit [19:0] code_queue [$];
   bit [19:0] code_tail       = 20'd0;
 
@@ -175,6 +177,7 @@ module rx_port_tb;
   function automatic bit [23:0] make_sample();
     int sample_i;
     int sample_q;
+    bit negative;
     case (stream_mode)
       STREAM_SQUARE: begin
         square_phase = (square_phase + 1) % 16;
@@ -184,6 +187,13 @@ module rx_port_tb;
       STREAM_ZERO: begin
         sample_i = 0;
         sample_q = 0;
+      end
+      STREAM_FIR: begin
+        // full scale with the signs of the taps, which drives d past 16 bits
+        negative = (pattern_index % 24 < 4 || pattern_index % 24 >= 20) ^ (pattern_index >= 480);
+        sample_i = negative ? -2048 : 2047;
+        sample_q = negative ? 2047 : -2048;
+        pattern_index++;
       end
       default: begin
         sample_i = noise_range(-stream_amp, stream_amp) + stream_dc_i;
@@ -229,7 +239,7 @@ module rx_port_tb;
     end
   end
 
-  // ---- sampled inputs ----------------------------------------------------------------
+  // ---- sampled inputs -----------------------------------------------------------------
 
   // Inputs change at the falling edge. These copies hold what the port
   // sampled at the last rising edge, for the monitors at the falling edge.
@@ -258,7 +268,7 @@ module rx_port_tb;
     s_wlen    = cap_wlen;
   end
 
-  // ---- result stream monitor -----------------------------------------------------------
+  // ---- result stream monitor ----------------------------------------------------------
 
   bit        capture_open    = 1'b0;
   int        capture_id      = 0;
@@ -552,7 +562,7 @@ module rx_port_tb;
     end
   end
 
-  // ---- result taker ------------------------------------------------------------------
+  // ---- result taker -------------------------------------------------------------------
 
   // The skid mode stands for the top's crossbar, which pops one set every
   // 4 cycles into a two-entry skid per port.
@@ -572,7 +582,7 @@ module rx_port_tb;
     endcase
   end
 
-  // ---- drivers -----------------------------------------------------------------------
+  // ---- drivers ------------------------------------------------------------------------
 
   task automatic tick(input int count = 1);
     repeat (count) @(negedge core_clk);
@@ -672,6 +682,7 @@ module rx_port_tb;
     cap_slen_log2 = 4'(slen);
     cap_wlen      = 7'(wlen);
     cap_start     = 1'b1;
+    pattern_index = 0;
     tick();
     cap_start   = 1'b0;
     cap_windows = 10'(next_noise());
@@ -764,10 +775,10 @@ module rx_port_tb;
   endtask
 
   // ============================================================================
-  // ---- tests -------------------------------------------------------------------------
+  // ---- tests --------------------------------------------------------------------------
   // ============================================================================
 
-  // ---- sustained workload --------------------------------------------------------------
+  // ---- sustained workload -------------------------------------------------------------
 
   task automatic test_workload();
     logic [31:0] samples_a;
@@ -817,7 +828,7 @@ module rx_port_tb;
     $display("FIGURE cycles %0d", cycle - first_cycle);
   endtask
 
-  // ---- canceller -------------------------------------------------------------------------
+  // ---- canceller ----------------------------------------------------------------------
 
   task automatic force_code(input bit [19:0] code);
     logic [19:0] previous_code;
@@ -891,7 +902,7 @@ module rx_port_tb;
     check_counters("canceller");
   endtask
 
-  // ---- back-pressure ---------------------------------------------------------------------
+  // ---- back-pressure ------------------------------------------------------------------
 
   task automatic test_backpressure();
     run_on();
@@ -928,7 +939,7 @@ module rx_port_tb;
     note($sformatf("%0d offers, %0d misses", offers_total, misses_total));
   endtask
 
-  // ---- capture start, stop and abort ---------------------------------------------------
+  // ---- capture start, stop and abort --------------------------------------------------
 
   task automatic test_flush();
     logic [31:0] value;
@@ -1065,7 +1076,7 @@ module rx_port_tb;
     if (value[0]) fail("STATUS[0] high with cap_run low");
   endtask
 
-  // ---- restart sweep -------------------------------------------------------------------
+  // ---- restart sweep ------------------------------------------------------------------
 
   // Restarts land at every cycle of a window's dump period. The stream
   // stops once the first snapshot is filled, so no pause moves the restart.
@@ -1088,7 +1099,7 @@ module rx_port_tb;
     check_counters("restarts");
   endtask
 
-  // ---- capture settings ------------------------------------------------------------------
+  // ---- capture settings ---------------------------------------------------------------
 
   task automatic test_settings();
     run_on();
@@ -1142,11 +1153,20 @@ module rx_port_tb;
     stream_on = 1'b1;
     wait_results(80000, "after a DSP change");
     stream_pause();
+
+    // decimator output at both clamps
+    set_dsp(15, 12, 127, 0);
+    stream_mode = STREAM_FIR;
+    start_capture(10, 6, 8);
+    stream_on = 1'b1;
+    wait_results(80000, "decimator clamp");
+    stream_pause();
+    stream_mode = STREAM_RANDOM;
     run_off();
     check_counters("settings");
   endtask
 
-  // ---- register slave --------------------------------------------------------------------
+  // ---- register slave -----------------------------------------------------------------
 
   task automatic check_register_file(input logic [31:0] values [7], input string what);
     logic [31:0] value;
@@ -1258,7 +1278,7 @@ module rx_port_tb;
     check_counters("registers");
   endtask
 
-  // ---- overrun ---------------------------------------------------------------------------
+  // ---- overrun ------------------------------------------------------------------------
 
   task automatic test_overrun();
     logic [31:0] value;
@@ -1316,7 +1336,8 @@ module rx_port_tb;
     wait_samples(64 * 8 + 100);
     stream_pause();
     reg_read(R_STATUS, value);
-    if (value[14] || !value[1]) fail($sformatf("STATUS %08h with the last snapshot waiting", value));
+    if (value[14] || !value[1] || !value[2])
+      fail($sformatf("STATUS %08h with the last snapshot waiting", value));
     repeat_optional = 1'b0;
     ready_mode      = READY_SKID;
     wait_results(20000, "capture ending at the second close");
@@ -1325,7 +1346,7 @@ module rx_port_tb;
     check_counters("overrun");
   endtask
 
-  // ---- FIFO stall and drops --------------------------------------------------------------
+  // ---- FIFO stall and drops -----------------------------------------------------------
 
   task automatic test_stall();
     logic [31:0] dropped;
@@ -1407,7 +1428,7 @@ module rx_port_tb;
     check_counters("stall");
   endtask
 
-  // ---- reset -----------------------------------------------------------------------------
+  // ---- reset --------------------------------------------------------------------------
 
   task automatic test_reset();
     logic [31:0] value;
@@ -1539,11 +1560,12 @@ module rx_port_tb;
   endtask
 
   // ============================================================================
-  // ---- main --------------------------------------------------------------------------
+  // ---- main ---------------------------------------------------------------------------
   // ============================================================================
 
   task automatic finish_bench();
-    note($sformatf("%0d results sent, %0d offers, %0d misses", results_sent, offers_total, misses_total));
+    note($sformatf("%0d results sent, %0d taken at an abort, %0d offers, %0d misses", results_sent, results_unsure,
+                   offers_total, misses_total));
     $display("checks done: %0d errors", error_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
