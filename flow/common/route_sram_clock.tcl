@@ -1,22 +1,37 @@
 # ============================================================================
-# route_sram_clock.tcl : SRAM clock buffers resized on the routed design
+# route_sram_clock.tcl : SRAM clock buffers sized and moved after routing
 # ============================================================================
 
 # Each SRAM clock buffer and its feed cell were chosen on estimated wires in
-# the tree stage, and routing moved some offsets by up to 0.06 ns, out of
+# the tree stage, and routing moved some offsets by up to 0.17 ns, out of
 # their window of 0.2 to 0.3 ns.  On the extracted wires, each pin outside
-# 0.215 to 0.285 ns gets the buffer and feed sizes that bring it nearest
-# 0.25 ns, measured as the clock report measures it (latest arrivals at the
-# slow corner).  Only those cells are legalized again, and only their nets
-# are routed again.
-set sram_window {0.215 0.285}
-set sram_aim    0.25
-set block [ord::get_db_block]
+# 0.215 to 0.285 ns gets the buffer size or delay cell, and the place on the
+# way from its feed cell to the pin, that bring it nearest 0.25 ns, measured
+# as the clock report measures it (latest arrivals at the slow corner).
+#
+# The feed cell is never touched.  Its input lies on a net of the tree that
+# spans up to a thousand microns, and when a resized feed had that net
+# routed again, the new route put 0.06 ns on every register below it and
+# took the offsets out of the window once more.  Only the buffer's own two
+# nets are routed again, so the registers keep their arrivals.  A change of
+# the pin's arrival is judged on global routes, against the pin as it
+# stands.  Long feed wires still land up to 0.2 ns away from that estimate,
+# depending on their layers, so each pass is measured on extracted wires and
+# the next one corrects it.
+set ::sram_window     {0.215 0.285}
+set ::sram_aim        0.25
+set ::sram_cells      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ::sram_places     {1.0 0.75 0.5 0.25 0.0}
+set ::sram_slew_limit 0.2
+set ::sram_passes     3
+set ::block [ord::get_db_block]
+set ::dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] cts_clock_procs.tcl]
 source [file join [file dirname [info script]] corner_parasitics.tcl]
+source [file join [file dirname [info script]] pins.tcl]
 
-# Driver of a net, or "" for a port.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -26,103 +41,136 @@ proc net_driver {net} {
   return ""
 }
 
-# ---- extracted wires ------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_sram.spef
-read_corner_parasitics $::env(RESULTS_DIR)/5_2_route_sram.spef
-
-# ---- sizes ------------------------------------------------------------------------
-set sizes {buf {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-           inv {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}}
-set resized {}
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    continue
-  }
+proc output_term {inst} {
   foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {$pin ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} {
-      continue
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
-    set buffer [net_driver [$iterm getNet]]
-    if {$buffer eq "" || ![string match sram_clock* [$buffer getName]]} {
-      continue
-    }
-    set inst_name [$inst getName]
-    set registers [port_registers $inst_name [string index $pin 0]]
-    if {$registers eq {}} {
-      error "route_sram_clock: no registers on $inst_name/$pin"
-    }
-    set offset [sram_offset $inst_name $pin $registers]
-    if {$offset >= [lindex $sram_window 0] && $offset <= [lindex $sram_window 1]} {
-      puts [format "route_sram_clock: %s/%s %.3f ns, kept" $inst_name $pin $offset]
-      continue
-    }
-
-    # The feed cell, where the buffer has one, is resized with it.
-    set feed [net_driver [[$buffer findITerm A] getNet]]
-    set feed_sizes {{}}
-    if {$feed ne "" && [string match "[$buffer getName]_feed_*" [$feed getName]]} {
-      set kind [expr {[string match *_feed_inv [$feed getName]] ? "inv" : "buf"}]
-      set feed_sizes [dict get $sizes $kind]
-    } else {
-      set feed ""
-    }
-    # The cells are held by dont_touch against the repairs, and freed here.
-    foreach cell [list $buffer $feed] {
-      if {$cell ne ""} {
-        $cell setDoNotTouch 0
-      }
-    }
-    set original [list [[$buffer getMaster] getName] [expr {$feed eq "" ? "" : [[$feed getMaster] getName]}]]
-    set best [list [expr {abs($offset - $sram_aim)}] {*}$original $offset]
-    foreach feed_cell $feed_sizes {
-      foreach cell [dict get $sizes buf] {
-        $buffer swapMaster [[ord::get_db] findMaster $cell]
-        if {$feed ne ""} {
-          $feed swapMaster [[ord::get_db] findMaster $feed_cell]
-        }
-        set trial [sram_offset $inst_name $pin $registers]
-        puts [format "route_sram_clock:   try %s %s %.3f" $cell $feed_cell $trial]
-        if {abs($trial - $sram_aim) < [lindex $best 0]} {
-          set best [list [expr {abs($trial - $sram_aim)}] $cell $feed_cell $trial]
-        }
-      }
-    }
-    lassign $best miss cell feed_cell trial
-    $buffer swapMaster [[ord::get_db] findMaster $cell]
-    if {$feed ne ""} {
-      $feed swapMaster [[ord::get_db] findMaster $feed_cell]
-    }
-    foreach held [list $buffer $feed] {
-      if {$held ne ""} {
-        $held setDoNotTouch 1
-      }
-    }
-    if {[list $cell $feed_cell] ne $original} {
-      lappend resized $buffer
-      if {$feed ne ""} {
-        lappend resized $feed
-      }
-    }
-    puts [format "route_sram_clock: %s/%s %.3f ns, now %s and %s, %.3f ns" \
-            $inst_name $pin $offset $cell [expr {$feed_cell eq "" ? "no feed" : $feed_cell}] $trial]
   }
+  error "route_sram_clock: [$inst getName] has no output"
+}
+
+proc term_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc slow_slew {pin} {
+  get_property -object_type pin $pin slew_max_rise
+}
+
+# ---- extracted wires ------------------------------------------------------------
+proc extract_sram_wires {name} {
+  set ::sram_spef $::env(RESULTS_DIR)/$name.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::sram_spef
+  read_corner_parasitics $::sram_spef
+}
+
+# SRAM clock pins driven by a buffer of their own behind a feed cell:
+# {inst pin buffer feed registers}.
+proc sram_clock_chains {} {
+  set chains {}
+  foreach inst [$::block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set inst_name [$inst getName]
+      set buffer [net_driver [$iterm getNet]]
+      if {$buffer eq "" || ![string match sram_clock* [$buffer getName]]} {
+        puts "route_sram_clock: $inst_name/$pin has no buffer of its own, left as it is"
+        continue
+      }
+      set feed [net_driver [[$buffer findITerm A] getNet]]
+      if {$feed eq "" || ![string match "[$buffer getName]_feed_*" [$feed getName]]} {
+        puts "route_sram_clock: $inst_name/$pin has no feed cell, left as it is"
+        continue
+      }
+      set registers [port_registers $inst_name [string index $pin 0]]
+      if {$registers eq {}} {
+        error "route_sram_clock: no registers on $inst_name/$pin"
+      }
+      lappend chains [list $inst_name $pin $buffer $feed $registers]
+    }
+  }
+  return $chains
+}
+
+# ---- one pin ----------------------------------------------------------------------
+# Every cell at every place, with the slews at the buffer's input and at the
+# pin within the limit at the slow corner (about 0.12 ns at typical, where
+# the clock pins' limit is 0.15 ns).
+proc size_sram_buffer {inst_name pin buffer feed registers} {
+  read_corner_parasitics $::sram_spef
+  set clock_pin [get_pins $inst_name/$pin]
+  set pin_arrival [late_clock_arrival $clock_pin]
+  set offset [sram_offset $inst_name $pin $registers]
+  set register_mean [expr {$offset + $pin_arrival}]
+
+  set original_master [[$buffer getMaster] getName]
+  lassign [$buffer getLocation] original_x original_y
+  set original_orient [$buffer getOrient]
+  lassign [term_centre [output_term $feed]] feed_x feed_y
+  lassign [term_centre [[[ord::get_db_block] findInst $inst_name] findITerm $pin]] pin_x pin_y
+
+  $buffer setDoNotTouch 0
+  estimate_parasitics -global_routing
+  set estimate [late_clock_arrival $clock_pin]
+  set best [list [expr {abs($offset - $::sram_aim)}] $original_master original $offset]
+
+  foreach place $::sram_places {
+    set x [expr {$feed_x + $place * ($pin_x - $feed_x)}]
+    set y [expr {$feed_y + $place * ($pin_y - $feed_y)}]
+    global_route -start_incremental
+    place_on_nearest_row $buffer $x $y
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    foreach cell $::sram_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      set trial [expr {$register_mean - ($pin_arrival + [late_clock_arrival $clock_pin] - $estimate)}]
+      set slew [expr {max([slow_slew $clock_pin], [slow_slew [get_pins [$buffer getName]/A]])}]
+      puts [format "route_sram_clock:   try %-22s at %.2f %.3f ns, slew %.3f ns" $cell $place $trial $slew]
+      if {$slew <= $::sram_slew_limit && abs($trial - $::sram_aim) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $::sram_aim)}] $cell $place $trial]
+      }
+    }
+  }
+
+  lassign $best miss cell place trial
+  global_route -start_incremental
+  if {$place eq "original"} {
+    $buffer setLocation $original_x $original_y
+    $buffer setOrient $original_orient
+  } else {
+    place_on_nearest_row $buffer [expr {$feed_x + $place * ($pin_x - $feed_x)}] \
+      [expr {$feed_y + $place * ($pin_y - $feed_y)}]
+  }
+  global_route -end_incremental
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  $buffer setDoNotTouch 1
+  puts [format "route_sram_clock: %s/%s %.3f ns, now %s at %s, %.3f ns estimated" \
+          $inst_name $pin $offset $cell $place $trial]
+  expr {$place ne "original" || $cell ne $original_master}
 }
 
 # ---- legalize and route again ----------------------------------------------------
-# Every other cell is locked, so that only the resized ones move.
-if {[llength $resized] > 0} {
+# Every other cell is locked, so that only the changed buffers move.
+proc route_sram_buffers {buffers} {
   global_route -start_incremental
   set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  foreach inst $resized {
+  foreach inst $buffers {
     $inst setPlacementStatus PLACED
   }
   detailed_placement
@@ -130,7 +178,7 @@ if {[llength $resized] > 0} {
     $inst setPlacementStatus PLACED
   }
   set nets {}
-  foreach inst $resized {
+  foreach inst $buffers {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
@@ -145,5 +193,38 @@ if {[llength $resized] > 0} {
   }
   global_route -end_incremental
   detailed_route {*}$::all_args
-  puts "route_sram_clock: [llength $resized] cells resized, [llength $nets] nets routed again"
+  puts "route_sram_clock: [llength $buffers] buffers changed, [llength $nets] nets routed again"
+}
+
+# ---- passes -----------------------------------------------------------------------
+extract_sram_wires 5_2_route_sram
+for {set pass 1} {$pass <= $::sram_passes} {incr pass} {
+  set chains {}
+  foreach chain [sram_clock_chains] {
+    lassign $chain inst_name pin buffer feed registers
+    lappend chains [list {*}$chain [sram_offset $inst_name $pin $registers]]
+  }
+  set changed {}
+  foreach chain $chains {
+    lassign $chain inst_name pin buffer feed registers offset
+    if {$offset >= [lindex $::sram_window 0] && $offset <= [lindex $::sram_window 1]} {
+      puts [format "route_sram_clock: pass %d %s/%s %.3f ns, kept" $pass $inst_name $pin $offset]
+      continue
+    }
+    if {[size_sram_buffer $inst_name $pin $buffer $feed $registers]} {
+      lappend changed $buffer
+    }
+  }
+  if {$changed eq {}} {
+    break
+  }
+  route_sram_buffers $changed
+  extract_sram_wires 5_2_route_sram_$pass
+}
+
+read_corner_parasitics $::sram_spef
+foreach chain [sram_clock_chains] {
+  lassign $chain inst_name pin buffer feed registers
+  puts [format "route_sram_clock: %s/%s %.3f ns on extracted wires" $inst_name $pin \
+          [sram_offset $inst_name $pin $registers]]
 }
