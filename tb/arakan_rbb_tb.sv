@@ -337,13 +337,17 @@ module arakan_rbb_tb;
 
   // ---- reset ---------------------------------------------------------------------------
 
-  // Both resets fall after time 0, so that flops whose clock is stopped see
-  // the asynchronous reset too.
-  task automatic reset_both();
+  // Both resets fall after time 0 and every clock runs while they are low, as
+  // at power-up. A register behind a reset synchronizer that powers up at 0
+  // sees no falling reset edge, so it clears only at an edge of its own clock.
+  // stop_adc_clocks stops the ADC clocks before core_rst_n rises.
+  task automatic reset_both(input bit stop_adc_clocks = 0);
     #1;
     core_rst_n = 0;
     hresetn    = 0;
     repeat (8) @(posedge hclk);
+    if (stop_adc_clocks)
+      for (int p = 0; p < 4; p++) adc_clock(p, 0);
     #3;
     core_rst_n = 1;
     @(posedge hclk);
@@ -1281,9 +1285,9 @@ module arakan_rbb_tb;
       if (value[31]) fail($sformatf("port %0d CANC_FORCE bit 31 did not clear", p));
     end
 
-    // The ADC clocks were stopped through the reset, so each adc_clk domain
-    // leaves reset at its second edge and cap_run needs two more. The first
-    // two samples after the clocks start are therefore lost.
+    // The ADC clocks stopped before the reset was released, so each adc_clk
+    // domain leaves reset at its second edge and cap_run needs two more. The
+    // first two samples after the clocks start are therefore lost.
     gated_setup();
     mark_delay     = 16;
     clocks_at_mark = 1;
@@ -2300,9 +2304,7 @@ module arakan_rbb_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
     $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
-    if (test_name == "canc")
-      for (int p = 0; p < 4; p++) adc_clock(p, 0);
-    reset_both();
+    reset_both(test_name == "canc");
     read_hypotheses();
     case (test_name)
       "workload": test_workload();
