@@ -21,6 +21,17 @@ if {[string match 3_* $stage]} {
   write_spef $::env(RESULTS_DIR)/$stage.spef
   source [file join [file dirname [info script]] corner_parasitics.tcl]
   read_corner_parasitics $::env(RESULTS_DIR)/$stage.spef
+
+  # The port budgets count from the register nearest the mean clock
+  # arrival, and the stage's written constraints keep the one chosen before
+  # the routed repair.  At the top that register came out 0.26 ns earlier
+  # than the launch of scan_out[23], which then read 0.002 ns short where
+  # sign-off found it met.  The level's constraints are read again on the
+  # extracted wires, as sign-off reads them, and the wires after them.
+  set ::clock_tree_built 1
+  source $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  read_corner_parasitics $::env(RESULTS_DIR)/$stage.spef
 }
 
 # ---- timing -------------------------------------------------------------------
