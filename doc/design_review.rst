@@ -122,18 +122,18 @@ are runs of the top's testbench.
    * - C1
      - The bench saw the correlator lanes, the crossbar and the scheduler only through LAST_RESULT and the decoded outcome, so 12 of 30 mutants of the top and 7 of 30 of the partition survived
      - medium
-     - Checks at the design's pins: a command-stream and Q-algorithm reference for every slot, exact SLOT_STATS, collided, NAK and repeat reads, a word-by-word queue drain with RQ_LEVEL, saturating and zero-gain canceller captures, a closed-port timing sweep, a port 0 stall and a read by port 0 alone. Bit-exact scoreboards of the partitions' boundaries and the combiner stand behind PORT_BOUNDARY_CHECKS, since the sign-off bench may not reach inside the design. The partition stays open: 5 of its 30 sampled mutants cannot be reached through the top's pins
-     - sign-off's mutant check: top 26 of 30 and 14 of 20 (bars met); partition 23 of 30 and 13 of 20 (25 and 18 with the boundary checks defined)
+     - Checks at the design's pins: a command-stream and Q-algorithm reference for every slot, exact SLOT_STATS, collided, NAK and repeat reads, a word-by-word queue drain with RQ_LEVEL, saturating and zero-gain canceller captures, a closed-port timing sweep, a port 0 stall and a read by port 0 alone. Bit-exact scoreboards of the partitions' boundaries and the combiner stand behind PORT_BOUNDARY_CHECKS, since the sign-off bench may not reach inside the design. The partition has a testbench of its own (ten runs at its pins against the reference model), since 5 of its 30 sampled mutants could not be reached through the top's pins
+     - sign-off's mutant check: top 26 of 30 and 14 of 20, partition 28 of 30 and 19 of 20 with its own bench (bars met at both levels)
    * - C2
      - The partition's last whole run failed on the bench's gate-level run from the all-ones start, and its figures were never recorded
      - medium
      - The encoder model ignores the handshake while reset is low (a bench fault). The partition is run whole with --record from make signoff
-     - the whole sign-off run of both levels from one make signoff, with its figures recorded
+     - the whole sign-off run of both levels from one make signoff, with its figures recorded (runs Y1, Y2, Z1, Z2)
    * - C3
      - Two east-column SRAM clocks lay outside 0.2 to 0.3 ns after routing (hash index 0.346, report queue 0.197 ns)
      - medium
-     - The tree stage counts the clock report's registers and aims on slow-corner latest arrivals; after routing, each SRAM outside the window gets the buffer and feed sizes nearest 0.25 ns. On the release build six stay out (hash index 0.321, bank 0 of each partition 0.314 to 0.315, report queue 0.163 ns), listed open; the resizing reads the partition's bank 0 0.06 ns lower in the partition's own session than the flat report does
-     - clock report (runs K1 to K4, V3)
+     - The tree stage counts the clock report's registers and aims on slow-corner latest arrivals; after routing, each SRAM outside the window gets the SRAM-side buffer size, a delay cell or a place between feed and pin nearest 0.25 ns, and the feed cell is never resized, because routing its tree net again moved the registers below it by up to 0.06 ns. All 14 offsets lie within 0.220 to 0.281 ns
+     - clock report (runs K1 to K5)
    * - C4
      - The partition's view gave core_rst_n only a setup arc, so the top reported u_port0..3/core_rst_n unconstrained
      - medium
@@ -147,8 +147,8 @@ are runs of the top's testbench.
    * - C6
      - The top's sign-off setup slack was +0.067 ns against +0.464 ns flat, on the partitions' register answers to core_bridge
      - high
-     - The flow, the flat checks and the views read one extraction scaled to each corner (capacitance 1.12 and 0.88) with the kit's via resistances, the routed repair extracts with the slow corner's rules and keeps 0.1 ns in hand. Sign-off setup +0.338 ns (run K4) and +0.146 ns on the release build (V2)
-     - sign-off's slack check and flat timing (runs K2 to K4, V2, V3)
+     - The flow, the flat checks and the views read one extraction scaled to each corner (capacitance 1.12 and 0.88) with the kit's via resistances, the routed repair extracts with the slow corner's rules and keeps 0.1 ns in hand. Sign-off setup +0.338 ns (run K4), +0.146 ns on the release build of 1.0 (V2) and +0.189 ns in run Z2
+     - sign-off's slack check and flat timing (runs K2 to K4, V2, V3, Z2, Z3)
    * - C7
      - align_error (SLOT_STATS[24]) was read by no run, and no stimulus at the pins can make the ports' window keys differ
      - low

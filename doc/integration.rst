@@ -84,7 +84,7 @@ hclk        south  2,966.88             50 MHz    25 MHz    AHB fabric, AHB-Lite
 ==========  =====  ===================  ========  ========  =============================================
 
 The insertion of each clock from its pin to the block's registers is given
-below, as read by the clock report of run V3 on the release build (slow
+below, as read by the clock report of run Z3 on commit 592a1b9 (slow
 corner, func mode, latest rising arrival with derates) against the limits of
 the Arakan-RBB Specification, section 7.2. The insertion runs from the earliest to the
 latest register.
@@ -92,13 +92,13 @@ latest register.
 ==========  =========  ===============  =================  =========  ==========
 Clock       Registers  Insertion (ns)   Limit (ns)         Skew (ns)  Limit (ns)
 ==========  =========  ===============  =================  =========  ==========
-core_clk    18,727     2.188 to 2.642   5.1, 4.8 planned   0.454      0.7
-adc_clk0-3  301 each   0.565 to 0.583   3.0, 1.5 planned   0.019      0.5
-hclk        229        0.698 to 0.760   4.6                0.062      0.5
+core_clk    18,727     2.183 to 2.559   5.1, 4.8 planned   0.376      0.7
+adc_clk0-3  301 each   0.565 to 0.583   3.0, 1.5 planned   0.018      0.5
+hclk        229        0.507 to 0.529   4.6                0.021      0.5
 ==========  =========  ===============  =================  =========  ==========
 
 The trunk brings core_clk to the six regional gates' clock pins within
-0.205 ns of each other (V3, limit 0.25 ns), and 98.8% of the core_clk
+0.167 ns of each other (Z3, limit 0.25 ns), and 98.8% of the core_clk
 registers sit behind a gate.
 
 The constraints set no source latency. Every port budget other than the ADC
@@ -217,7 +217,7 @@ and setup at the slow corner, both with 5% derates on cells and nets. SRAM
 figures rest on the kit's Liberty models at the same corners.
 
 The partition's models were compared with flat timing of both levels at every
-pin of the four partitions (make model-check, run V3 on the release build).
+pin of the four partitions (make model-check, run Z3 on commit 592a1b9).
 The table below gives, for each mode and corner,
 the largest difference in worst slack through one pin group, the model's less
 the flat figure, where a positive figure means the model is optimistic.
@@ -225,24 +225,25 @@ the flat figure, where a positive figure means the model is optimistic.
 =====  ======  =================  ===================  ===================
 Mode   Corner  Setup, core_rst_n  Setup, other pins    Hold
 =====  ======  =================  ===================  ===================
-func   slow    +0.464 ns          -0.183 to +0.045 ns  -0.455 to +0.115 ns
-func   typ     +0.298 ns          -0.123 to +0.038 ns  -0.244 to +0.092 ns
-func   fast    +0.200 ns          -0.091 to +0.037 ns  -0.135 to +0.070 ns
-shift  slow    +1.154 ns          -0.539 to +0.578 ns  -0.524 to +0.115 ns
-shift  typ     +0.760 ns          -0.344 to +0.369 ns  -0.335 to +0.092 ns
-shift  fast    +0.534 ns          -0.188 to +0.250 ns  -0.227 to +0.070 ns
+func   slow    +0.465 ns          -0.156 to +0.042 ns  -0.523 to +0.085 ns
+func   typ     +0.297 ns          -0.140 to +0.038 ns  -0.312 to +0.081 ns
+func   fast    +0.200 ns          -0.123 to +0.032 ns  -0.171 to +0.061 ns
+shift  slow    +1.133 ns          -0.539 to +0.578 ns  -0.524 to +0.085 ns
+shift  typ     +0.739 ns          -0.343 to +0.369 ns  -0.335 to +0.081 ns
+shift  fast    +0.518 ns          -0.206 to +0.250 ns  -0.227 to +0.061 ns
 =====  ======  =================  ===================  ===================
 
 The model is optimistic on core_rst_n. Its recovery arc is timed against the
 partition's clock pin, while the top's bound on core_rst_n leaves clock
 latency out, so the two views do not time the same check, and the size of the
-gap is not yet explained. The flat slack there is at least 2.836 ns. In
+gap is not yet explained. The flat slack there is at least 2.806 ns. In
 shift, the ADC inputs count from the mean clock arrival at the adc_clk
 registers, which lie inside the partition. The model hides them, so with the
 model these inputs count from the clock at its source. The worst setup slack
-over all other groups agrees within 0.002 ns (0.207 ns with the model against
-0.209 ns flat, both on u_port0/reg_rdata at func slow), and the worst hold
-slack is 0.500 ns with the model against 0.619 ns flat.
+over all other groups agrees within 0.002 ns (0.199 ns with the model against
+0.201 ns flat, both on u_port0/reg_rdata at func slow). The worst hold slack
+is 0.103 ns with the model against 0.190 ns flat, on u_port0/scan_in at func
+fast, so there the model is the more pessimistic.
 
 
 5 Power
@@ -297,12 +298,13 @@ limits hold its own share. The shares and the measured drops are given below.
 ==========  =======  ===========  ==========================================
 Level       Share    Static drop  Run
 ==========  =======  ===========  ==========================================
-rx_port     1.5%     0.050%       V1, sign-off's IR check on the release build
-arakan_rbb  1.5%     0.100%       V2, sign-off's IR check on the release build
+rx_port     1.5%     0.052%       Z1, sign-off's IR check on commit 592a1b9
+arakan_rbb  1.5%     0.146%       Z2, sign-off's IR check on commit 592a1b9
 ==========  =======  ===========  ==========================================
 
-In run V2 the top drew 136.4 mW on the sign-off workload, each partition
-counted with the 25.9 mW of its own run (V1). The drop of the chip's own
+In run Z2 the top drew 140.3 mW on the sign-off workload, each partition
+counted with the 26.9 mW of its own run (Z1), whose workload is the
+partition's own testbench. The drop of the chip's own
 grid up to the TopMetal2 straps comes on top of the block's 3% and is the
 integrator's.
 
@@ -400,10 +402,10 @@ transmission. The block keeps at most one command outstanding.
 Every register of the block is a scan flop on one of 25 chains. A chain stays
 within one clock domain and never ends on a synchronizer's first stage. The
 chains are listed below with their lengths from the floorplan check of run
-V3 on the release build, where p is the port number (0 to 3).
+Z3 on commit 592a1b9, where p is the port number (0 to 3).
 
 =========================  ==========  ========  ==========================
-scan_in and scan_out bits  Level       Clock     Flops per chain (V3)
+scan_in and scan_out bits  Level       Clock     Flops per chain (Z3)
 =========================  ==========  ========  ==========================
 5p to 5p+3                 u_portp     core_clk  887, 888, 888, 888
 5p+4                       u_portp     adc_clkp  301

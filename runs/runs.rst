@@ -284,6 +284,86 @@ run did not produce.
      - -
      - -
      - signoff_closure
+   * - K5
+     - rx_port
+     - final
+     - +0.462 (sign-off)
+     - 0
+     - +0.099
+     - -
+     - 0
+     - 483,594
+     - sram_clock
+   * - K5
+     - arakan_rbb
+     - final
+     - +0.189 (sign-off)
+     - 0
+     - +0.057
+     - -
+     - 0
+     - 532,479
+     - sram_clock
+   * - B1
+     - rx_port
+     - testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function_closure
+   * - G1
+     - arakan_rbb
+     - testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function_closure
+   * - Z1
+     - rx_port
+     - sign-off
+     - +0.462 (sign-off)
+     - 0
+     - +0.099
+     - -
+     - 0
+     - 483,594
+     - signoff_final
+   * - Z2
+     - arakan_rbb
+     - sign-off
+     - +0.189 (sign-off)
+     - 0
+     - +0.057
+     - -
+     - 0
+     - 532,479
+     - signoff_final
+   * - Z3
+     - both
+     - own checks
+     - +0.201 (flat)
+     - 0
+     - +0.059
+     - -
+     - -
+     - -
+     - signoff_final
+   * - C2
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff_final
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

@@ -1,31 +1,32 @@
 name,figure,value
 arakan_rbb,bench_cycles_per_sample,4
 arakan_rbb,bench_dropped_samples,0
-arakan_rbb,cell_area_um2,530703
+arakan_rbb,cell_area_um2,532479
 arakan_rbb,core_area_um2,6.393e+06
 arakan_rbb,die_area_um2,6.47482e+06
 arakan_rbb,excepted_endpoints,9512
 arakan_rbb,exceptions,10
-arakan_rbb,hold_slack_ns,0.074391
+arakan_rbb,hold_slack_ns,0.057009
 arakan_rbb,max_delays_ns,7.8
 arakan_rbb,period_ns,7.8125
-arakan_rbb,power_mw,136.405
-arakan_rbb,setup_slack_ns,0.146468
-arakan_rbb,synth_cells,23215
+arakan_rbb,power_mw,140.341
+arakan_rbb,setup_slack_ns,0.189041
+arakan_rbb,synth_cells,23171
 arakan_rbb,timed_endpoints,30341
-arakan_rbb,wire_length_um,2.61338e+06
+arakan_rbb,wire_length_um,2.59576e+06
+rx_port,bench_cycles,29536
 rx_port,bench_cycles_per_sample,4
 rx_port,bench_dropped_samples,0
-rx_port,cell_area_um2,483576
+rx_port,cell_area_um2,483594
 rx_port,core_area_um2,982006
 rx_port,die_area_um2,1.01538e+06
 rx_port,excepted_endpoints,7976
 rx_port,exceptions,10
-rx_port,hold_slack_ns,0.079708
+rx_port,hold_slack_ns,0.0993
 rx_port,max_delays_ns,7.8
 rx_port,period_ns,7.8125
-rx_port,power_mw,25.8639
-rx_port,setup_slack_ns,0.444344
+rx_port,power_mw,26.8645
+rx_port,setup_slack_ns,0.462136
 rx_port,synth_cells,26287
 rx_port,timed_endpoints,23560
-rx_port,wire_length_um,1.36693e+06
+rx_port,wire_length_um,1.36677e+06

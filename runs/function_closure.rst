@@ -1,0 +1,111 @@
+Runs B1 and G1: the partition's own testbench and the canceller run's reset
+===========================================================================
+
+1 The partition's testbench (run B1)
+------------------------------------
+
+The partition was tested only where it stands in the top, through the top's
+pins, and 5 of its 30 sampled mutants could not be reached there (run V1:
+23 of 30 and 13 of 20 caught). It now has a testbench of its own,
+tb/rx_port_tb.sv, written from the Arakan-RBB Specification, section 4, and
+the Arakan-RBB Interface, which drives only the partition's pins and checks
+every output at every cycle where the documents define it. The results
+(corr_valid, corr_data, corr_hyp, corr_win, corr_last) are compared bit for
+bit with the reference model in key order, canc_code step by step with the
+model's codes, and reg_ack, reg_rdata and stat_* against their protocol and
+register rules. The top's testbench keeps its nine runs.
+
+The table lists the ten runs of the partition's testbench.
+
+============  ==================================================================
+Run           Adds
+============  ==================================================================
+workload      three captures (S/W 64/8, 128/16, 32/4) behind a two-entry skid;
+              throughput figures over 2,102 samples
+canc          DC removal and LMS in six settings with both saturations,
+              CANC_FORCE at the pins two cycles after reg_ack, CANC_READ
+backpressure  random, toggling and long-low corr_ready
+capture       flush, complete and empty captures, abort mid-window, restart,
+              cap_stop at, below and above the windows filled
+restart       48 restarts, one on each cycle of a window's dump period
+settings      W of 5, 33, 100 and 127 across snapshot sizes; pin changes of
+              cap_slen_log2, cap_wlen and cap_windows during a capture
+registers     reset values and every field bit of the 16 registers, reserved
+              and read-only registers, held and back-to-back requests
+overrun       corr_ready held low: STATUS[14], stat_windows held, clear at
+              the next cap_start
+stall         a faster ADC clock (DROPPED plus SAMPLES_RUN), gaps under 64
+              cycles, an ADC clock stopped during a capture
+reset         core_rst_n during a capture, two-flop release in both clocks,
+              reset with the ADC clock stopped, test_mode release
+============  ==================================================================
+
+The runs take 0.58 s of simulation together. From the whole run Z1 of
+runs/signoff_final.rst:
+
+::
+
+  PASS  bench        14 of 14 items passed
+  PASS  coverage     3 of 3 items passed      lines 99.8%, branches 98.9%
+  PASS  gatesim      20 of 20 items passed
+  PASS  mutants      2 of 2 items passed      28 of 30 (93.3%), 19 of 20 (95%)
+
+Three mutants survive, and no test at the partition's pins can reach them.
+Survivors 13 and 32 hold the correlator's 24-bit saturation (sat_i, sat_q)
+stuck, and that saturation never acts, because a window holds at most 128
+samples of magnitude 32,768, below 2^23 (Arakan-RBB Specification, section
+14). Survivor 109 holds pass_bank at 0 on an overrun, and after an overrun
+no snapshot is closed and no read is in flight until the next cap_start,
+which sets pass_bank to 0 in both designs.
+
+The partition's power now comes from this testbench's workload run (26.9 mW
+in Z1, against 25.9 mW from the top's workload in V1).
+
+One point of the documents is left open by the testbench. A result that
+transfers at the pins on the edge that samples cap_start or a low cap_run is
+left out of RESULTS and LAST_RESULT, and the Interface does not say whether
+it counts as sent. The top flushes such a result anyway, so the testbench
+accepts either count there.
+
+2 The canceller run from random starts (run G1)
+-----------------------------------------------
+
+The top's gate-level run of test=canc failed from the random starts seed2 and
+seed3 (runs Y2, V2), and the RTL did the same from a random start (seed 7).
+The run held every ADC clock stopped from time 0 until its first capture.
+Where a port's adc_clk reset synchronizer powered up at 0, the fall of
+core_rst_n gave its registers no reset edge, and with no adc_clk edge they
+kept their power-up values through the reset. The FIFO's write pointer was
+one of them. The core side synchronized that value, flushed up to it, and
+then delivered a stale entry as sample 0, so the port consumed one sample
+more than the model allowed.
+
+============  =========================  ==========================  ======
+Start, port   u_adc_reset.sync at 0 ns   u_fifo.write_gray at 0 ns   Result
+============  =========================  ==========================  ======
+zero, all     0                          0                           pass
+ones, all     1                          f                           pass
+seed 2, 0     0                          8                           fail
+seed 2, 2     0                          0                           pass
+seed 3, 1     0                          8                           fail
+seed 3, 3     0                          a                           fail
+seed 7, 2     0                          6                           fail
+seed 7, 3     0                          3                           fail
+============  =========================  ==========================  ======
+
+In silicon the reset level holds those registers whatever their clock does,
+so this is an effect of the stimulus in a two-state simulation, and the
+testbench is at fault. The Arakan-RBB Integration Notes, section 6, hold both
+resets low with every clock running at power-up, which the run did not do.
+The run now keeps every clock running while the resets are low and stops the
+ADC clocks 3 ns before core_rst_n rises, so each adc_clk domain is still
+released with its clock stopped, and the rule of exactly two lost samples
+stays as it was. test=canc passed on the RTL from the zero start, from all
+ones and from random starts 1, 2, 3 and 7, and on the synthesized and final
+netlists from all ones and seeds 1 to 3, before the whole run Z2, where the
+top's gate-level check passed (18 of 18).
+
+The case shows a limit of the simulation that every run from a random start
+shares: a register behind a reset synchronizer is cleared there only by a
+falling reset edge or an edge of its own clock, so a run that stops a clock
+through a reset must start it at least once while the reset is low.

@@ -1,0 +1,118 @@
+Runs Z1 to Z3: make signoff of commit 592a1b9
+=============================================
+
+Runs Z1 (rx_port), Z2 (arakan_rbb) and Z3 (the project's own checks) are one
+``make signoff LAYOUT_THREADS=8`` on a fresh clone of commit 592a1b9 into an
+empty build folder. It rebuilt both levels to GDS with their views, ran the
+whole sign-off of the partition and then of the top with ``--record``, and
+then the project's own checks. The commit carries the partition's own
+testbench and the canceller run's power-up reset (runs/function_closure.rst)
+and the SRAM clock correction (runs/sram_clock.rst). The rebuilt abstracts
+and models equalled the committed ones byte for byte, and so did the final
+DEFs of both levels and those of run K5.
+
+=============================  ==========  ======
+Step                           Wall time   Exit
+=============================  ==========  ======
+layout and views               523 s       0
+sign-off rx_port (Z1)          877 s       0
+sign-off arakan_rbb (Z2)       2,301 s     0
+floorplan check                3 s         0
+clock report                   71 s        0
+flat timing                    70 s        0
+scan shift                     6 s         0
+reset check                    2 s         0
+model check                    88 s        0
+total                          3,941 s     0
+=============================  ==========  ======
+
+1 Sign-off
+----------
+
+Both whole runs passed:
+
+::
+
+  SIGNOFF PASS rx_port: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS arakan_rbb: 31 passed; not applicable: frozen, faults, record
+
+Frozen and faults have nothing to judge in this project, the partition has
+no hardened block for levels, and a recording run writes its figures rather
+than comparing them. Some lines of the reports:
+
+::
+
+  Z1  PASS  gatesim      20 of 20 items passed, 268 s
+      PASS  mutants      2 of 2 items passed, 454 s
+            note: survivor 13 (all): rtl/port/correlator.v:147: '~acc_i[25]' stuck at 1
+            note: survivor 32 (all): rtl/port/correlator.v:148: 'acc_q[25:23] == 3'b000' stuck at 1
+            note: survivor 109 (control): rtl/port/snapshot_buffer.v:130: u_snapshot.pass_bank stuck at 0
+      PASS  drc          3 of 3 items passed, 872 s
+  Z2  PASS  gatesim      18 of 18 items passed, 646 s
+      PASS  lvs          13 of 13 items passed, 994 s
+      PASS  mutants      2 of 2 items passed, 1486 s
+      PASS  drc          3 of 3 items passed, 2294 s
+      PASS  levels       1 of 1 items passed, 0 s
+
+The table gives the main figures of both runs, which runs/signoff.csv holds.
+
+=================================  ============  ============
+Figure                             Z1 rx_port    Z2 top
+=================================  ============  ============
+Setup slack, sign-off (ns)         +0.462        +0.189
+Hold slack, sign-off (ns)          +0.099        +0.057
+Static IR drop                     0.052%        0.146%
+Power on the workload              26.9 mW       140.3 mW
+Router violations                  0             0
+Mutants, all and control           93.3%, 95%    86.7%, 70%
+Lines and branches covered         99.8%, 98.9%  95.0%, 92.5%
+Synthesized cells                  26,287        23,171 own
+Clock slew at typical, worst       62 ps         111 ps
+=================================  ============  ============
+
+The partition's power now comes from its own testbench's workload. The top's
+setup slack rose from +0.146 ns (V2) to +0.189 ns and its hold fell from
++0.074 to +0.057 ns, both within what a new placement of the top gives. The
+top's worst setup paths are u_core_bridge.cack_rdata[7] and cack_error,
+reached from the partitions' register answers.
+
+2 The project's own checks (run Z3)
+-----------------------------------
+
+=====================  ======  ==============================================
+Check                  Result  Figures
+=====================  ======  ==============================================
+floorplan check        pass    utilization 62.2% of the free core, channels
+                               39.84 um, 387 pins in the committed order
+clock report           pass    14 of 14 SRAM offsets within 0.220 to 0.281 ns,
+                               gate spread 0.167 ns, insertion 2.559 ns, skew
+                               0.376 ns, 24 of 24 gating checks positive
+flat timing            pass    setup +0.201 ns, hold +0.059 ns, 8 scenes
+scan shift             pass    25 chains, longest 1,131
+reset check            pass    rx_port and top, RTL and netlist
+model check            pass    setup within 0.002 ns at the worst group
+=====================  ======  ==============================================
+
+Each check also refused its bad input under tests/cases, as it must. The
+clock report is kept whole in runs/clock_report.txt.
+
+The model check times each pin group of the partition through its model and
+flat, and passes when every group has a path in both. Its largest
+differences lie on groups with slack to spare. The model gives core_rst_n's
+recovery up to 0.465 ns more slack than flat timing at func slow (7.464
+against 6.999 ns), and the scan inputs and adc_valid up to 0.524 ns less
+hold slack than flat timing. Neither changes a verdict, but an integrator who
+times the reset through the model alone sees it optimistic by that much.
+
+3 After the run
+---------------
+
+CI on a fresh clone of commit 592a1b9 stopped at its flow gate. The stage
+report of the top's final layout timed scan_out[23] with the written
+constraints, whose port budgets keep the reference register chosen before
+the routed repair, and read -0.002 ns where sign-off read the path met.
+Commit f42bffc has the routed stage reports read the level's constraints
+again on the extracted wires, as sign-off does; the top's final report then
+reads +0.199 ns setup and +0.059 ns hold. CI on a fresh clone of f42bffc
+passed in 1,030 s (run C2, 4 threads), and its final DEFs of both levels
+equal those of Z1 and Z2, so the layouts judged here are those of f42bffc.
