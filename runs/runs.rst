@@ -364,6 +364,26 @@ run did not produce.
      - -
      - -
      - signoff_final
+   * - R1
+     - rx_port
+     - release
+     - +0.462 (sign-off)
+     - 0
+     - +0.099
+     - -
+     - 0
+     - 483,594
+     - signoff_final
+   * - R2
+     - arakan_rbb
+     - release
+     - +0.189 (sign-off)
+     - 0
+     - +0.057
+     - -
+     - 0
+     - 532,479
+     - signoff_final
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

@@ -116,3 +116,27 @@ again on the extracted wires, as sign-off does; the top's final report then
 reads +0.199 ns setup and +0.059 ns hold. CI on a fresh clone of f42bffc
 passed in 1,030 s (run C2, 4 threads), and its final DEFs of both levels
 equal those of Z1 and Z2, so the layouts judged here are those of f42bffc.
+
+4 Release runs R1 and R2
+------------------------
+
+Runs R1 and R2 are ``signoff run --release -j 8`` of rx_port and then of the
+top, on the build of runs Z1 to Z3 with the figures that Z1 and Z2 recorded.
+A release admits no open item and compares every recorded figure. Both
+passed:
+
+::
+
+  R1  PASS  rebuilt      7 of 7 items passed
+      PASS  gatesim      20 of 20 items passed
+      PASS  mutants      2 of 2 items passed
+      PASS  record       18 of 18 items passed
+      SIGNOFF PASS rx_port: 31 passed; not applicable: frozen, levels, faults
+  R2  PASS  rebuilt      7 of 7 items passed
+      PASS  gatesim      18 of 18 items passed
+      PASS  mutants      2 of 2 items passed
+      PASS  levels       1 of 1 items passed
+      PASS  record       17 of 17 items passed
+      SIGNOFF PASS arakan_rbb: 32 passed; not applicable: frozen, faults
+
+R1 took 416 s and R2 1,415 s.

@@ -14,67 +14,65 @@ AHB-Lite.
 
 ## Status
 
-The design is **not signed off**. The release build of commit f9b4dbe (both
-levels rebuilt to GDS with their views on a fresh clone) was judged by the
-sign-off command's release runs V1 (rx_port) and V2 (arakan_rbb), which gave
-SIGNOFF FAIL at both levels, failing only on items that stand open below,
-and by the project's own checks (run V3), which all passed but the clock
-report. A release admits no open item, so a normal run of the same build
-would read OPEN where nothing else fails. One `make signoff` on a fresh clone
-of commit 03ab94d (runs Y1 and Y2) gave SIGNOFF OPEN for rx_port, on its
-mutants alone, and SIGNOFF FAIL for the top, on a scan chain that ended on a
-synchronizer (mended since, in 7d5f7aa) and on a gate-level run from two
-random starts (listed open below). A second `make signoff` after the mend was
-not run. The RTL is frozen at commit 8efc9d1; a later RTL change needs a
-reason from a report, a review or a failing test.
+Both levels are **signed off** by the sign-off command. One `make signoff`
+on a fresh clone of commit 592a1b9 (runs Z1 to Z3, runs/signoff_final.rst)
+rebuilt both levels to GDS with their views and gave SIGNOFF PASS for
+rx_port (30 checks passed) and for arakan_rbb with all four partitions
+placed (31 passed), and every one of the project's own checks passed. The
+layouts of the current commit are those of that run: CI on commit f42bffc,
+whose only later change to the flow is its stage report, rebuilt both final
+DEFs byte for byte. signoff/pending is empty. The release runs of the same
+build (R1, R2) also gave SIGNOFF PASS at both levels (release 1.1 below).
+The RTL is frozen at commit 8efc9d1; a later RTL change needs a reason from
+a report, a review or a failing test.
 
 Closed:
 
 - RTL of both levels at full size (HYPOTHESES = 17), the specification,
   interface, integration notes with the pin order, and the design review
   table (doc/).
-- Self-checking testbench of nine runs, with checks of the command stream,
-  the Q-algorithm, the slot counts, the report queue and each reset alone;
-  coverage passes at both levels, and the top's mutants meet both bars
-  (26 of 30 and 14 of 20).
-- Flow to GDS at both levels with 0 router violations; sign-off's slack,
-  electrical, clock, grid, IR, DRC and LVS checks pass at both levels (runs
-  Y1 and Y2, and V1 and V2 on the release build).
+- Two self-checking testbenches. The top's has nine runs, with checks of the
+  command stream, the Q-algorithm, the slot counts, the report queue and
+  each reset alone. The partition's own has ten runs at its pins against the
+  reference model (runs/function_closure.rst). Coverage and both mutant
+  bars pass at both levels (rx_port 28 of 30 and 19 of 20, top 26 of 30 and
+  14 of 20), and the gate-level runs pass from every start (Z1, Z2).
+- Flow to GDS at both levels with 0 router violations; DRC, LVS, IR, slack,
+  clock and electrical checks pass at both levels (Z1, Z2).
 - The partition's grid on Metal5 and TopMetal1 (run K1), the top's reset
   pins timed by recovery arcs of the partition's views, and the flow timed
-  on wires scaled to each corner with the kit's via resistances, which took
-  the top's sign-off setup slack from +0.067 ns to +0.338 ns (runs K2 to K4)
-  and +0.146 ns on the release build.
+  on wires scaled to each corner with the kit's via resistances (runs K2 to
+  K4).
+- The clock structure: six regional gates within 0.167 ns of each other,
+  insertion and skew within their targets in every region, all 14 SRAM clock
+  offsets within 0.2 to 0.3 ns, every gating check present and positive
+  (run Z3, runs/clock_report.txt; the SRAM correction in run K5).
 - Hand-off views of both levels (GDS, LEF, Liberty by mode and corner,
   netlist, SPEF by corner, stand-alone SDC by mode), the committed abstracts
   and models in views/, and the model check against flat timing.
-- The clock structure: six regional gates within 0.205 ns of each other,
-  insertion and skew within their targets in every region, every gating check
-  present and positive (run V3, runs/clock_report.txt).
 - Equivalence of the final netlists with the RTL, the scan shift through all
   25 chains, the four-state reset check, flat timing in every mode and
-  corner, and the floorplan and pin order check.
-- CI in 22 minutes on a fresh clone (run C1).
+  corner, and the floorplan and pin order check (Z3).
+- CI in 17 minutes on a fresh clone (run C2).
 
-Open (each stands in signoff/pending with its figure):
+Open, and weaknesses that the runs show:
 
-- The partition's mutants: 23 of 30 and 13 of 20 against 85% and 70%. The
-  partition is tested where it stands in the top, and 5 of its 30 sampled
-  mutants cannot be reached through the top's pins; a bench of the partition
-  alone would be needed. Its whole run is therefore OPEN, and so is the
-  top's levels check, which asks the partition's run to be PASS.
-- Six of the 14 SRAM clock offsets lie outside 0.2 to 0.3 ns on the release
-  build after three attempts (run V3): hash index 0.321 ns, bank 0 of each
-  partition 0.314 to 0.315 ns and the report queue 0.163 ns.
-- The top's gate-level run of test=canc fails from the random starts seed2
-  and seed3: port 0 takes one sample more after the ADC clocks restart from a
-  reset than the bench's rule of exactly two lost samples allows. The RTL
-  does the same from a random start, and the cause is not found yet.
-- A second `make signoff` after the scan fix was not run for lack of time;
-  the release runs V1 and V2 stand in for its whole runs, and the release
-  build's figures were recorded by runs of the checks that make them.
-- align_error (SLOT_STATS[24]) is tested only with the bench's boundary
-  checks defined, which sign-off's bench may not use.
+- align_error (SLOT_STATS[24]) is tested only with the top testbench's
+  boundary checks defined, which the sign-off bench does not use, because
+  no stimulus at the top's pins can make the ports' window keys differ.
+- Three of the partition's sampled mutants survive, and no test at its pins
+  can reach them: the correlator's 24-bit saturation never acts at W <= 127,
+  and pass_bank is unread between an overrun and the next capture.
+- The partition's model gives core_rst_n's recovery up to 0.465 ns more
+  slack than flat timing (func, slow), and the scan inputs and adc_valid up
+  to 0.524 ns less hold slack (run Z3). Neither changes a verdict.
+- The flow's stage report of the top read -0.002 ns on scan_out[23] in the
+  run that was signed off, against sign-off's met path, because it kept a
+  reference register chosen before the routed repair. It was mended after
+  the run (f42bffc), and the layouts are unchanged by it.
+- A run that stops a clock through a reset must start it at least once while
+  the reset is low, or the simulator leaves that clock's registers at their
+  power-up values (runs/function_closure.rst, run G1).
 
 Two layout choices depart from the plan. The core_clk trunk is a star of
 branch buffers from one root rather than an H-tree, because its six ends are
@@ -88,55 +86,62 @@ full inventory) are listed in the Arakan-RBB Specification, section 14.
 ## Targets and results
 
 The table below holds the specification's targets against the measured
-figures, from the release build of commit f9b4dbe (runs V1 to V3) unless the
-run named says otherwise. Each figure names the run that made it
+figures, from the make signoff run of commit 592a1b9 (runs Z1 to Z3) unless
+the run named says otherwise. Each figure names the run that made it
 (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period | 7.8125 ns | sign-off setup +0.146 ns, hold +0.074 ns at the top | V2 |
-| Setup and hold in func and shift, slow and fast | positive | flat: all eight scenes positive, worst setup +0.102 ns, hold +0.060 ns | V3 |
-| core_clk insertion, all registers | at most 5.1 ns | 2.642 ns | V3 |
-| core_clk skew, overall | at most 0.7 ns | 0.454 ns | V3 |
-| Regional gates' clock arrival spread | at most 0.25 ns | 0.205 ns | V3 |
-| core_clk registers behind a regional gate | at least 90% | 98.8% | V3 |
-| Gating checks, both corners, both modes | all present, positive | 24 of 24, worst setup 2.874 ns, hold 0.658 ns | V3 |
-| SRAM clock ahead of its registers | 0.2 to 0.3 ns | 8 of 14 in; 0.321, 0.314 to 0.315 (4) and 0.163 ns out | V3 |
-| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.583 ns, 0.019 ns | V3 |
-| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.760 ns, 0.062 ns | V3 |
-| Plain channels between partitions | at most 40 um | 39.84 um | V3 |
-| Die | 2:1, 62% starting utilization | 3,598.56 x 1,799.28 um, 62.1% over the free core | V3 |
-| Router violations | 0 | 0 at both levels | V1, V2 |
-| cycles_per_sample | at most 4.00 | 4.00 | V1 (test=workload) |
-| dropped_samples | 0 | 0 | V1 (test=workload) |
-| Reply end to tx_cmd_valid at 320 kHz | at most 8,000 cycles | 926 cycles | Y2 (test=latency) |
-| Cells of rx_port | about 26,500 | 26,287 | V1 |
-| Cells of the top's own logic | about 24,000 | 23,215 | V2 |
-| Coverage, lines and branches | at least 90% | pass at both levels | Y1, Y2 |
-| Mutants caught | 85% and 70% | rx_port 76.7% and 65%, top 86.7% and 70% | Y1, Y2 |
-| Setup and hold at sign-off, every mode and corner | positive | rx_port +0.444 / +0.080 ns, top +0.146 / +0.074 ns | V1, V2 |
-| Static IR drop, per level | at most 1.5% | rx_port 0.050%, top 0.100% | V1, V2 |
-| DRC and LVS | no marker | 0 markers and pass at both levels | V1, V2 |
-| Power on the sustained workload | (recorded) | rx_port 25.9 mW, top 136.4 mW | V1, V2 |
-| CI wall time | about 30 minutes | 22 minutes | C1 |
+| core_clk period | 7.8125 ns | sign-off setup +0.189 ns, hold +0.057 ns at the top | Z2 |
+| Setup and hold in func and shift, slow and fast | positive | flat: all eight scenes positive, worst setup +0.201 ns, hold +0.059 ns | Z3 |
+| core_clk insertion, all registers | at most 5.1 ns | 2.559 ns | Z3 |
+| core_clk skew, overall | at most 0.7 ns | 0.376 ns | Z3 |
+| Regional gates' clock arrival spread | at most 0.25 ns | 0.167 ns | Z3 |
+| core_clk registers behind a regional gate | at least 90% | 98.8% | Z3 |
+| Gating checks, both corners, both modes | all present, positive | 24 of 24, worst setup 3.006 ns, hold 0.619 ns | Z3 |
+| SRAM clock ahead of its registers | 0.2 to 0.3 ns | 14 of 14 in, 0.220 to 0.281 ns | Z3 |
+| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.583 ns, 0.018 ns | Z3 |
+| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.529 ns, 0.021 ns | Z3 |
+| Plain channels between partitions | at most 40 um | 39.84 um | Z3 |
+| Die | 2:1, 62% starting utilization | 3,598.56 x 1,799.28 um, 62.2% over the free core | Z3 |
+| Router violations | 0 | 0 at both levels | Z1, Z2 |
+| cycles_per_sample | at most 4.00 | 4.00 at both levels | Z1, Z2 (test=workload) |
+| dropped_samples | 0 | 0 at both levels | Z1, Z2 (test=workload) |
+| Reply end to tx_cmd_valid at 320 kHz | at most 8,000 cycles | 926 cycles | Z2 (test=latency) |
+| Cells of rx_port | about 26,500 | 26,287 | Z1 |
+| Cells of the top's own logic | about 24,000 | 23,171 | Z2 |
+| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.9%, top 95.0% and 92.5% | Z1, Z2 |
+| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 86.7% and 70% | Z1, Z2 |
+| Setup and hold at sign-off, every mode and corner | positive | rx_port +0.462 / +0.099 ns, top +0.189 / +0.057 ns | Z1, Z2 |
+| Static IR drop, per level | at most 1.5% | rx_port 0.052%, top 0.146% | Z1, Z2 |
+| DRC and LVS | no marker | 0 markers and pass at both levels | Z1, Z2 |
+| Power on the sustained workload | (recorded) | rx_port 26.9 mW, top 140.3 mW | Z1, Z2 |
+| CI wall time | about 30 minutes | 17 minutes | C2 |
+
+## Release 1.1
+
+Release 1.1 is the hand-off of the layout that runs Z1 and Z2 signed off:
+the RTL and testbenches, constraints, flow, the committed views in views/
+and the notes in doc/, with the GDS, netlists, parasitics and constraints
+that `make views` builds. Its release build is commit 592a1b9, rebuilt on a
+fresh clone (runs Z1 to Z3). The tag v1.1 marks the commit that adds to it the
+stage report's mend (f42bffc, which changes no layout) and the records of
+these runs.
+
+The sign-off command's release runs on the release build gave SIGNOFF PASS
+for rx_port (run R1, 31 checks passed) and for arakan_rbb (run R2, 32
+passed). Nothing stands open at the release beyond the weaknesses listed
+under Status.
 
 ## Release 1.0
 
-Release 1.0 is the hand-off of commit f9b4dbe: the RTL and testbench,
-constraints, flow, the committed views in views/ and the notes in doc/, with
-the GDS, netlists, parasitics and constraints that `make views` builds from
-it. The tag v1.0 marks the commit that adds to f9b4dbe the records of its
-runs, the release build's recorded figures (runs/signoff.csv) and new
-wording of the clock report's row of the pending list; no design,
-constraint, flow or view file changes.
-
-The sign-off command's release runs on the release build gave SIGNOFF FAIL
-for rx_port (run V1, 30 checks passed) and for arakan_rbb (run V2, 30
-passed). A release admits no open item, so every item of signoff/pending
-fails there. V1 failed on the partition's mutants alone, and V2 on the
-gate-level test=canc from two random starts and on its levels check, which
-asks the partition's run to pass. The items open at the release are those
-listed under Status.
+Release 1.0 was the hand-off of commit f9b4dbe, tagged v1.0. Its release runs
+gave SIGNOFF FAIL at both levels (runs V1 and V2, 30 checks passed at each),
+on the items then open: the partition's mutants (23 of 30 and 13 of 20,
+tested through the top's pins only), the top's gate-level test=canc from two
+random starts, and the top's levels check, which asks the partition's run to
+pass. Six of its 14 SRAM clock offsets lay outside 0.2 to 0.3 ns (run V3).
+Release 1.1 closes all four (runs/signoff_closure.rst for 1.0).
 
 ## Building and testing
 
@@ -151,6 +156,13 @@ size, then the flow gate on the last stage, the pictures, `signoff run
 against the RTL beside the floorplan check, and the scan shift and
 four-state reset checks. Each step's wall time goes to build/ci_times.txt.
 
+The partition's sign-off runs its own testbench (tb/rx_port_tb.sv), and the
+top's runs tb/arakan_rbb_tb.sv, in which the partitions stand as RTL. Both
+check their outputs against the reference model in tb/model/. The top's
+boundary scoreboards of the partitions and the combiner (tb/agents/) are
+compiled only with PORT_BOUNDARY_CHECKS defined, since a sign-off bench may
+not reach inside the design.
+
 `make final` builds both levels to GDS and the partition's views under
 build/, and `make views` writes the hand-off views of both levels into
 build/LEVEL/views/. `make model-check` compares the partition's models with
@@ -159,7 +171,8 @@ final layouts, and `make views-commit` copies the abstracts and models into
 views/. `make signoff` rebuilds every level, runs the whole sign-off of both
 levels with their figures recorded in runs/signoff.csv, and then the
 project's own checks. Layout runs repeat exactly at a fixed thread count;
-the committed views were written at LAYOUT_THREADS=8.
+the committed views were written at LAYOUT_THREADS=8, and CI's layouts at
+4 threads equalled them (run C2).
 
 The project needs the machine's `signoff` command (the sign-off), the tools
 listed in tools/README.rst for synthesis, layout, simulation and equivalence,
