@@ -437,9 +437,13 @@ reset-check:
 # then fail with a line that matches its expect.
 MODEL_CHECK_DIR   = $(abspath $(CHECKS_DIR))/model
 MODEL_CHECK_SKIP := core_clk adc_clk
+# Pin groups whose worst paths each view also writes out whole, for reading
+# a difference (paths_*.txt); none by default.
+MODEL_CHECK_PATHS ?=
 
 # $(1) view, $(2) mode, $(3) top netlist, $(4) partition netlist, $(5) folder
 MODEL_VIEW = { MODEL_CHECK_VIEW=$(1) MODEL_CHECK_MODE=$(2) MODEL_CHECK_DIR=$(5) MODEL_CHECK_SKIP="$(MODEL_CHECK_SKIP)" \
+    MODEL_CHECK_PATHS="$(MODEL_CHECK_PATHS)" \
     MODEL_CHECK_PARTITION=rx_port MODEL_CHECK_NETLIST=$(3) MODEL_CHECK_PARASITICS=$(MODEL_CHECK_DIR)/parasitics \
     FLAT_TOP_NETLIST=$(3) FLAT_PARTITION_NETLIST=$(4) FLAT_PARASITICS=$(MODEL_CHECK_DIR)/parasitics FLAT_CLOCK_TREE=1 \
     $(call ORFS,arakan_rbb,check) WORK_HOME=$(5) RESULTS_DIR=$(5) LOG_DIR=$(5)/logs REPORTS_DIR=$(5)/reports \

@@ -233,10 +233,23 @@ shift  typ     +0.739 ns          -0.343 to +0.369 ns  -0.335 to +0.081 ns
 shift  fast    +0.518 ns          -0.206 to +0.250 ns  -0.227 to +0.061 ns
 =====  ======  =================  ===================  ===================
 
-The model is optimistic on core_rst_n. Its recovery arc is timed against the
-partition's clock pin, while the top's bound on core_rst_n leaves clock
-latency out, so the two views do not time the same check, and the size of the
-gap is not yet explained. The flat slack there is at least 2.806 ns. In
+The model is optimistic on core_rst_n, and the gap is the partition's own
+clock latency (run M1, the worst paths of both views read whole). The
+model's recovery arc is the reset's delay inside the partition plus the
+registers' recovery time less the clock's delay from the partition's clock
+pin to those registers, since a timing model has no other place to keep
+that latency. The top bounds core_rst_n with set_max_delay
+-ignore_clock_latency, which in flat timing counts no clock latency at the
+registers, but cannot take back the latency already inside the arc. At func
+slow that latency is about 0.5 ns of adc_clk (u_port0's reset synchronizer
+and the other adc_clk registers of the reset); at shift slow, where the
+reset reaches every register through the test bypass, it is up to about
+1.3 ns of core_clk behind the trunk's tap and the regional gate (u_port1:
+flat slack 3.206 ns, model 4.339 ns). A chip that times
+core_rst_n as a clocked recovery check with propagated clocks gets the same
+figure from the model as from flat timing; a chip that keeps a bound without
+latency must time the partition flat, or add the partition's insertion delay
+to the model's figure. The flat slack there is at least 2.806 ns. In
 shift, the ADC inputs count from the mean clock arrival at the adc_clk
 registers, which lie inside the partition. The model hides them, so with the
 model these inputs count from the clock at its source. The worst setup slack

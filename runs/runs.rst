@@ -384,6 +384,16 @@ run did not produce.
      - 0
      - 532,479
      - signoff_final
+   * - M1
+     - arakan_rbb
+     - model check, paths
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff_final
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

@@ -99,10 +99,11 @@ clock report is kept whole in runs/clock_report.txt.
 The model check times each pin group of the partition through its model and
 flat, and passes when every group has a path in both. Its largest
 differences lie on groups with slack to spare. The model gives core_rst_n's
-recovery up to 0.465 ns more slack than flat timing at func slow (7.464
-against 6.999 ns), and the scan inputs and adc_valid up to 0.524 ns less
-hold slack than flat timing. Neither changes a verdict, but an integrator who
-times the reset through the model alone sees it optimistic by that much.
+recovery 0.200 to 1.133 ns more slack than flat timing (7.464 against 6.999
+ns at func slow, 4.339 against 3.206 ns at shift slow), and the scan inputs
+and adc_valid up to 0.524 ns less hold slack than flat timing. Neither
+changes a verdict, but an integrator who times the reset through the model
+alone sees it optimistic by that much. Section 5 gives the cause of both.
 
 3 After the run
 ---------------
@@ -140,3 +141,54 @@ passed:
       SIGNOFF PASS arakan_rbb: 32 passed; not applicable: frozen, faults
 
 R1 took 416 s and R2 1,415 s.
+
+5 The model's differences read whole (run M1)
+---------------------------------------------
+
+Run M1 is ``make model-check MODEL_CHECK_PATHS="u_port0/core_rst_n
+u_port1/core_rst_n u_port0/adc_valid u_port2/scan_in"`` on the views of runs
+Z1 to Z3 (commit 60184b5 with the paths option added to the model check,
+72 s). Its table equals Z3's, and it writes the worst setup and hold path
+through each named group in both views. A group that names no pin
+(u_port9/none) stopped it with an error, as it must.
+
+core_rst_n at func slow, u_port0, the end of each path:
+
+::
+
+  flat   0.293 ^ u_port0/core_rst_n             (partition pin)
+         0.588 ^ u_port0/u_adc_reset.sync$_DFF_PN0_/RESET_B
+         7.800 max_delay, -0.213 library recovery time    slack 6.999
+  model  0.293 ^ u_port0/core_rst_n (rx_port)
+         7.800 max_delay, -0.043 library recovery time    slack 7.464
+
+The model's recovery arc against a clock is the largest, over the registers
+that the reset reaches, of the reset's delay inside the partition and the
+register's recovery time less the clock's latency from the partition's
+clock pin to that register. For the synchronizer this is 0.295 + 0.213 -
+0.516 ns (its clock arrives at 0.578 ns, the partition's pin at about 0.062
+ns), about -0.01 ns, so another adc_clk register sets the arc at 0.043 ns.
+The top bounds core_rst_n with set_max_delay -ignore_clock_latency, so flat
+timing counts no latency at the register, while the model's arc has already
+taken it off. At shift slow the reset reaches every register through the
+test bypass, and the worst flat path ends on u_port1's
+u_dc_remove.estimate_q[13] at 4.294 ns with 0.300 ns of recovery (slack
+3.206 ns). The model's arc is 2.727 ns (slack 4.339 ns); that register's
+clock arrives 1.263 ns after the partition's pin, behind the trunk's tap and
+the regional gate. The gap lies therefore between the smallest and the
+largest clock latency to the reset's registers: it is the partition's own
+clock latency, which a Liberty arc cannot hold apart from the data delay.
+With a clocked recovery check and propagated clocks the two views agree;
+with the bound without latency, flat timing is the one to read.
+doc/integration.rst section 4 says so.
+
+adc_valid at shift slow, u_port0: the top's input budget counts from the
+mean clock arrival at the adc_clk registers (sign-off's helper). Flat timing
+finds them inside the partition and launches at 0.573 ns; the model hides
+them, and the budget counts from the clock's source at 0. The model's setup
+slack is thus 0.577 ns larger (24.690 against 24.113 ns) and its hold slack
+0.524 ns smaller (1.370 against 1.894 ns). The scan inputs of the adc_clk
+chains count from the same reference and differ the same way. This is a
+difference of the top's constraints between the two views, not of the
+model.
+

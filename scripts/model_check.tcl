@@ -52,6 +52,33 @@ proc write_table {file scenes groups} {
   close $output
 }
 
+# Full paths through chosen pin groups, for reading a difference that the
+# table shows: MODEL_CHECK_PATHS lists groups (u_port0/core_rst_n, say), and
+# each view writes the worst setup and hold path through each of them in each
+# scene. A group that names no pin fails.
+proc write_paths {file scenes groups} {
+  if {![info exists ::env(MODEL_CHECK_PATHS)] || [string trim $::env(MODEL_CHECK_PATHS)] eq ""} {
+    return
+  }
+  set output [open $file w]
+  foreach group $::env(MODEL_CHECK_PATHS) {
+    if {![dict exists $groups $group]} {
+      close $output
+      error "model_check: no pin group $group"
+    }
+    set pins [dict get $groups $group]
+    foreach scene $scenes {
+      foreach delay {max min} {
+        puts $output "==== $group, $scene, $delay"
+        with_output_to_variable text {report_checks -through $pins -path_delay $delay \
+          -scenes $scene -format full_clock_expanded -digits 3 -no_line_splits}
+        puts $output $text
+      }
+    }
+  }
+  close $output
+}
+
 switch $view {
   flat {
     source [file join [file dirname [info script]] flat_view.tcl]
@@ -60,6 +87,7 @@ switch $view {
       set_propagated_clock [all_clocks]
     }
     write_table $dir/flat.txt $scenes [pin_groups $partitions]
+    write_paths $dir/paths_flat.txt $scenes [pin_groups $partitions]
   }
 
   model {
@@ -100,6 +128,7 @@ switch $view {
     read_sdc -mode $mode [file join constraints ${top}_$mode.sdc]
     set_propagated_clock [all_clocks]
     write_table $dir/model_$mode.txt $scenes [pin_groups $partitions]
+    write_paths $dir/paths_model_$mode.txt $scenes [pin_groups $partitions]
   }
 
   compare {

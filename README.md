@@ -63,9 +63,13 @@ Open, and weaknesses that the runs show:
 - Three of the partition's sampled mutants survive, and no test at its pins
   can reach them: the correlator's 24-bit saturation never acts at W <= 127,
   and pass_bank is unread between an overrun and the next capture.
-- The partition's model gives core_rst_n's recovery up to 0.465 ns more
-  slack than flat timing (func, slow), and the scan inputs and adc_valid up
-  to 0.524 ns less hold slack (run Z3). Neither changes a verdict.
+- The partition's model gives core_rst_n's recovery 0.200 to 1.133 ns more
+  slack than flat timing (the most at shift slow), and the scan inputs and
+  adc_valid up to 0.524 ns less hold slack (run Z3). Neither changes a
+  verdict. The first is the partition's clock latency, which the model keeps
+  inside its recovery arc while the top's bound on the reset counts no
+  latency; the second is the top's input budgets, which count from registers
+  that the model hides (run M1, doc/integration.rst section 4).
 - The flow's stage report of the top read -0.002 ns on scan_out[23] in the
   run that was signed off, against sign-off's met path, because it kept a
   reference register chosen before the routed repair. It was mended after
@@ -170,7 +174,9 @@ not reach inside the design.
 `make final` builds both levels to GDS and the partition's views under
 build/, and `make views` writes the hand-off views of both levels into
 build/LEVEL/views/. `make model-check` compares the partition's models with
-flat timing at its pins, `make pin-order` writes the pin order from the
+flat timing at its pins (with MODEL_CHECK_PATHS naming pin groups, such as
+u_port0/core_rst_n, it also writes their worst paths in both views whole),
+`make pin-order` writes the pin order from the
 final layouts, and `make views-commit` copies the abstracts and models into
 views/. `make signoff` rebuilds every level, runs the whole sign-off of both
 levels with their figures recorded in runs/signoff.csv, and then the
