@@ -12,3 +12,15 @@ SIM_CHECK_FLAGS ?= -nospecify --threads $(TOOL_THREADS) --seed 1
 # $(1) testbench module, $(2) design and testbench files, $(3) plusargs,
 # $(4) log file
 SIM_CHECK = $(SIM_EXE) sim $(SIM_CHECK_FLAGS) --top $(1) $(KIT_MODELS) $(2) $(3) > $(4) 2>&1
+
+# ---- top testbench with defines ---------------------------------------------
+# One run of the top's testbench on given design files, in four states from
+# the simulator's seed. Only exit code 0 with the bench's own pass line counts
+# as a pass; the caller reads the log.
+BENCH_TB_FILES = $(sort $(wildcard tb/model/*.sv tb/agents/*.sv)) tb/arakan_rbb_tb.sv
+
+# $(1) macro name
+BENCH_DEFINE = +define+$(1)
+
+# $(1) design files, $(2) defines and plusargs, $(3) log file
+BENCH_CHECK = $(SIM_EXE) sim --seed $(BENCH_SEED) --top arakan_rbb_tb $(1) $(KIT_MODELS) $(BENCH_TB_FILES) $(2) > $(3) 2>&1
