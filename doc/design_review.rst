@@ -153,7 +153,7 @@ are runs of the top's testbench.
      - align_error (SLOT_STATS[24]) was read by no run, and no stimulus at the pins can make the ports' window keys differ
      - low
      - test=latency with PORT_BOUNDARY_CHECKS forces an older key on u_port1's corr_win and checks the drop of it and of the key passed, the flag, that a clear of the counts keeps it, and that the next slot reads the tag
-     - test=latency with the define, in the simulator only; the sign-off bench cannot reach it, so align_error stays uncovered there
+     - test=latency with the define, in the simulator only, run by make boundary-bench in CI and make signoff (run B2), which refuses a crossbar that never raises the flag; the sign-off bench cannot reach it, so align_error stays uncovered there
    * - C8
      - CI took 2,692 s against an aim of 30 minutes
      - low

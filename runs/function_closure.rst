@@ -1,5 +1,5 @@
-Runs B1 and G1: the partition's own testbench and the canceller run's reset
-===========================================================================
+Runs B1, G1 and B2: the partition's testbench, the canceller run's reset, the boundary bench
+============================================================================================
 
 1 The partition's testbench (run B1)
 ------------------------------------
@@ -109,3 +109,39 @@ The case shows a limit of the simulation that every run from a random start
 shares: a register behind a reset synchronizer is cleared there only by a
 falling reset edge or an edge of its own clock, so a run that stops a clock
 through a reset must start it at least once while the reset is low.
+
+3 The boundary bench (run B2)
+-----------------------------
+
+The top's testbench holds bit-exact scoreboards of every partition's
+correlator outputs and of the combiner's sums, and in test=latency a forced
+older window key on u_port1's corr_win that must make the crossbar drop it
+and the key that port 1 passed, raise align_error (SLOT_STATS[24]), keep it
+through a clear of the counts, and let the next slot read the tag. They are
+compiled only with PORT_BOUNDARY_CHECKS defined, because they look inside
+the design, which the sign-off bench may not. Until now no target ran them.
+``make boundary-bench`` runs all nine tests with the define from seed 1, and
+CI and ``make signoff`` call it. Run B2 is that target on commit bf25721
+(14 s wall, the ten runs side by side):
+
+::
+
+  boundary-bench: workload checks done: 0 errors
+  boundary-bench: latency checks done: 0 errors
+  ...                                   (all nine: 0 errors)
+  boundary-bench: tests/cases/boundary_bench_no_align refused as it must be
+
+The case patches the crossbar so that it never raises align_error; its run
+of test=latency then fails with:
+
+::
+
+  BENCH ERROR 518351.0 ns: SLOT_STATS 00000101: align_error not set by the forced key
+  BENCH ERROR 763431.0 ns: SLOT_STATS after its clear with align_error set: read 120 expected 01000000 seen 00000000
+  BENCH FAIL
+
+The simulator exits 0 on a failing bench, since the bench reports by
+$display, so the target counts a run as passed only with exit 0 and the
+bench's own pass line. align_error stays outside the sign-off bench, and so
+outside its coverage and mutant checks.
+

@@ -394,6 +394,16 @@ run did not produce.
      - -
      - -
      - signoff_final
+   * - B2
+     - arakan_rbb
+     - boundary bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function_closure
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

@@ -58,8 +58,10 @@ Closed:
 Open, and weaknesses that the runs show:
 
 - align_error (SLOT_STATS[24]) is tested only with the top testbench's
-  boundary checks defined, which the sign-off bench does not use, because
-  no stimulus at the top's pins can make the ports' window keys differ.
+  boundary checks defined (`make boundary-bench`, run in CI and by make
+  signoff, run B2), which the sign-off bench does not use, because no
+  stimulus at the top's pins can make the ports' window keys differ. The
+  sign-off command's coverage and mutant checks therefore do not see it.
 - Three of the partition's sampled mutants survive, and no test at its pins
   can reach them: the correlator's 24-bit saturation never acts at W <= 127,
   and pass_bank is unread between an overrun and the next capture.
@@ -162,14 +164,17 @@ mutant checks at both levels beside the flow from synthesis to GDS at full
 size, then the flow gate on the last stage, the pictures, `signoff run
 --early` on both placed layouts, the equivalence proof of the final netlists
 against the RTL beside the floorplan check, and the scan shift and
-four-state reset checks. Each step's wall time goes to build/ci_times.txt.
+four-state reset checks, and the top's testbench with its boundary
+scoreboards (`make boundary-bench`). Each step's wall time goes to
+build/ci_times.txt.
 
 The partition's sign-off runs its own testbench (tb/rx_port_tb.sv), and the
 top's runs tb/arakan_rbb_tb.sv, in which the partitions stand as RTL. Both
 check their outputs against the reference model in tb/model/. The top's
 boundary scoreboards of the partitions and the combiner (tb/agents/) are
 compiled only with PORT_BOUNDARY_CHECKS defined, since a sign-off bench may
-not reach inside the design.
+not reach inside the design; `make boundary-bench` runs all nine tests with
+them.
 
 `make final` builds both levels to GDS and the partition's views under
 build/, and `make views` writes the hand-off views of both levels into
