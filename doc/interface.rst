@@ -630,6 +630,10 @@ fixed by the table below, or the order is stated to be free.
      - cap_run wins and no capture starts.
    * - cap_run falls with a pass or results in flight
      - Fill, pass, decimator and serializer stop at once and discard their content, and busy stays high until they have. A sample already read from the FIFO still passes through dc_remove and the canceller, so canc_code can change up to 6 cycles after the port's registered cap_run falls.
+   * - A result transfers on an edge that samples cap_start high or cap_run low
+     - The result belongs to the capture that ends there. The port leaves it out of RESULTS and LAST_RESULT, and combine_xbar, which flushes on the same edge, drops it.
+   * - A result transfers on the edge after which the port detects an overrun
+     - The port leaves it out of RESULTS and LAST_RESULT, because it counts a transfer in the cycle after its edge and the overrun ends the capture in that cycle. combine_xbar keeps it.
    * - Snapshot closes while the other bank's pass is pending
      - Overrun, unless the capture ends at that close. The write that would close the snapshot is dropped, stat_windows holds, fill, pass and serializer stop, and STATUS[14] sets.
    * - corr_ready low at an offer

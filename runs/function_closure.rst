@@ -1,5 +1,5 @@
-Runs B1, G1 and B2: the partition's testbench, the canceller run's reset, the boundary bench
-============================================================================================
+Runs B1 to B3 and G1: the partition's testbench, the canceller run's reset, the boundary bench
+==============================================================================================
 
 1 The partition's testbench (run B1)
 ------------------------------------
@@ -61,11 +61,11 @@ which sets pass_bank to 0 in both designs.
 The partition's power now comes from this testbench's workload run (26.9 mW
 in Z1, against 25.9 mW from the top's workload in V1).
 
-One point of the documents is left open by the testbench. A result that
+One point of the documents was left open by the testbench. A result that
 transfers at the pins on the edge that samples cap_start or a low cap_run is
-left out of RESULTS and LAST_RESULT, and the Interface does not say whether
-it counts as sent. The top flushes such a result anyway, so the testbench
-accepts either count there.
+left out of RESULTS and LAST_RESULT, and the Interface did not say whether
+it counts as sent, so the testbench accepted either count there. Run B3
+(section 4) closes it.
 
 2 The canceller run from random starts (run G1)
 -----------------------------------------------
@@ -144,4 +144,41 @@ The simulator exits 0 on a failing bench, since the bench reports by
 $display, so the target counts a run as passed only with exit 0 and the
 bench's own pass line. align_error stays outside the sign-off bench, and so
 outside its coverage and mutant checks.
+
+4 The partition's testbench in the simulator (run B3)
+-----------------------------------------------------
+
+The sign-off command runs the partition's testbench in Verilator. Run in the
+project's own simulator (four states, seeds 1 to 3), test=workload failed at
+every seed:
+
+::
+
+  BENCH ERROR 195706.2 ns: missed offer 5/4 not repeated by cycle 25052
+  BENCH ERROR 195714.0 ns: stat_busy low with result 89 of 1020 outstanding
+
+The port was right to stop, since it had overrun. The cause was a race in
+the testbench. Its result taker, which stands for the top's crossbar with a
+two-entry skid popped every 4 cycles, counted a transfer from p_valid, which
+the monitor's block at the same falling edge renews. Where the monitor ran
+first, the taker counted the offer being shown rather than the one that had
+transferred, held corr_ready low too often, and the pass fell behind the
+fill. The taker now counts from copies sampled at the rising edge (s_valid,
+s_ready). All ten runs then passed in the simulator at seeds 1 to 3, and in
+sign-off's bench, coverage and mutant checks with the same figures as in Z1
+(bench_cycles 29,536, lines 99.8%, branches 98.9%, mutants 28 of 30 and 19
+of 20, the same three survivors; ``signoff run --only
+lock,design,bench,coverage,mutants``, 136 s).
+
+The same change makes the result count exact. The Arakan-RBB Interface now
+gives the outcome where a transfer meets the end of a capture (section 7): a
+result that transfers on an edge that samples cap_start high or cap_run low
+is left out of RESULTS and LAST_RESULT, and combine_xbar drops it as well.
+The testbench now requires RESULTS to equal the results sent in clean
+cycles, and LAST_RESULT the last of them, where before it accepted any count
+up to those sent at an abort. test=capture and test=restart have such
+transfers (1 and 40 at seed 1), and both passed. A transfer on the edge
+after which the port detects an overrun is also left out of the count,
+which the Interface states from the RTL, but no run makes that case:
+test=overrun holds corr_ready low.
 

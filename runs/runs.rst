@@ -404,6 +404,16 @@ run did not produce.
      - -
      - -
      - function_closure
+   * - B3
+     - rx_port
+     - testbench race, exact count
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function_closure
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

@@ -248,6 +248,7 @@ module rx_port_tb;
   bit        s_start   = 1'b0;
   bit        s_stop    = 1'b0;
   bit        s_ready   = 1'b0;
+  bit        s_valid   = 1'b0;
   bit        s_req     = 1'b0;
   bit        s_write   = 1'b0;
   bit [9:0]  s_windows = 10'd0;
@@ -261,6 +262,7 @@ module rx_port_tb;
     s_start   = cap_start;
     s_stop    = cap_stop;
     s_ready   = corr_ready;
+    s_valid   = corr_valid;
     s_req     = reg_req;
     s_write   = reg_write;
     s_windows = cap_windows;
@@ -570,8 +572,10 @@ module rx_port_tb;
   int ready_chance = 50;
   int skid         = 0;
 
+  // The taker reads the transfer from the rising-edge copies, since the
+  // monitor's block at the same falling edge renews p_valid.
   always @(negedge core_clk) begin
-    if (s_live && p_valid && s_ready && ready_mode == READY_SKID) skid++;
+    if (s_live && s_valid && s_ready && ready_mode == READY_SKID) skid++;
     if (cycle % 4 == 0 && skid > 0) skid--;
     case (ready_mode)
       READY_SKID:   corr_ready = (skid < 2);
@@ -739,9 +743,9 @@ module rx_port_tb;
     expect_reg(R_DROPPED, 0, {what, " DROPPED"});
     if (!cap_run) expect_reg(R_CYCLES_RUN, 32'(run_cycles), {what, " CYCLES_RUN"});
     reg_read(R_RESULTS, value);
-    if (value < results_sent || value > results_sent + results_unsure)
-      fail($sformatf("%s: RESULTS %0d, %0d sent and %0d at an abort", what, value, results_sent, results_unsure));
-    if (results_unsure == 0 && results_sent > 0) expect_reg(R_LAST_RESULT, last_sent, {what, " LAST_RESULT"});
+    if (value != results_sent)
+      fail($sformatf("%s: RESULTS %0d, %0d sent and %0d more at an abort", what, value, results_sent, results_unsure));
+    if (results_sent > 0) expect_reg(R_LAST_RESULT, last_sent, {what, " LAST_RESULT"});
   endtask
 
   function automatic void check_reset_outputs(string what);

@@ -76,10 +76,10 @@ Open, and weaknesses that the runs show:
   run that was signed off, against sign-off's met path, because it kept a
   reference register chosen before the routed repair. It was mended after
   the run (f42bffc), and the layouts are unchanged by it.
-- The Arakan-RBB Interface does not say whether a result that transfers on
-  the edge that samples cap_start or a low cap_run counts in RESULTS and
-  LAST_RESULT. The partition leaves it out, the top flushes it anyway, and
-  the partition's testbench accepts either count there (run B1).
+- A result that transfers on the edge after which the port detects an
+  overrun is left out of RESULTS and LAST_RESULT, while the top's crossbar
+  keeps it. The Arakan-RBB Interface states this from the RTL, but no run
+  makes the case (run B3).
 - A run that stops a clock through a reset must start it at least once while
   the reset is low, or the simulator leaves that clock's registers at their
   power-up values (runs/function_closure.rst, run G1).
