@@ -24,3 +24,9 @@ BENCH_DEFINE = +define+$(1)
 
 # $(1) design files, $(2) defines and plusargs, $(3) log file
 BENCH_CHECK = $(SIM_EXE) sim --seed $(BENCH_SEED) --top arakan_rbb_tb $(1) $(KIT_MODELS) $(BENCH_TB_FILES) $(2) > $(3) 2>&1
+
+# ---- partition testbench ----------------------------------------------------
+PORT_TB_FILES = $(sort $(wildcard tb/model/*.sv)) tb/rx_port_tb.sv
+
+# $(1) design files, $(2) plusargs, $(3) log file
+PORT_BENCH_CHECK = $(SIM_EXE) sim --seed $(BENCH_SEED) --top rx_port_tb $(1) $(KIT_MODELS) $(PORT_TB_FILES) $(2) > $(3) 2>&1
