@@ -428,57 +428,68 @@ reset-check:
 	done; \
 	exit $$status
 
-# ---- boundary bench -------------------------------------------------------------
-# The top's testbench with its boundary scoreboards compiled in
-# (PORT_BOUNDARY_CHECKS): the partitions' correlator outputs and the
-# combiner's sums bit-exactly against the reference model, and in
-# test=latency a forced older key at u_port1 that must set align_error
-# (SLOT_STATS[24]). The sign-off command runs the bench without them, since
-# they look inside the design. Every case under tests/cases/boundary_bench_*
-# patches one RTL file (file, patch.sed) and runs one test (test), which must
-# then fail with a line that matches its expect.
-BOUNDARY_TESTS = workload canc backpressure saturate latency stall gating core_reset host_reset
-BOUNDARY_RTL   = $(RTL_COMMON) $(RTL_PORT) $(RTL_TOP)
-BOUNDARY_ARGS  = $(call BENCH_DEFINE,PORT_BOUNDARY_CHECKS) +test=$(1)
+# ---- testbenches in the simulator ------------------------------------------------
+# The sign-off command runs both testbenches in Verilator. These targets run
+# them in the project's simulator, in four states, each test in the
+# background. boundary-bench is the top's testbench with its boundary
+# scoreboards compiled in (PORT_BOUNDARY_CHECKS): the partitions' correlator
+# outputs and the combiner's sums bit-exactly against the reference model,
+# and in test=latency a forced older key at u_port1 that must set
+# align_error (SLOT_STATS[24]). The sign-off bench leaves them out, since
+# they look inside the design. port-bench is the partition's own testbench.
+# Every case under tests/cases/SET_bench_* patches one RTL file (file,
+# patch.sed) and runs one test (test), which must then fail with a line that
+# matches its expect.
+boundary_TESTS = workload canc backpressure saturate latency stall gating core_reset host_reset
+boundary_RTL   = $(RTL_COMMON) $(RTL_PORT) $(RTL_TOP)
+boundary_ARGS  = $(call BENCH_DEFINE,PORT_BOUNDARY_CHECKS) +test=$(1)
+boundary_CHECK = BENCH_CHECK
+
+port_TESTS = workload canc backpressure capture restart settings registers overrun stall reset
+port_RTL   = $(RTL_COMMON) $(RTL_PORT)
+port_ARGS  = +test=$(1)
+port_CHECK = PORT_BENCH_CHECK
 
 # $(1) design files, $(2) test, $(3) run name: runs in the background
-BOUNDARY_RUN = ( $(call BENCH_CHECK,$(1),$(call BOUNDARY_ARGS,$(2)),$(CHECK_DIR)/logs/$(3).log); \
+BENCH_SET_RUN = ( $(call $($(SET)_CHECK),$(1),$(call $(SET)_ARGS,$(2)),$(CHECK_DIR)/logs/$(3).log); \
     echo $$? > $(CHECK_DIR)/logs/$(3).rc ) &
 
 # $(1) run name: exit 0 and the bench's pass line
-BOUNDARY_PASSED = [ "$$(cat $(CHECK_DIR)/logs/$(1).rc)" = 0 ] && grep -q '^BENCH PASS' $(CHECK_DIR)/logs/$(1).log
+BENCH_SET_PASSED = [ "$$(cat $(CHECK_DIR)/logs/$(1).rc)" = 0 ] && grep -q '^BENCH PASS' $(CHECK_DIR)/logs/$(1).log
 
-.PHONY: boundary-bench
-boundary-bench:
+.PHONY: boundary-bench port-bench
+boundary-bench: SET = boundary
+port-bench:     SET = port
+boundary-bench port-bench:
 	@mkdir -p $(CHECK_DIR)/logs $(CHECK_DIR)/cases
-	@rm -f $(CHECK_DIR)/logs/boundary_*
+	@rm -f $(CHECK_DIR)/logs/$(SET)_*
 	@status=0; \
-	for test in $(BOUNDARY_TESTS); do \
-	    $(call BOUNDARY_RUN,$(BOUNDARY_RTL),$${test},boundary_$${test}) \
+	for test in $($(SET)_TESTS); do \
+	    $(call BENCH_SET_RUN,$($(SET)_RTL),$${test},$(SET)_$${test}) \
 	done; \
-	for case in $(wildcard tests/cases/boundary_bench_*); do \
+	for case in $(wildcard tests/cases/$(SET)_bench_*); do \
 	    name=$$(basename $${case}); file=$$(cat $${case}/file); copy=$(CHECK_DIR)/cases/$${name}; \
 	    rm -rf $$copy; files=""; \
-	    for rtl in $(BOUNDARY_RTL); do \
+	    for rtl in $($(SET)_RTL); do \
 	        mkdir -p $$copy/$$(dirname $$rtl); cp $$rtl $$copy/$$rtl; files="$${files} $$copy/$$rtl"; \
 	    done; \
 	    sed -f $${case}/patch.sed $${file} > $$copy/$${file} || exit 1; \
 	    if cmp -s $$copy/$${file} $${file}; then echo "$${case}: the patch changes nothing"; exit 1; fi; \
-	    $(call BOUNDARY_RUN,$${files},$$(cat $${case}/test),$${name}) \
+	    $(call BENCH_SET_RUN,$${files},$$(cat $${case}/test),$${name}) \
 	done; \
 	wait; \
-	for test in $(BOUNDARY_TESTS); do \
-	    if $(call BOUNDARY_PASSED,boundary_$${test}); then \
-	        echo "boundary-bench: $${test} $$(grep -m1 '^checks done' $(CHECK_DIR)/logs/boundary_$${test}.log)"; \
+	for test in $($(SET)_TESTS); do \
+	    if $(call BENCH_SET_PASSED,$(SET)_$${test}); then \
+	        echo "$@: $${test} $$(grep -m1 '^checks done' $(CHECK_DIR)/logs/$(SET)_$${test}.log)"; \
 	    else \
-	        echo "boundary-bench: $${test} FAILED"; grep -E '^BENCH (ERROR|FAIL)' $(CHECK_DIR)/logs/boundary_$${test}.log | head -5; \
-	        tail -3 $(CHECK_DIR)/logs/boundary_$${test}.log; status=1; \
+	        echo "$@: $${test} FAILED"; grep -E '^BENCH (ERROR|FAIL)' $(CHECK_DIR)/logs/$(SET)_$${test}.log | head -5; \
+	        tail -3 $(CHECK_DIR)/logs/$(SET)_$${test}.log; status=1; \
 	    fi; \
 	done; \
-	for case in $(wildcard tests/cases/boundary_bench_*); do \
+	for case in $(wildcard tests/cases/$(SET)_bench_*); do \
 	    name=$$(basename $${case}); \
-	    if $(call BOUNDARY_PASSED,$${name}); then echo "boundary-bench: $${case} passes but must fail"; exit 1; fi; \
-	    $(call CASE_VERDICT,boundary-bench,$(CHECK_DIR)/logs/$${name}.log); \
+	    if $(call BENCH_SET_PASSED,$${name}); then echo "$@: $${case} passes but must fail"; exit 1; fi; \
+	    $(call CASE_VERDICT,$@,$(CHECK_DIR)/logs/$${name}.log); \
 	done; \
 	exit $$status
 
@@ -571,7 +582,7 @@ ci:
 	    ( $(call TIMED,function checks $$level,$(SIGNOFF) run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j 4 \
 	        > $(CI_LOGS)/function_$$level.log 2>&1) ) & functions="$$functions $$!"; \
 	done; \
-	( $(call TIMED,boundary bench,$(MAKE) boundary-bench > $(CI_LOGS)/boundary.log 2>&1) ) & functions="$$functions $$!"; \
+	( $(call TIMED,testbenches in the simulator,$(MAKE) boundary-bench port-bench > $(CI_LOGS)/benches.log 2>&1) ) & functions="$$functions $$!"; \
 	( $(call TIMED,flow to $(FINAL_STAGE),$(MAKE) $(FINAL_STAGE)) ) || status=1; \
 	if [ $$status = 0 ]; then \
 	    ( $(call TIMED,flow gate,$(MAKE) flow-gate) ) || status=1; \
@@ -588,7 +599,7 @@ ci:
 	fi; \
 	for pid in $$functions; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do tail -n 12 $(CI_LOGS)/function_$$level.log; done; \
-	cat $(CI_LOGS)/boundary.log; \
+	cat $(CI_LOGS)/benches.log; \
 	cat $(CI_TIMES); \
 	exit $$status
 
@@ -602,7 +613,7 @@ ci:
 SIGNOFF_TIMES    = $(BUILD)/signoff_times.txt
 SIGNOFF_LOGS     = $(BUILD)/signoff_logs
 SIGNOFF_RUN_ARGS ?= --record
-OWN_CHECKS       = check clock-report flat-timing scan-shift reset-check model-check boundary-bench
+OWN_CHECKS       = check clock-report flat-timing scan-shift reset-check model-check boundary-bench port-bench
 
 .PHONY: signoff
 signoff: TIMES = $(SIGNOFF_TIMES)
