@@ -182,3 +182,12 @@ after which the port detects an overrun is also left out of the count,
 which the Interface states from the RTL, but no run makes that case:
 test=overrun holds corr_ready low.
 
+``make port-bench`` now runs the partition's ten tests in the simulator, in
+CI and in ``make signoff``, beside the boundary bench (16 s for both, commit
+7192e8c). Its case patches the port to count a result taken at an abort, and
+test=restart then fails:
+
+::
+
+  BENCH ERROR 407427.0 ns: restarts: RESULTS 710, 691 sent and 40 more at an abort
+

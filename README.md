@@ -164,9 +164,9 @@ mutant checks at both levels beside the flow from synthesis to GDS at full
 size, then the flow gate on the last stage, the pictures, `signoff run
 --early` on both placed layouts, the equivalence proof of the final netlists
 against the RTL beside the floorplan check, and the scan shift and
-four-state reset checks, and the top's testbench with its boundary
-scoreboards (`make boundary-bench`). Each step's wall time goes to
-build/ci_times.txt.
+four-state reset checks, and both testbenches in the project's simulator,
+the top's with its boundary scoreboards (`make boundary-bench port-bench`).
+Each step's wall time goes to build/ci_times.txt.
 
 The partition's sign-off runs its own testbench (tb/rx_port_tb.sv), and the
 top's runs tb/arakan_rbb_tb.sv, in which the partitions stand as RTL. Both
@@ -174,7 +174,8 @@ check their outputs against the reference model in tb/model/. The top's
 boundary scoreboards of the partitions and the combiner (tb/agents/) are
 compiled only with PORT_BOUNDARY_CHECKS defined, since a sign-off bench may
 not reach inside the design; `make boundary-bench` runs all nine tests with
-them.
+them. The sign-off command runs both testbenches in Verilator, and `make
+port-bench` runs the partition's in the project's simulator as well.
 
 `make final` builds both levels to GDS and the partition's views under
 build/, and `make views` writes the hand-off views of both levels into
