@@ -1749,6 +1749,23 @@ module arakan_rbb_tb;
     end
     expect_read(port_address(3, P_PORT_ID), 32'h5250_0000 + hyp_count, "PORT_ID with every region idle");
     closed_port_sweep();
+    check_unmapped();
+  endtask
+
+  // Unmapped core addresses answer ERROR from the core side, after the
+  // handshake's wait states, and leave the next access unharmed.
+  task automatic check_unmapped();
+    logic [31:0] unmapped [4] = '{32'h130, 32'h1FC, 32'h300, 32'h3FC};
+    logic [31:0] data;
+    bit          error;
+    foreach (unmapped[k]) begin
+      u_ahb.access(k % 2, unmapped[k], 32'h0000_0111, data, error);
+      if (!error || u_ahb.last_wait < 5)
+        fail($sformatf("unmapped core address %03h: error %0d after %0d wait states", unmapped[k], error,
+                       u_ahb.last_wait));
+      ahb_read(A_CYCLES, data);
+      expect_read(A_COLL_LIMIT, cfg_coll, "COLL_LIMIT after an unmapped access");
+    end
   endtask
 
   int hclk_count = 0;
