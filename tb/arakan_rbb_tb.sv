@@ -266,6 +266,17 @@ module arakan_rbb_tb;
     endcase
   endfunction
 
+  // One longer low phase puts ports 0 to 2 on the edges of port 3's clock.
+  bit adc_aligned = 0;
+
+  task automatic adc_align();
+    u_adc0.stretch_ns = u_adc3.phase_ns - u_adc0.phase_ns;
+    u_adc1.stretch_ns = u_adc3.phase_ns - u_adc1.phase_ns;
+    u_adc2.stretch_ns = u_adc3.phase_ns - u_adc2.phase_ns;
+    #100.0;
+    adc_aligned = 1;
+  endtask
+
   function automatic longint adc_index(int port);
     case (port)
       0:       return u_adc0.index;
@@ -988,6 +999,16 @@ module arakan_rbb_tb;
                      sent_results, canc[19:0], last));
     end
 
+    // Ports whose samples arrive on the same edges run in step, and the
+    // crossbar drives each corr_ready from its own skid, so every masked port
+    // has sent the same number of results when cap_run falls.
+    if (adc_aligned)
+      for (int p = 0; p < 4; p++)
+        for (int other = p + 1; other < 4; other++)
+          if (mask[p] && mask[other] && last_result_count[p] != last_result_count[other])
+            fail($sformatf("ports %0d and %0d on the same ADC edges sent %0d and %0d results", p, other,
+                           last_result_count[p], last_result_count[other]));
+
     if (min_windows == (1 << 20)) min_windows = 0;
     combiner.thr_detect = cfg_thr_detect;
     combiner.thr_chan   = cfg_thr_chan;
@@ -1400,6 +1421,7 @@ module arakan_rbb_tb;
     tags.add(96'hE200_3412_0123_4567_89AB_0055);
     pick_step();
     configure();
+    adc_align();
     gated_setup();
     start_reader(4'hF);
 

@@ -34,6 +34,7 @@ module adc_source (
   int        burst_on     = 0;
   int        burst_off    = 0;
   int        burst_count  = 0;
+  real       stretch_ns   = 0.0;
 
   // ---- clock ---------------------------------------------------------------------
 
@@ -53,6 +54,10 @@ module adc_source (
     #(phase_ns);
     forever begin
       #(half_period);
+      if (!adc_clk && stretch_ns > 0.0) begin
+        #(stretch_ns);
+        stretch_ns = 0.0;
+      end
       adc_clk = clock_enable ? !adc_clk : 1'b0;
     end
   end
