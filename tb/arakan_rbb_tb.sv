@@ -1406,6 +1406,8 @@ module arakan_rbb_tb;
     bit [31:0]   command;
     logic [31:0] value;
     int          needed;
+    realtime     ack_end;
+    realtime     epc_span;
 
     watchdog_ns = 6_000_000.0;
     wlen      = (hyp_count + 7) / 8;
@@ -1446,7 +1448,9 @@ module arakan_rbb_tb;
 
     // EPC capture; the tag forgets its read and answers the next QUERY
     tags_forget = 1;
+    ack_end = u_tx.end_time;
     gated_step(0, 1, 1, command);
+    epc_span = u_tx.transfer_time[next_command - 1] - ack_end;
     if (last_class != CLASS_SINGLE) fail("model does not decode the EPC reply");
     if (last_bits != tags.record(0))
       fail($sformatf("model decoded %032h, tag sent %032h", last_bits, tags.record(0)));
@@ -1466,21 +1470,41 @@ module arakan_rbb_tb;
     // the same EPC read again
     gated_step(0, 0, 0, command);
     if (command[31:28] != OP_ACK) fail($sformatf("third read of the tag: %08h, expected ACK", command));
+    tags_forget = 1;
     gated_step(0, 1, 1, command);
-    stop_reader();
+
+    // A fourth read, with a clear requested late in its EPC capture. The
+    // insert waits for the walk, past the start of the next capture on ports
+    // 0 and 1, and its report must still name the EPC capture's ports.
+    // The clear is written 250 cycles before the slot ends, timed from the
+    // first EPC capture of the tag, and a short QUERY lets the next capture
+    // start while the 512-cycle walk still runs.
+    gated_step(0, 0, 0, command);
+    if (command[31:28] != OP_ACK) fail($sformatf("fourth read of the tag: %08h, expected ACK", command));
+    ack_end = u_tx.end_time;
     u_tx.hold = 0;
+    u_tx.duration[OP_QUERY] = 60;
+    #(ack_end + epc_span - 250 * period_ns - $realtime);
+    ahb_write(A_CTRL, 1 | (4'b0011 << 4) | (1 << 8));
+    wait_transfer(400000, command);
+    if (command[31:28] != OP_QUERY) fail($sformatf("after the fourth read: %08h, expected QUERY", command));
+    @(u_tx.finished);
+    ahb_read(A_CTRL, value);
+    if (!value[8]) fail("clear walk ended before the next capture began; stimulus unusable");
+    stop_reader();
+    u_tx.duration[OP_QUERY] = 1200;
     repeat (3000) @(posedge core_clk);
     drain_reports_by_word();
-    if (reports.size() != 2) fail($sformatf("%0d reports after three reads of one tag, one of them NAKed", reports.size()));
+    if (reports.size() != 3) fail($sformatf("%0d reports after four reads of one tag, one of them NAKed", reports.size()));
     for (int k = 0; k < reports.size(); k++)
-      if (reports[k].record != tags.record(0) || reports[k].is_new != (k == 0) ||
+      if (reports[k].record != tags.record(0) || reports[k].is_new != (k != 1) ||
           reports[k].mask != 4'hF || reports[k].index != 0)
         fail($sformatf("report %0d new=%0d mask=%h index=%0d record %032h", k, reports[k].is_new, reports[k].mask,
                        reports[k].index, reports[k].record));
 
     // a read of CTRL, with hwdata[8] high in its data phase, clears nothing
     expect_read(A_CTRL, 0, "CTRL after the reader stopped");
-    expect_read(A_INV_COUNT, 1, "INV_COUNT after three reads of one tag");
+    expect_read(A_INV_COUNT, 1, "INV_COUNT after a clear and the fourth read");
   endtask
 
   // ---- full-scale correlation over the longest window (R12) -----------------------------------
