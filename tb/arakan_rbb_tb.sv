@@ -419,6 +419,13 @@ module arakan_rbb_tb;
     return (cfg_freq_step >= 0) ? cfg_freq_step : (65536 - 16384 / wlen) & 16'hFFFF;
   endfunction
 
+  // The reply sits on the lanes of frequency index base_index.
+  int base_index = 0;
+
+  function automatic int lane_base();
+    return (freq_word - base_index * lane_step()) & 16'hFFFF;
+  endfunction
+
   task automatic configure();
     ahb_write(A_CAPCFG, cfg_slen | (wlen << 8) | (cfg_rn16 << 16));
     ahb_write(A_CAPCFG2, cfg_epc | (cfg_timeout << 16));
@@ -428,12 +435,12 @@ module arakan_rbb_tb;
     ahb_write(A_THR_CHAN, cfg_thr_chan[31:0]);
     ahb_write(A_COLL_LIMIT, cfg_coll);
     for (int p = 0; p < 4; p++) begin
-      port_write(p, P_FREQ_BASE, freq_word);
+      port_write(p, P_FREQ_BASE, lane_base());
       port_write(p, P_FREQ_STEP, lane_step());
       port_write(p, P_DC_CFG, cfg_dc_shift);
       port_write(p, P_LMS_CFG, cfg_mu_shift);
       port_write(p, P_LOOP_GAIN, (cfg_gain_i & 8'hFF) | ((cfg_gain_q & 8'hFF) << 8));
-      models[p].freq_base = freq_word;
+      models[p].freq_base = lane_base();
       models[p].freq_step = lane_step();
       models[p].dc_shift  = cfg_dc_shift;
       models[p].mu_shift  = cfg_mu_shift;
@@ -459,7 +466,7 @@ module arakan_rbb_tb;
     air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, 128'h96C3, 16, reply_phase);
     for (int p = 0; p < 4; p++) begin
       trial[p] = new(hyp_count);
-      trial[p].freq_base = freq_word;
+      trial[p].freq_base = lane_base();
       trial[p].freq_step = lane_step();
       trial[p].start_capture(windows, wlen);
       for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
@@ -509,7 +516,7 @@ module arakan_rbb_tb;
     air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, record, 128);
     for (int p = 0; p < 4; p++) begin
       trial[p] = new(hyp_count);
-      trial[p].freq_base = freq_word;
+      trial[p].freq_base = lane_base();
       trial[p].freq_step = lane_step();
       trial[p].start_capture(windows, wlen);
       for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
@@ -538,7 +545,7 @@ module arakan_rbb_tb;
     air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, 128'h5A3C, 16, reply_phase);
     for (int p = 0; p < 4; p++) begin
       trial[p] = new(hyp_count);
-      trial[p].freq_base = freq_word;
+      trial[p].freq_base = lane_base();
       trial[p].freq_step = lane_step();
       trial[p].start_capture(windows, wlen);
       for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
@@ -1623,32 +1630,47 @@ module arakan_rbb_tb;
     if (u_tx.commands.size() != count) fail("a command was sent after the reader stopped");
     if (tx_cmd_valid) fail("tx_cmd_valid high after the reader stopped");
     check_align_error();
-    check_port0_alone();
+    check_ports_alone();
   endtask
 
   // ---- one port alone on a quarter-turn lane ----------------------------------------------
 
-  // Port 0 reads the tag alone, with the reply a quarter turn later, so that
-  // a lane of phase index 1 or 3 and port 0's own estimate decide the read.
-  task automatic check_port0_alone();
+  // Ports 0 and 2 each read the tag alone, with the reply a quarter turn
+  // later, so that a lane of phase index 1 or 3 and the port's own estimates
+  // decide the read. Port 2's reply sits on the lanes of frequency index 1.
+  task automatic check_ports_alone();
+    check_port_alone(0, 0);
+    check_port_alone(2, 1);
+  endtask
+
+  task automatic check_port_alone(input int port, input int index);
     bit [31:0] command;
     int        best;
-    zone_mask   = 4'b0001;
+    zone_mask   = 4'b0001 << port;
+    base_index  = index;
     reply_phase = 49152;
+    port_write(port, P_FREQ_BASE, lane_base());
     calibrate();
     best = ideal_best_hyp();
-    note($sformatf("port 0 alone: THR_DETECT %0d, h* %0d", cfg_thr_detect, best));
-    if (best < 0 || best % 2 != 1) fail($sformatf("port 0 alone: ideal reply gives h* %0d; stimulus unusable", best));
+    note($sformatf("port %0d alone: THR_DETECT %0d, h* %0d", port, cfg_thr_detect, best));
+    if (best < 4 * index || best > 4 * index + 3 || best % 2 != 1)
+      fail($sformatf("port %0d alone: ideal reply gives h* %0d; stimulus unusable", port, best));
     ahb_write(A_THR_DETECT, cfg_thr_detect[31:0]);
     tags_on     = 1;
     tags_forget = 1;
     start_reader(zone_mask);
     wait_command(OP_ACK, 200000, command);
     if (command[15:0] != tags.tags[0].rn16)
-      fail($sformatf("port 0 alone: ACK RN16 %04h, tag sent %04h", command[15:0], tags.tags[0].rn16));
+      fail($sformatf("port %0d alone: ACK RN16 %04h, tag sent %04h", port, command[15:0], tags.tags[0].rn16));
     stop_reader();
+
+    // the ACK runs to tx_done, after which the scheduler stays idle
+    if (u_tx.busy) @(u_tx.finished);
+    repeat (100) @(posedge core_clk);
     zone_mask   = 4'hF;
     reply_phase = 0;
+    base_index  = 0;
+    port_write(port, P_FREQ_BASE, lane_base());
   endtask
 
   // ---- stopped ADC clock (R8) -----------------------------------------------------------------
@@ -2053,7 +2075,7 @@ module arakan_rbb_tb;
     air_add(longint'(8 * wlen * (reply_window - 1) + delta), wlen, freq_word, amp, pilot_amp, record, 128);
     for (int p = 0; p < 4; p++) begin
       trial[p] = new(hyp_count);
-      trial[p].freq_base = freq_word;
+      trial[p].freq_base = lane_base();
       trial[p].freq_step = lane_step();
       trial[p].start_capture(windows, wlen);
       for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
