@@ -451,6 +451,8 @@ module arakan_rbb_tb;
     expect_read(A_THR_DETECT, cfg_thr_detect[31:0], "THR_DETECT read back");
   endtask
 
+  longint calibrated_pilot = 0;
+
   // Runs the model on an ideal reply and places THR_DETECT between the pilot
   // window's energy and the weakest data window's.
   function automatic void calibrate();
@@ -494,6 +496,7 @@ module arakan_rbb_tb;
           data_energy = trial_combine.energy[w];
       end
     end
+    calibrated_pilot = pilot_energy;
     cfg_thr_detect = (pilot_energy + data_energy) / 2;
     note($sformatf("calibration W=%0d f=%0d: pilot e=%0d data e=%0d THR_DETECT=%0d", wlen, freq_word,
                    pilot_energy, data_energy, cfg_thr_detect));
@@ -1630,47 +1633,67 @@ module arakan_rbb_tb;
     if (u_tx.commands.size() != count) fail("a command was sent after the reader stopped");
     if (tx_cmd_valid) fail("tx_cmd_valid high after the reader stopped");
     check_align_error();
-    check_ports_alone();
+    check_zone_reads();
   endtask
 
-  // ---- one port alone on a quarter-turn lane ----------------------------------------------
+  // ---- reads by part of the zone on a quarter-turn lane ------------------------------------
 
   // Ports 0 and 2 each read the tag alone, with the reply a quarter turn
   // later, so that a lane of phase index 1 or 3 and the port's own estimates
   // decide the read. Port 2's reply sits on the lanes of frequency index 1.
-  task automatic check_ports_alone();
-    check_port_alone(0, 0);
-    check_port_alone(2, 1);
+  // Ports 0 and 1 then read together on the lanes of frequency index 2 with
+  // THR_CHAN above every pilot result, so each estimate is set in the
+  // detection window and the windows after it use the stored values.
+  task automatic check_zone_reads();
+    check_zone_read(4'b0001, 0, cfg_thr_chan);
+    check_zone_read(4'b0100, 1, cfg_thr_chan);
+    check_zone_read(4'b0011, 2, 500000);
   endtask
 
-  task automatic check_port_alone(input int port, input int index);
+  task automatic check_zone_read(input bit [3:0] zone, input int index, input longint thr_chan);
     bit [31:0] command;
+    longint    default_chan;
     int        best;
-    zone_mask   = 4'b0001 << port;
-    base_index  = index;
-    reply_phase = 49152;
-    port_write(port, P_FREQ_BASE, lane_base());
+    default_chan = cfg_thr_chan;
+    cfg_thr_chan = thr_chan;
+    zone_mask    = zone;
+    base_index   = index;
+    reply_phase  = 49152;
+    for (int p = 0; p < 4; p++)
+      if (zone[p]) port_write(p, P_FREQ_BASE, lane_base());
     calibrate();
     best = ideal_best_hyp();
-    note($sformatf("port %0d alone: THR_DETECT %0d, h* %0d", port, cfg_thr_detect, best));
+    note($sformatf("zone %b: THR_CHAN %0d, THR_DETECT %0d, h* %0d", zone, cfg_thr_chan, cfg_thr_detect, best));
     if (best < 4 * index || best > 4 * index + 3 || best % 2 != 1)
-      fail($sformatf("port %0d alone: ideal reply gives h* %0d; stimulus unusable", port, best));
+      fail($sformatf("zone %b: ideal reply gives h* %0d; stimulus unusable", zone, best));
+    if (thr_chan != default_chan && calibrated_pilot != 0)
+      fail($sformatf("zone %b: an estimate is set before the detection window; stimulus unusable", zone));
     ahb_write(A_THR_DETECT, cfg_thr_detect[31:0]);
+    ahb_write(A_THR_CHAN, cfg_thr_chan[31:0]);
     tags_on     = 1;
     tags_forget = 1;
     start_reader(zone_mask);
-    wait_command(OP_ACK, 200000, command);
-    if (command[15:0] != tags.tags[0].rn16)
-      fail($sformatf("port %0d alone: ACK RN16 %04h, tag sent %04h", port, command[15:0], tags.tags[0].rn16));
+
+    // the tag answers the first QUERY, and that slot must draw the ACK
+    wait_transfer(200000, command);
+    if (command[31:28] != OP_QUERY) fail($sformatf("zone %b: first command %08h is not QUERY", zone, command));
+    wait_transfer(200000, command);
+    if (command[31:28] != OP_ACK)
+      fail($sformatf("zone %b: the reply to the first QUERY drew %08h, not an ACK", zone, command));
+    else if (command[15:0] != tags.tags[0].rn16)
+      fail($sformatf("zone %b: ACK RN16 %04h, tag sent %04h", zone, command[15:0], tags.tags[0].rn16));
     stop_reader();
 
     // the ACK runs to tx_done, after which the scheduler stays idle
     if (u_tx.busy) @(u_tx.finished);
     repeat (100) @(posedge core_clk);
-    zone_mask   = 4'hF;
-    reply_phase = 0;
-    base_index  = 0;
-    port_write(port, P_FREQ_BASE, lane_base());
+    cfg_thr_chan = default_chan;
+    zone_mask    = 4'hF;
+    reply_phase  = 0;
+    base_index   = 0;
+    ahb_write(A_THR_CHAN, cfg_thr_chan[31:0]);
+    for (int p = 0; p < 4; p++)
+      if (zone[p]) port_write(p, P_FREQ_BASE, lane_base());
   endtask
 
   // ---- stopped ADC clock (R8) -----------------------------------------------------------------
