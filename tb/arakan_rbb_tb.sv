@@ -1844,7 +1844,8 @@ module arakan_rbb_tb;
   endtask
 
   // Unmapped core addresses answer ERROR from the core side, after the
-  // handshake's wait states, and leave the next access unharmed.
+  // handshake's wait states, and leave the next access unharmed: first a
+  // port register, which the bridge answers from its target, then CYCLES.
   task automatic check_unmapped();
     logic [31:0] unmapped [4] = '{32'h130, 32'h1FC, 32'h300, 32'h3FC};
     logic [31:0] data;
@@ -1854,6 +1855,7 @@ module arakan_rbb_tb;
       if (!error || u_ahb.last_wait < 5)
         fail($sformatf("unmapped core address %03h: error %0d after %0d wait states", unmapped[k], error,
                        u_ahb.last_wait));
+      expect_read(port_address(k, P_PORT_ID), 32'h5250_0000 + hyp_count, "PORT_ID after an unmapped access");
       ahb_read(A_CYCLES, data);
       expect_read(A_COLL_LIMIT, cfg_coll, "COLL_LIMIT after an unmapped access");
     end
