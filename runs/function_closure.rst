@@ -1,5 +1,5 @@
-Runs B1 to B3 and G1: the partition's testbench, the canceller run's reset, the boundary bench
-==============================================================================================
+Runs B1 to B4 and G1: the testbenches, the canceller run's reset, the boundary bench
+====================================================================================
 
 1 The partition's testbench (run B1)
 ------------------------------------
@@ -190,4 +190,73 @@ test=restart then fails:
 ::
 
   BENCH ERROR 407427.0 ns: restarts: RESULTS 710, 691 sent and 40 more at an abort
+
+5 The top's testbench against its surviving mutants (run B4)
+------------------------------------------------------------
+
+The top's mutant check in run Z2 caught 26 of 30 and 14 of 20, exactly at
+the control bar. Each of its ten survivors was read, applied by hand to a
+copy of the RTL and run in the simulator, and the testbench gained the
+checks below, each taken from the Arakan-RBB Specification or Interface.
+
+=============  ==============================================================
+Test           Adds
+=============  ==============================================================
+gating         unmapped core addresses (0x130, 0x1FC, 0x300, 0x3FC) answer
+               ERROR after at least 5 wait states, and a port register read
+               next answers OKAY with its value
+backpressure   every ADC clock on port 3's edges, and all masked ports must
+               have sent the same number of results when cap_run falls; a
+               fourth read whose insert waits behind a clear walk requested
+               late in its EPC capture, past the start of the next capture
+               on ports 0 and 1, and whose report must name ports 0 to 3
+latency        port 2 reads the tag alone on the lanes of frequency index 1;
+               ports 0 and 1 read it together on frequency index 2 with
+               THR_CHAN above every pilot result, so that each estimate is
+               set in the detection window; each zone read must draw its ACK
+               on the first QUERY
+=============  ==============================================================
+
+Run B4 is ``signoff run --only lock,design,bench,coverage,mutants`` on
+commit 87cc9e1 (595 s for the mutants, -j 6). It caught 27 of 30 (90%) and
+17 of 20 (85%), against 26 and 14 in Z2. Lines rose to 95.9% and branches
+to 93.2%, and the runs took 15.4 s together. The equal result count holds
+because the four ports are one design fed on the same edges, and the
+crossbar drives each port's corr_ready from that port's own skid. The
+Interface does not state it as a rule, so the check stands only with the
+clocks aligned.
+
+=====  =========  =============================================================
+No.    Verdict    Reason
+=====  =========  =============================================================
+9      caught     latency: port 2 alone never draws the ACK (the run ends at
+                  its watchdog)
+94     caught     backpressure: ports 0 and 1 sent 583 and 582 results
+105    caught     backpressure: the same check
+110    caught     latency: the zone read of ports 0 and 1 ends COLLIDED, so
+                  the first QUERY draws no ACK
+6      survives   one LSB of port 1's decimated Q samples now and then; only
+                  bits 23:16 of a lane reach LAST_RESULT, and no decision
+                  moves
+21     survives   the record SRAM's rule matters only for records 512 and
+                  above, which needs 513 stored tags (about 130 ms of
+                  simulated time, past the bench's time limit)
+22     survives   the combine region's gate stays open; it closes only when
+                  idle and flushed, so only power shows the change
+90     survives   on a new tag's insert it adds one SRAM read that no output
+                  uses, and the write that follows overrides it
+108    survives   inv_ports would load on a slot_valid outside a capture,
+                  which only a reader stop in the one cycle where the slot
+                  ends can give, with an insert still waiting behind a clear
+                  walk; no run makes that coincidence
+113    survives   the bridge applies its decode rule for cack_error while
+                  idle, where access_addr still holds the address just
+                  answered, so the value it writes is the one held
+=====  =========  =============================================================
+
+The hand-applied copies of 108 and 113 first put the change where the
+mutant's text reads, and failed the new checks. The mutated netlist of the
+sign-off command showed that 113 forces the match of the decode state in
+cack_error's logic, behind the wait state's, and 108 that of the capture
+state in inv_ports's logic; with those readings both are as the table says.
 
