@@ -122,8 +122,8 @@ are runs of the top's testbench.
    * - C1
      - The bench saw the correlator lanes, the crossbar and the scheduler only through LAST_RESULT and the decoded outcome, so 12 of 30 mutants of the top and 7 of 30 of the partition survived
      - medium
-     - Checks at the design's pins: a command-stream and Q-algorithm reference for every slot, exact SLOT_STATS, collided, NAK and repeat reads, a word-by-word queue drain with RQ_LEVEL, saturating and zero-gain canceller captures, a closed-port timing sweep, a port 0 stall and a read by port 0 alone. Bit-exact scoreboards of the partitions' boundaries and the combiner stand behind PORT_BOUNDARY_CHECKS, since the sign-off bench may not reach inside the design. The partition has a testbench of its own (ten runs at its pins against the reference model), since 5 of its 30 sampled mutants could not be reached through the top's pins
-     - sign-off's mutant check: top 26 of 30 and 14 of 20, partition 28 of 30 and 19 of 20 with its own bench (bars met at both levels)
+     - Checks at the design's pins: a command-stream and Q-algorithm reference for every slot, exact SLOT_STATS, collided, NAK and repeat reads, a word-by-word queue drain with RQ_LEVEL, saturating and zero-gain canceller captures, a closed-port timing sweep, a port 0 stall, reads by port 0 alone, port 2 alone and ports 0 and 1 with estimates set in the detection window, unmapped core addresses, equal result counts on aligned ADC clocks and an insert behind a late clear walk (run B4). Bit-exact scoreboards of the partitions' boundaries and the combiner stand behind PORT_BOUNDARY_CHECKS, since the sign-off bench may not reach inside the design. The partition has a testbench of its own (ten runs at its pins against the reference model), since 5 of its 30 sampled mutants could not be reached through the top's pins
+     - sign-off's mutant check: top 27 of 30 and 17 of 20 (Z5), partition 28 of 30 and 19 of 20 with its own bench (Z4); the nine survivors and their reasons are in the run records of B1 and B4
    * - C2
      - The partition's last whole run failed on the bench's gate-level run from the all-ones start, and its figures were never recorded
      - medium

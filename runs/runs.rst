@@ -414,6 +414,76 @@ run did not produce.
      - -
      - -
      - function_closure
+   * - W1
+     - both
+     - make signoff
+     - +0.189 (sign-off)
+     - 0
+     - +0.057
+     - -
+     - 0
+     - -
+     - signoff_release
+   * - Z4
+     - rx_port
+     - sign-off
+     - +0.462 (sign-off)
+     - 0
+     - +0.099
+     - -
+     - 0
+     - 483,594
+     - signoff_release
+   * - Z5
+     - arakan_rbb
+     - sign-off
+     - +0.189 (sign-off)
+     - 0
+     - +0.057
+     - -
+     - 0
+     - 532,479
+     - signoff_release
+   * - Z6
+     - both
+     - own checks
+     - +0.201 (flat)
+     - 0
+     - +0.059
+     - -
+     - -
+     - -
+     - signoff_release
+   * - R3
+     - rx_port
+     - release
+     - +0.462 (sign-off)
+     - 0
+     - +0.099
+     - -
+     - 0
+     - 483,594
+     - signoff_release
+   * - R4
+     - arakan_rbb
+     - release
+     - +0.189 (sign-off)
+     - 0
+     - +0.057
+     - -
+     - 0
+     - 532,479
+     - signoff_release
+   * - B4
+     - arakan_rbb
+     - testbench, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function_closure
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

@@ -15,14 +15,15 @@ AHB-Lite.
 ## Status
 
 Both levels are **signed off** by the sign-off command. One `make signoff`
-on a fresh clone of commit 592a1b9 (runs Z1 to Z3, runs/signoff_final.rst)
+on a fresh clone of commit 0828c51 (runs Z4 to Z6, runs/signoff_release.rst)
 rebuilt both levels to GDS with their views and gave SIGNOFF PASS for
 rx_port (30 checks passed) and for arakan_rbb with all four partitions
-placed (31 passed), and every one of the project's own checks passed. The
-layouts of the current commit are those of that run: CI on commit f42bffc,
-whose only later change to the flow is its stage report, rebuilt both final
-DEFs byte for byte. signoff/pending is empty. The release runs of the same
-build (R1, R2) also gave SIGNOFF PASS at both levels (release 1.1 below).
+placed (31 passed), and every one of the project's own checks passed. Its
+final DEFs of both levels equal byte for byte those of the earlier make
+signoff of commit 592a1b9 (runs Z1 to Z3, runs/signoff_final.rst), so every
+layout figure is unchanged. signoff/pending is empty. The release runs of
+the same build (R3, R4) also gave SIGNOFF PASS at both levels (release 1.2
+below).
 The RTL is frozen at commit 8efc9d1; a later RTL change needs a reason from
 a report, a review or a failing test.
 
@@ -35,10 +36,12 @@ Closed:
   command stream, the Q-algorithm, the slot counts, the report queue and
   each reset alone. The partition's own has ten runs at its pins against the
   reference model (runs/function_closure.rst). Coverage and both mutant
-  bars pass at both levels (rx_port 28 of 30 and 19 of 20, top 26 of 30 and
-  14 of 20), and the gate-level runs pass from every start (Z1, Z2).
+  bars pass at both levels (rx_port 28 of 30 and 19 of 20, top 27 of 30 and
+  17 of 20), and the gate-level runs pass from every start (Z4, Z5). Both
+  testbenches also pass in the project's simulator, the top's with its
+  boundary scoreboards (Z6).
 - Flow to GDS at both levels with 0 router violations; DRC, LVS, IR, slack,
-  clock and electrical checks pass at both levels (Z1, Z2).
+  clock and electrical checks pass at both levels (Z4, Z5).
 - The partition's grid on Metal5 and TopMetal1 (run K1), the top's reset
   pins timed by recovery arcs of the partition's views, and the flow timed
   on wires scaled to each corner with the kit's via resistances (runs K2 to
@@ -46,13 +49,13 @@ Closed:
 - The clock structure: six regional gates within 0.167 ns of each other,
   insertion and skew within their targets in every region, all 14 SRAM clock
   offsets within 0.2 to 0.3 ns, every gating check present and positive
-  (run Z3, runs/clock_report.txt; the SRAM correction in run K5).
+  (run Z6, runs/clock_report.txt; the SRAM correction in run K5).
 - Hand-off views of both levels (GDS, LEF, Liberty by mode and corner,
   netlist, SPEF by corner, stand-alone SDC by mode), the committed abstracts
   and models in views/, and the model check against flat timing.
 - Equivalence of the final netlists with the RTL, the scan shift through all
   25 chains, the four-state reset check, flat timing in every mode and
-  corner, and the floorplan and pin order check (Z3).
+  corner, and the floorplan and pin order check (Z6).
 - CI in 17 minutes on a fresh clone (run C2).
 
 Open, and weaknesses that the runs show:
@@ -65,9 +68,16 @@ Open, and weaknesses that the runs show:
 - Three of the partition's sampled mutants survive, and no test at its pins
   can reach them: the correlator's 24-bit saturation never acts at W <= 127,
   and pass_bank is unread between an overrun and the next capture.
+- Six of the top's sampled mutants survive (run B4): a decimated sample's
+  LSB that moves no decision, a record SRAM rule that needs 513 stored tags,
+  the combine region's gate held open, an SRAM read on insert that no output
+  uses, a bridge error rule applied while idle that rewrites the value held,
+  and inv_ports loaded on a slot_valid outside a capture. The last needs a
+  reader stop in the one cycle where a slot ends while an insert waits
+  behind a clear walk, which no run makes.
 - The partition's model gives core_rst_n's recovery 0.200 to 1.133 ns more
   slack than flat timing (the most at shift slow), and the scan inputs and
-  adc_valid up to 0.524 ns less hold slack (run Z3). Neither changes a
+  adc_valid up to 0.524 ns less hold slack (run Z6). Neither changes a
   verdict. The first is the partition's clock latency, which the model keeps
   inside its recovery arc while the top's bound on the reset counts no
   latency; the second is the top's input budgets, which count from registers
@@ -96,37 +106,51 @@ full inventory) are listed in the Arakan-RBB Specification, section 14.
 ## Targets and results
 
 The table below holds the specification's targets against the measured
-figures, from the make signoff run of commit 592a1b9 (runs Z1 to Z3) unless
+figures, from the make signoff run of commit 0828c51 (runs Z4 to Z6) unless
 the run named says otherwise. Each figure names the run that made it
 (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period | 7.8125 ns | sign-off setup +0.189 ns, hold +0.057 ns at the top | Z2 |
-| Setup and hold in func and shift, slow and fast | positive | flat: all eight scenes positive, worst setup +0.201 ns, hold +0.059 ns | Z3 |
-| core_clk insertion, all registers | at most 5.1 ns | 2.559 ns | Z3 |
-| core_clk skew, overall | at most 0.7 ns | 0.376 ns | Z3 |
-| Regional gates' clock arrival spread | at most 0.25 ns | 0.167 ns | Z3 |
-| core_clk registers behind a regional gate | at least 90% | 98.8% | Z3 |
-| Gating checks, both corners, both modes | all present, positive | 24 of 24, worst setup 3.006 ns, hold 0.619 ns | Z3 |
-| SRAM clock ahead of its registers | 0.2 to 0.3 ns | 14 of 14 in, 0.220 to 0.281 ns | Z3 |
-| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.583 ns, 0.018 ns | Z3 |
-| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.529 ns, 0.021 ns | Z3 |
-| Plain channels between partitions | at most 40 um | 39.84 um | Z3 |
-| Die | 2:1, 62% starting utilization | 3,598.56 x 1,799.28 um, 62.2% over the free core | Z3 |
-| Router violations | 0 | 0 at both levels | Z1, Z2 |
-| cycles_per_sample | at most 4.00 | 4.00 at both levels | Z1, Z2 (test=workload) |
-| dropped_samples | 0 | 0 at both levels | Z1, Z2 (test=workload) |
-| Reply end to tx_cmd_valid at 320 kHz | at most 8,000 cycles | 926 cycles | Z2 (test=latency) |
-| Cells of rx_port | about 26,500 | 26,287 | Z1 |
-| Cells of the top's own logic | about 24,000 | 23,171 | Z2 |
-| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.9%, top 95.0% and 92.5% | Z1, Z2 |
-| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 86.7% and 70% | Z1, Z2 |
-| Setup and hold at sign-off, every mode and corner | positive | rx_port +0.462 / +0.099 ns, top +0.189 / +0.057 ns | Z1, Z2 |
-| Static IR drop, per level | at most 1.5% | rx_port 0.052%, top 0.146% | Z1, Z2 |
-| DRC and LVS | no marker | 0 markers and pass at both levels | Z1, Z2 |
-| Power on the sustained workload | (recorded) | rx_port 26.9 mW, top 140.3 mW | Z1, Z2 |
+| core_clk period | 7.8125 ns | sign-off setup +0.189 ns, hold +0.057 ns at the top | Z5 |
+| Setup and hold in func and shift, slow and fast | positive | flat: all eight scenes positive, worst setup +0.201 ns, hold +0.059 ns | Z6 |
+| core_clk insertion, all registers | at most 5.1 ns | 2.559 ns | Z6 |
+| core_clk skew, overall | at most 0.7 ns | 0.376 ns | Z6 |
+| Regional gates' clock arrival spread | at most 0.25 ns | 0.167 ns | Z6 |
+| core_clk registers behind a regional gate | at least 90% | 98.8% | Z6 |
+| Gating checks, both corners, both modes | all present, positive | 24 of 24, worst setup 3.006 ns, hold 0.619 ns | Z6 |
+| SRAM clock ahead of its registers | 0.2 to 0.3 ns | 14 of 14 in, 0.220 to 0.281 ns | Z6 |
+| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.583 ns, 0.018 ns | Z6 |
+| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.529 ns, 0.021 ns | Z6 |
+| Plain channels between partitions | at most 40 um | 39.84 um | Z6 |
+| Die | 2:1, 62% starting utilization | 3,598.56 x 1,799.28 um, 62.2% over the free core | Z6 |
+| Router violations | 0 | 0 at both levels | Z4, Z5 |
+| cycles_per_sample | at most 4.00 | 4.00 at both levels | Z4, Z5 (test=workload) |
+| dropped_samples | 0 | 0 at both levels | Z4, Z5 (test=workload) |
+| Reply end to tx_cmd_valid at 320 kHz | at most 8,000 cycles | 926 cycles | Z5 (test=latency) |
+| Cells of rx_port | about 26,500 | 26,287 | Z4 |
+| Cells of the top's own logic | about 24,000 | 23,171 | Z5 |
+| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.9%, top 95.9% and 93.2% | R3, Z5 |
+| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 90% and 85% | Z4, Z5 |
+| Setup and hold at sign-off, every mode and corner | positive | rx_port +0.462 / +0.099 ns, top +0.189 / +0.057 ns | Z4, Z5 |
+| Static IR drop, per level | at most 1.5% | rx_port 0.052%, top 0.146% | R3, Z5 |
+| DRC and LVS | no marker | 0 markers and pass at both levels | Z4, Z5 |
+| Power on the sustained workload | (recorded) | rx_port 26.9 mW, top 140.3 mW | Z4, Z5 |
 | CI wall time | about 30 minutes | 17 minutes | C2 |
+
+## Release 1.2
+
+Release 1.2 is the hand-off of the layout of release 1.1, unchanged byte for
+byte, with the verification added since: the partition's testbench without
+its race and with the exact result count, the top's testbench that catches
+four more of its sampled mutants, both testbenches in the project's
+simulator, and the model check's differences explained (runs M1, B2 to B4).
+Its release build is commit 0828c51, rebuilt on a fresh clone (runs Z4 to
+Z6, runs/signoff_release.rst). The tag v1.2 marks the commit that adds to
+it the records of these runs. The release runs on that build gave SIGNOFF
+PASS for rx_port (run R3, 31 checks passed) and for arakan_rbb (run R4, 32
+passed). Nothing stands open at the release beyond the weaknesses listed
+under Status.
 
 ## Release 1.1
 
