@@ -183,7 +183,7 @@ with the bound without latency, flat timing is the one to read.
 doc/integration.rst section 4 says so.
 
 adc_valid at shift slow, u_port0: the top's input budget counts from the
-mean clock arrival at the adc_clk registers (sign-off's helper). Flat timing
+mean clock arrival at the adc_clk registers (at_mean_arrival). Flat timing
 finds them inside the partition and launches at 0.573 ns; the model hides
 them, and the budget counts from the clock's source at 0. The model's setup
 slack is thus 0.577 ns larger (24.690 against 24.113 ns) and its hold slack
