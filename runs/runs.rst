@@ -484,6 +484,16 @@ run did not produce.
      - -
      - -
      - function_closure
+   * - C3
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff_release
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

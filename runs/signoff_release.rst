@@ -108,3 +108,20 @@ passed, R3 in about 6 minutes and R4 in about 17:
 R3's report gives the partition's static IR drop as 0.052% and its coverage
 as 99.8% of lines and 98.9% of branches, as in Z1. Z4's report folder was
 emptied by R3, so those two figures are read from R3.
+
+5 CI on a fresh clone (run C3)
+------------------------------
+
+Run C3 is .ci/run on a fresh clone of commit 0f6ed6e with an empty HOME and
+no lock folder beside the clone, so the lock check read as not applicable.
+It passed in 760 s at 4 threads. Its final DEFs of both levels equal those
+of Z4 and Z5.
+
+::
+
+  testbenches in the simulator: 18 s, exit 0
+  function checks rx_port: 159 s, exit 0
+  flow to final: 429 s, exit 0
+  equivalence: 12 s, exit 0
+  function checks arakan_rbb: 760 s, exit 0
+

@@ -56,7 +56,7 @@ Closed:
 - Equivalence of the final netlists with the RTL, the scan shift through all
   25 chains, the four-state reset check, flat timing in every mode and
   corner, and the floorplan and pin order check (Z6).
-- CI in 17 minutes on a fresh clone (run C2).
+- CI in 13 minutes on a fresh clone (run C3).
 
 Open, and weaknesses that the runs show:
 
@@ -136,7 +136,7 @@ the run named says otherwise. Each figure names the run that made it
 | Static IR drop, per level | at most 1.5% | rx_port 0.052%, top 0.146% | R3, Z5 |
 | DRC and LVS | no marker | 0 markers and pass at both levels | Z4, Z5 |
 | Power on the sustained workload | (recorded) | rx_port 26.9 mW, top 140.3 mW | Z4, Z5 |
-| CI wall time | about 30 minutes | 17 minutes | C2 |
+| CI wall time | about 30 minutes | 13 minutes | C3 |
 
 ## Release 1.2
 
@@ -212,7 +212,7 @@ views/. `make signoff` rebuilds every level, runs the whole sign-off of both
 levels with their figures recorded in runs/signoff.csv, and then the
 project's own checks. Layout runs repeat exactly at a fixed thread count;
 the committed views were written at LAYOUT_THREADS=8, and CI's layouts at
-4 threads equalled them (run C2).
+4 threads equalled them (runs C2 and C3).
 
 The project needs the machine's `signoff` command (the sign-off), the tools
 listed in tools/README.rst for synthesis, layout, simulation and equivalence,
