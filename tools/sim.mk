@@ -17,7 +17,7 @@ SIM_CHECK = $(SIM_EXE) sim $(SIM_CHECK_FLAGS) --top $(1) $(KIT_MODELS) $(2) $(3)
 # One run of the top's testbench on given design files, in four states from
 # the simulator's seed. Only exit code 0 with the bench's own pass line counts
 # as a pass; the caller reads the log.
-BENCH_TB_FILES = $(sort $(wildcard tb/model/*.sv tb/agents/*.sv)) tb/arakan_rbb_tb.sv
+BENCH_TB_FILES = $(sort $(wildcard $(SOURCE_ROOT)tb/model/*.sv $(SOURCE_ROOT)tb/agents/*.sv)) $(SOURCE_ROOT)tb/arakan_rbb_tb.sv
 
 # $(1) macro name
 BENCH_DEFINE = +define+$(1)
@@ -26,7 +26,7 @@ BENCH_DEFINE = +define+$(1)
 BENCH_CHECK = $(SIM_EXE) sim --seed $(BENCH_SEED) --top arakan_rbb_tb $(1) $(KIT_MODELS) $(BENCH_TB_FILES) $(2) > $(3) 2>&1
 
 # ---- partition testbench ----------------------------------------------------
-PORT_TB_FILES = $(sort $(wildcard tb/model/*.sv)) tb/rx_port_tb.sv
+PORT_TB_FILES = $(sort $(wildcard $(SOURCE_ROOT)tb/model/*.sv)) $(SOURCE_ROOT)tb/rx_port_tb.sv
 
 # $(1) design files, $(2) plusargs, $(3) log file
 PORT_BENCH_CHECK = $(SIM_EXE) sim --seed $(BENCH_SEED) --top rx_port_tb $(1) $(KIT_MODELS) $(PORT_TB_FILES) $(2) > $(3) 2>&1

@@ -66,18 +66,23 @@ EQUIV_X_arakan_rbb = free
 # flow's last one.
 LAYOUT_STAGES ?= place:3_place cts:4_cts route:5_route final:6_final
 
-# $(1) level, $(2) stage, $(3) netlist
+# $(1) level, $(2) stage, $(3) netlist, and for another design of the level
+# $(4) folder, $(5) RTL files, $(6) synthesis folder
+EQUIV_DIR   = $(or $(4),$(BUILD)/$(1)/equiv_$(2))
+EQUIV_RTL   = $(or $(5),$(RTL_$(1)))
+EQUIV_SYNTH = $(or $(6),$(BUILD)/$(1)/synth)
+
 # The synthesis stages guide every job. Each stage file gets the box ports of
 # the reference, because the partition is defined nowhere in them.
 define equiv_rules
-$(BUILD)/$(1)/equiv_$(2)/report.json: $(3) $(RTL_$(1)) tools/eqcheck/job.yml tools/eqcheck/strip_ports.tcl
+$(call EQUIV_DIR,$(1),$(2),$(3),$(4))/report.json: $(3) $(call EQUIV_RTL,$(1),$(2),$(3),$(4),$(5)) tools/eqcheck/job.yml tools/eqcheck/strip_ports.tcl
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/in
 	$(SYNTH_EXE) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
 	    $(EQUIV_BOX_$(1)) --remove-port scan_out --findings $$(@D)/in/ref.findings \
-	    -o $$(@D)/in/ref.v $(RTL_$(1)) > $$(@D)/ref.log 2>&1
+	    -o $$(@D)/in/ref.v $(call EQUIV_RTL,$(1),$(2),$(3),$(4),$(5)) > $$(@D)/ref.log 2>&1
 	tclsh tools/eqcheck/strip_ports.tcl $(3) $$(@D)/in/net.v $(1) scan_out > $$(@D)/strip.log 2>&1
-	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/in/stages
+	cp -r $(call EQUIV_SYNTH,$(1),$(2),$(3),$(4),$(5),$(6))/stages $$(@D)/in/stages
 	for stage in $$(@D)/in/stages/*.v; do cat $$(@D)/in/ref.v.boxes >> $$$$stage; done
 	sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS_$(1))|' \
 	    -e 's|@LIBS@|$(SLOW_LIB), $(subst $(space),$(comma)$(space),$(strip $(SRAM_SLOW_LIBS)))|' \
@@ -87,7 +92,7 @@ $(BUILD)/$(1)/equiv_$(2)/report.json: $(3) $(RTL_$(1)) tools/eqcheck/job.yml too
 	    status=$$$$?; tail -5 eqcheck.log; exit $$$$status
 
 .PHONY: equiv-$(2)-$(1)
-equiv-$(2)-$(1): $(BUILD)/$(1)/equiv_$(2)/report.json
+equiv-$(2)-$(1): $(call EQUIV_DIR,$(1),$(2),$(3),$(4))/report.json
 endef
 
 comma := ,
@@ -101,6 +106,25 @@ $(foreach level,rx_port arakan_rbb, \
 .PHONY: $(foreach stage,synth $(LAYOUT_STAGES),equiv-$(word 1,$(subst :, ,$(stage))))
 $(foreach stage,synth $(LAYOUT_STAGES),$(eval equiv-$(word 1,$(subst :, ,$(stage))): \
     $(foreach level,rx_port arakan_rbb,equiv-$(word 1,$(subst :, ,$(stage)))-$(level))))
+
+# ---- functional ECO -------------------------------------------------------
+# The patched copy of the top's RTL is synthesized as the top is, and the
+# ECO's final netlist is proved equal to it.
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_arakan_rbb))
+
+$(ECO_NETLIST): tools/synth.tcl $(ECO_SRC)/applied $(wildcard constraints/arakan_rbb*.sdc) $(PARTITION_SLOW_VIEW)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	PARTITION_VIEW=$(PARTITION_SLOW_VIEW) \
+	    $(SYNTH_EXE) tools/synth.tcl arakan_rbb $(@D) constraints/arakan_rbb_func.sdc $(SYNTH_PARAMETERS_arakan_rbb) \
+	    -- $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+
+.PHONY: eco-synth equiv-eco
+eco-synth: $(ECO_NETLIST)
+
+$(eval $(call equiv_rules,arakan_rbb,eco,$(ECO_FINAL).v,$(ECO_BUILD)/equiv,$(ECO_RTL),$(ECO_BUILD)/synth))
+equiv-eco: equiv-eco-arakan_rbb
 
 # ---- simulation -----------------------------------------------------------
 # One run of the top's testbench: make bench BENCH_ARGS='+test=workload'.
