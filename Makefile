@@ -15,6 +15,12 @@ export FLOW_HOME PDK_ROOT
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan place cts route final views images check ci
 
+# The functional ECO of the top builds below its own folder.
+ECO_BUILD   = $(BUILD)/arakan_rbb_eco
+ECO_SRC     = $(ECO_BUILD)/src
+ECO_NETLIST = $(ECO_BUILD)/synth/arakan_rbb.v
+ECO_FINAL   = $(ECO_BUILD)/final/6_final
+
 include tools/tools.mk
 include tools/layout.mk
 
@@ -67,16 +73,16 @@ define stamp
 endef
 
 # ---- layout flow ------------------------------------------------------------
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(1) level, $(2) absolute working folder
+ORFS_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-    WORK_HOME=$(abspath $(BUILD)/$(1)/$(2)) \
-    RESULTS_DIR=$(abspath $(BUILD)/$(1)/$(2)) \
-    LOG_DIR=$(abspath $(BUILD)/$(1)/$(2))/logs \
-    REPORTS_DIR=$(abspath $(BUILD)/$(1)/$(2))/reports \
-    OBJECTS_DIR=$(abspath $(BUILD)/$(1)/$(2))/objects \
+    WORK_HOME=$(2) RESULTS_DIR=$(2) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects \
     PARTITION_VIEWS="$(abspath $(PARTITION_VIEWS))" PARTITION_GDS=$(abspath $(PARTITION_GDS)) \
     LEVEL_SDC=$(CURDIR)/$(SDC_$(1)) \
     NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_TOOL_VARS)
+
+# $(1) level, $(2) stage folder below the level's build folder
+ORFS = $(call ORFS_IN,$(1),$(abspath $(BUILD)/$(1)/$(2)))
 
 # Stage report, DEF and netlist of a saved database.
 STAGE_REPORT = cd $(BUILD)/$(1)/$(2) && STAGE_NAME=$(3) $(call ORFS,$(1),$(2)) run \
@@ -179,10 +185,10 @@ VIEW_RESETS_rx_port    := core_rst_n
 VIEW_RESETS_arakan_rbb := core_rst_n hresetn
 VIEW_GATE_CLOCK_rx_port := core_clk
 
-# $(1) level, $(2) step, $(3) mode, $(4) corners
+# $(1) level, $(2) step, $(3) mode, $(4) corners, $(5) folder if not the level's
 VIEW_STEP = VIEW_SOURCE=6_final VIEW_STEP=$(2) VIEW_MODE=$(3) VIEW_CONSTRAINTS=$(CURDIR)/constraints \
     VIEW_RESETS="$(VIEW_RESETS_$(1))" VIEW_GATE_CLOCK=$(VIEW_GATE_CLOCK_$(1)) SKIP_DRIVERS=$(if $(filter model,$(2)),1,0) \
-    $(call ORFS,$(1),views) CORNERS="$(4)" \
+    $(call ORFS_IN,$(1),$(or $(5),$(abspath $(BUILD)/$(1)/views))) CORNERS="$(4)" \
     $(if $(VIEWS_$(1)),PARTITION_VIEWS="$(abspath $(call MODE_VIEWS,rx_port,$(or $(3),func)) $(if $(filter func,$(or $(3),func)),$(PARTITION_CLOCKS)))") \
     run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(2)$(if $(3),_$(3))$(if $(filter model,$(2)),_$(4)) > /dev/null
 
@@ -219,6 +225,110 @@ COMMITTED_VIEWS = $(foreach level,$(LEVELS),$(filter %.lef %.lib,$(call VIEW_FIL
 views-commit: $(COMMITTED_VIEWS)
 	$(foreach level,$(LEVELS),rm -rf views/$(level) && mkdir -p views/$(level) && \
 	    cp $(filter %.lef %.lib,$(call VIEW_FILES,$(level))) views/$(level)/ &&) true
+
+# ---- functional ECO of the top -------------------------------------------------
+# Release 1.3 changes three of the top's modules on the routed layout of
+# release 1.2, which the flow above rebuilds from the frozen RTL. The RTL and
+# testbench changes are patches under eco/, applied to a copy of rtl/ and
+# tb/. The copy is synthesized, the registers, memory pins and outputs whose
+# logic differs from the released synthesis are listed, and the layout steps
+# of eco/layout/ replace their logic on the released database, route it
+# incrementally and write the final database, GDS and views as the flow does.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_MODULES = u_collision_detect u_q_scheduler u_inventory
+ECO_SCRIPTS = $(sort $(wildcard eco/layout/*.tcl)) eco/changes.py
+ECO_RUN     = $(call ORFS_IN,arakan_rbb,$(abspath $(1))) ECO_MODULES="$(ECO_MODULES)"
+ECO_VIEW_FILES = $(patsubst $(BUILD)/arakan_rbb/%,$(ECO_BUILD)/%,$(call VIEW_FILES,arakan_rbb))
+
+# patched sources
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call stamp,eco sources,$(ECO_PATCHES) $(sort $(wildcard rtl/*/*.v tb/*.sv tb/*/*.sv tb/*/*.v)))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -s -d $(ECO_SRC) -p1 < $(patch) &&) true
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+
+# changed endpoints, from the released and the new synthesis
+$(ECO_BUILD)/edit/inputs.sha256: FORCE | $(ECO_NETLIST) $(BUILD)/arakan_rbb/final/6_final.odb
+	$(call stamp,eco edit,$(BUILD)/arakan_rbb/final/inputs.sha256 $(call SYNTH_NETLIST,arakan_rbb) $(ECO_NETLIST) \
+	    $(ECO_SCRIPTS) $(SDC_arakan_rbb))
+
+$(ECO_BUILD)/edit/7_grt.odb: $(ECO_BUILD)/edit/inputs.sha256
+	find $(@D) -mindepth 1 ! -name inputs.sha256 -delete
+	mkdir -p $(@D)/logs $(@D)/reports
+	cp $(BUILD)/arakan_rbb/final/6_final.odb $(BUILD)/arakan_rbb/final/6_final.sdc $(@D)/
+	cp $(ECO_NETLIST) $(@D)/eco_netlist.v
+	echo "source $(CURDIR)/$(SDC_arakan_rbb)" > $(@D)/eco_netlist.sdc
+	python3 eco/changes.py --liberty $(SLOW_LIB) --released $(call SYNTH_NETLIST,arakan_rbb) --new $(ECO_NETLIST) \
+	    --modules "$(ECO_MODULES)" --out $(@D)/eco_changes.tcl
+	$(call ECO_RUN,$(@D)) ECO_NETLIST_NAME=eco_netlist.v ECO_NETLIST_SDC=eco_netlist.sdc run \
+	    RUN_SCRIPT=$(CURDIR)/eco/layout/netlist.tcl RUN_LOG_NAME_STEM=7_0_netlist > /dev/null
+	$(call ECO_RUN,$(@D)) run RUN_SCRIPT=$(CURDIR)/eco/layout/edit.tcl RUN_LOG_NAME_STEM=7_edit \
+	    || { grep -E '^(eco|Error)' $(@D)/logs/7_edit.log; exit 1; }
+	grep -E '^(eco |worst|tns)' $(@D)/logs/7_edit.log
+
+# detailed routing, routed repair and fill
+$(ECO_BUILD)/route/5_route.odb: $(ECO_BUILD)/edit/7_grt.odb
+	rm -rf $(@D) && mkdir -p $(@D)/logs $(@D)/reports
+	cp $(ECO_BUILD)/edit/7_grt.odb $(ECO_BUILD)/edit/6_final.sdc $(ECO_BUILD)/edit/eco_fill.tcl \
+	    $(ECO_BUILD)/edit/eco_new_cells.tcl $(@D)/
+	$(call ECO_RUN,$(@D)) run RUN_SCRIPT=$(CURDIR)/eco/layout/route.tcl RUN_LOG_NAME_STEM=7_route \
+	    || { grep -E '^(eco|Error)' $(@D)/logs/7_route.log; exit 1; }
+	cp $(@D)/6_final.sdc $(@D)/5_route.sdc
+	grep -E '^eco ' $(@D)/logs/7_route.log
+
+# final database, parasitics and GDS, as the flow writes them
+$(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).gds &: $(ECO_BUILD)/route/5_route.odb
+	rm -rf $(@D) && mkdir -p $(@D)/logs
+	cp $(ECO_BUILD)/route/5_route.odb $(ECO_BUILD)/route/5_route.sdc $(@D)/
+	$(call ECO_RUN,$(@D)) do-finish
+	$(call ECO_RUN,$(@D)) do-gds
+	cd $(@D) && STAGE_NAME=6_final $(call ECO_RUN,$(abspath $(@D))) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_final_report > /dev/null
+
+$(ECO_FINAL).png: $(ECO_FINAL).def flow/common/image.tcl
+	cd $(ECO_BUILD)/final && QT_QPA_PLATFORM=offscreen STAGE_DEF=6_final.def STAGE_IMAGE=6_final.png \
+	    $(call ECO_RUN,$(abspath $(ECO_BUILD)/final)) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=6_final_image > /dev/null
+
+# views of the changed top
+$(ECO_VIEW_FILES) &: $(ECO_FINAL).odb flow/common/views.tcl $(call SDC_FILES,arakan_rbb) $(VIEWS_arakan_rbb)
+	rm -rf $(ECO_BUILD)/views && mkdir -p $(ECO_BUILD)/views/logs
+	ln -s $(abspath $(ECO_FINAL).odb) $(ECO_BUILD)/views/
+	echo 'set ::clock_tree_built 1' > $(ECO_BUILD)/views/views.sdc
+	$(call VIEW_STEP,arakan_rbb,layout,,slow,$(abspath $(ECO_BUILD)/views))
+	$(foreach mode,$(VIEW_MODES),$(call VIEW_STEP,arakan_rbb,sdc,$(mode),$(VIEW_CORNERS),$(abspath $(ECO_BUILD)/views)) && \
+	    $(foreach corner,$(VIEW_CORNERS),$(call VIEW_STEP,arakan_rbb,model,$(mode),$(corner),$(abspath $(ECO_BUILD)/views)) &&)) true
+	$(call SDC_ALONE,$(foreach mode,$(VIEW_MODES),$(ECO_BUILD)/views/arakan_rbb_$(mode).sdc))
+
+# The floorplan check holds the ECO's final layout to the committed pin
+# order, and the frozen exceptions are written from the removal step.
+ECO_FROZEN = signoff/arakan_rbb_eco.frozen.toml
+
+.PHONY: eco-check eco-frozen
+eco-check:
+	$(call FLOORPLAN_CHECK,arakan_rbb,$(abspath $(ECO_FINAL).def),eco_final)
+
+eco-frozen: $(ECO_BUILD)/edit/7_grt.odb
+	tclsh eco/frozen_except.tcl $(ECO_BUILD)/edit/eco_removed.tcl $(ECO_FROZEN)
+
+# The partition's model must exist before the copy is synthesized.
+.PHONY: eco eco-layout eco-views eco-views-commit
+eco:
+	$(MAKE) final
+	$(MAKE) eco-layout
+
+eco-layout: $(ECO_FINAL).gds $(ECO_FINAL).png
+eco-views: $(ECO_VIEW_FILES)
+
+eco-views-commit: $(ECO_VIEW_FILES)
+	rm -rf views/arakan_rbb_eco && mkdir -p views/arakan_rbb_eco
+	cp $(filter %.lef %.lib,$(ECO_VIEW_FILES)) views/arakan_rbb_eco/
 
 # ---- stage targets ------------------------------------------------------------
 # The top's synthesis reads the partition's model when it exists, so the
@@ -287,11 +397,20 @@ check: place
 include tools/sim.mk
 
 # A level may be taken at a stage of its own (CHECK_STAGE_rx_port=final).
+# The checks take the top from TOP_DIR below the build folder, and the RTL
+# and testbenches from below SOURCE_ROOT; make signoff points both at the
+# functional ECO.
 CHECK_STAGE ?= place
+TOP_DIR     ?= arakan_rbb
+SOURCE_ROOT ?=
+LEVEL_DIR    = $(if $(filter arakan_rbb,$(1)),$(TOP_DIR),$(1))
+CHECK_RTL_COMMON = $(sort $(wildcard $(SOURCE_ROOT)rtl/common/*.v))
+CHECK_RTL_PORT   = $(sort $(wildcard $(SOURCE_ROOT)rtl/port/*.v))
+CHECK_RTL_TOP    = $(sort $(wildcard $(SOURCE_ROOT)rtl/top/*.v))
 CHECKS_DIR  ?= $(BUILD)/checks
 CHECK_DIR    = $(abspath $(CHECKS_DIR))/$(CHECK_STAGE)
 LEVEL_STAGE  = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
-CHECK_FILE   = $(abspath $(BUILD))/$(1)/$(call LEVEL_STAGE,$(1))/$(word 2,$(subst :, ,$(filter \
+CHECK_FILE   = $(abspath $(BUILD))/$(call LEVEL_DIR,$(1))/$(call LEVEL_STAGE,$(1))/$(word 2,$(subst :, ,$(filter \
                  $(call LEVEL_STAGE,$(1)):%,$(LAYOUT_STAGES))))$(2)
 CHECK_TREE   = $(if $(filter place,$(call LEVEL_STAGE,arakan_rbb)),0,1)
 CHECK_NETLIST_rx_port    = $(call CHECK_FILE,rx_port,.v)
@@ -362,7 +481,7 @@ SCAN_NETLISTS_arakan_rbb = $(CHECK_NETLIST_arakan_rbb) $(CHECK_NETLIST_rx_port)
 # $(1) level, $(2) netlists, $(3) run name
 SCAN_SHIFT = SCAN_TOP=$(1) SCAN_NETLISTS="$(2)" SCAN_LENGTHS=$(CHECK_DIR)/$(3)_chains.txt \
         $(call CHECK_RUN,$(1),scan_chains.tcl,$(3)_chains) \
-    && $(call SIM_CHECK,$(1)_scan_tb,$(2) tb/scan/scan_shift_check.v tb/scan/$(1)_scan_tb.v, \
+    && $(call SIM_CHECK,$(1)_scan_tb,$(2) $(SOURCE_ROOT)tb/scan/scan_shift_check.v $(SOURCE_ROOT)tb/scan/$(1)_scan_tb.v, \
         +lengths=$(CHECK_DIR)/$(3)_chains.txt,$(CHECK_DIR)/logs/$(3).log) \
     && grep -q '^scan_shift: PASS' $(CHECK_DIR)/logs/$(3).log
 
@@ -389,11 +508,11 @@ scan-shift:
 
 # Both resets are held and released with every clock running, and no
 # control output may then be unknown, on the RTL and on the stage's netlist.
-RESET_RTL_rx_port    = $(RTL_COMMON) $(RTL_PORT)
-RESET_RTL_arakan_rbb = $(RTL_COMMON) $(RTL_PORT) $(RTL_TOP)
+RESET_RTL_rx_port    = $(CHECK_RTL_COMMON) $(CHECK_RTL_PORT)
+RESET_RTL_arakan_rbb = $(CHECK_RTL_COMMON) $(CHECK_RTL_PORT) $(CHECK_RTL_TOP)
 
 # $(1) level, $(2) design files, $(3) run name
-RESET_CHECK = $(call SIM_CHECK,$(1)_reset_tb,$(2) tb/reset/$(1)_reset_tb.v,,$(CHECK_DIR)/logs/$(3).log) \
+RESET_CHECK = $(call SIM_CHECK,$(1)_reset_tb,$(2) $(SOURCE_ROOT)tb/reset/$(1)_reset_tb.v,,$(CHECK_DIR)/logs/$(3).log) \
     && grep -q '^reset_check: PASS' $(CHECK_DIR)/logs/$(3).log
 
 reset-check:
@@ -417,8 +536,9 @@ reset-check:
 	    for file in $$rtl; do \
 	        mkdir -p $$copy/$$(dirname $$file); cp $$file $$copy/$$file; files="$${files} $$copy/$$file"; \
 	    done; \
-	    sed -f $${case}/patch.sed $$(cat $${case}/file) > $$copy/$$(cat $${case}/file) || exit 1; \
-	    if cmp -s $$copy/$$(cat $${case}/file) $$(cat $${case}/file); then \
+	    file=$(SOURCE_ROOT)$$(cat $${case}/file); \
+	    sed -f $${case}/patch.sed $$file > $$copy/$$file || exit 1; \
+	    if cmp -s $$copy/$$file $$file; then \
 	        echo "$${case}: the patch changes nothing"; exit 1; \
 	    fi; \
 	    if $(call RESET_CHECK,$${level},$${files},$${name}); then \
@@ -441,12 +561,12 @@ reset-check:
 # patch.sed) and runs one test (test), which must then fail with a line that
 # matches its expect.
 boundary_TESTS = workload canc backpressure saturate latency stall gating core_reset host_reset
-boundary_RTL   = $(RTL_COMMON) $(RTL_PORT) $(RTL_TOP)
+boundary_RTL   = $(CHECK_RTL_COMMON) $(CHECK_RTL_PORT) $(CHECK_RTL_TOP)
 boundary_ARGS  = $(call BENCH_DEFINE,PORT_BOUNDARY_CHECKS) +test=$(1)
 boundary_CHECK = BENCH_CHECK
 
 port_TESTS = workload canc backpressure capture restart settings registers overrun stall reset
-port_RTL   = $(RTL_COMMON) $(RTL_PORT)
+port_RTL   = $(CHECK_RTL_COMMON) $(CHECK_RTL_PORT)
 port_ARGS  = +test=$(1)
 port_CHECK = PORT_BENCH_CHECK
 
@@ -468,7 +588,7 @@ boundary-bench port-bench:
 	    $(call BENCH_SET_RUN,$($(SET)_RTL),$${test},$(SET)_$${test}) \
 	done; \
 	for case in $(wildcard tests/cases/$(SET)_bench_*); do \
-	    name=$$(basename $${case}); file=$$(cat $${case}/file); copy=$(CHECK_DIR)/cases/$${name}; \
+	    name=$$(basename $${case}); file=$(SOURCE_ROOT)$$(cat $${case}/file); copy=$(CHECK_DIR)/cases/$${name}; \
 	    rm -rf $$copy; files=""; \
 	    for rtl in $($(SET)_RTL); do \
 	        mkdir -p $$copy/$$(dirname $$rtl); cp $$rtl $$copy/$$rtl; files="$${files} $$copy/$$rtl"; \
@@ -518,14 +638,14 @@ MODEL_VIEW = { MODEL_CHECK_VIEW=$(1) MODEL_CHECK_MODE=$(2) MODEL_CHECK_DIR=$(5) 
 
 MODEL_COMPARE = MODEL_CHECK_VIEW=compare MODEL_CHECK_DIR=$(1) tclsh scripts/model_check.tcl > $(1)/compare.log 2>&1
 
-MODEL_TOP       = $(abspath $(BUILD))/arakan_rbb/views/arakan_rbb.v
+MODEL_TOP       = $(abspath $(BUILD))/$(TOP_DIR)/views/arakan_rbb.v
 MODEL_PARTITION = $(abspath $(BUILD))/rx_port/views/rx_port.v
 
 .PHONY: model-check
 model-check:
 	@rm -rf $(MODEL_CHECK_DIR) && mkdir -p $(MODEL_CHECK_DIR)/parasitics $(MODEL_CHECK_DIR)/logs
 	@$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS), \
-	    ln -s $(abspath $(BUILD))/$(level)/views/$(level)_$(corner).spef $(MODEL_CHECK_DIR)/parasitics/ &&)) true
+	    ln -s $(abspath $(BUILD))/$(call LEVEL_DIR,$(level))/views/$(level)_$(corner).spef $(MODEL_CHECK_DIR)/parasitics/ &&)) true
 	@$(call MODEL_VIEW,flat,func,$(MODEL_TOP),$(MODEL_PARTITION),$(MODEL_CHECK_DIR)) \
 	    $(foreach mode,$(VIEW_MODES),&& $(call MODEL_VIEW,model,$(mode),$(MODEL_TOP),$(MODEL_PARTITION),$(MODEL_CHECK_DIR)))
 	@$(call MODEL_COMPARE,$(MODEL_CHECK_DIR)); status=$$?; cat $(MODEL_CHECK_DIR)/compare.log; \
