@@ -317,6 +317,9 @@ eco-check:
 eco-frozen: $(ECO_BUILD)/edit/7_grt.odb
 	tclsh eco/frozen_except.tcl $(ECO_BUILD)/edit/eco_removed.tcl $(ECO_FROZEN)
 
+# Tests that the ECO's testbench adds to the top's, for make boundary-bench.
+ECO_TESTS =
+
 # The partition's model must exist before the copy is synthesized.
 .PHONY: eco eco-layout eco-views eco-views-commit
 eco:
@@ -669,9 +672,12 @@ model-check:
 FINAL_STAGE ?= final
 FINAL_NAME   = $(word 2,$(subst :, ,$(filter $(FINAL_STAGE):%,$(LAYOUT_STAGES))))
 
-FLOW_GATE = GATE_LEVEL=$(1) GATE_STAGE=$(FINAL_NAME) GATE_SDC="$(CURDIR)/$(SDC_$(1)) $(2)" \
-    GATE_PENDING=$(CURDIR)/signoff/pending GATE_DRC=$(abspath $(BUILD)/$(1)/route/reports/5_route_drc.rpt) \
-    $(call ORFS,$(1),$(FINAL_STAGE)) run RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=$(3)
+# $(1) level, $(2) more constraints, $(3) run name, and for the ECO's layout
+# $(4) its folder of the final stage and $(5) its router report
+FLOW_GATE = GATE_LEVEL=$(1) GATE_STAGE=$(FINAL_NAME) GATE_SDC="$(CURDIR)/$(SDC_$(1)) $(2)" GATE_PENDING=$(CURDIR)/signoff/pending \
+    GATE_DRC=$(or $(5),$(abspath $(BUILD)/$(1)/route/reports/5_route_drc.rpt)) \
+    $(call ORFS_IN,$(1),$(or $(4),$(abspath $(BUILD)/$(1)/$(FINAL_STAGE)))) run RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl \
+    RUN_LOG_NAME_STEM=$(3)
 
 GATE_CASE = if $(call FLOW_GATE,$(2),$(CURDIR)/$(1)/constraints.sdc,gate_$(notdir $(1))) > /dev/null 2>&1; then \
         echo "flow-gate: $(1) passes but must fail"; exit 1; \
@@ -681,73 +687,94 @@ GATE_CASE = if $(call FLOW_GATE,$(2),$(CURDIR)/$(1)/constraints.sdc,gate_$(notdi
 .PHONY: flow-gate
 flow-gate:
 	$(foreach level,$(LEVELS),$(call FLOW_GATE,$(level),,gate) &&) true
+	$(if $(filter final,$(FINAL_STAGE)),$(call FLOW_GATE,arakan_rbb,,gate_eco,$(abspath $(ECO_BUILD)/final),$(abspath \
+	    $(ECO_BUILD)/route/reports/5_route_drc.rpt)))
 	@$(foreach case,$(wildcard tests/cases/flow_gate_*),$(call GATE_CASE,$(case),$(file <$(case)/level));) true
 
 # ---- continuous integration -------------------------------------------------
-# The sign-off command's function checks of both levels run beside the flow,
-# and the equivalence proof beside the floorplan, scan and reset checks. Each
-# step's wall time and exit status go to $(CI_TIMES).
-CI_TIMES        = $(BUILD)/ci_times.txt
-CI_LOGS         = $(BUILD)/ci_logs
-FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-TIMED           = start=$$(date +%s); $(2); status=$$?; \
+# The sign-off command's function checks of the partition and of the top
+# after its ECO run beside the flow, which builds the released layouts of
+# both levels and then the ECO. The equivalence proofs of both final
+# netlists run beside the frozen, floorplan, scan and reset checks of the
+# ECO's layout. Each step's wall time and exit status go to $(CI_TIMES).
+CI_TIMES         = $(BUILD)/ci_times.txt
+CI_LOGS          = $(BUILD)/ci_logs
+FUNCTION_CHECKS  = lock,design,bench,coverage,mutants
+FUNCTION_CONFIGS = rx_port arakan_rbb_eco
+TIMED            = start=$$(date +%s); $(2); status=$$?; \
     echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" >> $(TIMES); exit $$status
 
 ci: TIMES = $(CI_TIMES)
 
+# The ECO's own checks run with the top taken from its folder and the RTL and
+# testbenches from its patched copy.
+ECO_CHECK_ARGS = TOP_DIR=arakan_rbb_eco SOURCE_ROOT=$(ECO_SRC)/ CHECK_STAGE=final \
+    boundary_TESTS="$(boundary_TESTS) $(ECO_TESTS)"
+
 ci:
 	@mkdir -p $(CI_LOGS) && : > $(CI_TIMES)
+	@$(MAKE) eco-sources > $(CI_LOGS)/eco_sources.log
 	@status=0; functions=""; \
-	for level in $(LEVELS); do \
-	    ( $(call TIMED,function checks $$level,$(SIGNOFF) run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j 4 \
-	        > $(CI_LOGS)/function_$$level.log 2>&1) ) & functions="$$functions $$!"; \
+	for config in $(FUNCTION_CONFIGS); do \
+	    ( $(call TIMED,function checks $$config,$(SIGNOFF) run signoff/$$config.toml --only $(FUNCTION_CHECKS) -j 4 \
+	        > $(CI_LOGS)/function_$$config.log 2>&1) ) & functions="$$functions $$!"; \
 	done; \
-	( $(call TIMED,testbenches in the simulator,$(MAKE) boundary-bench port-bench > $(CI_LOGS)/benches.log 2>&1) ) & functions="$$functions $$!"; \
+	( $(call TIMED,testbenches in the simulator,$(MAKE) boundary-bench port-bench $(ECO_CHECK_ARGS) \
+	    CHECKS_DIR=$(BUILD)/checks_eco > $(CI_LOGS)/benches.log 2>&1) ) & functions="$$functions $$!"; \
 	( $(call TIMED,flow to $(FINAL_STAGE),$(MAKE) $(FINAL_STAGE)) ) || status=1; \
+	if [ $$status = 0 ] && [ $(FINAL_STAGE) = final ]; then \
+	    ( $(call TIMED,functional ECO,$(MAKE) eco-layout) ) || status=1; \
+	fi; \
 	if [ $$status = 0 ]; then \
 	    ( $(call TIMED,flow gate,$(MAKE) flow-gate) ) || status=1; \
-	    ( $(call TIMED,images,$(MAKE) images) ) || status=1; \
+	    ( $(call TIMED,images,$(MAKE) images $(ECO_FINAL).png) ) || status=1; \
 	    for level in $(LEVELS); do \
 	        ( $(call TIMED,early $$level,$(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/place/3_place.def) ) \
 	        || status=1; \
 	    done; \
-	    ( $(call TIMED,equivalence,$(MAKE) equiv-$(FINAL_STAGE) > $(CI_LOGS)/equivalence.log 2>&1) ) & equivalence=$$!; \
-	    ( $(call TIMED,floorplan check,$(MAKE) check) ) || status=1; \
-	    ( $(call TIMED,scan shift and reset,$(MAKE) scan-shift reset-check CHECK_STAGE=$(FINAL_STAGE)) ) || status=1; \
+	    ( $(call TIMED,equivalence,$(MAKE) equiv-$(FINAL_STAGE) equiv-eco > $(CI_LOGS)/equivalence.log 2>&1) ) & equivalence=$$!; \
+	    ( $(call TIMED,frozen,$(SIGNOFF) run signoff/arakan_rbb_eco.toml --only frozen --out $(BUILD)/signoff_frozen \
+	        > $(CI_LOGS)/frozen.log 2>&1) ) || status=1; \
+	    tail -n 4 $(CI_LOGS)/frozen.log; \
+	    ( $(call TIMED,floorplan check,$(MAKE) check eco-check) ) || status=1; \
+	    ( $(call TIMED,scan shift and reset,$(MAKE) scan-shift reset-check $(ECO_CHECK_ARGS) \
+	        CHECKS_DIR=$(BUILD)/checks_eco) ) || status=1; \
 	    wait $$equivalence || status=1; \
 	    tail -n 5 $(CI_LOGS)/equivalence.log; \
 	fi; \
 	for pid in $$functions; do wait $$pid || status=1; done; \
-	for level in $(LEVELS); do tail -n 12 $(CI_LOGS)/function_$$level.log; done; \
+	for config in $(FUNCTION_CONFIGS); do tail -n 12 $(CI_LOGS)/function_$$config.log; done; \
 	cat $(CI_LOGS)/benches.log; \
 	cat $(CI_TIMES); \
 	exit $$status
 
 # ---- sign-off -------------------------------------------------------------
-# Every level is rebuilt to GDS with its views, then judged whole, the
-# partition first, with its figures written to runs/signoff.csv, and the
-# project's own checks run on the final netlists and views. Each step runs
-# even when an earlier one fails, and the target fails if any did. Wall
-# times and exit codes go to $(SIGNOFF_TIMES), the sign-off command's output
-# to $(SIGNOFF_LOGS).
+# Both levels are rebuilt to GDS with their views, the top's released layout
+# and then its ECO, and the partition and the top after its ECO are judged
+# whole, the partition first, with their figures written to runs/signoff.csv.
+# The project's own checks then run on the partition's and the ECO's final
+# netlists and views. Each step runs even when an earlier one fails, and the
+# target fails if any did. Wall times and exit codes go to $(SIGNOFF_TIMES),
+# the sign-off command's output to $(SIGNOFF_LOGS).
 SIGNOFF_TIMES    = $(BUILD)/signoff_times.txt
 SIGNOFF_LOGS     = $(BUILD)/signoff_logs
 SIGNOFF_RUN_ARGS ?= --record
-OWN_CHECKS       = check clock-report flat-timing scan-shift reset-check model-check boundary-bench port-bench
+SIGNOFF_CONFIGS  = rx_port arakan_rbb_eco
+OWN_CHECKS       = eco-check clock-report flat-timing scan-shift reset-check model-check boundary-bench port-bench
 
 .PHONY: signoff
 signoff: TIMES = $(SIGNOFF_TIMES)
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && : > $(SIGNOFF_TIMES)
 	@status=0; \
-	( $(call TIMED,layout and views,$(MAKE) final images views) ) || status=1; \
-	for level in $(LEVELS); do \
-	    ( $(call TIMED,sign-off $$level,$(SIGNOFF) run signoff/$$level.toml -j $(LAYOUT_THREADS) $(SIGNOFF_RUN_ARGS) \
-	        > $(SIGNOFF_LOGS)/$$level.log 2>&1) ) || status=1; \
-	    tail -n 45 $(SIGNOFF_LOGS)/$$level.log; \
+	( $(call TIMED,layout and views,$(MAKE) final images views && $(MAKE) eco-layout eco-views) ) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    ( $(call TIMED,sign-off $$config,$(SIGNOFF) run signoff/$$config.toml -j $(LAYOUT_THREADS) $(SIGNOFF_RUN_ARGS) \
+	        > $(SIGNOFF_LOGS)/$$config.log 2>&1) ) || status=1; \
+	    tail -n 45 $(SIGNOFF_LOGS)/$$config.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	    ( $(call TIMED,$$check,$(MAKE) $$check CHECK_STAGE=final) ) || status=1; \
+	    ( $(call TIMED,$$check,$(MAKE) $$check $(ECO_CHECK_ARGS)) ) || status=1; \
 	done; \
 	cat $(SIGNOFF_TIMES); \
 	exit $$status

@@ -55,6 +55,7 @@ close $out
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # ---- judged at global route ----------------------------------------------------------
+# Detailed routing starts only with setup within the flow's limit here.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -63,3 +64,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RE
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/eco_grt_timing.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $::env(REPORTS_DIR)/eco_grt_timing.rpt
 write_db $::env(RESULTS_DIR)/7_grt.odb
+set worst [sta::worst_slack -max]
+puts [format "eco route: setup worst slack %.3f ns at global route" $worst]
+if {$worst < $::env(ROUTE_SETUP_LIMIT)} {
+  error [format "eco route: setup misses by %.3f ns at global route" $worst]
+}

@@ -126,5 +126,5 @@ dict for {name location} $before {
   lappend moves [expr {double([eco_distance $location [[$block findInst $name] getLocation]]) / $dbu}]
 }
 set moves [lsort -real $moves]
-puts [format "eco place: %d cells, legalizing moved them %.1f um on average, %.1f um at most" \
+puts [format "eco place: %d cells, %.1f um on average from their starting places, %.1f um at most" \
   [llength $moves] [expr {[tcl::mathop::+ {*}$moves] / [llength $moves]}] [lindex $moves end]]
