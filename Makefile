@@ -318,7 +318,9 @@ eco-frozen: $(ECO_BUILD)/edit/7_grt.odb
 	tclsh eco/frozen_except.tcl $(ECO_BUILD)/edit/eco_removed.tcl $(ECO_FROZEN)
 
 # Tests that the ECO's testbench adds to the top's, for make boundary-bench.
-ECO_TESTS =
+# test=full is left out there, because its 1,025 tag reads take the
+# simulator about a quarter of an hour.
+ECO_TESTS = preamble reset_settings
 
 # The partition's model must exist before the copy is synthesized.
 .PHONY: eco eco-layout eco-views eco-views-commit
@@ -701,6 +703,7 @@ CI_TIMES         = $(BUILD)/ci_times.txt
 CI_LOGS          = $(BUILD)/ci_logs
 FUNCTION_CHECKS  = lock,design,bench,coverage,mutants
 FUNCTION_CONFIGS = rx_port arakan_rbb_eco
+FUNCTION_JOBS    = 6
 TIMED            = start=$$(date +%s); $(2); status=$$?; \
     echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" >> $(TIMES); exit $$status
 
@@ -716,7 +719,7 @@ ci:
 	@$(MAKE) eco-sources > $(CI_LOGS)/eco_sources.log
 	@status=0; functions=""; \
 	for config in $(FUNCTION_CONFIGS); do \
-	    ( $(call TIMED,function checks $$config,$(SIGNOFF) run signoff/$$config.toml --only $(FUNCTION_CHECKS) -j 4 \
+	    ( $(call TIMED,function checks $$config,$(SIGNOFF) run signoff/$$config.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) \
 	        > $(CI_LOGS)/function_$$config.log 2>&1) ) & functions="$$functions $$!"; \
 	done; \
 	( $(call TIMED,testbenches in the simulator,$(MAKE) boundary-bench port-bench $(ECO_CHECK_ARGS) \

@@ -17,7 +17,8 @@
     "files": ["build/arakan_rbb_eco/src/tb/model/*.sv", "build/arakan_rbb_eco/src/tb/agents/*.sv", "build/arakan_rbb_eco/src/tb/arakan_rbb_tb.sv"],
     "inc": [],
     "plusargs": ["+test=workload", "+test=canc", "+test=backpressure", "+test=saturate", "+test=latency",
-                 "+test=stall", "+test=gating", "+test=core_reset", "+test=host_reset"]
+                 "+test=stall", "+test=gating", "+test=core_reset", "+test=host_reset",
+                 "+test=preamble", "+test=reset_settings", "+test=full"]
   },
   "spec": "doc/specification.rst",
   "model": "build/arakan_rbb_eco/src/tb/model/*.sv",

@@ -462,8 +462,9 @@ timed, and the hand-off holds no test patterns.
   every clock at 25 MHz and both resets high in scan shift (section 8).
 * A transmit encoder that follows section 7.
 * A host that reads STATUS[0] before its first core-side access after either
-  reset, writes QCFG.M, THR_DETECT and THR_CHAN before it sets CTRL.run, and
-  drains RQ_DATA fast enough for its read rate (5 words a tag).
+  reset, writes THR_DETECT and THR_CHAN before it sets CTRL.run (and QCFG.M,
+  CAPCFG and FREQ_BASE for a BLF other than 160 kHz), and drains RQ_DATA fast
+  enough for its read rate (5 words a tag).
 * The RF vector modulator on canc_code, which changes only while the port
   receives.
 * Supply joined to every TopMetal2 strap at the west and east edges, with the

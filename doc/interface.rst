@@ -214,16 +214,17 @@ CTRL        [0]       0               run, inventory rounds while 1
 CTRL        [7:4]     0xF             read-zone port mask, bit p for port p
 CTRL        [8]       1               write 1 to clear the inventory, reads 1 while a clear walk runs
 CAPCFG      [3:0]     6               snapshot length S = 2^slen_log2, written values clamped to 5 to 9
-CAPCFG      [14:8]    8               window length W, at least H/8, written values below 4 read 4
-CAPCFG      [25:16]   40              RN16 capture length in windows
-CAPCFG2     [9:0]     264             EPC capture length in windows
-CAPCFG2     [25:16]   0               reply timeout in windows after cap_start, 0 turns it off
+CAPCFG      [14:8]    50              window length W, at least H/8, written values below 4 read 4
+CAPCFG      [25:16]   80              RN16 capture length in windows
+CAPCFG2     [9:0]     304             EPC capture length in windows
+CAPCFG2     [25:16]   0               reply timeout in windows from cap_start to det_valid, 0 turns it off
 QCFG        [3:0]     2               Q of each QUERY
 QCFG        [11:8]    5               C in sixteenths
 QCFG        [17:16]   0               session
 QCFG        [18]      0               target
 QCFG        [19]      0               dr of QUERY
-QCFG        [21:20]   0               M of QUERY, only 1 (M = 2), 2 (M = 4) and 3 (M = 8) are received
+QCFG        [21:20]   2               M of QUERY, only 1 (M = 2), 2 (M = 4) and 3 (M = 8) are received
+QCFG        [22]      0               TRext of QUERY, 1 for a pilot of 16 symbols instead of 4
 THR_DETECT  [31:0]    0x0010_0000     detection threshold on e, unsigned
 THR_CHAN    [31:0]    0x0000_4000     channel estimate threshold on ``|r_i| + |r_q|``, unsigned
 COLL_LIMIT  [5:0]     4               collided if more reply windows than this change best hypothesis
@@ -232,19 +233,24 @@ SLOT_STATS  [7:0]     0               empty slots, wraps
 SLOT_STATS  [15:8]    0               single slots, wraps
 SLOT_STATS  [23:16]   0               collided slots, wraps
 SLOT_STATS  [24]      0               align_error, sticky, cleared only by core_rst_n
+SLOT_STATS  [31:25]   0               slots with a detection but no preamble (NO_PREAMBLE), wraps
 ROUNDS      [31:0]    0               rounds started, wraps
 CYCLES      [31:0]    0               free-running core_clk count on the always-on branch, wraps
 RQ_DROPS    [31:0]    0               reports dropped for a full or cleared queue, wraps
 ==========  ========  ==============  ======================================================================
 
 CTRL[8] reads 1 after reset because the clear walk runs once after core_rst_n
-is released. The reset value of QCFG.M selects FM0, which the ports do not
-receive, so M must be written before CTRL.run is set. The reset values of
-THR_DETECT and THR_CHAN are starting points only, because the signal scale
-depends on the front end, and the host sets both. SLOT_STATS counts the slot
-results of RN16 captures only. A write of any data to SLOT_STATS clears the
-three counts and leaves bit 24. INV_COUNT, ROUNDS, CYCLES and RQ_DROPS ignore
-writes, and CYCLES is cleared only by core_rst_n.
+is released. The reset values of QCFG.M, CAPCFG.W and the two capture lengths
+select M = 4 at 160 kHz, which matches the ports' reset FREQ_BASE (Arakan-RBB
+Specification, section 8.2), so a host that sets only CTRL.run reads tags at
+that BLF. QCFG.TRext is sampled at cap_start for the preamble search and is
+sent in each QUERY. The reset values of THR_DETECT and THR_CHAN are starting
+points only, because the signal scale depends on the front end, and the host
+sets both. SLOT_STATS counts the slot results of RN16 captures only, each slot
+in one of its four counts, so a NO_PREAMBLE slot is not counted as collided. A
+write of any data to SLOT_STATS clears the four counts and leaves bit 24.
+INV_COUNT, ROUNDS, CYCLES and RQ_DROPS ignore writes, and CYCLES is cleared
+only by core_rst_n.
 
 4.4 Port registers
 ~~~~~~~~~~~~~~~~~~
@@ -294,7 +300,7 @@ Every tag read puts one report of 5 words into the queue, in the order below.
 ====  ========================================================================
 Word  Contents
 ====  ========================================================================
-0     header {8'hA5, new, port_mask[3:0], 9'b0, record_index[9:0]}
+0     header {8'hA5, new, port_mask[3:0], 8'b0, full, record_index[9:0]}
 1     record[127:96], PC and the first 16 EPC bits
 2     record[95:64]
 3     record[63:32]
@@ -302,7 +308,9 @@ Word  Contents
 ====  ========================================================================
 
 new is 1 for an EPC not held before, and port_mask is the comb_mask of the
-capture. A report is written whole or not at all.
+capture. full (bit 10) is 1 when an unknown EPC found the inventory full with
+1,024 records. Its report carries record_index 0x3FF and new = 0, and the EPC
+is not stored. A report is written whole or not at all.
 
 
 5 Protocols
@@ -430,7 +438,7 @@ The command word carries the opcode in tx_cmd_data[31:28]. Bits not listed are
 ========  ===========  ===================================================================================
 Opcode    Command      Fields
 ========  ===========  ===================================================================================
-1         QUERY        [27:24] Q, [23:22] session, [21] target, [20] dr, [19:18] M
+1         QUERY        [27:24] Q, [23:22] session, [21] target, [20] dr, [19:18] M, [17] TRext
 2         QUERYREP     [23:22] session
 3         QUERYADJUST  [23:22] session, [1:0] updn (2'b01 up, 2'b11 down)
 4         ACK          [15:0] RN16
@@ -541,18 +549,21 @@ the clock named shows at edge k+n. The latencies are given below.
    * - set popped by combine_xbar to z_valid
      - 9 core
      - six-stage pipeline, one port a cycle
-   * - z_valid of the last hypothesis of a window to det_valid or slot_valid
-     - 4 core
-     - magnitude, item, window close, decision
+   * - z_valid of the last hypothesis of a window to slot_valid
+     - 4 or 5 core
+     - magnitude, item, window close, decision. 5 when the window belongs to the preamble search (no preamble by the bound, corr_last in the search, or expect_bits = 0)
+   * - z_valid of the last hypothesis of a window to det_valid
+     - 5 core
+     - magnitude, item, window close, sign shift, preamble compare
    * - det_valid to cap_stop
      - 3 core
      - stop count formed over two cycles
    * - last combined set to tx_cmd_valid of ACK or NAK
      - 16 core
-     - fixed part of the T2 budget
+     - fixed part of the T2 budget, 17 for a NAK after a failed preamble search
    * - last combined set to tx_cmd_valid of QUERY, QUERYREP or QUERYADJUST
      - 17 core
-     - one more cycle through the slot decision
+     - one more cycle through the slot decision, 18 after a failed preamble search
    * - core_rst_n release to STATUS[0] = 1
      - 7 core + 6 hclk
      - core ready at the 7th core_clk edge, STATUS[0] at the 6th hclk edge that follows
@@ -606,8 +617,8 @@ fixed by the table below, or the order is stated to be free.
      - The slot ends EMPTY.
    * - slot_valid outside a capture
      - Ignored.
-   * - Detection and reply timeout in one capture
-     - Each may send one cap_stop. A timeout is not acted on after a detection.
+   * - Preamble found and reply timeout in one capture
+     - Each may send one cap_stop. A timeout is not acted on after det_valid.
    * - Round finished and Q changed in the same slot
      - The new round wins and a QUERY is sent.
    * - Register access to a closed port

@@ -336,7 +336,7 @@ Unit              Region                Function
 ================  ====================  ===========================================================================
 combine_xbar      combine               aligns the ports' results by window and hypothesis, two-entry skid per port
 mrc_combiner      combine               per-port channel estimates and one pipelined complex multiplier
-collision_detect  combine               detection, bit decisions, CRC-16 check and slot class
+collision_detect  combine               detection, preamble search, bit decisions, CRC-16 check and slot class
 q_scheduler       sched                 Gen2 Q-algorithm, command sequence, capture control, region decisions
 inventory         sched                 1,024 records of 128 bits, hash index, lookup and insert, report writes
 report_queue      sched (write), hclk   asynchronous queue from core_clk to hclk in the two-port SRAM
@@ -413,32 +413,58 @@ lowest hypothesis.
 Detection is the first window r with e(r, b(r)) > THR_DETECT, and the reply's
 hypothesis is h* = b(r). The decision axis is I if ``|z_i| >= |z_q|`` at
 (r, h*), and Q otherwise. The sign of a component is its MSB, so zero counts
-as positive. Bit k (k = 0, 1, ...) is the XOR of the signs of the axis
-component of z at windows r+2k and r+2k+1 for h*, so each window holds half a
-data bit. If h* is missing from a window, the sign of the previous half is
-used again. Bits shift in at bit 0, so the first bit ends at bit
-expect_bits-1 of slot_bits. The CRC-16 runs one bit at a time as the bits are
-decided.
+as positive. From window r on, the sign s(w) of the axis component of z at
+(w, h*) is kept for every window. If h* is missing from a window, s(w) is the
+sign of the previous window.
 
-The collision count is the number of windows w >= r with b(w) != h*, up to the
-window that completes the last bit. It saturates at 127. The slot is collided
-when the count exceeds COLL_LIMIT.
+A Gen2 Miller reply starts with a pilot of P data-0 symbols, followed by the
+preamble 010111, the data bits and a closing dummy 1. P is 4, or 16 when the
+capture's TRext is 1. Each window holds half a symbol, and a symbol's bit is
+the XOR of the signs of its two windows. The preamble search keeps the last 16
+signs. At the close of every window w >= r+15 it forms 8 bits from the pairs
+(w-15, w-14) to (w-1, w), each the XOR of its pair, and compares them with
+00010111 (the last two pilot symbols and the preamble, oldest bit first). The
+first window that matches is the preamble's end, w_end. A check at every
+window tries both ways of pairing the half-symbol windows, and only the pairing
+aligned to the symbols matches.
 
-det_valid pulses with det_win = r at detection. slot_valid pulses once per
-capture, at the close of window r+2N-1 when N = expect_bits bits are decoded,
-or at corr_last if fewer are. With expect_bits = 0 the result comes at
-detection. slot_bits and slot_class hold until the next cap_start. busy_cd is
-high from detection to the slot result. The class is given by the table below.
+The preamble must end by window r+2P+15. When detection falls on the first
+pilot window, the preamble ends at r+2P+11. A reply that starts inside a window
+can be detected one window early. The bound adds one symbol more (two windows)
+and one window for the spread of the reply's start, so up to 4 windows of
+noise above THR_DETECT ahead of the pilot are tolerated. The earliest end that
+the search can see is r+15, a detection two pilot symbols before the preamble.
 
-===============================================  ===============  ==========
-Condition                                        RN16 capture     EPC capture
-===============================================  ===============  ==========
-no detection                                     EMPTY (0)        EMPTY (0)
-more than COLL_LIMIT windows off h*              COLLIDED (2)     COLLIDED (2)
-capture ended before all bits were decoded       COLLIDED (2)     COLLIDED (2)
-CRC-16 residue is not 0x1D0F                     not checked      COLLIDED (2)
-otherwise                                        SINGLE (1)       SINGLE (1)
-===============================================  ===============  ==========
+Data bit k (k = 0, 1, ...) is the XOR of s(w_end+1+2k) and s(w_end+2+2k).
+Bits shift in at bit 0, so the first bit ends at bit expect_bits-1 of
+slot_bits. The CRC-16 runs one bit at a time as the bits are decided.
+
+The collision count is the number of windows w > w_end with b(w) != h*, up to
+the window that completes the last bit, so only data windows count. It
+saturates at 127. The slot is collided when the count exceeds COLL_LIMIT.
+
+det_valid pulses with det_win = w_end when the preamble is found. slot_valid
+pulses once per capture, at the first of the following events:
+
+* the close of window w_end+2N, when N = expect_bits bits are decoded
+* the close of window r+2P+15 without a match
+* corr_last
+
+With expect_bits = 0 the result comes with det_valid. slot_bits and
+slot_class hold until the next cap_start. busy_cd is high from detection to
+the slot result. The class is given by the table below, where the first row
+that applies holds.
+
+===============================================  =================  =================
+Condition                                        RN16 capture       EPC capture
+===============================================  =================  =================
+no detection                                     EMPTY (0)          EMPTY (0)
+detection, but no preamble found                 NO_PREAMBLE (3)    NO_PREAMBLE (3)
+more than COLL_LIMIT data windows off h*         COLLIDED (2)       COLLIDED (2)
+capture ended before all bits were decoded       COLLIDED (2)       COLLIDED (2)
+CRC-16 residue is not 0x1D0F                     not checked        COLLIDED (2)
+otherwise                                        SINGLE (1)         SINGLE (1)
+===============================================  =================  =================
 
 An RN16 reply has 16 bits. An EPC reply has 128 bits ({PC, EPC, CRC}), and the
 Gen2 CRC-16 (preset 0xFFFF, polynomial 0x1021) over all 128 bits must leave the
@@ -454,36 +480,40 @@ QUERYADJUST when Q has changed. Each slot runs as follows:
 1. The command is offered to tx_interface, and the scheduler waits for tx_done.
 2. The ports in the read zone are opened at the edge k that samples tx_done.
    cap_run, cap_run_any and comb_mask follow at k+2, but not while tx_busy is
-   high, and cap_start at k+3, with cap_windows = the RN16 window count and
-   expect_bits = 16.
+   high, and cap_start at k+3, with cap_windows = the RN16 window count,
+   expect_bits = 16 and expect_trext = QCFG.TRext.
 3. Two cycles after the first det_valid the scheduler forms the stopping count
    max(det_win + 2*expect_bits + 1, max over the running ports of
    stat_windows + 2) and sends it with cap_stop, only if it is lower than the
-   current count.
-4. On slot_valid, cap_run falls. EMPTY and COLLIDED update the Q-algorithm and
-   go on to the next slot. A slot_class of 3 is treated as COLLIDED.
+   current count. Because det_win is the preamble's end, the count ends the
+   capture right after the data.
+4. On slot_valid, cap_run falls. EMPTY, COLLIDED and NO_PREAMBLE update the
+   Q-algorithm and go on to the next slot. NO_PREAMBLE (3) is treated as
+   COLLIDED.
 5. SINGLE sends ACK with the RN16, waits for tx_done, and runs a second capture
    with the EPC window count and expect_bits = 128.
 6. A SINGLE EPC capture requests an inventory insert and the next slot follows.
    Any other EPC result sends NAK, waits for tx_done, and goes on to the next
    slot command with no capture.
 
-CAPCFG, CAPCFG2, THR_DETECT, THR_CHAN and COLL_LIMIT are sampled at the edge
-that raises cap_start and hold for the whole capture. For 7 cycles after
+CAPCFG, CAPCFG2, QCFG.TRext, THR_DETECT, THR_CHAN and COLL_LIMIT are sampled at
+the edge that raises cap_start and hold for the whole capture. For 7 cycles after
 cap_start the stall flags and window counts are ignored, because the ports and
 the maximum pipeline may still hold values of the previous capture. After that
 a port whose stall flag is set leaves comb_mask for the rest of the capture.
 
 collision_detect raises slot_valid at corr_last at the latest, so every
 capture ends with a class. With a reply timeout set (CAPCFG2[25:16] not 0),
-once the largest stat_windows of the running ports reaches the timeout with no
-detection, cap_stop is sent with cap_windows = that maximum + 2, once per
-capture, and the slot ends EMPTY. If every port of a capture has been dropped
+once the largest stat_windows of the running ports reaches the timeout before
+det_valid, cap_stop is sent with cap_windows = that maximum + 2, once per
+capture. The slot then ends EMPTY, or NO_PREAMBLE if a reply was detected but
+its preamble not found. The timeout runs until the preamble is found, so it
+must cover T1, the pilot and the preamble. If every port of a capture has been dropped
 from comb_mask, the slot ends EMPTY at once. slot_valid outside a capture is
 ignored. SLOT_STATS counts the results of RN16 captures only.
 
-Q, C and the session are loaded from QCFG at every QUERY, and target, dr and M
-are placed in each QUERY. QUERYREP and QUERYADJUST carry the session of the
+Q, C and the session are loaded from QCFG at every QUERY, and target, dr, M
+and TRext are placed in each QUERY. QUERYREP and QUERYADJUST carry the session of the
 round's QUERY. The reset values of THR_DETECT and THR_CHAN (Arakan-RBB
 Interface, section 4.3) assume no signal scale, so the host sets both before
 the first round. Clearing CTRL.run lets a command already offered, or an ACK or
@@ -555,8 +585,9 @@ whose tag matches. A tag match is confirmed by reading the record's EPC, which
 takes 4 cycles. On a mismatch the probe goes on at slot 1 of the same word or
 at the next word. A known EPC keeps its record, and its report carries the
 128 bits received, the stored index and new = 0. An unknown EPC that finds no
-free slot after all 512 words is not stored, and is reported with index 0x3FF
-and new = 0.
+free slot after all 512 words is not stored, and is reported with full = 1,
+index 0x3FF and new = 0. This happens only when the inventory holds 1,024
+records, and full is 0 in every other report.
 
 The inventory clear (CTRL[8]) walks the 512 hash words writing 0, in 512
 cycles, and sets the record count to 0. The same walk runs once after
@@ -565,8 +596,8 @@ so inv_busy and inv_clearing reset to 1. A pending clear is served before a
 pending insert. inv_done pulses for inserts only.
 
 Each tag read writes one report of 5 words into the queue, the header
-{8'hA5, new, port_mask[3:0], 9'b0, record_index[9:0]} followed by the 128-bit
-record in 4 words, most significant first. The inventory checks once that
+{8'hA5, new, port_mask[3:0], 8'b0, full, record_index[9:0]} followed by the
+128-bit record in 4 words, most significant first. The inventory checks once that
 rq_wr_free is at least 5 and then writes the 5 words back to back. A report
 that does not fit is dropped, RQ_DROPS counts it and rq_wr_drop pulses, which
 sets STATUS[2].
@@ -747,6 +778,24 @@ BLF        M      W      Frequency word
 
 Where the quotient is not a whole number (M = 2 at 320 kHz gives 12.5), the
 windows drift across the reply, and that M is not supported at that BLF.
+
+The reset values pair with the 160 kHz row. QCFG.M resets to 2 (M = 4),
+CAPCFG.W to 50 and the ports' FREQ_BASE to 0x0A3D, so a host that sets only
+CTRL.run reads tags at 160 kHz. The reset capture lengths are sized for that
+setting with TRext = 0, as shown below, and a window lasts 12.5 us.
+
+=====================================  ============  ===========
+Part of the capture, in windows        RN16 capture  EPC capture
+=====================================  ============  ===========
+pilot, preamble and data, 2 (P+6+N)    52            276
+closing dummy 1                        2             2
+early detection allowed by the bound   4             4
+T1 and margin                          22            22
+reset capture length                   80            304
+=====================================  ============  ===========
+
+TRext = 1 lengthens the pilot by 12 symbols, so a host that sets it adds 24
+windows to both capture lengths and to the reply timeout.
 
 8.3 T2 budget
 ~~~~~~~~~~~~~
@@ -1171,17 +1220,35 @@ of those rules and of the testbench are known.
   as COLLIDED, with 26 to 30 windows off h*. The testbench therefore chooses
   FREQ_STEP for each setting, trying first a quarter cycle per window below
   the reply frequency (64512 at W = 16).
-* Decoding starts at the first window above THR_DETECT, so a real Gen2 Miller
-  preamble would be read as data bits. The testbench's tag model follows the
-  same rule and starts each reply with one half-amplitude pilot window, so
-  that the channel estimate is set before the detection window.
 * sat_24 can never clamp, because a window of at most 127 samples of
   magnitude 32768 stays below 2^23. The saturation is kept as specified. The
   plan review's case of 257 samples cannot occur with W of at most 127.
-* A full inventory reports an unknown EPC with index 0x3FF and new = 0, which
-  the host cannot tell from a read of the known record 1023.
-* QCFG.M resets to FM0, which the ports cannot receive, so the host must set M
-  before it sets CTRL.run.
 * The testbench's transmit encoder holds each command for 400 to 1,200 core
   cycles by opcode, far shorter than a real Gen2 command, so round timings in
   simulation are shorter than on air.
+
+14.1 Release 1.3 changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a functional change of release 1.2, made on its routed layout
+in collision_detect, q_scheduler and inventory only. It removes the three
+faults listed below.
+
+=========================  ==========================================  ==========================================
+Fault                      Release 1.2                                 Release 1.3
+=========================  ==========================================  ==========================================
+Gen2 pilot and preamble    decoding started at the detection window,   a preamble search after detection
+                           so the pilot and preamble of a Gen2 reply   (section 5.3), decoding after the
+                           were read as data bits                      preamble's end, NO_PREAMBLE (3) when
+                                                                       the search fails, TRext in QCFG
+Full inventory             an unknown EPC in a full inventory gave     header bit 10 (full) marks that report
+                           index 0x3FF and new = 0, the same header
+                           as a read of record 1023
+Reset values               QCFG.M reset to FM0, which the ports        QCFG.M, CAPCFG.W and both capture
+                           cannot receive                              lengths reset to the 160 kHz setting
+                                                                       (section 8.2)
+=========================  ==========================================  ==========================================
+
+det_valid and det_win now mark the preamble's end, so the stopping count ends
+a capture right after the data and the reply timeout covers the pilot and the
+preamble. SLOT_STATS[31:25] counts the RN16 slots that end NO_PREAMBLE.
