@@ -9,7 +9,10 @@ R1 to R15 are those of the Arakan-RBB Plan Review. Findings S1 to S4 came from
 a second review of the capture, reset and transmit rules, and their fixes are
 part of the Arakan-RBB Specification. Findings C1 to C8 came from reading the
 first full pass (layout, sign-off runs X1 and X2, clock report and flat
-timing of run F1, the bench's mutant figures and the time CI took).
+timing of run F1, the bench's mutant figures and the time CI took). Findings
+E1 to E3 came from reading release 1.2 (sign-off configuration, mutant
+figures and the Specification's known limitations) before the functional ECO
+of release 1.3.
 
 The table gives each finding with its failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Runs named test=NAME
@@ -159,3 +162,18 @@ are runs of the top's testbench.
      - low
      - The function checks of both levels run beside the flow, and the equivalence proof beside the own checks; nothing was dropped
      - run C1 (1,320 s)
+   * - E1
+     - The top's sign-off reads one Liberty model of rx_port for each corner, the functional one, so its shift mode times the partitions' pins by their functional arcs, and the partition's shift arcs at the top are judged by flat timing alone
+     - low
+     - No change to sign-off, which takes one model of a block for each corner. The README and the Arakan-RBB Integration Notes, section 4, say so and give the flat shift figures
+     - flat timing of the top after its ECO in all eight scenes, shift included (run U3)
+   * - E2
+     - Mutant 21, the record SRAM rule for records 512 and above, survived for want of a run that stores more than 512 tags
+     - medium
+     - test=full stores 1,025 tags on one port at W = 4 with commands held 40 cycles, reads the full flag, INV_COUNT and records at 512 and above, and EPCs that only one half of a record tells apart (Arakan-RBB Interface, section 9)
+     - test=full in the sign-off bench (run U2); the run takes about 210 s, over the bench's total of 40 s
+   * - E3
+     - The Specification's known limitations kept the preamble, full-inventory and reset faults, and weaknesses that no run showed again
+     - low
+     - Section 14 lists only what is still true, each with the run that shows it, and section 14.1 the faults that release 1.3 removed
+     - runs U2 and U3, and the Arakan-RBB Interface, section 9.4

@@ -684,3 +684,144 @@ so a pin that is missing from the table, off its edge or layer, or out of
 order on its edge fails.
 
 .. include:: pin_order.rst
+
+
+9 Testbench notes
+-----------------
+
+The top's testbench drives only the pins of arakan_rbb and checks them
+against a reference model that follows the Arakan-RBB Specification bit for
+bit, from the ADC samples to the slot class. The sections below give its tag
+model, the settings that it derives and what each run checks.
+
+9.1 Tag model
+~~~~~~~~~~~~~
+
+Each tag reacts to a command when its transmission ends, as a Gen2 tag does,
+and takes M from QUERY [19:18] and TRext from QUERY [17] for the whole round.
+Its reply is a Miller subcarrier reply: a pilot of 4 data-0 symbols (16 with
+TRext = 1), the preamble 010111, the data and a dummy 1. The subcarrier starts
+with the reply, and a half symbol lasts M x 262,144 / f ADC samples, rounded,
+for a subcarrier of frequency word f. A QCFG.M that does not suit the run's W
+therefore gives replies that the ports cannot decode.
+
+A reply starts one window (T1) after the testbench's reference mark, less 4
+ADC samples, plus a spread over one symbol. The 4 samples centre each half
+symbol on its window behind the decimator's delay (Arakan-RBB
+Specification, section 4.4). The spread is taken in turn from 0, 5, 3, 1, 7
+and 4 quarter windows. Starts of 2 and 6 quarter windows are left out,
+because each window then holds equal parts of two half symbols. A run that must read its tags keeps
+only the starts at which the model decodes a clean RN16 reply with the run's
+lanes and thresholds, and within 3 samples either side in the runs whose ADC
+streams do not stop at each transfer, since there sample 0 of a capture lies
+only that close to the mark.
+
+9.2 Derived settings
+~~~~~~~~~~~~~~~~~~~~
+
+Every run that reads tags, except test=reset_settings, first passes a clean
+RN16 reply through the model. THR_CHAN is set to half the weakest zone port's
+``|r_i| + |r_q|`` in a window that the reply fills, so that every estimate
+comes from a window at least half filled, and THR_DETECT to a quarter of the
+weakest reply window's e. FREQ_STEP is the first of five lane steps, starting
+with a quarter cycle a window below the reply (Arakan-RBB Specification,
+section 14), with which an EPC reply and every start of the spread decode, or
+else the one that keeps the most starts.
+
+The capture lengths and the reply timeout follow from the latest reply, as
+given below, with P the pilot length and S/W rounded up.
+
+==============  ====================================
+Setting         Windows
+==============  ====================================
+RN16 capture    T1 + 2 + 2 (P + 6 + 16 + 1) + 4
+EPC capture     T1 + 2 + 2 (P + 6 + 128 + 1) + 4
+reply timeout   T1 + 2 + 2 (P + 6 + 1) + 2 + 2 S/W
+==============  ====================================
+
+The 2 windows after T1 hold the spread, and the 4 at the end the early
+detection that the search bound allows. The timeout covers the reply up to
+its first data bit and two snapshots more, because the preamble's end is
+known only after the pass of the snapshot that holds it.
+
+9.3 Runs
+~~~~~~~~
+
+The sign-off bench has the twelve runs listed below. Gated runs stop every
+ADC stream at each transfer and start it again 40 core cycles after the
+transmission ends, so that sample 0 of each capture is known exactly and
+every capture is compared with the model.
+
+==============  ======================================================  ===========================================================
+Run             Settings                                                Checks
+==============  ======================================================  ===========================================================
+workload        4 ports, W = 16, M = 2, 3 tags                          cycles per sample, dropped samples, every tag reported
+canc            gated, tags silent, random samples                      canceller and correlator against the model, CANC_FORCE,
+                                                                        counter clears
+backpressure    gated, W = 4, S = 32, a collision, every ADC clock on   every capture against the model, NAK on a bad CRC, an
+                port 3's edges                                          insert behind a late clear walk, equal result counts of
+                                                                        16 captures cut by CTRL.run during a pass
+saturate        gated, W = 127, full-scale tone                         largest correlator result against the model
+latency         W = 25, 320 kHz, M = 4, S = 64                          T2 from the end of the data, reads by port 0, by port 2
+                                                                        and by ports 0 and 1
+stall           port 2 loses its clock in the RN16 data                 ACK and EPC from the other three ports
+gating          ports 2 and 3 closed                                    closed-port registers, held command, unmapped addresses
+core_reset      core_rst_n in mid-traffic                               reset values, including CAPCFG, CAPCFG2 and QCFG
+host_reset      hresetn in mid-traffic                                  first-cycle accesses, reports after the reset
+preamble        gated, port 2, W = 4 (M = 2), then W = 16 (M = 8),      preamble end at every window from r+15 to r+2P+15 for
+                S = 32, Q = 0, commands held 40 cycles, EPC replies     P = 4 and 16, NO_PREAMBLE one window beyond and for a
+                lost, EPC capture 8 windows                             flipped bit, starts at every eighth of a window, captures
+                                                                        ended early, SLOT_STATS[31:25]
+reset_settings  only CTRL.run written, every other register at reset    a tag read at 160 kHz with M = 4 from the first QUERY
+full            port 2, W = 4, S = 32, Q = 0, commands held 40          1,025 tags, the full flag, re-reads of records 0, 1, 511,
+                cycles, T1 of one window, one tag in the field          512, 513 and 1023, INV_COUNT = 1,024, EPCs told apart
+                                                                        from a record by one half only
+==============  ======================================================  ===========================================================
+
+In test=preamble a pilot whose first 1 to 2P-4 windows stay below THR_CHAN
+and THR_DETECT moves detection late, and 1 to 5 noise windows on the reply's
+own lane ahead of the pilot move it early. The model must place each
+preamble end where the shape puts it, and the design must decode the RN16 or
+count the slot in SLOT_STATS[31:25] exactly as the model does. One capture
+samples QCFG.TRext = 1 after a QUERY with TRext = 0, so that a reply with a
+pilot of 4 is searched with the bound of 16. Three captures end early, in
+the window of the preamble's end and in the data (both COLLIDED), and at a
+reply timeout ahead of the preamble's end (NO_PREAMBLE).
+
+In test=reset_settings the host writes CTRL = 0x0000_00F1 after reset and
+nothing else. The reset thresholds, COLL_LIMIT = 4 and the reset FREQ_STEP
+of 0x0042 read the tag in the first slot.
+
+In test=full a stream brings a new tag into the field at each QUERY once the
+previous one is read, and then brings the recalled tags back one at a time.
+Tags 1020 to 1023 differ from the tags of records 200, 700, 100 and 600 by
+the CRC polynomial 0x11021 placed in EPC bits 8 to 24 or 60 to 76. Each
+therefore has its partner's hash word, tag bits and CRC, and its lookup must
+read the partner's record and tell the two EPCs apart by the low or the high
+half of the record alone.
+Its settings are the fastest that read every tag. W = 4 is the shortest
+window of the Arakan-RBB Specification, section 8.1, here at a 1 MHz
+subcarrier with M = 2, which lies above the BLF range of section 8.2. Port 2
+reads alone because its estimates, with the signal on both I and Q, are fine
+enough at W = 4 to keep an EPC reply on one lane, and the ADC clocks of the
+other ports are stopped.
+
+9.4 Known results
+~~~~~~~~~~~~~~~~~
+
+The model and the design agree on every compared capture. The following
+properties of the rules show in the runs.
+
+* A reply that starts a quarter window or more off the window grid is often
+  classed COLLIDED or NO_PREAMBLE although it is clean. In test=preamble only
+  6 of the 16 starts in eighths of a window over a symbol decode at W = 4,
+  and at W = 16 and 25 the quarter-window starts decode only with some lane
+  steps.
+* With port 0 alone at W = 4, a clean EPC reply has more than 100 data
+  windows off h*, because its estimate of 1 or 2 LSB makes the lanes of
+  phases 0 and 2 nearly tie.
+* At 320 kHz the design offers the ACK 211 core cycles after the last data
+  sample (test=latency), before the tag's dummy 1 has ended.
+* test=full covers 351 ms of simulated time and took 212 s in the sign-off
+  bench, where the twelve runs took 241 s against the bench's total of 40 s.
+  The other eleven runs took 29 s together.

@@ -1209,23 +1209,32 @@ placement. In the first placement the partition's core_clk chains held 887 to
 14 Known limitations
 --------------------
 
-The design follows the rules of this document, and the following weaknesses
-of those rules and of the testbench are known.
+The design follows the rules of this document. The following weaknesses of
+those rules and of the testbench are still true after release 1.3, each
+shown by the run named (the testbench's runs are described in the Arakan-RBB
+Interface, section 9).
 
-* The collision rule is weak for closely spaced lanes. With the reset
-  FREQ_STEP of 0x0042 the lanes of neighbouring frequency indexes nearly tie.
-  At W = 16 the testbench's reference model counted 4 to 7 windows off h* on
-  clean EPC replies whose start moved by 3 to 12 samples, against a
-  COLL_LIMIT of 4. An earlier build at H = 32 classed replies with a good CRC
-  as COLLIDED, with 26 to 30 windows off h*. The testbench therefore chooses
-  FREQ_STEP for each setting, trying first a quarter cycle per window below
-  the reply frequency (64512 at W = 16).
+* The collision rule is weak for closely spaced lanes. Neighbouring lanes
+  nearly tie when the lane step is small or the channel estimate is coarse,
+  and a clean reply then counts many windows off h*. With port 0 alone at
+  W = 4, a clean EPC reply counts more than 100 data windows off h*, against
+  a COLL_LIMIT of 4. The testbench therefore chooses FREQ_STEP for each
+  setting, trying first a quarter cycle per window below the reply
+  frequency. test=reset_settings reads a 160 kHz tag with the reset
+  FREQ_STEP.
+* Decisions are taken on whole windows, so a reply that starts a quarter
+  window or more off the window grid puts two half symbols into some
+  windows, and a clean reply is then often classed COLLIDED or NO_PREAMBLE.
+  In test=preamble 6 of 16 starts in eighths of a window decode at W = 4.
+* The reader offers its ACK as soon as the last data window is decided, 211
+  core cycles after the last data sample at 320 kHz (test=latency), before
+  the tag's dummy 1 has ended. The encoder must hold the Gen2 T2 minimum.
 * sat_24 can never clamp, because a window of at most 127 samples of
-  magnitude 32768 stays below 2^23. The saturation is kept as specified. The
-  plan review's case of 257 samples cannot occur with W of at most 127.
+  magnitude 32768 stays below 2^23, and the partition's sampled mutants on
+  the saturation survive (run U1). The saturation is kept as specified.
 * The testbench's transmit encoder holds each command for 400 to 1,200 core
-  cycles by opcode, far shorter than a real Gen2 command, so round timings in
-  simulation are shorter than on air.
+  cycles by opcode, and 40 in test=preamble and test=full, far shorter than a
+  real Gen2 command, so round timings in simulation are shorter than on air.
 
 14.1 Release 1.3 changes
 ~~~~~~~~~~~~~~~~~~~~~~~~
