@@ -703,7 +703,7 @@ CI_TIMES         = $(BUILD)/ci_times.txt
 CI_LOGS          = $(BUILD)/ci_logs
 FUNCTION_CHECKS  = lock,design,bench,coverage,mutants
 FUNCTION_CONFIGS = rx_port arakan_rbb_eco
-FUNCTION_JOBS    = 6
+FUNCTION_JOBS    = 8
 TIMED            = start=$$(date +%s); $(2); status=$$?; \
     echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" >> $(TIMES); exit $$status
 
