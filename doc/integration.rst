@@ -202,6 +202,13 @@ core_rst_n at both levels and hresetn at the top end only on asynchronous
 reset pins, so their checks are recovery and removal, and core_rst_n has no
 removal check because its hold is not timed.
 
+The top of release 1.3 is handed over from its functional ECO (Arakan-RBB
+Functional ECO): ``make eco-views`` writes the same views of it under
+build/arakan_rbb_eco/views/, from the ECO's final database, and
+views/arakan_rbb_eco/ keeps its abstract and models. Its pins, outline and
+pin order are those of release 1.2, and the abstract differs from release
+1.2's only in the antenna areas of pins whose nets the ECO routed again.
+
 The two modes differ in case analysis and clock periods, as listed below.
 
 =====  ====================================  ==========================================
@@ -217,7 +224,8 @@ and setup at the slow corner, both with 5% derates on cells and nets. SRAM
 figures rest on the kit's Liberty models at the same corners.
 
 The partition's models were compared with flat timing of both levels at every
-pin of the four partitions (make model-check, run Z3 on commit 592a1b9).
+pin of the four partitions (make model-check, run Z3 on commit 592a1b9, and
+run U3 on the top after its ECO, which gave the same largest differences).
 The table below gives, for each mode and corner,
 the largest difference in worst slack through one pin group, the model's less
 the flat figure, where a positive figure means the model is optimistic.
@@ -257,6 +265,26 @@ over all other groups agrees within 0.002 ns (0.199 ns with the model against
 0.201 ns flat, both on u_port0/reg_rdata at func slow). The worst hold slack
 is 0.103 ns with the model against 0.190 ns flat, on u_port0/scan_in at func
 fast, so there the model is the more pessimistic.
+
+The top's sign-off reads one Liberty model of rx_port for each corner, the
+functional one, because it takes one model of a block a corner. Its shift
+mode therefore times the partitions' pins by their functional arcs, and the
+partition's own shift arcs (its scan and ADC paths at 40 ns) are judged at
+the top by flat timing alone, which reads the partitions' netlists and
+parasitics in each mode (make flat-timing). For the top after its ECO, flat
+timing gave the following worst slacks in shift (run U3).
+
+======  ===========  ==========
+Corner  Setup (ns)   Hold (ns)
+======  ===========  ==========
+slow    +0.672       +0.183
+fast    +4.757       +0.063
+======  ===========  ==========
+
+A chip that times the block in shift with the functional models gets the
+same verdict at the partitions' pins only where the two modes' arcs agree;
+timing the partitions flat, or with the shift models of views/rx_port/, is
+the check.
 
 
 5 Power

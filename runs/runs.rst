@@ -494,6 +494,86 @@ run did not produce.
      - -
      - -
      - signoff_release
+   * - D1
+     - arakan_rbb ECO
+     - global route
+     - -1.966 (flow)
+     - -32.06
+     - +0.081
+     - 5,078
+     - -
+     - -
+     - eco_method
+   * - D2
+     - arakan_rbb ECO
+     - final, not equivalent
+     - +0.150 (flow)
+     - 0
+     - +0.060
+     - -
+     - 0
+     - -
+     - eco_method
+   * - D3
+     - arakan_rbb ECO
+     - final, equivalent
+     - +0.158 (flow)
+     - 0
+     - +0.063
+     - -
+     - 0
+     - -
+     - eco_method
+   * - U1
+     - rx_port
+     - sign-off
+     - +0.462 (sign-off)
+     - 0
+     - +0.099
+     - -
+     - 0
+     - 483,594
+     - signoff_release13
+   * - U2
+     - arakan_rbb ECO
+     - sign-off
+     - +0.192 (sign-off)
+     - 0
+     - +0.061
+     - -
+     - 0
+     - 542,611
+     - signoff_release13
+   * - U3
+     - both
+     - own checks
+     - +0.204 (flat)
+     - 0
+     - +0.063
+     - -
+     - -
+     - -
+     - signoff_release13
+   * - B5
+     - arakan_rbb ECO
+     - own checks
+     - +0.204 (flat)
+     - 0
+     - +0.063
+     - -
+     - -
+     - -
+     - signoff_release13
+   * - C4
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - signoff_release13
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

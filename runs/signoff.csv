@@ -14,6 +14,21 @@ arakan_rbb,setup_slack_ns,0.189041
 arakan_rbb,synth_cells,23171
 arakan_rbb,timed_endpoints,30341
 arakan_rbb,wire_length_um,2.59576e+06
+arakan_rbb_eco,bench_cycles_per_sample,4
+arakan_rbb_eco,bench_dropped_samples,0
+arakan_rbb_eco,cell_area_um2,542611
+arakan_rbb_eco,core_area_um2,6.393e+06
+arakan_rbb_eco,die_area_um2,6.47482e+06
+arakan_rbb_eco,excepted_endpoints,9580
+arakan_rbb_eco,exceptions,10
+arakan_rbb_eco,hold_slack_ns,0.061041
+arakan_rbb_eco,max_delays_ns,7.8
+arakan_rbb_eco,period_ns,7.8125
+arakan_rbb_eco,power_mw,139.871
+arakan_rbb_eco,setup_slack_ns,0.192482
+arakan_rbb_eco,synth_cells,23445
+arakan_rbb_eco,timed_endpoints,30545
+arakan_rbb_eco,wire_length_um,2.68436e+06
 rx_port,bench_cycles,29536
 rx_port,bench_cycles_per_sample,4
 rx_port,bench_dropped_samples,0

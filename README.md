@@ -10,89 +10,103 @@ each Gen2 slot, runs the Q-algorithm scheduler that issues transmit commands,
 and keeps an inventory of up to 1,024 EPC records that a host reads over
 AHB-Lite.
 
-![Routed arakan_rbb with its four rx_port partitions](runs/arakan_rbb_routed.png)
+![Routed arakan_rbb after the functional ECO of release 1.3, with its four rx_port partitions](runs/arakan_rbb_eco_routed.png)
 
 ## Status
 
+Release 1.3 is the top of release 1.2 with three faults fixed by a
+functional ECO on its routed layout: Gen2 Miller replies are decoded after
+their preamble, a report flags a full inventory, and the reset values let a
+host that sets only CTRL.run read tags (Arakan-RBB Functional ECO). rx_port
+is unchanged.
+
 Both levels are **signed off** by the sign-off command. One `make signoff`
-on a fresh clone of commit 0828c51 (runs Z4 to Z6, runs/signoff_release.rst)
-rebuilt both levels to GDS with their views and gave SIGNOFF PASS for
-rx_port (30 checks passed) and for arakan_rbb with all four partitions
-placed (31 passed), and every one of the project's own checks passed. Its
-final DEFs of both levels equal byte for byte those of the earlier make
-signoff of commit 592a1b9 (runs Z1 to Z3, runs/signoff_final.rst), so every
-layout figure is unchanged. signoff/pending is empty. The release runs of
-the same build (R3, R4) also gave SIGNOFF PASS at both levels (release 1.2
-below).
-The RTL is frozen at commit 8efc9d1; a later RTL change needs a reason from
-a report, a review or a failing test.
+on a fresh clone of commit a2ecf18 (runs U1 to U3, runs/signoff_release13.rst)
+rebuilt both levels of release 1.2 from the frozen RTL, equal byte for byte
+to runs Z4 and Z5, then the ECO and its views, and gave SIGNOFF PASS for
+rx_port (30 checks passed) and for the top after its ECO with all
+four partitions placed (32 passed). Every one of the project's own checks passed on the ECO but the boundary bench, whose test=backpressure failed in the simulator on a scoreboard rule for captures that the reader cuts; the testbench fix of commit 9718a0d, compiled only with the boundary checks, mended it, and run B5 passed every own check on the same layout.
+signoff/pending is empty.
 
 Closed:
 
 - RTL of both levels at full size (HYPOTHESES = 17), the specification,
   interface, integration notes with the pin order, and the design review
-  table (doc/).
-- Two self-checking testbenches. The top's has nine runs, with checks of the
-  command stream, the Q-algorithm, the slot counts, the report queue and
-  each reset alone. The partition's own has ten runs at its pins against the
-  reference model (runs/function_closure.rst). Coverage and both mutant
-  bars pass at both levels (rx_port 28 of 30 and 19 of 20, top 27 of 30 and
-  17 of 20), and the gate-level runs pass from every start (Z4, Z5). Both
-  testbenches also pass in the project's simulator, the top's with its
-  boundary scoreboards (Z6).
+  table (doc/). The RTL stays frozen at commit 8efc9d1, and release 1.3's
+  changes to collision_detect, q_scheduler and inventory stand in
+  eco/rtl.patch.
+- The functional ECO as scripted stages on the released layout (eco/,
+  doc/eco.rst): 34 registers added, the data logic of 226 registers rebuilt,
+  725 released cells removed and 1,519 added, no
+  released cell moved or resized, 3,906 nets routed again, in
+  203 s against 295 s for a full layout of the top
+  (runs U2, C4). The frozen check holds ports, pins, pin order, outline and
+  placement against release 1.2's layout.
+- Two self-checking testbenches. The top's has twelve runs, three of them
+  new: every preamble offset that the search bound allows at both TRext
+  settings, a flipped preamble bit and noise ahead of the pilot
+  (test=preamble), a host that writes only CTRL.run (test=reset_settings),
+  and 1,025 tags with the full flag, records at 512 and above and INV_COUNT
+  (test=full). The partition's own has ten runs at its pins. Coverage and
+  both mutant bars pass at both levels (rx_port 28 of 30 and 19 of 20, top
+  28 of 30 and 17 of 20), and the gate-level runs pass from every start (U1, U2).
+  Both testbenches also pass in the project's simulator, the top's with its
+  boundary scoreboards (B5).
 - Flow to GDS at both levels with 0 router violations; DRC, LVS, IR, slack,
-  clock and electrical checks pass at both levels (Z4, Z5).
-- The partition's grid on Metal5 and TopMetal1 (run K1), the top's reset
-  pins timed by recovery arcs of the partition's views, and the flow timed
-  on wires scaled to each corner with the kit's via resistances (runs K2 to
-  K4).
-- The clock structure: six regional gates within 0.167 ns of each other,
-  insertion and skew within their targets in every region, all 14 SRAM clock
-  offsets within 0.2 to 0.3 ns, every gating check present and positive
-  (run Z6, runs/clock_report.txt; the SRAM correction in run K5).
-- Hand-off views of both levels (GDS, LEF, Liberty by mode and corner,
-  netlist, SPEF by corner, stand-alone SDC by mode), the committed abstracts
-  and models in views/, and the model check against flat timing.
-- Equivalence of the final netlists with the RTL, the scan shift through all
-  25 chains, the four-state reset check, flat timing in every mode and
-  corner, and the floorplan and pin order check (Z6).
-- CI in 13 minutes on a fresh clone (run C3).
+  clock and electrical checks pass at both levels (U1, U2).
+- The clock structure after the ECO: six regional gates within
+  0.174 ns of each other, insertion and skew within their targets
+  in every region, all 14 SRAM clock offsets within 0.2 to 0.3 ns, every
+  gating check present and positive (run U3, runs/clock_report.txt).
+- Hand-off views of both levels, the committed abstracts and models in
+  views/ (the top's of release 1.3 in views/arakan_rbb_eco/), and the model
+  check against flat timing.
+- Equivalence of the ECO's final netlist with the patched RTL, the scan
+  shift through all 25 chains, the four-state reset check, flat timing in
+  every mode and corner, and the floorplan and pin order check with the pin
+  order unchanged (U2, U3).
+- CI on a fresh clone, with the released layouts and the ECO at full size
+  (run C4, which failed only on the boundary bench that 9718a0d mends).
 
 Open, and weaknesses that the runs show:
 
+- test=full reads 1,025 tags in about 210 s of Verilator time, where the
+  sign-off command asks for 40 s over all runs together. It is the only run
+  that reaches the record SRAMs at 512 and above and the full flag, so it
+  stays, and the top's mutant check takes 4,688 s. CI took
+  56 minutes against an aim of 30 minutes.
+- The top's sign-off times the partitions in shift mode by their functional
+  models, because it reads one model of a block for each corner; the
+  partition's shift arcs at the top are judged by flat timing alone, which
+  gave +0.672 ns setup and +0.183 ns hold at the slow corner and +4.757 ns
+  and +0.063 ns at the fast corner (run U3, Arakan-RBB Integration Notes,
+  section 4).
+- Five of the top's sampled mutants survive, each with its reason in
+  runs/signoff_release13.rst: a decimated sample's LSB that moves no
+  decision (6), the combine region's gate held open (22), a record read on
+  insert that no output uses (90), inv_ports loaded on a slot_valid outside a
+  capture (108) and a bridge error rule applied while idle (113). Three of
+  the partition's survive: the correlator's saturation never acts at
+  W <= 127, and pass_bank is unread between an overrun and the next capture.
+- Fourteen endpoints of inventory's hash (probe_start, tag) were left
+  undecided by the ECO's solver within its resource limit and keep their
+  released logic; the equivalence proof of the final netlist settles them.
+- The Arakan-RBB Specification, section 14, lists the design's known
+  limitations after release 1.3: the collision rule with close lanes,
+  replies that start off the window grid, an ACK offered before the tag's
+  dummy 1 ends, the saturation that cannot act, and the testbench's short
+  command holds.
 - align_error (SLOT_STATS[24]) is tested only with the top testbench's
-  boundary checks defined (`make boundary-bench`, run in CI and by make
-  signoff, run B2), which the sign-off bench does not use, because no
-  stimulus at the top's pins can make the ports' window keys differ. The
-  sign-off command's coverage and mutant checks therefore do not see it.
-- Three of the partition's sampled mutants survive, and no test at its pins
-  can reach them: the correlator's 24-bit saturation never acts at W <= 127,
-  and pass_bank is unread between an overrun and the next capture.
-- Six of the top's sampled mutants survive (run B4): a decimated sample's
-  LSB that moves no decision, a record SRAM rule that needs 513 stored tags,
-  the combine region's gate held open, an SRAM read on insert that no output
-  uses, a bridge error rule applied while idle that rewrites the value held,
-  and inv_ports loaded on a slot_valid outside a capture. The last needs a
-  reader stop in the one cycle where a slot ends while an insert waits
-  behind a clear walk, which no run makes.
-- The partition's model gives core_rst_n's recovery 0.200 to 1.133 ns more
-  slack than flat timing (the most at shift slow), and the scan inputs and
-  adc_valid up to 0.524 ns less hold slack (run Z6). Neither changes a
-  verdict. The first is the partition's clock latency, which the model keeps
-  inside its recovery arc while the top's bound on the reset counts no
-  latency; the second is the top's input budgets, which count from registers
-  that the model hides (run M1, doc/integration.rst section 4).
-- The flow's stage report of the top read -0.002 ns on scan_out[23] in the
-  run that was signed off, against sign-off's met path, because it kept a
-  reference register chosen before the routed repair. It was mended after
-  the run (f42bffc), and the layouts are unchanged by it.
+  boundary scoreboards (`make boundary-bench`), which the sign-off bench
+  does not use, so the sign-off command's coverage and mutant checks do not
+  see it.
+- The partition's model gives core_rst_n's recovery up to 1.133 ns more
+  slack than flat timing, and the scan inputs and adc_valid up to 0.524 ns
+  less hold slack (run Z6, release 1.2). Neither changes a verdict (run M1,
+  Arakan-RBB Integration Notes, section 4).
 - A result that transfers on the edge after which the port detects an
-  overrun is left out of RESULTS and LAST_RESULT, while the top's crossbar
-  keeps it. The Arakan-RBB Interface states this from the RTL, but no run
-  makes the case (run B3).
-- A run that stops a clock through a reset must start it at least once while
-  the reset is low, or the simulator leaves that clock's registers at their
-  power-up values (runs/function_closure.rst, run G1).
+  overrun is left out of RESULTS and LAST_RESULT; the Arakan-RBB Interface
+  states this from the RTL, but no run makes the case (run B3).
 
 Two layout choices depart from the plan. The core_clk trunk is a star of
 branch buffers from one root rather than an H-tree, because its six ends are
@@ -100,43 +114,55 @@ not symmetric. The four record SRAMs are paired by half (records 0 with 2, 1
 with 3) instead of EPC 0 with 1 and 2 with 3, because the plan's pairing
 overflowed the east column by 13,906 tracks (run T1).
 
-The known limitations of the design (collision rule, preamble, saturation,
-full inventory) are listed in the Arakan-RBB Specification, section 14.
-
 ## Targets and results
 
 The table below holds the specification's targets against the measured
-figures, from the make signoff run of commit 0828c51 (runs Z4 to Z6) unless
-the run named says otherwise. Each figure names the run that made it
-(runs/runs.rst).
+figures of the top after its ECO and of rx_port, from the make signoff run
+of commit a2ecf18 (runs U1 to U3) unless the run named says otherwise. Each
+figure names the run that made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period | 7.8125 ns | sign-off setup +0.189 ns, hold +0.057 ns at the top | Z5 |
-| Setup and hold in func and shift, slow and fast | positive | flat: all eight scenes positive, worst setup +0.201 ns, hold +0.059 ns | Z6 |
-| core_clk insertion, all registers | at most 5.1 ns | 2.559 ns | Z6 |
-| core_clk skew, overall | at most 0.7 ns | 0.376 ns | Z6 |
-| Regional gates' clock arrival spread | at most 0.25 ns | 0.167 ns | Z6 |
-| core_clk registers behind a regional gate | at least 90% | 98.8% | Z6 |
-| Gating checks, both corners, both modes | all present, positive | 24 of 24, worst setup 3.006 ns, hold 0.619 ns | Z6 |
-| SRAM clock ahead of its registers | 0.2 to 0.3 ns | 14 of 14 in, 0.220 to 0.281 ns | Z6 |
-| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.583 ns, 0.018 ns | Z6 |
-| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.529 ns, 0.021 ns | Z6 |
-| Plain channels between partitions | at most 40 um | 39.84 um | Z6 |
-| Die | 2:1, 62% starting utilization | 3,598.56 x 1,799.28 um, 62.2% over the free core | Z6 |
-| Router violations | 0 | 0 at both levels | Z4, Z5 |
-| cycles_per_sample | at most 4.00 | 4.00 at both levels | Z4, Z5 (test=workload) |
-| dropped_samples | 0 | 0 at both levels | Z4, Z5 (test=workload) |
-| Reply end to tx_cmd_valid at 320 kHz | at most 8,000 cycles | 926 cycles | Z5 (test=latency) |
-| Cells of rx_port | about 26,500 | 26,287 | Z4 |
-| Cells of the top's own logic | about 24,000 | 23,171 | Z5 |
-| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.9%, top 95.9% and 93.2% | R3, Z5 |
-| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 90% and 85% | Z4, Z5 |
-| Setup and hold at sign-off, every mode and corner | positive | rx_port +0.462 / +0.099 ns, top +0.189 / +0.057 ns | Z4, Z5 |
-| Static IR drop, per level | at most 1.5% | rx_port 0.052%, top 0.146% | R3, Z5 |
-| DRC and LVS | no marker | 0 markers and pass at both levels | Z4, Z5 |
-| Power on the sustained workload | (recorded) | rx_port 26.9 mW, top 140.3 mW | Z4, Z5 |
-| CI wall time | about 30 minutes | 13 minutes | C3 |
+| core_clk period | 7.8125 ns | sign-off setup +0.192 ns, hold +0.061 ns at the top | U2 |
+| Setup and hold in func and shift, slow and fast | positive | flat: all eight scenes positive, worst setup +0.204 ns, hold +0.063 ns | U3 |
+| core_clk insertion, all registers | at most 5.1 ns | 2.581 ns | U3 |
+| core_clk skew, overall | at most 0.7 ns | 0.396 ns | U3 |
+| Regional gates' clock arrival spread | at most 0.25 ns | 0.174 ns | U3 |
+| core_clk registers behind a regional gate | at least 90% | 98.8% | U3 |
+| Gating checks, both corners, both modes | all present, positive | 24 of 24, worst setup 3.123 ns, hold 0.619 ns | U3 |
+| SRAM clock ahead of its registers | 0.2 to 0.3 ns | 14 of 14 in, 0.225 to 0.286 ns | U3 |
+| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.583 ns, 0.018 ns | U3 |
+| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.529 ns, 0.021 ns | U3 |
+| Plain channels between partitions | at most 40 um | 39.84 um | U3 |
+| Die | 2:1, 62% starting utilization | 3,598.56 x 1,799.28 um, as released | U2 |
+| Pins, pin order, outline and released placement | unchanged by the ECO | 0 changes; 725 released cells removed, 0 moved or resized | U2 (frozen) |
+| Router violations | 0 | 0 at both levels | U1, U2 |
+| cycles_per_sample | at most 4.00 | 4.00 at both levels | U1, U2 (test=workload) |
+| dropped_samples | 0 | 0 at both levels | U1, U2 (test=workload) |
+| Reply end to tx_cmd_valid at 320 kHz | at most 8,000 cycles | 211 cycles from the end of the data | U2 (test=latency) |
+| Cells of rx_port | about 26,500 | 26,287 | U1 |
+| Cells of the top's own logic | about 24,000 | 23,445 | U2 |
+| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.9%, top 96.9% and 95.2% | U1, U2 |
+| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 93.3% and 85% | U1, U2 |
+| Setup and hold at sign-off, every mode and corner | positive | rx_port +0.462 / +0.099 ns, top +0.192 / +0.061 ns | U1, U2 |
+| Static IR drop, per level | at most 1.5% | rx_port 0.052%, top 0.146% | U1, U2 |
+| DRC and LVS | no marker | 0 markers and pass at both levels | U1, U2 |
+| Power on the sustained workload | (recorded) | rx_port 26.9 mW, top 139.9 mW | U1, U2 |
+| CI wall time | about 30 minutes | 56 minutes, the top's mutant check the longest step | C4 |
+
+## Release 1.3
+
+Release 1.3 is the hand-off of the top after its functional ECO, with
+rx_port as in release 1.2. Its build is commit a2ecf18, rebuilt on a fresh
+clone (runs U1 to U3, runs/signoff_release13.rst): the flow rebuilds release
+1.2's layouts from the frozen RTL, `make eco` applies eco/rtl.patch and
+eco/tb.patch to a copy of the sources and replaces the changed logic on the
+released layout, and `make eco-views` writes the top's views. The sign-off
+configuration of the top is signoff/arakan_rbb_eco.toml, with the same
+limits as the top's and a [frozen] table against release 1.2's layout.
+The release runs of the sign-off command (`--release`) were not made for
+release 1.3. The latest commit adds to the build of a2ecf18 the boundary
+scoreboard's fix (9718a0d), the records of these runs and the documents.
 
 ## Release 1.2
 
@@ -184,40 +210,47 @@ The test command, which CI runs on a clean checkout, is
     .ci/run
 
 It calls `make ci`: the sign-off command's lock, design, bench, coverage and
-mutant checks at both levels beside the flow from synthesis to GDS at full
-size, then the flow gate on the last stage, the pictures, `signoff run
---early` on both placed layouts, the equivalence proof of the final netlists
-against the RTL beside the floorplan check, and the scan shift and
-four-state reset checks, and both testbenches in the project's simulator,
-the top's with its boundary scoreboards (`make boundary-bench port-bench`).
-Each step's wall time goes to build/ci_times.txt.
+mutant checks of rx_port and of the top after its ECO beside the flow, which
+builds both levels of release 1.2 to GDS at full size and then the ECO; the
+flow gate on both final stages, the pictures, `signoff run --early` on both
+placed layouts, the equivalence proofs of the final netlists and of the
+ECO's, the frozen check of the ECO, the floorplan check of both layouts, and
+on the ECO the scan shift and four-state reset checks and both testbenches in
+the project's simulator, the top's with its boundary scoreboards (`make
+boundary-bench port-bench`). Each step's wall time goes to
+build/ci_times.txt.
 
 The partition's sign-off runs its own testbench (tb/rx_port_tb.sv), and the
-top's runs tb/arakan_rbb_tb.sv, in which the partitions stand as RTL. Both
-check their outputs against the reference model in tb/model/. The top's
-boundary scoreboards of the partitions and the combiner (tb/agents/) are
-compiled only with PORT_BOUNDARY_CHECKS defined, since a sign-off bench may
-not reach inside the design; `make boundary-bench` runs all nine tests with
-them. The sign-off command runs both testbenches in Verilator, and `make
-port-bench` runs the partition's in the project's simulator as well.
+top's runs the patched copy of tb/arakan_rbb_tb.sv, in which the partitions
+stand as RTL. Both check their outputs against the reference model in
+tb/model/. The top's boundary scoreboards of the partitions and the combiner
+(tb/agents/) are compiled only with PORT_BOUNDARY_CHECKS defined, since a
+sign-off bench may not reach inside the design; `make boundary-bench` runs
+eleven of the twelve tests with them (test=full takes the simulator about a
+quarter of an hour). The sign-off command runs both testbenches in
+Verilator, and `make port-bench` runs the partition's in the project's
+simulator as well.
 
-`make final` builds both levels to GDS and the partition's views under
-build/, and `make views` writes the hand-off views of both levels into
-build/LEVEL/views/. `make model-check` compares the partition's models with
-flat timing at its pins (with MODEL_CHECK_PATHS naming pin groups, such as
-u_port0/core_rst_n, it also writes their worst paths in both views whole),
-`make pin-order` writes the pin order from the
-final layouts, and `make views-commit` copies the abstracts and models into
-views/. `make signoff` rebuilds every level, runs the whole sign-off of both
-levels with their figures recorded in runs/signoff.csv, and then the
-project's own checks. Layout runs repeat exactly at a fixed thread count;
-the committed views were written at LAYOUT_THREADS=8, and CI's layouts at
-4 threads equalled them (runs C2 and C3).
+`make final` builds both levels of release 1.2 to GDS and the partition's
+views under build/, and `make views` writes the hand-off views of both
+levels into build/LEVEL/views/. `make eco` then builds the functional ECO
+under build/arakan_rbb_eco/ (Arakan-RBB Functional ECO), `make eco-views`
+its views, `make eco-views-commit` copies its abstract and models into
+views/arakan_rbb_eco/, and `make eco-frozen` writes the frozen exceptions.
+The own checks take the top from the ECO with TOP_DIR=arakan_rbb_eco and
+SOURCE_ROOT=build/arakan_rbb_eco/src/. `make model-check` compares the
+partition's models with flat timing at its pins, `make pin-order` writes the
+pin order from the final layouts, and `make views-commit` copies the
+abstracts and models into views/. `make signoff` rebuilds every level and
+the ECO, runs the whole sign-off of rx_port and of the top after its ECO
+with their figures recorded in runs/signoff.csv, and then the project's own
+checks on them. Layout runs repeat exactly at a fixed thread count; the
+committed views were written at LAYOUT_THREADS=8.
 
 The project needs the machine's `signoff` command (the sign-off), the tools
 listed in tools/README.rst for synthesis, layout, simulation and equivalence,
 OpenROAD-flow-scripts with the ihp-sg13g2 platform, OpenROAD (pictures),
-Verilator, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
+Verilator, KLayout, z3, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Documents
 
@@ -226,6 +259,7 @@ Verilator, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 | doc/specification.rst | plan, floorplan and clocking, algorithms, budgets |
 | doc/interface.rst | pins, registers, protocols, latencies, pin order |
 | doc/integration.rst | notes for chip integration, hand-off views |
+| doc/eco.rst | the functional ECO of release 1.3 and how it is built |
 | views/README.rst | the committed abstracts and models |
 | doc/design_review.rst | review findings and the runs that cover them |
 | runs/runs.rst | runs table and run records |
