@@ -170,7 +170,13 @@ flush (Arakan-RBB Specification, section 5.1).
 Run B5 ran every own check again on the same layout with the testbench
 patch of commit 9718a0d, whose scoreboard compares only the sums that came
 out of a cut capture. All passed, the eleven boundary runs included, with
-the figures above.
+the figures above. The ECO's gate before detailed routing was also run on
+the same start with ROUTE_SETUP_LIMIT raised to 0.5 ns, and refused it:
+
+::
+
+  eco route: setup worst slack 0.204 ns at global route
+  Error: edit.tcl, 71 eco route: setup misses by 0.204 ns at global route
 
 
 5 CI, run C4
