@@ -63,6 +63,27 @@ Some lines of the reports:
       PASS  lvs          13 of 13 items passed, 1460 s
       PASS  levels       rx_port build/signoff/rx_port/report.json says PASS
 
+The top's five surviving sampled mutants were each read, and none has a
+test at the top's pins that would show it:
+
+* 6, bit 5 of port 1's Q product in the decimator stuck at 0: a decimated Q
+  sample is now and then off by one LSB, only bits 23:16 of a Q sum reach
+  LAST_RESULT, and no decision moves.
+* 22, busy_combine stuck at 1: the combine region's gate stays open, and it
+  closes only when idle, so only power changes.
+* 90, hit_empty in inventory stuck at 0: a new tag's insert makes one extra
+  record read that no output uses, and the write that follows overrides it.
+* 108, inv_ports loaded on a slot_valid outside a capture: it shows only
+  with the reader stopped in the cycle in which a slot ends while an insert
+  waits behind a clear walk, which no run makes.
+* 113, core_bridge's error rule applied while idle: access_addr still holds
+  the address just answered, so the rule writes the value already held.
+
+Mutant 21, the record SRAM rule for records 512 and above, which survived in
+release 1.2, is caught by test=full, whose EPCs that only one half of a
+record tells apart make a record SRAM that writes on a lookup read show a
+wrong match.
+
 2 The ECO
 ---------
 
