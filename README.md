@@ -21,12 +21,16 @@ host that sets only CTRL.run read tags (Arakan-RBB Functional ECO). rx_port
 is unchanged.
 
 Both levels are **signed off** by the sign-off command. One `make signoff`
-on a fresh clone of commit a2ecf18 (runs U1 to U3, runs/signoff_release13.rst)
-rebuilt both levels of release 1.2 from the frozen RTL, equal byte for byte
-to runs Z4 and Z5, then the ECO and its views, and gave SIGNOFF PASS for
-rx_port (30 checks passed) and for the top after its ECO with all
-four partitions placed (32 passed). Every one of the project's own checks passed on the ECO but the boundary bench, whose test=backpressure failed in the simulator on a scoreboard rule for captures that the reader cuts; the testbench fix of commit 9718a0d, compiled only with the boundary checks, mended it, and run B5 passed every own check on the same layout.
-signoff/pending is empty.
+on a fresh clone of commit a2ecf18 (runs U1 to U3,
+runs/signoff_release13.rst) rebuilt both levels of release 1.2 from the
+frozen RTL, equal byte for byte to runs Z4 and Z5, then the ECO and its
+views, and gave SIGNOFF PASS for rx_port (30 checks passed) and for the top
+after its ECO with all four partitions placed (32 passed). Every one of the
+project's own checks passed on the ECO but the boundary bench, whose
+test=backpressure failed in the simulator on a scoreboard rule for captures
+that the reader cuts; the testbench fix of commit 9718a0d, compiled only
+with the boundary checks, mended it, and run B5 passed every own check on
+the same layout. signoff/pending is empty.
 
 Closed:
 
@@ -37,11 +41,10 @@ Closed:
   eco/rtl.patch.
 - The functional ECO as scripted stages on the released layout (eco/,
   doc/eco.rst): 34 registers added, the data logic of 226 registers rebuilt,
-  725 released cells removed and 1,519 added, no
-  released cell moved or resized, 3,906 nets routed again, in
-  203 s against 295 s for a full layout of the top
-  (runs U2, C4). The frozen check holds ports, pins, pin order, outline and
-  placement against release 1.2's layout.
+  725 released cells removed and 1,519 added, no released cell moved or
+  resized, 3,906 nets routed again, in 203 s against 295 s for a full layout
+  of the top (runs U2, C4). The frozen check holds ports, pins, pin order,
+  outline and placement against release 1.2's layout.
 - Two self-checking testbenches. The top's has twelve runs, three of them
   new: every preamble offset that the search bound allows at both TRext
   settings, a flipped preamble bit and noise ahead of the pilot
@@ -49,15 +52,15 @@ Closed:
   and 1,025 tags with the full flag, records at 512 and above and INV_COUNT
   (test=full). The partition's own has ten runs at its pins. Coverage and
   both mutant bars pass at both levels (rx_port 28 of 30 and 19 of 20, top
-  28 of 30 and 17 of 20), and the gate-level runs pass from every start (U1, U2).
-  Both testbenches also pass in the project's simulator, the top's with its
-  boundary scoreboards (B5).
+  28 of 30 and 17 of 20), and the gate-level runs pass from every start (U1,
+  U2). Both testbenches also pass in the project's simulator, the top's with
+  its boundary scoreboards (B5).
 - Flow to GDS at both levels with 0 router violations; DRC, LVS, IR, slack,
   clock and electrical checks pass at both levels (U1, U2).
-- The clock structure after the ECO: six regional gates within
-  0.174 ns of each other, insertion and skew within their targets
-  in every region, all 14 SRAM clock offsets within 0.2 to 0.3 ns, every
-  gating check present and positive (run U3, runs/clock_report.txt).
+- The clock structure after the ECO: six regional gates within 0.174 ns of
+  each other, insertion and skew within their targets in every region, all
+  14 SRAM clock offsets within 0.2 to 0.3 ns, every gating check present and
+  positive (run U3, runs/clock_report.txt).
 - Hand-off views of both levels, the committed abstracts and models in
   views/ (the top's of release 1.3 in views/arakan_rbb_eco/), and the model
   check against flat timing.
