@@ -171,7 +171,7 @@ are runs of the top's testbench.
      - Mutant 21, the record SRAM rule for records 512 and above, survived for want of a run that stores more than 512 tags
      - medium
      - test=full stores 1,025 tags on one port at W = 4 with commands held 40 cycles, reads the full flag, INV_COUNT and records at 512 and above, and EPCs that only one half of a record tells apart (Arakan-RBB Interface, section 9)
-     - test=full in the sign-off bench catches mutant 21 (run U2, 28 of 30 and 17 of 20); the run takes about 210 s, over the bench's total of 40 s
+     - test=full in the sign-off bench catches mutant 21 (run U2, 28 of 30 and 17 of 20); the run takes 261 s in U2, over the bench's total of 40 s
    * - E3
      - The Specification's known limitations kept the preamble, full-inventory and reset faults, and weaknesses that no run showed again
      - low

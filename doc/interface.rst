@@ -822,6 +822,6 @@ properties of the rules show in the runs.
   phases 0 and 2 nearly tie.
 * At 320 kHz the design offers the ACK 211 core cycles after the last data
   sample (test=latency), before the tag's dummy 1 has ended.
-* test=full covers 351 ms of simulated time and took 212 s in the sign-off
-  bench, where the twelve runs took 241 s against the bench's total of 40 s.
-  The other eleven runs took 29 s together.
+* test=full covers 351 ms of simulated time and took 261 s in the sign-off
+  bench of run U2, where the twelve runs took 280 s against the bench's total
+  of 40 s.

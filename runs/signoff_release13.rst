@@ -219,5 +219,5 @@ the same test=backpressure. Its steps took:
   function checks arakan_rbb_eco: 3336 s, exit 0
 
 The top's function checks set CI's wall time, 3,336 s against an aim of 30
-minutes, most of it in the mutant check, which runs the 212 s test=full for
+minutes, most of it in the mutant check, which runs the 261 s test=full for
 every survivor. CI now gives each level's function checks 8 jobs.

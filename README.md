@@ -73,11 +73,11 @@ Closed:
 
 Open, and weaknesses that the runs show:
 
-- test=full reads 1,025 tags in about 210 s of Verilator time, where the
+- test=full reads 1,025 tags in 261 s of Verilator time (run U2), where the
   sign-off command asks for 40 s over all runs together. It is the only run
   that reaches the record SRAMs at 512 and above and the full flag, so it
-  stays, and the top's mutant check takes 4,688 s. CI took
-  56 minutes against an aim of 30 minutes.
+  stays, and the top's mutant check takes 4,688 s. CI took 56 minutes
+  against an aim of 30 minutes.
 - The top's sign-off times the partitions in shift mode by their functional
   models, because it reads one model of a block for each corner; the
   partition's shift arcs at the top are judged by flat timing alone, which
