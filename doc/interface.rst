@@ -810,7 +810,7 @@ other ports are stopped.
 ~~~~~~~~~~~~~~~~~
 
 The model and the design agree on every compared capture. The following
-properties of the rules show in the runs.
+properties of the rules show in the runs of U2.
 
 * A reply that starts a quarter window or more off the window grid is often
   classed COLLIDED or NO_PREAMBLE although it is clean. In test=preamble only
