@@ -574,6 +574,16 @@ run did not produce.
      - 0
      - -
      - signoff_release13
+   * - C5
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - signoff_release13
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

@@ -1,5 +1,5 @@
-Runs U1 to U3, C4 and B5: make signoff of release 1.3 (commit a2ecf18)
-======================================================================
+Runs U1 to U3, B5, C4 and C5: make signoff of release 1.3 (commit a2ecf18)
+===========================================================================
 
 Runs U1 (rx_port), U2 (the top after its functional ECO) and U3 (the
 project's own checks) are one ``make signoff LAYOUT_THREADS=8`` on a fresh
@@ -221,3 +221,22 @@ the same test=backpressure. Its steps took:
 The top's function checks set CI's wall time, 3,336 s against an aim of 30
 minutes, most of it in the mutant check, which runs the 261 s test=full for
 every survivor. CI now gives each level's function checks 8 jobs.
+
+
+6 CI, run C5
+------------
+
+``.ci/run`` on a fresh clone of commit e8cf0e5, which adds to a2ecf18 the
+boundary scoreboard's fix and the records, passed in 3,218 s with an empty
+HOME. Every step passed; the top's function checks at 8 jobs again set the
+wall time.
+
+::
+
+  testbenches in the simulator: 29 s, exit 0
+  function checks rx_port: 152 s, exit 0
+  flow to final: 549 s, exit 0
+  functional ECO: 306 s, exit 0
+  frozen: 53 s, exit 0
+  function checks arakan_rbb_eco: 3218 s, exit 0
+  exit 0 after 3218 s

@@ -68,16 +68,16 @@ Closed:
   shift through all 25 chains, the four-state reset check, flat timing in
   every mode and corner, and the floorplan and pin order check with the pin
   order unchanged (U2, U3).
-- CI on a fresh clone, with the released layouts and the ECO at full size
-  (run C4, which failed only on the boundary bench that 9718a0d mends).
+- CI on a fresh clone, with the released layouts and the ECO at full size,
+  passed in 3,218 s on commit e8cf0e5 (run C5).
 
 Open, and weaknesses that the runs show:
 
 - test=full reads 1,025 tags in 261 s of Verilator time (run U2), where the
   sign-off command asks for 40 s over all runs together. It is the only run
   that reaches the record SRAMs at 512 and above and the full flag, so it
-  stays, and the top's mutant check takes 4,688 s. CI took 56 minutes
-  against an aim of 30 minutes.
+  stays, and the top's mutant check takes 4,688 s. CI took 54 minutes
+  against an aim of 30 minutes (run C5).
 - The top's sign-off times the partitions in shift mode by their functional
   models, because it reads one model of a block for each corner; the
   partition's shift arcs at the top are judged by flat timing alone, which
@@ -151,7 +151,7 @@ figure names the run that made it (runs/runs.rst).
 | Static IR drop, per level | at most 1.5% | rx_port 0.052%, top 0.146% | U1, U2 |
 | DRC and LVS | no marker | 0 markers and pass at both levels | U1, U2 |
 | Power on the sustained workload | (recorded) | rx_port 26.9 mW, top 139.9 mW | U1, U2 |
-| CI wall time | about 30 minutes | 56 minutes, the top's mutant check the longest step | C4 |
+| CI wall time | about 30 minutes | 54 minutes, the top's function checks the longest step | C5 |
 
 ## Release 1.3
 
