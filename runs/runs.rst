@@ -584,6 +584,36 @@ run did not produce.
      - 0
      - -
      - signoff_release13
+   * - C6
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - signoff_release13
+   * - R5
+     - rx_port
+     - release
+     - +0.462 (sign-off)
+     - 0
+     - +0.099
+     - -
+     - 0
+     - 483,594
+     - signoff_release13
+   * - R6
+     - arakan_rbb_eco
+     - release
+     - +0.192 (sign-off)
+     - 0
+     - +0.061
+     - -
+     - 0
+     - 542,611
+     - signoff_release13
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

@@ -1,5 +1,5 @@
-Runs U1 to U3, B5, C4 and C5: make signoff of release 1.3 (commit a2ecf18)
-===========================================================================
+Runs U1 to U3, B5, C4 to C6, R5 and R6: make signoff of release 1.3 (commit a2ecf18)
+=====================================================================================
 
 Runs U1 (rx_port), U2 (the top after its functional ECO) and U3 (the
 project's own checks) are one ``make signoff LAYOUT_THREADS=8`` on a fresh
@@ -240,3 +240,59 @@ wall time.
   frozen: 53 s, exit 0
   function checks arakan_rbb_eco: 3218 s, exit 0
   exit 0 after 3218 s
+
+
+7 CI, run C6
+------------
+
+``.ci/run`` on a fresh clone of commit 0157098, which adds only records and
+documents to e8cf0e5, passed in 2,907 s with an empty HOME. An earlier CI
+run of the same commit had stopped after 43 s when the disk filled with old
+build folders of this machine; those were removed before C6. The top's
+mutant check compiled its bench for about 10 minutes, ran the twelve runs
+without a mutant (test=full among them) for about 11, and then the mutants
+for about 27; test=full is the longest run in each of the last two phases.
+
+::
+
+  testbenches in the simulator: 36 s, exit 0
+  function checks rx_port: 149 s, exit 0
+  flow to final: 507 s, exit 0
+  functional ECO: 256 s, exit 0
+  flow gate: 7 s, exit 0
+  images: 13 s, exit 0
+  early rx_port: 18 s, exit 0
+  early arakan_rbb: 24 s, exit 0
+  equivalence: 24 s, exit 0
+  frozen: 40 s, exit 0
+  floorplan check: 3 s, exit 0
+  scan shift and reset: 7 s, exit 0
+  function checks arakan_rbb_eco: 2906 s, exit 0
+  exit 0 after 2907 s
+
+
+8 Release runs R5 and R6
+------------------------
+
+Runs R5 and R6 are ``signoff run --release -j 8`` of rx_port and then of the
+top after its ECO, on the build of commit 0157098 whose final DEFs equal
+those of runs U1 and U2, with the figures that U1 and U2 recorded in
+runs/signoff.csv. A release admits no open item and compares every recorded
+figure. Both passed, R5 in 332 s and R6 in 4,042 s:
+
+::
+
+  R5  PASS  rebuilt      7 of 7 items passed
+      PASS  gatesim      20 of 20 items passed
+      PASS  mutants      2 of 2 items passed (survivors 13, 32, 109)
+      PASS  record       18 of 18 items passed
+      SIGNOFF PASS rx_port: 31 passed; not applicable: frozen, levels, faults
+  R6  PASS  rebuilt      7 of 7 items passed
+      PASS  slack        48 of 48 items passed (setup +0.192 ns, hold +0.061 ns)
+      PASS  frozen       6 of 6 items passed
+      PASS  bench        20 of 20 items passed
+      PASS  gatesim      24 of 24 items passed, 2362 s
+      PASS  mutants      2 of 2 items passed, 4012 s (survivors 6, 22, 90, 108, 113)
+      PASS  levels       1 of 1 items passed
+      PASS  record       17 of 17 items passed
+      SIGNOFF PASS arakan_rbb_eco: 33 passed; not applicable: faults

@@ -69,15 +69,20 @@ Closed:
   every mode and corner, and the floorplan and pin order check with the pin
   order unchanged (U2, U3).
 - CI on a fresh clone, with the released layouts and the ECO at full size,
-  passed in 3,218 s on commit e8cf0e5 (run C5).
+  passed in 2,907 s on commit 0157098 (run C6).
+- The sign-off command's release runs of release 1.3: SIGNOFF PASS for
+  rx_port (run R5, 31 checks passed) and for the top after its ECO (run R6,
+  33 passed), every recorded figure equal.
 
 Open, and weaknesses that the runs show:
 
 - test=full reads 1,025 tags in 261 s of Verilator time (run U2), where the
   sign-off command asks for 40 s over all runs together. It is the only run
   that reaches the record SRAMs at 512 and above and the full flag, so it
-  stays, and the top's mutant check takes 4,688 s. CI took 54 minutes
-  against an aim of 30 minutes (run C5).
+  stays, and the top's mutant check takes 4,688 s (U2). CI took 48 minutes
+  against an aim of 30 minutes (run C6), most of it in that mutant check:
+  about 10 minutes to compile its bench, 11 for the runs without a mutant
+  and 27 for the mutants, test=full the longest run in both.
 - The top's sign-off times the partitions in shift mode by their functional
   models, because it reads one model of a block for each corner; the
   partition's shift arcs at the top are judged by flat timing alone, which
@@ -151,7 +156,7 @@ figure names the run that made it (runs/runs.rst).
 | Static IR drop, per level | at most 1.5% | rx_port 0.052%, top 0.146% | U1, U2 |
 | DRC and LVS | no marker | 0 markers and pass at both levels | U1, U2 |
 | Power on the sustained workload | (recorded) | rx_port 26.9 mW, top 139.9 mW | U1, U2 |
-| CI wall time | about 30 minutes | 54 minutes, the top's function checks the longest step | C5 |
+| CI wall time | about 30 minutes | 48 minutes, the top's function checks the longest step | C6 |
 
 ## Release 1.3
 
@@ -163,9 +168,14 @@ eco/tb.patch to a copy of the sources and replaces the changed logic on the
 released layout, and `make eco-views` writes the top's views. The sign-off
 configuration of the top is signoff/arakan_rbb_eco.toml, with the same
 limits as the top's and a [frozen] table against release 1.2's layout.
-The release runs of the sign-off command (`--release`) were not made for
-release 1.3. The latest commit adds to the build of a2ecf18 the boundary
-scoreboard's fix (9718a0d), the records of these runs and the documents.
+The latest commits add to the build of a2ecf18 the boundary scoreboard's
+fix (9718a0d), the records of these runs and the documents; the final DEFs
+of both levels are unchanged. The release runs of the sign-off command on
+the build of commit 0157098 gave SIGNOFF PASS for rx_port (run R5, 31 checks
+passed) and for the top after its ECO (run R6, 33 passed), with every figure
+recorded by U1 and U2 (runs/signoff_release13.rst, section 8). The tag v1.3
+marks the commit that records these runs. Nothing stands open at the
+release beyond what Status lists.
 
 ## Release 1.2
 
@@ -175,8 +185,8 @@ its race and with the exact result count, the top's testbench that catches
 four more of its sampled mutants, both testbenches in the project's
 simulator, and the model check's differences explained (runs M1, B2 to B4).
 Its release build is commit 0828c51, rebuilt on a fresh clone (runs Z4 to
-Z6, runs/signoff_release.rst). The tag v1.2 marks the commit that adds to
-it the records of these runs. The release runs on that build gave SIGNOFF
+Z6, runs/signoff_release.rst). The tag v1.2 marks commit 0f6ed6e, which
+adds to it the records of these runs. The release runs on that build gave SIGNOFF
 PASS for rx_port (run R3, 31 checks passed) and for arakan_rbb (run R4, 32
 passed). Nothing stands open at the release beyond the weaknesses listed
 under Status.
@@ -187,7 +197,7 @@ Release 1.1 is the hand-off of the layout that runs Z1 and Z2 signed off:
 the RTL and testbenches, constraints, flow, the committed views in views/
 and the notes in doc/, with the GDS, netlists, parasitics and constraints
 that `make views` builds. Its release build is commit 592a1b9, rebuilt on a
-fresh clone (runs Z1 to Z3). The tag v1.1 marks the commit that adds to it the
+fresh clone (runs Z1 to Z3). The tag v1.1 marks commit 6d822d6, which adds to it the
 stage report's mend (f42bffc, which changes no layout) and the records of
 these runs.
 
