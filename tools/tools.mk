@@ -107,25 +107,6 @@ $(foreach level,rx_port arakan_rbb, \
 $(foreach stage,synth $(LAYOUT_STAGES),$(eval equiv-$(word 1,$(subst :, ,$(stage))): \
     $(foreach level,rx_port arakan_rbb,equiv-$(word 1,$(subst :, ,$(stage)))-$(level))))
 
-# ---- functional ECO -------------------------------------------------------
-# The patched copy of the top's RTL is synthesized as the top is, and the
-# ECO's final netlist is proved equal to it.
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_arakan_rbb))
-
-$(ECO_NETLIST): tools/synth.tcl $(ECO_SRC)/applied $(wildcard constraints/arakan_rbb*.sdc) $(PARTITION_SLOW_VIEW)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	PARTITION_VIEW=$(PARTITION_SLOW_VIEW) \
-	    $(SYNTH_EXE) tools/synth.tcl arakan_rbb $(@D) constraints/arakan_rbb_func.sdc $(SYNTH_PARAMETERS_arakan_rbb) \
-	    -- $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
-
-.PHONY: eco-synth equiv-eco
-eco-synth: $(ECO_NETLIST)
-
-$(eval $(call equiv_rules,arakan_rbb,eco,$(ECO_FINAL).v,$(ECO_BUILD)/equiv,$(ECO_RTL),$(ECO_BUILD)/synth))
-equiv-eco: equiv-eco-arakan_rbb
-
 # ---- simulation -----------------------------------------------------------
 # One run of the top's testbench: make bench BENCH_ARGS='+test=workload'.
 BENCH_ARGS ?= +test=workload
