@@ -15,12 +15,6 @@ export FLOW_HOME PDK_ROOT
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan place cts route final views images check ci
 
-# The functional ECO of the top builds below its own folder.
-ECO_BUILD   = $(BUILD)/arakan_rbb_eco
-ECO_SRC     = $(ECO_BUILD)/src
-ECO_NETLIST = $(ECO_BUILD)/synth/arakan_rbb.v
-ECO_FINAL   = $(ECO_BUILD)/final/6_final
-
 include tools/tools.mk
 include tools/layout.mk
 
@@ -226,114 +220,10 @@ views-commit: $(COMMITTED_VIEWS)
 	$(foreach level,$(LEVELS),rm -rf views/$(level) && mkdir -p views/$(level) && \
 	    cp $(filter %.lef %.lib,$(call VIEW_FILES,$(level))) views/$(level)/ &&) true
 
-# ---- functional ECO of the top -------------------------------------------------
-# Release 1.3 changes three of the top's modules on the routed layout of
-# release 1.2, which the flow above rebuilds from the frozen RTL. The RTL and
-# testbench changes are patches under eco/, applied to a copy of rtl/ and
-# tb/. The copy is synthesized, the registers, memory pins and outputs whose
-# logic differs from the released synthesis are listed, and the layout steps
-# of eco/layout/ replace their logic on the released database, route it
-# incrementally and write the final database, GDS and views as the flow does.
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_MODULES = u_collision_detect u_q_scheduler u_inventory
-ECO_SCRIPTS = $(sort $(wildcard eco/layout/*.tcl)) eco/changes.py
-ECO_RUN     = $(call ORFS_IN,arakan_rbb,$(abspath $(1))) ECO_MODULES="$(ECO_MODULES)"
-ECO_VIEW_FILES = $(patsubst $(BUILD)/arakan_rbb/%,$(ECO_BUILD)/%,$(call VIEW_FILES,arakan_rbb))
-
-# patched sources
-$(ECO_SRC)/inputs.sha256: FORCE
-	$(call stamp,eco sources,$(ECO_PATCHES) $(sort $(wildcard rtl/*/*.v tb/*.sv tb/*/*.sv tb/*/*.v)))
-
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb $(ECO_SRC)/
-	$(foreach patch,$(ECO_PATCHES),patch -s -d $(ECO_SRC) -p1 < $(patch) &&) true
-	touch $@
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/applied
-
-# changed endpoints, from the released and the new synthesis
-$(ECO_BUILD)/edit/inputs.sha256: FORCE | $(ECO_NETLIST) $(BUILD)/arakan_rbb/final/6_final.odb
-	$(call stamp,eco edit,$(BUILD)/arakan_rbb/final/inputs.sha256 $(call SYNTH_NETLIST,arakan_rbb) $(ECO_NETLIST) \
-	    $(ECO_SCRIPTS) $(SDC_arakan_rbb))
-
-$(ECO_BUILD)/edit/7_grt.odb: $(ECO_BUILD)/edit/inputs.sha256
-	find $(@D) -mindepth 1 ! -name inputs.sha256 -delete
-	mkdir -p $(@D)/logs $(@D)/reports
-	cp $(BUILD)/arakan_rbb/final/6_final.odb $(BUILD)/arakan_rbb/final/6_final.sdc $(@D)/
-	cp $(ECO_NETLIST) $(@D)/eco_netlist.v
-	echo "source $(CURDIR)/$(SDC_arakan_rbb)" > $(@D)/eco_netlist.sdc
-	python3 eco/changes.py --liberty $(SLOW_LIB) --released $(call SYNTH_NETLIST,arakan_rbb) --new $(ECO_NETLIST) \
-	    --modules "$(ECO_MODULES)" --out $(@D)/eco_changes.tcl
-	$(call ECO_RUN,$(@D)) ECO_NETLIST_NAME=eco_netlist.v ECO_NETLIST_SDC=eco_netlist.sdc run \
-	    RUN_SCRIPT=$(CURDIR)/eco/layout/netlist.tcl RUN_LOG_NAME_STEM=7_0_netlist > /dev/null
-	$(call ECO_RUN,$(@D)) run RUN_SCRIPT=$(CURDIR)/eco/layout/edit.tcl RUN_LOG_NAME_STEM=7_edit \
-	    || { grep -E '^(eco|Error)' $(@D)/logs/7_edit.log; exit 1; }
-	grep -E '^(eco |worst|tns)' $(@D)/logs/7_edit.log
-
-# detailed routing, routed repair and fill
-$(ECO_BUILD)/route/5_route.odb: $(ECO_BUILD)/edit/7_grt.odb
-	rm -rf $(@D) && mkdir -p $(@D)/logs $(@D)/reports
-	cp $(ECO_BUILD)/edit/7_grt.odb $(ECO_BUILD)/edit/6_final.sdc $(ECO_BUILD)/edit/eco_fill.tcl \
-	    $(ECO_BUILD)/edit/eco_new_cells.tcl $(@D)/
-	$(call ECO_RUN,$(@D)) run RUN_SCRIPT=$(CURDIR)/eco/layout/route.tcl RUN_LOG_NAME_STEM=7_route \
-	    || { grep -E '^(eco|Error)' $(@D)/logs/7_route.log; exit 1; }
-	cp $(@D)/6_final.sdc $(@D)/5_route.sdc
-	grep -E '^eco ' $(@D)/logs/7_route.log
-
-# final database, parasitics and GDS, as the flow writes them
-$(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).gds &: $(ECO_BUILD)/route/5_route.odb
-	rm -rf $(@D) && mkdir -p $(@D)/logs
-	cp $(ECO_BUILD)/route/5_route.odb $(ECO_BUILD)/route/5_route.sdc $(@D)/
-	$(call ECO_RUN,$(@D)) do-finish
-	$(call ECO_RUN,$(@D)) do-gds
-	cd $(@D) && STAGE_NAME=6_final $(call ECO_RUN,$(abspath $(@D))) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_final_report > /dev/null
-
-$(ECO_FINAL).png: $(ECO_FINAL).def flow/common/image.tcl
-	cd $(ECO_BUILD)/final && QT_QPA_PLATFORM=offscreen STAGE_DEF=6_final.def STAGE_IMAGE=6_final.png \
-	    $(call ECO_RUN,$(abspath $(ECO_BUILD)/final)) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=6_final_image > /dev/null
-
-# views of the changed top
-$(ECO_VIEW_FILES) &: $(ECO_FINAL).odb flow/common/views.tcl $(call SDC_FILES,arakan_rbb) $(VIEWS_arakan_rbb)
-	rm -rf $(ECO_BUILD)/views && mkdir -p $(ECO_BUILD)/views/logs
-	ln -s $(abspath $(ECO_FINAL).odb) $(ECO_BUILD)/views/
-	echo 'set ::clock_tree_built 1' > $(ECO_BUILD)/views/views.sdc
-	$(call VIEW_STEP,arakan_rbb,layout,,slow,$(abspath $(ECO_BUILD)/views))
-	$(foreach mode,$(VIEW_MODES),$(call VIEW_STEP,arakan_rbb,sdc,$(mode),$(VIEW_CORNERS),$(abspath $(ECO_BUILD)/views)) && \
-	    $(foreach corner,$(VIEW_CORNERS),$(call VIEW_STEP,arakan_rbb,model,$(mode),$(corner),$(abspath $(ECO_BUILD)/views)) &&)) true
-	$(call SDC_ALONE,$(foreach mode,$(VIEW_MODES),$(ECO_BUILD)/views/arakan_rbb_$(mode).sdc))
-
-# The floorplan check holds the ECO's final layout to the committed pin
-# order, and the frozen exceptions are written from the removal step.
-ECO_FROZEN = signoff/arakan_rbb_eco.frozen.toml
-
-.PHONY: eco-check eco-frozen
-eco-check:
-	$(call FLOORPLAN_CHECK,arakan_rbb,$(abspath $(ECO_FINAL).def),eco_final)
-
-eco-frozen: $(ECO_BUILD)/edit/7_grt.odb
-	tclsh eco/frozen_except.tcl $(ECO_BUILD)/edit/eco_removed.tcl $(ECO_FROZEN)
-
-# Tests that the ECO's testbench adds to the top's, for make boundary-bench.
-# test=full is left out there, because its 1,025 tag reads take the
-# simulator about a quarter of an hour.
-ECO_TESTS = preamble reset_settings
-
-# The partition's model must exist before the copy is synthesized.
-.PHONY: eco eco-layout eco-views eco-views-commit
-eco:
-	$(MAKE) final
-	$(MAKE) eco-layout
-
-eco-layout: $(ECO_FINAL).gds $(ECO_FINAL).png
-eco-views: $(ECO_VIEW_FILES)
-
-eco-views-commit: $(ECO_VIEW_FILES)
-	rm -rf views/arakan_rbb_eco && mkdir -p views/arakan_rbb_eco
-	cp $(filter %.lef %.lib,$(ECO_VIEW_FILES)) views/arakan_rbb_eco/
+# Runs of the top's testbench that the project's simulator adds to the
+# first nine for make boundary-bench. test=full is left out there, because
+# its 1,025 tag reads take the simulator about a quarter of an hour.
+BOUNDARY_MORE_TESTS = preamble reset_settings
 
 # ---- stage targets ------------------------------------------------------------
 # The top's synthesis reads the partition's model when it exists, so the
@@ -403,8 +293,7 @@ include tools/sim.mk
 
 # A level may be taken at a stage of its own (CHECK_STAGE_rx_port=final).
 # The checks take the top from TOP_DIR below the build folder, and the RTL
-# and testbenches from below SOURCE_ROOT; make signoff points both at the
-# functional ECO.
+# and testbenches from below SOURCE_ROOT (by default the repository's own).
 CHECK_STAGE ?= place
 TOP_DIR     ?= arakan_rbb
 SOURCE_ROOT ?=
@@ -674,8 +563,8 @@ model-check:
 FINAL_STAGE ?= final
 FINAL_NAME   = $(word 2,$(subst :, ,$(filter $(FINAL_STAGE):%,$(LAYOUT_STAGES))))
 
-# $(1) level, $(2) more constraints, $(3) run name, and for the ECO's layout
-# $(4) its folder of the final stage and $(5) its router report
+# $(1) level, $(2) more constraints, $(3) run name, and for a layout in
+# another folder $(4) its folder of the final stage and $(5) its router report
 FLOW_GATE = GATE_LEVEL=$(1) GATE_STAGE=$(FINAL_NAME) GATE_SDC="$(CURDIR)/$(SDC_$(1)) $(2)" GATE_PENDING=$(CURDIR)/signoff/pending \
     GATE_DRC=$(or $(5),$(abspath $(BUILD)/$(1)/route/reports/5_route_drc.rpt)) \
     $(call ORFS_IN,$(1),$(or $(4),$(abspath $(BUILD)/$(1)/$(FINAL_STAGE)))) run RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl \
@@ -689,59 +578,54 @@ GATE_CASE = if $(call FLOW_GATE,$(2),$(CURDIR)/$(1)/constraints.sdc,gate_$(notdi
 .PHONY: flow-gate
 flow-gate:
 	$(foreach level,$(LEVELS),$(call FLOW_GATE,$(level),,gate) &&) true
-	$(if $(filter final,$(FINAL_STAGE)),$(call FLOW_GATE,arakan_rbb,,gate_eco,$(abspath $(ECO_BUILD)/final),$(abspath \
-	    $(ECO_BUILD)/route/reports/5_route_drc.rpt)))
 	@$(foreach case,$(wildcard tests/cases/flow_gate_*),$(call GATE_CASE,$(case),$(file <$(case)/level));) true
 
 # ---- continuous integration -------------------------------------------------
-# The sign-off command's function checks of the partition and of the top
-# after its ECO run beside the flow, which builds the released layouts of
-# both levels and then the ECO. The equivalence proofs of both final
-# netlists run beside the frozen, floorplan, scan and reset checks of the
-# ECO's layout. Each step's wall time and exit status go to $(CI_TIMES).
+# The sign-off command's function checks of both levels run beside the flow,
+# which builds both levels to GDS. The equivalence proofs of both final
+# netlists then run beside the floorplan, scan and reset checks of the final
+# layouts. Each step's wall time and exit status go to $(CI_TIMES).
 CI_TIMES         = $(BUILD)/ci_times.txt
 CI_LOGS          = $(BUILD)/ci_logs
 FUNCTION_CHECKS  = lock,design,bench,coverage,mutants
-FUNCTION_CONFIGS = rx_port arakan_rbb_eco
-FUNCTION_JOBS    = 8
+FUNCTION_CONFIGS = rx_port arakan_rbb
+FUNCTION_JOBS_rx_port    = 4
+FUNCTION_JOBS_arakan_rbb = 8
 TIMED            = start=$$(date +%s); $(2); status=$$?; \
     echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" >> $(TIMES); exit $$status
 
 ci: TIMES = $(CI_TIMES)
 
-# The ECO's own checks run with the top taken from its folder and the RTL and
-# testbenches from its patched copy.
-ECO_CHECK_ARGS = TOP_DIR=arakan_rbb_eco SOURCE_ROOT=$(ECO_SRC)/ CHECK_STAGE=final \
-    boundary_TESTS="$(boundary_TESTS) $(ECO_TESTS)"
+# The own checks of the final layouts, with every run of the top's
+# testbench that the project's simulator takes.
+FINAL_CHECK_ARGS = CHECK_STAGE=final boundary_TESTS="$(boundary_TESTS) $(BOUNDARY_MORE_TESTS)"
+
+# The floorplan check of both final layouts against the committed pin order.
+.PHONY: final-check
+final-check:
+	$(foreach level,$(LEVELS),$(call FLOORPLAN_CHECK,$(level),$(abspath $(BUILD)/$(level)/final/6_final.def),$(level)_final) &&) true
 
 ci:
 	@mkdir -p $(CI_LOGS) && : > $(CI_TIMES)
-	@$(MAKE) eco-sources > $(CI_LOGS)/eco_sources.log
 	@status=0; functions=""; \
 	for config in $(FUNCTION_CONFIGS); do \
-	    ( $(call TIMED,function checks $$config,$(SIGNOFF) run signoff/$$config.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) \
-	        > $(CI_LOGS)/function_$$config.log 2>&1) ) & functions="$$functions $$!"; \
+	    jobs=$(FUNCTION_JOBS_rx_port); if [ $$config = arakan_rbb ]; then jobs=$(FUNCTION_JOBS_arakan_rbb); fi; \
+	    ( $(call TIMED,function checks $$config,$(SIGNOFF) run signoff/$$config.toml --only $(FUNCTION_CHECKS) -j $$jobs \
+	        --out $(BUILD)/signoff_function/$$config > $(CI_LOGS)/function_$$config.log 2>&1) ) & functions="$$functions $$!"; \
 	done; \
-	( $(call TIMED,testbenches in the simulator,$(MAKE) boundary-bench port-bench $(ECO_CHECK_ARGS) \
-	    CHECKS_DIR=$(BUILD)/checks_eco > $(CI_LOGS)/benches.log 2>&1) ) & functions="$$functions $$!"; \
+	( $(call TIMED,testbenches in the simulator,$(MAKE) boundary-bench port-bench $(FINAL_CHECK_ARGS) \
+	    CHECKS_DIR=$(BUILD)/checks_bench > $(CI_LOGS)/benches.log 2>&1) ) & functions="$$functions $$!"; \
 	( $(call TIMED,flow to $(FINAL_STAGE),$(MAKE) $(FINAL_STAGE)) ) || status=1; \
-	if [ $$status = 0 ] && [ $(FINAL_STAGE) = final ]; then \
-	    ( $(call TIMED,functional ECO,$(MAKE) eco-layout) ) || status=1; \
-	fi; \
 	if [ $$status = 0 ]; then \
 	    ( $(call TIMED,flow gate,$(MAKE) flow-gate) ) || status=1; \
-	    ( $(call TIMED,images,$(MAKE) images $(ECO_FINAL).png) ) || status=1; \
+	    ( $(call TIMED,images,$(MAKE) images) ) || status=1; \
 	    for level in $(LEVELS); do \
-	        ( $(call TIMED,early $$level,$(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/place/3_place.def) ) \
-	        || status=1; \
+	        ( $(call TIMED,early $$level,$(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/place/3_place.def \
+	            --out $(BUILD)/signoff_early/$$level) ) || status=1; \
 	    done; \
-	    ( $(call TIMED,equivalence,$(MAKE) equiv-$(FINAL_STAGE) equiv-eco > $(CI_LOGS)/equivalence.log 2>&1) ) & equivalence=$$!; \
-	    ( $(call TIMED,frozen,$(SIGNOFF) run signoff/arakan_rbb_eco.toml --only frozen --out $(BUILD)/signoff_frozen \
-	        > $(CI_LOGS)/frozen.log 2>&1) ) || status=1; \
-	    tail -n 4 $(CI_LOGS)/frozen.log; \
-	    ( $(call TIMED,floorplan check,$(MAKE) check eco-check) ) || status=1; \
-	    ( $(call TIMED,scan shift and reset,$(MAKE) scan-shift reset-check $(ECO_CHECK_ARGS) \
-	        CHECKS_DIR=$(BUILD)/checks_eco) ) || status=1; \
+	    ( $(call TIMED,equivalence,$(MAKE) equiv-$(FINAL_STAGE) > $(CI_LOGS)/equivalence.log 2>&1) ) & equivalence=$$!; \
+	    ( $(call TIMED,floorplan check,$(MAKE) check $(if $(filter final,$(FINAL_STAGE)),final-check)) ) || status=1; \
+	    ( $(call TIMED,scan shift and reset,$(MAKE) scan-shift reset-check CHECK_STAGE=$(FINAL_STAGE)) ) || status=1; \
 	    wait $$equivalence || status=1; \
 	    tail -n 5 $(CI_LOGS)/equivalence.log; \
 	fi; \
@@ -752,32 +636,31 @@ ci:
 	exit $$status
 
 # ---- sign-off -------------------------------------------------------------
-# Both levels are rebuilt to GDS with their views, the top's released layout
-# and then its ECO, and the partition and the top after its ECO are judged
-# whole, the partition first, with their figures written to runs/signoff.csv.
-# The project's own checks then run on the partition's and the ECO's final
-# netlists and views. Each step runs even when an earlier one fails, and the
-# target fails if any did. Wall times and exit codes go to $(SIGNOFF_TIMES),
-# the sign-off command's output to $(SIGNOFF_LOGS).
+# Both levels are rebuilt to GDS with their views, and judged whole, the
+# partition first, with their figures written to runs/signoff.csv. The
+# project's own checks then run on both final netlists and views. Each step
+# runs even when an earlier one fails, and the target fails if any did. Wall
+# times and exit codes go to $(SIGNOFF_TIMES), the sign-off command's output
+# to $(SIGNOFF_LOGS).
 SIGNOFF_TIMES    = $(BUILD)/signoff_times.txt
 SIGNOFF_LOGS     = $(BUILD)/signoff_logs
 SIGNOFF_RUN_ARGS ?= --record
-SIGNOFF_CONFIGS  = rx_port arakan_rbb_eco
-OWN_CHECKS       = eco-check clock-report flat-timing scan-shift reset-check model-check boundary-bench port-bench
+SIGNOFF_CONFIGS  = rx_port arakan_rbb
+OWN_CHECKS       = final-check clock-report flat-timing scan-shift reset-check model-check boundary-bench port-bench
 
 .PHONY: signoff
 signoff: TIMES = $(SIGNOFF_TIMES)
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && : > $(SIGNOFF_TIMES)
 	@status=0; \
-	( $(call TIMED,layout and views,$(MAKE) final images views && $(MAKE) eco-layout eco-views) ) || status=1; \
+	( $(call TIMED,layout and views,$(MAKE) final images views) ) || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    ( $(call TIMED,sign-off $$config,$(SIGNOFF) run signoff/$$config.toml -j $(LAYOUT_THREADS) $(SIGNOFF_RUN_ARGS) \
 	        > $(SIGNOFF_LOGS)/$$config.log 2>&1) ) || status=1; \
 	    tail -n 45 $(SIGNOFF_LOGS)/$$config.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	    ( $(call TIMED,$$check,$(MAKE) $$check $(ECO_CHECK_ARGS)) ) || status=1; \
+	    ( $(call TIMED,$$check,$(MAKE) $$check $(FINAL_CHECK_ARGS)) ) || status=1; \
 	done; \
 	cat $(SIGNOFF_TIMES); \
 	exit $$status

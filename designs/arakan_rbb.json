@@ -17,7 +17,8 @@
     "files": ["tb/model/*.sv", "tb/agents/*.sv", "tb/arakan_rbb_tb.sv"],
     "inc": [],
     "plusargs": ["+test=workload", "+test=canc", "+test=backpressure", "+test=saturate", "+test=latency",
-                 "+test=stall", "+test=gating", "+test=core_reset", "+test=host_reset"]
+                 "+test=stall", "+test=gating", "+test=core_reset", "+test=host_reset",
+                 "+test=preamble", "+test=reset_settings", "+test=full"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/model/*.sv",

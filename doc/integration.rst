@@ -202,12 +202,9 @@ core_rst_n at both levels and hresetn at the top end only on asynchronous
 reset pins, so their checks are recovery and removal, and core_rst_n has no
 removal check because its hold is not timed.
 
-The top of release 1.3 is handed over from its functional ECO (Arakan-RBB
-Functional ECO): ``make eco-views`` writes the same views of it under
-build/arakan_rbb_eco/views/, from the ECO's final database, and
-views/arakan_rbb_eco/ keeps its abstract and models. Its pins, outline and
-pin order are those of release 1.2, and the abstract differs from release
-1.2's only in the antenna areas of pins whose nets the ECO routed again.
+Release 2.0 hands over both levels from their own layouts, built from rtl/
+by the flow; the views of release 1.3's top, which came from its functional
+ECO, stand at the commit tagged v1.3.
 
 The two modes differ in case analysis and clock periods, as listed below.
 

@@ -164,8 +164,6 @@ module arakan_rbb_tb;
   int            wlen = 16;
   int            freq_word = 4096;
   int            amp = 1900;
-  int            pilot_amp = 1045;
-  int            reply_window = 2;
   int            live_ports = 4;
   bit            verbose = 0;
   int            mark_delay = 8;
@@ -393,18 +391,21 @@ module arakan_rbb_tb;
 
   // ---- configuration -------------------------------------------------------------------
 
+  // A capture length or timeout of -1 is derived from the reply timing below.
   int cfg_slen      = 6;
-  int cfg_rn16      = 40;
-  int cfg_epc       = 300;
-  int cfg_timeout   = 12;
+  int cfg_rn16      = -1;
+  int cfg_epc       = -1;
+  int cfg_timeout   = -1;
   int cfg_q         = 2;
   int cfg_c         = 5;
   int cfg_mcode     = 1;
+  bit cfg_trext     = 0;
   int cfg_session   = 0;
   bit cfg_target    = 0;
   bit cfg_dr        = 0;
   longint cfg_thr_detect = 0;
   longint cfg_thr_chan   = 70000;
+  bit cfg_chan_fixed = 0;
   int cfg_coll      = 4;
   int cfg_dc_shift  = 10;
   int cfg_mu_shift  = 12;
@@ -426,11 +427,70 @@ module arakan_rbb_tb;
     return (freq_word - base_index * lane_step()) & 16'hFFFF;
   endfunction
 
+  // ---- reply timing --------------------------------------------------------------------
+
+  // Replies start t1_windows after the mark plus a spread over one symbol,
+  // taken in turn from a list in quarter windows. A start half a window off
+  // is left out, because each window then holds equal parts of two half
+  // symbols. Where a start makes a clean reply collide at the lanes chosen,
+  // the runs that must read the tag leave it out of their list. Starts are
+  // placed start_lead samples early, which centres the half symbols on the
+  // windows behind the decimator's delay, and a start must decode within
+  // start_margin samples either side, since sample 0 of a capture lies that
+  // close to the mark only in the gated runs.
+  int t1_windows = 1;
+  int start_lead = 4;
+  int start_margin = 3;
+  int spread_all [6] = '{0, 5, 3, 1, 7, 4};
+  int spread_quarters [$] = '{0, 5, 3, 1, 7, 4};
+  bit spread_on = 1;
+  int spread_next = 0;
+  int start_eighths = -1;
+
+  function automatic int pilot_symbols();
+    return cfg_trext ? 16 : 4;
+  endfunction
+
+  // Windows from the mark to the end of the latest reply of count bits
+  function automatic int reply_windows(int count);
+    return t1_windows + 2 + 2 * (pilot_symbols() + 6 + count + 1);
+  endfunction
+
+  // Capture lengths cover the latest reply and the search bound's 4 windows.
+  function automatic int rn16_windows();
+    return (cfg_rn16 >= 0) ? cfg_rn16 : reply_windows(16) + 4;
+  endfunction
+
+  function automatic int epc_windows();
+    return (cfg_epc >= 0) ? cfg_epc : reply_windows(128) + 4;
+  endfunction
+
+  // The timeout counts filled windows, and the preamble's end is known only
+  // after the pass of the snapshot that holds it, so two snapshots are added.
+  function automatic int timeout_windows();
+    if (cfg_timeout >= 0) return cfg_timeout;
+    return reply_windows(0) + 2 + 2 * (((1 << cfg_slen) + wlen - 1) / wlen);
+  endfunction
+
+  function automatic logic [31:0] capcfg_value();
+    return cfg_slen | (wlen << 8) | (rn16_windows() << 16);
+  endfunction
+
+  function automatic logic [31:0] capcfg2_value();
+    return epc_windows() | (timeout_windows() << 16);
+  endfunction
+
+  function automatic logic [31:0] qcfg_value();
+    return cfg_q | (cfg_c << 8) | (cfg_session << 16) | (cfg_target << 18) | (cfg_dr << 19) | (cfg_mcode << 20) |
+           (cfg_trext << 22);
+  endfunction
+
   task automatic configure();
-    ahb_write(A_CAPCFG, cfg_slen | (wlen << 8) | (cfg_rn16 << 16));
-    ahb_write(A_CAPCFG2, cfg_epc | (cfg_timeout << 16));
-    ahb_write(A_QCFG, cfg_q | (cfg_c << 8) | (cfg_session << 16) | (cfg_target << 18) | (cfg_dr << 19) |
-                      (cfg_mcode << 20));
+    if (tags_on && half_symbol(1 << cfg_mcode, freq_word) != 8 * wlen)
+      fail($sformatf("settings: M %0d at frequency word %0d does not give W = %0d", 1 << cfg_mcode, freq_word, wlen));
+    ahb_write(A_CAPCFG, capcfg_value());
+    ahb_write(A_CAPCFG2, capcfg2_value());
+    ahb_write(A_QCFG, qcfg_value());
     ahb_write(A_THR_DETECT, cfg_thr_detect[31:0]);
     ahb_write(A_THR_CHAN, cfg_thr_chan[31:0]);
     ahb_write(A_COLL_LIMIT, cfg_coll);
@@ -447,139 +507,186 @@ module arakan_rbb_tb;
       models[p].gain_i    = cfg_gain_i;
       models[p].gain_q    = cfg_gain_q;
     end
-    expect_read(A_CAPCFG, cfg_slen | (wlen << 8) | (cfg_rn16 << 16), "CAPCFG read back");
+    expect_read(A_CAPCFG, capcfg_value(), "CAPCFG read back");
+    expect_read(A_CAPCFG2, capcfg2_value(), "CAPCFG2 read back");
+    expect_read(A_QCFG, qcfg_value(), "QCFG read back");
     expect_read(A_THR_DETECT, cfg_thr_detect[31:0], "THR_DETECT read back");
   endtask
 
-  longint calibrated_pilot = 0;
+  // ---- trial captures --------------------------------------------------------------------
 
-  // Runs the model on an ideal reply and places THR_DETECT between the pilot
-  // window's energy and the weakest data window's.
-  function automatic void calibrate();
-    port_model    trial [4];
-    combine_model trial_combine;
+  // The model over one reply alone, in a capture from sample 0 with fresh
+  // port state. Whatever is on the air stays there.
+  port_model trial_ports [4];
+
+  function automatic combine_model trial(longint start, bit [127:0] data, int count, bit [3:0] mask, int windows,
+                                         reply_shape_t shape, longint thr_detect);
+    combine_model result;
+    reply_t       saved [$];
     int           sample_i;
     int           sample_q;
-    longint       pilot_energy;
-    longint       data_energy;
-    int           windows;
-    windows = reply_window + 12;
+    saved = air;
     air_clear();
-    air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, 128'h96C3, 16, reply_phase);
+    air_reply(start, 8 * wlen, freq_word, amp, data, count, shape, reply_phase);
     for (int p = 0; p < 4; p++) begin
-      trial[p] = new(hyp_count);
-      trial[p].freq_base = lane_base();
-      trial[p].freq_step = lane_step();
-      trial[p].start_capture(windows, wlen);
+      trial_ports[p] = new(hyp_count);
+      trial_ports[p].freq_base = lane_base();
+      trial_ports[p].freq_step = lane_step();
+      trial_ports[p].start_capture(windows, wlen);
+      if (!mask[p]) continue;
       for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
         air_sample(p, n, sample_i, sample_q);
-        trial[p].push(clamp12(sample_i), clamp12(sample_q));
+        trial_ports[p].push(clamp12(sample_i), clamp12(sample_q));
       end
     end
-    air_clear();
-    trial_combine = new(hyp_count);
-    trial_combine.thr_chan   = cfg_thr_chan;
-    trial_combine.thr_detect = 64'hFFFF_FFFF;
-    pilot_energy = 0;
-    data_energy  = 64'hFFFF_FFFF;
+    air = saved;
+    result = new(hyp_count);
+    result.thr_chan   = cfg_thr_chan;
+    result.thr_detect = thr_detect;
+    result.coll_limit = cfg_coll;
+    result.pilot      = shape.pilot;
+    result.run(trial_ports, mask, windows, count, count == 128);
+    return result;
+  endfunction
+
+  function automatic longint spread_start(int quarters);
+    return longint'(8 * wlen * t1_windows + 2 * wlen * quarters - start_lead);
+  endfunction
+
+  // Places THR_CHAN at half the weakest port's full window, so an estimate
+  // comes from a window that the reply fills at least half, and THR_DETECT
+  // at a quarter of the weakest reply window's energy.
+  function automatic void calibrate();
+    combine_model result;
+    reply_shape_t shape;
+    longint       full_chan;
+    longint       reply_energy;
+    longint       quiet_energy;
+    longint       lane;
+    int           windows;
+    int           last;
+    shape   = clean_shape(cfg_trext);
+    last    = t1_windows + 2 * (shape.pilot + 6 + 16);
+    windows = last + 4;
+    result  = trial(spread_start(0), 128'h96C3, 16, zone_mask, windows, shape, 64'hFFFF_FFFF);
+    full_chan = 64'hFFFF_FFFF;
+    for (int p = 0; p < 4; p++) begin
+      longint best;
+      if (!zone_mask[p]) continue;
+      best = 0;
+      for (int h = 0; h < hyp_count; h++) begin
+        lane = magnitude(trial_ports[p].results[(t1_windows + 2) * hyp_count + h].acc_i) +
+               magnitude(trial_ports[p].results[(t1_windows + 2) * hyp_count + h].acc_q);
+        if (lane > best) best = lane;
+      end
+      if (best < full_chan) full_chan = best;
+    end
+    if (!cfg_chan_fixed) cfg_thr_chan = full_chan / 2;
 
     // with a port that may drop out, every three-port mask must still detect
+    reply_energy = 64'hFFFF_FFFF;
+    quiet_energy = 0;
     for (int drop = -1; drop < 4; drop++) begin
       bit [3:0] mask;
       if (drop >= 0 && live_ports == 4) break;
       mask = zone_mask;
       if (drop >= 0) mask[drop] = 0;
-      trial_combine.run(trial, mask, windows, 16, 0);
+      result.thr_chan   = cfg_thr_chan;
+      result.thr_detect = 64'hFFFF_FFFF;
+      result.run(trial_ports, mask, windows, 16, 0);
       for (int w = 0; w < windows; w++) begin
-        if (w < reply_window && trial_combine.energy[w] > pilot_energy) pilot_energy = trial_combine.energy[w];
-        if (w >= reply_window && w < reply_window + 8 && trial_combine.energy[w] < data_energy)
-          data_energy = trial_combine.energy[w];
+        if (w < t1_windows && result.energy[w] > quiet_energy) quiet_energy = result.energy[w];
+        if (w > t1_windows && w < last && result.energy[w] < reply_energy) reply_energy = result.energy[w];
       end
     end
-    calibrated_pilot = pilot_energy;
-    cfg_thr_detect = (pilot_energy + data_energy) / 2;
-    note($sformatf("calibration W=%0d f=%0d: pilot e=%0d data e=%0d THR_DETECT=%0d", wlen, freq_word,
-                   pilot_energy, data_energy, cfg_thr_detect));
-    if (data_energy < pilot_energy + pilot_energy / 4)
-      fail("calibration: data and pilot energies too close for a threshold");
+    cfg_thr_detect = reply_energy / 4;
+    note($sformatf("calibration W=%0d f=%0d: full lane %0d, THR_CHAN %0d, reply e %0d, quiet e %0d, THR_DETECT %0d",
+                   wlen, freq_word, full_chan, cfg_thr_chan, reply_energy, quiet_energy, cfg_thr_detect));
+    if (quiet_energy * 2 >= cfg_thr_detect) fail("calibration: quiet windows too close to the reply for a threshold");
+  endfunction
+
+  // Keeps the starts of the spread at which a clean RN16 reply decodes, and
+  // returns their number.
+  function automatic int spread_decodes();
+    combine_model result;
+    bit usable;
+    spread_quarters.delete();
+    foreach (spread_all[k]) begin
+      usable = 1;
+      for (int shift = -start_margin; shift <= start_margin && usable; shift += (start_margin > 0) ? start_margin : 1) begin
+        result = trial(spread_start(spread_all[k]) + shift, 128'h5A3C, 16, zone_mask, rn16_windows(),
+                       clean_shape(cfg_trext), cfg_thr_detect);
+        if (result.slot_class != CLASS_SINGLE || result.bits[15:0] != 16'h5A3C) begin
+          note($sformatf("start %0d quarters late, %0d samples off: class %0d, bits %04h, %0d windows off h*",
+                         spread_all[k], shift, result.slot_class, result.bits[15:0], result.off_count));
+          usable = 0;
+        end
+      end
+      if (usable) spread_quarters.push_back(spread_all[k]);
+    end
+    spread_next = 0;
+    return spread_quarters.size();
   endfunction
 
   // Decodes an ideal EPC reply with the model and tells whether it comes out
   // SINGLE with the right bits.
   function automatic bit ideal_reply_decodes();
-    port_model    trial [4];
-    combine_model trial_combine;
-    int           sample_i;
-    int           sample_q;
-    int           windows;
+    combine_model result;
     bit [127:0]   record;
-    record  = 128'h3000_E200_3412_0123_4567_89AB_0055_48FD;
-    windows = reply_window + 257;
-    air_clear();
-    air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, record, 128);
-    for (int p = 0; p < 4; p++) begin
-      trial[p] = new(hyp_count);
-      trial[p].freq_base = lane_base();
-      trial[p].freq_step = lane_step();
-      trial[p].start_capture(windows, wlen);
-      for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
-        air_sample(p, n, sample_i, sample_q);
-        trial[p].push(clamp12(sample_i), clamp12(sample_q));
-      end
-    end
-    air_clear();
-    trial_combine = new(hyp_count);
-    trial_combine.thr_chan   = cfg_thr_chan;
-    trial_combine.thr_detect = cfg_thr_detect;
-    trial_combine.coll_limit = cfg_coll;
-    trial_combine.run(trial, 4'hF, windows, 128, 1);
-    return trial_combine.slot_class == CLASS_SINGLE && trial_combine.bits == record;
+    record = 128'h3000_E200_3412_0123_4567_89AB_0055_48FD;
+    result = trial(spread_start(0), record, 128, zone_mask, reply_windows(128) + 4, clean_shape(cfg_trext), cfg_thr_detect);
+    return result.slot_class == CLASS_SINGLE && result.bits == record;
   endfunction
 
-  // h* of an ideal RN16 reply over the read zone, or -1 if it does not decode.
+  // h* of an ideal RN16 reply over the read zone, or -1 if it does not
+  // decode, and whether every masked port set its estimate in the window
+  // where the reply was detected.
+  bit estimates_at_detection = 0;
+
   function automatic int ideal_best_hyp();
-    port_model    trial [4];
-    combine_model trial_combine;
-    int           sample_i;
-    int           sample_q;
-    int           windows;
-    windows = reply_window + 40;
-    air_clear();
-    air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, 128'h5A3C, 16, reply_phase);
-    for (int p = 0; p < 4; p++) begin
-      trial[p] = new(hyp_count);
-      trial[p].freq_base = lane_base();
-      trial[p].freq_step = lane_step();
-      trial[p].start_capture(windows, wlen);
-      for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
-        air_sample(p, n, sample_i, sample_q);
-        trial[p].push(clamp12(sample_i), clamp12(sample_q));
-      end
-    end
-    air_clear();
-    trial_combine = new(hyp_count);
-    trial_combine.thr_chan   = cfg_thr_chan;
-    trial_combine.thr_detect = cfg_thr_detect;
-    trial_combine.coll_limit = cfg_coll;
-    trial_combine.run(trial, zone_mask, windows, 16, 0);
-    if (trial_combine.slot_class != CLASS_SINGLE || trial_combine.bits[15:0] != 16'h5A3C) return -1;
-    return trial_combine.best_hyp;
+    combine_model result;
+    result = trial(spread_start(0), 128'h5A3C, 16, zone_mask, rn16_windows(), clean_shape(cfg_trext), cfg_thr_detect);
+    estimates_at_detection = 1;
+    for (int p = 0; p < 4; p++)
+      if (zone_mask[p] && result.chan_win[p] != result.det_win) estimates_at_detection = 0;
+    if (result.slot_class != CLASS_SINGLE || result.bits[15:0] != 16'h5A3C) return -1;
+    return result.best_hyp;
   endfunction
 
-  // Chooses the first lane step with which an ideal reply decodes cleanly.
+  // Chooses the first lane step with which an ideal reply decodes cleanly at
+  // every start of the spread, else the one that keeps the most starts.
   function automatic void pick_step();
     int candidates [5];
+    int best_step;
+    int best_count;
+    int count;
     candidates = '{(65536 - 16384 / wlen) & 16'hFFFF, 16384 / wlen, 12288, 32768 / wlen,
                    (65536 - 32768 / wlen) & 16'hFFFF};
+    best_step  = -1;
+    best_count = 0;
     foreach (candidates[k]) begin
       cfg_freq_step = candidates[k];
       calibrate();
-      if (ideal_reply_decodes()) begin
+      if (!ideal_reply_decodes()) continue;
+      count = spread_decodes();
+      if (count == $size(spread_all)) begin
         note($sformatf("lane step %0d", cfg_freq_step));
         return;
       end
+      if (count > best_count) begin
+        best_step  = cfg_freq_step;
+        best_count = count;
+      end
     end
-    fail($sformatf("no lane step decodes an ideal reply at W=%0d, f=%0d", wlen, freq_word));
+    if (best_step < 0) begin
+      fail($sformatf("no lane step decodes an ideal reply at W=%0d, f=%0d", wlen, freq_word));
+      return;
+    end
+    cfg_freq_step = best_step;
+    calibrate();
+    void'(spread_decodes());
+    note($sformatf("lane step %0d, %0d of %0d starts of the spread decode", cfg_freq_step, best_count,
+                   $size(spread_all)));
   endfunction
 
   task automatic start_reader(input bit [3:0] zone);
@@ -594,20 +701,35 @@ module arakan_rbb_tb;
 
   // ---- tag model and reference marks ----------------------------------------------------
 
+  // The next RN16 reply may take a shape of the preamble cases, and the bench
+  // then says whether its slot must end NO_PREAMBLE. An EPC reply can be
+  // lost, so that the EPC capture ends at its timeout.
+  reply_shape_t next_shape;
+  bit           shape_set = 0;
+  bit           shape_no_preamble = 0;
+  bit           slot_no_preamble = 0;
+  bit           epc_lost = 0;
+  longint       reply_start = 0;
+  longint       reply_data_index = 0;
+  int           reply_half = 0;
+
   // At the end of every transmission the tags react to the command, and the
   // ADC sources restart their sample index at the expected capture start.
   always begin
-    int repliers [$];
-    bit epc_reply [$];
-    bit [127:0] data;
-    int transfers;
+    int           repliers [$];
+    bit           epc_reply [$];
+    bit [127:0]   data;
+    int           transfers;
+    bit           slot_command;
+    reply_shape_t shape;
     @(u_tx.finished);
     reply_kind.delete();
     reply_pending = 0;
+    slot_command = u_tx.current[31:28] inside {OP_QUERY, OP_QUERYREP, OP_QUERYADJUST};
     if (tags_on && tags != null) begin
       air_clear();
       // applied at a slot command, whatever order the processes woke in
-      if (tags_forget && u_tx.current[31:28] inside {OP_QUERY, OP_QUERYREP, OP_QUERYADJUST}) begin
+      if (tags_forget && slot_command) begin
         foreach (tags.tags[i]) begin
           tags.tags[i].done         = 0;
           tags.tags[i].acknowledged = 0;
@@ -615,27 +737,48 @@ module arakan_rbb_tb;
         tags_forget = 0;
       end
       tags.command(u_tx.current, repliers, epc_reply);
+      if (repliers.size() > 0 && tags.miller < 2)
+        fail($sformatf("tags asked for FM0 by %08h, which the ports cannot receive", u_tx.current));
+
+      // start of this command's replies, T1 and the spread in the tag's own half symbols
+      reply_half  = half_symbol(tags.miller, freq_word);
+      reply_start = longint'(reply_half) * t1_windows - start_lead;
+      if (start_eighths >= 0) begin
+        reply_start = reply_start + longint'(reply_half) * start_eighths / 8;
+      end else if (spread_on) begin
+        reply_start = reply_start + longint'(reply_half / 4) * spread_quarters[spread_next];
+        spread_next = (spread_next + 1) % spread_quarters.size();
+      end
+      if (slot_command) slot_no_preamble = 0;
+
       for (int k = 0; k < repliers.size(); k++) begin
         data = epc_reply[k] ? tags.record(repliers[k]) : {112'h0, tags.tags[repliers[k]].rn16};
         if (epc_reply[k] && epc_corrupt) begin
           data[40]    = !data[40];
           epc_corrupt = 0;
         end
-        air_add(longint'(8 * wlen * (reply_window - 1)), wlen, freq_word, amp, pilot_amp, data,
-                epc_reply[k] ? 128 : 16, reply_phase);
+        if (epc_reply[k] && epc_lost) continue;
+        shape = clean_shape(tags.trext);
+        if (!epc_reply[k] && shape_set) begin
+          shape            = next_shape;
+          slot_no_preamble = shape_no_preamble;
+        end
+        air_reply(reply_start, reply_half, freq_word, amp, data, epc_reply[k] ? 128 : 16, shape, reply_phase);
+        reply_data_index = reply_start + longint'(reply_half) * (shape.lead + 2 * shape.pilot + 12);
         reply_kind.push_back(epc_reply[k] ? 128 : 16);
         if (verbose)
-          note($sformatf("tag %0d answers %08h with %s %h", repliers[k], u_tx.current, epc_reply[k] ? "EPC" : "RN16",
-                         epc_reply[k] ? data : data[15:0]));
+          note($sformatf("tag %0d answers %08h with %s %h, start %0d", repliers[k], u_tx.current,
+                         epc_reply[k] ? "EPC" : "RN16", epc_reply[k] ? data : data[15:0], reply_start));
       end
-      if (interferer_freq != 0 && u_tx.current[31:28] inside {OP_QUERY, OP_QUERYREP, OP_QUERYADJUST}) begin
-        air_add(longint'(8 * wlen * (reply_window - 1)), wlen, interferer_freq, amp, pilot_amp, 128'h5C3A, 16);
+      if (slot_command) shape_set = 0;
+      if (interferer_freq != 0 && slot_command) begin
+        air_reply(reply_start, reply_half, interferer_freq, amp, 128'h5C3A, 16, clean_shape(tags.trext));
         reply_kind.push_back(16);
         interferer_freq = 0;
       end
-      if (u_tx.current[31:28] inside {OP_QUERY, OP_QUERYREP, OP_QUERYADJUST}) slot_repliers = air.size();
+      if (slot_command) slot_repliers = air.size();
       if (air.size() > 0) begin
-        reply_end_index = reply_end(0);
+        reply_end_index = reply_end(0) - 2 * reply_half;
         reply_pending = 1;
       end
     end
@@ -672,7 +815,10 @@ module arakan_rbb_tb;
   int ref_empty      = 0;
   int ref_single     = 0;
   int ref_collided   = 0;
+  int ref_no_preamble = 0;
   int slot_commands  = 0;
+  int ended_repliers = 0;
+  bit ended_no_preamble = 0;
 
   function automatic int rounded_q(int qfp);
     return (qfp >> 4) + ((qfp >> 3) & 1);
@@ -682,9 +828,10 @@ module arakan_rbb_tb;
     case (int'(command[31:28]))
       OP_QUERY:
         if (command[27:24] != cfg_q[3:0] || command[23:22] != cfg_session[1:0] || command[21] != cfg_target ||
-            command[20] != cfg_dr || command[19:18] != cfg_mcode[1:0] || command[17:0] != 0)
-          fail($sformatf("QUERY %08h, QCFG holds Q %0d session %0d target %0d dr %0d M %0d", command, cfg_q,
-                         cfg_session, cfg_target, cfg_dr, cfg_mcode));
+            command[20] != cfg_dr || command[19:18] != cfg_mcode[1:0] || command[17] != cfg_trext ||
+            command[16:0] != 0)
+          fail($sformatf("QUERY %08h, QCFG holds Q %0d session %0d target %0d dr %0d M %0d TRext %0d", command, cfg_q,
+                         cfg_session, cfg_target, cfg_dr, cfg_mcode, cfg_trext));
       OP_QUERYREP:
         if (command[27:24] != 0 || command[21:0] != 0 || (round_known && command[23:22] != ref_session[1:0]))
           fail($sformatf("QUERYREP %08h, round session %0d", command, ref_session));
@@ -722,7 +869,8 @@ module arakan_rbb_tb;
           ref_empty++;
           ref_qfp = (ref_qfp > ref_c) ? ref_qfp - ref_c : 0;
         end else if (!slot_acked) begin
-          ref_collided++;
+          if (slot_no_preamble) ref_no_preamble++;
+          else ref_collided++;
           ref_qfp = (ref_qfp + ref_c > 240) ? 240 : ref_qfp + ref_c;
         end
         q_now = rounded_q(ref_qfp);
@@ -752,36 +900,42 @@ module arakan_rbb_tb;
         end
         default: ref_slot_count++;
       endcase
-      slot_open     = round_known;
-      slot_acked    = 0;
-      slot_repliers = 0;
+      slot_open         = round_known;
+      slot_acked        = 0;
+      ended_repliers    = slot_repliers;
+      ended_no_preamble = slot_no_preamble;
+      slot_repliers     = 0;
     end
   end
 
   always @(negedge core_rst_n) begin
-    round_known  = 0;
-    ref_empty    = 0;
-    ref_single   = 0;
-    ref_collided = 0;
+    round_known     = 0;
+    ref_empty       = 0;
+    ref_single      = 0;
+    ref_collided    = 0;
+    ref_no_preamble = 0;
   end
 
   task automatic clear_slot_stats();
     ahb_write(A_SLOT_STATS, 0);
-    ref_empty    = 0;
-    ref_single   = 0;
-    ref_collided = 0;
+    ref_empty       = 0;
+    ref_single      = 0;
+    ref_collided    = 0;
+    ref_no_preamble = 0;
   endtask
 
   // Read while a command is held or just taken, so every finished slot is counted.
   task automatic check_slot_stats(input string where);
     logic [31:0] stats;
     ahb_read(A_SLOT_STATS, stats);
-    if (stats[7:0] != ref_empty[7:0] || stats[15:8] != ref_single[7:0] || stats[23:16] != ref_collided[7:0])
-      fail($sformatf("%s: SLOT_STATS %06h, expected empty %0d single %0d collided %0d", where, stats[23:0],
-                     ref_empty, ref_single, ref_collided));
+    if (stats[7:0] != ref_empty[7:0] || stats[15:8] != ref_single[7:0] || stats[23:16] != ref_collided[7:0] ||
+        stats[31:25] != ref_no_preamble[6:0])
+      fail($sformatf("%s: SLOT_STATS %08h, expected empty %0d single %0d collided %0d no preamble %0d", where, stats,
+                     ref_empty, ref_single, ref_collided, ref_no_preamble));
   endtask
 
-  // Time at which port 0 sent the last sample of the current reply.
+  // Time at which port 0 sent the last sample of the current reply's data,
+  // ahead of its dummy 1.
   always @(posedge adc_clk[0]) begin
     if (reply_pending && adc_index(0) == reply_end_index - 1) begin
       reply_end_time = $realtime + 5.0;
@@ -824,6 +978,7 @@ module arakan_rbb_tb;
 
   typedef struct {
     bit         is_new;
+    bit         full;
     bit [3:0]   mask;
     int         index;
     bit [127:0] record;
@@ -838,9 +993,10 @@ module arakan_rbb_tb;
     ahb_read(A_RQ_LEVEL, level);
     while (level[9:0] >= 5) begin
       ahb_read(A_RQ_DATA, word);
-      if (word[31:24] != 8'hA5 || word[18:10] != 0)
+      if (word[31:24] != 8'hA5 || word[18:11] != 0)
         fail($sformatf("report header %08h malformed", word));
       report.is_new = word[23];
+      report.full   = word[10];
       report.mask   = word[22:19];
       report.index  = word[9:0];
       for (int k = 0; k < 4; k++) begin
@@ -848,8 +1004,8 @@ module arakan_rbb_tb;
         report.record = {report.record[95:0], word};
       end
       reports.push_back(report);
-      note($sformatf("report: new=%0d mask=%h index=%0d record=%032h", report.is_new, report.mask,
-                     report.index, report.record));
+      note($sformatf("report: new=%0d full=%0d mask=%h index=%0d record=%032h", report.is_new, report.full,
+                     report.mask, report.index, report.record));
       level = level - 5;
     end
   endtask
@@ -876,14 +1032,15 @@ module arakan_rbb_tb;
     expect_read(A_RQ_LEVEL, 0, "RQ_LEVEL after a pop of an empty queue");
     while (words.size() >= 5) begin
       level = words.pop_front();
-      if (level[31:24] != 8'hA5 || level[18:10] != 0) fail($sformatf("report header %08h malformed", level));
+      if (level[31:24] != 8'hA5 || level[18:11] != 0) fail($sformatf("report header %08h malformed", level));
       report.is_new = level[23];
+      report.full   = level[10];
       report.mask   = level[22:19];
       report.index  = level[9:0];
       for (int k = 0; k < 4; k++) report.record = {report.record[95:0], words.pop_front()};
       reports.push_back(report);
-      note($sformatf("report: new=%0d mask=%h index=%0d record=%032h", report.is_new, report.mask, report.index,
-                     report.record));
+      note($sformatf("report: new=%0d full=%0d mask=%h index=%0d record=%032h", report.is_new, report.full,
+                     report.mask, report.index, report.record));
     end
   endtask
 
@@ -924,6 +1081,7 @@ module arakan_rbb_tb;
   bit [127:0]  last_bits;
   int          last_det_win = -1;
   int          last_result_count [4];
+  bit          capture_cut = 0;
 
   task automatic check_canc_trace(input int port, input longint first, input longint count, ref bit [19:0] codes [$]);
     int position;
@@ -955,6 +1113,7 @@ module arakan_rbb_tb;
 
     min_windows = 1 << 20;
     for (int p = 0; p < 4; p++) begin
+      if (gated_lean && !mask[p]) continue;
       port_read(p, P_SAMPLES_RUN, samples);
       port_read(p, P_RESULTS, results);
       port_read(p, P_LAST_RESULT, last);
@@ -1023,14 +1182,39 @@ module arakan_rbb_tb;
     combiner.thr_detect = cfg_thr_detect;
     combiner.thr_chan   = cfg_thr_chan;
     combiner.coll_limit = cfg_coll;
+    combiner.pilot      = pilot_symbols();
     combiner.run(models, mask, min_windows, expect_bits_now, expect_crc);
     check_combining(min_windows, expect_bits_now);
     last_class   = combiner.slot_class;
     last_bits    = combiner.bits;
-    last_det_win = combiner.det_win;
-    note($sformatf("model slot: class %0d, detection window %0d, h* %0d, %0d bits %h, %0d off-h* windows",
-                   combiner.slot_class, combiner.det_win, combiner.best_hyp, combiner.bit_count,
-                   combiner.bits, combiner.off_count));
+    last_det_win = combiner.preamble_end;
+    note($sformatf("model slot: class %0d, detection window %0d, preamble end %0d, h* %0d, %0d bits %h, %0d off-h* windows",
+                   combiner.slot_class, combiner.det_win, combiner.preamble_end, combiner.best_hyp,
+                   combiner.bit_count, combiner.bits, combiner.off_count));
+
+    // The SLOT_STATS and Q-algorithm references take an RN16 slot's class
+    // from the air, a reply without an ACK counting as COLLIDED unless the
+    // bench shaped it to fail the preamble search. The model must agree on
+    // EMPTY, and its choice between COLLIDED and NO_PREAMBLE, which the
+    // Q-algorithm treats alike, moves the count. A slot command after a NAK
+    // follows no capture, and a capture cut by CTRL.run ends no slot.
+    if (expect_bits_now == 16 && min_windows > 0 && !capture_cut && last_class != CLASS_SINGLE) begin
+      if (ended_repliers == 0 && last_class != CLASS_EMPTY)
+        fail($sformatf("model class %0d for a slot without a reply", last_class));
+      else if (ended_repliers > 0 && last_class == CLASS_EMPTY)
+        fail($sformatf("model class EMPTY for a slot with %0d replies", ended_repliers));
+      else if (ended_repliers > 0 && (last_class == CLASS_NO_PREAMBLE) != ended_no_preamble && round_known) begin
+        note($sformatf("model class %0d for a reply counted as %s", last_class,
+                       ended_no_preamble ? "NO_PREAMBLE" : "COLLIDED"));
+        if (ended_no_preamble) begin
+          ref_no_preamble--;
+          ref_collided++;
+        end else begin
+          ref_collided--;
+          ref_no_preamble++;
+        end
+      end
+    end
     captures_checked++;
   endtask
 
@@ -1090,6 +1274,10 @@ module arakan_rbb_tb;
     end
   endtask
 
+  // A lean run compares the ports of the read zone only and leaves out the
+  // register polls during each transmission, to save simulated time.
+  bit gated_lean = 0;
+
   task automatic gated_setup();
     gated_mode = 1;
     mark_delay = 40;
@@ -1113,19 +1301,20 @@ module arakan_rbb_tb;
   // bench can change settings before the next capture.
   task automatic gated_hold(input bit first, input bit expect_crc, input bit after_epc, output bit [31:0] command);
     wait_transfer(400000, command);
-    check_slot_stats("held command");
     repeat (40) @(posedge core_clk);
     if (!first) begin
       check_capture(zone_mask, expect_crc);
       check_next_command(command, after_epc);
     end else begin
       for (int p = 0; p < 4; p++) begin
+        if (gated_lean && !zone_mask[p]) continue;
         port_read(p, P_SAMPLES_RUN, prev_samples[p]);
         port_read(p, P_RESULTS, prev_results[p]);
         canc_trace[p].delete();
       end
     end
-    poll_during_transmit(1);
+    check_slot_stats("held command");
+    if (!gated_lean) poll_during_transmit(1);
     expect_bits_now = (command[31:28] == OP_ACK) ? 128 : 16;
   endtask
 
@@ -1418,16 +1607,17 @@ module arakan_rbb_tb;
     int          needed;
     realtime     ack_end;
     realtime     epc_span;
+    longint      epc_start;
+    int          cut_delay [16] = '{0, 19, 41, 61, 83, 101, 127, 157, 173, 199, 229, 251, 283, 311, 337, 367};
 
     watchdog_ns = 6_000_000.0;
     wlen      = (hyp_count + 7) / 8;
     if (wlen < 4) wlen = 4;
     freq_word = 65536 / wlen;
     amp       = 2000;
-    pilot_amp = 1400;
     cfg_slen  = 5;
-    cfg_rn16  = 48;
     cfg_q     = 0;
+    start_margin = 0;
     cfg_mcode = 1;
     tags = new(11);
     tags.add(96'hE200_3412_0123_4567_89AB_0055);
@@ -1451,7 +1641,7 @@ module arakan_rbb_tb;
     if (last_class != CLASS_SINGLE) fail("model does not decode the RN16 reply; stimulus unusable");
     if (last_bits[15:0] != tags.tags[0].rn16)
       fail($sformatf("model decoded RN16 %04h, tag sent %04h", last_bits[15:0], tags.tags[0].rn16));
-    needed = hyp_count * (last_det_win + 32);
+    needed = hyp_count * (last_det_win + 2 * 16 + 1);
     for (int p = 0; p < 4; p++)
       if (last_result_count[p] < needed)
         fail($sformatf("port %0d sent %0d results, the decision needs %0d", p, last_result_count[p], needed));
@@ -1459,12 +1649,14 @@ module arakan_rbb_tb;
     // EPC capture; the tag forgets its read and answers the next QUERY
     tags_forget = 1;
     ack_end = u_tx.end_time;
+    #1;
+    epc_start = reply_start;
     gated_step(0, 1, 1, command);
     epc_span = u_tx.transfer_time[next_command - 1] - ack_end;
     if (last_class != CLASS_SINGLE) fail("model does not decode the EPC reply");
     if (last_bits != tags.record(0))
       fail($sformatf("model decoded %032h, tag sent %032h", last_bits, tags.record(0)));
-    needed = hyp_count * (last_det_win + 256);
+    needed = hyp_count * (last_det_win + 2 * 128 + 1);
     for (int p = 0; p < 4; p++)
       if (last_result_count[p] < needed)
         fail($sformatf("port %0d sent %0d results, the decision needs %0d", p, last_result_count[p], needed));
@@ -1483,15 +1675,35 @@ module arakan_rbb_tb;
     tags_forget = 1;
     gated_step(0, 1, 1, command);
 
+    // RN16 captures cut by CTRL.run during a pass, at 16 points of it,
+    // while results are in flight. Each port must have sent the same number
+    // of results, and the next round starts afresh.
+    foreach (cut_delay[k]) begin
+      repeat (1200) @(posedge core_clk);
+      do port_read(0, P_STATUS, value); while (!value[2]);
+      repeat (cut_delay[k]) @(posedge core_clk);
+      stop_reader();
+      repeat (2000) @(posedge core_clk);
+      capture_cut = 1;
+      check_capture(4'hF, 0);
+      capture_cut = 0;
+      start_reader(4'hF);
+      gated_step(1, 0, 0, command);
+      if (command[31:28] != OP_QUERY) fail($sformatf("first command after a cut %08h is not QUERY", command));
+    end
+
     // A fourth read, with a clear requested late in its EPC capture. The
     // insert waits for the walk, past the start of the next capture on ports
     // 0 and 1, and its report must still name the EPC capture's ports.
     // The clear is written 250 cycles before the slot ends, timed from the
-    // first EPC capture of the tag, and a short QUERY lets the next capture
-    // start while the 512-cycle walk still runs.
+    // first EPC capture of the tag and moved by the change of reply start,
+    // and a short QUERY lets the next capture start while the 512-cycle walk
+    // still runs.
     gated_step(0, 0, 0, command);
     if (command[31:28] != OP_ACK) fail($sformatf("fourth read of the tag: %08h, expected ACK", command));
     ack_end = u_tx.end_time;
+    #1;
+    epc_span = epc_span + (reply_start - epc_start) * 4 * period_ns;
     u_tx.hold = 0;
     u_tx.duration[OP_QUERY] = 60;
     #(ack_end + epc_span - 250 * period_ns - $realtime);
@@ -1618,9 +1830,9 @@ module arakan_rbb_tb;
     wait_command(OP_ACK, 200000, command);
     gap    = u_tx.valid_rise_time - reply_end_time;
     cycles = int'(gap / period_ns);
-    note($sformatf("T2 at BLF 320 kHz: reply end %0.1f ns, ACK valid %0.1f ns, %0d core cycles (limit 8000)",
-                   reply_end_time, u_tx.valid_rise_time, cycles));
-    if (reply_end_time <= 0 || gap <= 0) fail("reply end not seen before the ACK");
+    note($sformatf("T2 at BLF 320 kHz: data end %0.1f ns, ACK valid %0.1f ns, %0d core cycles (limit 8000), %0d after the dummy 1",
+                   reply_end_time, u_tx.valid_rise_time, cycles, cycles - 8 * reply_half));
+    if (reply_end_time <= 0 || gap <= 0) fail("end of the reply's data not seen before the ACK");
     else if (cycles > 8000) fail($sformatf("T2 of %0d core cycles exceeds 20 Tpri (8000)", cycles));
     if (command[15:0] != tags.tags[0].rn16)
       fail($sformatf("ACK RN16 %04h, tag sent %04h", command[15:0], tags.tags[0].rn16));
@@ -1641,21 +1853,22 @@ module arakan_rbb_tb;
   // Ports 0 and 2 each read the tag alone, with the reply a quarter turn
   // later, so that a lane of phase index 1 or 3 and the port's own estimates
   // decide the read. Port 2's reply sits on the lanes of frequency index 1.
-  // Ports 0 and 1 then read together on the lanes of frequency index 2 with
-  // THR_CHAN above every pilot result, so each estimate is set in the
-  // detection window and the windows after it use the stored values.
+  // Ports 0 and 1 then read together on the lanes of frequency index 2, and
+  // each of their estimates must be set in the detection window, so the
+  // windows after it use the stored values.
   task automatic check_zone_reads();
-    check_zone_read(4'b0001, 0, cfg_thr_chan);
-    check_zone_read(4'b0100, 1, cfg_thr_chan);
-    check_zone_read(4'b0011, 2, 500000);
+    check_zone_read(4'b0001, 0, 0);
+    check_zone_read(4'b0100, 1, 0);
+    check_zone_read(4'b0011, 2, 1);
   endtask
 
-  task automatic check_zone_read(input bit [3:0] zone, input int index, input longint thr_chan);
+  task automatic check_zone_read(input bit [3:0] zone, input int index, input bit at_detection);
     bit [31:0] command;
     longint    default_chan;
+    longint    default_detect;
     int        best;
-    default_chan = cfg_thr_chan;
-    cfg_thr_chan = thr_chan;
+    default_chan   = cfg_thr_chan;
+    default_detect = cfg_thr_detect;
     zone_mask    = zone;
     base_index   = index;
     reply_phase  = 49152;
@@ -1666,8 +1879,9 @@ module arakan_rbb_tb;
     note($sformatf("zone %b: THR_CHAN %0d, THR_DETECT %0d, h* %0d", zone, cfg_thr_chan, cfg_thr_detect, best));
     if (best < 4 * index || best > 4 * index + 3 || best % 2 != 1)
       fail($sformatf("zone %b: ideal reply gives h* %0d; stimulus unusable", zone, best));
-    if (thr_chan != default_chan && calibrated_pilot != 0)
-      fail($sformatf("zone %b: an estimate is set before the detection window; stimulus unusable", zone));
+    if (at_detection && !estimates_at_detection)
+      fail($sformatf("zone %b: an estimate is not set in the detection window; stimulus unusable", zone));
+    if (spread_decodes() == 0) fail($sformatf("zone %b: no start of the spread decodes; stimulus unusable", zone));
     ahb_write(A_THR_DETECT, cfg_thr_detect[31:0]);
     ahb_write(A_THR_CHAN, cfg_thr_chan[31:0]);
     tags_on     = 1;
@@ -1687,11 +1901,13 @@ module arakan_rbb_tb;
     // the ACK runs to tx_done, after which the scheduler stays idle
     if (u_tx.busy) @(u_tx.finished);
     repeat (100) @(posedge core_clk);
-    cfg_thr_chan = default_chan;
-    zone_mask    = 4'hF;
-    reply_phase  = 0;
-    base_index   = 0;
+    cfg_thr_chan   = default_chan;
+    cfg_thr_detect = default_detect;
+    zone_mask      = 4'hF;
+    reply_phase    = 0;
+    base_index     = 0;
     ahb_write(A_THR_CHAN, cfg_thr_chan[31:0]);
+    ahb_write(A_THR_DETECT, cfg_thr_detect[31:0]);
     for (int p = 0; p < 4; p++)
       if (zone[p]) port_write(p, P_FREQ_BASE, lane_base());
   endtask
@@ -1709,7 +1925,6 @@ module arakan_rbb_tb;
     freq_word  = 4096;
     cfg_q      = 0;
     live_ports = 3;
-    pilot_amp  = 800;
     tag_setup(1, 9);
     pick_step();
     configure();
@@ -1718,7 +1933,8 @@ module arakan_rbb_tb;
     @(u_tx.finished);
 
     // port 2 loses its clock in the middle of the RN16 reply
-    while (adc_index(0) < 8 * wlen * (reply_window + 8)) @(posedge core_clk);
+    repeat (mark_delay + 2) @(posedge core_clk);
+    while (adc_index(0) < reply_data_index + 8 * wlen * 16) @(posedge core_clk);
     adc_clock(2, 0);
     wait_transfer(200000, command);
     if (command[31:28] != OP_ACK || command[15:0] != tags.tags[0].rn16)
@@ -1957,7 +2173,9 @@ module arakan_rbb_tb;
     expect_read(A_RQ_LEVEL, 0, "RQ_LEVEL after core reset");
     ahb_read(A_CTRL, value);
     if (value[0]) fail("CTRL.run survived core reset");
-    expect_read(A_CAPCFG, 32'h0028_0806, "CAPCFG reset value");
+    expect_read(A_CAPCFG, 32'h0050_3206, "CAPCFG reset value");
+    expect_read(A_CAPCFG2, 32'h0000_0130, "CAPCFG2 reset value");
+    expect_read(A_QCFG, 32'h0020_0502, "QCFG reset value");
     for (int p = 0; p < 4; p++) begin
       expect_read(port_address(p, P_SAMPLES_RUN), 0, "SAMPLES_RUN after core reset");
       expect_read(port_address(p, P_LOOP_GAIN), 32'h7F, "LOOP_GAIN reset value");
@@ -2001,7 +2219,7 @@ module arakan_rbb_tb;
     pick_step();
     configure();
     ahb_write(A_SCRATCH, 32'h5A5A_1234);
-    ahb_write(A_CAPCFG2, cfg_epc | (cfg_timeout << 16));
+    ahb_write(A_CAPCFG2, capcfg2_value());
     start_reader(4'hF);
     wait_reports(5, 4000);
 
@@ -2018,6 +2236,7 @@ module arakan_rbb_tb;
     hresetn = 0;
     count = u_tx.commands.size();
     #60000.0;
+    for (int k = 0; k < 20 && u_tx.commands.size() == count; k++) #20000.0;
     if (u_tx.commands.size() == count) fail("no transmit command while hresetn was low");
 
     // release, with a write in the first hclk cycle after it
@@ -2040,9 +2259,8 @@ module arakan_rbb_tb;
         break;
       end
     end
-    if (!error && data != (cfg_slen | (wlen << 8) | (cfg_rn16 << 16)))
-      fail($sformatf("CAPCFG read after hresetn returned %08h (abandoned CAPCFG2 is %08h)", data,
-                     cfg_epc | (cfg_timeout << 16)));
+    if (!error && data != capcfg_value())
+      fail($sformatf("CAPCFG read after hresetn returned %08h (abandoned CAPCFG2 is %08h)", data, capcfg2_value()));
     ahb_read(A_RQ_LEVEL, value);
     if (value[9:0] % 5 != 0) fail($sformatf("RQ_LEVEL %0d after hresetn is not whole reports", value[9:0]));
 
@@ -2073,54 +2291,437 @@ module arakan_rbb_tb;
     expect_read(A_INV_COUNT, 2, "INV_COUNT after both tags");
   endtask
 
+  // ---- preamble search -----------------------------------------------------------------------
+
+  // RN16 replies at port 2 alone, W = 4, each shaped so that its preamble
+  // ends a chosen number of windows after detection. A pilot whose first
+  // halves stay below THR_CHAN and THR_DETECT moves detection late, and noise
+  // windows on the reply's own lane ahead of the pilot move it early. Every
+  // end from r+15 to the bound r+2P+15 must be found and decoded, and one
+  // window beyond the bound, like a flipped preamble bit, must end
+  // NO_PREAMBLE. Clean replies also start at every eighth of a window over a
+  // whole symbol. Each capture is compared with the model. The tag's EPC
+  // reply is lost, so each ACK is followed by a short EMPTY capture and a NAK.
+
+  int preamble_cases = 0;
+
+  task automatic preamble_case(input string what, input reply_shape_t shape, input int eighths, input int offset,
+                               input int expected_class);
+    bit [31:0] command;
+    next_shape        = shape;
+    shape_set         = 1;
+    shape_no_preamble = expected_class == CLASS_NO_PREAMBLE;
+    start_eighths     = eighths;
+    gated_release();
+    gated_hold(0, 0, 0, command);
+    preamble_cases++;
+    note($sformatf("%s: class %0d, detection %0d, preamble end %0d, %0d windows off h*, command %08h", what,
+                   last_class, combiner.det_win, combiner.preamble_end, combiner.off_count, command));
+    if (expected_class >= 0 && last_class != expected_class)
+      fail($sformatf("%s: model class %0d, expected %0d; stimulus unusable", what, last_class, expected_class));
+    else if (offset > 0 && combiner.preamble_end - combiner.det_win != offset)
+      fail($sformatf("%s: model finds the preamble end %0d windows after detection, expected %0d; stimulus unusable",
+                     what, combiner.preamble_end - combiner.det_win, offset));
+    if (command[31:28] == OP_ACK) begin
+      gated_release();
+      gated_hold(0, 1, 1, command);
+      gated_release();
+      gated_hold(0, 0, 0, command);
+    end
+  endtask
+
+  task automatic preamble_offsets(input bit trext);
+    reply_shape_t shape;
+    int           pilot;
+    pilot = trext ? 16 : 4;
+
+    // late detection on a faint pilot start, down to the earliest end r+15
+    for (int faint = 2 * pilot - 4; faint >= 1; faint--) begin
+      shape = clean_shape(trext);
+      shape.faint     = faint;
+      shape.faint_amp = amp / 8;
+      preamble_case($sformatf("P=%0d, %0d faint pilot windows", pilot, faint), shape, 0, 2 * pilot + 11 - faint,
+                    CLASS_SINGLE);
+    end
+
+    // clean replies on both pairings of the windows
+    preamble_case($sformatf("P=%0d, clean", pilot), clean_shape(trext), 0, 2 * pilot + 11, CLASS_SINGLE);
+    preamble_case($sformatf("P=%0d, clean one window later", pilot), clean_shape(trext), 8, 2 * pilot + 11,
+                  CLASS_SINGLE);
+
+    // noise windows above THR_DETECT ahead of the pilot, up to the bound and one beyond
+    for (int lead = 1; lead <= 5; lead++) begin
+      shape = clean_shape(trext);
+      shape.lead     = lead;
+      shape.lead_amp = amp;
+      preamble_case($sformatf("P=%0d, %0d noise windows ahead", pilot, lead), shape, 0,
+                    (lead <= 4) ? 2 * pilot + 11 + lead : -1, (lead <= 4) ? CLASS_SINGLE : CLASS_NO_PREAMBLE);
+    end
+
+    // one preamble bit flipped
+    shape = clean_shape(trext);
+    shape.flip = trext ? 1 : 3;
+    preamble_case($sformatf("P=%0d, preamble bit %0d flipped", pilot, shape.flip), shape, 0, -1, CLASS_NO_PREAMBLE);
+  endtask
+
+  task automatic test_preamble();
+    bit [31:0]    command;
+    int           saved_rn16;
+    reply_shape_t shape;
+
+    watchdog_ns = 40_000_000.0;
+    wlen         = 4;
+    freq_word    = 16384;
+    amp          = 2000;
+    cfg_mcode    = 1;
+    cfg_slen     = 5;
+    cfg_q        = 0;
+    cfg_epc      = 8;
+    cfg_timeout  = 0;
+    zone_mask    = 4'b0100;
+    start_margin = 0;
+    gated_lean   = 1;
+    epc_lost     = 1;
+
+    // capture lengths cover a pilot of 16 symbols and 5 noise windows ahead
+    cfg_trext = 1;
+    cfg_rn16  = reply_windows(16) + 4 + 5;
+    cfg_trext = 0;
+    tags = new(31);
+    tags.add(96'h3008_33B2_DDD9_0140_0000_0001);
+    pick_step();
+    configure();
+    for (int k = 0; k < 8; k++) u_tx.duration[k] = 40;
+    for (int p = 0; p < 4; p++) adc_clock(p, zone_mask[p]);
+    clear_slot_stats();
+    gated_setup();
+    start_reader(zone_mask);
+    gated_hold(1, 0, 0, command);
+    if (command[31:28] != OP_QUERY || command[17]) fail($sformatf("first command %08h, expected QUERY with TRext 0", command));
+
+    preamble_offsets(0);
+
+    // clean replies starting at each eighth of a window over a whole symbol
+    for (int eighths = 1; eighths < 16; eighths++)
+      if (eighths != 8)
+        preamble_case($sformatf("P=4, clean, start %0d/8 window late", eighths), clean_shape(0), eighths, -1, -1);
+
+    // captures that end at the preamble's end, in the data, and at a reply
+    // timeout before the preamble's end
+    saved_rn16 = cfg_rn16;
+    cfg_rn16 = 2 * 4 + 13;
+    ahb_write(A_CAPCFG, capcfg_value());
+    preamble_case("P=4, capture ends in the window of the preamble's end", clean_shape(0), 0, -1, CLASS_COLLIDED);
+    cfg_rn16 = 2 * 4 + 22;
+    ahb_write(A_CAPCFG, capcfg_value());
+    preamble_case("P=4, capture ends in the data", clean_shape(0), 0, -1, CLASS_COLLIDED);
+    cfg_rn16 = saved_rn16;
+    cfg_timeout = 10;
+    ahb_write(A_CAPCFG, capcfg_value());
+    ahb_write(A_CAPCFG2, capcfg2_value());
+    preamble_case("P=4, reply timeout ahead of the preamble's end", clean_shape(0), 0, -1, CLASS_NO_PREAMBLE);
+    cfg_timeout = 0;
+    ahb_write(A_CAPCFG2, capcfg2_value());
+
+    // A QUERY with TRext 0 is held while QCFG.TRext is set, so its capture
+    // searches with the bound of 16 pilot symbols while the tag sends 4.
+    cfg_trext = 1;
+    ahb_write(A_QCFG, qcfg_value());
+    preamble_case("P=4 reply in a capture with TRext 1", clean_shape(0), 0, 19, CLASS_SINGLE);
+    preamble_offsets(1);
+    stop_reader();
+    u_tx.hold = 0;
+    if (u_tx.busy) @(u_tx.finished);
+    repeat (2000) @(posedge core_clk);
+
+    // M = 8 at W = 16, four subcarrier cycles a window, with both pilots
+    wlen      = 16;
+    cfg_mcode = 3;
+    cfg_trext = 1;
+    cfg_rn16  = reply_windows(16) + 4 + 5;
+    cfg_trext = 0;
+    pick_step();
+    configure();
+    gated_setup();
+    start_reader(zone_mask);
+    gated_hold(1, 0, 0, command);
+    if (command[31:28] != OP_QUERY || command[19:18] != 2'd3)
+      fail($sformatf("first command %08h, expected QUERY with M = 8", command));
+    preamble_case("M=8, P=4, clean", clean_shape(0), 0, 2 * 4 + 11, CLASS_SINGLE);
+    shape = clean_shape(0);
+    shape.lead     = 3;
+    shape.lead_amp = amp;
+    preamble_case("M=8, P=4, 3 noise windows ahead", shape, 0, 2 * 4 + 14, CLASS_SINGLE);
+    cfg_trext = 1;
+    ahb_write(A_QCFG, qcfg_value());
+    preamble_case("M=8, P=4 reply in a capture with TRext 1", clean_shape(0), 8, 2 * 4 + 11, CLASS_SINGLE);
+    preamble_case("M=8, P=16, clean", clean_shape(1), 0, 2 * 16 + 11, CLASS_SINGLE);
+    start_eighths = -1;
+    stop_reader();
+    u_tx.hold = 0;
+    if (u_tx.busy) @(u_tx.finished);
+    repeat (2000) @(posedge core_clk);
+    note($sformatf("%0d preamble cases, %0d NO_PREAMBLE slots", preamble_cases, ref_no_preamble));
+    check_slot_stats("after the preamble cases");
+    if (ref_no_preamble < 4) fail($sformatf("%0d NO_PREAMBLE slots, expected at least 4", ref_no_preamble));
+    ahb_write(A_SLOT_STATS, 0);
+    expect_read(A_SLOT_STATS, 0, "SLOT_STATS after its clear");
+    for (int p = 0; p < 4; p++) adc_clock(p, 1);
+  endtask
+
+  // ---- reset settings ----------------------------------------------------------------------
+
+  // After reset the host writes only CTRL.run. The ports' templates stay at
+  // 160 kHz with the reset FREQ_STEP, and QCFG.M, CAPCFG.W and the capture
+  // lengths at their reset values (M = 4, W = 50, 80 and 304 windows), as do
+  // THR_DETECT, THR_CHAN and COLL_LIMIT. A tag that takes M and TRext from
+  // the QUERY is read in the first slot of the first round.
+  task automatic test_reset_settings();
+    bit [31:0]     command;
+    combine_model  result;
+    tag_population probe;
+    int            seed;
+
+    watchdog_ns = 12_000_000.0;
+    wlen           = 50;
+    freq_word      = 16'h0A3D;
+    cfg_mcode      = 2;
+    cfg_trext      = 0;
+    cfg_slen       = 6;
+    cfg_rn16       = 80;
+    cfg_epc        = 304;
+    cfg_timeout    = 0;
+    cfg_q          = 2;
+    cfg_c          = 5;
+    cfg_freq_step  = 16'h0042;
+    cfg_thr_detect = 32'h0010_0000;
+    cfg_thr_chan   = 32'h0000_4000;
+    cfg_chan_fixed = 1;
+    start_margin   = 0;
+
+    // the register values the reader will use
+    expect_read(A_CAPCFG, capcfg_value(), "CAPCFG reset value");
+    expect_read(A_CAPCFG2, capcfg2_value(), "CAPCFG2 reset value");
+    expect_read(A_QCFG, qcfg_value(), "QCFG reset value");
+    expect_read(A_THR_DETECT, cfg_thr_detect[31:0], "THR_DETECT reset value");
+    expect_read(A_THR_CHAN, cfg_thr_chan[31:0], "THR_CHAN reset value");
+    expect_read(A_COLL_LIMIT, cfg_coll, "COLL_LIMIT reset value");
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREQ_BASE), lane_base(), "FREQ_BASE reset value");
+      expect_read(port_address(p, P_FREQ_STEP), lane_step(), "FREQ_STEP reset value");
+    end
+
+    // the model at the reset settings, over the starts of the spread
+    if (spread_decodes() == 0) fail("no start of the spread decodes at the reset settings");
+    result = trial(spread_start(spread_quarters[0]), 128'h3000_E200_3412_0123_4567_89AB_0055_48FD, 128, zone_mask,
+                   reply_windows(128) + 4, clean_shape(0), cfg_thr_detect);
+    note($sformatf("reset settings, EPC trial: class %0d, detection %0d, preamble end %0d, h* %0d, %0d windows off h*",
+                   result.slot_class, result.det_win, result.preamble_end, result.best_hyp, result.off_count));
+    if (result.slot_class != CLASS_SINGLE) fail("the model does not read an EPC at the reset settings");
+
+    // a tag that draws slot 0 of the first round
+    for (seed = 1; seed < 100; seed++) begin
+      probe = new(seed);
+      if (probe.next_random() % 4 == 0) break;
+    end
+    tags = new(seed);
+    tags.add(96'hE280_6894_0000_4012_3456_7890);
+    ahb_write(A_CTRL, 32'h0000_00F1);
+    wait_transfer(20000, command);
+    if (command[31:28] != OP_QUERY || command[19:18] != 2'd2 || command[17])
+      fail($sformatf("first command %08h, expected QUERY with M = 4 and TRext 0", command));
+    wait_transfer(200000, command);
+    if (command[31:28] != OP_ACK || command[15:0] != tags.tags[0].rn16)
+      fail($sformatf("first slot at the reset settings drew %08h, expected ACK %04h", command, tags.tags[0].rn16));
+    wait_reports(5, 6000);
+    stop_reader();
+    if (u_tx.busy) @(u_tx.finished);
+    drain_reports();
+    if (reports.size() != 1) fail($sformatf("%0d reports at the reset settings, expected 1", reports.size()));
+    else if (reports[0].record != tags.record(0) || !reports[0].is_new || reports[0].full || reports[0].index != 0 ||
+             reports[0].mask != 4'hF)
+      fail($sformatf("report new=%0d full=%0d mask=%h index=%0d record %032h", reports[0].is_new, reports[0].full,
+                     reports[0].mask, reports[0].index, reports[0].record));
+    expect_read(A_INV_COUNT, 1, "INV_COUNT after a read at the reset settings");
+    check_slot_stats("reset settings");
+  endtask
+
+  // ---- full inventory ----------------------------------------------------------------------
+
+  // A stream of 1,025 distinct tags passes port 2 one at a time, each read
+  // once: 1,024 records fill both SRAM pairs, the 1,025th tag finds the
+  // inventory full, and records on both sides of index 512 are read again.
+  // Tags 1020 to 1023 differ from records 200, 700, 100 and 600 by the CRC
+  // polynomial in the low or the high half of the record, so each has the
+  // same hash, tag bits and CRC as its partner. Its lookup must read the
+  // partner's record and tell the two apart by that half alone.
+  // The settings are the fastest that still read every tag: one port at
+  // W = 4 and S = 32, commands held 40 cycles, T1 of one window, Q = 0, and
+  // capture lengths derived from the reply. Port 2 is the one whose 8-bit
+  // estimates are fine enough at W = 4 to keep EPC replies on one lane. The
+  // ADC streams stop at each transfer, as in the gated runs, so every reply
+  // starts where the model placed it.
+  task automatic test_full();
+    bit [31:0]   command;
+    logic [31:0] value;
+    logic [31:0] level;
+    logic [31:0] word;
+    report_t     report;
+    int          expected [$];
+    int          recalled [7] = '{0, 1, 511, 512, 513, 1023, 1024};
+    int          tag;
+    int          received;
+    int          count_checked;
+    int          full_tags;
+    bit [95:0]   epcs [$];
+    int          partner [int];
+    bit [95:0]   change [int];
+    index_model  index;
+
+    if (!$value$plusargs("tags=%d", full_tags)) full_tags = 1025;
+    watchdog_ns = 600_000_000.0;
+    wlen         = 4;
+    freq_word    = 16384;
+    amp          = 2000;
+    cfg_mcode    = 1;
+    cfg_slen     = 5;
+    cfg_q        = 0;
+    zone_mask    = 4'b0100;
+    start_margin = 0;
+    tags = new(29);
+    partner[1020] = 200;
+    partner[1021] = 700;
+    partner[1022] = 100;
+    partner[1023] = 600;
+    change[1020]  = 96'h11021 << 8;
+    change[1021]  = 96'h11021 << 8;
+    change[1022]  = 96'h11021 << 60;
+    change[1023]  = 96'h11021 << 60;
+    index = new();
+    for (int k = 0; k < full_tags; k++) begin
+      epcs.push_back(96'hE280_1190_2000_0000_0000_0000 + k);
+      if (partner.exists(k)) begin
+        epcs[k] = epcs[partner[k]] ^ change[k];
+        if (crc16_bits({16'h0, 16'h3000, epcs[k]}, 112) != crc16_bits({16'h0, 16'h3000, epcs[partner[k]]}, 112))
+          fail($sformatf("tag %0d: its CRC differs from record %0d's; stimulus unusable", k, partner[k]));
+        if (index.lookup(epcs[k]) != k || !(partner[k] inside {index.confirmed}))
+          fail($sformatf("tag %0d: its lookup does not read record %0d; stimulus unusable", k, partner[k]));
+      end else if (index.lookup(epcs[k]) != ((k < 1024) ? k : -1)) begin
+        fail($sformatf("tag %0d: hash index model gives another record; stimulus unusable", k));
+      end
+    end
+    tags.stream(epcs);
+    foreach (recalled[k]) begin
+      if (recalled[k] >= full_tags) continue;
+      tags.recalls.push_back(recalled[k]);
+    end
+    for (int k = 0; k < full_tags; k++) expected.push_back(k);
+    foreach (tags.recalls[k]) expected.push_back(tags.recalls[k]);
+    pick_step();
+    configure();
+    for (int k = 0; k < 8; k++) u_tx.duration[k] = 40;
+    gated_mode = 1;
+    mark_delay = 40;
+    adc_set_gated(1);
+    for (int p = 0; p < 4; p++) adc_clock(p, zone_mask[p]);
+    clear_slot_stats();
+    start_reader(zone_mask);
+
+    // reports in read order
+    received      = 0;
+    count_checked = 0;
+    while (received < expected.size()) begin
+      repeat (20000) @(posedge core_clk);
+      ahb_read(A_RQ_LEVEL, level);
+      for (int n = 0; n < level[9:0] / 5; n++) begin
+        ahb_read(A_RQ_DATA, word);
+        report.is_new = word[23];
+        report.full   = word[10];
+        report.mask   = word[22:19];
+        report.index  = word[9:0];
+        if (word[31:24] != 8'hA5 || word[18:11] != 0) fail($sformatf("report header %08h malformed", word));
+        for (int k = 0; k < 4; k++) begin
+          ahb_read(A_RQ_DATA, word);
+          report.record = {report.record[95:0], word};
+        end
+        tag = expected[received];
+        if (report.record != tags.record(tag))
+          fail($sformatf("report %0d holds %032h, tag %0d sent %032h", received, report.record, tag, tags.record(tag)));
+        else if (tag == full_tags - 1) begin
+          if (!report.full || report.is_new || report.index != 10'h3FF)
+            fail($sformatf("tag %0d in a full inventory: new=%0d full=%0d index=%0d, expected 0, 1 and 1023", tag,
+                           report.is_new, report.full, report.index));
+        end else if (report.full || report.is_new != (received == tag) || report.index != tag)
+          fail($sformatf("report %0d of tag %0d: new=%0d full=%0d index=%0d", received, tag, report.is_new,
+                         report.full, report.index));
+        if (report.mask != zone_mask) fail($sformatf("report %0d port mask %h", received, report.mask));
+        if (received < 3 || received % 128 == 0 || received >= full_tags - 1)
+          note($sformatf("report %0d: tag %0d new=%0d full=%0d index=%0d", received, tag, report.is_new,
+                         report.full, report.index));
+        received++;
+      end
+
+      // the record count follows the new reports while the stream runs
+      if (received >= 600 && count_checked == 0) begin
+        ahb_read(A_INV_COUNT, value);
+        if (value < 600 || value > 601) fail($sformatf("INV_COUNT %0d after 600 reports", value));
+        count_checked = 1;
+      end
+      if ($realtime > watchdog_ns - 1_000_000.0) break;
+    end
+    stop_reader();
+    if (u_tx.busy) @(u_tx.finished);
+    repeat (3000) @(posedge core_clk);
+    note($sformatf("%0d reports of %0d, %0d commands", received, expected.size(), u_tx.commands.size()));
+    if (received != expected.size()) fail($sformatf("%0d reports of %0d", received, expected.size()));
+    expect_read(A_INV_COUNT, 1024, "INV_COUNT of a full inventory");
+    expect_read(A_RQ_DROPS, 0, "RQ_DROPS after the full inventory");
+    expect_read(A_RQ_LEVEL, 0, "RQ_LEVEL after the last report");
+    check_slot_stats("full inventory");
+    for (int p = 0; p < 4; p++) adc_clock(p, 1);
+  endtask
+
   // ---- model self-test on an ideal reply -----------------------------------------------------
 
   task automatic test_model_selftest();
-    port_model    trial [4];
-    combine_model trial_combine;
-    int           sample_i;
-    int           sample_q;
-    int           windows;
+    combine_model result;
+    reply_shape_t shape;
     bit [127:0]   record;
     int           delta;
     int           delta_cycles;
+    int           count;
     bit [3:0]     delta_mask;
+    bit [95:0]    epc;
     tags = new(7);
-    tags.add(96'h3008_33B2_DDD9_0140_0000_0001);
-    record = tags.record(0);
+    if (!$value$plusargs("epc=%h", epc)) epc = 96'h3008_33B2_DDD9_0140_0000_0001;
+    tags.add(epc);
     if (!$value$plusargs("delta=%d", delta)) delta = 0;
     if (!$value$plusargs("step=%d", cfg_freq_step)) cfg_freq_step = -1;
     if (!$value$plusargs("wlen=%d", wlen)) wlen = 16;
     if (!$value$plusargs("cycles=%d", delta_cycles)) delta_cycles = 1;
-    freq_word = delta_cycles * 65536 / wlen;
+    if (!$value$plusargs("bits=%d", count)) count = 128;
     if (!$value$plusargs("live=%d", live_ports)) live_ports = 4;
-    calibrate();
-    windows = reply_window + 257;
-    air_clear();
-    air_add(longint'(8 * wlen * (reply_window - 1) + delta), wlen, freq_word, amp, pilot_amp, record, 128);
-    for (int p = 0; p < 4; p++) begin
-      trial[p] = new(hyp_count);
-      trial[p].freq_base = lane_base();
-      trial[p].freq_step = lane_step();
-      trial[p].start_capture(windows, wlen);
-      for (int n = 0; n < windows * wlen * 8 + 8; n++) begin
-        air_sample(p, n, sample_i, sample_q);
-        trial[p].push(clamp12(sample_i), clamp12(sample_q));
-      end
-    end
-    air_clear();
-    trial_combine = new(hyp_count);
-    trial_combine.thr_chan   = cfg_thr_chan;
-    trial_combine.thr_detect = cfg_thr_detect;
     if (!$value$plusargs("mask=%h", delta_mask)) delta_mask = 4'hF;
-    if (!$value$plusargs("live=%d", live_ports)) live_ports = 4;
-    trial_combine.run(trial, delta_mask, windows, 128, 1);
-    note($sformatf("selftest: class %0d det %0d h* %0d bits %032h off %0d crc residue %04h",
-                   trial_combine.slot_class, trial_combine.det_win, trial_combine.best_hyp,
-                   trial_combine.bits, trial_combine.off_count, crc16_bits(trial_combine.bits, 128)));
+    zone_mask = delta_mask;
+    cfg_trext = $test$plusargs("trext");
+    freq_word = delta_cycles * 65536 / wlen;
+    record = (count == 128) ? tags.record(0) : 128'h5A3C;
+    shape = clean_shape(cfg_trext);
+    if (!$value$plusargs("lead=%d", shape.lead)) shape.lead = 0;
+    if (!$value$plusargs("faint=%d", shape.faint)) shape.faint = 0;
+    if (!$value$plusargs("flip=%d", shape.flip)) shape.flip = -1;
+    shape.lead_amp = amp;
+    shape.faint_amp = amp / 8;
+    calibrate();
+    result = trial(spread_start(0) + delta, record, count, delta_mask, (count == 128) ? epc_windows() : rn16_windows(),
+                   shape, cfg_thr_detect);
+    note($sformatf("selftest: class %0d det %0d end %0d h* %0d bits %032h off %0d crc residue %04h",
+                   result.slot_class, result.det_win, result.preamble_end, result.best_hyp, result.bits,
+                   result.off_count, crc16_bits(result.bits, 128)));
     note($sformatf("selftest: record   %032h", record));
-    for (int w = 0; w < 12; w++)
-      note($sformatf("window %0d best %0d e %0d", w, trial_combine.window_best[w], trial_combine.energy[w]));
+    if (!$value$plusargs("show=%d", count)) count = 40;
+    for (int w = 0; w < result.energy.size() && w < count; w++)
+      note($sformatf("window %0d best %0d e %0d", w, result.window_best[w], result.energy[w]));
   endtask
 
   // ============================================================================
@@ -2301,12 +2902,16 @@ module arakan_rbb_tb;
         break;
       end
     end
-    if (compared != windows * hyp_count)
+    // A capture that the reader cuts flushes the combiner with its results
+    // still in flight (Arakan-RBB Specification, section 5.1), so only the
+    // sums that came out are compared then.
+    if (compared != windows * hyp_count && !capture_cut)
       fail($sformatf("%0d combined sums for %0d whole windows of %0d hypotheses", compared, windows, hyp_count));
     if (u_combine_mon.slots > 1) fail($sformatf("%0d slot results in one capture", u_combine_mon.slots));
-    if (u_combine_mon.detections > 1) fail($sformatf("%0d detections in one capture", u_combine_mon.detections));
-    if (u_combine_mon.detections == 1 && u_combine_mon.detected_win != combiner.det_win)
-      fail($sformatf("detection in window %0d, model %0d", u_combine_mon.detected_win, combiner.det_win));
+    if (u_combine_mon.detections != (combiner.found ? 1 : 0))
+      fail($sformatf("%0d preambles found in one capture, model %0d", u_combine_mon.detections, combiner.found));
+    if (u_combine_mon.detections == 1 && u_combine_mon.detected_win != combiner.preamble_end)
+      fail($sformatf("preamble end in window %0d, model %0d", u_combine_mon.detected_win, combiner.preamble_end));
     if (u_combine_mon.slots == 1) begin
       if (u_combine_mon.slot_result != combiner.slot_class)
         fail($sformatf("slot class %0d, model %0d", u_combine_mon.slot_result, combiner.slot_class));
@@ -2427,6 +3032,9 @@ module arakan_rbb_tb;
       "gating":         test_gating();
       "core_reset":     test_core_reset();
       "host_reset":     test_host_reset();
+      "full":           test_full();
+      "preamble":       test_preamble();
+      "reset_settings": test_reset_settings();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -134,6 +134,7 @@ module arakan_rbb (
   wire [5:0]  coll_limit;
   wire [7:0]  expect_bits;
   wire        expect_crc;
+  wire        expect_trext;
 
   // ---- combining path --------------------------------------------------------
   wire         set_valid;
@@ -476,6 +477,7 @@ module arakan_rbb (
     .coll_limit      (coll_limit),
     .expect_bits     (expect_bits),
     .expect_crc      (expect_crc),
+    .expect_trext    (expect_trext),
     .z_valid         (z_valid),
     .z_win           (z_win),
     .z_hyp           (z_hyp),
@@ -518,6 +520,7 @@ module arakan_rbb (
     .coll_limit      (coll_limit),
     .expect_bits     (expect_bits),
     .expect_crc      (expect_crc),
+    .expect_trext    (expect_trext),
     .det_valid       (det_valid),
     .det_win         (det_win),
     .slot_valid      (slot_valid),

@@ -13,6 +13,7 @@ module collision_detect #(
   input             [5:0]   coll_limit,
   input             [7:0]   expect_bits,
   input                     expect_crc,
+  input                     expect_trext,
 
   input                     z_valid,
   input             [9:0]   z_win,
@@ -30,13 +31,18 @@ module collision_detect #(
   output reg                busy_cd
 );
 
-  localparam [5:0]  FINAL_HYP     = HYPOTHESES[5:0] - 6'd1;
-  localparam [1:0]  CLASS_EMPTY   = 2'd0;
-  localparam [1:0]  CLASS_SINGLE  = 2'd1;
-  localparam [1:0]  CLASS_COLLIDE = 2'd2;
-  localparam [15:0] CRC_PRESET    = 16'hFFFF;
-  localparam [15:0] CRC_POLY      = 16'h1021;
-  localparam [15:0] CRC_RESIDUE   = 16'h1D0F;
+  localparam [5:0]  FINAL_HYP           = HYPOTHESES[5:0] - 6'd1;
+  localparam [1:0]  CLASS_EMPTY         = 2'd0;
+  localparam [1:0]  CLASS_SINGLE        = 2'd1;
+  localparam [1:0]  CLASS_COLLIDE       = 2'd2;
+  localparam [1:0]  CLASS_NO_PREAMBLE   = 2'd3;
+  localparam [15:0] CRC_PRESET          = 16'hFFFF;
+  localparam [15:0] CRC_POLY            = 16'h1021;
+  localparam [15:0] CRC_RESIDUE         = 16'h1D0F;
+  localparam [7:0]  PREAMBLE            = 8'b0001_0111;
+  localparam [5:0]  SEARCH_FIRST        = 6'd15;
+  localparam [5:0]  SEARCH_BOUND        = 6'd23;
+  localparam [5:0]  SEARCH_BOUND_TREXT  = 6'd47;
 
   wire flush;
 
@@ -154,9 +160,11 @@ module collision_detect #(
   reg        half_sign;
   wire       item_better;
   wire       item_sign;
+  wire       best_sign;
 
   assign item_better = ~window_open | (item_energy > best_energy);
   assign item_sign   = reply_axis_i ? item_sign_i : item_sign_q;
+  assign best_sign   = best_axis_i ? best_sign_i : best_sign_q;
 
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
@@ -177,6 +185,11 @@ module collision_detect #(
     end else if (close_pending) begin
       window_open   <= 1'b0;
       close_pending <= 1'b0;
+      // Load the closing window's sign before detection, so that a window
+      // after r that lacks h* repeats the sign of r.
+      if (!detected) begin
+        half_sign <= best_sign;
+      end
     end else if (window_change) begin
       close_pending <= 1'b1;
       close_last    <= 1'b0;
@@ -210,10 +223,20 @@ module collision_detect #(
   reg  [6:0]  collide_count;
   reg  [15:0] crc;
   reg         slot_done;
+  reg         preamble_found;
+  reg  [15:0] sign_history;
+  reg  [5:0]  search_count;
+  reg         search_step;
 
   wire        detect_now;
+  wire        search_now;
   wire        decode_now;
   wire        bit_now;
+  wire        window_sign;
+  wire [7:0]  pair_bits;
+  wire        search_match;
+  wire        search_end;
+  wire        search_fail;
   wire        crc_feedback;
   wire [15:0] crc_next;
   wire [7:0]  bit_count_next;
@@ -224,58 +247,88 @@ module collision_detect #(
   wire        collided;
 
   assign detect_now     = close_pending & ~detected & ~slot_done & (best_energy > thr_detect);
-  assign decode_now     = close_pending & detected & ~slot_done;
+  assign search_now     = close_pending & detected & ~preamble_found & ~slot_done;
+  assign decode_now     = close_pending & preamble_found & ~slot_done;
   assign bit_now        = decode_now & pair_second;
+  assign window_sign    = detected ? half_sign : best_sign;
   assign crc_feedback   = crc[15] ^ (first_sign ^ half_sign);
   assign crc_next       = bit_now ? ({crc[14:0], 1'b0} ^ (crc_feedback ? CRC_POLY : 16'd0)) : crc;
   assign bit_count_next = bit_now ? bit_count + 8'd1 : bit_count;
   assign best_moved     = decode_now & (best_hyp != reply_hyp);
   assign collide_next   = (best_moved & (collide_count != 7'd127)) ? collide_count + 7'd1 : collide_count;
-  assign complete       = (detect_now | decode_now) & (bit_count_next >= expect_bits);
+  assign complete       = (decode_now | search_match) & (bit_count_next >= expect_bits);
   assign crc_good       = ~expect_crc | (crc_next == CRC_RESIDUE);
   assign collided       = collide_next > {1'b0, coll_limit};
 
+  // ---- stage 5: preamble compare -------------------------------------------
+  // Runs in the cycle after a search window closes. window_win and close_last
+  // still describe that window here, because the next item can load them only
+  // at the end of this cycle.
+  assign pair_bits    = {sign_history[15] ^ sign_history[14], sign_history[13] ^ sign_history[12],
+                         sign_history[11] ^ sign_history[10], sign_history[9]  ^ sign_history[8],
+                         sign_history[7]  ^ sign_history[6],  sign_history[5]  ^ sign_history[4],
+                         sign_history[3]  ^ sign_history[2],  sign_history[1]  ^ sign_history[0]};
+  assign search_match = search_step & (search_count >= SEARCH_FIRST) & (pair_bits == PREAMBLE);
+  assign search_end   = search_count == (expect_trext ? SEARCH_BOUND_TREXT : SEARCH_BOUND);
+  assign search_fail  = search_step & ~search_match & (search_end | close_last);
+
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      detected      <= 1'b0;
-      reply_hyp     <= 6'd0;
-      reply_axis_i  <= 1'b0;
-      pair_second   <= 1'b0;
-      first_sign    <= 1'b0;
-      bit_count     <= 8'd0;
-      collide_count <= 7'd0;
-      crc           <= CRC_PRESET;
-      slot_done     <= 1'b0;
-      det_valid     <= 1'b0;
-      det_win       <= 10'd0;
-      slot_valid    <= 1'b0;
-      slot_class    <= CLASS_EMPTY;
-      slot_bits     <= 128'd0;
+      detected       <= 1'b0;
+      reply_hyp      <= 6'd0;
+      reply_axis_i   <= 1'b0;
+      pair_second    <= 1'b0;
+      first_sign     <= 1'b0;
+      bit_count      <= 8'd0;
+      collide_count  <= 7'd0;
+      crc            <= CRC_PRESET;
+      slot_done      <= 1'b0;
+      preamble_found <= 1'b0;
+      sign_history   <= 16'd0;
+      search_count   <= 6'd0;
+      search_step    <= 1'b0;
+      det_valid      <= 1'b0;
+      det_win        <= 10'd0;
+      slot_valid     <= 1'b0;
+      slot_class     <= CLASS_EMPTY;
+      slot_bits      <= 128'd0;
     end else if (flush) begin
-      detected      <= 1'b0;
-      pair_second   <= 1'b0;
-      bit_count     <= 8'd0;
-      collide_count <= 7'd0;
-      crc           <= CRC_PRESET;
-      slot_done     <= 1'b0;
-      det_valid     <= 1'b0;
-      slot_valid    <= 1'b0;
+      detected       <= 1'b0;
+      pair_second    <= 1'b0;
+      bit_count      <= 8'd0;
+      collide_count  <= 7'd0;
+      crc            <= CRC_PRESET;
+      slot_done      <= 1'b0;
+      preamble_found <= 1'b0;
+      search_step    <= 1'b0;
+      det_valid      <= 1'b0;
+      slot_valid     <= 1'b0;
       if (cap_start) begin
         slot_class <= CLASS_EMPTY;
         slot_bits  <= 128'd0;
       end
     end else begin
-      det_valid  <= detect_now;
-      slot_valid <= 1'b0;
+      det_valid   <= search_match;
+      search_step <= detect_now | search_now;
+      slot_valid  <= 1'b0;
 
       // reply start
       if (detect_now) begin
         detected     <= 1'b1;
         reply_hyp    <= best_hyp;
         reply_axis_i <= best_axis_i;
-        det_win      <= window_win;
-        first_sign   <= best_axis_i ? best_sign_i : best_sign_q;
-        pair_second  <= 1'b1;
+      end
+
+      // sign history
+      if (detect_now | search_now) begin
+        sign_history <= {sign_history[14:0], window_sign};
+        search_count <= detect_now ? 6'd0 : search_count + 6'd1;
+      end
+
+      // preamble end
+      if (search_match) begin
+        preamble_found <= 1'b1;
+        det_win        <= window_win;
       end
 
       // half-bit pairs
@@ -297,10 +350,18 @@ module collision_detect #(
         slot_done  <= 1'b1;
         slot_valid <= 1'b1;
         slot_class <= (collided | ~crc_good) ? CLASS_COLLIDE : CLASS_SINGLE;
-      end else if (close_pending & close_last & ~slot_done) begin
+      end else if (search_match & close_last) begin
         slot_done  <= 1'b1;
         slot_valid <= 1'b1;
-        slot_class <= (detected | detect_now) ? CLASS_COLLIDE : CLASS_EMPTY;
+        slot_class <= CLASS_COLLIDE;
+      end else if (search_fail) begin
+        slot_done  <= 1'b1;
+        slot_valid <= 1'b1;
+        slot_class <= CLASS_NO_PREAMBLE;
+      end else if (close_pending & close_last & ~slot_done & ~detect_now & ~search_now) begin
+        slot_done  <= 1'b1;
+        slot_valid <= 1'b1;
+        slot_class <= preamble_found ? CLASS_COLLIDE : CLASS_EMPTY;
       end
     end
   end

@@ -71,6 +71,7 @@ module inventory (
   reg [1:0]   verify_count;
   reg         epc_equal;
   reg         report_new;
+  reg         report_full;
   reg [9:0]   report_index;
   reg         insert;
   reg [2:0]   word_count;
@@ -254,6 +255,7 @@ module inventory (
       verify_count  <= 2'd0;
       epc_equal     <= 1'b0;
       report_new    <= 1'b0;
+      report_full   <= 1'b0;
       report_index  <= 10'd0;
       insert        <= 1'b0;
       inv_count     <= 11'd0;
@@ -316,6 +318,7 @@ module inventory (
               state         <= I_VERIFY;
             end else begin
               report_new   <= 1'b1;
+              report_full  <= 1'b0;
               report_index <= inv_count[9:0];
               insert       <= 1'b1;
               state        <= I_WRITE;
@@ -323,6 +326,7 @@ module inventory (
           end else if (probe_miss & scan_end) begin
             hash_enable  <= 1'b0;
             report_new   <= 1'b0;
+            report_full  <= 1'b1;
             report_index <= FULL_INDEX;
             state        <= I_WRITE;
           end else begin
@@ -343,6 +347,7 @@ module inventory (
           if (verify_count == 2'd3) begin
             if (epc_equal) begin
               report_new   <= 1'b0;
+              report_full  <= 1'b0;
               report_index <= match_index;
               state        <= I_WRITE;
             end else if (!saved_slot) begin
@@ -351,6 +356,7 @@ module inventory (
               state       <= I_LAUNCH;
             end else if (scanned == 9'd511) begin
               report_new   <= 1'b0;
+              report_full  <= 1'b1;
               report_index <= FULL_INDEX;
               state        <= I_WRITE;
             end else begin
@@ -431,7 +437,7 @@ module inventory (
       if (state == I_REPORT) begin
         word_count <= word_count + 3'd1;
         case (word_count)
-          3'd0:    rq_wr_data <= {8'hA5, report_new, req_ports, 9'd0, report_index};
+          3'd0:    rq_wr_data <= {8'hA5, report_new, req_ports, 8'd0, report_full, report_index};
           3'd1:    rq_wr_data <= req_record[127:96];
           3'd2:    rq_wr_data <= req_record[95:64];
           3'd3:    rq_wr_data <= req_record[63:32];

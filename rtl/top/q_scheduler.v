@@ -28,6 +28,7 @@ module q_scheduler (
   output reg [5:0]   coll_limit,
   output reg [7:0]   expect_bits,
   output reg         expect_crc,
+  output reg         expect_trext,
   input              det_valid,
   input      [9:0]   det_win,
   input              slot_valid,
@@ -77,14 +78,15 @@ module q_scheduler (
   localparam [2:0] S_RESULT  = 3'd6;
 
   // ---- slot classes and commands ---------------------------------------------
-  localparam [1:0] CLASS_EMPTY    = 2'd0;
-  localparam [1:0] CLASS_SINGLE   = 2'd1;
-  localparam [3:0] OP_QUERY       = 4'd1;
-  localparam [3:0] OP_QUERYREP    = 4'd2;
-  localparam [3:0] OP_QUERYADJUST = 4'd3;
-  localparam [3:0] OP_ACK         = 4'd4;
-  localparam [3:0] OP_NAK         = 4'd5;
-  localparam [7:0] QFP_MAX        = 8'd240;
+  localparam [1:0] CLASS_EMPTY       = 2'd0;
+  localparam [1:0] CLASS_SINGLE      = 2'd1;
+  localparam [1:0] CLASS_NO_PREAMBLE = 2'd3;
+  localparam [3:0] OP_QUERY          = 4'd1;
+  localparam [3:0] OP_QUERYREP       = 4'd2;
+  localparam [3:0] OP_QUERYADJUST    = 4'd3;
+  localparam [3:0] OP_ACK            = 4'd4;
+  localparam [3:0] OP_NAK            = 4'd5;
+  localparam [7:0] QFP_MAX           = 8'd240;
 
   reg        ctrl_run;
   reg [3:0]  ctrl_zone;
@@ -99,6 +101,7 @@ module q_scheduler (
   reg        cfg_target;
   reg        cfg_dr;
   reg [1:0]  cfg_m;
+  reg        cfg_trext;
   reg [31:0] cfg_thr_detect;
   reg [31:0] cfg_thr_chan;
   reg [5:0]  cfg_coll_limit;
@@ -107,6 +110,7 @@ module q_scheduler (
   reg [7:0]  count_empty;
   reg [7:0]  count_single;
   reg [7:0]  count_collided;
+  reg [6:0]  count_no_preamble;
   reg [31:0] rounds;
 
   reg [2:0]  state;
@@ -145,16 +149,17 @@ module q_scheduler (
       ctrl_run         <= 1'b0;
       ctrl_zone        <= 4'hF;
       cfg_slen_log2    <= 4'd6;
-      cfg_wlen         <= 7'd8;
-      cfg_rn16_windows <= 10'd40;
-      cfg_epc_windows  <= 10'd264;
+      cfg_wlen         <= 7'd50;
+      cfg_rn16_windows <= 10'd80;
+      cfg_epc_windows  <= 10'd304;
       cfg_timeout      <= 10'd0;
       cfg_q            <= 4'd2;
       cfg_c            <= 4'd5;
       cfg_session      <= 2'd0;
       cfg_target       <= 1'b0;
       cfg_dr           <= 1'b0;
-      cfg_m            <= 2'd0;
+      cfg_m            <= 2'd2;
+      cfg_trext        <= 1'b0;
       cfg_thr_detect   <= 32'h0010_0000;
       cfg_thr_chan     <= 32'h0000_4000;
       cfg_coll_limit   <= 6'd4;
@@ -180,6 +185,7 @@ module q_scheduler (
           cfg_target  <= sched_wdata[18];
           cfg_dr      <= sched_wdata[19];
           cfg_m       <= sched_wdata[21:20];
+          cfg_trext   <= sched_wdata[22];
         end
         ADDR_THR_DETECT: begin
           cfg_thr_detect <= sched_wdata;
@@ -204,12 +210,12 @@ module q_scheduler (
       ADDR_CTRL:       read_word = {23'd0, inv_clearing, ctrl_zone, 3'd0, ctrl_run};
       ADDR_CAPCFG:     read_word = {6'd0, cfg_rn16_windows, 1'b0, cfg_wlen, 4'd0, cfg_slen_log2};
       ADDR_CAPCFG2:    read_word = {6'd0, cfg_timeout, 6'd0, cfg_epc_windows};
-      ADDR_QCFG:       read_word = {10'd0, cfg_m, cfg_dr, cfg_target, cfg_session, 4'd0, cfg_c, 4'd0, cfg_q};
+      ADDR_QCFG:       read_word = {9'd0, cfg_trext, cfg_m, cfg_dr, cfg_target, cfg_session, 4'd0, cfg_c, 4'd0, cfg_q};
       ADDR_THR_DETECT: read_word = cfg_thr_detect;
       ADDR_THR_CHAN:   read_word = cfg_thr_chan;
       ADDR_COLL_LIMIT: read_word = {26'd0, cfg_coll_limit};
       ADDR_INV_COUNT:  read_word = {21'd0, inv_count};
-      ADDR_SLOT_STATS: read_word = {7'd0, align_error, count_collided, count_single, count_empty};
+      ADDR_SLOT_STATS: read_word = {count_no_preamble, align_error, count_collided, count_single, count_empty};
       ADDR_ROUNDS:     read_word = rounds;
       ADDR_RQ_DROPS:   read_word = rq_drops;
       default:         read_word = 32'd0;
@@ -240,7 +246,7 @@ module q_scheduler (
   wire        round_done   = (slot_count == round_length);
   wire        new_round    = start_round | round_done;
 
-  wire [31:0] query_word  = {OP_QUERY, cfg_q, cfg_session, cfg_target, cfg_dr, cfg_m, 18'd0};
+  wire [31:0] query_word  = {OP_QUERY, cfg_q, cfg_session, cfg_target, cfg_dr, cfg_m, cfg_trext, 17'd0};
   wire [31:0] rep_word    = {OP_QUERYREP, 4'd0, round_session, 22'd0};
   wire [31:0] adjust_word = {OP_QUERYADJUST, 4'd0, round_session, 20'd0, (q_now > q_sent) ? 2'b01 : 2'b11};
   wire [31:0] ack_word    = {OP_ACK, 12'd0, result_rn16};
@@ -456,6 +462,7 @@ module q_scheduler (
       coll_limit      <= 6'd4;
       expect_bits     <= 8'd16;
       expect_crc      <= 1'b0;
+      expect_trext    <= 1'b0;
       cap_stop        <= 1'b0;
       det_seen        <= 1'b0;
       timeout_seen    <= 1'b0;
@@ -473,6 +480,7 @@ module q_scheduler (
         coll_limit      <= cfg_coll_limit;
         expect_bits     <= phase_epc ? 8'd128 : 8'd16;
         expect_crc      <= phase_epc;
+        expect_trext    <= cfg_trext;
         det_seen        <= 1'b0;
         timeout_seen    <= 1'b0;
         stop_step       <= 2'd0;
@@ -546,16 +554,20 @@ module q_scheduler (
   // ---- statistics ------------------------------------------------------------
   always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      count_empty    <= 8'd0;
-      count_single   <= 8'd0;
-      count_collided <= 8'd0;
+      count_empty       <= 8'd0;
+      count_single      <= 8'd0;
+      count_collided    <= 8'd0;
+      count_no_preamble <= 7'd0;
     end else if (reg_write & (sched_addr == ADDR_SLOT_STATS)) begin
-      count_empty    <= 8'd0;
-      count_single   <= 8'd0;
-      count_collided <= 8'd0;
+      count_empty       <= 8'd0;
+      count_single      <= 8'd0;
+      count_collided    <= 8'd0;
+      count_no_preamble <= 7'd0;
     end else if (slot_counted) begin
       if (result_single) begin
         count_single <= count_single + 8'd1;
+      end else if (result_class == CLASS_NO_PREAMBLE) begin
+        count_no_preamble <= count_no_preamble + 7'd1;
       end else if (result_collided) begin
         count_collided <= count_collided + 8'd1;
       end else begin

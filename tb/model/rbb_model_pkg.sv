@@ -247,65 +247,93 @@ package rbb_model_pkg;
 
   // ---- combining and slot decision -----------------------------------------
 
-  localparam int CLASS_EMPTY    = 0;
-  localparam int CLASS_SINGLE   = 1;
-  localparam int CLASS_COLLIDED = 2;
+  localparam int CLASS_EMPTY       = 0;
+  localparam int CLASS_SINGLE      = 1;
+  localparam int CLASS_COLLIDED    = 2;
+  localparam int CLASS_NO_PREAMBLE = 3;
+
+  // Last two pilot symbols and the preamble 010111, oldest bit first
+  localparam bit [7:0] PREAMBLE_PAIRS = 8'b0001_0111;
 
   class combine_model;
     int         hypotheses;
     longint     thr_detect;
     longint     thr_chan;
     int         coll_limit;
+    int         pilot;
     bit         detected;
+    bit         found;
+    bit         decided;
     int         det_win;
+    int         preamble_end;
+    int         result_win;
     int         best_hyp;
     bit         axis_q;
     int         slot_class;
     bit [127:0] bits;
     int         bit_count;
     int         off_count;
+    int         chan_win [4];
     longint     energy [$];
     int         window_best [$];
+    bit         window_sign [$];
     longint     sum_i [$];
     longint     sum_q [$];
 
     function new(int hyp_count);
       hypotheses = hyp_count;
       coll_limit = 4;
+      pilot      = 4;
+    endfunction
+
+    // Last window in which the preamble may end
+    function int search_bound();
+      return det_win + 2 * pilot + 15;
     endfunction
 
     function void run(port_model ports [4], bit [3:0] mask, int windows, int expect_bits, bit expect_crc);
-      bit     est_set [4][64];
-      longint est_i [4][64];
-      longint est_q [4][64];
-      longint z_i [64];
-      longint z_q [64];
-      longint e [64];
-      longint r_i;
-      longint r_q;
-      longint axis_value;
-      bit     first_sign;
-      bit     this_sign;
-      int     best;
-      int     index;
+      bit       est_set [4][64];
+      int       est_win [4][64];
+      longint   est_i [4][64];
+      longint   est_q [4][64];
+      longint   z_i [64];
+      longint   z_q [64];
+      longint   e [64];
+      longint   r_i;
+      longint   r_q;
+      longint   axis_value;
+      bit       first_sign;
+      bit       this_sign;
+      bit [7:0] pairs;
+      int       best;
+      int       index;
+      int       signs;
 
-      detected   = 0;
-      det_win    = -1;
-      best_hyp   = -1;
-      axis_q     = 0;
-      bits       = 0;
-      bit_count  = 0;
-      off_count  = 0;
-      first_sign = 0;
+      detected     = 0;
+      found        = 0;
+      decided      = 0;
+      det_win      = -1;
+      preamble_end = -1;
+      result_win   = -1;
+      best_hyp     = -1;
+      axis_q       = 0;
+      bits         = 0;
+      bit_count    = 0;
+      off_count    = 0;
+      first_sign   = 0;
+      slot_class   = CLASS_EMPTY;
       energy.delete();
       window_best.delete();
+      window_sign.delete();
       sum_i.delete();
       sum_q.delete();
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < 4; p++) begin
+        chan_win[p] = -1;
         for (int h = 0; h < 64; h++)
           est_set[p][h] = 0;
+      end
 
-      for (int w = 0; w < windows; w++) begin
+      for (int w = 0; w < windows && !decided; w++) begin
         for (int h = 0; h < hypotheses; h++) begin
           z_i[h] = 0;
           z_q[h] = 0;
@@ -320,6 +348,7 @@ package rbb_model_pkg;
             r_q = ports[p].results[index].acc_q;
             if (!est_set[p][h] && (magnitude(r_i) + magnitude(r_q) > thr_chan)) begin
               est_set[p][h] = 1;
+              est_win[p][h] = w;
               est_i[p][h]   = r_i >>> 16;
               est_q[p][h]   = r_q >>> 16;
             end
@@ -342,54 +371,99 @@ package rbb_model_pkg;
         energy.push_back(e[best]);
         window_best.push_back(best);
 
+        // detection
         if (!detected && e[best] > thr_detect) begin
           detected = 1;
           det_win  = w;
           best_hyp = best;
           axis_q   = !(magnitude(z_i[best]) >= magnitude(z_q[best]));
         end
+        if (!detected) continue;
 
-        if (detected && bit_count < expect_bits) begin
-          if (best != best_hyp) off_count = off_count + 1;
-          axis_value = axis_q ? z_q[best_hyp] : z_i[best_hyp];
-          this_sign  = axis_value < 0;
-          if ((w - det_win) % 2 == 0) begin
-            first_sign = this_sign;
-          end else begin
-            bits      = {bits[126:0], first_sign ^ this_sign};
-            bit_count = bit_count + 1;
+        axis_value = axis_q ? z_q[best_hyp] : z_i[best_hyp];
+        this_sign  = axis_value < 0;
+        window_sign.push_back(this_sign);
+
+        // preamble search over the signs kept since detection
+        if (!found) begin
+          signs = window_sign.size();
+          if (signs >= 16) begin
+            for (int k = 0; k < 8; k++)
+              pairs[7 - k] = window_sign[signs - 16 + 2 * k] ^ window_sign[signs - 15 + 2 * k];
+            if (pairs == PREAMBLE_PAIRS) begin
+              found        = 1;
+              preamble_end = w;
+              if (expect_bits == 0) begin
+                decided    = 1;
+                result_win = w;
+                slot_class = CLASS_SINGLE;
+              end
+            end
           end
+          if (!found && w == search_bound()) begin
+            decided    = 1;
+            result_win = w;
+            slot_class = CLASS_NO_PREAMBLE;
+          end
+          continue;
+        end
+
+        // data windows
+        if (best != best_hyp) off_count = off_count + 1;
+        if ((w - preamble_end) % 2 == 1) begin
+          first_sign = this_sign;
+        end else begin
+          bits      = {bits[126:0], first_sign ^ this_sign};
+          bit_count = bit_count + 1;
+        end
+        if (bit_count == expect_bits) begin
+          decided    = 1;
+          result_win = w;
+          if (off_count > coll_limit)
+            slot_class = CLASS_COLLIDED;
+          else if (expect_crc && crc16_bits(bits, 128) != 16'h1D0F)
+            slot_class = CLASS_COLLIDED;
+          else
+            slot_class = CLASS_SINGLE;
         end
       end
 
-      if (!detected)
-        slot_class = CLASS_EMPTY;
-      else if (off_count > coll_limit)
-        slot_class = CLASS_COLLIDED;
-      else if (bit_count < expect_bits)
-        slot_class = CLASS_COLLIDED;
-      else if (expect_crc && crc16_bits(bits, 128) != 16'h1D0F)
-        slot_class = CLASS_COLLIDED;
-      else
-        slot_class = CLASS_SINGLE;
+      for (int p = 0; p < 4; p++)
+        if (detected && mask[p] && est_set[p][best_hyp]) chan_win[p] = est_win[p][best_hyp];
+
+      // capture ended first
+      if (!decided) begin
+        if (!detected) slot_class = CLASS_EMPTY;
+        else if (!found) slot_class = CLASS_NO_PREAMBLE;
+        else slot_class = CLASS_COLLIDED;
+      end
     endfunction
   endclass
 
   // ---- tag replies on the air -------------------------------------------------
 
-  // A reply is a Miller subcarrier whose halves of a bit each fill one
-  // correlator window. Indexes count each port's own ADC samples from the
-  // bench's reference mark, which the bench places at capture sample 0.
+  // A reply is a Miller subcarrier in half symbols: its noise lead, the
+  // pilot, the preamble, the data and the dummy 1. Indexes count each port's
+  // own ADC samples from the bench's reference mark, which the bench places
+  // at capture sample 0. The subcarrier starts with the reply.
   typedef struct {
     longint start;
     int     half_len;
-    int     pilot_halves;
-    int     pilot_amp;
-    int     amp;
     int     freq;
     int     phase0;
+    int     level [$];
     bit     signs [$];
   } reply_t;
+
+  // Departures from a clean reply, for the preamble cases
+  typedef struct {
+    int pilot;
+    int lead;
+    int lead_amp;
+    int faint;
+    int faint_amp;
+    int flip;
+  } reply_shape_t;
 
   reply_t air [$];
   int     port_gain [4] = '{16, 15, 14, 13};
@@ -397,52 +471,89 @@ package rbb_model_pkg;
   int     port_dc_i [4] = '{120, -80, 40, 0};
   int     port_dc_q [4] = '{-60, 100, 0, -30};
 
-  function automatic void miller_signs(bit [127:0] data, int count, ref bit signs [$]);
+  function automatic reply_shape_t clean_shape(bit trext);
+    reply_shape_t shape;
+    shape.pilot    = trext ? 16 : 4;
+    shape.lead     = 0;
+    shape.lead_amp = 0;
+    shape.faint     = 0;
+    shape.faint_amp = 0;
+    shape.flip     = -1;
+    return shape;
+  endfunction
+
+  // Baseband Miller: a data-1 inverts the level in mid-symbol, and two
+  // data-0 symbols in a row invert it at their boundary.
+  function automatic void miller_signs(bit symbols [$], ref bit signs [$]);
     bit level;
     bit previous;
-    level = 0;
+    level    = 0;
     previous = 1;
-    signs.delete();
-    for (int i = count - 1; i >= 0; i--) begin
-      if (!previous && !data[i]) level = !level;
+    foreach (symbols[i]) begin
+      if (!previous && !symbols[i]) level = !level;
       signs.push_back(level);
-      if (data[i]) level = !level;
+      if (symbols[i]) level = !level;
       signs.push_back(level);
-      previous = data[i];
+      previous = symbols[i];
     end
   endfunction
 
-  function automatic void air_add(longint start, int wlen, int freq, int amp, int pilot_amp,
-                                  bit [127:0] data, int count, int phase0 = 0);
+  // Half-symbol length in ADC samples for Miller M at a subcarrier frequency word
+  function automatic int half_symbol(int miller, int freq);
+    if (freq <= 0) return 0;
+    return int'((longint'(miller) * 262144 + freq / 2) / freq);
+  endfunction
+
+  function automatic void air_reply(longint start, int half_len, int freq, int amp, bit [127:0] data, int count,
+                                    reply_shape_t shape, int phase0 = 0);
     reply_t reply;
-    reply.start        = start;
-    reply.half_len     = 8 * wlen;
-    reply.pilot_halves = (pilot_amp != 0) ? 1 : 0;
-    reply.pilot_amp    = pilot_amp;
-    reply.amp          = amp;
-    reply.freq         = freq;
-    reply.phase0       = phase0;
-    miller_signs(data, count, reply.signs);
+    bit     symbols [$];
+    bit     preamble [6] = '{0, 1, 0, 1, 1, 1};
+    int     draw;
+    reply.start    = start;
+    reply.half_len = half_len;
+    reply.freq     = freq;
+    reply.phase0   = phase0;
+
+    // noise lead on the reply's own lane
+    draw = 16'hACE1 + shape.lead;
+    for (int k = 0; k < shape.lead; k++) begin
+      draw = (draw >> 1) ^ ((draw & 1) ? 16'hB400 : 0);
+      reply.signs.push_back(draw[0]);
+      reply.level.push_back(shape.lead_amp);
+    end
+
+    for (int k = 0; k < shape.pilot; k++) symbols.push_back(0);
+    foreach (preamble[k]) symbols.push_back(preamble[k] ^ (shape.flip == k));
+    for (int i = count - 1; i >= 0; i--) symbols.push_back(data[i]);
+    symbols.push_back(1);
+    miller_signs(symbols, reply.signs);
+    for (int k = 0; k < 2 * symbols.size(); k++)
+      reply.level.push_back((k < shape.faint) ? shape.faint_amp : amp);
     air.push_back(reply);
   endfunction
 
   // Unmodulated subcarrier at a template phase (16-bit phase units).
   function automatic void air_add_tone(int halves, int wlen, int freq, int amp, int phase0);
     reply_t reply;
-    reply.start        = 0;
-    reply.half_len     = 8 * wlen;
-    reply.pilot_halves = 0;
-    reply.pilot_amp    = 0;
-    reply.amp          = amp;
-    reply.freq         = freq;
-    reply.phase0       = phase0;
-    reply.signs.delete();
-    for (int k = 0; k < halves; k++) reply.signs.push_back(0);
+    reply.start    = 0;
+    reply.half_len = 8 * wlen;
+    reply.freq     = freq;
+    reply.phase0   = phase0;
+    for (int k = 0; k < halves; k++) begin
+      reply.signs.push_back(0);
+      reply.level.push_back(amp);
+    end
     air.push_back(reply);
   endfunction
 
   function automatic longint reply_end(int slot);
-    return air[slot].start + longint'(air[slot].half_len) * (air[slot].pilot_halves + air[slot].signs.size());
+    return air[slot].start + longint'(air[slot].half_len) * air[slot].signs.size();
+  endfunction
+
+  // First sample of the pilot
+  function automatic longint pilot_start(int slot, int lead);
+    return air[slot].start + longint'(air[slot].half_len) * lead;
   endfunction
 
   function automatic void air_clear();
@@ -454,25 +565,18 @@ package rbb_model_pkg;
     longint offset;
     longint phase;
     int     half;
-    int     level;
     int     value;
     bit     negative;
     value = 0;
     for (int slot = 0; slot < air.size(); slot++) begin
       offset = index - air[slot].start;
       if (offset < 0 || index >= reply_end(slot)) continue;
-      half = int'(offset / air[slot].half_len);
-      if (half < air[slot].pilot_halves) begin
-        level    = air[slot].pilot_amp;
-        negative = air[slot].signs[0];
-      end else begin
-        level    = air[slot].amp;
-        negative = air[slot].signs[half - air[slot].pilot_halves];
-      end
+      half     = int'(offset / air[slot].half_len);
+      negative = air[slot].signs[half];
       // the 4.5-sample offset lines the subcarrier up with the FIR centre
-      phase = (2 * index + 9) * air[slot].freq + 16 * longint'(air[slot].phase0);
+      phase = (2 * offset + 9) * air[slot].freq + 16 * longint'(air[slot].phase0);
       if (phase[19]) negative = !negative;
-      value = value + (negative ? -level : level);
+      value = value + (negative ? -air[slot].level[half] : air[slot].level[half]);
     end
     value = value * port_gain[port] / 16;
     case (port_angle[port])
@@ -511,13 +615,19 @@ package rbb_model_pkg;
   } tag_t;
 
   class tag_population;
-    tag_t tags [$];
-    int   q;
-    int   seed;
+    tag_t      tags [$];
+    int        q;
+    int        seed;
+    int        miller;
+    bit        trext;
+    bit [95:0] stream_epcs [$];
+    int        recalls [$];
 
     function new(int random_seed);
-      seed = random_seed;
-      q = 0;
+      seed        = random_seed;
+      q           = 0;
+      miller      = 0;
+      trext       = 0;
     endfunction
 
     function int next_random();
@@ -550,12 +660,41 @@ package rbb_model_pkg;
       tags[index].slot = next_random() % (1 << q);
     endfunction
 
+    // A tag still to be read, not counting one that leaves at this command
+    function bit waiting();
+      foreach (tags[i])
+        if (!tags[i].done && !tags[i].acknowledged) return 1;
+      return 0;
+    endfunction
+
+    // Tags of a stream enter one at a time, at a QUERY once no tag waits.
+    function void stream(bit [95:0] epcs [$]);
+      stream_epcs = epcs;
+    endfunction
+
+    // Brings a tag that was read back into the field, at once or, from the
+    // queue of recalls, at a QUERY once no tag waits.
+    function void recall(int index);
+      tags[index].done         = 0;
+      tags[index].acknowledged = 0;
+      tags[index].replying     = 0;
+    endfunction
+
     // Returns the tags that reply, each with its reply bits.
     function void command(bit [31:0] word, ref int repliers [$], ref bit epc_reply [$]);
       int opcode;
       opcode = word[31:28];
       repliers.delete();
       epc_reply.delete();
+      if (opcode == OP_QUERY) begin
+        miller = 1 << word[19:18];
+        trext  = word[17];
+        if (stream_epcs.size() > 0 && !waiting()) begin
+          add(stream_epcs.pop_front());
+        end else if (recalls.size() > 0 && !waiting()) begin
+          recall(recalls.pop_front());
+        end
+      end
       for (int i = 0; i < tags.size(); i++) begin
         bit was_replying;
         if (tags[i].done) continue;
@@ -605,6 +744,51 @@ package rbb_model_pkg;
           epc_reply.push_back(0);
         end
       end
+    endfunction
+  endclass
+
+  // ---- inventory hash index --------------------------------------------------
+
+  // The hash index of the inventory, to tell which records a lookup reads to
+  // confirm a tag match. A lookup of an unknown EPC stores it while records
+  // are free.
+  class index_model;
+    bit        used [512][2];
+    bit [4:0]  tag [512][2];
+    int        record [512][2];
+    bit [95:0] epcs [$];
+    int        confirmed [$];
+
+    function void hash(bit [95:0] epc, output int word, output bit [4:0] tag_value);
+      bit [15:0] crc;
+      crc       = crc16_bits({32'h0, epc}, 96);
+      word      = crc[8:0];
+      tag_value = crc[13:9] ^ {3'b000, crc[15:14]};
+    endfunction
+
+    // Record index of an EPC, or -1 when it is unknown and the inventory full
+    function int lookup(bit [95:0] epc);
+      int       word;
+      bit [4:0] tag_value;
+      confirmed.delete();
+      hash(epc, word, tag_value);
+      for (int step = 0; step < 512; step++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (!used[word][slot]) begin
+            used[word][slot]   = 1;
+            tag[word][slot]    = tag_value;
+            record[word][slot] = epcs.size();
+            epcs.push_back(epc);
+            return epcs.size() - 1;
+          end
+          if (tag[word][slot] == tag_value) begin
+            confirmed.push_back(record[word][slot]);
+            if (epcs[record[word][slot]] == epc) return record[word][slot];
+          end
+        end
+        word = (word + 1) % 512;
+      end
+      return -1;
     endfunction
   endclass
 
