@@ -614,6 +614,26 @@ run did not produce.
      - 0
      - 542,611
      - signoff_release13
+   * - P1
+     - rx_port
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power_release13
+   * - P2
+     - arakan_rbb_eco
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power_release13
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.
