@@ -1261,3 +1261,119 @@ Reset values               QCFG.M reset to FM0, which the ports        QCFG.M, C
 det_valid and det_win now mark the preamble's end, so the stopping count ends
 a capture right after the data and the reply timeout covers the pilot and the
 preamble. SLOT_STATS[31:25] counts the RN16 slots that end NO_PREAMBLE.
+
+15 Power
+--------
+
+Release 2.0 keeps release 1.3's function and cuts its power on the
+sign-off workload (func mode, typical corner, the final netlist's activity)
+by at least 20% at each level: rx_port at most 21.5 mW and the top, with its
+four partitions, at most 111.9 mW.
+
+15.1 Where the power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of release 1.3 (runs P1 and P2) is summarised below. A
+register clocked at 128 MHz takes about 4.7 uW at its clock pin whether or
+not it loads, and in an open region every register is clocked on every
+cycle. Register load duties are low: the correlator's registers change in
+0.6% of the cycles on average, and only the sample-rate stages reach about a
+quarter.
+
+==========================================  ===========  ==================
+Group                                       rx_port      top's own cells
+==========================================  ===========  ==================
+Registers (sequential)                      18.2 mW      22.7 mW
+Clock tree buffers and wires                6.0 mW       9.1 mW
+Combinational logic                         2.6 mW       0.5 mW
+SRAMs                                       0.02 mW      below 0.01 mW
+Leakage                                     0.006 mW     0.009 mW
+Total                                       26.9 mW      32.4 mW
+==========================================  ===========  ==================
+
+With four partitions the top takes 139.9 mW.
+
+15.2 Measures
+~~~~~~~~~~~~~
+
+Each measure below follows from the breakdown, with its estimated saving on
+the workload. A saving is estimated as the registers' power times the share
+of them put behind a gate times the share of cycles in which the gate stays
+shut, less about 5 uW for each gate, which is clocked on every cycle.
+
+==============================================  ============================================  ========================
+Measure                                         Where                                         Estimated saving
+==============================================  ============================================  ========================
+Local clock gates on banks of low load duty     correlator accumulators, results, phases and  8.3 mW a partition
+                                                frequency words
+                                                port_control settings, counters, request and  2.3 mW a partition
+                                                read data, serializer fields
+                                                decimator, canceller and dc_remove stages     3.1 mW a partition
+                                                snapshot buffer staging, FIFO words           1.2 mW a partition
+                                                top units (combiner, crossbar, collision      about 19 mW
+                                                detection, scheduler, inventory, queues)
+Leaf trees behind shut gates                    every level                                   about 3 mW a partition,
+                                                                                              4 mW at the top
+Memory access discipline                        all SRAMs                                     none: already in place
+Operand isolation                               canceller, correlator, combiner               none: see below
+Sizing for power on paths with slack            every level                                   under 0.3 mW a partition
+==============================================  ============================================  ========================
+
+About 78 gates in each partition cost about 0.4 mW. The estimate is about
+10 mW for rx_port and 50 mW for the top with its partitions.
+
+An SRAM is selected and written only on an access, and its address and write
+data are held between accesses, as in release 1.3. The SRAMs take under
+0.03 mW together, so their clocks are not gated: a gate in front of them
+would save nothing that the breakdown shows and would move the 0.2 to 0.3 ns
+clock offset that their read paths need.
+
+The canceller's multipliers and the correlator's and combiner's adders read
+registers that change only with a sample, and settings that change only on a
+register write, so their operands already stand still between samples.
+Operand isolation would add gates to the sample paths for no saving that the
+breakdown can show, and none is added.
+
+15.3 Local gates
+~~~~~~~~~~~~~~~~
+
+A local gate is the same library integrated gate as a regional one
+(sg13g2_slgcp_1 behind the clock_gate wrapper), named u_cg_BANK inside its
+unit. Its clock pin takes the unit's clock, which is a regional gate's output
+(or adc_clk in a partition's FIFO), so every local gate sits below a regional
+gate or on the always-on branch, and no clock passes through other logic.
+
+* A gate's enable is true in every cycle in which a register of its bank may
+  load, and each register keeps its own load condition behind the gate, so
+  an enable that opens too often costs power but never changes a value.
+* A bank has at least 8 register bits.
+* Where a register loads on every cycle from a value that seldom changes, its
+  gate opens only while the value differs from the register.
+* A gate is held open while its unit's reset is asserted, so that every
+  register takes its reset value at a clock edge too.
+* SCE is driven by scan_en, so in shift every gate, regional and local, is
+  open and every register is clocked. In capture and in func mode the
+  enables decide.
+
+The enable of a local gate is timed as a clock-gating check at the gate's
+clock pin, in both modes at both corners, and the clock report lists each.
+The tree builder builds a tree below each local gate, in leaf clusters of 8
+at most, and the gates are placed among their registers.
+
+15.4 Registers clocked on every cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers below stay on their region's clock.
+
+==========================================  ===================================================================
+Registers                                   Reason
+==========================================  ===================================================================
+Synchronizers (sync_bit) and reset          they must sample on every edge
+synchronizers
+Gate enable registers in clock_control      they open and close the regions
+Control state (port_control strobes and     they change on most cycles of a capture, or are narrower than a
+handshake, snapshot fill and pass state,    bank
+decimator phase and step, canceller and
+dc_remove stage bits, FIFO pointers)
+ADC capture registers (adc_clk)             they load on every ADC strobe
+==========================================  ===================================================================
