@@ -112,7 +112,7 @@ reason = "FIFO Gray pointers, the Gray drop count and the registered cap_run, ea
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_fifo.entry*"]
+from   = ["u_fifo.g_entry*"]
 reason = "FIFO words, read only behind the synchronized write pointer, which shows them written and still"
 
 # ---- structure ------------------------------------------------------------

@@ -5,6 +5,7 @@
 module adc_fifo (
   input         adc_clk,
   input         adc_rst_n,
+  input         scan_en,
   input         write,
   input  [23:0] write_data,
   output        full,
@@ -19,7 +20,7 @@ module adc_fifo (
 
   // ---- write side (adc_clk) ------------------------------------------------
 
-  reg  [23:0] entry [0:7];
+  wire [23:0] entry [0:7];
   reg  [3:0]  write_pointer;
   reg  [3:0]  write_gray;
   wire [3:0]  read_gray_sync;
@@ -39,11 +40,26 @@ module adc_fifo (
   genvar e;
   generate
     for (e = 0; e < 8; e = e + 1) begin : g_entry
-      always @(posedge adc_clk or negedge adc_rst_n) begin
+      reg  [23:0] word;
+      wire        word_clk;
+
+      assign entry[e] = word;
+
+      // Each entry is clocked only when it is written. Local gates are held
+      // open in reset, so that a simulation whose reset is low from time zero
+      // still clocks the reset values in.
+      clock_gate u_cg_word (
+        .clk     (adc_clk),
+        .enable  (~adc_rst_n | (write & (write_pointer[2:0] == e))),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      always @(posedge word_clk or negedge adc_rst_n) begin
         if (!adc_rst_n) begin
-          entry[e] <= 24'd0;
+          word <= 24'd0;
         end else if (write && write_pointer[2:0] == e) begin
-          entry[e] <= write_data;
+          word <= write_data;
         end
       end
     end
@@ -147,15 +163,28 @@ module adc_fifo (
     end
   end
 
+  wire delivered_clk;
+
+  clock_gate u_cg_delivered (
+    .clk     (clk),
+    .enable  (~rst_n | deliver),
+    .scan_en (scan_en),
+    .gclk    (delivered_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delivered      <= 1'b0;
-      delivered_data <= 24'd0;
+      delivered <= 1'b0;
     end else begin
       delivered <= deliver;
-      if (deliver) begin
-        delivered_data <= entry[read_pointer[2:0]];
-      end
+    end
+  end
+
+  always @(posedge delivered_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delivered_data <= 24'd0;
+    end else if (deliver) begin
+      delivered_data <= entry[read_pointer[2:0]];
     end
   end
 

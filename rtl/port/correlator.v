@@ -7,6 +7,7 @@ module correlator #(
 ) (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         run,
   input         start,
   input  [15:0] freq_base,
@@ -29,10 +30,24 @@ module correlator #(
   // ---- frequency words -----------------------------------------------------
 
   // Words are rebuilt one index per cycle after a register write, far ahead
-  // of the first pass sample of any capture.
-  reg [15:0] freq_word [0:FREQUENCIES-1];
+  // of the first pass sample of any capture. Their clock runs only while a
+  // word differs from the value that it loads (freq_load).
+  reg  [15:0] freq_word [0:FREQUENCIES-1];
+  wire [FREQUENCIES-1:0] freq_differs;
+  wire        freq_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  assign freq_differs[0] = freq_word[0] != freq_base;
+
+  // Local gates are held open in reset, so that a simulation whose reset is
+  // low from time zero still clocks the reset values in.
+  clock_gate u_cg_freq (
+    .clk     (clk),
+    .enable  (~rst_n | (|freq_differs)),
+    .scan_en (scan_en),
+    .gclk    (freq_clk)
+  );
+
+  always @(posedge freq_clk or negedge rst_n) begin
     if (!rst_n) begin
       freq_word[0] <= 16'd0;
     end else begin
@@ -43,7 +58,9 @@ module correlator #(
   genvar f;
   generate
     for (f = 1; f < FREQUENCIES; f = f + 1) begin : g_freq
-      always @(posedge clk or negedge rst_n) begin
+      assign freq_differs[f] = freq_word[f] != freq_word[f-1] + freq_step;
+
+      always @(posedge freq_clk or negedge rst_n) begin
         if (!rst_n) begin
           freq_word[f] <= 16'd0;
         end else begin
@@ -57,12 +74,21 @@ module correlator #(
 
   reg  [15:0] phase     [0:FREQUENCIES-1];
   wire [1:0]  phase_top [0:FREQUENCIES-1];
+  wire        phase_clk;
+
+  // The phases move only on a capture start or a pass sample.
+  clock_gate u_cg_phase (
+    .clk     (clk),
+    .enable  (~rst_n | (run & (start | sample_valid))),
+    .scan_en (scan_en),
+    .gclk    (phase_clk)
+  );
 
   generate
     for (f = 0; f < FREQUENCIES; f = f + 1) begin : g_phase
       assign phase_top[f] = phase[f][15:14];
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge phase_clk or negedge rst_n) begin
         if (!rst_n) begin
           phase[f] <= 16'd0;
         end else if (run) begin
@@ -80,8 +106,17 @@ module correlator #(
 
   reg       dump_due;
   reg [9:0] dump_index;
+  wire      dump_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  // The strobe and its index change only around a window's last sample.
+  clock_gate u_cg_dump (
+    .clk     (clk),
+    .enable  (~rst_n | (dump_due | (sample_valid & window_end))),
+    .scan_en (scan_en),
+    .gclk    (dump_clk)
+  );
+
+  always @(posedge dump_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_due   <= 1'b0;
       dump_index <= 10'd0;
@@ -103,7 +138,7 @@ module correlator #(
   wire signed [15:0] sample_i = sample[31:16];
   wire signed [15:0] sample_q = sample[15:0];
 
-  reg [47:0] store [0:HYPOTHESES-1];
+  wire [47:0] store [0:HYPOTHESES-1];
 
   genvar h;
   generate
@@ -120,12 +155,33 @@ module correlator #(
       reg  [25:0] acc_q;
       wire [23:0] sat_i;
       wire [23:0] sat_q;
+      wire        acc_clk;
+      wire        store_clk;
+      reg  [47:0] lane_result;
+
+      assign store[h] = lane_result;
+
+      // Each lane's accumulators are clocked on a capture start, a pass
+      // sample or a dump, and its result only in a dump cycle.
+      clock_gate u_cg_acc (
+        .clk     (clk),
+        .enable  (~rst_n | (run & (start | sample_valid | dump_due))),
+        .scan_en (scan_en),
+        .gclk    (acc_clk)
+      );
+
+      clock_gate u_cg_store (
+        .clk     (clk),
+        .enable  (~rst_n | (run & ~start & dump_due)),
+        .scan_en (scan_en),
+        .gclk    (store_clk)
+      );
 
       // Accumulators restart in the dump cycle
       assign base_i = dump_due ? 26'd0 : acc_i;
       assign base_q = dump_due ? 26'd0 : acc_q;
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge acc_clk or negedge rst_n) begin
         if (!rst_n) begin
           acc_i <= 26'd0;
           acc_q <= 26'd0;
@@ -147,11 +203,11 @@ module correlator #(
       assign sat_i = (acc_i[25:23] == 3'b000 || acc_i[25:23] == 3'b111) ? acc_i[23:0] : {acc_i[25], {23{~acc_i[25]}}};
       assign sat_q = (acc_q[25:23] == 3'b000 || acc_q[25:23] == 3'b111) ? acc_q[23:0] : {acc_q[25], {23{~acc_q[25]}}};
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
-          store[h] <= 48'd0;
+          lane_result <= 48'd0;
         end else if (run && !start && dump_due) begin
-          store[h] <= {sat_i, sat_q};
+          lane_result <= {sat_i, sat_q};
         end
       end
     end

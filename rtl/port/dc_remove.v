@@ -5,6 +5,7 @@
 module dc_remove (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input  [3:0]  shift,
   input         in_valid,
   input  [23:0] in_data,
@@ -37,22 +38,46 @@ module dc_remove (
   reg signed [25:0] difference_i;
   reg signed [25:0] difference_q;
   reg               update;
+  wire              sample_clk;
+  wire              estimate_clk;
+
+  // The output and difference load with a sample, the estimate in the cycle
+  // after it; update alone is clocked on every cycle.
+  // Local gates are held open in reset, so that a simulation whose reset is
+  // low from time zero still clocks the reset values in.
+  clock_gate u_cg_sample (
+    .clk     (clk),
+    .enable  (~rst_n | in_valid),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  clock_gate u_cg_estimate (
+    .clk     (clk),
+    .enable  (~rst_n | update),
+    .scan_en (scan_en),
+    .gclk    (estimate_clk)
+  );
 
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update <= 1'b0;
+    end else begin
+      update <= in_valid;
+    end
+  end
+
+  always @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       y_i          <= 16'd0;
       y_q          <= 16'd0;
       difference_i <= 26'sd0;
       difference_q <= 26'sd0;
-      update       <= 1'b0;
-    end else begin
-      update <= in_valid;
-      if (in_valid) begin
-        y_i          <= (offset_i[16] == offset_i[15]) ? offset_i[15:0] : {offset_i[16], {15{~offset_i[16]}}};
-        y_q          <= (offset_q[16] == offset_q[15]) ? offset_q[15:0] : {offset_q[16], {15{~offset_q[16]}}};
-        difference_i <= error_i;
-        difference_q <= error_q;
-      end
+    end else if (in_valid) begin
+      y_i          <= (offset_i[16] == offset_i[15]) ? offset_i[15:0] : {offset_i[16], {15{~offset_i[16]}}};
+      y_q          <= (offset_q[16] == offset_q[15]) ? offset_q[15:0] : {offset_q[16], {15{~offset_q[16]}}};
+      difference_i <= error_i;
+      difference_q <= error_q;
     end
   end
 
@@ -64,7 +89,7 @@ module dc_remove (
   wire signed [25:0] step_q = difference_q >>> shift;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_i <= 24'sd0;
       estimate_q <= 24'sd0;

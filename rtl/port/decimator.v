@@ -5,6 +5,7 @@
 module decimator (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         active,
   input         start,
   input         in_valid,
@@ -28,13 +29,22 @@ module decimator (
   reg        [3:0]  step;
 
   wire take = active & ~start & in_valid;
+  wire hold_clk;
+
+  // The held input and its phase load only when a sample is taken; phase and
+  // step stay on the region's clock.
+  // Local gates are held open in reset, so that a simulation whose reset is
+  // low from time zero still clocks the reset values in.
+  clock_gate u_cg_hold (
+    .clk     (clk),
+    .enable  (~rst_n | take),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase       <= 3'd0;
-      input_phase <= 3'd0;
-      hold_i      <= 16'sd0;
-      hold_q      <= 16'sd0;
       step        <= 4'd0;
     end else if (!active || start) begin
       phase       <= 3'd0;
@@ -43,10 +53,19 @@ module decimator (
       step <= {step[2:0], take};
       if (take) begin
         phase       <= phase + 3'd1;
-        input_phase <= phase;
-        hold_i      <= in_i;
-        hold_q      <= in_q;
       end
+    end
+  end
+
+  always @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_phase <= 3'd0;
+      hold_i      <= 16'sd0;
+      hold_q      <= 16'sd0;
+    end else if (take) begin
+      input_phase <= phase;
+      hold_i      <= in_i;
+      hold_q      <= in_q;
     end
   end
 
@@ -84,7 +103,16 @@ module decimator (
     endcase
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire coefficient_clk;
+
+  clock_gate u_cg_coefficient (
+    .clk     (clk),
+    .enable  (~rst_n | (take | step[0] | step[1])),
+    .scan_en (scan_en),
+    .gclk    (coefficient_clk)
+  );
+
+  always @(posedge coefficient_clk or negedge rst_n) begin
     if (!rst_n) begin
       coefficient_q <= 15'sd0;
     end else if (take || step[0] || step[1]) begin
@@ -96,8 +124,16 @@ module decimator (
 
   reg signed [30:0] product_i;
   reg signed [30:0] product_q;
+  wire              product_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_cg_product (
+    .clk     (clk),
+    .enable  (~rst_n | (step[0] | step[1] | step[2])),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_i <= 31'sd0;
       product_q <= 31'sd0;
@@ -122,7 +158,36 @@ module decimator (
   wire signed [31:0] total_i   = partial_i[0] + addend_i;
   wire signed [31:0] total_q   = partial_q[0] + addend_q;
 
+  // The partial sums and the output sum load on the multiply steps, and the
+  // partial sums are cleared once at the end of a run or at a start:
+  // partial_dirty holds that a step has loaded them since they were last
+  // cleared.
+  reg  partial_dirty;
+  wire partial_clk;
+
+  clock_gate u_cg_partial (
+    .clk     (clk),
+    .enable  (~rst_n | (step[1] | step[2] | step[3] | ((~active | start) & partial_dirty))),
+    .scan_en (scan_en),
+    .gclk    (partial_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid     <= 1'b0;
+      partial_dirty <= 1'b0;
+    end else if (!active || start) begin
+      sum_valid     <= 1'b0;
+      partial_dirty <= 1'b0;
+    end else begin
+      sum_valid <= final_tap;
+      if (step[1] | step[2] | step[3]) begin
+        partial_dirty <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_i[0] <= 32'sd0;
       partial_i[1] <= 32'sd0;
@@ -132,7 +197,6 @@ module decimator (
       partial_q[2] <= 32'sd0;
       sum_i        <= 17'sd0;
       sum_q        <= 17'sd0;
-      sum_valid    <= 1'b0;
     end else if (!active || start) begin
       partial_i[0] <= 32'sd0;
       partial_i[1] <= 32'sd0;
@@ -140,9 +204,7 @@ module decimator (
       partial_q[0] <= 32'sd0;
       partial_q[1] <= 32'sd0;
       partial_q[2] <= 32'sd0;
-      sum_valid    <= 1'b0;
     end else begin
-      sum_valid <= final_tap;
       if (step[1]) begin
         partial_i[2] <= partial_i[2] + addend_i;
         partial_q[2] <= partial_q[2] + addend_q;
@@ -172,23 +234,36 @@ module decimator (
   reg        [15:0] result_i;
   reg        [15:0] result_q;
   reg               result_valid;
+  wire              result_clk;
 
   wire signed [16:0] scaled_i = sum_i;
   wire signed [16:0] scaled_q = sum_q;
 
+  // The result loads with the output sum's valid, inside a run.
+  clock_gate u_cg_result (
+    .clk     (clk),
+    .enable  (~rst_n | (active & ~start & sum_valid)),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_i     <= 16'd0;
-      result_q     <= 16'd0;
       result_valid <= 1'b0;
     end else if (!active || start) begin
       result_valid <= 1'b0;
     end else begin
       result_valid <= sum_valid;
-      if (sum_valid) begin
-        result_i <= (scaled_i[16] == scaled_i[15]) ? scaled_i[15:0] : {scaled_i[16], {15{~scaled_i[16]}}};
-        result_q <= (scaled_q[16] == scaled_q[15]) ? scaled_q[15:0] : {scaled_q[16], {15{~scaled_q[16]}}};
-      end
+    end
+  end
+
+  always @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_i <= 16'd0;
+      result_q <= 16'd0;
+    end else if (active && !start && sum_valid) begin
+      result_i <= (scaled_i[16] == scaled_i[15]) ? scaled_i[15:0] : {scaled_i[16], {15{~scaled_i[16]}}};
+      result_q <= (scaled_q[16] == scaled_q[15]) ? scaled_q[15:0] : {scaled_q[16], {15{~scaled_q[16]}}};
     end
   end
 

@@ -5,6 +5,7 @@
 module lms_canceller (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input  [3:0]  mu_shift,
   input  [15:0] loop_gain,
   input         force_load,
@@ -27,8 +28,25 @@ module lms_canceller (
   reg signed [23:0] product_qi;
   reg signed [23:0] product_iq;
   reg [2:0]         stage;
+  wire              product_clk;
+  wire              sum_clk;
+  wire              step_clk;
+  wire              estimate_clk;
+  wire              code_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  // Each stage of the update is clocked only in its cycle of a sample, the
+  // estimate also on a forced load, and the code only while it differs from
+  // the estimate's top bits; stage alone is clocked on every cycle.
+  // Local gates are held open in reset, so that a simulation whose reset is
+  // low from time zero still clocks the reset values in.
+  clock_gate u_cg_product (
+    .clk     (clk),
+    .enable  (~rst_n | in_valid),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_ii <= 24'sd0;
       product_qq <= 24'sd0;
@@ -55,7 +73,14 @@ module lms_canceller (
   reg signed [24:0] p_i;
   reg signed [24:0] p_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_cg_sum (
+    .clk     (clk),
+    .enable  (~rst_n | stage[0]),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       p_i <= 25'sd0;
       p_q <= 25'sd0;
@@ -70,7 +95,14 @@ module lms_canceller (
   reg signed [24:0] step_i;
   reg signed [24:0] step_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_cg_step (
+    .clk     (clk),
+    .enable  (~rst_n | stage[1]),
+    .scan_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_i <= 25'sd0;
       step_q <= 25'sd0;
@@ -88,7 +120,14 @@ module lms_canceller (
   wire signed [28:0] next_i = {w_i[27], w_i} - {{4{step_i[24]}}, step_i};
   wire signed [28:0] next_q = {w_q[27], w_q} - {{4{step_q[24]}}, step_q};
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_cg_estimate (
+    .clk     (clk),
+    .enable  (~rst_n | (force_load | stage[2])),
+    .scan_en (scan_en),
+    .gclk    (estimate_clk)
+  );
+
+  always @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       w_i <= 28'sd0;
       w_q <= 28'sd0;
@@ -105,7 +144,14 @@ module lms_canceller (
 
   reg [19:0] code;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_cg_code (
+    .clk     (clk),
+    .enable  (~rst_n | (code != {w_i[27:18], w_q[27:18]})),
+    .scan_en (scan_en),
+    .gclk    (code_clk)
+  );
+
+  always @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       code <= 20'd0;
     end else begin

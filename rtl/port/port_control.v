@@ -7,6 +7,7 @@ module port_control #(
 ) (
   input         clk,
   input         rst_n,
+  input         scan_en,
   // register slave
   input         reg_req,
   input         reg_write,
@@ -81,24 +82,42 @@ module port_control #(
   reg [3:0] slen_q;
   reg [6:0] wlen_q;
   reg       ready_q;
+  wire      capture_clk;
+
+  // The capture settings are clocked only while an input differs from its
+  // register.
+  // Local gates are held open in reset, so that a simulation whose reset is
+  // low from time zero still clocks the reset values in.
+  clock_gate u_cg_capture (
+    .clk     (clk),
+    .enable  (~rst_n | ({cap_windows, cap_slen_log2, cap_wlen} != {windows_q, slen_q, wlen_q})),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_q     <= 1'b0;
       start_q   <= 1'b0;
       stop_q    <= 1'b0;
-      windows_q <= 10'd0;
-      slen_q    <= 4'd6;
-      wlen_q    <= 7'd8;
       ready_q   <= 1'b0;
     end else begin
       run_q     <= cap_run;
       start_q   <= cap_start;
       stop_q    <= cap_stop;
+      ready_q   <= corr_ready;
+    end
+  end
+
+  always @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      windows_q <= 10'd0;
+      slen_q    <= 4'd6;
+      wlen_q    <= 7'd8;
+    end else begin
       windows_q <= cap_windows;
       slen_q    <= cap_slen_log2;
       wlen_q    <= cap_wlen;
-      ready_q   <= corr_ready;
     end
   end
 
@@ -119,18 +138,32 @@ module port_control #(
   reg        ack;
   reg        acked;
   reg [31:0] rdata;
+  wire       request_clk;
+
+  clock_gate u_cg_request (
+    .clk     (clk),
+    .enable  (~rst_n | ({reg_addr, reg_wdata[31], reg_wdata[19:0]} != {addr_q, wdata_load, wdata_q})),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_q   <= 1'b0;
       write_q <= 1'b0;
-      addr_q  <= 4'd0;
-      wdata_q    <= 20'd0;
-      wdata_load <= 1'b0;
     end else begin
       req_q   <= reg_req;
       write_q <= reg_write;
-      addr_q  <= reg_addr;
+    end
+  end
+
+  always @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_q     <= 4'd0;
+      wdata_q    <= 20'd0;
+      wdata_load <= 1'b0;
+    end else begin
+      addr_q     <= reg_addr;
       wdata_q    <= reg_wdata[19:0];
       wdata_load <= reg_wdata[31];
     end
@@ -163,8 +196,24 @@ module port_control #(
   reg [15:0] freq_step_q;
   reg [19:0] force_code_q;
   reg        force_load_q;
+  wire       settings_clk;
+
+  clock_gate u_cg_settings (
+    .clk     (clk),
+    .enable  (~rst_n | store),
+    .scan_en (scan_en),
+    .gclk    (settings_clk)
+  );
 
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      force_load_q <= 1'b0;
+    end else begin
+      force_load_q <= store & (addr_q == 4'd7) & wdata_load;
+    end
+  end
+
+  always @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       dc_shift_q   <= 4'hA;
       mu_shift_q   <= 4'hC;
@@ -172,9 +221,7 @@ module port_control #(
       freq_base_q  <= 16'h0A3D;
       freq_step_q  <= 16'h0042;
       force_code_q <= 20'd0;
-      force_load_q <= 1'b0;
     end else begin
-      force_load_q <= store & (addr_q == 4'd7) & wdata_load;
       if (store) begin
         case (addr_q)
           4'd1:    dc_shift_q   <= wdata_q[3:0];
@@ -225,6 +272,33 @@ module port_control #(
   wire [5:0] index_next     = final_taken ? 6'd0 : index + {5'd0, taken};
   wire       store_next     = (store_valid & ~final_taken) | dump_load;
   wire       final_window   = (dump_window + 10'd1 == target_windows);
+  wire       offer_load     = ~abort & ~offer & store_next & ~dump_load & ~retry_wait;
+  wire       offer_clk;
+  wire       results_clk;
+  wire       last_clk;
+
+  // The offer's fields load with a new offer, the result count on a take or
+  // its clear, and the last result on a take.
+  clock_gate u_cg_offer (
+    .clk     (clk),
+    .enable  (~rst_n | offer_load),
+    .scan_en (scan_en),
+    .gclk    (offer_clk)
+  );
+
+  clock_gate u_cg_results (
+    .clk     (clk),
+    .enable  (~rst_n | ((store & (addr_q == 4'd13)) | (taken & ~abort))),
+    .scan_en (scan_en),
+    .gclk    (results_clk)
+  );
+
+  clock_gate u_cg_last (
+    .clk     (clk),
+    .enable  (~rst_n | (taken & ~abort)),
+    .scan_en (scan_en),
+    .gclk    (last_clk)
+  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,10 +307,6 @@ module port_control #(
       offer       <= 1'b0;
       offered     <= 1'b0;
       retry_skew  <= 1'b0;
-      offer_data  <= 48'd0;
-      offer_hyp   <= 6'd0;
-      offer_win   <= 10'd0;
-      offer_last  <= 1'b0;
     end else if (abort) begin
       store_valid <= 1'b0;
       index       <= 6'd0;
@@ -249,28 +319,38 @@ module port_control #(
       offered     <= offer;
       retry_skew  <= retry_skew ^ missed;
       offer       <= ~offer & store_next & ~dump_load & ~retry_wait;
-      if (!offer && store_next && !dump_load && !retry_wait) begin
-        offer_data <= result;
-        offer_hyp  <= index_next;
-        offer_win  <= dump_window;
-        offer_last <= final_window & (index_next == LAST_HYPOTHESIS);
-      end
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge offer_clk or negedge rst_n) begin
     if (!rst_n) begin
-      results     <= 32'd0;
+      offer_data  <= 48'd0;
+      offer_hyp   <= 6'd0;
+      offer_win   <= 10'd0;
+      offer_last  <= 1'b0;
+    end else if (offer_load) begin
+      offer_data <= result;
+      offer_hyp  <= index_next;
+      offer_win  <= dump_window;
+      offer_last <= final_window & (index_next == LAST_HYPOTHESIS);
+    end
+  end
+
+  always @(posedge results_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      results <= 32'd0;
+    end else if (store && addr_q == 4'd13) begin
+      results <= 32'd0;
+    end else if (taken && !abort) begin
+      results <= results + 32'd1;
+    end
+  end
+
+  always @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_result <= 32'd0;
-    end else begin
-      if (store && addr_q == 4'd13) begin
-        results <= 32'd0;
-      end else if (taken && !abort) begin
-        results <= results + 32'd1;
-      end
-      if (taken && !abort) begin
-        last_result <= offer_data[47:16];
-      end
+    end else if (taken && !abort) begin
+      last_result <= offer_data[47:16];
     end
   end
 
@@ -286,22 +366,40 @@ module port_control #(
 
   reg [31:0] samples_run;
   reg [31:0] cycles_run;
+  wire       samples_clk;
+  wire       cycles_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_cg_samples (
+    .clk     (clk),
+    .enable  (~rst_n | ((store & (addr_q == 4'd8)) | sample_valid)),
+    .scan_en (scan_en),
+    .gclk    (samples_clk)
+  );
+
+  clock_gate u_cg_cycles (
+    .clk     (clk),
+    .enable  (~rst_n | ((store & (addr_q == 4'd9)) | run_q)),
+    .scan_en (scan_en),
+    .gclk    (cycles_clk)
+  );
+
+  always @(posedge samples_clk or negedge rst_n) begin
     if (!rst_n) begin
       samples_run <= 32'd0;
-      cycles_run  <= 32'd0;
-    end else begin
-      if (store && addr_q == 4'd8) begin
-        samples_run <= 32'd0;
-      end else if (sample_valid) begin
-        samples_run <= samples_run + 32'd1;
-      end
-      if (store && addr_q == 4'd9) begin
-        cycles_run <= 32'd0;
-      end else if (run_q) begin
-        cycles_run <= cycles_run + 32'd1;
-      end
+    end else if (store && addr_q == 4'd8) begin
+      samples_run <= 32'd0;
+    end else if (sample_valid) begin
+      samples_run <= samples_run + 32'd1;
+    end
+  end
+
+  always @(posedge cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles_run <= 32'd0;
+    end else if (store && addr_q == 4'd9) begin
+      cycles_run <= 32'd0;
+    end else if (run_q) begin
+      cycles_run <= cycles_run + 32'd1;
     end
   end
 
@@ -330,19 +428,58 @@ module port_control #(
     end
   endgenerate
 
-  always @(posedge clk or negedge rst_n) begin
+  // The decoded count and the difference are clocked only while they would
+  // change, the base on its clear.
+  wire        dropped_clear = store & (addr_q == 4'd10);
+  wire [31:0] dropped_next  = dropped_binary - dropped_base;
+  wire        binary_clk;
+  wire        base_clk;
+  wire        dropped_clk;
+
+  clock_gate u_cg_binary (
+    .clk     (clk),
+    .enable  (~rst_n | (dropped_decoded != dropped_binary)),
+    .scan_en (scan_en),
+    .gclk    (binary_clk)
+  );
+
+  clock_gate u_cg_base (
+    .clk     (clk),
+    .enable  (~rst_n | dropped_clear),
+    .scan_en (scan_en),
+    .gclk    (base_clk)
+  );
+
+  clock_gate u_cg_dropped (
+    .clk     (clk),
+    .enable  (~rst_n | (dropped_clear | (dropped_next != dropped))),
+    .scan_en (scan_en),
+    .gclk    (dropped_clk)
+  );
+
+  always @(posedge binary_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_binary <= 32'd0;
-      dropped_base   <= 32'd0;
-      dropped        <= 32'd0;
     end else begin
       dropped_binary <= dropped_decoded;
-      if (store && addr_q == 4'd10) begin
-        dropped_base <= dropped_binary;
-        dropped      <= 32'd0;
-      end else begin
-        dropped      <= dropped_binary - dropped_base;
-      end
+    end
+  end
+
+  always @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_base <= 32'd0;
+    end else if (dropped_clear) begin
+      dropped_base <= dropped_binary;
+    end
+  end
+
+  always @(posedge dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= 32'd0;
+    end else if (dropped_clear) begin
+      dropped <= 32'd0;
+    end else begin
+      dropped <= dropped_next;
     end
   end
 
@@ -380,8 +517,16 @@ module port_control #(
   // ---- read data -----------------------------------------------------------
 
   wire [31:0] status = {17'd0, overrun_flag, windows_filled, adc_stall, pass_busy, capture_active, run_q};
+  wire        rdata_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_cg_rdata (
+    .clk     (clk),
+    .enable  (~rst_n | accept),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= 32'd0;
     end else if (accept) begin

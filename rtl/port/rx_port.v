@@ -108,6 +108,7 @@ module rx_port #(
   ) u_control (
     .clk               (gclk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -181,6 +182,7 @@ module rx_port #(
   adc_fifo u_fifo (
     .adc_clk      (adc_clk),
     .adc_rst_n    (adc_reset_n),
+    .scan_en      (scan_en),
     .write        (adc_write),
     .write_data   (adc_write_data),
     .full         (fifo_full),
@@ -202,6 +204,7 @@ module rx_port #(
   dc_remove u_dc_remove (
     .clk       (gclk),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .shift     (dc_shift),
     .in_valid  (fifo_valid),
     .in_data   (fifo_sample),
@@ -213,6 +216,7 @@ module rx_port #(
   lms_canceller u_canceller (
     .clk        (gclk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .mu_shift   (mu_shift),
     .loop_gain  (loop_gain),
     .force_load (force_load),
@@ -232,6 +236,7 @@ module rx_port #(
   decimator u_decimator (
     .clk       (gclk),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .active    (run & fill_busy),
     .start     (capture_start),
     .in_valid  (dc_valid),
@@ -252,6 +257,7 @@ module rx_port #(
   snapshot_buffer u_snapshot (
     .clk            (gclk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .run            (run),
     .start          (capture_start),
     .start_windows  (capture_windows),
@@ -282,6 +288,7 @@ module rx_port #(
   ) u_correlator (
     .clk          (gclk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .run          (run),
     .start        (capture_start),
     .freq_base    (freq_base),
