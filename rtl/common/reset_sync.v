@@ -6,7 +6,8 @@ module reset_sync (
   input  clk,
   input  arst_n,
   input  test_mode,
-  output rst_n
+  output rst_n,
+  output active
 );
 
   reg meta;
@@ -24,5 +25,9 @@ module reset_sync (
 
   // Raw reset in test mode so that scan shift controls every flop
   assign rst_n = test_mode ? arst_n : sync;
+
+  // Holds clock gates open while the reset is asserted. It comes from the
+  // synchronizer in test mode too, so that no reset pin reaches a gate.
+  assign active = ~sync;
 
 endmodule

@@ -5,7 +5,9 @@
 module adc_fifo (
   input         adc_clk,
   input         adc_rst_n,
+  input         adc_reset_active,
   input         scan_en,
+  input         reset_active,
   input         write,
   input  [23:0] write_data,
   output        full,
@@ -50,7 +52,7 @@ module adc_fifo (
       // still clocks the reset values in.
       clock_gate u_cg_word (
         .clk     (adc_clk),
-        .enable  (~adc_rst_n | (write & (write_pointer[2:0] == e))),
+        .enable  (adc_reset_active | (write & (write_pointer[2:0] == e))),
         .scan_en (scan_en),
         .gclk    (word_clk)
       );
@@ -167,7 +169,7 @@ module adc_fifo (
 
   clock_gate u_cg_delivered (
     .clk     (clk),
-    .enable  (~rst_n | deliver),
+    .enable  (reset_active | deliver),
     .scan_en (scan_en),
     .gclk    (delivered_clk)
   );

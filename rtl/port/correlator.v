@@ -8,6 +8,7 @@ module correlator #(
   input         clk,
   input         rst_n,
   input         scan_en,
+  input         reset_active,
   input         run,
   input         start,
   input  [15:0] freq_base,
@@ -42,7 +43,7 @@ module correlator #(
   // low from time zero still clocks the reset values in.
   clock_gate u_cg_freq (
     .clk     (clk),
-    .enable  (~rst_n | (|freq_differs)),
+    .enable  (reset_active | (|freq_differs)),
     .scan_en (scan_en),
     .gclk    (freq_clk)
   );
@@ -79,7 +80,7 @@ module correlator #(
   // The phases move only on a capture start or a pass sample.
   clock_gate u_cg_phase (
     .clk     (clk),
-    .enable  (~rst_n | (run & (start | sample_valid))),
+    .enable  (reset_active | (run & (start | sample_valid))),
     .scan_en (scan_en),
     .gclk    (phase_clk)
   );
@@ -111,7 +112,7 @@ module correlator #(
   // The strobe and its index change only around a window's last sample.
   clock_gate u_cg_dump (
     .clk     (clk),
-    .enable  (~rst_n | (dump_due | (sample_valid & window_end))),
+    .enable  (reset_active | (dump_due | (sample_valid & window_end))),
     .scan_en (scan_en),
     .gclk    (dump_clk)
   );
@@ -165,14 +166,14 @@ module correlator #(
       // sample or a dump, and its result only in a dump cycle.
       clock_gate u_cg_acc (
         .clk     (clk),
-        .enable  (~rst_n | (run & (start | sample_valid | dump_due))),
+        .enable  (reset_active | (run & (start | sample_valid | dump_due))),
         .scan_en (scan_en),
         .gclk    (acc_clk)
       );
 
       clock_gate u_cg_store (
         .clk     (clk),
-        .enable  (~rst_n | (run & ~start & dump_due)),
+        .enable  (reset_active | (run & ~start & dump_due)),
         .scan_en (scan_en),
         .gclk    (store_clk)
       );

@@ -6,6 +6,7 @@ module dc_remove (
   input         clk,
   input         rst_n,
   input         scan_en,
+  input         reset_active,
   input  [3:0]  shift,
   input         in_valid,
   input  [23:0] in_data,
@@ -47,14 +48,14 @@ module dc_remove (
   // low from time zero still clocks the reset values in.
   clock_gate u_cg_sample (
     .clk     (clk),
-    .enable  (~rst_n | in_valid),
+    .enable  (reset_active | in_valid),
     .scan_en (scan_en),
     .gclk    (sample_clk)
   );
 
   clock_gate u_cg_estimate (
     .clk     (clk),
-    .enable  (~rst_n | update),
+    .enable  (reset_active | update),
     .scan_en (scan_en),
     .gclk    (estimate_clk)
   );

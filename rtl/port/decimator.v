@@ -6,6 +6,7 @@ module decimator (
   input         clk,
   input         rst_n,
   input         scan_en,
+  input         reset_active,
   input         active,
   input         start,
   input         in_valid,
@@ -37,7 +38,7 @@ module decimator (
   // low from time zero still clocks the reset values in.
   clock_gate u_cg_hold (
     .clk     (clk),
-    .enable  (~rst_n | take),
+    .enable  (reset_active | take),
     .scan_en (scan_en),
     .gclk    (hold_clk)
   );
@@ -107,7 +108,7 @@ module decimator (
 
   clock_gate u_cg_coefficient (
     .clk     (clk),
-    .enable  (~rst_n | (take | step[0] | step[1])),
+    .enable  (reset_active | (take | step[0] | step[1])),
     .scan_en (scan_en),
     .gclk    (coefficient_clk)
   );
@@ -128,7 +129,7 @@ module decimator (
 
   clock_gate u_cg_product (
     .clk     (clk),
-    .enable  (~rst_n | (step[0] | step[1] | step[2])),
+    .enable  (reset_active | (step[0] | step[1] | step[2])),
     .scan_en (scan_en),
     .gclk    (product_clk)
   );
@@ -167,7 +168,7 @@ module decimator (
 
   clock_gate u_cg_partial (
     .clk     (clk),
-    .enable  (~rst_n | (step[1] | step[2] | step[3] | ((~active | start) & partial_dirty))),
+    .enable  (reset_active | (step[1] | step[2] | step[3] | ((~active | start) & partial_dirty))),
     .scan_en (scan_en),
     .gclk    (partial_clk)
   );
@@ -242,7 +243,7 @@ module decimator (
   // The result loads with the output sum's valid, inside a run.
   clock_gate u_cg_result (
     .clk     (clk),
-    .enable  (~rst_n | (active & ~start & sum_valid)),
+    .enable  (reset_active | (active & ~start & sum_valid)),
     .scan_en (scan_en),
     .gclk    (result_clk)
   );

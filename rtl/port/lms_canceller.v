@@ -6,6 +6,7 @@ module lms_canceller (
   input         clk,
   input         rst_n,
   input         scan_en,
+  input         reset_active,
   input  [3:0]  mu_shift,
   input  [15:0] loop_gain,
   input         force_load,
@@ -41,7 +42,7 @@ module lms_canceller (
   // low from time zero still clocks the reset values in.
   clock_gate u_cg_product (
     .clk     (clk),
-    .enable  (~rst_n | in_valid),
+    .enable  (reset_active | in_valid),
     .scan_en (scan_en),
     .gclk    (product_clk)
   );
@@ -75,7 +76,7 @@ module lms_canceller (
 
   clock_gate u_cg_sum (
     .clk     (clk),
-    .enable  (~rst_n | stage[0]),
+    .enable  (reset_active | stage[0]),
     .scan_en (scan_en),
     .gclk    (sum_clk)
   );
@@ -97,7 +98,7 @@ module lms_canceller (
 
   clock_gate u_cg_step (
     .clk     (clk),
-    .enable  (~rst_n | stage[1]),
+    .enable  (reset_active | stage[1]),
     .scan_en (scan_en),
     .gclk    (step_clk)
   );
@@ -122,7 +123,7 @@ module lms_canceller (
 
   clock_gate u_cg_estimate (
     .clk     (clk),
-    .enable  (~rst_n | (force_load | stage[2])),
+    .enable  (reset_active | (force_load | stage[2])),
     .scan_en (scan_en),
     .gclk    (estimate_clk)
   );
@@ -146,7 +147,7 @@ module lms_canceller (
 
   clock_gate u_cg_code (
     .clk     (clk),
-    .enable  (~rst_n | (code != {w_i[27:18], w_q[27:18]})),
+    .enable  (reset_active | (code != {w_i[27:18], w_q[27:18]})),
     .scan_en (scan_en),
     .gclk    (code_clk)
   );

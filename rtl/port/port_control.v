@@ -8,6 +8,7 @@ module port_control #(
   input         clk,
   input         rst_n,
   input         scan_en,
+  input         reset_active,
   // register slave
   input         reg_req,
   input         reg_write,
@@ -90,7 +91,7 @@ module port_control #(
   // low from time zero still clocks the reset values in.
   clock_gate u_cg_capture (
     .clk     (clk),
-    .enable  (~rst_n | ({cap_windows, cap_slen_log2, cap_wlen} != {windows_q, slen_q, wlen_q})),
+    .enable  (reset_active | ({cap_windows, cap_slen_log2, cap_wlen} != {windows_q, slen_q, wlen_q})),
     .scan_en (scan_en),
     .gclk    (capture_clk)
   );
@@ -142,7 +143,7 @@ module port_control #(
 
   clock_gate u_cg_request (
     .clk     (clk),
-    .enable  (~rst_n | ({reg_addr, reg_wdata[31], reg_wdata[19:0]} != {addr_q, wdata_load, wdata_q})),
+    .enable  (reset_active | ({reg_addr, reg_wdata[31], reg_wdata[19:0]} != {addr_q, wdata_load, wdata_q})),
     .scan_en (scan_en),
     .gclk    (request_clk)
   );
@@ -200,7 +201,7 @@ module port_control #(
 
   clock_gate u_cg_settings (
     .clk     (clk),
-    .enable  (~rst_n | store),
+    .enable  (reset_active | store),
     .scan_en (scan_en),
     .gclk    (settings_clk)
   );
@@ -281,21 +282,21 @@ module port_control #(
   // its clear, and the last result on a take.
   clock_gate u_cg_offer (
     .clk     (clk),
-    .enable  (~rst_n | offer_load),
+    .enable  (reset_active | offer_load),
     .scan_en (scan_en),
     .gclk    (offer_clk)
   );
 
   clock_gate u_cg_results (
     .clk     (clk),
-    .enable  (~rst_n | ((store & (addr_q == 4'd13)) | (taken & ~abort))),
+    .enable  (reset_active | ((store & (addr_q == 4'd13)) | (taken & ~abort))),
     .scan_en (scan_en),
     .gclk    (results_clk)
   );
 
   clock_gate u_cg_last (
     .clk     (clk),
-    .enable  (~rst_n | (taken & ~abort)),
+    .enable  (reset_active | (taken & ~abort)),
     .scan_en (scan_en),
     .gclk    (last_clk)
   );
@@ -371,14 +372,14 @@ module port_control #(
 
   clock_gate u_cg_samples (
     .clk     (clk),
-    .enable  (~rst_n | ((store & (addr_q == 4'd8)) | sample_valid)),
+    .enable  (reset_active | ((store & (addr_q == 4'd8)) | sample_valid)),
     .scan_en (scan_en),
     .gclk    (samples_clk)
   );
 
   clock_gate u_cg_cycles (
     .clk     (clk),
-    .enable  (~rst_n | ((store & (addr_q == 4'd9)) | run_q)),
+    .enable  (reset_active | ((store & (addr_q == 4'd9)) | run_q)),
     .scan_en (scan_en),
     .gclk    (cycles_clk)
   );
@@ -438,21 +439,21 @@ module port_control #(
 
   clock_gate u_cg_binary (
     .clk     (clk),
-    .enable  (~rst_n | (dropped_decoded != dropped_binary)),
+    .enable  (reset_active | (dropped_decoded != dropped_binary)),
     .scan_en (scan_en),
     .gclk    (binary_clk)
   );
 
   clock_gate u_cg_base (
     .clk     (clk),
-    .enable  (~rst_n | dropped_clear),
+    .enable  (reset_active | dropped_clear),
     .scan_en (scan_en),
     .gclk    (base_clk)
   );
 
   clock_gate u_cg_dropped (
     .clk     (clk),
-    .enable  (~rst_n | (dropped_clear | (dropped_next != dropped))),
+    .enable  (reset_active | (dropped_clear | (dropped_next != dropped))),
     .scan_en (scan_en),
     .gclk    (dropped_clk)
   );
@@ -521,7 +522,7 @@ module port_control #(
 
   clock_gate u_cg_rdata (
     .clk     (clk),
-    .enable  (~rst_n | accept),
+    .enable  (reset_active | accept),
     .scan_en (scan_en),
     .gclk    (rdata_clk)
   );

@@ -49,6 +49,8 @@ module rx_port #(
   wire gclk;
   wire core_reset_n;
   wire adc_reset_n;
+  wire core_reset_active;
+  wire adc_reset_active;
 
   clock_gate u_gate (
     .clk     (core_clk),
@@ -61,14 +63,16 @@ module rx_port #(
     .clk       (gclk),
     .arst_n    (core_rst_n),
     .test_mode (test_mode),
-    .rst_n     (core_reset_n)
+    .rst_n     (core_reset_n),
+    .active    (core_reset_active)
   );
 
   reset_sync u_adc_reset (
     .clk       (adc_clk),
     .arst_n    (core_rst_n),
     .test_mode (test_mode),
-    .rst_n     (adc_reset_n)
+    .rst_n     (adc_reset_n),
+    .active    (adc_reset_active)
   );
 
   // ---- control -------------------------------------------------------------
@@ -109,6 +113,7 @@ module rx_port #(
     .clk               (gclk),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
+    .reset_active      (core_reset_active),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -182,7 +187,9 @@ module rx_port #(
   adc_fifo u_fifo (
     .adc_clk      (adc_clk),
     .adc_rst_n    (adc_reset_n),
+    .adc_reset_active (adc_reset_active),
     .scan_en      (scan_en),
+    .reset_active (core_reset_active),
     .write        (adc_write),
     .write_data   (adc_write_data),
     .full         (fifo_full),
@@ -204,7 +211,8 @@ module rx_port #(
   dc_remove u_dc_remove (
     .clk       (gclk),
     .rst_n     (core_reset_n),
-    .scan_en   (scan_en),
+    .scan_en      (scan_en),
+    .reset_active (core_reset_active),
     .shift     (dc_shift),
     .in_valid  (fifo_valid),
     .in_data   (fifo_sample),
@@ -216,7 +224,8 @@ module rx_port #(
   lms_canceller u_canceller (
     .clk        (gclk),
     .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
+    .scan_en      (scan_en),
+    .reset_active (core_reset_active),
     .mu_shift   (mu_shift),
     .loop_gain  (loop_gain),
     .force_load (force_load),
@@ -236,7 +245,8 @@ module rx_port #(
   decimator u_decimator (
     .clk       (gclk),
     .rst_n     (core_reset_n),
-    .scan_en   (scan_en),
+    .scan_en      (scan_en),
+    .reset_active (core_reset_active),
     .active    (run & fill_busy),
     .start     (capture_start),
     .in_valid  (dc_valid),
@@ -258,6 +268,7 @@ module rx_port #(
     .clk            (gclk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
+    .reset_active   (core_reset_active),
     .run            (run),
     .start          (capture_start),
     .start_windows  (capture_windows),
@@ -289,6 +300,7 @@ module rx_port #(
     .clk          (gclk),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
+    .reset_active (core_reset_active),
     .run          (run),
     .start        (capture_start),
     .freq_base    (freq_base),

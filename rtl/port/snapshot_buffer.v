@@ -6,6 +6,7 @@ module snapshot_buffer (
   input         clk,
   input         rst_n,
   input         scan_en,
+  input         reset_active,
   input         run,
   input         start,
   input  [9:0]  start_windows,
@@ -39,7 +40,7 @@ module snapshot_buffer (
   // low from time zero still clocks the reset values in.
   clock_gate u_cg_settings (
     .clk     (clk),
-    .enable  (~rst_n | (run & start)),
+    .enable  (reset_active | (run & start)),
     .scan_en (scan_en),
     .gclk    (settings_clk)
   );
@@ -207,48 +208,27 @@ module snapshot_buffer (
       wire fill_here = run_update & fill_write & (fill_bank == b);
       wire pass_here = pass_issue & ~overrun & (pass_bank == b);
 
-      wire address_clk;
-
-      // The address is held between accesses.
-      clock_gate u_cg_address (
-        .clk     (clk),
-        .enable  (~rst_n | (fill_here | pass_here)),
-        .scan_en (scan_en),
-        .gclk    (address_clk)
-      );
-
+      // The registers on the macro's pins stay on the region's clock, so
+      // that the macro's early clock keeps its offset against them.
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           mem_enable[b] <= 1'b0;
           mem_write[b]  <= 1'b0;
+          mem_addr[b]   <= 9'd0;
         end else begin
           mem_enable[b] <= fill_here | pass_here;
           mem_write[b]  <= fill_here;
-        end
-      end
-
-      always @(posedge address_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          mem_addr[b] <= 9'd0;
-        end else if (fill_here) begin
-          mem_addr[b] <= fill_addr[8:0];
-        end else if (pass_here) begin
-          mem_addr[b] <= pass_addr[8:0];
+          if (fill_here) begin
+            mem_addr[b] <= fill_addr[8:0];
+          end else if (pass_here) begin
+            mem_addr[b] <= pass_addr[8:0];
+          end
         end
       end
     end
   endgenerate
 
-  wire wdata_clk;
-
-  clock_gate u_cg_wdata (
-    .clk     (clk),
-    .enable  (~rst_n | (run_update & fill_write)),
-    .scan_en (scan_en),
-    .gclk    (wdata_clk)
-  );
-
-  always @(posedge wdata_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_wdata <= 32'd0;
     end else if (run_update && fill_write) begin
@@ -288,39 +268,21 @@ module snapshot_buffer (
 
   wire flush = ~run | start | overrun;
   wire window_clk;
-  wire rdata0_clk;
-  wire rdata1_clk;
   wire sample_clk;
 
   // The window numbers are clocked while a stage differs from the one
-  // before it, each bank's output register in the cycle after its read, and
-  // the sample when a read reaches stage 3. A macro output is read nowhere
-  // else, so holding it between reads changes no sample.
+  // before it, and the sample when a read reaches stage 3.
   clock_gate u_cg_window (
     .clk     (clk),
-    .enable  (~rst_n | (~flush & ((read_window[0] != pass_window) | (read_window[1] != read_window[0]) |
+    .enable  (reset_active | (~flush & ((read_window[0] != pass_window) | (read_window[1] != read_window[0]) |
                            (read_window[2] != read_window[1]) | (read_window[3] != read_window[2])))),
     .scan_en (scan_en),
     .gclk    (window_clk)
   );
 
-  clock_gate u_cg_rdata0 (
-    .clk     (clk),
-    .enable  (~rst_n | (read_valid[1] & ~read_bank[1])),
-    .scan_en (scan_en),
-    .gclk    (rdata0_clk)
-  );
-
-  clock_gate u_cg_rdata1 (
-    .clk     (clk),
-    .enable  (~rst_n | (read_valid[1] & read_bank[1])),
-    .scan_en (scan_en),
-    .gclk    (rdata1_clk)
-  );
-
   clock_gate u_cg_sample (
     .clk     (clk),
-    .enable  (~rst_n | read_valid[2]),
+    .enable  (reset_active | read_valid[2]),
     .scan_en (scan_en),
     .gclk    (sample_clk)
   );
@@ -355,18 +317,12 @@ module snapshot_buffer (
   end
 
   // Macro outputs are registered with no logic in front
-  always @(posedge rdata0_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_bank0 <= 32'd0;
-    end else begin
-      rdata_bank0 <= mem_rdata[0];
-    end
-  end
-
-  always @(posedge rdata1_clk or negedge rst_n) begin
-    if (!rst_n) begin
       rdata_bank1 <= 32'd0;
     end else begin
+      rdata_bank0 <= mem_rdata[0];
       rdata_bank1 <= mem_rdata[1];
     end
   end
