@@ -46,7 +46,7 @@ puts $report ""
 puts $report [format "%-40s %8s %8s" "gate clock pin" slow fast]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "sg13g2_slgcp_1"} {
+  if {$master eq "sg13g2_slgcp_1" && [regexp {^u_gate(_[a-z]+)?[./]u_icg$} [$inst getName]]} {
     set pin [get_pins [$inst getName]/CLK]
     set extra {0 0}
   } elseif {[info exists ::partition_gate_delay] && $master eq "rx_port"} {

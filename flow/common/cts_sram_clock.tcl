@@ -3,15 +3,21 @@
 # ============================================================================
 
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
-# net of the tree that brings the pin closest to 0.25 ns before the mean
+# net of the tree that brings the pin closest to 0.30 ns before the mean
 # arrival of the registers on that port's pins (latest arrivals at the slow
 # corner, on wires estimated from the slow corner's extraction rules, as the
 # clock report reads them on the routed layout).  A net whose driver stands over 250 um away feeds the buffer only
 # through a feed cell beside that driver, because a long branch added to a
 # tree net moved the routed offset by up to 0.1 ns.  Nets already at the
-# fanout limit of 8 are left out.
-set sram_offset_aim 0.25
+# fanout limit of 8 are left out.  The aim sits 0.05 ns above the middle of
+# the window, because routing took 0.06 to 0.15 ns off the offsets once local
+# gates deepened the tree.  A chain whose slew at the buffer's input or at
+# the pin passes 0.2 ns at the slow corner is taken only where no other
+# serves, because the routed step keeps every trial to that limit and could
+# not move such a chain.
+set sram_offset_aim 0.30
 set sram_feed_reach 250.0
+set sram_slew_limit 0.2
 set sram_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -216,6 +222,11 @@ foreach entry $::sram_clock_pins {
             continue
           }
           set miss [expr {abs($offset - $sram_offset_aim)}]
+          set slew [expr {max([get_property -object_type pin [get_pins $inst_name/$pin] slew_max_rise],
+                              [get_property -object_type pin [get_pins [$buffer getName]/A] slew_max_rise])}]
+          if {$slew > $sram_slew_limit} {
+            set miss [expr {$miss + 10.0}]
+          }
           if {$best eq {} || $miss < [lindex $best 0]} {
             set best [list $miss $net $kind $feed_cell $cell $offset]
           }

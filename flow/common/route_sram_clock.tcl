@@ -205,20 +205,28 @@ for {set pass 1} {$pass <= $::sram_passes} {incr pass} {
     lappend chains [list {*}$chain [sram_offset $inst_name $pin $registers]]
   }
   set changed {}
+  set tried {}
   foreach chain $chains {
     lassign $chain inst_name pin buffer feed registers offset
     if {$offset >= [lindex $::sram_window 0] && $offset <= [lindex $::sram_window 1]} {
       puts [format "route_sram_clock: pass %d %s/%s %.3f ns, kept" $pass $inst_name $pin $offset]
       continue
     }
+    lappend tried $buffer
     if {[size_sram_buffer $inst_name $pin $buffer $feed $registers]} {
       lappend changed $buffer
     }
   }
+
+  # The trials' incremental routes take the detailed wires off a buffer's
+  # nets even where the buffer ends as it was, so every tried buffer is
+  # routed again.
+  if {$tried ne {}} {
+    route_sram_buffers $tried
+  }
   if {$changed eq {}} {
     break
   }
-  route_sram_buffers $changed
   extract_sram_wires 5_2_route_sram_$pass
 }
 

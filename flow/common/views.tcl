@@ -277,12 +277,12 @@ switch $step {
       source [file join [file dirname [info script]] cts_clock_procs.tcl]
       set gates {}
       foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [regexp {^u_gate[./]u_icg$} [$inst getName]]} {
           lappend gates [$inst getName]
         }
       }
       if {[llength $gates] != 1} {
-        error "views: expected one clock gate, found [llength $gates]"
+        error "views: expected one regional clock gate, found [llength $gates]"
       }
       set delay [expr {[clock_arrival [get_pins [lindex $gates 0]/CLK] $corner] -
                        [clock_arrival [get_ports $::env(VIEW_GATE_CLOCK)] $corner]}]
