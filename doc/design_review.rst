@@ -12,7 +12,10 @@ first full pass (layout, sign-off runs X1 and X2, clock report and flat
 timing of run F1, the bench's mutant figures and the time CI took). Findings
 E1 to E3 came from reading release 1.2 (sign-off configuration, mutant
 figures and the Specification's known limitations) before the functional ECO
-of release 1.3.
+of release 1.3. Findings F1 to F3 came from reading release 1.3 before the
+power recovery of release 2.0, and P1 to P6 from a review of the power plan
+(Arakan-RBB Specification, section 15) against the release 1.3 breakdown and
+the partition's gated RTL, before layout of the top.
 
 The table gives each finding with its failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Runs named test=NAME
@@ -177,3 +180,48 @@ are runs of the top's testbench.
      - low
      - Section 14 lists only what is still true, each with the run that shows it, and section 14.1 the faults that release 1.3 removed
      - runs U2 and U3, and the Arakan-RBB Interface, section 9.4
+   * - F1
+     - Release 1.3 shipped while rtl/ and tb/ held release 1.2's function, and the shipped decoder, report and reset values stood only in patches applied to a copy in the build folder, so a chip team simulating rtl/ got the old decoder
+     - major
+     - The patches are applied to rtl/ and tb/ in a commit of their own (38b40e2), sign-off and CI read rtl/ and tb/ again, and the ECO's patches and layout steps leave main; releases 1.2 and 1.3 build from their tags
+     - the top's sign-off bench of twelve runs on rtl/ (runs Y2, R8)
+   * - F2
+     - Release 1.3 asked for a picture of the ECO region beside the full picture, and only the full picture landed
+     - minor
+     - Release 2.0 commits the full layout of each level and a picture of core_clk's tree in a partition and at the top, with the trunk, a regional gate, local gates and their register clusters
+     - runs/ pictures of run Y1 and Y2's layouts
+   * - F3
+     - CI took 48 minutes against an aim of 30 (run C6), most of it in the top's mutant check with test=full
+     - minor
+     - The ECO leaves CI, and each step's time stands in the run record; CI is kept within an hour
+     - run C7
+   * - P1
+     - A local gate and its subtree add about 0.5 ns to its registers' insertion, so registers left on a regional gate, those on SRAM pins and the SRAM clocks could drift apart, beyond the 0.7 ns skew and the SRAMs' 0.2 to 0.3 ns offset
+     - medium
+     - The tree builder balances ungated registers against gated leaves in each region, the SRAM clock is hung at 0.30 ns on the built tree and trimmed on the routed one, and the budget of section 7.2 names the local level
+     - the clock report of run Y3 (insertion, skew by region, SRAM offsets, local gates by region), and the fast-corner hold of runs Y1 and Y2
+   * - P2
+     - The estimate for the sample-rate stages (3.1 mW) counted the decimator's multiply and sum stages as shut, but they are open in three of the four cycles of each sample
+     - low
+     - Restated as about 2.4 mW
+     - power by unit of the partition after the change (run Y1, runs/power_release20.rst)
+   * - P3
+     - The estimate for port_control (2.3 mW) counted cycles_run as shut, but its enable follows run, which is high for nearly the whole workload
+     - low
+     - Restated as about 2.1 mW
+     - as P2
+   * - P4
+     - The top's estimate (about 19 mW) exceeded what its own rule allows, since 439 register bits on the top's SRAM pins stay on the regions' clocks
+     - low
+     - Restated as 15 to 18 mW
+     - power by unit of the top after the change (run Y2, runs/power_release20.rst)
+   * - P5
+     - The snapshot buffer's fill and pass counters (84 bits) change in under 4% of cycles but stay clocked, and tx_interface (72 registers) was not among the gated units
+     - low
+     - Not taken for the partition's counters, which the breakdown puts at about 0.4 mW against a margin of over 10 mW to the target; listed as a remaining measure in section 15.4. tx_interface is gated with the other top units where its banks reach 8 bits
+     - section 15.4, and run Y2's power by unit
+   * - P6
+     - Section 2 said that every gate enable is 1 during and after reset, which is false for a local gate after the reset ends
+     - low
+     - Section 2 speaks of regional gates, and a local gate is open only while its unit's reset is asserted
+     - the four-state reset check of run Y3

@@ -64,8 +64,10 @@ asynchronous active-low reset.
 * core_rst_n is synchronized (asynchronous assertion, two-flop release) into
   core_clk by clock_control on the always-on branch and by each rx_port on the
   port's gated clock, and into each adc_clk inside its rx_port.
-  Every gate enable is 1 during and after reset, so every gate is open and
-  the synchronizers behind a gate see their clock.
+  Every regional gate enable is 1 during and after reset, so every regional
+  gate is open and the synchronizers behind it see their clock. A local gate
+  (section 15.3) is open while its unit's reset is asserted and then follows
+  its enable.
 * hresetn is the asynchronous reset of the hclk logic, used directly, because
   AHB-Lite releases it synchronously to hclk. Its release is timed as an hclk
   input with recovery and removal checks, so a transfer in the first hclk
@@ -727,7 +729,7 @@ budget at the slow corner is given below.
 Segment                                       Budget
 ============================================  =========================================
 core_clk pin to the six gates (trunk)         2.0 ns, spread 0.1 ns planned, 0.25 ns required
-gate to registers                             2.8 ns
+gate to registers                             2.8 ns, a local gate and its subtree included
 gate to SRAM clock pins                       0.2 to 0.3 ns less than to the registers on their pins
 core_clk insertion, all registers             4.8 ns planned, 5.1 ns required
 core_clk skew, all registers of every level   0.7 ns
@@ -737,7 +739,11 @@ adc_clk and hclk skew                         0.5 ns
 ============================================  =========================================
 
 At least 90% of the core_clk registers sit behind a regional gate. About 300
-always-on registers stand against over 20,000 gated ones.
+always-on registers stand against over 20,000 gated ones. A local gate below a
+regional one (section 15.3) adds its own delay and a subtree of its own, about
+0.5 ns at the slow corner, and the tree builder balances the registers left on
+the regional gate against those behind local gates, so that skew stays within
+0.7 ns.
 
 
 8 Rates and latencies
@@ -1306,11 +1312,11 @@ Measure                                         Where                           
 ==============================================  ============================================  ========================
 Local clock gates on banks of low load duty     correlator accumulators, results, phases and  8.3 mW a partition
                                                 frequency words
-                                                port_control settings, counters, request and  2.3 mW a partition
+                                                port_control settings, counters, request and  2.1 mW a partition
                                                 read data, serializer fields
-                                                decimator, canceller and dc_remove stages     3.1 mW a partition
-                                                snapshot buffer staging, FIFO words           1.2 mW a partition
-                                                top units (combiner, crossbar, collision      about 19 mW
+                                                decimator, canceller and dc_remove stages     2.4 mW a partition
+                                                snapshot buffer staging, FIFO words           0.7 mW a partition
+                                                top units (combiner, crossbar, collision      15 to 18 mW
                                                 detection, scheduler, inventory, queues)
 Leaf trees behind shut gates                    every level                                   about 3 mW a partition,
                                                                                               4 mW at the top
@@ -1319,8 +1325,11 @@ Operand isolation                               canceller, correlator, combiner 
 Sizing for power on paths with slack            every level                                   under 0.3 mW a partition
 ==============================================  ============================================  ========================
 
-About 78 gates in each partition cost about 0.4 mW. The estimate is about
-10 mW for rx_port and 50 mW for the top with its partitions.
+About 75 gates in each partition cost about 0.4 mW. The estimate is about
+11 mW for rx_port and 55 to 60 mW for the top with its partitions. The top's
+figure keeps the 439 register bits on its SRAMs' pins (about 2.3 mW) on the
+regions' clocks, and the decimator's multiply and sum stages are open in three
+of the four cycles of each sample.
 
 An SRAM is selected and written only on an access, and its address and write
 data are held between accesses, as in release 1.3. The SRAMs take under
@@ -1371,9 +1380,14 @@ Registers                                   Reason
 Synchronizers (sync_bit) and reset          they must sample on every edge
 synchronizers
 Gate enable registers in clock_control      they open and close the regions
+Registers on SRAM pins (select, address,    the SRAM's early clock is set against them (0.2 to 0.3 ns), and a
+write data, read data)                      gate would move their clock
 Control state (port_control strobes and     they change on most cycles of a capture, or are narrower than a
-handshake, snapshot fill and pass state,    bank
-decimator phase and step, canceller and
-dc_remove stage bits, FIFO pointers)
+handshake, decimator phase and step,        bank
+canceller and dc_remove stage bits, FIFO
+pointers)
+Snapshot fill and pass counters (84 bits)   they change in under 4% of cycles, and a gate would save about
+                                            0.4 mW a partition; left clocked in release 2.0, with the
+                                            partition about 11 mW under its target
 ADC capture registers (adc_clk)             they load on every ADC strobe
 ==========================================  ===================================================================

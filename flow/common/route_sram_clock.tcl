@@ -17,14 +17,16 @@
 # the pin's arrival is judged on global routes, against the pin as it
 # stands.  Long feed wires still land up to 0.2 ns away from that estimate,
 # depending on their layers, so each pass is measured on extracted wires and
-# the next one corrects it.
+# the next one corrects it: a cell and place once measured count by their
+# measured offset from then on, never by the estimate.
 set ::sram_window     {0.215 0.285}
 set ::sram_aim        0.25
 set ::sram_cells      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
                      sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set ::sram_places     {1.0 0.75 0.5 0.25 0.0}
 set ::sram_slew_limit 0.2
-set ::sram_passes     3
+set ::sram_passes     5
+set ::sram_measured   [dict create]
 set ::block [ord::get_db_block]
 set ::dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -114,6 +116,11 @@ proc size_sram_buffer {inst_name pin buffer feed registers} {
   set register_mean [expr {$offset + $pin_arrival}]
 
   set original_master [[$buffer getMaster] getName]
+  set key $inst_name/$pin
+  if {![info exists ::sram_config($key)]} {
+    set ::sram_config($key) [list $original_master original]
+  }
+  dict set ::sram_measured $key $::sram_config($key) $offset
   lassign [$buffer getLocation] original_x original_y
   set original_orient [$buffer getOrient]
   lassign [term_centre [output_term $feed]] feed_x feed_y
@@ -134,8 +141,13 @@ proc size_sram_buffer {inst_name pin buffer feed registers} {
     foreach cell $::sram_cells {
       $buffer swapMaster [[ord::get_db] findMaster $cell]
       set trial [expr {$register_mean - ($pin_arrival + [late_clock_arrival $clock_pin] - $estimate)}]
+      set source estimated
+      if {[dict exists $::sram_measured $key [list $cell $place]]} {
+        set trial [dict get $::sram_measured $key [list $cell $place]]
+        set source measured
+      }
       set slew [expr {max([slow_slew $clock_pin], [slow_slew [get_pins [$buffer getName]/A]])}]
-      puts [format "route_sram_clock:   try %-22s at %.2f %.3f ns, slew %.3f ns" $cell $place $trial $slew]
+      puts [format "route_sram_clock:   try %-22s at %.2f %.3f ns %s, slew %.3f ns" $cell $place $trial $source $slew]
       if {$slew <= $::sram_slew_limit && abs($trial - $::sram_aim) < [lindex $best 0]} {
         set best [list [expr {abs($trial - $::sram_aim)}] $cell $place $trial]
       }
@@ -154,7 +166,10 @@ proc size_sram_buffer {inst_name pin buffer feed registers} {
   global_route -end_incremental
   $buffer swapMaster [[ord::get_db] findMaster $cell]
   $buffer setDoNotTouch 1
-  puts [format "route_sram_clock: %s/%s %.3f ns, now %s at %s, %.3f ns estimated" \
+  if {$place ne "original"} {
+    set ::sram_config($key) [list $cell $place]
+  }
+  puts [format "route_sram_clock: %s/%s %.3f ns, now %s at %s, %.3f ns expected" \
           $inst_name $pin $offset $cell $place $trial]
   expr {$place ne "original" || $cell ne $original_master}
 }

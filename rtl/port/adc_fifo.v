@@ -39,29 +39,34 @@ module adc_fifo (
     end
   end
 
+  // Each pair of entries is clocked only when one of them is written. Local
+  // gates are held open in reset, so that a simulation whose reset is low
+  // from time zero still clocks the reset values in.
   genvar e;
+  genvar half;
   generate
-    for (e = 0; e < 8; e = e + 1) begin : g_entry
-      reg  [23:0] word;
-      wire        word_clk;
+    for (e = 0; e < 8; e = e + 2) begin : g_entry_pair
+      localparam [31:0] PAIR = e / 2;
+      wire pair_clk;
 
-      assign entry[e] = word;
-
-      // Each entry is clocked only when it is written. Local gates are held
-      // open in reset, so that a simulation whose reset is low from time zero
-      // still clocks the reset values in.
-      clock_gate u_cg_word (
+      clock_gate u_cg_pair (
         .clk     (adc_clk),
-        .enable  (adc_reset_active | (write & (write_pointer[2:0] == e))),
+        .enable  (adc_reset_active | (write & (write_pointer[2:1] == PAIR[1:0]))),
         .scan_en (scan_en),
-        .gclk    (word_clk)
+        .gclk    (pair_clk)
       );
 
-      always @(posedge word_clk or negedge adc_rst_n) begin
-        if (!adc_rst_n) begin
-          word <= 24'd0;
-        end else if (write && write_pointer[2:0] == e) begin
-          word <= write_data;
+      for (half = 0; half < 2; half = half + 1) begin : g_entry
+        reg [23:0] word;
+
+        assign entry[e + half] = word;
+
+        always @(posedge pair_clk or negedge adc_rst_n) begin
+          if (!adc_rst_n) begin
+            word <= 24'd0;
+          end else if (write && write_pointer[2:0] == e + half) begin
+            word <= write_data;
+          end
         end
       end
     end
