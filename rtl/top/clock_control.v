@@ -18,6 +18,7 @@ module clock_control (
   output           en_combine,
   output           en_sched,
   output           core_rst_sync_n,
+  output           core_reset_active,
   output reg       host_clear
 );
 
@@ -28,7 +29,8 @@ module clock_control (
     .clk       (core_clk),
     .arst_n    (core_rst_n),
     .test_mode (test_mode),
-    .rst_n     (core_rst_sync_n)
+    .rst_n     (core_rst_sync_n),
+    .active    (core_reset_active)
   );
 
   // The host's reset arrives as an hclk register that hresetn clears, and
