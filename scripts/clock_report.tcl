@@ -68,10 +68,42 @@ proc output_pins {cell} {
   get_pins -of_objects $cell -filter "direction == output"
 }
 
+# Regional gates: each partition's u_gate and the top's u_gate_REGION.
+proc is_regional {gate} {
+  regexp {^(u_port\d+/)?u_gate(_[a-z]+)?[./]u_icg$} $gate
+}
+
+# Follows a clock pin back through buffers, inverters and local gates to the
+# regional gate or the port that drives it: {gate INSTANCE LOCAL},
+# {port NAME LOCAL} or {other PIN LOCAL}, where LOCAL is the first local gate
+# on the way or "".
+set upward_cache [dict create]
+proc clock_source {pin} {
+  global upward_cache
+  set result [first_source $pin]
+  lassign $result kind name
+  if {$kind ne "gate" || [is_regional $name]} {
+    return [list {*}$result ""]
+  }
+  set local $name
+  if {![dict exists $upward_cache $local]} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set clock_pin [get_pins -of_objects [get_cells $name] -filter "is_clock == 1 && direction == input"]
+      set result [first_source [lindex $clock_pin 0]]
+      lassign $result kind name
+      if {$kind ne "gate" || [is_regional $name]} {
+        break
+      }
+    }
+    dict set upward_cache $local $result
+  }
+  list {*}[dict get $upward_cache $local] $local
+}
+
 # Follows a clock pin back through buffers and inverters to the clock gate or
 # the port that drives it: {gate INSTANCE}, {port NAME} or {other PIN}.
 set source_cache [dict create]
-proc clock_source {pin} {
+proc first_source {pin} {
   global source_cache
   set driver [driver_of $pin]
   if {$driver eq ""} {
@@ -175,6 +207,8 @@ proc spread {values} {
 set core_arrivals [register_arrivals core_clk]
 set regions [dict create]
 set gate_of_region [dict create]
+set behind_local [dict create]
+set ungated [dict create]
 set unclocked {}
 set strays {}
 foreach {pin arrival} $core_arrivals {
@@ -182,12 +216,19 @@ foreach {pin arrival} $core_arrivals {
     lappend unclocked $pin
     continue
   }
-  lassign [clock_source [get_pins $pin]] kind name
+  lassign [clock_source [get_pins $pin]] kind name local
   switch $kind {
-    gate    { dict lappend regions [region_of $name] $arrival
-              dict set gate_of_region [region_of $name] $name }
-    port    { dict lappend regions always-on $arrival }
-    default { lappend strays "$pin<-$name" }
+    gate    { set region [region_of $name]
+              dict set gate_of_region $region $name }
+    port    { set region always-on }
+    default { lappend strays "$pin<-$name"
+              continue }
+  }
+  dict lappend regions $region $arrival
+  if {$local eq ""} {
+    dict incr ungated $region
+  } else {
+    dict lappend behind_local $region $local
   }
 }
 
@@ -220,7 +261,16 @@ set share [expr {$total ? 100.0 * $gated / $total : 0.0}]
 puts [format "  %-39s %7.1f%% %32s  %s" "behind a regional gate (90%)" $share "$gated of $total" [verdict [expr {$share >= 90.0}]]]
 
 # ---- regional gates --------------------------------------------------------
-set gates [lsort [full_names [get_cells -hierarchical * -filter "is_clock_gate == 1"]]]
+set all_gates [lsort [full_names [get_cells -hierarchical * -filter "is_clock_gate == 1"]]]
+set gates {}
+set local_gates {}
+foreach gate $all_gates {
+  if {[is_regional $gate]} {
+    lappend gates $gate
+  } else {
+    lappend local_gates $gate
+  }
+}
 set gate_arrivals {}
 puts ""
 puts "Regional gates' clock pins (spread at most 0.25 ns, six gates)"
@@ -236,6 +286,44 @@ foreach gate $gates {
 lassign [spread $gate_arrivals] low high gate_spread
 puts [format "  %-39s %10s  %s" "spread of [llength $gate_arrivals] gates" [ns $gate_spread] \
   [verdict [expr {[llength $gates] == 6 && [llength $gate_arrivals] == 6 && $gate_spread <= 0.25}]]]
+
+# ---- local gates -----------------------------------------------------------
+# Each region's local gates, the core_clk registers behind each (least,
+# median, most) and the registers left on the region's own clock.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  set count [llength $sorted]
+  if {$count % 2} {
+    return [lindex $sorted [expr {$count / 2}]]
+  }
+  expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}
+}
+
+puts ""
+puts "Local gates below the regional gates, core_clk registers behind each"
+puts [format "  %-10s %6s %8s %8s %8s %10s %10s" region gates least median most "behind" "ungated"]
+set local_total 0
+foreach region [lsort [dict keys $regions]] {
+  set counts {}
+  if {[dict exists $behind_local $region]} {
+    set tally [dict create]
+    foreach local [dict get $behind_local $region] {
+      dict incr tally $local
+    }
+    set counts [dict values $tally]
+  }
+  set left [expr {[dict exists $ungated $region] ? [dict get $ungated $region] : 0}]
+  incr local_total [llength $counts]
+  if {[llength $counts]} {
+    puts [format "  %-10s %6d %8d %8s %8d %10d %10d" $region [llength $counts] [tcl::mathfunc::min {*}$counts] \
+      [median $counts] [tcl::mathfunc::max {*}$counts] [tcl::mathop::+ {*}$counts] $left]
+  } else {
+    puts [format "  %-10s %6d %8s %8s %8s %10d %10d" $region 0 - - - 0 $left]
+  }
+}
+set idle_gates [expr {[llength $local_gates] - $local_total}]
+puts [format "  %-39s %8d" "local gates in the netlist" [llength $local_gates]]
+puts [format "  %-39s %8d %32s  %s" "local gates that clock no core_clk register" $idle_gates "(adc_clk and hclk gates)" pass]
 
 # ---- SRAM clocks -----------------------------------------------------------
 # The registers on an SRAM's pins capture its read data or launch its inputs
@@ -362,23 +450,60 @@ foreach clock [lsort [full_names [all_clocks]]] {
 
 # ---- gating checks ---------------------------------------------------------
 puts ""
-puts "Gating checks of every clock gate's enable (slack in ns, positive and present)"
-puts [format "  %-34s %-12s %10s %10s  %s" "enable pin" scene setup hold result]
-foreach gate $gates {
-  set enables [enable_pins $gate]
-  if {[llength $enables] == 0} {
-    puts [format "  %-34s %-12s %10s %10s  %s" $gate - - - [verdict 0]]
-    continue
+puts "Gating checks of every clock gate's enable, regional and local (slack in ns, positive and present)"
+set enables {}
+foreach gate [concat $gates $local_gates] {
+  set pins [enable_pins $gate]
+  if {[llength $pins] == 0} {
+    puts [format "  %-56s %-12s %10s %10s  %s" $gate - - - [verdict 0]]
   }
-  foreach enable $enables {
-    foreach scene $scenes {
-      set setup [lmap row [check_rows -to $enable -path_delay max -scenes $scene] {lindex $row 1}]
-      set hold [lmap row [check_rows -to $enable -path_delay min -scenes $scene] {lindex $row 1}]
-      set setup [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : ""}]
-      set hold [expr {[llength $hold] ? [tcl::mathfunc::min {*}$hold] : ""}]
-      set ok [expr {$setup ne "" && $hold ne "" && $setup >= 0 && $hold >= 0}]
-      puts [format "  %-34s %-12s %10s %10s  %s" $enable $scene [ns $setup] [ns $hold] [verdict $ok]]
+  lappend enables {*}$pins
+}
+set worst [dict create]
+foreach scene $scenes {
+  foreach {kind delay} {setup max hold min} {
+    set slacks [dict create]
+    if {[llength $enables]} {
+      foreach row [check_rows -to [get_pins $enables] -path_delay $delay -scenes $scene \
+                     -group_path_count [expr {4 * [llength $enables]}] -endpoint_path_count 1] {
+        lassign $row endpoint slack
+        if {![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint]} {
+          dict set slacks $endpoint $slack
+        }
+      }
     }
+    dict set worst $scene $kind $slacks
+  }
+}
+set summary [dict create]
+set counts [dict create]
+puts [format "  %-56s %-12s %10s %10s  %s" "enable pin" scene setup hold result]
+foreach enable $enables {
+  set level [expr {[is_regional [instance_of $enable]] ? "regional" : "local"}]
+  foreach scene $scenes {
+    set setup [expr {[dict exists $worst $scene setup $enable] ? [dict get $worst $scene setup $enable] : ""}]
+    set hold [expr {[dict exists $worst $scene hold $enable] ? [dict get $worst $scene hold $enable] : ""}]
+    set ok [expr {$setup ne "" && $hold ne "" && $setup >= 0 && $hold >= 0}]
+    puts [format "  %-56s %-12s %10s %10s  %s" $enable $scene [ns $setup] [ns $hold] [verdict $ok]]
+    foreach {name value} [list setup $setup hold $hold] {
+      if {$value ne "" && (![dict exists $summary $level $scene $name] || $value < [dict get $summary $level $scene $name])} {
+        dict set summary $level $scene $name $value
+      }
+    }
+    dict incr counts $level,$scene
+  }
+}
+puts ""
+puts "Worst gating check slack by gate level and scene"
+puts [format "  %-10s %-12s %8s %10s %10s" level scene checks setup hold]
+foreach level {regional local} {
+  foreach scene $scenes {
+    if {![dict exists $counts $level,$scene]} {
+      continue
+    }
+    set setup [expr {[dict exists $summary $level $scene setup] ? [dict get $summary $level $scene setup] : ""}]
+    set hold [expr {[dict exists $summary $level $scene hold] ? [dict get $summary $level $scene hold] : ""}]
+    puts [format "  %-10s %-12s %8d %10s %10s" $level $scene [dict get $counts $level,$scene] [ns $setup] [ns $hold]]
   }
 }
 

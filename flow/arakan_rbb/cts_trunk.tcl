@@ -48,8 +48,8 @@ set always_on {}
 set sum_x 0.0
 set sum_y 0.0
 foreach iterm [$clock_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || [$inst getName] in {u_gate_combine.u_icg u_gate_sched.u_icg}} {
     continue
   }
   lappend always_on $iterm
@@ -227,12 +227,21 @@ foreach net [$block getNets] {
 }
 
 # ---- trees below the trunk -----------------------------------------------------------------
-# The tree builder works on the always-on tap, below the two gates and on
-# hclk; the trunk above stays as placed.
+# The tree builder works on the always-on tap, below the two regional gates,
+# below every local gate and on hclk; the trunk above stays as placed.
 set tree_names [list clock_tap_always_on \
                   [[[[$block findInst u_gate_combine.u_icg] findITerm GCLK] getNet] getName] \
                   [[[[$block findInst u_gate_sched.u_icg] findITerm GCLK] getNet] getName] \
                   [[[$block findBTerm hclk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" &&
+      [$inst getName] ni {u_gate_combine.u_icg u_gate_sched.u_icg}} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend tree_names [$net getName]
+    }
+  }
+}
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_names}"
-puts "cts_trunk: trees on $tree_names"
+puts "cts_trunk: trees on [llength $tree_names] nets"
 set ::trunk_ends $ends
