@@ -30,3 +30,13 @@ PORT_TB_FILES = $(sort $(wildcard $(SOURCE_ROOT)tb/model/*.sv)) $(SOURCE_ROOT)tb
 
 # $(1) design files, $(2) plusargs, $(3) log file
 PORT_BENCH_CHECK = $(SIM_EXE) sim --seed $(BENCH_SEED) --top rx_port_tb $(1) $(KIT_MODELS) $(PORT_TB_FILES) $(2) > $(3) 2>&1
+
+# ---- transmit window ----------------------------------------------------------
+# The top's testbench on the netlists of both levels, with the window
+# watcher as a second top. GATE_LEVEL gives the watcher the netlist's
+# escaped flat names.
+WINDOW_SIM_FLAGS ?= -nospecify --threads $(TOOL_THREADS) --seed $(BENCH_SEED)
+
+# $(1) design files, $(2) plusargs, $(3) log file
+WINDOW_SIM = $(SIM_EXE) sim $(WINDOW_SIM_FLAGS) --top arakan_rbb_tb --top transmit_window $(call BENCH_DEFINE,GATE_LEVEL) \
+    $(1) $(KIT_MODELS) $(BENCH_TB_FILES) tb/power/transmit_window.sv $(2) > $(3) 2>&1
