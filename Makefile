@@ -324,7 +324,7 @@ PARASITICS = mkdir -p $(CHECK_DIR)/parasitics && \
             $(call CHECK_RUN,$(1),parasitics.tcl,$(1)_parasitics) \
         || { tail -3 $(CHECK_DIR)/logs/$(1)_parasitics.log; exit 1; }; \
     fi; \
-    tclsh scripts/scale_parasitics.tcl $${nominal} $(CHECK_DIR)/parasitics/$(1) slow fast
+    tclsh scripts/scale_parasitics.tcl $${nominal} $(CHECK_DIR)/parasitics/$(1) $(or $(2),slow fast)
 
 # $(1) script, $(2) top netlist, $(3) partition netlist, $(4) run name
 FLAT_CHECK = FLAT_TOP_NETLIST=$(2) FLAT_PARTITION_NETLIST=$(3) FLAT_PARASITICS=$(CHECK_DIR)/parasitics \
@@ -554,6 +554,65 @@ model-check:
 	    $(call MODEL_VIEW,flat,func,$${top},$${partition},$${folder}) || exit 1; \
 	    if $(call MODEL_COMPARE,$${folder}); then echo "model-check: $${case} passes but must fail"; exit 1; fi; \
 	    $(call CASE_VERDICT,model-check,$${folder}/compare.log); \
+	done; \
+	exit $$status
+
+# ---- transmit power -------------------------------------------------------------
+# The top's power on the final netlists of both levels at the typical corner,
+# over the first stretch of at least TRANSMIT_CYCLES core_clk cycles of the
+# top's workload run in which the reader transmits and every port is closed.
+# The window watcher takes both conditions from names that the netlist keeps:
+# u_tx_interface.tx_busy high, and the Q_N pins of the four port enable
+# registers u_clock_control.gen_port_enable[0..3].u_enable.u_flop low. The
+# simulator searches for the stretch in one run and dumps it alone in a
+# second, and the dump must qualify on every cycle. Every case under
+# tests/cases/transmit_power_* edits the dump with patch.sed, and the power
+# script must then fail with a line that matches its expect.
+TRANSMIT_CYCLES ?= 1000
+TRANSMIT_SCOPE  ?= arakan_rbb_tb/dut
+TRANSMIT_DIR     = $(CHECK_DIR)/transmit_power
+TRANSMIT_REPORT  = $(abspath $(CHECKS_DIR))/transmit_power.txt
+TRANSMIT_NETLISTS = $(CHECK_NETLIST_arakan_rbb) $(CHECK_NETLIST_rx_port)
+
+# $(1) VCD, $(2) run name
+TRANSMIT_POWER = POWER_VCD=$(1) POWER_SCOPE=$(TRANSMIT_SCOPE) FLAT_TOP_NETLIST=$(CHECK_NETLIST_arakan_rbb) \
+    FLAT_PARTITION_NETLIST=$(CHECK_NETLIST_rx_port) FLAT_PARASITICS=$(CHECK_DIR)/parasitics FLAT_CLOCK_TREE=1 \
+    $(call CHECK_RUN,arakan_rbb,transmit_power.tcl,$(2)) \
+    && grep -q '^transmit_power: .* mW over ' $(CHECK_DIR)/logs/$(2).log
+
+SECONDS_SINCE = $$(( $$(date +%s) - $(1) ))
+
+.PHONY: transmit-power
+transmit-power: CHECK_STAGE = final
+transmit-power:
+	@rm -rf $(TRANSMIT_DIR) && mkdir -p $(TRANSMIT_DIR) $(CHECK_DIR)/logs
+	@start=$$(date +%s); \
+	$(call WINDOW_SIM,$(TRANSMIT_NETLISTS),+test=workload +window_cycles=$(TRANSMIT_CYCLES),$(TRANSMIT_DIR)/search.log) \
+	    || { tail -5 $(TRANSMIT_DIR)/search.log; exit 1; }; \
+	window=$$(grep -m1 '^WINDOW start_ns' $(TRANSMIT_DIR)/search.log); \
+	if [ -z "$${window}" ]; then \
+	    echo "transmit-power: no stretch of $(TRANSMIT_CYCLES) cycles in the workload run"; exit 1; \
+	fi; \
+	echo "transmit-power: search took $(call SECONDS_SINCE,$${start}) s"; start=$$(date +%s); \
+	set -- $${window}; \
+	$(call WINDOW_SIM,$(TRANSMIT_NETLISTS),+test=workload +window_start_ns=$$3 +window_end_ns=$$5 \
+	    +window_vcd=$(TRANSMIT_DIR)/window.vcd,$(TRANSMIT_DIR)/dump.log) \
+	    && grep -q '^WINDOW PASS' $(TRANSMIT_DIR)/dump.log || { tail -5 $(TRANSMIT_DIR)/dump.log; exit 1; }; \
+	echo "transmit-power: dump took $(call SECONDS_SINCE,$${start}) s"; start=$$(date +%s); \
+	$(foreach level,$(LEVELS),$(call PARASITICS,$(level),typ) &&) true; \
+	$(call TRANSMIT_POWER,$(TRANSMIT_DIR)/window.vcd,transmit_power); status=$$?; \
+	echo "transmit-power: power took $(call SECONDS_SINCE,$${start}) s"; \
+	{ grep -h '^WINDOW' $(TRANSMIT_DIR)/search.log $(TRANSMIT_DIR)/dump.log; \
+	  $(call SHOW_LOG,$(CHECK_DIR)/logs/transmit_power.log,^Transmit power of); } | tee $(TRANSMIT_REPORT); \
+	for case in $(wildcard tests/cases/transmit_power_*); do \
+	    name=$$(basename $${case}); patched=$(TRANSMIT_DIR)/$${name}.vcd; \
+	    sed -f $${case}/patch.sed $(TRANSMIT_DIR)/window.vcd > $${patched} || exit 1; \
+	    if cmp -s $${patched} $(TRANSMIT_DIR)/window.vcd; then echo "$${case}: the patch changes nothing"; exit 1; fi; \
+	    if $(call TRANSMIT_POWER,$${patched},$${name}); then \
+	        echo "transmit-power: $${case} passes but must fail"; exit 1; \
+	    fi; \
+	    $(call CASE_VERDICT,transmit-power,$(CHECK_DIR)/logs/$${name}.log); \
+	    rm -f $${patched}; \
 	done; \
 	exit $$status
 
