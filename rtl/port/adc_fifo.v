@@ -7,7 +7,6 @@ module adc_fifo (
   input         adc_rst_n,
   input         adc_reset_active,
   input         scan_en,
-  input         reset_active,
   input         write,
   input  [23:0] write_data,
   output        full,
@@ -39,34 +38,30 @@ module adc_fifo (
     end
   end
 
-  // Each pair of entries is clocked only when one of them is written. Local
-  // gates are held open in reset, so that a simulation whose reset is low
-  // from time zero still clocks the reset values in.
+  // The words are clocked only on a write. Local gates are held open in
+  // reset, so that a simulation whose reset is low from time zero still
+  // clocks the reset values in.
+  wire word_clk;
+
+  clock_gate u_cg_words (
+    .clk     (adc_clk),
+    .enable  (adc_reset_active | write),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
   genvar e;
-  genvar half;
   generate
-    for (e = 0; e < 8; e = e + 2) begin : g_entry_pair
-      localparam [31:0] PAIR = e / 2;
-      wire pair_clk;
+    for (e = 0; e < 8; e = e + 1) begin : g_entry
+      reg [23:0] word;
 
-      clock_gate u_cg_pair (
-        .clk     (adc_clk),
-        .enable  (adc_reset_active | (write & (write_pointer[2:1] == PAIR[1:0]))),
-        .scan_en (scan_en),
-        .gclk    (pair_clk)
-      );
+      assign entry[e] = word;
 
-      for (half = 0; half < 2; half = half + 1) begin : g_entry
-        reg [23:0] word;
-
-        assign entry[e + half] = word;
-
-        always @(posedge pair_clk or negedge adc_rst_n) begin
-          if (!adc_rst_n) begin
-            word <= 24'd0;
-          end else if (write && write_pointer[2:0] == e + half) begin
-            word <= write_data;
-          end
+      always @(posedge word_clk or negedge adc_rst_n) begin
+        if (!adc_rst_n) begin
+          word <= 24'd0;
+        end else if (write && write_pointer[2:0] == e) begin
+          word <= write_data;
         end
       end
     end
@@ -170,15 +165,6 @@ module adc_fifo (
     end
   end
 
-  wire delivered_clk;
-
-  clock_gate u_cg_delivered (
-    .clk     (clk),
-    .enable  (reset_active | deliver),
-    .scan_en (scan_en),
-    .gclk    (delivered_clk)
-  );
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delivered <= 1'b0;
@@ -187,7 +173,7 @@ module adc_fifo (
     end
   end
 
-  always @(posedge delivered_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delivered_data <= 24'd0;
     end else if (deliver) begin

@@ -31,24 +31,10 @@ module correlator #(
   // ---- frequency words -----------------------------------------------------
 
   // Words are rebuilt one index per cycle after a register write, far ahead
-  // of the first pass sample of any capture. Their clock runs only while a
-  // word differs from the value that it loads (freq_load).
-  reg  [15:0] freq_word [0:FREQUENCIES-1];
-  wire [FREQUENCIES-1:0] freq_differs;
-  wire        freq_clk;
+  // of the first pass sample of any capture.
+  reg [15:0] freq_word [0:FREQUENCIES-1];
 
-  assign freq_differs[0] = freq_word[0] != freq_base;
-
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  clock_gate u_cg_freq (
-    .clk     (clk),
-    .enable  (reset_active | (|freq_differs)),
-    .scan_en (scan_en),
-    .gclk    (freq_clk)
-  );
-
-  always @(posedge freq_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       freq_word[0] <= 16'd0;
     end else begin
@@ -59,9 +45,7 @@ module correlator #(
   genvar f;
   generate
     for (f = 1; f < FREQUENCIES; f = f + 1) begin : g_freq
-      assign freq_differs[f] = freq_word[f] != freq_word[f-1] + freq_step;
-
-      always @(posedge freq_clk or negedge rst_n) begin
+      always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           freq_word[f] <= 16'd0;
         end else begin
@@ -71,25 +55,38 @@ module correlator #(
     end
   endgenerate
 
+  // ---- local gates -----------------------------------------------------------
+  // The phases, the dump strobe and every lane's accumulators move only on a
+  // capture start, a pass sample or a dump, and the lanes' results only in a
+  // dump cycle. Local gates are held open in reset, so that a simulation
+  // whose reset is low from time zero still clocks the reset values in.
+  wire lanes_clk;
+  wire results_clk;
+
+  clock_gate u_cg_lanes (
+    .clk     (clk),
+    .enable  (reset_active | (run & start) | sample_valid | dump_due),
+    .scan_en (scan_en),
+    .gclk    (lanes_clk)
+  );
+
+  clock_gate u_cg_results (
+    .clk     (clk),
+    .enable  (reset_active | (run & ~start & dump_due)),
+    .scan_en (scan_en),
+    .gclk    (results_clk)
+  );
+
   // ---- phase accumulators --------------------------------------------------
 
   reg  [15:0] phase     [0:FREQUENCIES-1];
   wire [1:0]  phase_top [0:FREQUENCIES-1];
-  wire        phase_clk;
-
-  // The phases move only on a capture start or a pass sample.
-  clock_gate u_cg_phase (
-    .clk     (clk),
-    .enable  (reset_active | (run & (start | sample_valid))),
-    .scan_en (scan_en),
-    .gclk    (phase_clk)
-  );
 
   generate
     for (f = 0; f < FREQUENCIES; f = f + 1) begin : g_phase
       assign phase_top[f] = phase[f][15:14];
 
-      always @(posedge phase_clk or negedge rst_n) begin
+      always @(posedge lanes_clk or negedge rst_n) begin
         if (!rst_n) begin
           phase[f] <= 16'd0;
         end else if (run) begin
@@ -107,17 +104,8 @@ module correlator #(
 
   reg       dump_due;
   reg [9:0] dump_index;
-  wire      dump_clk;
 
-  // The strobe and its index change only around a window's last sample.
-  clock_gate u_cg_dump (
-    .clk     (clk),
-    .enable  (reset_active | (dump_due | (sample_valid & window_end))),
-    .scan_en (scan_en),
-    .gclk    (dump_clk)
-  );
-
-  always @(posedge dump_clk or negedge rst_n) begin
+  always @(posedge lanes_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_due   <= 1'b0;
       dump_index <= 10'd0;
@@ -156,33 +144,15 @@ module correlator #(
       reg  [25:0] acc_q;
       wire [23:0] sat_i;
       wire [23:0] sat_q;
-      wire        acc_clk;
-      wire        store_clk;
       reg  [47:0] lane_result;
 
       assign store[h] = lane_result;
-
-      // Each lane's accumulators are clocked on a capture start, a pass
-      // sample or a dump, and its result only in a dump cycle.
-      clock_gate u_cg_acc (
-        .clk     (clk),
-        .enable  (reset_active | (run & (start | sample_valid | dump_due))),
-        .scan_en (scan_en),
-        .gclk    (acc_clk)
-      );
-
-      clock_gate u_cg_store (
-        .clk     (clk),
-        .enable  (reset_active | (run & ~start & dump_due)),
-        .scan_en (scan_en),
-        .gclk    (store_clk)
-      );
 
       // Accumulators restart in the dump cycle
       assign base_i = dump_due ? 26'd0 : acc_i;
       assign base_q = dump_due ? 26'd0 : acc_q;
 
-      always @(posedge acc_clk or negedge rst_n) begin
+      always @(posedge lanes_clk or negedge rst_n) begin
         if (!rst_n) begin
           acc_i <= 26'd0;
           acc_q <= 26'd0;
@@ -204,7 +174,7 @@ module correlator #(
       assign sat_i = (acc_i[25:23] == 3'b000 || acc_i[25:23] == 3'b111) ? acc_i[23:0] : {acc_i[25], {23{~acc_i[25]}}};
       assign sat_q = (acc_q[25:23] == 3'b000 || acc_q[25:23] == 3'b111) ? acc_q[23:0] : {acc_q[25], {23{~acc_q[25]}}};
 
-      always @(posedge store_clk or negedge rst_n) begin
+      always @(posedge results_clk or negedge rst_n) begin
         if (!rst_n) begin
           lane_result <= 48'd0;
         end else if (run && !start && dump_due) begin

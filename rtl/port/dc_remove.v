@@ -40,7 +40,6 @@ module dc_remove (
   reg signed [25:0] difference_q;
   reg               update;
   wire              sample_clk;
-  wire              estimate_clk;
 
   // The output and difference load with a sample, the estimate in the cycle
   // after it; update alone is clocked on every cycle.
@@ -48,16 +47,9 @@ module dc_remove (
   // low from time zero still clocks the reset values in.
   clock_gate u_cg_sample (
     .clk     (clk),
-    .enable  (reset_active | in_valid),
+    .enable  (reset_active | in_valid | update),
     .scan_en (scan_en),
     .gclk    (sample_clk)
-  );
-
-  clock_gate u_cg_estimate (
-    .clk     (clk),
-    .enable  (reset_active | update),
-    .scan_en (scan_en),
-    .gclk    (estimate_clk)
   );
 
   always @(posedge clk or negedge rst_n) begin
@@ -90,7 +82,7 @@ module dc_remove (
   wire signed [25:0] step_q = difference_q >>> shift;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always @(posedge estimate_clk or negedge rst_n) begin
+  always @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_i <= 24'sd0;
       estimate_q <= 24'sd0;

@@ -104,16 +104,7 @@ module decimator (
     endcase
   end
 
-  wire coefficient_clk;
-
-  clock_gate u_cg_coefficient (
-    .clk     (clk),
-    .enable  (reset_active | (take | step[0] | step[1])),
-    .scan_en (scan_en),
-    .gclk    (coefficient_clk)
-  );
-
-  always @(posedge coefficient_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coefficient_q <= 15'sd0;
     end else if (take || step[0] || step[1]) begin
@@ -125,16 +116,8 @@ module decimator (
 
   reg signed [30:0] product_i;
   reg signed [30:0] product_q;
-  wire              product_clk;
 
-  clock_gate u_cg_product (
-    .clk     (clk),
-    .enable  (reset_active | (step[0] | step[1] | step[2])),
-    .scan_en (scan_en),
-    .gclk    (product_clk)
-  );
-
-  always @(posedge product_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_i <= 31'sd0;
       product_q <= 31'sd0;
@@ -159,16 +142,17 @@ module decimator (
   wire signed [31:0] total_i   = partial_i[0] + addend_i;
   wire signed [31:0] total_q   = partial_q[0] + addend_q;
 
-  // The partial sums and the output sum load on the multiply steps, and the
-  // partial sums are cleared once at the end of a run or at a start:
-  // partial_dirty holds that a step has loaded them since they were last
-  // cleared.
+  // The partial sums and the output sum load on the multiply steps, the
+  // result with the output sum's valid, and the partial sums are cleared
+  // once at the end of a run or at a start: partial_dirty holds that a step
+  // has loaded them since they were last cleared.
   reg  partial_dirty;
   wire partial_clk;
 
   clock_gate u_cg_partial (
     .clk     (clk),
-    .enable  (reset_active | (step[1] | step[2] | step[3] | ((~active | start) & partial_dirty))),
+    .enable  (reset_active | step[1] | step[2] | step[3] | ((~active | start) & partial_dirty) |
+              (active & ~start & sum_valid)),
     .scan_en (scan_en),
     .gclk    (partial_clk)
   );
@@ -235,18 +219,9 @@ module decimator (
   reg        [15:0] result_i;
   reg        [15:0] result_q;
   reg               result_valid;
-  wire              result_clk;
 
   wire signed [16:0] scaled_i = sum_i;
   wire signed [16:0] scaled_q = sum_q;
-
-  // The result loads with the output sum's valid, inside a run.
-  clock_gate u_cg_result (
-    .clk     (clk),
-    .enable  (reset_active | (active & ~start & sum_valid)),
-    .scan_en (scan_en),
-    .gclk    (result_clk)
-  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,7 +233,7 @@ module decimator (
     end
   end
 
-  always @(posedge result_clk or negedge rst_n) begin
+  always @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_i <= 16'd0;
       result_q <= 16'd0;

@@ -30,14 +30,12 @@ module lms_canceller (
   reg signed [23:0] product_iq;
   reg [2:0]         stage;
   wire              product_clk;
-  wire              sum_clk;
-  wire              step_clk;
   wire              estimate_clk;
-  wire              code_clk;
+  reg               estimate_loaded;
 
-  // Each stage of the update is clocked only in its cycle of a sample, the
-  // estimate also on a forced load, and the code only while it differs from
-  // the estimate's top bits; stage alone is clocked on every cycle.
+  // The products load with a sample, and the estimate in the third cycle
+  // after it or on a forced load; the code follows the estimate one cycle
+  // later.
   // Local gates are held open in reset, so that a simulation whose reset is
   // low from time zero still clocks the reset values in.
   clock_gate u_cg_product (
@@ -74,14 +72,7 @@ module lms_canceller (
   reg signed [24:0] p_i;
   reg signed [24:0] p_q;
 
-  clock_gate u_cg_sum (
-    .clk     (clk),
-    .enable  (reset_active | stage[0]),
-    .scan_en (scan_en),
-    .gclk    (sum_clk)
-  );
-
-  always @(posedge sum_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_i <= 25'sd0;
       p_q <= 25'sd0;
@@ -96,14 +87,7 @@ module lms_canceller (
   reg signed [24:0] step_i;
   reg signed [24:0] step_q;
 
-  clock_gate u_cg_step (
-    .clk     (clk),
-    .enable  (reset_active | stage[1]),
-    .scan_en (scan_en),
-    .gclk    (step_clk)
-  );
-
-  always @(posedge step_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_i <= 25'sd0;
       step_q <= 25'sd0;
@@ -123,7 +107,7 @@ module lms_canceller (
 
   clock_gate u_cg_estimate (
     .clk     (clk),
-    .enable  (reset_active | (force_load | stage[2])),
+    .enable  (reset_active | force_load | stage[2] | estimate_loaded),
     .scan_en (scan_en),
     .gclk    (estimate_clk)
   );
@@ -145,14 +129,15 @@ module lms_canceller (
 
   reg [19:0] code;
 
-  clock_gate u_cg_code (
-    .clk     (clk),
-    .enable  (reset_active | (code != {w_i[27:18], w_q[27:18]})),
-    .scan_en (scan_en),
-    .gclk    (code_clk)
-  );
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_loaded <= 1'b0;
+    end else begin
+      estimate_loaded <= force_load | stage[2];
+    end
+  end
 
-  always @(posedge code_clk or negedge rst_n) begin
+  always @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       code <= 20'd0;
     end else begin

@@ -83,42 +83,24 @@ module port_control #(
   reg [3:0] slen_q;
   reg [6:0] wlen_q;
   reg       ready_q;
-  wire      capture_clk;
-
-  // The capture settings are clocked only while an input differs from its
-  // register.
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  clock_gate u_cg_capture (
-    .clk     (clk),
-    .enable  (reset_active | ({cap_windows, cap_slen_log2, cap_wlen} != {windows_q, slen_q, wlen_q})),
-    .scan_en (scan_en),
-    .gclk    (capture_clk)
-  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_q     <= 1'b0;
       start_q   <= 1'b0;
       stop_q    <= 1'b0;
+      windows_q <= 10'd0;
+      slen_q    <= 4'd6;
+      wlen_q    <= 7'd8;
       ready_q   <= 1'b0;
     end else begin
       run_q     <= cap_run;
       start_q   <= cap_start;
       stop_q    <= cap_stop;
-      ready_q   <= corr_ready;
-    end
-  end
-
-  always @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      windows_q <= 10'd0;
-      slen_q    <= 4'd6;
-      wlen_q    <= 7'd8;
-    end else begin
       windows_q <= cap_windows;
       slen_q    <= cap_slen_log2;
       wlen_q    <= cap_wlen;
+      ready_q   <= corr_ready;
     end
   end
 
@@ -139,32 +121,18 @@ module port_control #(
   reg        ack;
   reg        acked;
   reg [31:0] rdata;
-  wire       request_clk;
-
-  clock_gate u_cg_request (
-    .clk     (clk),
-    .enable  (reset_active | ({reg_addr, reg_wdata[31], reg_wdata[19:0]} != {addr_q, wdata_load, wdata_q})),
-    .scan_en (scan_en),
-    .gclk    (request_clk)
-  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_q   <= 1'b0;
       write_q <= 1'b0;
-    end else begin
-      req_q   <= reg_req;
-      write_q <= reg_write;
-    end
-  end
-
-  always @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      addr_q     <= 4'd0;
+      addr_q  <= 4'd0;
       wdata_q    <= 20'd0;
       wdata_load <= 1'b0;
     end else begin
-      addr_q     <= reg_addr;
+      req_q   <= reg_req;
+      write_q <= reg_write;
+      addr_q  <= reg_addr;
       wdata_q    <= reg_wdata[19:0];
       wdata_load <= reg_wdata[31];
     end
@@ -199,6 +167,8 @@ module port_control #(
   reg        force_load_q;
   wire       settings_clk;
 
+  // Local gates are held open in reset, so that a simulation whose reset is
+  // low from time zero still clocks the reset values in.
   clock_gate u_cg_settings (
     .clk     (clk),
     .enable  (reset_active | store),
@@ -275,11 +245,10 @@ module port_control #(
   wire       final_window   = (dump_window + 10'd1 == target_windows);
   wire       offer_load     = ~abort & ~offer & store_next & ~dump_load & ~retry_wait;
   wire       offer_clk;
-  wire       results_clk;
-  wire       last_clk;
+  wire       counts_clk;
 
-  // The offer's fields load with a new offer, the result count on a take or
-  // its clear, and the last result on a take.
+  // The offer's fields load with a new offer. The result count, the last
+  // result and the sample count load on a take, a sample or their clears.
   clock_gate u_cg_offer (
     .clk     (clk),
     .enable  (reset_active | offer_load),
@@ -287,18 +256,11 @@ module port_control #(
     .gclk    (offer_clk)
   );
 
-  clock_gate u_cg_results (
+  clock_gate u_cg_counts (
     .clk     (clk),
-    .enable  (reset_active | ((store & (addr_q == 4'd13)) | (taken & ~abort))),
+    .enable  (reset_active | (store & ((addr_q == 4'd13) | (addr_q == 4'd8))) | (taken & ~abort) | sample_valid),
     .scan_en (scan_en),
-    .gclk    (results_clk)
-  );
-
-  clock_gate u_cg_last (
-    .clk     (clk),
-    .enable  (reset_active | (taken & ~abort)),
-    .scan_en (scan_en),
-    .gclk    (last_clk)
+    .gclk    (counts_clk)
   );
 
   always @(posedge clk or negedge rst_n) begin
@@ -337,7 +299,7 @@ module port_control #(
     end
   end
 
-  always @(posedge results_clk or negedge rst_n) begin
+  always @(posedge counts_clk or negedge rst_n) begin
     if (!rst_n) begin
       results <= 32'd0;
     end else if (store && addr_q == 4'd13) begin
@@ -347,7 +309,7 @@ module port_control #(
     end
   end
 
-  always @(posedge last_clk or negedge rst_n) begin
+  always @(posedge counts_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_result <= 32'd0;
     end else if (taken && !abort) begin
@@ -367,24 +329,8 @@ module port_control #(
 
   reg [31:0] samples_run;
   reg [31:0] cycles_run;
-  wire       samples_clk;
-  wire       cycles_clk;
 
-  clock_gate u_cg_samples (
-    .clk     (clk),
-    .enable  (reset_active | ((store & (addr_q == 4'd8)) | sample_valid)),
-    .scan_en (scan_en),
-    .gclk    (samples_clk)
-  );
-
-  clock_gate u_cg_cycles (
-    .clk     (clk),
-    .enable  (reset_active | ((store & (addr_q == 4'd9)) | run_q)),
-    .scan_en (scan_en),
-    .gclk    (cycles_clk)
-  );
-
-  always @(posedge samples_clk or negedge rst_n) begin
+  always @(posedge counts_clk or negedge rst_n) begin
     if (!rst_n) begin
       samples_run <= 32'd0;
     end else if (store && addr_q == 4'd8) begin
@@ -394,13 +340,15 @@ module port_control #(
     end
   end
 
-  always @(posedge cycles_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycles_run <= 32'd0;
-    end else if (store && addr_q == 4'd9) begin
-      cycles_run <= 32'd0;
-    end else if (run_q) begin
-      cycles_run <= cycles_run + 32'd1;
+      cycles_run  <= 32'd0;
+    end else begin
+      if (store && addr_q == 4'd9) begin
+        cycles_run <= 32'd0;
+      end else if (run_q) begin
+        cycles_run <= cycles_run + 32'd1;
+      end
     end
   end
 
@@ -429,58 +377,19 @@ module port_control #(
     end
   endgenerate
 
-  // The decoded count and the difference are clocked only while they would
-  // change, the base on its clear.
-  wire        dropped_clear = store & (addr_q == 4'd10);
-  wire [31:0] dropped_next  = dropped_binary - dropped_base;
-  wire        binary_clk;
-  wire        base_clk;
-  wire        dropped_clk;
-
-  clock_gate u_cg_binary (
-    .clk     (clk),
-    .enable  (reset_active | (dropped_decoded != dropped_binary)),
-    .scan_en (scan_en),
-    .gclk    (binary_clk)
-  );
-
-  clock_gate u_cg_base (
-    .clk     (clk),
-    .enable  (reset_active | dropped_clear),
-    .scan_en (scan_en),
-    .gclk    (base_clk)
-  );
-
-  clock_gate u_cg_dropped (
-    .clk     (clk),
-    .enable  (reset_active | (dropped_clear | (dropped_next != dropped))),
-    .scan_en (scan_en),
-    .gclk    (dropped_clk)
-  );
-
-  always @(posedge binary_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_binary <= 32'd0;
+      dropped_base   <= 32'd0;
+      dropped        <= 32'd0;
     end else begin
       dropped_binary <= dropped_decoded;
-    end
-  end
-
-  always @(posedge base_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dropped_base <= 32'd0;
-    end else if (dropped_clear) begin
-      dropped_base <= dropped_binary;
-    end
-  end
-
-  always @(posedge dropped_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dropped <= 32'd0;
-    end else if (dropped_clear) begin
-      dropped <= 32'd0;
-    end else begin
-      dropped <= dropped_next;
+      if (store && addr_q == 4'd10) begin
+        dropped_base <= dropped_binary;
+        dropped      <= 32'd0;
+      end else begin
+        dropped      <= dropped_binary - dropped_base;
+      end
     end
   end
 
@@ -518,16 +427,8 @@ module port_control #(
   // ---- read data -----------------------------------------------------------
 
   wire [31:0] status = {17'd0, overrun_flag, windows_filled, adc_stall, pass_busy, capture_active, run_q};
-  wire        rdata_clk;
 
-  clock_gate u_cg_rdata (
-    .clk     (clk),
-    .enable  (reset_active | accept),
-    .scan_en (scan_en),
-    .gclk    (rdata_clk)
-  );
-
-  always @(posedge rdata_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= 32'd0;
     end else if (accept) begin

@@ -189,7 +189,6 @@ module rx_port #(
     .adc_rst_n    (adc_reset_n),
     .adc_reset_active (adc_reset_active),
     .scan_en      (scan_en),
-    .reset_active (core_reset_active),
     .write        (adc_write),
     .write_data   (adc_write_data),
     .full         (fifo_full),
@@ -267,8 +266,6 @@ module rx_port #(
   snapshot_buffer u_snapshot (
     .clk            (gclk),
     .rst_n          (core_reset_n),
-    .scan_en        (scan_en),
-    .reset_active   (core_reset_active),
     .run            (run),
     .start          (capture_start),
     .start_windows  (capture_windows),

@@ -5,8 +5,6 @@
 module snapshot_buffer (
   input         clk,
   input         rst_n,
-  input         scan_en,
-  input         reset_active,
   input         run,
   input         start,
   input  [9:0]  start_windows,
@@ -34,18 +32,8 @@ module snapshot_buffer (
 
   reg [3:0] size_log2;
   reg [6:0] window_length;
-  wire      settings_clk;
 
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  clock_gate u_cg_settings (
-    .clk     (clk),
-    .enable  (reset_active | (run & start)),
-    .scan_en (scan_en),
-    .gclk    (settings_clk)
-  );
-
-  always @(posedge settings_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       size_log2     <= 4'd6;
       window_length <= 7'd8;
@@ -267,25 +255,6 @@ module snapshot_buffer (
   reg [31:0] sample_data;
 
   wire flush = ~run | start | overrun;
-  wire window_clk;
-  wire sample_clk;
-
-  // The window numbers are clocked while a stage differs from the one
-  // before it, and the sample when a read reaches stage 3.
-  clock_gate u_cg_window (
-    .clk     (clk),
-    .enable  (reset_active | (~flush & ((read_window[0] != pass_window) | (read_window[1] != read_window[0]) |
-                           (read_window[2] != read_window[1]) | (read_window[3] != read_window[2])))),
-    .scan_en (scan_en),
-    .gclk    (window_clk)
-  );
-
-  clock_gate u_cg_sample (
-    .clk     (clk),
-    .enable  (reset_active | read_valid[2]),
-    .scan_en (scan_en),
-    .gclk    (sample_clk)
-  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -302,7 +271,7 @@ module snapshot_buffer (
     end
   end
 
-  always @(posedge window_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_window[0] <= 10'd0;
       read_window[1] <= 10'd0;
@@ -327,7 +296,7 @@ module snapshot_buffer (
     end
   end
 
-  always @(posedge sample_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_data <= 32'd0;
     end else if (read_valid[2]) begin
