@@ -1325,11 +1325,13 @@ Operand isolation                               canceller, correlator, combiner 
 Sizing for power on paths with slack            every level                                   under 0.3 mW a partition
 ==============================================  ============================================  ========================
 
-About 75 gates in each partition cost about 0.4 mW. The estimate is about
-11 mW for rx_port and 55 to 60 mW for the top with its partitions. The top's
-figure keeps the 439 register bits on its SRAMs' pins (about 2.3 mW) on the
-regions' clocks, and the decimator's multiply and sum stages are open in three
-of the four cycles of each sample.
+The estimates above are for a gate on every bank, about 75 in each
+partition. The design merges banks by enable into few gates instead
+(section 15.5), which gives up about 1 mW a partition. The estimate is then
+about 12 mW for rx_port and 60 to 65 mW for the top with its partitions. The
+top's figure keeps the 439 register bits on its SRAMs' pins (about 2.3 mW) on
+the regions' clocks, and the decimator's multiply and sum stages are open in
+three of the four cycles of each sample.
 
 An SRAM is selected and written only on an access, and its address and write
 data are held between accesses, as in release 1.3. The SRAMs take under
@@ -1355,9 +1357,10 @@ gate or on the always-on branch, and no clock passes through other logic.
 * A gate's enable is true in every cycle in which a register of its bank may
   load, and each register keeps its own load condition behind the gate, so
   an enable that opens too often costs power but never changes a value.
-* A bank has at least 8 register bits.
-* Where a register loads on every cycle from a value that seldom changes, its
-  gate opens only while the value differs from the register.
+* A bank has at least 8 register bits, and banks whose enables nearly
+  coincide share one gate, whose enable is the OR of theirs.
+* An enable is built from strobes and valid bits, or from a compare of at
+  most about 16 bits with the value that the bank would load.
 * A gate is held open while its unit's reset is asserted, so that every
   register takes its reset value at a clock edge too.
 * SCE is driven by scan_en, so in shift every gate, regional and local, is
@@ -1368,6 +1371,25 @@ The enable of a local gate is timed as a clock-gating check at the gate's
 clock pin, in both modes at both corners, and the clock report lists each.
 The tree builder builds a tree below each local gate, in leaf clusters of 8
 at most, and the gates are placed among their registers.
+
+The partition's local gates are listed below.
+
+===========================  ==========  =====  ============================================================
+Gate                         Clock       Bits   Enable, besides reset
+===========================  ==========  =====  ============================================================
+u_correlator.u_cg_lanes      port gate   975    capture start, pass sample or dump (phases, dump strobe,
+                                                every lane's accumulators)
+u_correlator.u_cg_results    port gate   816    dump inside a run (every lane's result)
+u_control.u_cg_settings      port gate   92     register write
+u_control.u_cg_offer         port gate   65     new offer of a result
+u_control.u_cg_counts        port gate   96     take, sample or a clear (RESULTS, LAST_RESULT, SAMPLES_RUN)
+u_decimator.u_cg_hold        port gate   35     sample taken
+u_decimator.u_cg_partial     port gate   258    multiply steps, the clear after a run, the output's valid
+u_canceller.u_cg_product     port gate   96     sample
+u_canceller.u_cg_estimate    port gate   76     update step, forced load, the cycle after either (code)
+u_dc_remove.u_cg_sample      port gate   132    sample or the update after it
+u_fifo.u_cg_words            adc_clk     192    FIFO write
+===========================  ==========  =====  ============================================================
 
 15.4 Registers clocked on every cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1388,6 +1410,24 @@ canceller and dc_remove stage bits, FIFO
 pointers)
 Snapshot fill and pass counters (84 bits)   they change in under 4% of cycles, and a gate would save about
                                             0.4 mW a partition; left clocked in release 2.0, with the
-                                            partition about 11 mW under its target
+                                            partition about 10 mW under its target
+Frequency words, capture and request        their enables would be wide compares, or they load on most
+copies, dropped-sample counts, cycle        cycles of a run; left on the region's clock to keep the number
+count, decimator coefficient and products,  of gated clocks low (section 15.5)
+canceller sums and steps, snapshot sample
+and window numbers, FIFO delivery word
 ADC capture registers (adc_clk)             they load on every ADC strobe
 ==========================================  ===================================================================
+
+15.5 Number of gates
+~~~~~~~~~~~~~~~~~~~~
+
+Every gated clock is a clock of its own in the sign-off simulation, and its
+enable is evaluated with the clocks on every step. With a gate on every bank
+(69 in each partition, 59 at the top) the partition's testbench ran at
+1.1 ms of simulated time per second against 3.2 ms/s without local gates,
+and the top's at 0.19 ms/s, so its test=full did not end within the
+sign-off's 10 minutes. Banks are therefore merged by enable into 11 gates in
+each partition and at most 16 at the top, and enables with wide compares are
+not used. The partition's testbench then runs at 2.4 ms/s. The power that
+this gives up is the difference between the two estimates of section 15.2.

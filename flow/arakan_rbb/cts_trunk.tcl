@@ -227,21 +227,30 @@ foreach net [$block getNets] {
 }
 
 # ---- trees below the trunk -----------------------------------------------------------------
-# The tree builder works on the always-on tap, below the two regional gates,
-# below every local gate and on hclk; the trunk above stays as placed.
-set tree_names [list clock_tap_always_on \
-                  [[[[$block findInst u_gate_combine.u_icg] findITerm GCLK] getNet] getName] \
-                  [[[[$block findInst u_gate_sched.u_icg] findITerm GCLK] getNet] getName] \
-                  [[[$block findBTerm hclk] getNet] getName]]
+# The tree builder builds no tree behind a gate on a net that it is given, and
+# balances no net that it is given against another.  The trees behind the
+# local gates are therefore built first, on their own.  The regional trees,
+# the always-on tap and hclk follow in the flow's own step, where each local
+# gate is a sink whose tree is already standing, and the builder balances
+# those sinks by the delay behind them.  The trunk above stays as placed.
+set local_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" &&
       [$inst getName] ni {u_gate_combine.u_icg u_gate_sched.u_icg}} {
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL"} {
-      lappend tree_names [$net getName]
+      lappend local_names [$net getName]
     }
   }
 }
+if {$local_names ne {}} {
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $local_names
+  puts "cts_trunk: trees behind [llength $local_names] local gates"
+}
+set tree_names [list clock_tap_always_on \
+                  [[[[$block findInst u_gate_combine.u_icg] findITerm GCLK] getNet] getName] \
+                  [[[[$block findInst u_gate_sched.u_icg] findITerm GCLK] getNet] getName] \
+                  [[[$block findBTerm hclk] getNet] getName]]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_names}"
-puts "cts_trunk: trees on [llength $tree_names] nets"
+puts "cts_trunk: trees on $tree_names"
 set ::trunk_ends $ends

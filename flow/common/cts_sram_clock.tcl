@@ -58,6 +58,13 @@ proc sram_tree_nets {registers} {
         }
         break
       }
+      # A local gate is passed through to the tree above it.  The nets below
+      # it have that gate as their root, so none of them can feed the SRAM.
+      if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" &&
+          ![regexp {^u_gate(_[a-z]+)?[./]u_icg$} [$driver getName]]} {
+        set net [[$driver findITerm CLK] getNet]
+        continue
+      }
       if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
         break
       }
