@@ -10,6 +10,13 @@ synth = "build/arakan_rbb/synth/arakan_rbb.v"
 def   = "build/arakan_rbb/final/6_final.def"
 gds   = "build/arakan_rbb/final/6_final.gds"
 
+# ---- power ----------------------------------------------------------------
+# Release 2.0 takes at least 20% less power on the workload than release 1.3
+# (139.9 mW in run U2), Arakan-RBB Specification, section 15.
+[[goal]]
+figure = "power_mw"
+max    = 111.9
+
 # ---- modes ----------------------------------------------------------------
 [[mode]]
 name = "func"

@@ -10,6 +10,13 @@ synth = "build/rx_port/synth/rx_port.v"
 def   = "build/rx_port/final/6_final.def"
 gds   = "build/rx_port/final/6_final.gds"
 
+# ---- power ----------------------------------------------------------------
+# Release 2.0 takes at least 20% less power on the workload than release 1.3
+# (26.86 mW in run U1), Arakan-RBB Specification, section 15.
+[[goal]]
+figure = "power_mw"
+max    = 21.5
+
 # ---- modes ----------------------------------------------------------------
 [[mode]]
 name = "func"
