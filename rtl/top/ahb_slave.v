@@ -5,8 +5,6 @@
 module ahb_slave (
   input             hclk,
   input             hresetn,
-  input             scan_en,
-  input             host_reset_active,
   input             hsel,
   input      [11:0] haddr,
   input      [1:0]  htrans,
@@ -81,69 +79,21 @@ module ahb_slave (
   );
 
   // ---- transfer control ----------------------------------------------------
-  // The request fields are clocked only when a transfer starts, the read
-  // data only in the states that answer.
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  wire request_clk;
-  wire answer_clk;
-  wire write_data_clk;
-
-  clock_gate u_cg_request (
-    .clk     (hclk),
-    .enable  (host_reset_active | ((state == STATE_IDLE) & transfer)),
-    .scan_en (scan_en),
-    .gclk    (request_clk)
-  );
-
-  clock_gate u_cg_answer (
-    .clk     (hclk),
-    .enable  (host_reset_active | (((state == STATE_LOCAL) | (state == STATE_LOCAL_WAIT)) & reg_ready) | (state == STATE_CORE_WAIT)),
-    .scan_en (scan_en),
-    .gclk    (answer_clk)
-  );
-
-  clock_gate u_cg_write_data (
-    .clk     (hclk),
-    .enable  (host_reset_active | (state == STATE_CORE_START)),
-    .scan_en (scan_en),
-    .gclk    (write_data_clk)
-  );
-
-  always @(posedge request_clk or negedge hresetn) begin
-    if (!hresetn) begin
-      hreq_write <= 1'b0;
-      hreq_addr  <= 12'd0;
-    end else if ((state == STATE_IDLE) && transfer) begin
-      hreq_write <= hwrite;
-      hreq_addr  <= haddr;
-    end
-  end
-
-  always @(posedge answer_clk or negedge hresetn) begin
-    if (!hresetn) begin
-      hrdata <= 32'd0;
-    end else if ((state == STATE_LOCAL) || (state == STATE_LOCAL_WAIT)) begin
-      if (reg_ready) begin
-        hrdata <= hreq_write ? 32'd0 : reg_rdata;
-      end
-    end else if (state == STATE_CORE_WAIT) begin
-      if (!core_clear_h && (ack_seen == hreq_toggle) && !cack_error) begin
-        hrdata <= hreq_write ? 32'd0 : cack_rdata;
-      end
-    end
-  end
-
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state      <= STATE_IDLE;
       hreadyout  <= 1'b1;
       hresp      <= 1'b0;
+      hrdata     <= 32'd0;
+      hreq_write <= 1'b0;
+      hreq_addr  <= 12'd0;
     end else begin
       case (state)
         STATE_IDLE: begin
           hresp <= 1'b0;
           if (transfer) begin
+            hreq_write <= hwrite;
+            hreq_addr  <= haddr;
             hreadyout  <= 1'b0;
             if (address_error) begin
               hresp <= 1'b1;
@@ -158,6 +108,7 @@ module ahb_slave (
 
         STATE_LOCAL, STATE_LOCAL_WAIT: begin
           if (reg_ready) begin
+            hrdata    <= hreq_write ? 32'd0 : reg_rdata;
             hreadyout <= 1'b1;
             state     <= STATE_IDLE;
           end else begin
@@ -180,6 +131,7 @@ module ahb_slave (
               hresp <= 1'b1;
               state <= STATE_ERROR;
             end else begin
+              hrdata    <= hreq_write ? 32'd0 : cack_rdata;
               hreadyout <= 1'b1;
               state     <= STATE_IDLE;
             end
@@ -204,18 +156,12 @@ module ahb_slave (
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       hreq_toggle <= 1'b0;
+      hreq_wdata  <= 32'd0;
     end else if (core_clear_h) begin
       hreq_toggle <= 1'b0;
     end else if (state == STATE_CORE_START) begin
       hreq_toggle <= ~hreq_toggle;
-    end
-  end
-
-  always @(posedge write_data_clk or negedge hresetn) begin
-    if (!hresetn) begin
-      hreq_wdata <= 32'd0;
-    end else if (!core_clear_h && (state == STATE_CORE_START)) begin
-      hreq_wdata <= hwdata;
+      hreq_wdata  <= hwdata;
     end
   end
 

@@ -62,8 +62,6 @@ module arakan_rbb (
   wire       combine_clk;
   wire       sched_clk;
   wire       core_rst_sync_n;
-  wire       core_reset_active;
-  wire       host_reset_active;
   wire       host_clear;
   wire       core_clear_h;
   wire       host_active;
@@ -238,13 +236,8 @@ module arakan_rbb (
     .en_combine      (en_combine),
     .en_sched        (en_sched),
     .core_rst_sync_n (core_rst_sync_n),
-    .core_reset_active (core_reset_active),
     .host_clear      (host_clear)
   );
-
-  // Local gates of the hclk units stay open until host_active sets, the
-  // first hclk edge after hresetn releases.
-  assign host_reset_active = ~host_active;
 
   clock_gate u_gate_combine (
     .clk     (core_clk),
@@ -407,8 +400,6 @@ module arakan_rbb (
   ) u_combine_xbar (
     .combine_clk       (combine_clk),
     .core_rst_sync_n   (core_rst_sync_n),
-    .scan_en           (scan_en),
-    .core_reset_active (core_reset_active),
     .comb_mask         (comb_mask),
     .cap_run_any       (cap_run_any),
     .cap_start         (cap_start),
@@ -454,8 +445,6 @@ module arakan_rbb (
   ) u_mrc_combiner (
     .combine_clk     (combine_clk),
     .core_rst_sync_n (core_rst_sync_n),
-    .scan_en         (scan_en),
-    .core_reset_active (core_reset_active),
     .cap_run_any     (cap_run_any),
     .cap_start       (cap_start),
     .thr_chan        (thr_chan),
@@ -482,8 +471,6 @@ module arakan_rbb (
   ) u_collision_detect (
     .combine_clk     (combine_clk),
     .core_rst_sync_n (core_rst_sync_n),
-    .scan_en         (scan_en),
-    .core_reset_active (core_reset_active),
     .cap_run_any     (cap_run_any),
     .cap_start       (cap_start),
     .thr_detect      (thr_detect),
@@ -509,8 +496,6 @@ module arakan_rbb (
   q_scheduler u_q_scheduler (
     .sched_clk       (sched_clk),
     .core_rst_sync_n (core_rst_sync_n),
-    .scan_en         (scan_en),
-    .core_reset_active (core_reset_active),
     .sched_req       (sched_req),
     .sched_write     (sched_write),
     .sched_addr      (sched_addr),
@@ -565,8 +550,6 @@ module arakan_rbb (
   inventory u_inventory (
     .sched_clk       (sched_clk),
     .core_rst_sync_n (core_rst_sync_n),
-    .scan_en         (scan_en),
-    .core_reset_active (core_reset_active),
     .inv_req         (inv_req),
     .inv_record      (inv_record),
     .inv_ports       (inv_ports),
@@ -585,9 +568,6 @@ module arakan_rbb (
   report_queue u_report_queue (
     .sched_clk       (sched_clk),
     .core_rst_sync_n (core_rst_sync_n),
-    .scan_en         (scan_en),
-    .core_reset_active (core_reset_active),
-    .host_reset_active (host_reset_active),
     .host_clear      (host_clear),
     .core_ready      (core_ready),
     .rq_wr_en        (rq_wr_en),
@@ -607,8 +587,6 @@ module arakan_rbb (
   tx_interface u_tx_interface (
     .core_clk        (core_clk),
     .core_rst_sync_n (core_rst_sync_n),
-    .scan_en         (scan_en),
-    .core_reset_active (core_reset_active),
     .cmd_valid       (cmd_valid),
     .cmd_data        (cmd_data),
     .cmd_ready       (cmd_ready),
@@ -622,8 +600,6 @@ module arakan_rbb (
   core_bridge u_core_bridge (
     .core_clk         (core_clk),
     .core_rst_sync_n  (core_rst_sync_n),
-    .scan_en          (scan_en),
-    .core_reset_active (core_reset_active),
     .host_clear       (host_clear),
     .hreq_toggle      (hreq_toggle),
     .hreq_write       (hreq_write),
@@ -656,8 +632,6 @@ module arakan_rbb (
   ahb_slave u_ahb_slave (
     .hclk         (hclk),
     .hresetn      (hresetn),
-    .scan_en      (scan_en),
-    .host_reset_active (host_reset_active),
     .hsel         (hsel),
     .haddr        (haddr[11:0]),
     .htrans       (htrans),
@@ -687,7 +661,6 @@ module arakan_rbb (
   csr u_csr (
     .hclk         (hclk),
     .hresetn      (hresetn),
-    .scan_en      (scan_en),
     .reg_read     (reg_read),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),

@@ -18,7 +18,6 @@ module clock_control (
   output           en_combine,
   output           en_sched,
   output           core_rst_sync_n,
-  output           core_reset_active,
   output reg       host_clear
 );
 
@@ -30,7 +29,10 @@ module clock_control (
     .arst_n    (core_rst_n),
     .test_mode (test_mode),
     .rst_n     (core_rst_sync_n),
-    .active    (core_reset_active)
+    // The top's units have no local gates to hold open
+    /* verilator lint_off PINCONNECTEMPTY */
+    .active    ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // The host's reset arrives as an hclk register that hresetn clears, and

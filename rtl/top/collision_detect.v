@@ -7,8 +7,6 @@ module collision_detect #(
 ) (
   input                     combine_clk,
   input                     core_rst_sync_n,
-  input                     scan_en,
-  input                     core_reset_active,
   input                     cap_run_any,
   input                     cap_start,
   input             [31:0]  thr_detect,
@@ -65,30 +63,10 @@ module collision_detect #(
   reg [9:0]  s1_win;
   reg [5:0]  s1_hyp;
   reg        s1_last;
-  wire       s1_clk;
-
-  // The magnitude stage is clocked only while its next value differs from
-  // the one it holds. s1_valid stays on combine_clk.
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  clock_gate u_cg_s1 (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | ({abs_i, abs_q, z_i[35], z_q[35], z_win, z_hyp, z_last}
-                                  != {s1_abs_i, s1_abs_q, s1_sign_i, s1_sign_q, s1_win, s1_hyp, s1_last})),
-    .scan_en (scan_en),
-    .gclk    (s1_clk)
-  );
 
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= z_valid & ~flush;
-    end
-  end
-
-  always @(posedge s1_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+      s1_valid  <= 1'b0;
       s1_abs_i  <= 36'd0;
       s1_abs_q  <= 36'd0;
       s1_sign_i <= 1'b0;
@@ -97,6 +75,7 @@ module collision_detect #(
       s1_hyp    <= 6'd0;
       s1_last   <= 1'b0;
     end else begin
+      s1_valid  <= z_valid & ~flush;
       s1_abs_i  <= abs_i;
       s1_abs_q  <= abs_q;
       s1_sign_i <= z_i[35];
@@ -134,29 +113,9 @@ module collision_detect #(
   assign window_change = item_valid & window_open & (item_win != window_win);
   assign consume       = item_valid & ~close_pending & ~window_change;
 
-  wire       item_clk;
-
-  clock_gate u_cg_item (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | s1_valid),
-    .scan_en (scan_en),
-    .gclk    (item_clk)
-  );
-
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      item_valid <= 1'b0;
-    end else if (flush) begin
-      item_valid <= 1'b0;
-    end else if (s1_valid) begin
-      item_valid <= 1'b1;
-    end else if (consume) begin
-      item_valid <= 1'b0;
-    end
-  end
-
-  always @(posedge item_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+      item_valid  <= 1'b0;
       item_energy <= 32'd0;
       item_axis_i <= 1'b0;
       item_sign_i <= 1'b0;
@@ -164,14 +123,24 @@ module collision_detect #(
       item_win    <= 10'd0;
       item_hyp    <= 6'd0;
       item_last   <= 1'b0;
-    end else if (s1_valid) begin
-      item_energy <= energy;
-      item_axis_i <= s1_abs_i >= s1_abs_q;
-      item_sign_i <= s1_sign_i;
-      item_sign_q <= s1_sign_q;
-      item_win    <= s1_win;
-      item_hyp    <= s1_hyp;
-      item_last   <= s1_last;
+    end else begin
+      if (flush) begin
+        item_valid <= 1'b0;
+      end else if (s1_valid) begin
+        item_valid <= 1'b1;
+      end else if (consume) begin
+        item_valid <= 1'b0;
+      end
+
+      if (s1_valid) begin
+        item_energy <= energy;
+        item_axis_i <= s1_abs_i >= s1_abs_q;
+        item_sign_i <= s1_sign_i;
+        item_sign_q <= s1_sign_q;
+        item_win    <= s1_win;
+        item_hyp    <= s1_hyp;
+        item_last   <= s1_last;
+      end
     end
   end
 
@@ -197,39 +166,15 @@ module collision_detect #(
   assign item_sign   = reply_axis_i ? item_sign_i : item_sign_q;
   assign best_sign   = best_axis_i ? best_sign_i : best_sign_q;
 
-  wire best_clk;
-
-  clock_gate u_cg_best (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | consume),
-    .scan_en (scan_en),
-    .gclk    (best_clk)
-  );
-
-  always @(posedge best_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      best_energy <= 32'd0;
-      best_hyp    <= 6'd0;
-      best_axis_i <= 1'b0;
-      best_sign_i <= 1'b0;
-      best_sign_q <= 1'b0;
-      window_win  <= 10'd0;
-    end else if (!flush && !close_pending && !window_change && consume) begin
-      window_win <= item_win;
-
-      if (item_better) begin
-        best_energy <= item_energy;
-        best_hyp    <= item_hyp;
-        best_axis_i <= item_axis_i;
-        best_sign_i <= item_sign_i;
-        best_sign_q <= item_sign_q;
-      end
-    end
-  end
-
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
+      best_energy   <= 32'd0;
+      best_hyp      <= 6'd0;
+      best_axis_i   <= 1'b0;
+      best_sign_i   <= 1'b0;
+      best_sign_q   <= 1'b0;
       window_open   <= 1'b0;
+      window_win    <= 10'd0;
       close_pending <= 1'b0;
       close_last    <= 1'b0;
       half_sign     <= 1'b0;
@@ -250,6 +195,15 @@ module collision_detect #(
       close_last    <= 1'b0;
     end else if (consume) begin
       window_open <= 1'b1;
+      window_win  <= item_win;
+
+      if (item_better) begin
+        best_energy <= item_energy;
+        best_hyp    <= item_hyp;
+        best_axis_i <= item_axis_i;
+        best_sign_i <= item_sign_i;
+        best_sign_q <= item_sign_q;
+      end
 
       if (detected & (item_hyp == reply_hyp)) begin
         half_sign <= item_sign;
@@ -318,52 +272,32 @@ module collision_detect #(
   assign search_end   = search_count == (expect_trext ? SEARCH_BOUND_TREXT : SEARCH_BOUND);
   assign search_fail  = search_step & ~search_match & (search_end | close_last);
 
-  // The search, decode and bit fields are clocked only in the windows that
-  // move them, the bits also on a capture start that clears them.
-  wire search_clk;
-  wire preamble_clk;
-  wire decode_clk;
-  wire bits_clk;
-
-  clock_gate u_cg_search (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | detect_now | search_now),
-    .scan_en (scan_en),
-    .gclk    (search_clk)
-  );
-
-  clock_gate u_cg_preamble (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | search_match),
-    .scan_en (scan_en),
-    .gclk    (preamble_clk)
-  );
-
-  clock_gate u_cg_decode (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | flush | decode_now),
-    .scan_en (scan_en),
-    .gclk    (decode_clk)
-  );
-
-  clock_gate u_cg_bits (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | cap_start | bit_now),
-    .scan_en (scan_en),
-    .gclk    (bits_clk)
-  );
-
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       detected       <= 1'b0;
+      reply_hyp      <= 6'd0;
+      reply_axis_i   <= 1'b0;
+      pair_second    <= 1'b0;
+      first_sign     <= 1'b0;
+      bit_count      <= 8'd0;
+      collide_count  <= 7'd0;
+      crc            <= CRC_PRESET;
       slot_done      <= 1'b0;
       preamble_found <= 1'b0;
+      sign_history   <= 16'd0;
+      search_count   <= 6'd0;
       search_step    <= 1'b0;
       det_valid      <= 1'b0;
+      det_win        <= 10'd0;
       slot_valid     <= 1'b0;
       slot_class     <= CLASS_EMPTY;
+      slot_bits      <= 128'd0;
     end else if (flush) begin
       detected       <= 1'b0;
+      pair_second    <= 1'b0;
+      bit_count      <= 8'd0;
+      collide_count  <= 7'd0;
+      crc            <= CRC_PRESET;
       slot_done      <= 1'b0;
       preamble_found <= 1'b0;
       search_step    <= 1'b0;
@@ -371,6 +305,7 @@ module collision_detect #(
       slot_valid     <= 1'b0;
       if (cap_start) begin
         slot_class <= CLASS_EMPTY;
+        slot_bits  <= 128'd0;
       end
     end else begin
       det_valid   <= search_match;
@@ -379,12 +314,35 @@ module collision_detect #(
 
       // reply start
       if (detect_now) begin
-        detected <= 1'b1;
+        detected     <= 1'b1;
+        reply_hyp    <= best_hyp;
+        reply_axis_i <= best_axis_i;
+      end
+
+      // sign history
+      if (detect_now | search_now) begin
+        sign_history <= {sign_history[14:0], window_sign};
+        search_count <= detect_now ? 6'd0 : search_count + 6'd1;
       end
 
       // preamble end
       if (search_match) begin
         preamble_found <= 1'b1;
+        det_win        <= window_win;
+      end
+
+      // half-bit pairs
+      if (decode_now) begin
+        pair_second   <= ~pair_second;
+        collide_count <= collide_next;
+        crc           <= crc_next;
+        bit_count     <= bit_count_next;
+        if (~pair_second) begin
+          first_sign <= half_sign;
+        end
+        if (bit_now) begin
+          slot_bits <= {slot_bits[126:0], first_sign ^ half_sign};
+        end
       end
 
       // slot result
@@ -405,68 +363,6 @@ module collision_detect #(
         slot_valid <= 1'b1;
         slot_class <= preamble_found ? CLASS_COLLIDE : CLASS_EMPTY;
       end
-    end
-  end
-
-  always @(posedge search_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      reply_hyp    <= 6'd0;
-      reply_axis_i <= 1'b0;
-      sign_history <= 16'd0;
-      search_count <= 6'd0;
-    end else if (!flush) begin
-      if (detect_now) begin
-        reply_hyp    <= best_hyp;
-        reply_axis_i <= best_axis_i;
-      end
-
-      if (detect_now | search_now) begin
-        sign_history <= {sign_history[14:0], window_sign};
-        search_count <= detect_now ? 6'd0 : search_count + 6'd1;
-      end
-    end
-  end
-
-  always @(posedge preamble_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      det_win <= 10'd0;
-    end else if (!flush && search_match) begin
-      det_win <= window_win;
-    end
-  end
-
-  always @(posedge decode_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      pair_second   <= 1'b0;
-      first_sign    <= 1'b0;
-      bit_count     <= 8'd0;
-      collide_count <= 7'd0;
-      crc           <= CRC_PRESET;
-    end else if (flush) begin
-      pair_second   <= 1'b0;
-      bit_count     <= 8'd0;
-      collide_count <= 7'd0;
-      crc           <= CRC_PRESET;
-    end else if (decode_now) begin
-      pair_second   <= ~pair_second;
-      collide_count <= collide_next;
-      crc           <= crc_next;
-      bit_count     <= bit_count_next;
-      if (~pair_second) begin
-        first_sign <= half_sign;
-      end
-    end
-  end
-
-  always @(posedge bits_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      slot_bits <= 128'd0;
-    end else if (flush) begin
-      if (cap_start) begin
-        slot_bits <= 128'd0;
-      end
-    end else if (decode_now & bit_now) begin
-      slot_bits <= {slot_bits[126:0], first_sign ^ half_sign};
     end
   end
 

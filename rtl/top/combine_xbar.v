@@ -7,8 +7,6 @@ module combine_xbar #(
 ) (
   input             combine_clk,
   input             core_rst_sync_n,
-  input             scan_en,
-  input             core_reset_active,
   input      [3:0]  comb_mask,
   input             cap_run_any,
   input             cap_start,
@@ -99,52 +97,26 @@ module combine_xbar #(
       reg                   ready_reg;
       wire                  push;
       wire [1:0]            fill_next;
-      wire                  entry_a_clk;
-      wire                  entry_b_clk;
 
       assign push      = in_valid[port] & ready_reg;
       assign fill_next = flush ? 2'd0 : fill + {1'b0, push} - {1'b0, pop[port]};
 
-      // Each skid entry is clocked only when a push writes it.
-      // Local gates are held open in reset, so that a simulation whose reset
-      // is low from time zero still clocks the reset values in.
-      clock_gate u_cg_entry_a (
-        .clk     (combine_clk),
-        .enable  (core_reset_active | (push & ~write_select)),
-        .scan_en (scan_en),
-        .gclk    (entry_a_clk)
-      );
-
-      clock_gate u_cg_entry_b (
-        .clk     (combine_clk),
-        .enable  (core_reset_active | (push & write_select)),
-        .scan_en (scan_en),
-        .gclk    (entry_b_clk)
-      );
-
-      always @(posedge entry_a_clk or negedge core_rst_sync_n) begin
-        if (!core_rst_sync_n) begin
-          entry_a <= {ENTRY_BITS{1'b0}};
-        end else if (push & ~write_select) begin
-          entry_a <= in_entry[port*ENTRY_BITS +: ENTRY_BITS];
-        end
-      end
-
-      always @(posedge entry_b_clk or negedge core_rst_sync_n) begin
-        if (!core_rst_sync_n) begin
-          entry_b <= {ENTRY_BITS{1'b0}};
-        end else if (push & write_select) begin
-          entry_b <= in_entry[port*ENTRY_BITS +: ENTRY_BITS];
-        end
-      end
-
       always @(posedge combine_clk or negedge core_rst_sync_n) begin
         if (!core_rst_sync_n) begin
+          entry_a      <= {ENTRY_BITS{1'b0}};
+          entry_b      <= {ENTRY_BITS{1'b0}};
           write_select <= 1'b0;
           read_select  <= 1'b0;
           fill         <= 2'd0;
           ready_reg    <= 1'b0;
         end else begin
+          if (push & ~write_select) begin
+            entry_a <= in_entry[port*ENTRY_BITS +: ENTRY_BITS];
+          end
+          if (push & write_select) begin
+            entry_b <= in_entry[port*ENTRY_BITS +: ENTRY_BITS];
+          end
+
           if (flush) begin
             write_select <= 1'b0;
             read_select  <= 1'b0;
@@ -224,19 +196,18 @@ module combine_xbar #(
   end
 
   // ---- set outputs ---------------------------------------------------------
-  wire set_clk;
-
-  clock_gate u_cg_set (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | set_fire),
-    .scan_en (scan_en),
-    .gclk    (set_clk)
-  );
-
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      gap       <= 2'd0;
-      set_valid <= 1'b0;
+      gap        <= 2'd0;
+      set_valid  <= 1'b0;
+      set_win    <= 10'd0;
+      set_hyp    <= 6'd0;
+      set_last   <= 1'b0;
+      set_mask   <= 4'd0;
+      set_data_0 <= 48'd0;
+      set_data_1 <= 48'd0;
+      set_data_2 <= 48'd0;
+      set_data_3 <= 48'd0;
     end else begin
       set_valid <= set_fire;
 
@@ -247,28 +218,17 @@ module combine_xbar #(
       end else if (gap != 2'd0) begin
         gap <= gap - 2'd1;
       end
-    end
-  end
 
-  always @(posedge set_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      set_win    <= 10'd0;
-      set_hyp    <= 6'd0;
-      set_last   <= 1'b0;
-      set_mask   <= 4'd0;
-      set_data_0 <= 48'd0;
-      set_data_1 <= 48'd0;
-      set_data_2 <= 48'd0;
-      set_data_3 <= 48'd0;
-    end else if (set_fire) begin
-      set_win    <= key[reference][15:6];
-      set_hyp    <= key[reference][5:0];
-      set_last   <= |(head_last & comb_mask);
-      set_mask   <= comb_mask;
-      set_data_0 <= head_entry[0*ENTRY_BITS +: 48];
-      set_data_1 <= head_entry[1*ENTRY_BITS +: 48];
-      set_data_2 <= head_entry[2*ENTRY_BITS +: 48];
-      set_data_3 <= head_entry[3*ENTRY_BITS +: 48];
+      if (set_fire) begin
+        set_win    <= key[reference][15:6];
+        set_hyp    <= key[reference][5:0];
+        set_last   <= |(head_last & comb_mask);
+        set_mask   <= comb_mask;
+        set_data_0 <= head_entry[0*ENTRY_BITS +: 48];
+        set_data_1 <= head_entry[1*ENTRY_BITS +: 48];
+        set_data_2 <= head_entry[2*ENTRY_BITS +: 48];
+        set_data_3 <= head_entry[3*ENTRY_BITS +: 48];
+      end
     end
   end
 

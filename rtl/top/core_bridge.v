@@ -5,8 +5,6 @@
 module core_bridge (
   input             core_clk,
   input             core_rst_sync_n,
-  input             scan_en,
-  input             core_reset_active,
   input             host_clear,
   input             hreq_toggle,
   input             hreq_write,
@@ -165,35 +163,16 @@ module core_bridge (
     end
   end
 
-  // The request vectors are clocked only while their next value differs.
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  wire target_clk;
-
-  clock_gate u_cg_target (
-    .clk     (core_clk),
-    .enable  (core_reset_active | ({target_req_next, stale_next, target_req_next | stale_next}
-                                  != {target_req, stale, req_pending})),
-    .scan_en (scan_en),
-    .gclk    (target_clk)
-  );
-
-  always @(posedge target_clk or negedge core_rst_sync_n) begin
+  always @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       target_req  <= 6'd0;
       stale       <= 6'd0;
+      stale_timer <= 7'd0;
       req_pending <= 6'd0;
     end else begin
       target_req  <= target_req_next;
       stale       <= stale_next;
       req_pending <= target_req_next | stale_next;
-    end
-  end
-
-  always @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      stale_timer <= 7'd0;
-    end else begin
       if ((stale_next == 6'd0) | (host_clear & (target_req != 6'd0))) begin
         stale_timer <= 7'd0;
       end else begin
@@ -203,78 +182,40 @@ module core_bridge (
   end
 
   // ---- access sequence -----------------------------------------------------
-  // The access fields are clocked only when a request is taken, the answer
-  // only when it is written.
-  wire access_clk;
-  wire answer_clk;
-
-  clock_gate u_cg_access (
-    .clk     (core_clk),
-    .enable  (core_reset_active | ((state == STATE_IDLE) & new_request)),
-    .scan_en (scan_en),
-    .gclk    (access_clk)
-  );
-
-  clock_gate u_cg_answer (
-    .clk     (core_clk),
-    .enable  (core_reset_active | host_clear | (state == STATE_DECODE) | ((state == STATE_WAIT) & ack_seen)),
-    .scan_en (scan_en),
-    .gclk    (answer_clk)
-  );
-
-  always @(posedge access_clk or negedge core_rst_sync_n) begin
+  always @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
+      state        <= STATE_IDLE;
       access_write <= 1'b0;
       access_addr  <= 12'd0;
       access_wdata <= 32'd0;
-    end else if (!host_clear && (state == STATE_IDLE) && new_request) begin
-      access_write <= hreq_write;
-      access_addr  <= hreq_addr;
-      access_wdata <= hreq_wdata;
-    end
-  end
-
-  always @(posedge answer_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      cack_rdata <= 32'd0;
-      cack_error <= 1'b1;
-    end else if (host_clear) begin
-      cack_rdata <= 32'd0;
-      cack_error <= 1'b1;
-    end else if (state == STATE_DECODE) begin
-      if (word_cycles) begin
-        cack_rdata <= access_write ? 32'd0 : cycle_count;
-        cack_error <= 1'b0;
-      end else if (target_select == 6'd0) begin
-        cack_rdata <= 32'd0;
-        cack_error <= 1'b1;
-      end
-    end else if ((state == STATE_WAIT) && ack_seen) begin
-      cack_rdata <= target_rdata;
-      cack_error <= 1'b0;
-    end
-  end
-
-  always @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      state       <= STATE_IDLE;
-      cack_toggle <= 1'b0;
+      cack_toggle  <= 1'b0;
+      cack_rdata   <= 32'd0;
+      cack_error   <= 1'b1;
     end else if (host_clear) begin
       state       <= STATE_IDLE;
       cack_toggle <= 1'b0;
+      cack_rdata  <= 32'd0;
+      cack_error  <= 1'b1;
     end else begin
       case (state)
         STATE_IDLE: begin
           if (new_request) begin
-            state <= STATE_DECODE;
+            access_write <= hreq_write;
+            access_addr  <= hreq_addr;
+            access_wdata <= hreq_wdata;
+            state        <= STATE_DECODE;
           end
         end
 
         STATE_DECODE: begin
           if (word_cycles) begin
+            cack_rdata  <= access_write ? 32'd0 : cycle_count;
+            cack_error  <= 1'b0;
             cack_toggle <= ~cack_toggle;
             state       <= STATE_IDLE;
           end else if (target_select == 6'd0) begin
+            cack_rdata  <= 32'd0;
+            cack_error  <= 1'b1;
             cack_toggle <= ~cack_toggle;
             state       <= STATE_IDLE;
           end else begin
@@ -284,6 +225,8 @@ module core_bridge (
 
         STATE_WAIT: begin
           if (ack_seen) begin
+            cack_rdata  <= target_rdata;
+            cack_error  <= 1'b0;
             cack_toggle <= ~cack_toggle;
             state       <= STATE_IDLE;
           end

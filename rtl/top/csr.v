@@ -5,7 +5,6 @@
 module csr (
   input             hclk,
   input             hresetn,
-  input             scan_en,
   input             reg_read,
   input             reg_write,
   input      [2:0]  reg_addr,
@@ -82,20 +81,9 @@ module csr (
   reg         overflow;
   wire        level_write;
 
-  wire        scratch_clk;
-
   assign level_write = reg_write & (reg_addr == WORD_RQ_LEVEL);
 
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  clock_gate u_cg_scratch (
-    .clk     (hclk),
-    .enable  (~host_active | (reg_write & (reg_addr == WORD_SCRATCH))),
-    .scan_en (scan_en),
-    .gclk    (scratch_clk)
-  );
-
-  always @(posedge scratch_clk or negedge hresetn) begin
+  always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       scratch <= 32'd0;
     end else if (reg_write & (reg_addr == WORD_SCRATCH)) begin
@@ -142,20 +130,9 @@ module csr (
     end
   end
 
-  // Queue read data is captured with nothing in front of the register, and
-  // the pop pipeline picks the cycle to use. The queue reads its macro only
-  // with rq_rd_en high and core_clear_h low, and the output then moves
-  // after that edge, so the register is clocked only while pop_hit is set.
-  wire rq_word_clk;
-
-  clock_gate u_cg_rq_word (
-    .clk     (hclk),
-    .enable  (~host_active | pop_hit),
-    .scan_en (scan_en),
-    .gclk    (rq_word_clk)
-  );
-
-  always @(posedge rq_word_clk or negedge hresetn) begin
+  // Queue read data is captured every cycle with nothing in front of the
+  // register, and the pop pipeline picks the cycle to use.
+  always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       rq_word <= 32'd0;
     end else begin

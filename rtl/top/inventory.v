@@ -4,8 +4,6 @@
 module inventory (
   input              sched_clk,
   input              core_rst_sync_n,
-  input              scan_en,
-  input              core_reset_active,
   input              inv_req,
   input      [127:0] inv_record,
   input      [3:0]   inv_ports,
@@ -133,72 +131,19 @@ module inventory (
     .rdata  (record_rdata3)
   );
 
-  // The read data registers have no enable in front of them, because the
-  // macro's clock-to-output leaves no room for a mux. A macro output moves
-  // only after an edge that reads it, so each register is clocked in the
-  // cycle after a read, from a registered flag of that read.
-  reg        hash_read;
-  reg  [1:0] record_read;
-  wire       hash_read_clk;
-  wire       record_low_clk;
-  wire       record_high_clk;
-
+  // The read data registers load on every edge, with no enable in front of
+  // them, because the macro's clock-to-output leaves no room for a mux.
   always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      hash_read   <= 1'b0;
-      record_read <= 2'd0;
-    end else begin
-      hash_read   <= hash_enable & ~hash_write;
-      record_read <= record_enable & {2{~record_write}};
-    end
-  end
-
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  clock_gate u_cg_hash_read (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | hash_read),
-    .scan_en (scan_en),
-    .gclk    (hash_read_clk)
-  );
-
-  clock_gate u_cg_record_low (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | record_read[0]),
-    .scan_en (scan_en),
-    .gclk    (record_low_clk)
-  );
-
-  clock_gate u_cg_record_high (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | record_read[1]),
-    .scan_en (scan_en),
-    .gclk    (record_high_clk)
-  );
-
-  always @(posedge hash_read_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      hash_q <= 32'd0;
-    end else begin
-      hash_q <= hash_rdata;
-    end
-  end
-
-  always @(posedge record_low_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+      hash_q    <= 32'd0;
       record_q0 <= 48'd0;
       record_q1 <= 48'd0;
-    end else begin
-      record_q0 <= record_rdata0[47:0];
-      record_q1 <= record_rdata1[63:16];
-    end
-  end
-
-  always @(posedge record_high_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
       record_q2 <= 48'd0;
       record_q3 <= 48'd0;
     end else begin
+      hash_q    <= hash_rdata;
+      record_q0 <= record_rdata0[47:0];
+      record_q1 <= record_rdata1[63:16];
       record_q2 <= record_rdata2[47:0];
       record_q3 <= record_rdata3[63:16];
     end
@@ -248,64 +193,34 @@ module inventory (
   wire [47:0] stored_epc_low  = match_index[9] ? record_q3 : record_q1;
 
   // ---- read pipeline ---------------------------------------------------------
-  wire read_addr_clk;
-
-  clock_gate u_cg_read_addr (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | ({hash_addr, read_addr_1} != {read_addr_1, read_addr_2})),
-    .scan_en (scan_en),
-    .gclk    (read_addr_clk)
-  );
-
   always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
+      read_addr_1  <= 9'd0;
+      read_addr_2  <= 9'd0;
     end else begin
       read_valid_1 <= hash_enable & ~hash_write & ~probe_stop;
       read_valid_2 <= read_valid_1 & ~probe_stop;
-    end
-  end
-
-  always @(posedge read_addr_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      read_addr_1 <= 9'd0;
-      read_addr_2 <= 9'd0;
-    end else begin
-      read_addr_1 <= hash_addr;
-      read_addr_2 <= read_addr_1;
+      read_addr_1  <= hash_addr;
+      read_addr_2  <= read_addr_1;
     end
   end
 
   // ---- requests --------------------------------------------------------------
   // clear_pending resets to 1, so the hash index is walked to 0 once after
   // reset, because the SRAM contents are undefined at power-up.
-  wire request_clk;
-
-  clock_gate u_cg_request (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | inv_req),
-    .scan_en (scan_en),
-    .gclk    (request_clk)
-  );
-
-  always @(posedge request_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      req_record <= 128'd0;
-      req_ports  <= 4'd0;
-    end else if (inv_req) begin
-      req_record <= inv_record;
-      req_ports  <= inv_ports;
-    end
-  end
-
   always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       req_pending   <= 1'b0;
       clear_pending <= 1'b1;
+      req_record    <= 128'd0;
+      req_ports     <= 4'd0;
     end else begin
       if (inv_req) begin
         req_pending <= 1'b1;
+        req_record  <= inv_record;
+        req_ports   <= inv_ports;
       end else if (state == I_DONE) begin
         req_pending <= 1'b0;
       end
@@ -318,55 +233,32 @@ module inventory (
   end
 
   // ---- lookup and insert -----------------------------------------------------
-  // The probe, hit, report and write fields are clocked only in the steps
-  // that load them. The state, the macro strobes and hash_addr stay on
-  // sched_clk.
-  wire verify_end = (state == I_VERIFY) & (verify_count == 2'd3);
-  wire probe_clk;
-  wire hit_clk;
-  wire report_clk;
-  wire write_clk;
-
-  clock_gate u_cg_probe (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | (state == I_HASH) | probe_miss | verify_end),
-    .scan_en (scan_en),
-    .gclk    (probe_clk)
-  );
-
-  clock_gate u_cg_hit (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | probe_hit | (state == I_WRITE)),
-    .scan_en (scan_en),
-    .gclk    (hit_clk)
-  );
-
-  clock_gate u_cg_report (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | probe_stop | verify_end),
-    .scan_en (scan_en),
-    .gclk    (report_clk)
-  );
-
-  clock_gate u_cg_write (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | ((state == I_IDLE) & clear_pending) | ((state == I_WRITE) & insert)),
-    .scan_en (scan_en),
-    .gclk    (write_clk)
-  );
-
   always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       state         <= I_IDLE;
       hash_enable   <= 1'b0;
       hash_write    <= 1'b0;
       hash_addr     <= 9'd0;
+      hash_wdata    <= 32'd0;
       record_enable <= 2'd0;
       record_write  <= 1'b0;
+      record_addr   <= 9'd0;
+      tag           <= 5'd0;
+      probe_start   <= 9'd0;
+      start_slot1   <= 1'b0;
       eval_first    <= 1'b0;
+      scanned       <= 9'd0;
+      saved_word    <= 32'd0;
+      saved_addr    <= 9'd0;
+      saved_slot    <= 1'b0;
+      match_index   <= 10'd0;
       verify_count  <= 2'd0;
       epc_equal     <= 1'b0;
+      report_new    <= 1'b0;
+      report_full   <= 1'b0;
+      report_index  <= 10'd0;
       insert        <= 1'b0;
+      inv_count     <= 11'd0;
     end else begin
       case (state)
         I_IDLE: begin
@@ -374,6 +266,8 @@ module inventory (
             hash_enable <= 1'b1;
             hash_write  <= 1'b1;
             hash_addr   <= 9'd0;
+            hash_wdata  <= 32'd0;
+            inv_count   <= 11'd0;
             state       <= I_CLEAR;
           end else if (req_pending) begin
             state <= I_HASH;
@@ -391,7 +285,11 @@ module inventory (
         end
 
         I_HASH: begin
-          state <= I_LAUNCH;
+          tag         <= epc_hash[13:9] ^ {3'd0, epc_hash[15:14]};
+          probe_start <= epc_hash[8:0];
+          start_slot1 <= 1'b0;
+          scanned     <= 9'd0;
+          state       <= I_LAUNCH;
         end
 
         I_LAUNCH: begin
@@ -408,20 +306,34 @@ module inventory (
           end
           if (probe_hit) begin
             hash_enable <= 1'b0;
+            saved_word  <= hash_q;
+            saved_addr  <= read_addr_2;
+            saved_slot  <= ~slot0_hit;
             if (!hit_empty) begin
               record_enable <= {hit_index[9], ~hit_index[9]};
               record_write  <= 1'b0;
+              record_addr   <= hit_index[8:0];
+              match_index   <= hit_index;
               verify_count  <= 2'd0;
               state         <= I_VERIFY;
             end else begin
-              insert <= 1'b1;
-              state  <= I_WRITE;
+              report_new   <= 1'b1;
+              report_full  <= 1'b0;
+              report_index <= inv_count[9:0];
+              insert       <= 1'b1;
+              state        <= I_WRITE;
             end
           end else if (probe_miss & scan_end) begin
-            hash_enable <= 1'b0;
-            state       <= I_WRITE;
+            hash_enable  <= 1'b0;
+            report_new   <= 1'b0;
+            report_full  <= 1'b1;
+            report_index <= FULL_INDEX;
+            state        <= I_WRITE;
           end else begin
             hash_addr <= hash_addr + 9'd1;
+            if (probe_miss) begin
+              scanned <= scanned + 9'd1;
+            end
           end
         end
 
@@ -434,13 +346,24 @@ module inventory (
           end
           if (verify_count == 2'd3) begin
             if (epc_equal) begin
-              state <= I_WRITE;
+              report_new   <= 1'b0;
+              report_full  <= 1'b0;
+              report_index <= match_index;
+              state        <= I_WRITE;
             end else if (!saved_slot) begin
-              state <= I_LAUNCH;
+              probe_start <= saved_addr;
+              start_slot1 <= 1'b1;
+              state       <= I_LAUNCH;
             end else if (scanned == 9'd511) begin
-              state <= I_WRITE;
+              report_new   <= 1'b0;
+              report_full  <= 1'b1;
+              report_index <= FULL_INDEX;
+              state        <= I_WRITE;
             end else begin
-              state <= I_LAUNCH;
+              probe_start <= saved_addr + 9'd1;
+              start_slot1 <= 1'b0;
+              scanned     <= scanned + 9'd1;
+              state       <= I_LAUNCH;
             end
           end
         end
@@ -449,9 +372,12 @@ module inventory (
           if (insert) begin
             record_enable <= {report_index[9], ~report_index[9]};
             record_write  <= 1'b1;
-            hash_enable   <= 1'b1;
-            hash_write    <= 1'b1;
-            hash_addr     <= saved_addr;
+            record_addr   <= report_index[8:0];
+            hash_enable <= 1'b1;
+            hash_write  <= 1'b1;
+            hash_addr   <= saved_addr;
+            hash_wdata  <= saved_slot ? {new_slot, saved_word[15:0]} : {saved_word[31:16], new_slot};
+            inv_count   <= inv_count + 11'd1;
           end
           state <= I_CHECK;
         end
@@ -486,115 +412,15 @@ module inventory (
     end
   end
 
-  always @(posedge probe_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      tag         <= 5'd0;
-      probe_start <= 9'd0;
-      start_slot1 <= 1'b0;
-      scanned     <= 9'd0;
-    end else if (state == I_HASH) begin
-      tag         <= epc_hash[13:9] ^ {3'd0, epc_hash[15:14]};
-      probe_start <= epc_hash[8:0];
-      start_slot1 <= 1'b0;
-      scanned     <= 9'd0;
-    end else if (probe_miss & ~scan_end) begin
-      scanned <= scanned + 9'd1;
-    end else if (verify_end & ~epc_equal) begin
-      if (!saved_slot) begin
-        probe_start <= saved_addr;
-        start_slot1 <= 1'b1;
-      end else if (scanned != 9'd511) begin
-        probe_start <= saved_addr + 9'd1;
-        start_slot1 <= 1'b0;
-        scanned     <= scanned + 9'd1;
-      end
-    end
-  end
-
-  always @(posedge hit_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      record_addr <= 9'd0;
-      saved_word  <= 32'd0;
-      saved_addr  <= 9'd0;
-      saved_slot  <= 1'b0;
-      match_index <= 10'd0;
-    end else if (probe_hit) begin
-      saved_word <= hash_q;
-      saved_addr <= read_addr_2;
-      saved_slot <= ~slot0_hit;
-      if (!hit_empty) begin
-        record_addr <= hit_index[8:0];
-        match_index <= hit_index;
-      end
-    end else if ((state == I_WRITE) && insert) begin
-      record_addr <= report_index[8:0];
-    end
-  end
-
-  always @(posedge report_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      report_new   <= 1'b0;
-      report_full  <= 1'b0;
-      report_index <= 10'd0;
-    end else if (probe_hit) begin
-      if (hit_empty) begin
-        report_new   <= 1'b1;
-        report_full  <= 1'b0;
-        report_index <= inv_count[9:0];
-      end
-    end else if (probe_miss & scan_end) begin
-      report_new   <= 1'b0;
-      report_full  <= 1'b1;
-      report_index <= FULL_INDEX;
-    end else if (verify_end) begin
-      if (epc_equal) begin
-        report_new   <= 1'b0;
-        report_full  <= 1'b0;
-        report_index <= match_index;
-      end else if (saved_slot && (scanned == 9'd511)) begin
-        report_new   <= 1'b0;
-        report_full  <= 1'b1;
-        report_index <= FULL_INDEX;
-      end
-    end
-  end
-
-  always @(posedge write_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      hash_wdata <= 32'd0;
-      inv_count  <= 11'd0;
-    end else if ((state == I_IDLE) && clear_pending) begin
-      hash_wdata <= 32'd0;
-      inv_count  <= 11'd0;
-    end else if ((state == I_WRITE) && insert) begin
-      hash_wdata <= saved_slot ? {new_slot, saved_word[15:0]} : {saved_word[31:16], new_slot};
-      inv_count  <= inv_count + 11'd1;
-    end
-  end
-
   // ---- report words ----------------------------------------------------------
   wire report_drop = (state == I_CHECK) & (rq_wr_free < REPORT_SIZE);
-  wire word_clk;
-  wire drops_clk;
-
-  clock_gate u_cg_word (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | (state == I_REPORT)),
-    .scan_en (scan_en),
-    .gclk    (word_clk)
-  );
-
-  clock_gate u_cg_drops (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | report_drop),
-    .scan_en (scan_en),
-    .gclk    (drops_clk)
-  );
 
   always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       word_count   <= 3'd0;
       rq_wr_en     <= 1'b0;
+      rq_wr_data   <= 32'd0;
+      rq_drops     <= 32'd0;
       rq_wr_drop   <= 1'b0;
       inv_done     <= 1'b0;
       inv_busy     <= 1'b1;
@@ -605,33 +431,21 @@ module inventory (
       inv_done     <= (state == I_DONE);
       inv_busy     <= inv_req | inv_clear | req_pending | clear_pending | (state != I_IDLE);
       inv_clearing <= inv_clear | clear_pending | (state == I_CLEAR);
+      if (report_drop) begin
+        rq_drops <= rq_drops + 32'd1;
+      end
       if (state == I_REPORT) begin
         word_count <= word_count + 3'd1;
+        case (word_count)
+          3'd0:    rq_wr_data <= {8'hA5, report_new, req_ports, 8'd0, report_full, report_index};
+          3'd1:    rq_wr_data <= req_record[127:96];
+          3'd2:    rq_wr_data <= req_record[95:64];
+          3'd3:    rq_wr_data <= req_record[63:32];
+          default: rq_wr_data <= req_record[31:0];
+        endcase
       end else begin
         word_count <= 3'd0;
       end
-    end
-  end
-
-  always @(posedge word_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      rq_wr_data <= 32'd0;
-    end else if (state == I_REPORT) begin
-      case (word_count)
-        3'd0:    rq_wr_data <= {8'hA5, report_new, req_ports, 8'd0, report_full, report_index};
-        3'd1:    rq_wr_data <= req_record[127:96];
-        3'd2:    rq_wr_data <= req_record[95:64];
-        3'd3:    rq_wr_data <= req_record[63:32];
-        default: rq_wr_data <= req_record[31:0];
-      endcase
-    end
-  end
-
-  always @(posedge drops_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      rq_drops <= 32'd0;
-    end else if (report_drop) begin
-      rq_drops <= rq_drops + 32'd1;
     end
   end
 

@@ -7,8 +7,6 @@ module mrc_combiner #(
 ) (
   input                    combine_clk,
   input                    core_rst_sync_n,
-  input                    scan_en,
-  input                    core_reset_active,
   input                    cap_run_any,
   input                    cap_start,
   input             [31:0] thr_chan,
@@ -92,13 +90,6 @@ module mrc_combiner #(
   reg [ENTRIES*8-1:0] estimate_i;
   reg [ENTRIES*8-1:0] estimate_q;
   reg [ENTRIES-1:0]   estimate_set;
-  wire [7:0]          issue_est_i;
-  wire [7:0]          issue_est_q;
-  wire                issue_est_set;
-
-  assign issue_est_i   = issue_in_range ? estimate_i[issue_index*8 +: 8] : 8'd0;
-  assign issue_est_q   = issue_in_range ? estimate_q[issue_index*8 +: 8] : 8'd0;
-  assign issue_est_set = issue_in_range & estimate_set[issue_index];
 
   // ---- stage 1: operands ---------------------------------------------------
   reg               s1_valid;
@@ -114,34 +105,10 @@ module mrc_combiner #(
   reg        [7:0]  s1_est_i;
   reg        [7:0]  s1_est_q;
   reg               s1_est_set;
-  wire              s1_clk;
-
-  // The stage registers behind s1_valid to s5_valid are clocked only while
-  // their next value differs from the one they hold. The valid bits stay on
-  // combine_clk.
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  clock_gate u_cg_s1 (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | ({issue_port == 2'd0, issue_port == 2'd3, set_mask[issue_port] & issue_in_range,
-                                   issue_index, set_win, set_hyp, set_last, issue_data,
-                                   issue_est_i, issue_est_q, issue_est_set}
-                                  != {s1_first, s1_final, s1_use, s1_index, s1_win, s1_hyp, s1_last,
-                                      s1_r_i, s1_r_q, s1_est_i, s1_est_q, s1_est_set})),
-    .scan_en (scan_en),
-    .gclk    (s1_clk)
-  );
 
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= issue_valid & ~flush;
-    end
-  end
-
-  always @(posedge s1_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+      s1_valid   <= 1'b0;
       s1_first   <= 1'b0;
       s1_final   <= 1'b0;
       s1_use     <= 1'b0;
@@ -155,6 +122,7 @@ module mrc_combiner #(
       s1_est_q   <= 8'd0;
       s1_est_set <= 1'b0;
     end else begin
+      s1_valid   <= issue_valid & ~flush;
       s1_first   <= issue_port == 2'd0;
       s1_final   <= issue_port == 2'd3;
       s1_use     <= set_mask[issue_port] & issue_in_range;
@@ -164,20 +132,18 @@ module mrc_combiner #(
       s1_last    <= set_last;
       s1_r_i     <= issue_data[47:24];
       s1_r_q     <= issue_data[23:0];
-      s1_est_i   <= issue_est_i;
-      s1_est_q   <= issue_est_q;
-      s1_est_set <= issue_est_set;
+      s1_est_i   <= issue_in_range ? estimate_i[issue_index*8 +: 8] : 8'd0;
+      s1_est_q   <= issue_in_range ? estimate_q[issue_index*8 +: 8] : 8'd0;
+      s1_est_set <= issue_in_range & estimate_set[issue_index];
     end
   end
 
   // ---- stage 2: magnitude --------------------------------------------------
   wire [23:0] abs_i;
   wire [23:0] abs_q;
-  wire [24:0] magnitude;
 
-  assign abs_i     = s1_r_i[23] ? (~s1_r_i + 24'd1) : s1_r_i;
-  assign abs_q     = s1_r_q[23] ? (~s1_r_q + 24'd1) : s1_r_q;
-  assign magnitude = {1'b0, abs_i} + {1'b0, abs_q};
+  assign abs_i = s1_r_i[23] ? (~s1_r_i + 24'd1) : s1_r_i;
+  assign abs_q = s1_r_q[23] ? (~s1_r_q + 24'd1) : s1_r_q;
 
   reg               s2_valid;
   reg               s2_first;
@@ -193,28 +159,10 @@ module mrc_combiner #(
   reg        [7:0]  s2_est_q;
   reg               s2_est_set;
   reg        [24:0] s2_magnitude;
-  wire              s2_clk;
-
-  clock_gate u_cg_s2 (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | ({s1_first, s1_final, s1_use, s1_index, s1_win, s1_hyp, s1_last,
-                                   s1_r_i, s1_r_q, s1_est_i, s1_est_q, s1_est_set, magnitude}
-                                  != {s2_first, s2_final, s2_use, s2_index, s2_win, s2_hyp, s2_last,
-                                      s2_r_i, s2_r_q, s2_est_i, s2_est_q, s2_est_set, s2_magnitude})),
-    .scan_en (scan_en),
-    .gclk    (s2_clk)
-  );
 
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      s2_valid <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid & ~flush;
-    end
-  end
-
-  always @(posedge s2_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+      s2_valid     <= 1'b0;
       s2_first     <= 1'b0;
       s2_final     <= 1'b0;
       s2_use       <= 1'b0;
@@ -229,6 +177,7 @@ module mrc_combiner #(
       s2_est_set   <= 1'b0;
       s2_magnitude <= 25'd0;
     end else begin
+      s2_valid     <= s1_valid & ~flush;
       s2_first     <= s1_first;
       s2_final     <= s1_final;
       s2_use       <= s1_use;
@@ -241,7 +190,7 @@ module mrc_combiner #(
       s2_est_i     <= s1_est_i;
       s2_est_q     <= s1_est_q;
       s2_est_set   <= s1_est_set;
-      s2_magnitude <= magnitude;
+      s2_magnitude <= {1'b0, abs_i} + {1'b0, abs_q};
     end
   end
 
@@ -261,48 +210,21 @@ module mrc_combiner #(
   // The estimate write is decoded per entry with constant selects. A variable
   // part-select on the left is lowered by synthesis to a shift with a negative
   // offset, and Verilator mis-reads that shift in the written-back netlist.
-  // The estimate words load only on a take, their set flags also on a flush.
   integer entry;
-  wire    estimate_clk;
-  wire    estimate_set_clk;
 
-  clock_gate u_cg_estimate (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | (~flush & take)),
-    .scan_en (scan_en),
-    .gclk    (estimate_clk)
-  );
-
-  clock_gate u_cg_estimate_set (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | flush | take),
-    .scan_en (scan_en),
-    .gclk    (estimate_set_clk)
-  );
-
-  always @(posedge estimate_clk or negedge core_rst_sync_n) begin
+  always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      estimate_i <= {ENTRIES*8{1'b0}};
-      estimate_q <= {ENTRIES*8{1'b0}};
-    end else if (!flush && take) begin
-      for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
-        if (s2_index == entry[INDEX_BITS-1:0]) begin
-          estimate_i[entry*8 +: 8] <= s2_r_i[23:16];
-          estimate_q[entry*8 +: 8] <= s2_r_q[23:16];
-        end
-      end
-    end
-  end
-
-  always @(posedge estimate_set_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+      estimate_i   <= {ENTRIES*8{1'b0}};
+      estimate_q   <= {ENTRIES*8{1'b0}};
       estimate_set <= {ENTRIES{1'b0}};
     end else if (flush) begin
       estimate_set <= {ENTRIES{1'b0}};
     end else if (take) begin
       for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
         if (s2_index == entry[INDEX_BITS-1:0]) begin
-          estimate_set[entry] <= 1'b1;
+          estimate_i[entry*8 +: 8] <= s2_r_i[23:16];
+          estimate_q[entry*8 +: 8] <= s2_r_q[23:16];
+          estimate_set[entry]      <= 1'b1;
         end
       end
     end
@@ -318,26 +240,10 @@ module mrc_combiner #(
   reg signed [23:0] s3_r_q;
   reg signed [7:0]  s3_w_i;
   reg signed [7:0]  s3_w_q;
-  wire              s3_clk;
-
-  clock_gate u_cg_s3 (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | ({s2_first, s2_final, s2_win, s2_hyp, s2_last, s2_r_i, s2_r_q, weight_i, weight_q}
-                                  != {s3_first, s3_final, s3_win, s3_hyp, s3_last, s3_r_i, s3_r_q, s3_w_i, s3_w_q})),
-    .scan_en (scan_en),
-    .gclk    (s3_clk)
-  );
 
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       s3_valid <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid & ~flush;
-    end
-  end
-
-  always @(posedge s3_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
       s3_first <= 1'b0;
       s3_final <= 1'b0;
       s3_win   <= 10'd0;
@@ -348,6 +254,7 @@ module mrc_combiner #(
       s3_w_i   <= 8'd0;
       s3_w_q   <= 8'd0;
     end else begin
+      s3_valid <= s2_valid & ~flush;
       s3_first <= s2_first;
       s3_final <= s2_final;
       s3_win   <= s2_win;
@@ -371,35 +278,10 @@ module mrc_combiner #(
   reg signed [31:0] s4_qq;
   reg signed [31:0] s4_iq;
   reg signed [31:0] s4_qi;
-  wire signed [31:0] product_ii;
-  wire signed [31:0] product_qq;
-  wire signed [31:0] product_iq;
-  wire signed [31:0] product_qi;
-  wire               s4_clk;
-
-  assign product_ii = s3_w_i * s3_r_i;
-  assign product_qq = s3_w_q * s3_r_q;
-  assign product_iq = s3_w_i * s3_r_q;
-  assign product_qi = s3_w_q * s3_r_i;
-
-  clock_gate u_cg_s4 (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | ({s3_first, s3_final, s3_win, s3_hyp, s3_last, product_ii, product_qq, product_iq, product_qi}
-                                  != {s4_first, s4_final, s4_win, s4_hyp, s4_last, s4_ii, s4_qq, s4_iq, s4_qi})),
-    .scan_en (scan_en),
-    .gclk    (s4_clk)
-  );
 
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       s4_valid <= 1'b0;
-    end else begin
-      s4_valid <= s3_valid & ~flush;
-    end
-  end
-
-  always @(posedge s4_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
       s4_first <= 1'b0;
       s4_final <= 1'b0;
       s4_win   <= 10'd0;
@@ -410,15 +292,16 @@ module mrc_combiner #(
       s4_iq    <= 32'd0;
       s4_qi    <= 32'd0;
     end else begin
+      s4_valid <= s3_valid & ~flush;
       s4_first <= s3_first;
       s4_final <= s3_final;
       s4_win   <= s3_win;
       s4_hyp   <= s3_hyp;
       s4_last  <= s3_last;
-      s4_ii    <= product_ii;
-      s4_qq    <= product_qq;
-      s4_iq    <= product_iq;
-      s4_qi    <= product_qi;
+      s4_ii    <= s3_w_i * s3_r_i;
+      s4_qq    <= s3_w_q * s3_r_q;
+      s4_iq    <= s3_w_i * s3_r_q;
+      s4_qi    <= s3_w_q * s3_r_i;
     end
   end
 
@@ -431,31 +314,10 @@ module mrc_combiner #(
   reg               s5_last;
   reg signed [32:0] s5_t_i;
   reg signed [32:0] s5_t_q;
-  wire signed [32:0] term_sum_i;
-  wire signed [32:0] term_sum_q;
-  wire               s5_clk;
-
-  assign term_sum_i = {s4_ii[31], s4_ii} + {s4_qq[31], s4_qq};
-  assign term_sum_q = {s4_iq[31], s4_iq} - {s4_qi[31], s4_qi};
-
-  clock_gate u_cg_s5 (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | ({s4_first, s4_final, s4_win, s4_hyp, s4_last, term_sum_i, term_sum_q}
-                                  != {s5_first, s5_final, s5_win, s5_hyp, s5_last, s5_t_i, s5_t_q})),
-    .scan_en (scan_en),
-    .gclk    (s5_clk)
-  );
 
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       s5_valid <= 1'b0;
-    end else begin
-      s5_valid <= s4_valid & ~flush;
-    end
-  end
-
-  always @(posedge s5_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
       s5_first <= 1'b0;
       s5_final <= 1'b0;
       s5_win   <= 10'd0;
@@ -464,13 +326,14 @@ module mrc_combiner #(
       s5_t_i   <= 33'd0;
       s5_t_q   <= 33'd0;
     end else begin
+      s5_valid <= s4_valid & ~flush;
       s5_first <= s4_first;
       s5_final <= s4_final;
       s5_win   <= s4_win;
       s5_hyp   <= s4_hyp;
       s5_last  <= s4_last;
-      s5_t_i   <= term_sum_i;
-      s5_t_q   <= term_sum_q;
+      s5_t_i   <= {s4_ii[31], s4_ii} + {s4_qq[31], s4_qq};
+      s5_t_q   <= {s4_iq[31], s4_iq} - {s4_qi[31], s4_qi};
     end
   end
 
@@ -487,54 +350,31 @@ module mrc_combiner #(
   assign sum_i_next = s5_first ? term_i : sum_i + term_i;
   assign sum_q_next = s5_first ? term_q : sum_q + term_q;
 
-  wire sum_clk;
-  wire result_clk;
-
-  clock_gate u_cg_sum (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | s5_valid),
-    .scan_en (scan_en),
-    .gclk    (sum_clk)
-  );
-
-  clock_gate u_cg_result (
-    .clk     (combine_clk),
-    .enable  (core_reset_active | (s5_valid & s5_final)),
-    .scan_en (scan_en),
-    .gclk    (result_clk)
-  );
-
-  always @(posedge sum_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      sum_i <= 36'd0;
-      sum_q <= 36'd0;
-    end else if (s5_valid) begin
-      sum_i <= sum_i_next;
-      sum_q <= sum_q_next;
-    end
-  end
-
   always @(posedge combine_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
+      sum_i   <= 36'd0;
+      sum_q   <= 36'd0;
       z_valid <= 1'b0;
+      z_win   <= 10'd0;
+      z_hyp   <= 6'd0;
+      z_last  <= 1'b0;
+      z_i     <= 36'd0;
+      z_q     <= 36'd0;
     end else begin
-      z_valid <= s5_valid & s5_final & ~flush;
-    end
-  end
+      if (s5_valid) begin
+        sum_i <= sum_i_next;
+        sum_q <= sum_q_next;
+      end
 
-  always @(posedge result_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      z_win  <= 10'd0;
-      z_hyp  <= 6'd0;
-      z_last <= 1'b0;
-      z_i    <= 36'd0;
-      z_q    <= 36'd0;
-    end else if (s5_valid & s5_final) begin
-      z_win  <= s5_win;
-      z_hyp  <= s5_hyp;
-      z_last <= s5_last;
-      z_i    <= sum_i_next;
-      z_q    <= sum_q_next;
+      z_valid <= s5_valid & s5_final & ~flush;
+
+      if (s5_valid & s5_final) begin
+        z_win  <= s5_win;
+        z_hyp  <= s5_hyp;
+        z_last <= s5_last;
+        z_i    <= sum_i_next;
+        z_q    <= sum_q_next;
+      end
     end
   end
 

@@ -4,8 +4,6 @@
 module q_scheduler (
   input              sched_clk,
   input              core_rst_sync_n,
-  input              scan_en,
-  input              core_reset_active,
   input              sched_req,
   input              sched_write,
   input      [5:0]   sched_addr,
@@ -145,18 +143,8 @@ module q_scheduler (
   wire [3:0] slen_write = (sched_wdata[3:0] < 4'd5) ? 4'd5 :
                           (sched_wdata[3:0] > 4'd9) ? 4'd9 : sched_wdata[3:0];
   wire [6:0] wlen_write = (sched_wdata[14:8] < 7'd4) ? 7'd4 : sched_wdata[14:8];
-  wire       config_clk;
 
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  clock_gate u_cg_config (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | reg_write),
-    .scan_en (scan_en),
-    .gclk    (config_clk)
-  );
-
-  always @(posedge config_clk or negedge core_rst_sync_n) begin
+  always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       ctrl_run         <= 1'b0;
       ctrl_zone        <= 4'hF;
@@ -234,30 +222,17 @@ module q_scheduler (
     endcase
   end
 
-  wire read_clk;
-
-  clock_gate u_cg_read (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | reg_access),
-    .scan_en (scan_en),
-    .gclk    (read_clk)
-  );
-
   always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      sched_ack <= 1'b0;
-      inv_clear <= 1'b0;
+      sched_ack   <= 1'b0;
+      sched_rdata <= 32'd0;
+      inv_clear   <= 1'b0;
     end else begin
       sched_ack <= reg_access;
       inv_clear <= reg_write & (sched_addr == ADDR_CTRL) & sched_wdata[8];
-    end
-  end
-
-  always @(posedge read_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      sched_rdata <= 32'd0;
-    end else if (reg_access) begin
-      sched_rdata <= read_word;
+      if (reg_access) begin
+        sched_rdata <= read_word;
+      end
     end
   end
 
@@ -288,40 +263,30 @@ module q_scheduler (
   wire epc_store      = (state == S_RESULT) & phase_epc & result_single;
   wire query_issue    = (state == S_NEXT) & ctrl_run & new_round;
 
-  // The round fields with the command word, and the slot result, are clocked
-  // only in the states that load them. The state and the capture strobes
-  // stay on sched_clk.
-  wire round_clk;
-  wire result_clk;
-
-  clock_gate u_cg_round (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | (state == S_NEXT) | (state == S_RESULT)),
-    .scan_en (scan_en),
-    .gclk    (round_clk)
-  );
-
-  clock_gate u_cg_result (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | (capturing & (slot_valid | (comb_mask == 4'd0)))),
-    .scan_en (scan_en),
-    .gclk    (result_clk)
-  );
-
   always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       state         <= S_IDLE;
       phase_epc     <= 1'b0;
       nak_sent      <= 1'b0;
       start_round   <= 1'b0;
+      qfp           <= 8'd0;
+      q_sent        <= 4'd0;
+      round_c       <= 4'd0;
+      round_session <= 2'd0;
+      slot_count    <= 16'd0;
       wake_count    <= 2'd0;
       capture_zone  <= 4'd0;
+      result_class  <= CLASS_EMPTY;
+      result_rn16   <= 16'd0;
       cmd_valid     <= 1'b0;
+      cmd_data      <= 32'd0;
       cap_run_p     <= 4'd0;
       cap_run_any   <= 1'b0;
       cap_start     <= 1'b0;
       open_port     <= 4'd0;
       open_combine  <= 1'b0;
+      inv_record    <= 128'd0;
+      inv_ports     <= 4'd0;
     end else begin
       cap_start <= 1'b0;
       case (state)
@@ -341,7 +306,20 @@ module q_scheduler (
             cmd_valid <= 1'b1;
             state     <= S_CMD;
             if (new_round) begin
-              start_round <= 1'b0;
+              cmd_data      <= query_word;
+              qfp           <= {cfg_q, 4'd0};
+              q_sent        <= cfg_q;
+              round_c       <= cfg_c;
+              round_session <= cfg_session;
+              slot_count    <= 16'd1;
+              start_round   <= 1'b0;
+            end else if (q_now != q_sent) begin
+              cmd_data   <= adjust_word;
+              q_sent     <= q_now;
+              slot_count <= 16'd1;
+            end else begin
+              cmd_data   <= rep_word;
+              slot_count <= slot_count + 16'd1;
             end
           end
         end
@@ -393,6 +371,12 @@ module q_scheduler (
 
         S_CAPTURE: begin
           if (slot_valid) begin
+            result_class <= slot_class;
+            result_rn16  <= slot_bits[15:0];
+            inv_ports    <= comb_mask;
+            if (phase_epc) begin
+              inv_record <= slot_bits;
+            end
             open_port    <= 4'd0;
             open_combine <= 1'b0;
             cap_run_p    <= 4'd0;
@@ -405,6 +389,7 @@ module q_scheduler (
             cap_run_any  <= 1'b0;
             state        <= S_IDLE;
           end else if (comb_mask == 4'd0) begin
+            result_class <= CLASS_EMPTY;
             open_port    <= 4'd0;
             open_combine <= 1'b0;
             cap_run_p    <= 4'd0;
@@ -416,15 +401,21 @@ module q_scheduler (
         S_RESULT: begin
           if (!phase_epc) begin
             if (result_single) begin
+              cmd_data  <= ack_word;
               cmd_valid <= 1'b1;
               phase_epc <= 1'b1;
               state     <= S_CMD;
+            end else if (result_collided) begin
+              qfp   <= qfp_up;
+              state <= S_NEXT;
             end else begin
+              qfp   <= qfp_down;
               state <= S_NEXT;
             end
           end else if (result_single) begin
             state <= S_NEXT;
           end else begin
+            cmd_data  <= nak_word;
             cmd_valid <= 1'b1;
             nak_sent  <= 1'b1;
             state     <= S_CMD;
@@ -438,83 +429,6 @@ module q_scheduler (
     end
   end
 
-  always @(posedge round_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      qfp           <= 8'd0;
-      q_sent        <= 4'd0;
-      round_c       <= 4'd0;
-      round_session <= 2'd0;
-      slot_count    <= 16'd0;
-    end else if (state == S_NEXT) begin
-      if (ctrl_run) begin
-        if (new_round) begin
-          qfp           <= {cfg_q, 4'd0};
-          q_sent        <= cfg_q;
-          round_c       <= cfg_c;
-          round_session <= cfg_session;
-          slot_count    <= 16'd1;
-        end else if (q_now != q_sent) begin
-          q_sent     <= q_now;
-          slot_count <= 16'd1;
-        end else begin
-          slot_count <= slot_count + 16'd1;
-        end
-      end
-    end else if (state == S_RESULT) begin
-      if (!phase_epc & !result_single) begin
-        if (result_collided) begin
-          qfp <= qfp_up;
-        end else begin
-          qfp <= qfp_down;
-        end
-      end
-    end
-  end
-
-  always @(posedge round_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      cmd_data <= 32'd0;
-    end else if (state == S_NEXT) begin
-      if (ctrl_run) begin
-        if (new_round) begin
-          cmd_data <= query_word;
-        end else if (q_now != q_sent) begin
-          cmd_data <= adjust_word;
-        end else begin
-          cmd_data <= rep_word;
-        end
-      end
-    end else if (state == S_RESULT) begin
-      if (!phase_epc) begin
-        if (result_single) begin
-          cmd_data <= ack_word;
-        end
-      end else if (!result_single) begin
-        cmd_data <= nak_word;
-      end
-    end
-  end
-
-  always @(posedge result_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      result_class <= CLASS_EMPTY;
-      result_rn16  <= 16'd0;
-      inv_record   <= 128'd0;
-      inv_ports    <= 4'd0;
-    end else if (state == S_CAPTURE) begin
-      if (slot_valid) begin
-        result_class <= slot_class;
-        result_rn16  <= slot_bits[15:0];
-        inv_ports    <= comb_mask;
-        if (phase_epc) begin
-          inv_record <= slot_bits;
-        end
-      end else if (ctrl_run && comb_mask == 4'd0) begin
-        result_class <= CLASS_EMPTY;
-      end
-    end
-  end
-
   // ---- capture parameters and early stop -------------------------------------
   wire [9:0]  windows_0   = stat_windows_0 & {10{cap_run_p[0]}};
   wire [9:0]  windows_1   = stat_windows_1 & {10{cap_run_p[1]}};
@@ -525,51 +439,21 @@ module q_scheduler (
   wire        armed       = (arm_count == 3'd7);
   wire        timeout_hit = armed & (capture_timeout != 10'd0) & (windows_max >= capture_timeout);
 
-  wire [9:0]  max_01      = (windows_0 > windows_1) ? windows_0 : windows_1;
-  wire [9:0]  max_23      = (windows_2 > windows_3) ? windows_2 : windows_3;
-  wire [9:0]  max_all     = (windows_max_01 > windows_max_23) ? windows_max_01 : windows_max_23;
-  wire        maximum_clk;
-  wire        settings_clk;
-  wire        stop_clk;
-
-  // The maximum pipeline is clocked only while a stage differs from its
-  // input, the settings only on a capture sample and the stop terms only
-  // while a capture can move them.
-  clock_gate u_cg_maximum (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | ({max_01, max_23, max_all} != {windows_max_01, windows_max_23, windows_max})),
-    .scan_en (scan_en),
-    .gclk    (maximum_clk)
-  );
-
-  clock_gate u_cg_settings (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | capture_sample),
-    .scan_en (scan_en),
-    .gclk    (settings_clk)
-  );
-
-  clock_gate u_cg_stop (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | capture_sample | (capturing & (det_valid | timeout_hit | (stop_step != 2'd0)))),
-    .scan_en (scan_en),
-    .gclk    (stop_clk)
-  );
-
-  always @(posedge maximum_clk or negedge core_rst_sync_n) begin
+  always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       windows_max_01 <= 10'd0;
       windows_max_23 <= 10'd0;
       windows_max    <= 10'd0;
     end else begin
-      windows_max_01 <= max_01;
-      windows_max_23 <= max_23;
-      windows_max    <= max_all;
+      windows_max_01 <= (windows_0 > windows_1) ? windows_0 : windows_1;
+      windows_max_23 <= (windows_2 > windows_3) ? windows_2 : windows_3;
+      windows_max    <= (windows_max_01 > windows_max_23) ? windows_max_01 : windows_max_23;
     end
   end
 
-  always @(posedge settings_clk or negedge core_rst_sync_n) begin
+  always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
+      cap_windows     <= 10'd40;
       cap_slen_log2   <= 4'd6;
       cap_wlen        <= 7'd8;
       capture_timeout <= 10'd0;
@@ -579,67 +463,46 @@ module q_scheduler (
       expect_bits     <= 8'd16;
       expect_crc      <= 1'b0;
       expect_trext    <= 1'b0;
-    end else if (capture_sample) begin
-      cap_slen_log2   <= cfg_slen_log2;
-      cap_wlen        <= cfg_wlen;
-      capture_timeout <= cfg_timeout;
-      thr_detect      <= cfg_thr_detect;
-      thr_chan        <= cfg_thr_chan;
-      coll_limit      <= cfg_coll_limit;
-      expect_bits     <= phase_epc ? 8'd128 : 8'd16;
-      expect_crc      <= phase_epc;
-      expect_trext    <= cfg_trext;
-    end
-  end
-
-  always @(posedge stop_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      cap_windows <= 10'd40;
-      stop_target <= 11'd0;
-    end else if (capture_sample) begin
-      cap_windows <= phase_epc ? cfg_epc_windows : cfg_rn16_windows;
-    end else if (capturing) begin
-      if (det_valid & ~det_seen) begin
-        stop_target <= reply_end;
-      end else if (timeout_hit & ~det_seen & ~timeout_seen) begin
-        stop_target <= 11'd0;
-      end else if (stop_step == 2'd1) begin
-        if (windows_end > stop_target) begin
-          stop_target <= windows_end;
-        end
-      end else if (stop_step == 2'd2) begin
-        if (stop_target < {1'b0, cap_windows}) begin
-          cap_windows <= stop_target[9:0];
-        end
-      end
-    end
-  end
-
-  always @(posedge sched_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      cap_stop     <= 1'b0;
-      det_seen     <= 1'b0;
-      timeout_seen <= 1'b0;
-      stop_step    <= 2'd0;
+      cap_stop        <= 1'b0;
+      det_seen        <= 1'b0;
+      timeout_seen    <= 1'b0;
+      stop_step       <= 2'd0;
+      stop_target     <= 11'd0;
     end else begin
       cap_stop <= 1'b0;
       if (capture_sample) begin
-        det_seen     <= 1'b0;
-        timeout_seen <= 1'b0;
-        stop_step    <= 2'd0;
+        cap_windows     <= phase_epc ? cfg_epc_windows : cfg_rn16_windows;
+        cap_slen_log2   <= cfg_slen_log2;
+        cap_wlen        <= cfg_wlen;
+        capture_timeout <= cfg_timeout;
+        thr_detect      <= cfg_thr_detect;
+        thr_chan        <= cfg_thr_chan;
+        coll_limit      <= cfg_coll_limit;
+        expect_bits     <= phase_epc ? 8'd128 : 8'd16;
+        expect_crc      <= phase_epc;
+        expect_trext    <= cfg_trext;
+        det_seen        <= 1'b0;
+        timeout_seen    <= 1'b0;
+        stop_step       <= 2'd0;
       end else if (capturing) begin
         if (det_valid & ~det_seen) begin
-          det_seen  <= 1'b1;
-          stop_step <= 2'd1;
+          det_seen    <= 1'b1;
+          stop_target <= reply_end;
+          stop_step   <= 2'd1;
         end else if (timeout_hit & ~det_seen & ~timeout_seen) begin
           timeout_seen <= 1'b1;
+          stop_target  <= 11'd0;
           stop_step    <= 2'd1;
         end else if (stop_step == 2'd1) begin
+          if (windows_end > stop_target) begin
+            stop_target <= windows_end;
+          end
           stop_step <= 2'd2;
         end else if (stop_step == 2'd2) begin
           stop_step <= 2'd0;
           if (stop_target < {1'b0, cap_windows}) begin
-            cap_stop <= 1'b1;
+            cap_windows <= stop_target[9:0];
+            cap_stop    <= 1'b1;
           end
         end
       end
@@ -689,24 +552,7 @@ module q_scheduler (
   end
 
   // ---- statistics ------------------------------------------------------------
-  wire statistics_clk;
-  wire rounds_clk;
-
-  clock_gate u_cg_statistics (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | reg_write | slot_counted),
-    .scan_en (scan_en),
-    .gclk    (statistics_clk)
-  );
-
-  clock_gate u_cg_rounds (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | query_issue),
-    .scan_en (scan_en),
-    .gclk    (rounds_clk)
-  );
-
-  always @(posedge statistics_clk or negedge core_rst_sync_n) begin
+  always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       count_empty       <= 8'd0;
       count_single      <= 8'd0;
@@ -730,7 +576,7 @@ module q_scheduler (
     end
   end
 
-  always @(posedge rounds_clk or negedge core_rst_sync_n) begin
+  always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       rounds <= 32'd0;
     end else if (query_issue) begin

@@ -5,9 +5,6 @@
 module report_queue (
   input             sched_clk,
   input             core_rst_sync_n,
-  input             scan_en,
-  input             core_reset_active,
-  input             host_reset_active,
   input             host_clear,
   input             core_ready,
   input             rq_wr_en,
@@ -74,41 +71,16 @@ module report_queue (
     .q     (read_pointer_gray_sync)
   );
 
-  // The binary copies and the pointers are clocked only while a value
-  // differs or a pointer moves. The synchronizers stay on their clocks.
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  wire [9:0] read_pointer_binary;
-  wire       read_seen_clk;
-
-  assign read_pointer_binary = gray_to_binary(read_pointer_gray_sync);
-
-  clock_gate u_cg_read_seen (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | (read_pointer_binary != read_pointer_seen)),
-    .scan_en (scan_en),
-    .gclk    (read_seen_clk)
-  );
-
-  always @(posedge read_seen_clk or negedge core_rst_sync_n) begin
+  always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       read_pointer_seen <= 10'd0;
     end else begin
-      read_pointer_seen <= read_pointer_binary;
+      read_pointer_seen <= gray_to_binary(read_pointer_gray_sync);
     end
   end
 
   // ---- write pointer and free count ----------------------------------------
-  wire write_side_clk;
-
-  clock_gate u_cg_write_side (
-    .clk     (sched_clk),
-    .enable  (core_reset_active | write_clear | write_accept | (free_idle != rq_wr_free)),
-    .scan_en (scan_en),
-    .gclk    (write_side_clk)
-  );
-
-  always @(posedge write_side_clk or negedge core_rst_sync_n) begin
+  always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       write_pointer      <= 10'd0;
       write_pointer_gray <= 10'd0;
@@ -182,37 +154,16 @@ module report_queue (
     .q     (write_pointer_gray_sync)
   );
 
-  wire [9:0] write_pointer_binary;
-  wire       write_seen_clk;
-
-  assign write_pointer_binary = gray_to_binary(write_pointer_gray_sync);
-
-  clock_gate u_cg_write_seen (
-    .clk     (hclk),
-    .enable  (host_reset_active | (write_pointer_binary != write_pointer_seen)),
-    .scan_en (scan_en),
-    .gclk    (write_seen_clk)
-  );
-
-  always @(posedge write_seen_clk or negedge hresetn) begin
+  always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       write_pointer_seen <= 10'd0;
     end else begin
-      write_pointer_seen <= write_pointer_binary;
+      write_pointer_seen <= gray_to_binary(write_pointer_gray_sync);
     end
   end
 
   // ---- read pointer and level ----------------------------------------------
-  wire read_side_clk;
-
-  clock_gate u_cg_read_side (
-    .clk     (hclk),
-    .enable  (host_reset_active | core_clear_h | read_accept | (level_idle != rq_rd_level)),
-    .scan_en (scan_en),
-    .gclk    (read_side_clk)
-  );
-
-  always @(posedge read_side_clk or negedge hresetn) begin
+  always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       read_pointer      <= 10'd0;
       read_pointer_gray <= 10'd0;

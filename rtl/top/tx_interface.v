@@ -5,8 +5,6 @@
 module tx_interface (
   input             core_clk,
   input             core_rst_sync_n,
-  input             scan_en,
-  input             core_reset_active,
   input             cmd_valid,
   input      [31:0] cmd_data,
   output reg        cmd_ready,
@@ -50,59 +48,29 @@ module tx_interface (
   end
 
   // ---- two-entry buffer ----------------------------------------------------
-  // The data words are clocked only when they load.
-  // Local gates are held open in reset, so that a simulation whose reset is
-  // low from time zero still clocks the reset values in.
-  wire out_clk;
-  wire skid_clk;
-
-  clock_gate u_cg_out (
-    .clk     (core_clk),
-    .enable  (core_reset_active | (out_free & (skid_valid | take))),
-    .scan_en (scan_en),
-    .gclk    (out_clk)
-  );
-
-  clock_gate u_cg_skid (
-    .clk     (core_clk),
-    .enable  (core_reset_active | take),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
   always @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       tx_cmd_valid <= 1'b0;
+      tx_cmd_data  <= 32'd0;
       skid_valid   <= 1'b0;
+      skid_data    <= 32'd0;
       cmd_ready    <= 1'b0;
     end else begin
       tx_cmd_valid <= out_valid_next;
       skid_valid   <= skid_valid_next;
       cmd_ready    <= ~(out_valid_next & skid_valid_next);
-    end
-  end
-
-  always @(posedge out_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      tx_cmd_data <= 32'd0;
-    end else if (out_free) begin
-      if (skid_valid) begin
-        tx_cmd_data <= skid_data;
+      if (out_free) begin
+        if (skid_valid) begin
+          tx_cmd_data <= skid_data;
+          if (take) begin
+            skid_data <= cmd_data;
+          end
+        end else if (take) begin
+          tx_cmd_data <= cmd_data;
+        end
       end else if (take) begin
-        tx_cmd_data <= cmd_data;
-      end
-    end
-  end
-
-  always @(posedge skid_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      skid_data <= 32'd0;
-    end else if (out_free) begin
-      if (skid_valid && take) begin
         skid_data <= cmd_data;
       end
-    end else if (take) begin
-      skid_data <= cmd_data;
     end
   end
 
