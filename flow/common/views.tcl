@@ -286,8 +286,22 @@ switch $step {
       }
       set delay [expr {[clock_arrival [get_pins [lindex $gates 0]/CLK] $corner] -
                        [clock_arrival [get_ports $::env(VIEW_GATE_CLOCK)] $corner]}]
+      # The mean delay from the clock pin to the registers lets the top
+      # balance its own regions against the partition's registers.
+      set sum 0.0
+      set count 0
+      foreach pin [all_registers -clock $::env(VIEW_GATE_CLOCK) -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
+          continue
+        }
+        set sum [expr {$sum + [clock_arrival $pin $corner]}]
+        incr count
+      }
+      set register_delay [expr {$sum / $count - [clock_arrival [get_ports $::env(VIEW_GATE_CLOCK)] $corner]}]
       set clock_file [open $out/${name}_${corner}_clock.tcl w]
       puts $clock_file [format "set ::partition_gate_delay(%s) %.4f" $corner $delay]
+      puts $clock_file [format "set ::partition_register_delay(%s) %.4f" $corner $register_delay]
       close $clock_file
     }
   }
