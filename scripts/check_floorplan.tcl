@@ -413,9 +413,11 @@ proc gate_distance {gate x y} {
   set dy [expr {([$box yMin] + [$box yMax]) / 2 - $y}]
   um [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
 }
+# The regional gate is u_gate; the local gates below it are placed among
+# their registers.
 set gates {}
 foreach inst $cells {
-  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+  if {[string match *lgcp* [[$inst getMaster] getName]] && [regexp {^u_gate[./]u_icg$} [$inst getName]]} {
     lappend gates $inst
   }
 }
