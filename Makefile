@@ -34,7 +34,7 @@ SHIFT_SDC_arakan_rbb ?= constraints/arakan_rbb_shift.sdc
 # layout_cts_* and layout_route_* hooks) start only that stage and the ones
 # after it.
 LATE_FILES   = $(foreach stage,cts route final,$(wildcard flow/*/$(stage)_*.tcl))
-COMMON_FILES = $(filter-out %/image.tcl %/views.tcl %/clock_report.tcl $(LATE_FILES),$(sort $(wildcard flow/common/*.tcl))) tools/layout.mk tools/layout_rc.tcl
+COMMON_FILES = $(filter-out %/image.tcl %/clock_image.tcl %/views.tcl %/clock_report.tcl $(LATE_FILES),$(sort $(wildcard flow/common/*.tcl))) tools/layout.mk tools/layout_rc.tcl
 LEVEL_FILES  = $(filter-out $(LATE_FILES),$(sort $(wildcard flow/$(1)/*))) $(COMMON_FILES)
 STAGE_FILES  = $(sort $(wildcard flow/common/$(2)_*.tcl flow/$(1)/$(2)_*.tcl tools/layout_$(2)_*.tcl))
 SDC_FILES    = $(sort $(wildcard constraints/$(1)*.sdc))
@@ -86,6 +86,22 @@ STAGE_REPORT = cd $(BUILD)/$(1)/$(2) && STAGE_NAME=$(3) $(call ORFS,$(1),$(2)) r
 STAGE_IMAGE = cd $(BUILD)/$(1)/$(2) && QT_QPA_PLATFORM=offscreen STAGE_DEF=$(3).def \
     STAGE_IMAGE=$(3).png $(call ORFS,$(1),$(2)) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run \
     RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=$(3)_image > /dev/null
+
+# Picture of one clock's tree in a stage, drawn with KLayout from records
+# that OpenROAD writes of the stage's DEF (build/LEVEL/STAGE/NAME_clock.png).
+# Its log is kept beside the picture.
+CLOCK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CLOCK_LEVEL   = $(word 1,$(subst /, ,$(1)))
+CLOCK_STAGE   = $(word 2,$(subst /, ,$(1)))
+
+$(BUILD)/%_clock.png: $(BUILD)/%.def flow/common/clock_image.tcl scripts/clock_image.py
+	cd $(@D) && QT_QPA_PLATFORM=offscreen STAGE_DEF=$(*F).def CLOCK_RECORDS=$(*F)_clock.txt \
+	    $(call ORFS,$(call CLOCK_LEVEL,$*),$(call CLOCK_STAGE,$*)) OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	    LOG_DIR=$(abspath $(@D)) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_image.tcl RUN_LOG_NAME_STEM=$(*F)_clock > /dev/null
+	$(CLOCK_PYTHON) scripts/clock_image.py $(@D)/$(*F)_clock.txt $@ --clock core_clk --title "$(call CLOCK_LEVEL,$*) $(*F)"
+
+.PHONY: clock-images
+clock-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/6_final_clock.png)
 
 define level_rules
 # floorplan
