@@ -1327,11 +1327,11 @@ Sizing for power on paths with slack            every level                     
 
 The estimates above are for a gate on every bank, about 75 in each
 partition. The design merges banks by enable into few gates instead
-(section 15.5), which gives up about 1 mW a partition. The estimate is then
-about 12 mW for rx_port and 60 to 65 mW for the top with its partitions. The
-top's figure keeps the 439 register bits on its SRAMs' pins (about 2.3 mW) on
-the regions' clocks, and the decimator's multiply and sum stages are open in
-three of the four cycles of each sample.
+(section 15.5), which gives up about 1 mW a partition, and release 2.0 leaves
+the top's own units without local gates (section 15.5). The estimate is then
+about 12 mW for rx_port and about 80 mW for the top with its partitions,
+against the targets of 21.5 mW and 111.9 mW. The decimator's multiply and sum
+stages are open in three of the four cycles of each sample.
 
 An SRAM is selected and written only on an access, and its address and write
 data are held between accesses, as in release 1.3. The SRAMs take under
@@ -1428,6 +1428,15 @@ enable is evaluated with the clocks on every step. With a gate on every bank
 1.1 ms of simulated time per second against 3.2 ms/s without local gates,
 and the top's at 0.19 ms/s, so its test=full did not end within the
 sign-off's 10 minutes. Banks are therefore merged by enable into 11 gates in
-each partition and at most 16 at the top, and enables with wide compares are
-not used. The partition's testbench then runs at 2.4 ms/s. The power that
-this gives up is the difference between the two estimates of section 15.2.
+each partition, and enables with wide compares are not used. The
+partition's testbench then runs at 2.4 ms/s. The power that this gives up is
+the difference between the two estimates of section 15.2.
+
+The top's own units were gated too, first with 59 gates and then with 14.
+Both layouts missed setup at global route by about 1 to 2 ns: the combiner's
+estimate update and the bridge's register data to the four partitions, whose
+launch registers sat behind local gates. Release 2.0 therefore keeps the top's
+own units on their regional clocks, as in release 1.3, and the top meets its
+power target through the partitions. Gating the top's units, with a tree that
+balances their gated and ungated registers and enables timed against the
+deeper tree, is left for a later release.

@@ -2,8 +2,13 @@
 # arakan_rbb.toml : sign-off of the top level
 # ============================================================================
 
-include = "signoff/arakan_rbb.limits.toml"
-design  = "designs/arakan_rbb.json"
+include  = "signoff/arakan_rbb.limits.toml"
+design   = "designs/arakan_rbb.json"
+
+# The local clock gates of release 2.0 slow the simulator down, and
+# test=full, which reads 1,025 tags over 351 ms of simulated time, needs
+# more than the tools' 10 minutes.
+patience = 3
 
 [files]
 synth = "build/arakan_rbb/synth/arakan_rbb.v"
