@@ -188,13 +188,13 @@ are runs of the top's testbench.
    * - F2
      - Release 1.3 asked for a picture of the ECO region beside the full picture, and only the full picture landed
      - minor
-     - Release 2.0 commits the full layout of each level and a picture of core_clk's tree in a partition and at the top, with the trunk, a regional gate, local gates and their register clusters
-     - runs/ pictures of run Y1 and Y2's layouts
+     - Release 2.0 commits the full layout of each level and a picture of core_clk's tree in a partition and at the top, with the trunk, the regional gates, the local gates and their register clusters (make images, make clock-images)
+     - runs/rx_port_routed.png, runs/arakan_rbb_routed.png, runs/rx_port_clock_tree.png, runs/arakan_rbb_clock_tree.png, from the layouts of the Y runs
    * - F3
      - CI took 48 minutes against an aim of 30 (run C6), most of it in the top's mutant check with test=full
      - minor
-     - The ECO leaves CI, and each step's time stands in the run record; CI is kept within an hour
-     - run C7
+     - The ECO leaves CI, the top's function checks run on 10 jobs, and each step's time goes to build/ci_times.txt; the local gates slow the simulator (runs D1, D3), so CI may still exceed the aim
+     - the CI run of this landing
    * - P1
      - A local gate and its subtree add about 0.5 ns to its registers' insertion, so registers left on a regional gate, those on SRAM pins and the SRAM clocks could drift apart, beyond the 0.7 ns skew and the SRAMs' 0.2 to 0.3 ns offset
      - medium
@@ -213,13 +213,13 @@ are runs of the top's testbench.
    * - P4
      - The top's estimate (about 19 mW) exceeded what its own rule allows, since 439 register bits on the top's SRAM pins stay on the regions' clocks
      - low
-     - Restated as 15 to 18 mW
-     - power by unit of the top after the change (run Y2, runs/power_release20.rst)
+     - Restated as 15 to 18 mW. Release 2.0 then left the top's units ungated, because both gated layouts missed setup at global route (run D4), so the estimate was not put to the test
+     - run D4, and the top's power of run Y2
    * - P5
      - The snapshot buffer's fill and pass counters (84 bits) change in under 4% of cycles but stay clocked, and tx_interface (72 registers) was not among the gated units
      - low
-     - Not taken for the partition's counters, which the breakdown puts at about 0.4 mW against a margin of over 10 mW to the target; listed as a remaining measure in section 15.4. tx_interface is gated with the other top units where its banks reach 8 bits
-     - section 15.4, and run Y2's power by unit
+     - Not taken for the partition's counters, which the breakdown puts at about 0.4 mW against a margin of over 7 mW to the target; listed as a remaining measure in section 15.4. tx_interface stays ungated with the other top units (section 15.5)
+     - section 15.4, and run Y1's power by unit
    * - P6
      - Section 2 said that every gate enable is 1 during and after reset, which is false for a local gate after the reset ends
      - low
