@@ -665,7 +665,7 @@ CI_LOGS          = $(BUILD)/ci_logs
 FUNCTION_CHECKS  = lock,design,bench,coverage,mutants
 FUNCTION_CONFIGS = rx_port arakan_rbb
 FUNCTION_JOBS_rx_port    = 4
-FUNCTION_JOBS_arakan_rbb = 10
+FUNCTION_JOBS_arakan_rbb = 12
 TIMED            = start=$$(date +%s); $(2); status=$$?; \
     echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" >> $(TIMES); exit $$status
 
