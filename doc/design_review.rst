@@ -193,7 +193,7 @@ are runs of the top's testbench.
    * - F3
      - CI took 48 minutes against an aim of 30 (run C6), most of it in the top's mutant check with test=full
      - minor
-     - The ECO leaves CI, the top's function checks run on 10 jobs, and each step's time goes to build/ci_times.txt; the local gates slow the simulator (runs D1, D3), so CI may still exceed the aim
+     - The ECO leaves CI, the top's function checks run on 12 jobs, and each step's time goes to build/ci_times.txt; the local gates slow the simulator (runs D1, D3), so CI may still exceed the aim
      - the CI run of this landing
    * - P1
      - A local gate and its subtree add about 0.5 ns to its registers' insertion, so registers left on a regional gate, those on SRAM pins and the SRAM clocks could drift apart, beyond the 0.7 ns skew and the SRAMs' 0.2 to 0.3 ns offset

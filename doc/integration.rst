@@ -340,10 +340,24 @@ rx_port     1.5%     0.052%       Z1, sign-off's IR check on commit 592a1b9
 arakan_rbb  1.5%     0.146%       Z2, sign-off's IR check on commit 592a1b9
 ==========  =======  ===========  ==========================================
 
-In run Z2 the top drew 140.3 mW on the sign-off workload, each partition
-counted with the 26.9 mW of its own run (Z1), whose workload is the
-partition's own testbench. The drop of the chip's own
-grid up to the TopMetal2 straps comes on top of the block's 3% and is the
+Release 2.0 draws less power, because the partitions' registers of low
+load duty sit behind local clock gates (Arakan-RBB Specification, section
+15). For the chip's power budget the figures below hold, on the sign-off
+workload at the typical corner (1.2 V, 25 C), with each partition counted at
+the figure of its own run, whose workload is the partition's own testbench.
+
+============================================  ===========  ===========  ======
+Figure                                        Release 1.3  Release 2.0  Run
+============================================  ===========  ===========  ======
+rx_port, each                                 26.86 mW     13.95 mW     Y1
+Top with its four partitions                  139.9 mW     88.0 mW      Y2
+Top, ports shut, reader transmitting          10.58 mW     9.56 mW      W1, W2
+============================================  ===========  ===========  ======
+
+The pins, the pin order, the outline and the supply pins of both levels are
+those of release 1.3. In run Z2 the top drew 140.3 mW on the sign-off
+workload, each partition counted with the 26.9 mW of its own run (Z1).
+The drop of the chip's own grid up to the TopMetal2 straps comes on top of the block's 3% and is the
 integrator's.
 
 

@@ -634,6 +634,96 @@ run did not produce.
      - -
      - -
      - power_release13
+   * - D1
+     - rx_port
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power_release20
+   * - D2
+     - rx_port
+     - sign-off
+     - +0.624 (sign-off)
+     - 0
+     - +0.013
+     - -
+     - 0
+     - 487,299
+     - power_release20
+   * - D3
+     - arakan_rbb
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power_release20
+   * - D4
+     - arakan_rbb
+     - global route
+     - -1.943 (flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power_release20
+   * - W1
+     - arakan_rbb_eco
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power_release20
+   * - W2
+     - arakan_rbb
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power_release20
+   * - Y1
+     - rx_port
+     - sign-off
+     - +0.624 (sign-off)
+     - 0
+     - +0.013
+     - -
+     - 0
+     - 487,299
+     - power_release20
+   * - Y2
+     - arakan_rbb
+     - sign-off
+     - +0.178 (sign-off)
+     - 0
+     - +0.050
+     - -
+     - 0
+     - 537,041
+     - power_release20
+   * - Y3
+     - arakan_rbb
+     - final
+     - +0.109 (flat)
+     - 0
+     - +0.016
+     - -
+     - -
+     - -
+     - power_release20
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

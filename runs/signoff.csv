@@ -32,16 +32,16 @@ arakan_rbb_eco,wire_length_um,2.68436e+06
 rx_port,bench_cycles,29536
 rx_port,bench_cycles_per_sample,4
 rx_port,bench_dropped_samples,0
-rx_port,cell_area_um2,483594
+rx_port,cell_area_um2,487299
 rx_port,core_area_um2,982006
 rx_port,die_area_um2,1.01538e+06
-rx_port,excepted_endpoints,7976
+rx_port,excepted_endpoints,7980
 rx_port,exceptions,10
-rx_port,hold_slack_ns,0.0993
+rx_port,hold_slack_ns,0.013404
 rx_port,max_delays_ns,7.8
 rx_port,period_ns,7.8125
-rx_port,power_mw,26.8645
-rx_port,setup_slack_ns,0.462136
-rx_port,synth_cells,26287
-rx_port,timed_endpoints,23560
-rx_port,wire_length_um,1.36677e+06
+rx_port,power_mw,13.9548
+rx_port,setup_slack_ns,0.62393
+rx_port,synth_cells,26382
+rx_port,timed_endpoints,23594
+rx_port,wire_length_um,1.38296e+06

@@ -1,0 +1,172 @@
+Runs D1 to D4, W1, W2 and Y1 to Y3: power recovery of release 2.0
+=================================================================
+
+Release 2.0 keeps release 1.3's function and puts register banks of low load
+duty behind local clock gates below the regional gates (Arakan-RBB
+Specification, section 15). The runs below took the partition from 26.86 mW
+(run P1) to 13.95 mW on the sign-off workload, and the top with its four
+partitions from 139.9 mW (run U2) to 88.0 mW. Each power figure is the
+sign-off command's power check (func mode, typical corner, the final
+netlist's activity on test=workload).
+
+1 Gates on every bank (run D1)
+------------------------------
+
+The first partition put a gate on every bank of at least 8 bits, 69 gates
+(65 on core_clk, 4 on adc_clk), and reached 10.39 mW (run D1, sign-off power
+check on the layout of that RTL), with sequential power down from 18.20 to
+5.13 mW and clock power from 6.05 to 2.61 mW.
+
+The same RTL made the simulator slow. The partition's testbench ran at
+1.1 ms of simulated time per second against 3.2 ms/s for release 1.3, and the
+top's, with 59 more gates in its own units, at about 0.19 ms/s. A profile of
+the top's run put over 45% of the time in the simulator's trigger and clock
+region evaluation, so the cost grows with the number of gated clocks and the
+size of their enable logic. test=full, which takes 351 ms of simulated time,
+then gave no verdict within the sign-off's 10 minutes.
+
+2 Gates merged by enable (runs D2, D3)
+--------------------------------------
+
+The partition's banks were merged by enable into 11 gates (Specification,
+section 15.3), and enables built on wide compares were dropped. The
+partition's testbench then ran at 2.4 to 2.9 ms/s, and the top's test=full in
+344 s (run D3, twelve runs passing in the top's bench). The whole sign-off
+run of that partition (run D2) passed 29 checks; it failed only the committed
+views and the recorded figures, which a release run renews.
+
+::
+
+  rx_port, run D2 (whole sign-off run on the layout of commit 5af087f)
+  power_mw 13.955   sequential 7.955   clock 3.377   combinational 2.600
+  setup +0.624 ns   hold +0.013 ns   29 passed; failed: rebuilt, record
+
+The merge gave up 3.6 mW of the 16.5 mW that the 69 gates had saved, against
+a target of 21.5 mW.
+
+3 Gates in the top's units (run D4)
+-----------------------------------
+
+The top's own units were gated as well, with 59 gates and then with 14. Both
+layouts missed setup at global route, by 1.06 and 1.94 ns (run D4). The
+failing paths were the combiner's estimate update and the bridge's register
+write data to the four partitions, whose launch registers sat behind local
+gates, deeper in the tree than the registers they feed:
+
+::
+
+  route_check: setup worst slack -1.943 ns at global route
+  u_port0/reg_wdata[14] (rx_port)   9.08   11.02   -1.94 (VIOLATED)
+  u_port1/reg_wdata[14] (rx_port)   9.03   10.95   -1.92 (VIOLATED)
+
+Release 2.0 therefore leaves the top's own units on their regional clocks,
+as in release 1.3, and reaches the top's target through the partitions. The
+top's tree is built in two passes (the trees behind local gates first, then
+the regional trees, which balance those gates by the delay behind them), and
+its combine and sched regions and always-on branch are brought to the
+partitions' mean register arrival by a buffer chain below each regional gate
+and the always-on branch's pads. Overall core_clk skew then came to 0.660 ns.
+
+4 Transmit window (runs W1, W2)
+-------------------------------
+
+``make transmit-power`` takes the first stretch of test=workload in which the
+reader transmits for at least 1,000 core_clk cycles with all four port gates
+shut (the first Query, 1,201 cycles from 11,448 ns), dumps it from a
+gate-level run of both final netlists, and gives it to the layout tool's
+report_power at the typical corner. Every pin was annotated from the dump.
+
+==================  =================  =================
+Figure              Release 1.3 (W1)   Release 2.0 (W2)
+==================  =================  =================
+Total               10.58 mW           9.56 mW
+Sequential          5.30 mW            4.77 mW
+Clock               5.25 mW            4.77 mW
+==================  =================  =================
+
+W1 ran on release 1.3's rebuilt layouts (P1, P2), W2 on the layouts of commit
+152319f in the working build folder, not on the build of the Y runs.
+
+5 Release build (runs Y1 to Y3)
+-------------------------------
+
+One ``make signoff LAYOUT_THREADS=8`` on a fresh clone of commit 152319f,
+into an empty build folder, with only PATH, PDK_ROOT, HOME, TERM and TMPDIR
+set, rebuilt both levels and their views in 395 s, and the layouts and views
+equalled, byte for byte, those of the working build from which the committed
+views were written.
+
+::
+
+  layout and views: 395 s, exit 0
+  sign-off rx_port: 623 s, exit 0
+  sign-off arakan_rbb: running at landing (gatesim passed after 3,490 s, mutants running)
+
+==================================  ===========  ===========  ===========  ===========
+Figure                              rx_port 1.3  rx_port 2.0  top 1.3      top 2.0
+==================================  ===========  ===========  ===========  ===========
+Verdict                             PASS (U1)    PASS (Y1)    PASS (U2)    open
+Checks passed                       30           30           32           28 so far
+power_mw                            26.86        13.95        139.9        88.0
+sequential_power_mw                 18.20        7.95         22.71 (own)  - (own)
+clock_power_mw                      6.05         3.38         9.19 (own)   - (own)
+combinational_power_mw              2.59         2.60         0.51 (own)   - (own)
+Setup slack (ns)                    +0.462       +0.624       +0.192       +0.178
+Hold slack (ns)                     +0.099       +0.013       +0.061       +0.050
+==================================  ===========  ===========  ===========  ===========
+
+The top's group figures marked "own" are its own cells, without the
+partitions (run P2 for release 1.3). The top's sign-off counts each rx_port
+at the 13.95 mW of run Y1.
+
+The project's own checks ran on the same layouts in the working build of
+commit 152319f (run Y3): the clock report, flat timing, scan shift, reset
+check, model check, both testbenches in the project's simulator and the
+floorplan check. All passed but the clock report, which misses two figures:
+
+::
+
+  spread of 6 gates                            0.279  FAIL
+  u_inventory.u_sram_record2.u_macro/A_CLK   2.627   60   0.302   0.327   0.364  FAIL
+
+The port bench's case ``port_bench_count_abort`` passed where it must fail,
+because the counts now sit behind a local gate that its mutation left shut;
+the case was mended in commit b6808a1 to open the gate as well, and was
+then refused as it must be. The make signoff run reaches these own checks only after the top's sign-off, so the figures above come from the working build.
+
+Power by unit of the partition after the change:
+
+::
+
+  Power of rx_port on the workload, from run Y1 (release 2.0, commit 152319f)
+  
+  Groups (sign-off figures):
+    internal_power_mw           10.039
+    switching_power_mw           3.910
+    leakage_power_mw             0.006
+    clock_power_mw               3.377
+    sequential_power_mw          7.955
+    combinational_power_mw       2.600
+    macro_power_mw               0.023
+    power_mw                    13.955
+    workload_ns               230993.0
+    workload_energy_nj          3223.5
+  
+  row                                          region                        cells   regs gates   int mW    sw mW  leak mW  total mW duty mean duty max
+  clock tree                                   -                               658      0     0    1.494    1.830   0.0003     3.325         -        -
+  logic (flattened, unattributed)              -                             24648      0     0    0.830    1.767   0.0030     2.600         -        -
+  unit u_decimator                             port gate                       382    380     2    1.669    0.140   0.0003     1.809    0.1430   0.4764
+  unit u_control                               port gate                       531    528     3    1.769    0.024   0.0004     1.793    0.0117   0.9972
+  unit u_snapshot                              port gate                       526    304     0    1.433    0.006   0.0002     1.439    0.0066   0.0386
+  unit u_canceller                             port gate                       278    276     2    0.942    0.050   0.0002     0.992    0.0835   0.4968
+  unit u_correlator                            port gate                      1873   1871     2    0.722    0.026   0.0013     0.749    0.0063   0.0298
+  unit u_fifo                                  port gate, adc_clk (write)      268    267     1    0.584    0.024   0.0002     0.608    0.0442   0.9970
+  unit u_dc_remove                             port gate                       134    133     1    0.418    0.033   0.0001     0.451    0.1082   0.4968
+  unit u_capture                               adc_clk                          91     91     0    0.137    0.007   0.0001     0.144    0.0327   0.1271
+  sram u_snapshot.u_sram_bank0                 port gate                         1      0     0    0.013    0.000   0.0002     0.013         -        -
+  unit u_core_reset                            port gate                         3      2     0    0.011    0.000   0.0000     0.011    0.0000   0.0000
+  sram u_snapshot.u_sram_bank1                 port gate                         1      0     0    0.010    0.000   0.0002     0.010         -        -
+  unit u_gate                                  port gate                         1      0     1    0.004    0.004   0.0000     0.008         -        -
+  unit u_adc_reset                             adc_clk                           3      2     0    0.003    0.000   0.0000     0.003    0.0000   0.0000
+  fill, taps and diodes                        -                             34882      0     0   -0.000    0.000   0.0000     0.000         -        -
+  sum of instances                                                                                                            13.955
