@@ -10,172 +10,199 @@ each Gen2 slot, runs the Q-algorithm scheduler that issues transmit commands,
 and keeps an inventory of up to 1,024 EPC records that a host reads over
 AHB-Lite.
 
-![Routed arakan_rbb after the functional ECO of release 1.3, with its four rx_port partitions](runs/arakan_rbb_eco_routed.png)
+![Routed arakan_rbb of release 2.0, with its four rx_port partitions](runs/arakan_rbb_routed.png)
 
 ## Status
 
-Release 1.3 is the top of release 1.2 with three faults fixed by a
-functional ECO on its routed layout: Gen2 Miller replies are decoded after
-their preamble, a report flags a full inventory, and the reset values let a
-host that sets only CTRL.run read tags (Arakan-RBB Functional ECO). rx_port
-is unchanged.
+Release 2.0 is release 1.3's function with its power cut at the cause: the
+registers that were clocked on every cycle at load duties mostly under 2%
+(runs P1, P2, runs/power_release13.rst). rtl/ and tb/ hold release 1.3's
+function directly, and both levels are laid out again from them. Each
+partition puts its banks of low load duty behind 11 local clock gates below
+its regional gate (Arakan-RBB Specification, section 15), and the top's tree
+is balanced against the partitions' deeper one.
 
-Both levels are **signed off** by the sign-off command. One `make signoff`
-on a fresh clone of commit a2ecf18 (runs U1 to U3,
-runs/signoff_release13.rst) rebuilt both levels of release 1.2 from the
-frozen RTL, equal byte for byte to runs Z4 and Z5, then the ECO and its
-views, and gave SIGNOFF PASS for rx_port (30 checks passed) and for the top
-after its ECO with all four partitions placed (32 passed). Every one of the
-project's own checks passed on the ECO but the boundary bench, whose
-test=backpressure failed in the simulator on a scoreboard rule for captures
-that the reader cuts; the testbench fix of commit 9718a0d, compiled only
-with the boundary checks, mended it, and run B5 passed every own check on
-the same layout. signoff/pending is empty.
+rx_port is signed off: SIGNOFF PASS with 30 checks passed at 13.95 mW, 48%
+below release 1.3 (run Y1). The top's whole sign-off run on the same build
+(run Y2) had passed every check it had finished, 28 of them, bench,
+coverage, gate-level simulation, equivalence, DRC, LVS, IR and slack
+included, when this landing was made; its mutant check was still running, so
+the top is not yet signed off. With each partition at Y1's figure the top
+takes 88.0 mW, 37% below release 1.3. The project's own checks pass on the
+final layouts but for two figures of the clock report, which stand in
+signoff/pending (Open).
+
+| Power on the sign-off workload | Release 1.3 | Release 2.0 | Target |
+|---|---|---|---|
+| rx_port | 26.86 mW (U1) | 13.95 mW (Y1) | at most 21.5 mW |
+| Top with four partitions | 139.9 mW (U2) | 88.0 mW (Y2, own cells 32.2 mW) | at most 111.9 mW |
+| Top, all ports shut while transmitting | 10.58 mW (W1) | 9.56 mW (W2) | recorded |
+
+The figures of this file come from commit 152319f unless a run named says
+otherwise; runs/runs.rst lists every run and runs/power_release20.rst tells
+how release 2.0 got there.
 
 Closed:
 
-- RTL of both levels at full size (HYPOTHESES = 17), the specification,
-  interface, integration notes with the pin order, and the design review
-  table (doc/). The RTL stays frozen at commit 8efc9d1, and release 1.3's
-  changes to collision_detect, q_scheduler and inventory stand in
-  eco/rtl.patch.
-- The functional ECO as scripted stages on the released layout (eco/,
-  doc/eco.rst): 34 registers added, the data logic of 226 registers rebuilt,
-  725 released cells removed and 1,519 added, no released cell moved or
-  resized, 3,906 nets routed again, in 203 s against 295 s for a full layout
-  of the top (runs U2, C4). The frozen check holds ports, pins, pin order,
-  outline and placement against release 1.2's layout.
-- Two self-checking testbenches. The top's has twelve runs, three of them
-  new: every preamble offset that the search bound allows at both TRext
-  settings, a flipped preamble bit and noise ahead of the pilot
-  (test=preamble), a host that writes only CTRL.run (test=reset_settings),
-  and 1,025 tags with the full flag, records at 512 and above and INV_COUNT
-  (test=full). The partition's own has ten runs at its pins. Coverage and
-  both mutant bars pass at both levels (rx_port 28 of 30 and 19 of 20, top
-  28 of 30 and 17 of 20), and the gate-level runs pass from every start (U1,
-  U2). Both testbenches also pass in the project's simulator, the top's with
-  its boundary scoreboards (B5).
-- Flow to GDS at both levels with 0 router violations; DRC, LVS, IR, slack,
-  clock and electrical checks pass at both levels (U1, U2).
-- The clock structure after the ECO: six regional gates within 0.174 ns of
-  each other, insertion and skew within their targets in every region, all
-  14 SRAM clock offsets within 0.2 to 0.3 ns, every gating check present and
-  positive (run U3, runs/clock_report.txt).
-- Hand-off views of both levels, the committed abstracts and models in
-  views/ (the top's of release 1.3 in views/arakan_rbb_eco/), and the model
-  check against flat timing.
-- Equivalence of the ECO's final netlist with the patched RTL, the scan
-  shift through all 25 chains, the four-state reset check, flat timing in
-  every mode and corner, and the floorplan and pin order check with the pin
-  order unchanged (U2, U3).
-- CI on a fresh clone, with the released layouts and the ECO at full size,
-  passed in 2,907 s on commit 0157098 (run C6).
-- The sign-off command's release runs of release 1.3: SIGNOFF PASS for
-  rx_port (run R5, 31 checks passed) and for the top after its ECO (run R6,
-  33 passed), every recorded figure equal.
+- Release 1.3's function in rtl/ and tb/ (commit 38b40e2): the patches of
+  its functional ECO are applied in place, the top's sign-off bench runs all
+  twelve tests of the locked testbench, and the ECO's patches, layout steps,
+  configuration and views left main. Releases 1.2 and 1.3 build from their
+  tags (below).
+- The power breakdown of release 1.3 by group, unit and region, with each
+  unit's register load duty (runs P1, P2, runs/power_release13.rst, written
+  by scripts/power_breakdown.py), and the Specification's section 15 on power:
+  what consumes it, each measure with its estimate, the local gates below the
+  regional ones in the clock structure and in shift, and the registers that
+  stay clocked on every cycle.
+- Local clock gates in rx_port: 11 library integrated gates behind the
+  clock_gate wrapper (10 below the port's regional gate, 1 on adc_clk) over
+  2,833 of the partition's 3,854 register bits. Each enable covers every load
+  of its bank, each gate is held open by its reset synchronizer while the
+  reset is asserted, and scan_en opens every gate in shift. The registers on
+  the SRAM pins stay on the regional clock, so the SRAMs' early clocks keep
+  their offsets.
+- Layouts of both levels from the new RTL. The top's tree is balanced to the
+  partitions' deeper one (buffer chains below the combine and sched gates,
+  pads on the always-on branch): overall core_clk skew 0.660 ns. The power
+  targets stand in both sign-off configurations as goals on power_mw.
+- rx_port: SIGNOFF PASS, 30 checks passed, 13.95 mW on the workload, setup
+  +0.624 ns, hold +0.013 ns (run Y1).
+- The project's own checks on the final layouts (run Y3, runs/clock_report.txt):
+  flat timing in every mode and corner (worst setup +0.109 ns, hold
+  +0.016 ns), all 50 gating checks, regional and local, present and positive
+  in both modes at both corners (worst setup 1.311 ns, hold 0.422 ns),
+  insertion and skew in every region and overall, 98.8% of core_clk registers
+  behind a regional gate, scan shift through all 25 chains, the four-state
+  reset check, the model check, both testbenches in the project's simulator,
+  and the floorplan and pin order check of both final layouts with the pin
+  order unchanged.
+- Views of both levels renewed (views/, checked by [[rebuilt]]), the power for
+  the chip's budget in the Arakan-RBB Integration Notes, section 5, pictures
+  of both layouts and of core_clk's trees (runs/), and the design review's
+  findings F1 to F3 and P1 to P6 (doc/design_review.rst).
 
 Open, and weaknesses that the runs show:
 
-- test=full reads 1,025 tags in 261 s of Verilator time (run U2), where the
-  sign-off command asks for 40 s over all runs together. It is the only run
-  that reaches the record SRAMs at 512 and above and the full flag, so it
-  stays, and the top's mutant check takes 4,688 s (U2). CI took 48 minutes
-  against an aim of 30 minutes (run C6), most of it in that mutant check:
-  about 10 minutes to compile its bench, 11 for the runs without a mutant
-  and 27 for the mutants, test=full the longest run in both.
-- The top's sign-off times the partitions in shift mode by their functional
-  models, because it reads one model of a block for each corner; the
-  partition's shift arcs at the top are judged by flat timing alone, which
-  gave +0.672 ns setup and +0.183 ns hold at the slow corner and +4.757 ns
-  and +0.063 ns at the fast corner (run U3, Arakan-RBB Integration Notes,
-  section 4).
-- Five of the top's sampled mutants survive, each with its reason in
-  runs/signoff_release13.rst: a decimated sample's LSB that moves no
-  decision (6), the combine region's gate held open (22), a record read on
-  insert that no output uses (90), inv_ports loaded on a slot_valid outside a
-  capture (108) and a bridge error rule applied while idle (113). Three of
-  the partition's survive: the correlator's saturation never acts at
-  W <= 127, and pass_bank is unread between an overrun and the next capture.
-- Fourteen endpoints of inventory's hash (probe_start, tag) were left
-  undecided by the ECO's solver within its resource limit and keep their
-  released logic; the equivalence proof of the final netlist settles them.
-- The Arakan-RBB Specification, section 14, lists the design's known
-  limitations after release 1.3: the collision rule with close lanes,
-  replies that start off the window grid, an ACK offered before the tag's
-  dummy 1 ends, the saturation that cannot act, and the testbench's short
-  command holds.
-- align_error (SLOT_STATS[24]) is tested only with the top testbench's
-  boundary scoreboards (`make boundary-bench`), which the sign-off bench
-  does not use, so the sign-off command's coverage and mutant checks do not
-  see it.
-- The partition's model gives core_rst_n's recovery up to 1.133 ns more
-  slack than flat timing, and the scan inputs and adc_valid up to 0.524 ns
-  less hold slack (run Z6, release 1.2). Neither changes a verdict (run M1,
-  Arakan-RBB Integration Notes, section 4).
-- A result that transfers on the edge after which the port detects an
-  overrun is left out of RESULTS and LAST_RESULT; the Arakan-RBB Interface
-  states this from the RTL, but no run makes the case (run B3).
-
-Two layout choices depart from the plan. The core_clk trunk is a star of
-branch buffers from one root rather than an H-tree, because its six ends are
-not symmetric. The four record SRAMs are paired by half (records 0 with 2, 1
-with 3) instead of EPC 0 with 1 and 2 with 3, because the plan's pairing
-overflowed the east column by 13,906 tracks (run T1).
+- The top is not yet signed off. Its whole sign-off run on the build of
+  commit 152319f (run Y2) had passed every check that had ended, 28 of them,
+  when this landing was made, and its mutant check was still running. Its
+  power is 88.0 mW on the workload with its partitions, its setup slack
+  +0.178 ns and hold slack +0.050 ns (the slack figures from the same
+  layout's slack check in the working build).
+- Two figures of the clock report miss their targets (signoff/pending): the
+  six regional gates' clock arrivals spread 0.279 ns against 0.25 ns, because
+  u_port0's trunk branch came 0.25 ns later than its estimate at the tree
+  stage, and u_inventory.u_sram_record2 is clocked 0.327 ns ahead of its
+  registers against 0.2 to 0.3 ns. Both stand as measured on the final layout
+  (run Y3); no ECO mends them yet.
+- The top's own units have no local gates. Two gated versions (59 and 14
+  gates) missed setup at global route by up to 1.94 ns on paths from gated
+  registers into the combiner and into the partitions' register ports (run
+  D4), and release 2.0 meets the top's target through the partitions
+  (Arakan-RBB Specification, section 15.5).
+- Every gated clock slows the sign-off simulator. With 11 gates a partition,
+  the top's test=full takes 344 s against 261 s in release 1.3 (runs D3, U2),
+  over the bench's 40 s for all runs, and the top's configuration allows the
+  tools three times their time-outs (patience = 3). CI with gated partitions
+  had not run when this file was written; release 1.3's took 48 minutes
+  (run C6), against an aim of 30 minutes and under an hour.
+- Release 2.0 was not given the sign-off command's release runs (--release)
+  in this session, and no tag v2.0 was made.
+- Surviving sampled mutants, whose testbench cannot change while it is
+  locked: in rx_port a read of SRAM bank 1 held off (12), the correlator's
+  saturation that never acts at W <= 127 (13), and pass_bank between an
+  overrun and the next capture (110) (run Y1). The top's are not known, since
+  its mutant check was still running at landing.
+- The partition's hold margin is thin: +0.013 ns at the fast corner (Y1).
+- The snapshot buffer's fill and pass counters (84 bits a partition) stay on
+  every cycle (Specification, section 15.4).
+- The weaknesses that release 1.3 listed still hold: the top's shift mode is
+  timed with the partitions' functional models (flat timing covers it),
+  align_error is tested only by the boundary bench, the partition's model is
+  optimistic on core_rst_n's recovery, an overrun-edge transfer is in no run,
+  and section 14 of the Specification lists the design's known limitations.
 
 ## Targets and results
 
-The table below holds the specification's targets against the measured
-figures of the top after its ECO and of rx_port, from the make signoff run
-of commit a2ecf18 (runs U1 to U3) unless the run named says otherwise. Each
-figure names the run that made it (runs/runs.rst).
+The table below holds release 2.0's targets against the figures of the make
+signoff run of commit 152319f on a fresh clone (runs Y1 to Y3) unless the run
+named says otherwise. Each figure names the run that made it
+(runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period | 7.8125 ns | sign-off setup +0.192 ns, hold +0.061 ns at the top | U2 |
-| Setup and hold in func and shift, slow and fast | positive | flat: all eight scenes positive, worst setup +0.204 ns, hold +0.063 ns | U3 |
-| core_clk insertion, all registers | at most 5.1 ns | 2.581 ns | U3 |
-| core_clk skew, overall | at most 0.7 ns | 0.396 ns | U3 |
-| Regional gates' clock arrival spread | at most 0.25 ns | 0.174 ns | U3 |
-| core_clk registers behind a regional gate | at least 90% | 98.8% | U3 |
-| Gating checks, both corners, both modes | all present, positive | 24 of 24, worst setup 3.123 ns, hold 0.619 ns | U3 |
-| SRAM clock ahead of its registers | 0.2 to 0.3 ns | 14 of 14 in, 0.225 to 0.286 ns | U3 |
-| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.583 ns, 0.018 ns | U3 |
-| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.529 ns, 0.021 ns | U3 |
-| Plain channels between partitions | at most 40 um | 39.84 um | U3 |
-| Die | 2:1, 62% starting utilization | 3,598.56 x 1,799.28 um, as released | U2 |
-| Pins, pin order, outline and released placement | unchanged by the ECO | 0 changes; 725 released cells removed, 0 moved or resized | U2 (frozen) |
-| Router violations | 0 | 0 at both levels | U1, U2 |
-| cycles_per_sample | at most 4.00 | 4.00 at both levels | U1, U2 (test=workload) |
-| dropped_samples | 0 | 0 at both levels | U1, U2 (test=workload) |
-| Reply end to tx_cmd_valid at 320 kHz | at most 8,000 cycles | 211 cycles from the end of the data | U2 (test=latency) |
-| Cells of rx_port | about 26,500 | 26,287 | U1 |
-| Cells of the top's own logic | about 24,000 | 23,445 | U2 |
-| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.9%, top 96.9% and 95.2% | U1, U2 |
-| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 93.3% and 85% | U1, U2 |
-| Setup and hold at sign-off, every mode and corner | positive | rx_port +0.462 / +0.099 ns, top +0.192 / +0.061 ns | U1, U2 |
-| Static IR drop, per level | at most 1.5% | rx_port 0.052%, top 0.146% | U1, U2 |
-| DRC and LVS | no marker | 0 markers and pass at both levels | U1, U2 |
-| Power on the sustained workload | (recorded) | rx_port 26.9 mW, top 139.9 mW | U1, U2 |
-| CI wall time | about 30 minutes | 48 minutes, the top's function checks the longest step | C6 |
+| Power on the workload, rx_port | at most 21.5 mW (20% below 26.86) | 13.95 mW | Y1 |
+| Power on the workload, top with partitions | at most 111.9 mW (20% below 139.9) | 88.0 mW | Y2 |
+| Worst setup slack at sign-off | at least +0.10 ns at each level | rx_port +0.624 ns, top +0.178 ns | Y1, Y2 |
+| Hold slack at sign-off | positive | rx_port +0.013 ns, top +0.050 ns | Y1, Y2 |
+| Setup and hold in func and shift, slow and fast, flat | positive | all eight scenes positive, worst setup +0.109 ns, hold +0.016 ns | Y3 |
+| core_clk insertion, all registers | at most 5.1 ns | 3.314 ns | Y3 |
+| core_clk skew, every region and overall | at most 0.7 ns | at most 0.202 ns a region, 0.660 ns overall | Y3 |
+| Regional gates' clock arrival spread | at most 0.25 ns | 0.279 ns (open) | Y3 |
+| core_clk registers behind a regional gate | at least 90% | 98.8% | Y3 |
+| Gating checks, regional and local, both corners, both modes | all present, positive | 200 of 200, worst setup 1.311 ns, hold 0.422 ns | Y3 |
+| SRAM clock ahead of its registers | 0.2 to 0.3 ns | 13 of 14 in, u_inventory.u_sram_record2 at 0.327 ns (open) | Y3 |
+| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.741 ns, 0.026 ns | Y3 |
+| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.486 ns, 0.029 ns | Y3 |
+| Die, pins and pin order | as released | unchanged, floorplan and pin order check passes | Y3 |
+| Router violations, DRC, LVS | 0, no marker | 0 and pass at both levels | Y1, Y2 |
+| Static IR drop, per level | at most 1.5% | rx_port 0.051%, top passed | Y1, Y2 |
+| cycles_per_sample, dropped_samples | 4.00, 0 | 4.00 and 0 at both levels | Y1, Y2 |
+| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.6%, top passed (at least 90%) | Y1, Y2 |
+| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top still running at landing | Y1, Y2 |
+| Equivalence of the final netlists with the RTL | proved | both levels | Y1, Y2 |
+| Scan shift, four-state reset check | every chain, no unknown | 25 chains, 28 outputs known | Y3 |
+| Cells of rx_port | about 26,500 | 26,382, of them 11 local gates | Y1 |
+| Cells of the top's own logic | about 24,000 | 23,465, no local gates | Y2 |
+| Power, all ports shut while transmitting | recorded | 9.56 mW (10.58 mW in release 1.3) | W2, W1 |
+| CI wall time | within an hour | not measured before landing (48 minutes for release 1.3) | C6 |
+
+## Release 2.0
+
+Release 2.0 is the power recovery of release 1.3, with the same function,
+ports, pins, pin order, outline, workload, SRAMs and partition placement.
+What changed:
+
+- rtl/ and tb/ hold release 1.3's function; the ECO's patches left main.
+- Each rx_port has 11 local clock gates below its regional gate (the
+  correlator's lanes and results, port_control's settings, offers and
+  counts, the decimator's held input and sums, the canceller's products and
+  estimate, dc_remove, the FIFO's words on adc_clk), and each reset
+  synchronizer gives the signal that holds its gates open in reset.
+- The layout builds the top's tree in two passes and balances the top's
+  regions against the partitions' registers. The SRAM clocks are hung
+  0.30 ns early on chains of sharp slew and trimmed on the routed layout
+  from measured offsets. A clock net's gates move behind a buffer of their
+  own when its fanout would exceed 8.
+- New checks and reports: the power breakdown, the clock report's local
+  gates and gating checks, the transmit-window power, and the clock tree
+  pictures.
+
+Its build is commit 152319f, rebuilt by one `make signoff` on a fresh clone
+into an empty build folder in 395 s for the layouts and 623 s for the
+partition's sign-off; the top's sign-off was still in its mutant check after
+90 minutes when this landing was made (runs Y1 to Y3,
+runs/power_release20.rst), whose layouts and views equal, byte for byte,
+those that the commit holds. runs/signoff.csv holds rx_port's figures from
+it; the top's are recorded when its run ends. The later commits add the run
+records, the port bench case's fix (b6808a1), the clock report's misses in
+signoff/pending and the documents, and change no layout. The sign-off
+command's release runs and the tag v2.0 are not yet made (see Open).
 
 ## Release 1.3
 
 Release 1.3 is the hand-off of the top after its functional ECO, with
-rx_port as in release 1.2. Its build is commit a2ecf18, rebuilt on a fresh
-clone (runs U1 to U3, runs/signoff_release13.rst): the flow rebuilds release
-1.2's layouts from the frozen RTL, `make eco` applies eco/rtl.patch and
-eco/tb.patch to a copy of the sources and replaces the changed logic on the
-released layout, and `make eco-views` writes the top's views. The sign-off
-configuration of the top is signoff/arakan_rbb_eco.toml, with the same
-limits as the top's and a [frozen] table against release 1.2's layout.
-The latest commits add to the build of a2ecf18 the boundary scoreboard's
-fix (9718a0d), the records of these runs and the documents; the final DEFs
-of both levels are unchanged. The release runs of the sign-off command on
-the build of commit 0157098 gave SIGNOFF PASS for rx_port (run R5, 31 checks
-passed) and for the top after its ECO (run R6, 33 passed), with every figure
-recorded by U1 and U2 (runs/signoff_release13.rst, section 8). The tag v1.3
-marks the commit that records these runs. Nothing stands open at the
-release beyond what Status lists.
+rx_port as in release 1.2 (runs U1 to U3, R5 and R6,
+runs/signoff_release13.rst). Its RTL and testbench changes stood as patches
+applied to a copy of the sources, and the ECO as scripted stages on release
+1.2's routed layout. Both leave main with release 2.0, whose rtl/ and tb/
+hold release 1.3's function directly. The tag v1.3 (commit 5ec1a5f) keeps
+everything that builds release 1.3: check it out and run `make eco` for the
+layouts, `make eco-views` for the top's views and `make signoff` for the
+whole sign-off of rx_port and of the top after its ECO (configuration
+signoff/arakan_rbb_eco.toml). Release 1.2 builds from the tag v1.2 (commit
+0f6ed6e) with `make final views` and `make signoff`.
 
 ## Release 1.2
 
@@ -223,47 +250,42 @@ The test command, which CI runs on a clean checkout, is
     .ci/run
 
 It calls `make ci`: the sign-off command's lock, design, bench, coverage and
-mutant checks of rx_port and of the top after its ECO beside the flow, which
-builds both levels of release 1.2 to GDS at full size and then the ECO; the
-flow gate on both final stages, the pictures, `signoff run --early` on both
-placed layouts, the equivalence proofs of the final netlists and of the
-ECO's, the frozen check of the ECO, the floorplan check of both layouts, and
-on the ECO the scan shift and four-state reset checks and both testbenches in
+mutant checks of rx_port and of the top beside the flow, which builds both
+levels to GDS at full size; then the flow gate on both final stages, the
+pictures, `signoff run --early` on both placed layouts, the equivalence
+proofs of both final netlists, the floorplan check of the placed and final
+layouts, the scan shift and four-state reset checks, and both testbenches in
 the project's simulator, the top's with its boundary scoreboards (`make
 boundary-bench port-bench`). Each step's wall time goes to
 build/ci_times.txt.
 
 The partition's sign-off runs its own testbench (tb/rx_port_tb.sv), and the
-top's runs the patched copy of tb/arakan_rbb_tb.sv, in which the partitions
-stand as RTL. Both check their outputs against the reference model in
-tb/model/. The top's boundary scoreboards of the partitions and the combiner
-(tb/agents/) are compiled only with PORT_BOUNDARY_CHECKS defined, since a
-sign-off bench may not reach inside the design; `make boundary-bench` runs
-eleven of the twelve tests with them (test=full takes the simulator about a
-quarter of an hour). The sign-off command runs both testbenches in
-Verilator, and `make port-bench` runs the partition's in the project's
-simulator as well.
+top's runs tb/arakan_rbb_tb.sv, in which the partitions stand as RTL. Both
+check their outputs against the reference model in tb/model/. The top's
+boundary scoreboards of the partitions and the combiner (tb/agents/) are
+compiled only with PORT_BOUNDARY_CHECKS defined, since a sign-off bench may
+not reach inside the design; `make boundary-bench` runs eleven of the twelve
+tests with them (test=full takes the simulator too long there). The sign-off
+command runs both testbenches in Verilator.
 
-`make final` builds both levels of release 1.2 to GDS and the partition's
-views under build/, and `make views` writes the hand-off views of both
-levels into build/LEVEL/views/. `make eco` then builds the functional ECO
-under build/arakan_rbb_eco/ (Arakan-RBB Functional ECO), `make eco-views`
-its views, `make eco-views-commit` copies its abstract and models into
-views/arakan_rbb_eco/, and `make eco-frozen` writes the frozen exceptions.
-The own checks take the top from the ECO with TOP_DIR=arakan_rbb_eco and
-SOURCE_ROOT=build/arakan_rbb_eco/src/. `make model-check` compares the
-partition's models with flat timing at its pins, `make pin-order` writes the
-pin order from the final layouts, and `make views-commit` copies the
-abstracts and models into views/. `make signoff` rebuilds every level and
-the ECO, runs the whole sign-off of rx_port and of the top after its ECO
-with their figures recorded in runs/signoff.csv, and then the project's own
-checks on them. Layout runs repeat exactly at a fixed thread count; the
-committed views were written at LAYOUT_THREADS=8.
+`make final` builds both levels to GDS and the partition's views under
+build/, and `make views` writes the hand-off views of both levels into
+build/LEVEL/views/. `make images` and `make clock-images` draw the layouts
+and core_clk's trees. `make model-check` compares the partition's models
+with flat timing at its pins, `make pin-order` writes the pin order from the
+final layouts, `make views-commit` copies the abstracts and models into
+views/, and `make transmit-power` gives the top's power with all four ports
+shut while the reader transmits. `make signoff` rebuilds both levels and
+runs the whole sign-off of rx_port and of the top with their figures
+recorded in runs/signoff.csv, and then the project's own checks on them.
+Layout runs repeat exactly at a fixed thread count; the committed views were
+written at LAYOUT_THREADS=8, and a fresh clone rebuilt them byte for byte.
 
 The project needs the machine's `signoff` command (the sign-off), the tools
 listed in tools/README.rst for synthesis, layout, simulation and equivalence,
 OpenROAD-flow-scripts with the ihp-sg13g2 platform, OpenROAD (pictures),
-Verilator, KLayout, z3, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
+Verilator, KLayout with its Python module (pictures), Python 3 and the IHP
+SG13G2 kit under `$PDK_ROOT`.
 
 ## Documents
 
@@ -272,7 +294,6 @@ Verilator, KLayout, z3, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 | doc/specification.rst | plan, floorplan and clocking, algorithms, budgets |
 | doc/interface.rst | pins, registers, protocols, latencies, pin order |
 | doc/integration.rst | notes for chip integration, hand-off views |
-| doc/eco.rst | the functional ECO of release 1.3 and how it is built |
 | views/README.rst | the committed abstracts and models |
 | doc/design_review.rst | review findings and the runs that cover them |
 | runs/runs.rst | runs table and run records |
