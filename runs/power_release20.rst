@@ -5,7 +5,7 @@ Release 2.0 keeps release 1.3's function and puts register banks of low load
 duty behind local clock gates below the regional gates (Arakan-RBB
 Specification, section 15). The runs below took the partition from 26.86 mW
 (run P1) to 13.95 mW on the sign-off workload, and the top with its four
-partitions from 139.9 mW (run U2) to 88.0 mW. Each power figure is the
+partitions from 139.9 mW (run U2) to 88.04 mW. Each power figure is the
 sign-off command's power check (func mode, typical corner, the final
 netlist's activity on test=workload).
 
@@ -100,17 +100,17 @@ views were written.
 
   layout and views: 395 s, exit 0
   sign-off rx_port: 623 s, exit 0
-  sign-off arakan_rbb: running at landing (gatesim passed after 3,490 s, mutants running)
+  sign-off arakan_rbb: 5637 s, exit 0
 
 ==================================  ===========  ===========  ===========  ===========
 Figure                              rx_port 1.3  rx_port 2.0  top 1.3      top 2.0
 ==================================  ===========  ===========  ===========  ===========
-Verdict                             PASS (U1)    PASS (Y1)    PASS (U2)    open
-Checks passed                       30           30           32           28 so far
-power_mw                            26.86        13.95        139.9        88.0
-sequential_power_mw                 18.20        7.95         22.71 (own)  - (own)
-clock_power_mw                      6.05         3.38         9.19 (own)   - (own)
-combinational_power_mw              2.59         2.60         0.51 (own)   - (own)
+Verdict                             PASS (U1)    PASS (Y1)    PASS (U2)    PASS (Y2)
+Checks passed                       30           30           32           31
+power_mw                            26.86        13.95        139.9        88.04
+sequential_power_mw                 18.20        7.95         22.71 (own)  22.69 (own)
+clock_power_mw                      6.05         3.38         9.19 (own)   9.06 (own)
+combinational_power_mw              2.59         2.60         0.51 (own)   0.46 (own)
 Setup slack (ns)                    +0.462       +0.624       +0.192       +0.178
 Hold slack (ns)                     +0.099       +0.013       +0.061       +0.050
 ==================================  ===========  ===========  ===========  ===========
@@ -132,7 +132,7 @@ floorplan check. All passed but the clock report, which misses two figures:
 The port bench's case ``port_bench_count_abort`` passed where it must fail,
 because the counts now sit behind a local gate that its mutation left shut;
 the case was mended in commit b6808a1 to open the gate as well, and was
-then refused as it must be. The make signoff run reaches these own checks only after the top's sign-off, so the figures above come from the working build.
+then refused as it must be. The make signoff run reached these own checks only after the top's sign-off, with the case still unmended, so the figures above come from the working build. Both levels' sign-off runs gave SIGNOFF PASS: rx_port 30 checks passed, the top 31, with coverage 96.9% of lines and 94.5% of branches and mutants 86.7% and 90% at the top.
 
 Power by unit of the partition after the change:
 
@@ -170,3 +170,51 @@ Power by unit of the partition after the change:
   unit u_adc_reset                             adc_clk                           3      2     0    0.003    0.000   0.0000     0.003    0.0000   0.0000
   fill, taps and diodes                        -                             34882      0     0   -0.000    0.000   0.0000     0.000         -        -
   sum of instances                                                                                                            13.955
+
+Power by unit of the top's own cells after the change (run Y2):
+
+::
+
+  note: instances sum to 32.218 mW against power_mw 88.037 mW (the partitions' own runs are added at the top)
+  Power of arakan_rbb on the workload, from run Y2 (release 2.0, commit 152319f)
+  
+  Groups (sign-off figures):
+    internal_power_mw           24.564
+    switching_power_mw           7.645
+    leakage_power_mw             0.009
+    clock_power_mw               9.065
+    sequential_power_mw         22.693
+    combinational_power_mw       0.458
+    macro_power_mw              55.821
+    power_mw                    88.037
+    workload_ns              5800191.0
+    workload_energy_nj        510633.2
+  
+  row                                          region                        cells   regs gates   int mW    sw mW  leak mW  total mW duty mean duty max
+  clock tree                                   -                               791      0     0    1.807    7.201   0.0003     9.009         -        -
+  unit u_mrc_combiner                          combine                        1851   1851     0    8.787    0.062   0.0013     8.849    0.0121   0.1290
+  unit u_combine_xbar                          combine                         758    758     0    3.442    0.013   0.0005     3.456    0.0088   0.1290
+  unit u_q_scheduler                           sched                           637    637     0    3.277    0.000   0.0004     3.277    0.0000   0.0020
+  unit u_inventory                             sched                          1552    613     0    3.133    0.000   0.0005     3.134    0.0000   0.0007
+  unit u_collision_detect                      combine                         409    409     0    1.990    0.002   0.0003     1.992    0.0027   0.0645
+  unit u_core_bridge                           always on, hclk (host)          145    145     0    0.772    0.004   0.0001     0.776    0.0138   1.0000
+  logic (flattened, unattributed)              -                             22905      0     0    0.103    0.352   0.0028     0.458         -        -
+  unit u_report_queue                          sched, hclk (read)              382    126     0    0.438    0.000   0.0001     0.438    0.0000   0.0000
+  unit u_tx_interface                          always on                        72     72     0    0.375    0.000   0.0000     0.375    0.0000   0.0001
+  unit u_ahb_slave                             hclk                             85     85     0    0.178    0.000   0.0001     0.178    0.0001   0.0016
+  unit u_csr                                   hclk                             80     79     0    0.157    0.000   0.0001     0.157    0.0000   0.0000
+  unit u_clock_control                         always on                        12     11     0    0.060    0.000   0.0000     0.060    0.0000   0.0001
+  unit u_gate_combine                          always on                         6      0     1    0.026    0.006   0.0000     0.032         -        -
+  unit u_gate_sched                            always on                         7      0     1    0.018    0.005   0.0000     0.024         -        -
+  sram u_inventory.u_sram_record1              sched                             1      0     0    0.000    0.000   0.0004     0.000         -        -
+  sram u_inventory.u_sram_record3              sched                             1      0     0    0.000    0.000   0.0004     0.000         -        -
+  sram u_inventory.u_sram_record0              sched                             1      0     0    0.000    0.000   0.0004     0.000         -        -
+  sram u_inventory.u_sram_record2              sched                             1      0     0    0.000    0.000   0.0004     0.000         -        -
+  sram u_report_queue.u_sram                   sched, hclk (read)                1      0     0    0.000    0.000   0.0003     0.000         -        -
+  sram u_inventory.u_sram_index                sched                             1      0     0    0.000    0.000   0.0002     0.000         -        -
+  fill, taps and diodes                        -                             60045      0     0   -0.000    0.000   0.0000     0.000         -        -
+  partition u_port0                            -                                 1      0     0    0.000    0.000   0.0000     0.000         -        -
+  partition u_port1                            -                                 1      0     0    0.000    0.000   0.0000     0.000         -        -
+  partition u_port2                            -                                 1      0     0    0.000    0.000   0.0000     0.000         -        -
+  partition u_port3                            -                                 1      0     0    0.000    0.000   0.0000     0.000         -        -
+  sum of instances                                                                                                            32.218

@@ -22,20 +22,17 @@ partition puts its banks of low load duty behind 11 local clock gates below
 its regional gate (Arakan-RBB Specification, section 15), and the top's tree
 is balanced against the partitions' deeper one.
 
-rx_port is signed off: SIGNOFF PASS with 30 checks passed at 13.95 mW, 48%
-below release 1.3 (run Y1). The top's whole sign-off run on the same build
-(run Y2) had passed every check it had finished, 28 of them, bench,
-coverage, gate-level simulation, equivalence, DRC, LVS, IR and slack
-included, when this landing was made; its mutant check was still running, so
-the top is not yet signed off. With each partition at Y1's figure the top
-takes 88.0 mW, 37% below release 1.3. The project's own checks pass on the
-final layouts but for two figures of the clock report, which stand in
-signoff/pending (Open).
+Both levels are signed off. One make signoff on a fresh clone of commit
+152319f gave SIGNOFF PASS for rx_port (30 checks passed, 13.95 mW, 48% below
+release 1.3, run Y1) and for the top with all four partitions placed (31
+checks passed, 88.0 mW, 37% below release 1.3, run Y2). The project's own
+checks pass on the final layouts but for two figures of the clock report,
+which stand in signoff/pending (Open).
 
 | Power on the sign-off workload | Release 1.3 | Release 2.0 | Target |
 |---|---|---|---|
 | rx_port | 26.86 mW (U1) | 13.95 mW (Y1) | at most 21.5 mW |
-| Top with four partitions | 139.9 mW (U2) | 88.0 mW (Y2, own cells 32.2 mW) | at most 111.9 mW |
+| Top with four partitions | 139.9 mW (U2) | 88.04 mW (Y2, own cells 32.2 mW) | at most 111.9 mW |
 | Top, all ports shut while transmitting | 10.58 mW (W1) | 9.56 mW (W2) | recorded |
 
 The figures of this file come from commit 152319f unless a run named says
@@ -68,6 +65,10 @@ Closed:
   targets stand in both sign-off configurations as goals on power_mw.
 - rx_port: SIGNOFF PASS, 30 checks passed, 13.95 mW on the workload, setup
   +0.624 ns, hold +0.013 ns (run Y1).
+- arakan_rbb: SIGNOFF PASS, 31 checks passed, with all four partitions
+  placed: 88.0 mW on the workload with its partitions (32.2 mW in its own
+  cells), setup +0.178 ns, hold +0.050 ns, coverage 96.9% of lines and
+  94.5% of branches, mutants 86.7% and 90% (run Y2, 5,637 s).
 - The project's own checks on the final layouts (run Y3, runs/clock_report.txt):
   flat timing in every mode and corner (worst setup +0.109 ns, hold
   +0.016 ns), all 50 gating checks, regional and local, present and positive
@@ -84,12 +85,6 @@ Closed:
 
 Open, and weaknesses that the runs show:
 
-- The top is not yet signed off. Its whole sign-off run on the build of
-  commit 152319f (run Y2) had passed every check that had ended, 28 of them,
-  when this landing was made, and its mutant check was still running. Its
-  power is 88.0 mW on the workload with its partitions, its setup slack
-  +0.178 ns and hold slack +0.050 ns (the slack figures from the same
-  layout's slack check in the working build).
 - Two figures of the clock report miss their targets (signoff/pending): the
   six regional gates' clock arrivals spread 0.279 ns against 0.25 ns, because
   u_port0's trunk branch came 0.25 ns later than its estimate at the tree
@@ -112,8 +107,12 @@ Open, and weaknesses that the runs show:
 - Surviving sampled mutants, whose testbench cannot change while it is
   locked: in rx_port a read of SRAM bank 1 held off (12), the correlator's
   saturation that never acts at W <= 127 (13), and pass_bank between an
-  overrun and the next capture (110) (run Y1). The top's are not known, since
-  its mutant check was still running at landing.
+  overrun and the next capture (110) (run Y1). Six of the top's survive (run
+  Y2): a product bit of port 1's decimator that moves no decision (7), the
+  reset synchronizer's hold-open signal held off (19), which only a
+  simulation whose reset is low from time zero shows, dc_remove's difference
+  never reset (22), the combine region's busy term held on (25), and two
+  control survivors in inventory (90) and q_scheduler's inv_ports (111).
 - The partition's hold margin is thin: +0.013 ns at the fast corner (Y1).
 - The snapshot buffer's fill and pass counters (84 bits a partition) stay on
   every cycle (Specification, section 15.4).
@@ -133,7 +132,7 @@ named says otherwise. Each figure names the run that made it
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Power on the workload, rx_port | at most 21.5 mW (20% below 26.86) | 13.95 mW | Y1 |
-| Power on the workload, top with partitions | at most 111.9 mW (20% below 139.9) | 88.0 mW | Y2 |
+| Power on the workload, top with partitions | at most 111.9 mW (20% below 139.9) | 88.04 mW | Y2 |
 | Worst setup slack at sign-off | at least +0.10 ns at each level | rx_port +0.624 ns, top +0.178 ns | Y1, Y2 |
 | Hold slack at sign-off | positive | rx_port +0.013 ns, top +0.050 ns | Y1, Y2 |
 | Setup and hold in func and shift, slow and fast, flat | positive | all eight scenes positive, worst setup +0.109 ns, hold +0.016 ns | Y3 |
@@ -147,14 +146,14 @@ named says otherwise. Each figure names the run that made it
 | hclk insertion and skew | 4.6 ns, 0.5 ns | 0.486 ns, 0.029 ns | Y3 |
 | Die, pins and pin order | as released | unchanged, floorplan and pin order check passes | Y3 |
 | Router violations, DRC, LVS | 0, no marker | 0 and pass at both levels | Y1, Y2 |
-| Static IR drop, per level | at most 1.5% | rx_port 0.051%, top passed | Y1, Y2 |
+| Static IR drop, per level | at most 1.5% | rx_port 0.051%, top 0.084% | Y1, Y2 |
 | cycles_per_sample, dropped_samples | 4.00, 0 | 4.00 and 0 at both levels | Y1, Y2 |
-| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.6%, top passed (at least 90%) | Y1, Y2 |
-| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top still running at landing | Y1, Y2 |
+| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.6%, top 96.9% and 94.5% | Y1, Y2 |
+| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 86.7% and 90% | Y1, Y2 |
 | Equivalence of the final netlists with the RTL | proved | both levels | Y1, Y2 |
 | Scan shift, four-state reset check | every chain, no unknown | 25 chains, 28 outputs known | Y3 |
 | Cells of rx_port | about 26,500 | 26,382, of them 11 local gates | Y1 |
-| Cells of the top's own logic | about 24,000 | 23,465, no local gates | Y2 |
+| Cells of the top's own logic | about 24,000 | 23,455, no local gates | Y2 |
 | Power, all ports shut while transmitting | recorded | 9.56 mW (10.58 mW in release 1.3) | W2, W1 |
 | CI wall time | within an hour | not measured before landing (48 minutes for release 1.3) | C6 |
 
@@ -180,15 +179,14 @@ What changed:
   pictures.
 
 Its build is commit 152319f, rebuilt by one `make signoff` on a fresh clone
-into an empty build folder in 395 s for the layouts and 623 s for the
-partition's sign-off; the top's sign-off was still in its mutant check after
-90 minutes when this landing was made (runs Y1 to Y3,
-runs/power_release20.rst), whose layouts and views equal, byte for byte,
-those that the commit holds. runs/signoff.csv holds rx_port's figures from
-it; the top's are recorded when its run ends. The later commits add the run
-records, the port bench case's fix (b6808a1), the clock report's misses in
-signoff/pending and the documents, and change no layout. The sign-off
-command's release runs and the tag v2.0 are not yet made (see Open).
+into an empty build folder (runs Y1 to Y3, runs/power_release20.rst):
+layouts and views in 395 s, rx_port's sign-off in 623 s and the top's in
+5,637 s. The layouts and views equal, byte for byte, those that the commit
+holds, and runs/signoff.csv is recorded from it. The later commits add the
+run records, the port bench case's fix (b6808a1), the clock report's misses
+in signoff/pending and the documents, and change no layout. The sign-off
+command's release runs (--release) and the tag v2.0 are not yet made (see
+Open).
 
 ## Release 1.3
 
