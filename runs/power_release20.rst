@@ -218,3 +218,10 @@ Power by unit of the top's own cells after the change (run Y2):
   partition u_port2                            -                                 1      0     0    0.000    0.000   0.0000     0.000         -        -
   partition u_port3                            -                                 1      0     0    0.000    0.000   0.0000     0.000         -        -
   sum of instances                                                                                                            32.218
+
+6 Release run (run R7)
+----------------------
+
+``signoff run signoff/rx_port.toml --release`` on the same layouts gave SIGNOFF
+PASS for rx_port, 31 checks passed, with every figure equal to the record of
+run Y1 (record 18 of 18). The top's release run was not made.

@@ -724,6 +724,16 @@ run did not produce.
      - -
      - -
      - power_release20
+   * - R7
+     - rx_port
+     - release
+     - +0.624 (sign-off)
+     - 0
+     - +0.013
+     - -
+     - 0
+     - 487,299
+     - power_release20
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

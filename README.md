@@ -102,8 +102,10 @@ Open, and weaknesses that the runs show:
   tools three times their time-outs (patience = 3). CI with gated partitions
   had not run when this file was written; release 1.3's took 48 minutes
   (run C6), against an aim of 30 minutes and under an hour.
-- Release 2.0 was not given the sign-off command's release runs (--release)
-  in this session, and no tag v2.0 was made.
+- The sign-off command's release run of rx_port gave SIGNOFF PASS (run R7,
+  31 checks passed, every figure equal to Y1's record). The top's release
+  run, which takes about as long as Y2, was not made, and no tag v2.0 marks
+  release 2.0 yet.
 - Surviving sampled mutants, whose testbench cannot change while it is
   locked: in rx_port a read of SRAM bank 1 held off (12), the correlator's
   saturation that never acts at W <= 127 (13), and pass_bank between an
@@ -184,9 +186,9 @@ layouts and views in 395 s, rx_port's sign-off in 623 s and the top's in
 5,637 s. The layouts and views equal, byte for byte, those that the commit
 holds, and runs/signoff.csv is recorded from it. The later commits add the
 run records, the port bench case's fix (b6808a1), the clock report's misses
-in signoff/pending and the documents, and change no layout. The sign-off
-command's release runs (--release) and the tag v2.0 are not yet made (see
-Open).
+in signoff/pending and the documents, and change no layout. The release run
+of rx_port passed (run R7); the top's release run and the tag v2.0 are not
+yet made (see Open).
 
 ## Release 1.3
 
