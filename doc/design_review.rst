@@ -184,7 +184,7 @@ are runs of the top's testbench.
      - Release 1.3 shipped while rtl/ and tb/ held release 1.2's function, and the shipped decoder, report and reset values stood only in patches applied to a copy in the build folder, so a chip team simulating rtl/ got the old decoder
      - major
      - The patches are applied to rtl/ and tb/ in a commit of their own (38b40e2), sign-off and CI read rtl/ and tb/ again, and the ECO's patches and layout steps leave main; releases 1.2 and 1.3 build from their tags
-     - the top's sign-off bench of twelve runs on rtl/ (runs Y2, R8)
+     - the top's sign-off bench of twelve runs on rtl/ (run Y2)
    * - F2
      - Release 1.3 asked for a picture of the ECO region beside the full picture, and only the full picture landed
      - minor
