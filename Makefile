@@ -33,7 +33,7 @@ SHIFT_SDC_arakan_rbb ?= constraints/arakan_rbb_shift.sdc
 # Scripts named after a later stage (cts_*, route_*, final_*, and the tool's
 # layout_cts_* and layout_route_* hooks) start only that stage and the ones
 # after it.
-LATE_FILES   = $(foreach stage,cts route final,$(wildcard flow/*/$(stage)_*.tcl))
+LATE_FILES   = $(foreach stage,cts route final,$(wildcard flow/*/$(stage)_*.tcl)) $(wildcard flow/*/eco.tcl)
 COMMON_FILES = $(filter-out %/image.tcl %/clock_image.tcl %/views.tcl %/clock_report.tcl $(LATE_FILES),$(sort $(wildcard flow/common/*.tcl))) tools/layout.mk tools/layout_rc.tcl
 LEVEL_FILES  = $(filter-out $(LATE_FILES),$(sort $(wildcard flow/$(1)/*))) $(COMMON_FILES)
 STAGE_FILES  = $(sort $(wildcard flow/common/$(2)_*.tcl flow/$(1)/$(2)_*.tcl tools/layout_$(2)_*.tcl))
@@ -103,6 +103,11 @@ $(BUILD)/%_clock.png: $(BUILD)/%.def flow/common/clock_image.tcl scripts/clock_i
 .PHONY: clock-images
 clock-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/6_final_clock.png)
 
+# A level's ECO script on the routed database, if it has one, and the stage
+# that the final stage takes.
+ECO_SCRIPT = $(wildcard flow/$(1)/eco.tcl)
+FINAL_FROM = $(if $(call ECO_SCRIPT,$(1)),eco,route)
+
 define level_rules
 # floorplan
 $(BUILD)/$(1)/floorplan/inputs.sha256: FORCE | $(NETLIST_$(1)) $(VIEWS_$(1))
@@ -157,14 +162,28 @@ $(BUILD)/$(1)/route/5_route.odb: $(BUILD)/$(1)/route/inputs.sha256
 	$$(call ORFS,$(1),route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call STAGE_REPORT,$(1),route,5_route)
 
+# ECO on the routed database, for a level with a script flow/LEVEL/eco.tcl:
+# it reads the routed database as 5_routed.odb and writes the mended one as
+# 5_route.odb, which the final stage then takes.
+$(BUILD)/$(1)/eco/inputs.sha256: FORCE | $(BUILD)/$(1)/route/5_route.odb
+	$$(call stamp,$(1) eco,$(BUILD)/$(1)/route/inputs.sha256 $(call ECO_SCRIPT,$(1)))
+
+$(BUILD)/$(1)/eco/5_route.odb: $(BUILD)/$(1)/eco/inputs.sha256
+	find $$(@D) -mindepth 1 ! -name inputs.sha256 -delete
+	mkdir -p $$(@D)/logs
+	cp $(BUILD)/$(1)/route/5_route.odb $$(@D)/5_routed.odb
+	cp $(BUILD)/$(1)/route/5_route.sdc $$(@D)/5_routed.sdc
+	cd $$(@D) && $$(call ORFS,$(1),eco) run RUN_SCRIPT=$(CURDIR)/$(call ECO_SCRIPT,$(1)) RUN_LOG_NAME_STEM=5_eco > /dev/null
+	grep '^eco: ' $$(@D)/logs/5_eco.log
+
 # final database, parasitics and GDS
-$(BUILD)/$(1)/final/inputs.sha256: FORCE | $(BUILD)/$(1)/route/5_route.odb
-	$$(call stamp,$(1) final,$(BUILD)/$(1)/route/inputs.sha256 $(call STAGE_FILES,$(1),final))
+$(BUILD)/$(1)/final/inputs.sha256: FORCE | $(BUILD)/$(1)/$(call FINAL_FROM,$(1))/5_route.odb
+	$$(call stamp,$(1) final,$(BUILD)/$(1)/$(call FINAL_FROM,$(1))/inputs.sha256 $(call STAGE_FILES,$(1),final))
 
 $(BUILD)/$(1)/final/6_final.odb $(BUILD)/$(1)/final/6_final.def $(BUILD)/$(1)/final/6_final.gds &: $(BUILD)/$(1)/final/inputs.sha256
 	find $$(@D) -mindepth 1 ! -name inputs.sha256 -delete
 	mkdir -p $$(@D)/logs
-	cp $(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc $$(@D)/
+	cp $(BUILD)/$(1)/$(call FINAL_FROM,$(1))/5_route.odb $(BUILD)/$(1)/$(call FINAL_FROM,$(1))/5_route.sdc $$(@D)/
 	$$(call ORFS,$(1),final) do-finish
 	$$(call ORFS,$(1),final) do-gds
 	$$(call STAGE_REPORT,$(1),final,6_final)
@@ -172,7 +191,8 @@ $(BUILD)/$(1)/final/6_final.odb $(BUILD)/$(1)/final/6_final.def $(BUILD)/$(1)/fi
 $(BUILD)/$(1)/final/6_final.png: $(BUILD)/$(1)/final/6_final.def flow/common/image.tcl
 	$$(call STAGE_IMAGE,$(1),final,6_final)
 
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1)
+eco-$(1): $(BUILD)/$(1)/$(call FINAL_FROM,$(1))/5_route.odb
 floorplan-$(1): $(BUILD)/$(1)/floorplan/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/place/3_place.odb
 cts-$(1): $(BUILD)/$(1)/cts/4_cts.odb

@@ -1,0 +1,348 @@
+# ============================================================================
+# eco.tcl : core_clk arrivals mended on the routed top
+# ============================================================================
+
+# The routed top missed two of the clock report's bars by a little: u_port0's
+# trunk branch came 0.23 ns later than the other partitions' on extracted
+# wires, where its branch buffer (the smallest, chosen on the tree stage's
+# estimates) drives 1,400 um of trunk, and the regional gates' arrivals
+# spread over 0.279 ns against 0.25; and u_inventory.u_sram_record2's clock
+# pin was 0.327 ns ahead of its registers against 0.2 to 0.3 ns, where the
+# routed SRAM step had no cell between the delay cell that gave 0.327 ns and
+# the next one, which gave 0.023 ns.
+#
+# This stage mends both on the routed database, with every other cell
+# locked where it stands, and judges each trial by its measured arrival on
+# extracted wires, since a branch's wire is long enough for estimates to
+# land 0.2 ns away:
+# - the regional gate furthest from the six gates' median arrival gets the
+#   branch buffer size and tap cell (a buffer or a delay cell, since the
+#   branch sizes alone jump by 0.4 ns) that bring it nearest the other five
+#   gates' median, so that its region's registers keep their place against the
+#   rest of core_clk (the overall skew) as well as against the other gates
+#   (a first version that only narrowed the spread put u_port0 at 0.946 ns,
+#   with a spread of 0.120 ns, but its registers 0.06 ns ahead of the rest
+#   and the overall skew at 0.720 ns against 0.7);
+# - each SRAM clock pin that is clocked too early for its window gets one
+#   more cell behind its clock buffer, the one that brings it nearest the
+#   window's middle.
+# Only the changed cells' nets are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_routed.odb 5_routed.sdc
+
+set common_dir [file normalize [file dirname [info script]]/../common]
+source $common_dir/cts_clock_procs.tcl
+source $common_dir/corner_parasitics.tcl
+source $common_dir/pins.tcl
+source $::env(FASTROUTE_TCL)
+
+set ::block [ord::get_db_block]
+set ::dbu   [$::block getDbUnitsPerMicron]
+
+# Pin-to-gate delay of the partition at each corner, from its views.
+foreach file [lsearch -all -inline -glob $::env(PARTITION_VIEWS) *_clock.tcl] {
+  source $file
+}
+if {![info exists ::partition_gate_delay(slow)]} {
+  error "eco: the partition's views give no pin-to-gate delay"
+}
+
+set ::gate_spread_limit 0.25
+set ::gate_spread_aim   0.20
+set ::branch_sizes      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::tap_sizes         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                         sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set ::sram_window       {0.2 0.3}
+set ::sram_aim          0.25
+set ::sram_cells        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
+set ::sram_slew_limit   0.2
+set ::drc_report        $::env(REPORTS_DIR)/5_eco_drc.rpt
+
+# ---- trunk layers ---------------------------------------------------------------
+# As in the routing stage, the trunk's nets keep their rule and are held to
+# Metal5 and TopMetal1 by the tool's own hook.
+set ::trunk_nets {}
+foreach net [$::block getNets] {
+  if {[string match clock_trunk* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+    lappend ::trunk_nets [$net getName]
+  }
+}
+if {[info exists ::env(LAYOUT_TRUNK_TCL)]} {
+  source $::env(LAYOUT_TRUNK_TCL)
+}
+
+# ---- measuring ------------------------------------------------------------------
+set ::extractions 0
+proc measure {} {
+  if {$::extractions > 0} {
+    file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/5_eco_$::extractions*.spef]
+  }
+  incr ::extractions
+  set spef $::env(RESULTS_DIR)/5_eco_$::extractions.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_corner_parasitics $spef
+  if {$::extractions == 1} {
+    set ::clock_tree_built 1
+    source $::env(LEVEL_SDC)
+    read_corner_parasitics $spef
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# The six regional gates' clock arrivals, latest at the slow corner, as the
+# clock report takes them: a partition's gate from its core_clk pin and its
+# pin-to-gate delay.
+proc gate_arrivals {} {
+  set arrivals {}
+  foreach port {0 1 2 3} {
+    dict set arrivals port$port [expr {[late_clock_arrival [get_pins u_port$port/core_clk]] + \
+                                         $::partition_gate_delay(slow)}]
+  }
+  foreach region {combine sched} {
+    dict set arrivals $region [late_clock_arrival [get_pins u_gate_$region.u_icg/CLK]]
+  }
+  return $arrivals
+}
+
+proc spread {arrivals} {
+  set times [dict values $arrivals]
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+
+proc show_gates {label arrivals} {
+  set text [lmap {name at} $arrivals {format "%s %.3f" $name $at}]
+  puts [format "eco: %s, gates %s, spread %.3f ns" $label [join $text ", "] [spread $arrivals]]
+}
+
+proc slow_slew {pin} {
+  get_property -object_type pin $pin slew_max_rise
+}
+
+# ---- routing the changed cells ------------------------------------------------------
+# The changed cells are legalized with every other cell locked, and their
+# nets alone are routed again.
+proc reroute {insts} {
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::drc_report -droute_end_iter 64 -verbose 0
+  puts "eco: [llength $insts] cells placed, [llength $nets] nets routed again"
+}
+
+# ---- the regional gates ---------------------------------------------------------------
+remove_fillers
+measure
+set arrivals [gate_arrivals]
+show_gates "routed" $arrivals
+
+if {[spread $arrivals] > $::gate_spread_aim} {
+  set times  [lsort -real [dict values $arrivals]]
+  set median [expr {([lindex $times 2] + [lindex $times 3]) / 2.0}]
+  set end {}
+  foreach {name at} $arrivals {
+    if {$end eq {} || abs($at - $median) > abs([dict get $arrivals $end] - $median)} {
+      set end $name
+    }
+  }
+  set others [lsort -real [dict values [dict remove $arrivals $end]]]
+  set aim [lindex $others 2]
+  set branch [$::block findInst clock_trunk_${end}_branch]
+  set tap    [$::block findInst clock_trunk_${end}_tap]
+  if {$branch eq "NULL" || $tap eq "NULL"} {
+    error "eco: no trunk branch and tap buffer for $end"
+  }
+  set original [list [[$branch getMaster] getName] [[$tap getMaster] getName]]
+  $branch setDoNotTouch 0
+  $tap setDoNotTouch 0
+  set best [list [expr {abs([dict get $arrivals $end] - $aim)}] {*}$original]
+  puts [format "eco: %s is furthest from the gates' median, aimed at the others' median %.3f ns" $end $aim]
+  foreach branch_size $::branch_sizes {
+    foreach tap_size $::tap_sizes {
+      if {[list $branch_size $tap_size] eq $original} {
+        continue
+      }
+      $branch swapMaster [[ord::get_db] findMaster $branch_size]
+      $tap swapMaster [[ord::get_db] findMaster $tap_size]
+      reroute [list $branch $tap]
+      measure
+      set trial [gate_arrivals]
+      show_gates "$end branch $branch_size, tap $tap_size" $trial
+      set miss [expr {abs([dict get $trial $end] - $aim)}]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $branch_size $tap_size]
+      }
+    }
+  }
+  lassign $best miss branch_size tap_size
+  $branch swapMaster [[ord::get_db] findMaster $branch_size]
+  $tap swapMaster [[ord::get_db] findMaster $tap_size]
+  reroute [list $branch $tap]
+  $branch setDoNotTouch 1
+  $tap setDoNotTouch 1
+  measure
+  set arrivals [gate_arrivals]
+  show_gates "$end branch and tap [join $original { and }], now $branch_size and $tap_size" $arrivals
+}
+
+# ---- SRAM clock pins -----------------------------------------------------------------
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# SRAM clock pins behind a buffer of their own: {inst pin buffer registers}.
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set buffer [net_driver [$iterm getNet]]
+      if {$buffer eq "" || ![string match sram_clock* [$buffer getName]]} {
+        continue
+      }
+      set registers [port_registers [$inst getName] [string index $pin 0]]
+      if {$registers eq {}} {
+        error "eco: no registers on [$inst getName]/$pin"
+      }
+      lappend pins [list [$inst getName] $pin $buffer $registers]
+    }
+  }
+  return $pins
+}
+
+# One more cell behind the pin's clock buffer, which then drives the new
+# cell beside it, and the new cell the pin's old net.
+proc add_sram_cell {inst_name pin buffer master} {
+  set name [$buffer getName]_eco
+  set cell [$::block findInst $name]
+  if {$cell ne "NULL"} {
+    $cell setDoNotTouch 0
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    return $cell
+  }
+  set output [$buffer findITerm X]
+  set pin_net [$output getNet]
+  set kept [list [$buffer isDoNotTouch] [$pin_net isDoNotTouch]]
+  $buffer setDoNotTouch 0
+  $pin_net setDoNotTouch 0
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  $output disconnect
+  $output connect $net
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $pin_net
+  $buffer setDoNotTouch [lindex $kept 0]
+  $pin_net setDoNotTouch [lindex $kept 1]
+  $net setDoNotTouch [lindex $kept 1]
+  lassign [$buffer getLocation] x y
+  place_on_nearest_row $cell [expr {double($x) / $::dbu + 4.0}] [expr {double($y) / $::dbu}]
+  return $cell
+}
+
+foreach entry [sram_clock_pins] {
+  lassign $entry inst_name pin buffer registers
+  set offset [sram_offset $inst_name $pin $registers]
+  if {$offset <= [lindex $::sram_window 1]} {
+    if {$offset < [lindex $::sram_window 0]} {
+      puts [format "eco: %s/%s %.3f ns, late, which one more cell can't mend" $inst_name $pin $offset]
+    }
+    continue
+  }
+  puts [format "eco: %s/%s %.3f ns, early" $inst_name $pin $offset]
+  set best [list [expr {abs($offset - $::sram_aim)}] none $offset]
+  foreach master $::sram_cells {
+    set cell [add_sram_cell $inst_name $pin $buffer $master]
+    reroute [list $cell]
+    measure
+    set trial [sram_offset $inst_name $pin $registers]
+    set slew [expr {max([slow_slew [get_pins $inst_name/$pin]], [slow_slew [get_pins [$cell getName]/A]])}]
+    puts [format "eco:   %s/%s with %-22s %.3f ns, slew %.3f ns" $inst_name $pin $master $trial $slew]
+    if {$slew <= $::sram_slew_limit && abs($trial - $::sram_aim) < [lindex $best 0]} {
+      set best [list [expr {abs($trial - $::sram_aim)}] $master $trial]
+    }
+  }
+  lassign $best miss master trial
+  if {$master eq "none"} {
+    error "eco: no cell brings $inst_name/$pin nearer its window"
+  }
+  set cell [add_sram_cell $inst_name $pin $buffer $master]
+  reroute [list $cell]
+  $cell setDoNotTouch 1
+  measure
+  puts [format "eco: %s/%s now behind %s, %.3f ns" $inst_name $pin $master \
+          [sram_offset $inst_name $pin $registers]]
+}
+
+# ---- antennas, fill and supplies ---------------------------------------------------------
+# As the routing stage does after detailed routing.
+for {set round 1} {$round <= 2} {incr round} {
+  if {![repair_antennas]} {
+    break
+  }
+  detailed_route -output_drc $::drc_report -droute_end_iter 64 -verbose 0
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ---- result ------------------------------------------------------------------------------
+measure
+show_gates "final" [gate_arrivals]
+foreach entry [sram_clock_pins] {
+  lassign $entry inst_name pin buffer registers
+  puts [format "eco: %s/%s %.3f ns" $inst_name $pin [sram_offset $inst_name $pin $registers]]
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+if {![file exists $::drc_report] || [file size $::drc_report] > 0} {
+  error "eco: the router's last report $::drc_report is missing or lists violations"
+}
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+puts "eco: 0 router violations"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_routed.sdc $::env(RESULTS_DIR)/5_route.sdc
