@@ -193,7 +193,7 @@ are runs of the top's testbench.
    * - F3
      - CI took 48 minutes against an aim of 30 (run C6), most of it in the top's mutant check with test=full
      - minor
-     - The ECO leaves CI, the top's function checks run on 12 jobs, and each step's time goes to build/ci_times.txt; the local gates slow the simulator (runs D1, D3), so CI may still exceed the aim
+     - The ECO leaves CI, the top's function checks run on 12 jobs, and each step's time goes to build/ci_times.txt; the local gates slow the simulator (runs H1, H3), so CI may still exceed the aim
      - the CI run of this landing
    * - P1
      - A local gate and its subtree add about 0.5 ns to its registers' insertion, so registers left on a regional gate, those on SRAM pins and the SRAM clocks could drift apart, beyond the 0.7 ns skew and the SRAMs' 0.2 to 0.3 ns offset
@@ -213,8 +213,8 @@ are runs of the top's testbench.
    * - P4
      - The top's estimate (about 19 mW) exceeded what its own rule allows, since 439 register bits on the top's SRAM pins stay on the regions' clocks
      - low
-     - Restated as 15 to 18 mW. Release 2.0 then left the top's units ungated, because both gated layouts missed setup at global route (run D4), so the estimate was not put to the test
-     - run D4, and the top's power of run Y2
+     - Restated as 15 to 18 mW. Release 2.0 then left the top's units ungated, because both gated layouts missed setup at global route (run H4), so the estimate was not put to the test
+     - run H4, and the top's power of run Y2
    * - P5
      - The snapshot buffer's fill and pass counters (84 bits) change in under 4% of cycles but stay clocked, and tx_interface (72 registers) was not among the gated units
      - low

@@ -1,4 +1,4 @@
-Runs D1 to D4, W1, W2 and Y1 to Y3: power recovery of release 2.0
+Runs H1 to H4, W1, W2 and Y1 to Y3: power recovery of release 2.0
 =================================================================
 
 Release 2.0 keeps release 1.3's function and puts register banks of low load
@@ -9,11 +9,11 @@ partitions from 139.9 mW (run U2) to 88.04 mW. Each power figure is the
 sign-off command's power check (func mode, typical corner, the final
 netlist's activity on test=workload).
 
-1 Gates on every bank (run D1)
+1 Gates on every bank (run H1)
 ------------------------------
 
 The first partition put a gate on every bank of at least 8 bits, 69 gates
-(65 on core_clk, 4 on adc_clk), and reached 10.39 mW (run D1, sign-off power
+(65 on core_clk, 4 on adc_clk), and reached 10.39 mW (run H1, sign-off power
 check on the layout of that RTL), with sequential power down from 18.20 to
 5.13 mW and clock power from 6.05 to 2.61 mW.
 
@@ -25,30 +25,30 @@ region evaluation, so the cost grows with the number of gated clocks and the
 size of their enable logic. test=full, which takes 351 ms of simulated time,
 then gave no verdict within the sign-off's 10 minutes.
 
-2 Gates merged by enable (runs D2, D3)
+2 Gates merged by enable (runs H2, H3)
 --------------------------------------
 
 The partition's banks were merged by enable into 11 gates (Specification,
 section 15.3), and enables built on wide compares were dropped. The
 partition's testbench then ran at 2.4 to 2.9 ms/s, and the top's test=full in
-344 s (run D3, twelve runs passing in the top's bench). The whole sign-off
-run of that partition (run D2) passed 29 checks; it failed only the committed
+344 s (run H3, twelve runs passing in the top's bench). The whole sign-off
+run of that partition (run H2) passed 29 checks; it failed only the committed
 views and the recorded figures, which a release run renews.
 
 ::
 
-  rx_port, run D2 (whole sign-off run on the layout of commit 5af087f)
+  rx_port, run H2 (whole sign-off run on the layout of commit 5af087f)
   power_mw 13.955   sequential 7.955   clock 3.377   combinational 2.600
   setup +0.624 ns   hold +0.013 ns   29 passed; failed: rebuilt, record
 
 The merge gave up 3.6 mW of the 16.5 mW that the 69 gates had saved, against
 a target of 21.5 mW.
 
-3 Gates in the top's units (run D4)
+3 Gates in the top's units (run H4)
 -----------------------------------
 
 The top's own units were gated as well, with 59 gates and then with 14. Both
-layouts missed setup at global route, by 1.06 and 1.94 ns (run D4). The
+layouts missed setup at global route, by 1.06 and 1.94 ns (run H4). The
 failing paths were the combiner's estimate update and the bridge's register
 write data to the four partitions, whose launch registers sat behind local
 gates, deeper in the tree than the registers they feed:

@@ -634,7 +634,7 @@ run did not produce.
      - -
      - -
      - power_release13
-   * - D1
+   * - H1
      - rx_port
      - power
      - -
@@ -644,7 +644,7 @@ run did not produce.
      - -
      - -
      - power_release20
-   * - D2
+   * - H2
      - rx_port
      - sign-off
      - +0.624 (sign-off)
@@ -654,7 +654,7 @@ run did not produce.
      - 0
      - 487,299
      - power_release20
-   * - D3
+   * - H3
      - arakan_rbb
      - bench
      - -
@@ -664,7 +664,7 @@ run did not produce.
      - -
      - -
      - power_release20
-   * - D4
+   * - H4
      - arakan_rbb
      - global route
      - -1.943 (flow)

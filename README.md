@@ -94,10 +94,10 @@ Open, and weaknesses that the runs show:
 - The top's own units have no local gates. Two gated versions (59 and 14
   gates) missed setup at global route by up to 1.94 ns on paths from gated
   registers into the combiner and into the partitions' register ports (run
-  D4), and release 2.0 meets the top's target through the partitions
+  H4), and release 2.0 meets the top's target through the partitions
   (Arakan-RBB Specification, section 15.5).
 - Every gated clock slows the sign-off simulator. With 11 gates a partition,
-  the top's test=full takes 344 s against 261 s in release 1.3 (runs D3, U2),
+  the top's test=full takes 344 s against 261 s in release 1.3 (runs H3, U2),
   over the bench's 40 s for all runs, and the top's configuration allows the
   tools three times their time-outs (patience = 3). CI with gated partitions
   had not run when this file was written; release 1.3's took 48 minutes
