@@ -46,3 +46,13 @@ Steps left out                              none         none
 
 The mutant checks (757 s and 1,318 s) remain the longest steps. They grow
 with each run that the bench gains, since every mutant reruns the bench.
+
+Run C7: CI of release 2.0
+-------------------------
+
+CI on the landing of commit 0a5ae66, the first with the gated partitions and
+without the functional ECO's stages, passed in 3,191 s (53 minutes): within
+the hour that finding F3 of the design review asks for, and over the aim of
+30 minutes. CI keeps no output of a run that passes, so the times of its
+steps, which that run wrote to its own build/ci_times.txt, are not on
+record, and which step set the wall time was not measured.

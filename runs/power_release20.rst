@@ -225,3 +225,75 @@ Power by unit of the top's own cells after the change (run Y2):
 ``signoff run signoff/rx_port.toml --release`` on the same layouts gave SIGNOFF
 PASS for rx_port, 31 checks passed, with every figure equal to the record of
 run Y1 (record 18 of 18). The top's release run was not made.
+
+7 Clock ECO of the top (runs N1 to N3)
+--------------------------------------
+
+The clock report's two misses of run Y3 were mended by a scripted stage on
+the top's routed database (flow/arakan_rbb/eco.tcl, make eco-arakan_rbb,
+run before the final stage). The stage locks every other cell, routes only
+the nets of the cells that it changes, and judges each trial by arrivals
+measured on extracted wires, as the clock report measures them (latest
+rising arrivals at the slow corner in func mode). All three runs started
+from the same routed database, which the working build rebuilt byte for
+byte from commit 0a5ae66's inputs.
+
+u_port0's trunk branch buffer (sg13g2_buf_2) drives about 1,400 um of trunk
+to its tap buffer (0.284 pF), with a slew of 0.93 ns at the tap's input at
+the slow corner; its gate came 0.23 ns after the other partitions'.
+
+==========================  =========  ===========  ============  ==========================
+Run                         u_port0    Gate spread  core_clk skew  Result
+                            gate (ns)  (ns)         overall (ns)
+==========================  =========  ===========  ============  ==========================
+Y3 (routed, no ECO)         1.296      0.279        0.660         spread over 0.25
+N1 branch size only         0.946      0.120        0.720         overall skew over 0.7
+N2 branch and tap buffers   0.875      0.189        0.789         overall skew over 0.7
+N3 branch, buffer or delay  1.024      0.050        0.660         clock report passes
+   cell as tap
+==========================  =========  ===========  ============  ==========================
+
+N1 chose the branch size with the smallest spread of the six gates; the
+next size up (sg13g2_buf_4) took 0.35 ns off u_port0's gate and put its
+registers 0.06 ns ahead of the earliest region, so the overall skew rose
+over 0.7 ns. N2 aimed u_port0's gate at the other five gates' median
+(1.050 ns) with the tap buffer's size as well, but no buffer pair came
+between 0.875 and 1.3 ns. N3 also offers delay cells as the tap: sg13g2_buf_4
+as branch and sg13g2_dlygate4sd1_1 as tap gave 1.024 ns. The chosen
+trial and the final layout, routed once more after the trials, agreed
+within 0.013 ns in every run. The routes of the long trunk wire differ with
+the trials before them: the same pair (sg13g2_buf_4 with the original
+sg13g2_buf_8 tap) read 0.938 ns in N1 and 0.832 ns in N2, so each result
+stands only as measured on its own final route, and the stage reads the
+final one before it ends.
+
+u_inventory.u_sram_record2's clock pin was 0.327 ns ahead of its registers
+behind sg13g2_dlygate4sd2_1, and the next delay cell gave 0.023 ns. One cell
+more behind its clock buffer was tried in four kinds:
+
+::
+
+  eco:   u_inventory.u_sram_record2.u_macro/A_CLK with sg13g2_buf_1           0.234 ns, slew 0.066 ns
+  eco:   u_inventory.u_sram_record2.u_macro/A_CLK with sg13g2_buf_2           0.224 ns, slew 0.049 ns
+  eco:   u_inventory.u_sram_record2.u_macro/A_CLK with sg13g2_buf_4           0.195 ns, slew 0.050 ns
+  eco:   u_inventory.u_sram_record2.u_macro/A_CLK with sg13g2_dlygate4sd1_1   0.128 ns, slew 0.071 ns
+  eco: u_inventory.u_sram_record2.u_macro/A_CLK now behind sg13g2_buf_1, 0.235 ns
+
+The ECO adds one cell and swaps two; the router's last report is empty and
+the antenna check finds no violation. The project's own checks on N3's final
+layout in the working build (commit 0bbb614):
+
+::
+
+  spread of 6 gates                            0.050  pass
+  overall    -                               18769      2.653      3.313    0.660  pass
+  u_inventory.u_sram_record2.u_macro/A_CLK            2.719        60     0.210     0.235     0.272  pass
+  clock_report: PASS
+  func_slow    setup       0.112          0          0          0  pass
+  func_fast    hold        0.016          0          0          0  pass
+  flat_timing: PASS
+
+The floorplan and pin order check of both final layouts, scan shift through
+all 25 chains, the four-state reset check and the model check passed on the
+same layout, each with its bad case refused. rx_port's layout and views are
+unchanged.

@@ -734,6 +734,36 @@ run did not produce.
      - 0
      - 487,299
      - power_release20
+   * - N1
+     - arakan_rbb
+     - clock ECO, branch size
+     - +0.112 (flow)
+     - 0
+     - +0.064
+     - -
+     - 0
+     - -
+     - power_release20
+   * - N2
+     - arakan_rbb
+     - clock ECO, branch and tap buffers
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - power_release20
+   * - N3
+     - arakan_rbb
+     - clock ECO, final
+     - +0.112 (flat)
+     - 0
+     - +0.016
+     - -
+     - 0
+     - -
+     - power_release20
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.
