@@ -1,16 +1,16 @@
 name,figure,value
 arakan_rbb,bench_cycles_per_sample,4
 arakan_rbb,bench_dropped_samples,0
-arakan_rbb,cell_area_um2,537041
+arakan_rbb,cell_area_um2,537044
 arakan_rbb,core_area_um2,6.393e+06
 arakan_rbb,die_area_um2,6.47482e+06
 arakan_rbb,excepted_endpoints,9580
 arakan_rbb,exceptions,10
-arakan_rbb,hold_slack_ns,0.050141
+arakan_rbb,hold_slack_ns,0.050139
 arakan_rbb,max_delays_ns,7.8
 arakan_rbb,period_ns,7.8125
-arakan_rbb,power_mw,88.0373
-arakan_rbb,setup_slack_ns,0.178101
+arakan_rbb,power_mw,88.0313
+arakan_rbb,setup_slack_ns,0.18189
 arakan_rbb,synth_cells,23455
 arakan_rbb,timed_endpoints,30545
 arakan_rbb,wire_length_um,2.41872e+06
