@@ -194,12 +194,12 @@ are runs of the top's testbench.
      - CI took 48 minutes against an aim of 30 (run C6), most of it in the top's mutant check with test=full
      - minor
      - The ECO leaves CI, the top's function checks run on 12 jobs, and each step's time goes to build/ci_times.txt; the local gates slow the simulator (runs H1, H3), so CI may still exceed the aim
-     - the CI run of this landing
+     - run C7: CI of commit 0a5ae66 passed in 3,191 s, within the hour; a passing CI keeps no output, so its steps' times are not on record
    * - P1
      - A local gate and its subtree add about 0.5 ns to its registers' insertion, so registers left on a regional gate, those on SRAM pins and the SRAM clocks could drift apart, beyond the 0.7 ns skew and the SRAMs' 0.2 to 0.3 ns offset
      - medium
      - The tree builder balances ungated registers against gated leaves in each region, the SRAM clock is hung at 0.30 ns on the built tree and trimmed on the routed one, and the budget of section 7.2 names the local level
-     - the clock report of run Y3 (insertion, skew by region, SRAM offsets, local gates by region), and the fast-corner hold of runs Y1 and Y2
+     - the clock report of run Y3 (insertion, skew by region, SRAM offsets, local gates by region), which missed the gate spread and one SRAM offset until the clock ECO of run N3, and of run Y6, which passes; the fast-corner hold of runs Y4 and Y5
    * - P2
      - The estimate for the sample-rate stages (3.1 mW) counted the decimator's multiply and sum stages as shut, but they are open in three of the four cycles of each sample
      - low

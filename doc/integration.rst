@@ -336,8 +336,8 @@ limits hold its own share. The shares and the measured drops are given below.
 ==========  =======  ===========  ==========================================
 Level       Share    Static drop  Run
 ==========  =======  ===========  ==========================================
-rx_port     1.5%     0.052%       Z1, sign-off's IR check on commit 592a1b9
-arakan_rbb  1.5%     0.146%       Z2, sign-off's IR check on commit 592a1b9
+rx_port     1.5%     0.051%       Y4, sign-off's IR check on commit e97965b
+arakan_rbb  1.5%     0.084%       Y5, sign-off's IR check on commit e97965b
 ==========  =======  ===========  ==========================================
 
 Release 2.0 draws less power, because the partitions' registers of low
@@ -349,9 +349,9 @@ the figure of its own run, whose workload is the partition's own testbench.
 ============================================  ===========  ===========  ======
 Figure                                        Release 1.3  Release 2.0  Run
 ============================================  ===========  ===========  ======
-rx_port, each                                 26.86 mW     13.95 mW     Y1
-Top with its four partitions                  139.9 mW     88.0 mW      Y2
-Top, ports shut, reader transmitting          10.58 mW     9.56 mW      W1, W2
+rx_port, each                                 26.86 mW     13.95 mW     Y4
+Top with its four partitions                  139.9 mW     88.0 mW      Y5
+Top, ports shut, reader transmitting          10.58 mW     9.56 mW      W1, W3
 ============================================  ===========  ===========  ======
 
 The pins, the pin order, the outline and the supply pins of both levels are

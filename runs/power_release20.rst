@@ -1,5 +1,5 @@
-Runs H1 to H4, W1, W2 and Y1 to Y3: power recovery of release 2.0
-=================================================================
+Runs H1 to H4, W1 to W3, Y1 to Y6, N1 to N3, R7 to R9: power recovery of release 2.0
+=====================================================================================
 
 Release 2.0 keeps release 1.3's function and puts register banks of low load
 duty behind local clock gates below the regional gates (Arakan-RBB
@@ -224,7 +224,8 @@ Power by unit of the top's own cells after the change (run Y2):
 
 ``signoff run signoff/rx_port.toml --release`` on the same layouts gave SIGNOFF
 PASS for rx_port, 31 checks passed, with every figure equal to the record of
-run Y1 (record 18 of 18). The top's release run was not made.
+run Y1 (record 18 of 18). The top's release run was made only after the
+clock ECO (run R9, section 9).
 
 7 Clock ECO of the top (runs N1 to N3)
 --------------------------------------
@@ -297,3 +298,94 @@ The floorplan and pin order check of both final layouts, scan shift through
 all 25 chains, the four-state reset check and the model check passed on the
 same layout, each with its bad case refused. rx_port's layout and views are
 unchanged.
+
+8 Release build after the ECO (runs Y4 to Y6, W3)
+-------------------------------------------------
+
+One ``make signoff LAYOUT_THREADS=8 SIGNOFF_RUN_ARGS="--record -j 12"`` on a
+fresh clone of commit e97965b, into an empty build folder, with only PATH,
+PDK_ROOT, HOME, TERM and TMPDIR set, took 5,081 s in all:
+
+::
+
+  layout and views: 447 s, exit 0
+  sign-off rx_port: 551 s, exit 0
+  sign-off arakan_rbb: 3907 s, exit 0
+  final-check: 1 s, exit 0
+  clock-report: 41 s, exit 0
+  flat-timing: 37 s, exit 0
+  scan-shift: 4 s, exit 0
+  reset-check: 1 s, exit 0
+  model-check: 58 s, exit 0
+  boundary-bench: 32 s, exit 0
+  port-bench: 2 s, exit 0
+
+The sign-off runs used 12 cores (8 in runs Y1 and Y2), and the layouts 8
+threads. The final databases, DEFs and netlists of both levels and every
+view under views/ equal, byte for byte, those of the working build from
+which the committed views and pictures come (the GDS files differ only in
+the date fields of their library and cell records). The clone's
+runs/signoff.csv was committed as 9898287; rx_port's figures equal run Y1's.
+
+::
+
+  SIGNOFF PASS rx_port: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS arakan_rbb: 31 passed; not applicable: frozen, faults, record
+
+==================================  ===========  ===========  ===========
+Figure                              top Y2       top Y5       rx_port Y4
+                                    (no ECO)     (after ECO)
+==================================  ===========  ===========  ===========
+Verdict, checks passed              PASS, 31     PASS, 31     PASS, 30
+power_mw                            88.04        88.03        13.95
+clock_power_mw                      9.06 (own)   9.06 (own)   3.38
+sequential_power_mw                 22.69 (own)  22.69 (own)  7.95
+workload_energy_nj                  510,633      510,598      3,223
+Setup slack (ns)                    +0.178       +0.182       +0.624
+Hold slack (ns)                     +0.050       +0.050       +0.013
+Lines and branches covered          96.9%, 94.5% 96.9%, 94.5% 99.8%, 98.6%
+Mutants caught, all and control     86.7%, 90%   86.7%, 90%   93.3%, 95%
+Static IR drop                      0.084%       0.084%       0.051%
+Router violations, DRC, LVS         0, pass      0, pass      0, pass
+Cell area (um2)                     537,041      537,044      487,299
+==================================  ===========  ===========  ===========
+
+The top's worst setup path is u_combine_xbar.set_hyp[3] to
+u_mrc_combiner.s1_est_q[2] (func, slow), and its worst hold path
+u_core_bridge.access_wdata[1] to u_inventory.req_record[78]'s scan input
+(func, fast); the partition's worst hold path stays
+u_snapshot.mem_addr[0][3] to its SRAM bank's address pin. The surviving
+mutants are those of runs Y1 and Y2 (rx_port 12, 13 and 110; the top 7, 19,
+22, 25, 90 and 111).
+
+The project's own checks in the same run (Y6) all passed, with their bad
+cases refused, and gave the figures of run N3: the clock report of the
+clone equals runs/clock_report.txt line for line (gate spread 0.050 ns,
+overall core_clk skew 0.660 ns, every SRAM clock offset within 0.2 to
+0.3 ns, 200 gating checks present and positive), and flat timing gave setup
++0.112 ns and hold +0.016 ns. make signoff draws no clock-tree pictures;
+those committed come from the working build's final DEFs, which equal the
+clone's.
+
+``make transmit-power`` on the working build's final layouts (run W3) gave
+9.56 mW with all four ports closed while the reader transmits, the figure
+of run W2 (9.5597 mW).
+
+9 Release runs (runs R8, R9)
+----------------------------
+
+``signoff run signoff/LEVEL.toml --release -j 12`` on the build of runs Y4
+to Y6, at commit 9898287, whose runs/signoff.csv holds those runs' record
+(a release run compares its figures with the record, and refuses to write
+it in the same run):
+
+::
+
+  SIGNOFF PASS rx_port: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS arakan_rbb: 32 passed; not applicable: frozen, faults
+
+rx_port's release run (R8) took 283 s, and its record check passed 18 of 18
+figures. The top's (R9) took 4,047 s; its record check passed 17 of 17
+figures, every figure of run Y5 came again (setup +0.182 ns, hold +0.050 ns,
+88.03 mW), and the same six mutants survived. Nothing stood open, and
+signoff/pending is empty since the clock report's row left it with the ECO.

@@ -764,6 +764,66 @@ run did not produce.
      - 0
      - -
      - power_release20
+   * - Y4
+     - rx_port
+     - sign-off
+     - +0.624 (sign-off)
+     - 0
+     - +0.013
+     - -
+     - 0
+     - 487,299
+     - power_release20
+   * - Y5
+     - arakan_rbb
+     - sign-off
+     - +0.182 (sign-off)
+     - 0
+     - +0.050
+     - -
+     - 0
+     - 537,044
+     - power_release20
+   * - Y6
+     - arakan_rbb
+     - final
+     - +0.112 (flat)
+     - 0
+     - +0.016
+     - -
+     - -
+     - -
+     - power_release20
+   * - W3
+     - arakan_rbb
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power_release20
+   * - R8
+     - rx_port
+     - release
+     - +0.624 (sign-off)
+     - 0
+     - +0.013
+     - -
+     - 0
+     - 487,299
+     - power_release20
+   * - R9
+     - arakan_rbb
+     - release
+     - +0.182 (sign-off)
+     - 0
+     - +0.050
+     - -
+     - 0
+     - 537,044
+     - power_release20
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

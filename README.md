@@ -20,24 +20,27 @@ registers that were clocked on every cycle at load duties mostly under 2%
 function directly, and both levels are laid out again from them. Each
 partition puts its banks of low load duty behind 11 local clock gates below
 its regional gate (Arakan-RBB Specification, section 15), and the top's tree
-is balanced against the partitions' deeper one.
+is balanced against the partitions' deeper one. A scripted ECO on the top's
+routed database mends the two clock figures that the routed top missed.
 
 Both levels are signed off. One make signoff on a fresh clone of commit
-152319f gave SIGNOFF PASS for rx_port (30 checks passed, 13.95 mW, 48% below
-release 1.3, run Y1) and for the top with all four partitions placed (31
-checks passed, 88.0 mW, 37% below release 1.3, run Y2). The project's own
-checks pass on the final layouts but for two figures of the clock report,
-which stand in signoff/pending (Open).
+e97965b gave SIGNOFF PASS for rx_port (30 checks passed, 13.95 mW, 48% below
+release 1.3, run Y4) and for the top with all four partitions placed (31
+checks passed, 88.0 mW, 37% below release 1.3, run Y5), and every one of the
+project's own checks passed on the same layouts (run Y6). The sign-off
+command's release runs on that build gave SIGNOFF PASS for rx_port (run R8,
+31 checks passed) and for the top (run R9, 32 checks passed, record 17 of 17).
 
 | Power on the sign-off workload | Release 1.3 | Release 2.0 | Target |
 |---|---|---|---|
-| rx_port | 26.86 mW (U1) | 13.95 mW (Y1) | at most 21.5 mW |
-| Top with four partitions | 139.9 mW (U2) | 88.04 mW (Y2, own cells 32.2 mW) | at most 111.9 mW |
-| Top, all ports shut while transmitting | 10.58 mW (W1) | 9.56 mW (W2) | recorded |
+| rx_port | 26.86 mW (U1) | 13.95 mW (Y4) | at most 21.5 mW |
+| Top with four partitions | 139.9 mW (U2) | 88.03 mW (Y5, own cells 32.2 mW) | at most 111.9 mW |
+| Top, all ports shut while transmitting | 10.58 mW (W1) | 9.56 mW (W3) | recorded |
 
-The figures of this file come from commit 152319f unless a run named says
-otherwise; runs/runs.rst lists every run and runs/power_release20.rst tells
-how release 2.0 got there.
+The figures of this file come from the build of commit e97965b (runs Y4 to
+Y6, R8, R9) unless a run named says otherwise; the later commits add run
+records and documents and change no layout. runs/runs.rst lists every run,
+and runs/power_release20.rst tells how release 2.0 got there.
 
 Closed:
 
@@ -63,34 +66,34 @@ Closed:
   partitions' deeper one (buffer chains below the combine and sched gates,
   pads on the always-on branch): overall core_clk skew 0.660 ns. The power
   targets stand in both sign-off configurations as goals on power_mw.
+- The top's clock ECO (flow/arakan_rbb/eco.tcl, runs N1 to N3): on the
+  routed database, u_port0's trunk branch and tap cell are sized from
+  measured arrivals, and u_inventory.u_sram_record2's clock gets one buffer
+  more. The six regional gates now arrive within 0.050 ns (0.279 ns before)
+  and record2's clock leads its registers by 0.235 ns (0.327 ns before),
+  with the overall skew unchanged.
 - rx_port: SIGNOFF PASS, 30 checks passed, 13.95 mW on the workload, setup
-  +0.624 ns, hold +0.013 ns (run Y1).
+  +0.624 ns, hold +0.013 ns (run Y4, every figure equal to run Y1's).
 - arakan_rbb: SIGNOFF PASS, 31 checks passed, with all four partitions
   placed: 88.0 mW on the workload with its partitions (32.2 mW in its own
-  cells), setup +0.178 ns, hold +0.050 ns, coverage 96.9% of lines and
-  94.5% of branches, mutants 86.7% and 90% (run Y2, 5,637 s).
-- The project's own checks on the final layouts (run Y3, runs/clock_report.txt):
-  flat timing in every mode and corner (worst setup +0.109 ns, hold
-  +0.016 ns), all 50 gating checks, regional and local, present and positive
-  in both modes at both corners (worst setup 1.311 ns, hold 0.422 ns),
-  insertion and skew in every region and overall, 98.8% of core_clk registers
-  behind a regional gate, scan shift through all 25 chains, the four-state
-  reset check, the model check, both testbenches in the project's simulator,
-  and the floorplan and pin order check of both final layouts with the pin
-  order unchanged.
+  cells), setup +0.182 ns, hold +0.050 ns, coverage 96.9% of lines and
+  94.5% of branches, mutants 86.7% and 90% (run Y5, 3,907 s).
+- The project's own checks on the final layouts (run Y6, runs/clock_report.txt):
+  the clock report with every figure in target, flat timing in every mode and
+  corner (worst setup +0.112 ns, hold +0.016 ns), all 50 gating checks,
+  regional and local, present and positive in both modes at both corners,
+  98.8% of core_clk registers behind a regional gate, scan shift through all
+  25 chains, the four-state reset check, the model check, both testbenches in
+  the project's simulator, and the floorplan and pin order check of both
+  final layouts with the pin order unchanged.
 - Views of both levels renewed (views/, checked by [[rebuilt]]), the power for
   the chip's budget in the Arakan-RBB Integration Notes, section 5, pictures
   of both layouts and of core_clk's trees (runs/), and the design review's
   findings F1 to F3 and P1 to P6 (doc/design_review.rst).
+- CI of release 2.0 passed in 3,191 s (run C7), within the hour.
 
 Open, and weaknesses that the runs show:
 
-- Two figures of the clock report miss their targets (signoff/pending): the
-  six regional gates' clock arrivals spread 0.279 ns against 0.25 ns, because
-  u_port0's trunk branch came 0.25 ns later than its estimate at the tree
-  stage, and u_inventory.u_sram_record2 is clocked 0.327 ns ahead of its
-  registers against 0.2 to 0.3 ns. Both stand as measured on the final layout
-  (run Y3); no ECO mends them yet.
 - The top's own units have no local gates. Two gated versions (59 and 14
   gates) missed setup at global route by up to 1.94 ns on paths from gated
   registers into the combiner and into the partitions' register ports (run
@@ -99,23 +102,23 @@ Open, and weaknesses that the runs show:
 - Every gated clock slows the sign-off simulator. With 11 gates a partition,
   the top's test=full takes 344 s against 261 s in release 1.3 (runs H3, U2),
   over the bench's 40 s for all runs, and the top's configuration allows the
-  tools three times their time-outs (patience = 3). CI with gated partitions
-  had not run when this file was written; release 1.3's took 48 minutes
-  (run C6), against an aim of 30 minutes and under an hour.
-- The sign-off command's release run of rx_port gave SIGNOFF PASS (run R7,
-  31 checks passed, every figure equal to Y1's record). The top's release
-  run, which takes about as long as Y2, was not made, and no tag v2.0 marks
-  release 2.0 yet.
+  tools three times their time-outs (patience = 3). CI took 53 minutes
+  (run C7), over the aim of 30 minutes; CI keeps no output of a passing
+  run, so its steps' times are not on record.
 - Surviving sampled mutants, whose testbench cannot change while it is
   locked: in rx_port a read of SRAM bank 1 held off (12), the correlator's
   saturation that never acts at W <= 127 (13), and pass_bank between an
-  overrun and the next capture (110) (run Y1). Six of the top's survive (run
-  Y2): a product bit of port 1's decimator that moves no decision (7), the
+  overrun and the next capture (110) (run Y4). Six of the top's survive (run
+  Y5): a product bit of port 1's decimator that moves no decision (7), the
   reset synchronizer's hold-open signal held off (19), which only a
   simulation whose reset is low from time zero shows, dc_remove's difference
   never reset (22), the combine region's busy term held on (25), and two
   control survivors in inventory (90) and q_scheduler's inv_ports (111).
-- The partition's hold margin is thin: +0.013 ns at the fast corner (Y1).
+- The partition's hold margin is thin: +0.013 ns at the fast corner (Y4).
+- The clock ECO's trials route the trunk's long wire anew each time, and
+  the same cells read 0.1 ns apart after different trials (runs N1, N2);
+  the stage measures its final route before it ends, and the clock report
+  judges that.
 - The snapshot buffer's fill and pass counters (84 bits a partition) stay on
   every cycle (Specification, section 15.4).
 - The weaknesses that release 1.3 listed still hold: the top's shift mode is
@@ -127,37 +130,37 @@ Open, and weaknesses that the runs show:
 ## Targets and results
 
 The table below holds release 2.0's targets against the figures of the make
-signoff run of commit 152319f on a fresh clone (runs Y1 to Y3) unless the run
+signoff run of commit e97965b on a fresh clone (runs Y4 to Y6) unless the run
 named says otherwise. Each figure names the run that made it
 (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power on the workload, rx_port | at most 21.5 mW (20% below 26.86) | 13.95 mW | Y1 |
-| Power on the workload, top with partitions | at most 111.9 mW (20% below 139.9) | 88.04 mW | Y2 |
-| Worst setup slack at sign-off | at least +0.10 ns at each level | rx_port +0.624 ns, top +0.178 ns | Y1, Y2 |
-| Hold slack at sign-off | positive | rx_port +0.013 ns, top +0.050 ns | Y1, Y2 |
-| Setup and hold in func and shift, slow and fast, flat | positive | all eight scenes positive, worst setup +0.109 ns, hold +0.016 ns | Y3 |
-| core_clk insertion, all registers | at most 5.1 ns | 3.314 ns | Y3 |
-| core_clk skew, every region and overall | at most 0.7 ns | at most 0.202 ns a region, 0.660 ns overall | Y3 |
-| Regional gates' clock arrival spread | at most 0.25 ns | 0.279 ns (open) | Y3 |
-| core_clk registers behind a regional gate | at least 90% | 98.8% | Y3 |
-| Gating checks, regional and local, both corners, both modes | all present, positive | 200 of 200, worst setup 1.311 ns, hold 0.422 ns | Y3 |
-| SRAM clock ahead of its registers | 0.2 to 0.3 ns | 13 of 14 in, u_inventory.u_sram_record2 at 0.327 ns (open) | Y3 |
-| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.741 ns, 0.026 ns | Y3 |
-| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.486 ns, 0.029 ns | Y3 |
-| Die, pins and pin order | as released | unchanged, floorplan and pin order check passes | Y3 |
-| Router violations, DRC, LVS | 0, no marker | 0 and pass at both levels | Y1, Y2 |
-| Static IR drop, per level | at most 1.5% | rx_port 0.051%, top 0.084% | Y1, Y2 |
-| cycles_per_sample, dropped_samples | 4.00, 0 | 4.00 and 0 at both levels | Y1, Y2 |
-| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.6%, top 96.9% and 94.5% | Y1, Y2 |
-| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 86.7% and 90% | Y1, Y2 |
-| Equivalence of the final netlists with the RTL | proved | both levels | Y1, Y2 |
-| Scan shift, four-state reset check | every chain, no unknown | 25 chains, 28 outputs known | Y3 |
-| Cells of rx_port | about 26,500 | 26,382, of them 11 local gates | Y1 |
-| Cells of the top's own logic | about 24,000 | 23,455, no local gates | Y2 |
-| Power, all ports shut while transmitting | recorded | 9.56 mW (10.58 mW in release 1.3) | W2, W1 |
-| CI wall time | within an hour | not measured before landing (48 minutes for release 1.3) | C6 |
+| Power on the workload, rx_port | at most 21.5 mW (20% below 26.86) | 13.95 mW | Y4 |
+| Power on the workload, top with partitions | at most 111.9 mW (20% below 139.9) | 88.03 mW | Y5 |
+| Worst setup slack at sign-off | at least +0.10 ns at each level | rx_port +0.624 ns, top +0.182 ns | Y4, Y5 |
+| Hold slack at sign-off | positive | rx_port +0.013 ns, top +0.050 ns | Y4, Y5 |
+| Setup and hold in func and shift, slow and fast, flat | positive | all eight scenes positive, worst setup +0.112 ns, hold +0.016 ns | Y6 |
+| core_clk insertion, all registers | at most 5.1 ns | 3.313 ns | Y6 |
+| core_clk skew, every region and overall | at most 0.7 ns | at most 0.202 ns a region, 0.660 ns overall | Y6 |
+| Regional gates' clock arrival spread | at most 0.25 ns | 0.050 ns | Y6 |
+| core_clk registers behind a regional gate | at least 90% | 98.8% | Y6 |
+| Gating checks, regional and local, both corners, both modes | all present, positive | 200 of 200, worst setup 1.311 ns, hold 0.422 ns | Y6 |
+| SRAM clock ahead of its registers | 0.2 to 0.3 ns | 14 of 14, from 0.228 to 0.298 ns | Y6 |
+| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.741 ns, 0.026 ns | Y6 |
+| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.486 ns, 0.029 ns | Y6 |
+| Die, pins and pin order | as released | unchanged, floorplan and pin order check passes | Y6 |
+| Router violations, DRC, LVS | 0, no marker | 0 and pass at both levels | Y4, Y5 |
+| Static IR drop, per level | at most 1.5% | rx_port 0.051%, top 0.084% | Y4, Y5 |
+| cycles_per_sample, dropped_samples | 4.00, 0 | 4.00 and 0 at both levels | Y4, Y5 |
+| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.6%, top 96.9% and 94.5% | Y4, Y5 |
+| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 86.7% and 90% | Y4, Y5 |
+| Equivalence of the final netlists with the RTL | proved | both levels | Y4, Y5 |
+| Scan shift, four-state reset check | every chain, no unknown | 25 chains, 28 outputs known | Y6 |
+| Cells of rx_port | about 26,500 | 26,382, of them 11 local gates | Y4 |
+| Cells of the top's own logic | about 24,000 | 23,455 after synthesis, no local gates | Y5 |
+| Power, all ports shut while transmitting | recorded | 9.56 mW (10.58 mW in release 1.3) | W3, W1 |
+| CI wall time | within an hour | 3,191 s (48 minutes for release 1.3, run C6) | C7 |
 
 ## Release 2.0
 
@@ -176,19 +179,28 @@ What changed:
   0.30 ns early on chains of sharp slew and trimmed on the routed layout
   from measured offsets. A clock net's gates move behind a buffer of their
   own when its fanout would exceed 8.
+- A scripted ECO stage on the top's routed database (make eco-arakan_rbb,
+  before the final stage) sizes a late trunk branch and adds a buffer to an
+  early SRAM clock, each chosen from measured arrivals.
 - New checks and reports: the power breakdown, the clock report's local
   gates and gating checks, the transmit-window power, and the clock tree
   pictures.
 
-Its build is commit 152319f, rebuilt by one `make signoff` on a fresh clone
-into an empty build folder (runs Y1 to Y3, runs/power_release20.rst):
-layouts and views in 395 s, rx_port's sign-off in 623 s and the top's in
-5,637 s. The layouts and views equal, byte for byte, those that the commit
-holds, and runs/signoff.csv is recorded from it. The later commits add the
-run records, the port bench case's fix (b6808a1), the clock report's misses
-in signoff/pending and the documents, and change no layout. The release run
-of rx_port passed (run R7); the top's release run and the tag v2.0 are not
-yet made (see Open).
+Its build is commit e97965b, rebuilt by one `make signoff` on a fresh clone
+into an empty build folder (runs Y4 to Y6, runs/power_release20.rst,
+sections 7 and 8): layouts and views in 447 s, rx_port's sign-off in 551 s
+and the top's in 3,907 s, 5,081 s in all with the own checks. The final
+databases, netlists and views equal, byte for byte, those from which the
+committed views and pictures were written, and runs/signoff.csv is recorded
+from it (commit 9898287). The sign-off command's release runs on that build
+gave SIGNOFF PASS for rx_port (run R8, 31 checks passed, record 18 of 18)
+and for the top (run R9, 32 checks passed, record 17 of 17, 4,047 s). The tag v2.0 marks
+the commit that adds to the build the records of these runs; it changes no
+layout.
+
+Release 2.0's first build, commit 152319f, was signed off the same way
+(runs Y1 to Y3) before the clock ECO, with the two clock report misses
+that the ECO mends.
 
 ## Release 1.3
 
@@ -269,7 +281,8 @@ tests with them (test=full takes the simulator too long there). The sign-off
 command runs both testbenches in Verilator.
 
 `make final` builds both levels to GDS and the partition's views under
-build/, and `make views` writes the hand-off views of both levels into
+build/ (the top after its clock ECO on the routed database, `make
+eco-arakan_rbb`), and `make views` writes the hand-off views of both levels into
 build/LEVEL/views/. `make images` and `make clock-images` draw the layouts
 and core_clk's trees. `make model-check` compares the partition's models
 with flat timing at its pins, `make pin-order` writes the pin order from the
@@ -277,7 +290,10 @@ final layouts, `make views-commit` copies the abstracts and models into
 views/, and `make transmit-power` gives the top's power with all four ports
 shut while the reader transmits. `make signoff` rebuilds both levels and
 runs the whole sign-off of rx_port and of the top with their figures
-recorded in runs/signoff.csv, and then the project's own checks on them.
+recorded in runs/signoff.csv, and then the project's own checks on them;
+the release runs follow as `signoff run signoff/LEVEL.toml --release` on
+the same build, since a release run compares its figures with the record
+and may not write it.
 Layout runs repeat exactly at a fixed thread count; the committed views were
 written at LAYOUT_THREADS=8, and a fresh clone rebuilt them byte for byte.
 
