@@ -1331,7 +1331,9 @@ partition. The design merges banks by enable into few gates instead
 the top's own units without local gates (section 15.5). The estimate is then
 about 12 mW for rx_port and about 80 mW for the top with its partitions,
 against the targets of 21.5 mW and 111.9 mW. The decimator's multiply and sum
-stages are open in three of the four cycles of each sample.
+stages are open in three of the four cycles of each sample. Sizing for power
+is not applied in release 2.0: the layout's repairs size cells for timing
+only, and its estimate is under 2% of the partition's power.
 
 An SRAM is selected and written only on an access, and its address and write
 data are held between accesses, as in release 1.3. The SRAMs take under

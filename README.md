@@ -115,6 +115,9 @@ Open, and weaknesses that the runs show:
   never reset (22), the combine region's busy term held on (25), and two
   control survivors in inventory (90) and q_scheduler's inv_ports (111).
 - The partition's hold margin is thin: +0.013 ns at the fast corner (Y4).
+- Sizing for power on paths with slack, estimated at under 0.3 mW a
+  partition (Specification, section 15.2), is not applied: the layout's
+  repairs size cells for timing only.
 - The clock ECO's trials route the trunk's long wire anew each time, and
   the same cells read 0.1 ns apart after different trials (runs N1, N2);
   the stage measures its final route before it ends, and the clock report
