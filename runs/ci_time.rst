@@ -56,3 +56,32 @@ the hour that finding F3 of the design review asks for, and over the aim of
 30 minutes. CI keeps no output of a run that passes, so the times of its
 steps, which that run wrote to its own build/ci_times.txt, are not on
 record, and which step set the wall time was not measured.
+
+Run C8: CI of release 2.0 with the clock ECO
+--------------------------------------------
+
+``.ci/run`` on a fresh clone of commit 3fe9810 into an empty build folder,
+with an empty HOME and only PATH, PDK_ROOT and TERM set, passed in 3,201 s
+(53 minutes), within the hour and over the aim of 30 minutes. Its steps'
+times (build/ci_times.txt):
+
+::
+
+  testbenches in the simulator: 36 s, exit 0
+  function checks rx_port: 165 s, exit 0
+  flow to final: 538 s, exit 0
+  flow gate: 3 s, exit 0
+  images: 9 s, exit 0
+  early rx_port: 16 s, exit 0
+  early arakan_rbb: 20 s, exit 0
+  floorplan check: 4 s, exit 0
+  scan shift and reset: 5 s, exit 0
+  equivalence: 11 s, exit 0
+  function checks arakan_rbb: 3201 s, exit 0
+
+The top's function checks (lock, design, bench, coverage and mutants on 12
+jobs) set the wall time alone: every other step ended within the first
+13 minutes. Their bench runs take about 400 s in all with the gated
+partitions (the sign-off's bench note in runs Y5 and R9), and each sampled
+mutant reruns that bench, so the time follows the simulator's speed on the
+gated clocks (Arakan-RBB Specification, section 15.5).

@@ -824,6 +824,26 @@ run did not produce.
      - 0
      - 537,044
      - power_release20
+   * - C7
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci_time
+   * - C8
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci_time
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

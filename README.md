@@ -90,7 +90,8 @@ Closed:
   the chip's budget in the Arakan-RBB Integration Notes, section 5, pictures
   of both layouts and of core_clk's trees (runs/), and the design review's
   findings F1 to F3 and P1 to P6 (doc/design_review.rst).
-- CI of release 2.0 passed in 3,191 s (run C7), within the hour.
+- CI of release 2.0 passed in 3,191 s (run C7, the last landing) and in
+  3,201 s on a fresh clone of commit 3fe9810 (run C8), within the hour.
 
 Open, and weaknesses that the runs show:
 
@@ -102,9 +103,9 @@ Open, and weaknesses that the runs show:
 - Every gated clock slows the sign-off simulator. With 11 gates a partition,
   the top's test=full takes 344 s against 261 s in release 1.3 (runs H3, U2),
   over the bench's 40 s for all runs, and the top's configuration allows the
-  tools three times their time-outs (patience = 3). CI took 53 minutes
-  (run C7), over the aim of 30 minutes; CI keeps no output of a passing
-  run, so its steps' times are not on record.
+  tools three times their time-outs (patience = 3). CI takes 53 minutes
+  (runs C7, C8), over the aim of 30 minutes, nearly all of it in the top's
+  function checks (runs/ci_time.rst).
 - Surviving sampled mutants, whose testbench cannot change while it is
   locked: in rx_port a read of SRAM bank 1 held off (12), the correlator's
   saturation that never acts at W <= 127 (13), and pass_bank between an
@@ -163,7 +164,7 @@ named says otherwise. Each figure names the run that made it
 | Cells of rx_port | about 26,500 | 26,382, of them 11 local gates | Y4 |
 | Cells of the top's own logic | about 24,000 | 23,455 after synthesis, no local gates | Y5 |
 | Power, all ports shut while transmitting | recorded | 9.56 mW (10.58 mW in release 1.3) | W3, W1 |
-| CI wall time | within an hour | 3,191 s (48 minutes for release 1.3, run C6) | C7 |
+| CI wall time | within an hour | 3,201 s, the top's function checks 3,201 s of it (48 minutes for release 1.3, run C6) | C8 |
 
 ## Release 2.0
 
