@@ -76,8 +76,9 @@ max = 4.0
 figure = "bench_dropped_samples"
 max = 0
 
-# Outline at RTL freeze: 2:1 die at 62% starting utilization
-# (3,598.56 um x 1,799.28 um, Arakan-RBB Specification, section 9.2)
+# Outline of the area recovery: a 2:1 die at least 10% smaller than
+# release 2.0's 3,598.56 um x 1,799.28 um (6,474,817 um2), so at most
+# about 3,413.9 um x 1,706.9 um (Arakan-RBB Specification, floorplan)
 [[goal]]
 figure = "die_area_um2"
-max = 6480000
+max = 5827000

@@ -34,8 +34,9 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# Outline at RTL freeze: partition die 660.00 um x 1,538.46 um at 63% core
-# utilization (Arakan-RBB Specification, section 9.1)
+# Outline of the area recovery: the partition's die at least 10% smaller
+# than release 2.0's 660.00 um x 1,538.46 um (1,015,384 um2)
+# (Arakan-RBB Specification, floorplan)
 [[goal]]
 figure = "die_area_um2"
-max = 1016000
+max = 913800
