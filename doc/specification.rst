@@ -839,22 +839,46 @@ Review, finding R11).
 9 Floorplan
 -----------
 
-The die is a 2:1 rectangle with its long edges north and south. Each level's
-core is sized from the synthesized cell area, the area of the scan flops that
-replace every register after the floorplan, and the SRAMs, at a starting
-utilization near 62%. Placement rows are 3.78 um high and sites 0.48 um wide,
-so every size below is a whole number of rows or sites. The figures come from
-the synthesis at HYPOTHESES = 17.
+The die is a 2:1 rectangle with its long edges north and south. Release 3.0
+lays both levels out again on an outline 11.4% smaller than release 2.0's
+(3,598.56 um by 1,799.28 um at the top, 660.00 um by 1,538.46 um for the
+partition), which left half of the partition's die and most of the strip's
+east end and the lower east column without cells (run A1). The outline is
+the smallest 2:1 die on the row and site grid whose regions hold their cells
+at the densities planned below. flow/common/outline.tcl computes it from the
+SRAM sizes in the kit's abstracts, the channel width, the margins and these
+planned figures, and both levels' layout settings take their die and core
+from it. Placement rows are 3.78 um high and sites 0.48 um wide, so every
+size below is a whole number of rows or sites.
 
-=============================  ===========  ============
-Figure                         rx_port      arakan_rbb
-=============================  ===========  ============
-Cells (synthesis)              26,289       23,264 own
-Registers                      3,852        4,751
-Cell area, um2                 402,989      401,667 own
-Scan flop increase, um2        55,911       68,985
-SRAM area, um2                 159,440      830,780
-=============================  ===========  ============
+The planned cell areas are the standard-cell areas of release 2.0's final
+layouts, fill left out (runs Y4 and Y5, by region in run A1). A region's
+density is its cell area over its core, less the SRAMs and their row halos
+(10 um beside and 2 um above and below each SRAM).
+
+=====================  ==============  ==========  =================  ========
+Region                 Cells (um2)     Planned     Release 3.0        Units
+=====================  ==============  ==========  =================  ========
+rx_port core           487,300         71%         70.9%              all of the partition's
+top strip              386,600         at most     55.2%              combine region, most of
+                                       60%                            q_scheduler, clock_control
+top east column        147,100         at most     38.5%              inventory, report queue,
+                                       45%                            AHB, transmit, the rest
+=====================  ==============  ==========  =================  ========
+
+The partition is the densest region because its logic has the most setup
+slack (0.624 ns in run Y4) and its global route used 31% of its tracks in
+release 2.0. The strip keeps room for every correlator bus and the trunk,
+and holds the combine region's 183,600 um2 and 28,700 um2 of q_scheduler.
+The east column holds inventory (43,800 um2), the report queue, ahb_slave,
+csr and tx_interface beside its SRAMs and at its south end, where the host
+pins are. The placer puts each cell beside its loads, so these shares are
+what release 2.0 placed, not fences.
+
+Both cores start above the 62% of the first outline. The partition's cells
+at synthesis, their scan flops and its SRAMs fill 72.4% of its core, and the
+top's fill 67.3% of the core left to them (the strip, the east column and the
+port buffer rows).
 
 The layout follows the data flow from the south pins northward.
 
@@ -872,30 +896,33 @@ The layout follows the data flow from the south pins northward.
   six top SRAMs as three facing pairs (EPC records 0 and 2, records 1 and 3,
   hash index and report queue) with the inventory logic beside them. Records 0
   and 2 hold the high half of every record and 1 and 3 the low half, so each
-  pair's band takes one half's write data and read multiplexer locally. Its south end holds
-  tx_interface and ahb_slave, whose pins are on the south edge.
+  pair's band takes one half's write data and read multiplexer locally. Its
+  south end holds tx_interface and ahb_slave, whose pins are on the south
+  edge.
 
 9.1 Partition outline
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partition core holds its cells and SRAMs at 63% starting utilization.
+The partition's width w follows from the top's width budget (section 9.2),
+and its core height from its cells at 71% and its two SRAMs with their
+halos.
 
 .. code-block:: text
 
-   (402,989 + 55,911 + 159,440) um2 / 0.63  =  981,494 um2
+   rows  =  ceil((487,300 / 0.71 + 2 x 426.64 x 195.34) / (591.36 x 3.78))  =  382
 
-Its height follows from the top's height budget (section 9.2) and its width
-from the area. The core is 1,343 sites by 403 rows (644.64 um by 1,523.34 um,
-63.0%). A margin of 16 sites left and right and two rows at top and bottom
-gives a die of 660.00 um by 1,538.46 um. No power ring is needed, because the
+The core is 1,232 sites by 382 rows (591.36 um by 1,443.96 um), and its
+cells fill 70.9% of it less the SRAMs. A margin of 16 sites left and right
+and two rows at top and bottom gives a die of 606.72 um by 1,459.08 um
+(885,253 um2, 12.8% below release 2.0). No power ring is needed, because the
 supply pins are the TopMetal1 straps.
 
 The two SRAMs (416.64 um by 191.34 um) stand flush with the east core edge as
-one facing pair, bank 0 in MX at y = 703.08 um and bank 1 in R0 at
-y = 948.78 um. Their register band of 54.36 um lies between the two pin edges.
-West of the pair 208.6 um of rows remain for the correlator, and the ADC
+one facing pair, centred at three fifths of the core height, bank 0 in MX and
+bank 1 in R0, with a register band of 14 rows between the two pin edges.
+West of the pair 174.7 um of rows remain for the correlator, and the ADC
 capture path keeps the whole south part. The clock gate u_gate stands on the
-top row below core_clk, 9.1 um from the pin.
+top row below core_clk.
 
 The ADC and canceller pins are on the south edge in the top's order at a
 4.80 um pitch. core_clk is at the centre of the north edge, with the register
@@ -916,37 +943,39 @@ and the margins set the height H.
    H  =  2 m' + r + h + s
    W  =  2 H
 
-Solving for whole rows and sites, with c at most 40 um and e near 825 um,
-gives the figures below.
+A 2:1 die with these margins lies on the grid when it is 63 n sites wide and
+4 n rows high. For each n from the smallest up, w is the widest whole number
+of sites that leaves the east column its widest SRAM (784.48 um) and a 39.2 um
+corridor, h follows from section 9.1, and s takes the rest of the height. The
+first n whose strip and column hold their cells within their planned
+densities is 112, and the figures below follow from it.
 
 =====  =====================  ===========  ==================================
 Term   Meaning                Value        Note
 =====  =====================  ===========  ==================================
-w      partition width        660.00 um    1,375 sites
+w      partition width        606.72 um    1,264 sites
 c      channel                39.84 um     83 sites, hard placement blockage
-e      east column            823.68 um    1,716 sites
+e      east column            825.12 um    1,719 sites, SRAMs 784.48 um wide
 m      margin left, right     7.68 um      16 sites
-h      partition height       1,538.46 um  407 rows
+h      partition height       1,459.08 um  386 rows
 r      port buffer rows       11.34 um     3 rows under the partitions
-s      strip                  234.36 um    62 rows
+s      strip                  207.90 um    55 rows, density 55.2%
 m'     margin top, bottom     7.56 um      2 rows
-W      die width              3,598.56 um  4 x 660.00 + 3 x 39.84 + 823.68 + 2 x 7.68
-H      die height             1,799.28 um  2 x 7.56 + 11.34 + 1,538.46 + 234.36
+W      die width              3,386.88 um  4 x 606.72 + 3 x 39.84 + 825.12 + 2 x 7.68
+H      die height             1,693.44 um  2 x 7.56 + 11.34 + 1,459.08 + 207.90
 =====  =====================  ===========  ==================================
 
-W / H is 2.000 and the die is 6.47 mm2. The strip is taller than the first
-estimate of 170 um because the partition came out smaller and the 2:1 outline
-must be filled. The strip takes that height rather than a wider column, since
-every correlator bus and the combining logic lie in it. Two SRAMs side by side
-would make a partition about 913 um wide and the row would not fit, which is
-why each partition has one facing pair.
+W / H is 2.000 and the die is 5.74 mm2, 11.4% below release 2.0's
+6.47 mm2 and within the 5.83 mm2 that the area recovery allows. At n = 111
+the partitions would be 599.52 um wide and 1,477.98 um high, and the strip
+of 173.88 um would hold its cells at 66.5%, over its plan, while n = 113
+gives a die over 5.83 mm2. The column's three pairs take 1,357.9 um of its
+1,470.4 um, which leaves 112.5 um of rows at its south end for the AHB and
+transmit logic.
 
-The top's own cells and SRAMs fill 60.9% of the core left to them (the strip,
-the east column and the port buffer rows).
-
-.. code-block:: text
-
-   (470,652 + 830,780) um2 / (3,583.20 x 234.36 + 823.68 x 1,549.80 + 4 x 660.00 x 7.56) um2
+The strip is 26.5 um lower than in release 2.0, and the narrower partitions
+shorten it by 211.7 um, so it keeps 83.5% of its release 2.0 area for
+cells that took 46% of that area.
 
 9.3 Placement of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
