@@ -272,6 +272,22 @@ floorplan place cts route final:
 	$(MAKE) views-rx_port
 	$(MAKE) $(foreach level,$(LEVELS),$@-$(level))
 
+# ---- floorplan use --------------------------------------------------------------
+# Area, cells, density and global route use by floorplan region of each
+# level's final layout, in build/floorplan_use/LEVEL.txt. USE_BUILD reads
+# another build folder, such as an earlier release's.
+USE_BUILD ?= $(BUILD)
+FLOORPLAN_USE = USE_LEVEL=$(1) USE_DB=$(abspath $(USE_BUILD))/$(1)/final/6_final.odb \
+    USE_GUIDES=$(abspath $(USE_BUILD))/$(1)/route/route.guide \
+    USE_GRT_LOG=$(abspath $(USE_BUILD))/$(1)/route/logs/5_1_grt.log \
+    USE_REPORT=$(abspath $(BUILD))/floorplan_use/$(1).txt $(call ORFS,$(1),floorplan_use) run \
+    RUN_SCRIPT=$(CURDIR)/scripts/floorplan_use.tcl RUN_LOG_NAME_STEM=floorplan_use
+
+.PHONY: floorplan-use
+floorplan-use:
+	mkdir -p $(BUILD)/floorplan_use
+	$(foreach level,$(LEVELS),$(call FLOORPLAN_USE,$(level)) > /dev/null &&) true
+
 # ---- pin order --------------------------------------------------------------
 # doc/pin_order.rst is written from the final DEF of both levels, with each
 # pin's clock from the level's functional constraints, and committed.
