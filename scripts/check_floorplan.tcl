@@ -84,9 +84,11 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   set free [expr {$free - [um [$box dx]] * [um [$box dy]]}]
 }
+# Release 3.0's smaller cores start near 72% and end near 76% with the
+# tree and the repairs (Arakan-RBB Specification, section 9).
 set utilization [expr {100.0 * $used / $free}]
-verdict utilization [expr {$utilization >= 55.0 && $utilization <= 72.0}] \
-  [format "%.1f%% of the free core (55 to 72%%)" $utilization]
+verdict utilization [expr {$utilization >= 55.0 && $utilization <= 80.0}] \
+  [format "%.1f%% of the free core (55 to 80%%)" $utilization]
 
 # ---- macros: orientation and facing pairs -----------------------------------------
 # Every SRAM is R0 or MX, and each MX one has an R0 one right above it, with

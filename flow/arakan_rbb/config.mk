@@ -34,14 +34,17 @@ export TYP_LIB_FILES    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                           $(PARTITION_TYP_LIB)
 
 # ---- floorplan ------------------------------------------------------------
-# 7,465 sites by 472 rows of core: four partitions, three channels and the
-# east column across; three rows for the port buffers, the partitions and
-# the strip up.
-export DIE_AREA  = 0 0 3598.56 1799.28
-export CORE_AREA = 7.68 7.56 3590.88 1791.72
+# Die and core from the floorplan budget (outline.tcl), which fails the make
+# when no outline holds the planned densities.
+OUTLINE_TCL      := $(COMMON_DIR)/outline.tcl
+export DIE_AREA  := $(shell tclsh $(OUTLINE_TCL) arakan_rbb die)
+export CORE_AREA := $(shell tclsh $(OUTLINE_TCL) arakan_rbb core)
 
-export PARTITION_CHANNEL    = 39.84
-export PARTITION_SOUTH_ROWS = 3
+export PARTITION_CHANNEL    := $(shell tclsh $(OUTLINE_TCL) arakan_rbb channel)
+export PARTITION_SOUTH_ROWS := $(shell tclsh $(OUTLINE_TCL) arakan_rbb buffer_rows)
+ifneq ($(words $(DIE_AREA) $(CORE_AREA) $(PARTITION_CHANNEL) $(PARTITION_SOUTH_ROWS)),10)
+$(error outline.tcl gives no outline of arakan_rbb)
+endif
 
 export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl

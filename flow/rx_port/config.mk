@@ -24,9 +24,14 @@ export TYP_LIB_FILES    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                           $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
 
 # ---- floorplan ------------------------------------------------------------
-# 1,343 sites by 403 rows of core, with 16 sites and two rows of margin
-export DIE_AREA  = 0 0 660.00 1538.46
-export CORE_AREA = 7.68 7.56 652.32 1530.90
+# Die and core from the floorplan budget (outline.tcl), which fails the make
+# when no outline holds the planned densities.
+OUTLINE_TCL      := $(COMMON_DIR)/outline.tcl
+export DIE_AREA  := $(shell tclsh $(OUTLINE_TCL) rx_port die)
+export CORE_AREA := $(shell tclsh $(OUTLINE_TCL) rx_port core)
+ifneq ($(words $(DIE_AREA) $(CORE_AREA)),8)
+$(error outline.tcl gives no outline of rx_port)
+endif
 
 export MAKE_TRACKS         = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(COMMON_DIR)/fastroute.tcl

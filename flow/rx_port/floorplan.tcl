@@ -22,7 +22,9 @@ place_pin_line $south_pins south $south_start $south_pitch Metal4
 # ---- north edge: clock, registers, capture, results and status -------------
 # core_clk stands at the centre with the clock gate right below it.  Register
 # and reset pins lie to its west, the result and capture buses to its east.
-set north_pitch 2.88
+# Five tracks apart, since at six the east group ran past the corner of the
+# 606.72 um die.
+set north_pitch 2.40
 set clock_x [expr {round($die_width / 2.0 / 0.48) * 0.48}]
 place_pin_line core_clk north $clock_x 0 Metal4
 
