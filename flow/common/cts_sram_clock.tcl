@@ -2,21 +2,20 @@
 # cts_sram_clock.tcl : hang SRAM clock pins early on the built tree
 # ============================================================================
 
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
-# net of the tree that brings the pin closest to 0.30 ns before the mean
-# arrival of the registers on that port's pins (latest arrivals at the slow
-# corner, on wires estimated from the slow corner's extraction rules, as the
-# clock report reads them on the routed layout).  A net whose driver stands over 250 um away feeds the buffer only
-# through a feed cell beside that driver, because a long branch added to a
-# tree net moved the routed offset by up to 0.1 ns.  Nets already at the
-# fanout limit of 8 are left out.  The aim sits 0.05 ns above the middle of
-# the window, because routing took 0.06 to 0.15 ns off the offsets once local
-# gates deepened the tree.  A chain whose slew at the buffer's input or at
-# the pin passes 0.2 ns at the slow corner is taken only where no other
-# serves, because the routed step keeps every trial to that limit and could
-# not move such a chain.
-set sram_offset_aim 0.30
-set sram_feed_reach 250.0
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed through a
+# feed cell beside the driver of the tree net that brings the pin closest to
+# 0.35 ns before the mean arrival of the registers on that port's pins
+# (latest arrivals at the slow corner, on wires estimated from the slow
+# corner's extraction rules, as the clock report reads them on the routed
+# layout).  Nets already at the fanout limit of 8 are left out.  Routing took
+# 0.04 to 0.15 ns off the offsets, and the routed step (route_sram_clock.tcl)
+# can only delay a pin further, so the aim sits 0.10 ns above the middle of
+# the window and every chain has a feed cell, which that step needs: a pin
+# hung on a tree net directly stayed at 0.297 ns in release 2.0.  A chain
+# whose slew at the buffer's input or at the pin passes 0.2 ns at the slow
+# corner is taken only where no other serves, because the routed step keeps
+# every trial to that limit and could not move such a chain.
+set sram_offset_aim 0.35
 set sram_slew_limit 0.2
 set sram_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set block [ord::get_db_block]
@@ -105,13 +104,6 @@ proc sram_tree_root {net} {
   error "cts_sram_clock: no root above [$net getName]"
 }
 
-# Distance from a net's driver to a point, in microns.
-proc sram_feed_distance {net x y} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  lassign [sram_driver_location $net] driver_x driver_y
-  expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}
-}
-
 # Lower left corner of a net's driver, in database units.
 proc sram_driver_location {net} {
   foreach iterm [$net getITerms] {
@@ -138,7 +130,7 @@ proc sram_load_count {net} {
   return $count
 }
 
-# Feeds the SRAM's buffer from a tree net, straight or through a feed cell.
+# Feeds the SRAM's buffer from a tree net through a feed cell.
 proc sram_chain {net kind feed_cell cell input feeds feed_net buffer} {
   $input disconnect
   dict for {feed_kind feed} $feeds {
@@ -148,15 +140,11 @@ proc sram_chain {net kind feed_cell cell input feeds feed_net buffer} {
       }
     }
   }
-  if {$kind eq "none"} {
-    $input connect $net
-  } else {
-    set feed [dict get $feeds $kind]
-    $feed swapMaster [[ord::get_db] findMaster $feed_cell]
-    [$feed findITerm A] connect $net
-    [$feed findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] connect $feed_net
-    $input connect $feed_net
-  }
+  set feed [dict get $feeds $kind]
+  $feed swapMaster [[ord::get_db] findMaster $feed_cell]
+  [$feed findITerm A] connect $net
+  [$feed findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] connect $feed_net
+  $input connect $feed_net
   $buffer swapMaster [[ord::get_db] findMaster $cell]
 }
 
@@ -209,9 +197,6 @@ foreach entry $::sram_clock_pins {
       continue
     }
     set kinds {buf {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} inv {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}}
-    if {[sram_feed_distance $net $x $y] <= $sram_feed_reach} {
-      set kinds [concat {none {none}} $kinds]
-    }
     lassign [sram_driver_location $net] driver_x driver_y
     dict for {kind feed} $feeds {
       $feed setLocation $driver_x $driver_y
@@ -228,7 +213,13 @@ foreach entry $::sram_clock_pins {
           if {[catch {sram_offset $inst_name $pin $registers} offset]} {
             continue
           }
-          set miss [expr {abs($offset - $sram_offset_aim)}]
+          # Short of the aim counts three times over, since the routed step
+          # can delay a pin but hardly bring it forward.
+          if {$offset < $sram_offset_aim} {
+            set miss [expr {3.0 * ($sram_offset_aim - $offset)}]
+          } else {
+            set miss [expr {$offset - $sram_offset_aim}]
+          }
           set slew [expr {max([get_property -object_type pin [get_pins $inst_name/$pin] slew_max_rise],
                               [get_property -object_type pin [get_pins [$buffer getName]/A] slew_max_rise])}]
           if {$slew > $sram_slew_limit} {
@@ -257,9 +248,6 @@ foreach entry $::sram_clock_pins {
     } else {
       odb::dbInst_destroy $feed
     }
-  }
-  if {$kind eq "none"} {
-    odb::dbNet_destroy $feed_net
   }
   set_dont_touch [get_cells $kept]
   puts [format "cts_sram_clock: %s/%s from %s through %s %s and %s, %.3f ns before %d registers" \

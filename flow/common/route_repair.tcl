@@ -32,6 +32,13 @@ set ::routed_repair_hold_margin 0.08
 # between the two, so setup is repaired to 0.1 ns in hand.
 set ::routed_repair_setup_margin 0.1
 
+# ---- SRAM clocks ----------------------------------------------------------------
+# The SRAM clock pins are trimmed ahead of the repair, so that hold into the
+# SRAMs is repaired against the clocks that stay.  Trimmed after it, in
+# release 2.0, a snapshot bank's address pins kept 0.013 ns of hold at
+# sign-off, and the narrower partition's first layout missed by 0.111 ns.
+source [file join [file dirname [info script]] route_sram_clock.tcl]
+
 # ---- repair ---------------------------------------------------------------------
 # Nets that detailed routing led round crowded places break slew and
 # capacitance limits that the estimates did not foresee.  The tool's own
@@ -41,5 +48,4 @@ if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)]} {
   source $::env(LAYOUT_ROUTED_REPAIR_TCL)
 }
 
-source [file join [file dirname [info script]] route_sram_clock.tcl]
 source [file join [file dirname [info script]] route_mend.tcl]

@@ -5,7 +5,7 @@
 # Each SRAM clock buffer and its feed cell were chosen on estimated wires in
 # the tree stage, and routing moved some offsets by up to 0.17 ns, out of
 # their window of 0.2 to 0.3 ns.  On the extracted wires, each pin outside
-# 0.215 to 0.285 ns gets the buffer size or delay cell, and the place on the
+# 0.235 to 0.265 ns gets the buffer size or delay cell, and the place on the
 # way from its feed cell to the pin, that bring it nearest 0.25 ns, measured
 # as the clock report measures it (latest arrivals at the slow corner).
 #
@@ -19,7 +19,7 @@
 # depending on their layers, so each pass is measured on extracted wires and
 # the next one corrects it: a cell and place once measured count by their
 # measured offset from then on, never by the estimate.
-set ::sram_window     {0.215 0.285}
+set ::sram_window     {0.235 0.265}
 set ::sram_aim        0.25
 set ::sram_cells      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
                      sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -88,6 +88,9 @@ proc sram_clock_chains {} {
       if {$buffer eq "" || ![string match sram_clock* [$buffer getName]]} {
         puts "route_sram_clock: $inst_name/$pin has no buffer of its own, left as it is"
         continue
+      }
+      if {[string match *_delay [$buffer getName]]} {
+        set buffer [net_driver [[$buffer findITerm A] getNet]]
       }
       set feed [net_driver [[$buffer findITerm A] getNet]]
       if {$feed eq "" || ![string match "[$buffer getName]_feed_*" [$feed getName]]} {
@@ -212,37 +215,146 @@ proc route_sram_buffers {buffers} {
 }
 
 # ---- passes -----------------------------------------------------------------------
-extract_sram_wires 5_2_route_sram
-for {set pass 1} {$pass <= $::sram_passes} {incr pass} {
-  set chains {}
-  foreach chain [sram_clock_chains] {
-    lassign $chain inst_name pin buffer feed registers
-    lappend chains [list {*}$chain [sram_offset $inst_name $pin $registers]]
-  }
-  set changed {}
-  set tried {}
-  foreach chain $chains {
-    lassign $chain inst_name pin buffer feed registers offset
-    if {$offset >= [lindex $::sram_window 0] && $offset <= [lindex $::sram_window 1]} {
-      puts [format "route_sram_clock: pass %d %s/%s %.3f ns, kept" $pass $inst_name $pin $offset]
-      continue
+proc trim_sram_pins {stem} {
+  for {set pass 1} {$pass <= $::sram_passes} {incr pass} {
+    set chains {}
+    foreach chain [sram_clock_chains] {
+      lassign $chain inst_name pin buffer feed registers
+      lappend chains [list {*}$chain [sram_offset $inst_name $pin $registers]]
     }
-    lappend tried $buffer
-    if {[size_sram_buffer $inst_name $pin $buffer $feed $registers]} {
-      lappend changed $buffer
+    set changed {}
+    set tried {}
+    foreach chain $chains {
+      lassign $chain inst_name pin buffer feed registers offset
+      if {$offset >= [lindex $::sram_window 0] && $offset <= [lindex $::sram_window 1]} {
+        puts [format "route_sram_clock: pass %d %s/%s %.3f ns, kept" $pass $inst_name $pin $offset]
+        continue
+      }
+      lappend tried $buffer
+      if {[size_sram_buffer $inst_name $pin $buffer $feed $registers]} {
+        lappend changed $buffer
+      }
     }
-  }
 
-  # The trials' incremental routes take the detailed wires off a buffer's
-  # nets even where the buffer ends as it was, so every tried buffer is
-  # routed again.
-  if {$tried ne {}} {
-    route_sram_buffers $tried
+    # The trials' incremental routes take the detailed wires off a buffer's
+    # nets even where the buffer ends as it was, so every tried buffer is
+    # routed again.
+    if {$tried ne {}} {
+      route_sram_buffers $tried
+    }
+    if {$changed eq {}} {
+      break
+    }
+    extract_sram_wires ${stem}_$pass
   }
-  if {$changed eq {}} {
-    break
+}
+
+extract_sram_wires 5_2_route_sram
+trim_sram_pins 5_2_route_sram
+
+# ---- one more cell ---------------------------------------------------------------
+# A pin that the buffer's sizes and places leave early gets one more cell
+# between its buffer and the pin, the one that brings it nearest the aim,
+# each measured on extracted wires.  A delay cell as the buffer itself breaks
+# the slew limit at the pin, and a pin hung early on the tree took up to
+# 0.13 ns more than a buffer's sizes give.
+set ::sram_delay_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set ::sram_delay_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+proc set_sram_delay {buffer master} {
+  set name [$buffer getName]_delay
+  set cell [$::block findInst $name]
+  set output [$buffer findITerm X]
+  $buffer setDoNotTouch 0
+  [$output getNet] setDoNotTouch 0
+  if {$cell eq "NULL" && $master ne "none"} {
+    set pin_net [$output getNet]
+    $pin_net setDoNotTouch 0
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    $output disconnect
+    $output connect $net
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $pin_net
+    lassign [$buffer getLocation] x y
+    place_on_nearest_row $cell [expr {double($x) / $::dbu + 4.0}] [expr {double($y) / $::dbu}]
+  } elseif {$cell ne "NULL" && $master eq "none"} {
+    set pin_net [[$cell findITerm X] getNet]
+    set net [$output getNet]
+    $cell setDoNotTouch 0
+    odb::dbInst_destroy $cell
+    $output disconnect
+    odb::dbNet_destroy $net
+    $output connect $pin_net
+    $buffer setDoNotTouch 1
+    return $buffer
+  } elseif {$cell ne "NULL"} {
+    $cell setDoNotTouch 0
+    $cell swapMaster [[ord::get_db] findMaster $master]
+  } else {
+    $buffer setDoNotTouch 1
+    return $buffer
   }
-  extract_sram_wires 5_2_route_sram_$pass
+  $buffer setDoNotTouch 1
+  return $cell
+}
+
+read_corner_parasitics $::sram_spef
+set delayed {}
+foreach chain [sram_clock_chains] {
+  lassign $chain inst_name pin buffer feed registers
+  set offset [sram_offset $inst_name $pin $registers]
+  if {$offset <= [lindex $::sram_window 1]} {
+    continue
+  }
+  # Each cell is tried behind the buffer as it stands and behind faster
+  # buffers, since a cell alone moved a pin by 0.1 ns or more, past the
+  # window from just above it.
+  set buffer_master [[$buffer getMaster] getName]
+  set best [list [expr {abs($offset - $::sram_aim)}] none $buffer_master $offset]
+  foreach master $::sram_delay_cells {
+    foreach size [lsort -unique [list $buffer_master {*}$::sram_delay_buffers]] {
+      set cell [set_sram_delay $buffer $master]
+      $buffer setDoNotTouch 0
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      $buffer setDoNotTouch 1
+      route_sram_buffers [list $buffer $cell]
+      extract_sram_wires 5_2_route_sram_delay
+      set trial [sram_offset $inst_name $pin $registers]
+      set slew [expr {max([slow_slew [get_pins $inst_name/$pin]], [slow_slew [get_pins [$cell getName]/A]],
+                          [slow_slew [get_pins [$buffer getName]/A]])}]
+      puts [format "route_sram_clock:   %s/%s with %-22s behind %-22s %.3f ns, slew %.3f ns" \
+              $inst_name $pin $master $size $trial $slew]
+      if {$slew <= $::sram_slew_limit && abs($trial - $::sram_aim) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $::sram_aim)}] $master $size $trial]
+      }
+    }
+  }
+  lassign $best miss master size trial
+  set cell [set_sram_delay $buffer $master]
+  $buffer setDoNotTouch 0
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  $buffer setDoNotTouch 1
+  route_sram_buffers [list $buffer $cell]
+  $cell setDoNotTouch 1
+  extract_sram_wires 5_2_route_sram_delay
+  puts [format "route_sram_clock: %s/%s %.3f ns, one more cell %s behind %s, %.3f ns" $inst_name $pin $offset \
+          $master $size [sram_offset $inst_name $pin $registers]]
+  if {$master ne "none"} {
+    lappend delayed $inst_name/$pin
+  }
+}
+
+# The new cell's steps are coarse (0.1 to 0.15 ns), so the buffer's sizes
+# and places are tried again behind it, with the measurements of the pin
+# before the cell forgotten.
+if {$delayed ne {}} {
+  foreach key $delayed {
+    unset -nocomplain ::sram_config($key)
+    set ::sram_measured [dict remove $::sram_measured $key]
+  }
+  trim_sram_pins 5_2_route_sram_delayed
 }
 
 read_corner_parasitics $::sram_spef
