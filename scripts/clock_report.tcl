@@ -235,7 +235,11 @@ foreach {pin arrival} $core_arrivals {
 puts "Clock report of $top, stage $::env(CHECK_STAGE), flat over [llength $partitions] $partition_module instances"
 puts "Clock arrivals are the latest rising arrivals at the slow corner in func mode, derates included."
 puts ""
-puts "core_clk registers by region (insertion at most 5.1 ns, skew at most 0.7 ns)"
+# Overall skew is held to release 3.0's 0.55 ns, inside the 0.7 ns of the
+# requirements, so that every region lies in one window (Arakan-RBB
+# Specification, section 7.2).
+set overall_skew_limit 0.55
+puts "core_clk registers by region (insertion at most 5.1 ns, skew at most 0.7 ns, overall at most $overall_skew_limit ns)"
 puts [format "  %-10s %-28s %8s %10s %10s %8s  %s" region gate registers "min (ns)" "insertion" skew result]
 set all_core {}
 set gated 0
@@ -254,7 +258,7 @@ foreach region [lsort [dict keys $regions]] {
 }
 lassign [spread $all_core] low high skew
 puts [format "  %-10s %-28s %8d %10s %10s %8s  %s" overall - $total [ns $low] [ns $high] [ns $skew] \
-  [verdict [expr {$total > 0 && $high <= 5.1 && $skew <= 0.7}]]]
+  [verdict [expr {$total > 0 && $high <= 5.1 && $skew <= $overall_skew_limit}]]]
 puts [format "  %-39s %8d %32s  %s" "registers without a core_clk arrival" [llength $unclocked] "" [verdict [expr {[llength $unclocked] == 0}]]]
 puts [format "  %-39s %8d %32s  %s" "registers behind other logic" [llength $strays] [lrange $strays 0 1] [verdict [expr {[llength $strays] == 0}]]]
 set share [expr {$total ? 100.0 * $gated / $total : 0.0}]

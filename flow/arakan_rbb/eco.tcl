@@ -214,6 +214,188 @@ if {[spread $arrivals] > $::gate_spread_aim} {
   show_gates "$end branch and tap [join $original { and }], now $branch_size and $tap_size" $arrivals
 }
 
+# ---- the top's regions against the partitions -------------------------------------
+# The tree stage brings each top region's registers to the partitions' mean
+# register arrival on estimated wires, and on the routed layout of release
+# 2.0 the always-on registers came 0.45 ns later than the partitions' mean
+# (228 registers from the strip down to the column's south end), which set
+# the overall skew at 0.660 ns.  A region whose registers' mean arrival lies
+# more than the tolerance from the partitions' mean loses the stages at the
+# end of its delay chain (the always-on branch's pads, the buffers below the
+# combine and sched gates) that bring it nearest, each chain measured on
+# extracted wires, and is measured again.
+set ::region_tolerance 0.05
+
+proc register_pins_after {pin_name} {
+  set pins {}
+  foreach pin [get_fanout -from [get_pins $pin_name] -endpoints_only] {
+    if {[get_name $pin] eq "CLK"} {
+      set inst [$::block findInst [get_full_name [$pin instance]]]
+      if {$inst ne "NULL" && [is_register $inst]} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {$pins eq {}} {
+    error "eco: no registers after $pin_name"
+  }
+  return $pins
+}
+
+proc late_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [late_clock_arrival $pin]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# The partitions' mean register arrival: each core_clk pin's arrival plus
+# the pin-to-register delay that the partition's views give.
+proc partition_register_mean {} {
+  set sum 0.0
+  foreach port {0 1 2 3} {
+    set sum [expr {$sum + [late_clock_arrival [get_pins u_port$port/core_clk]] + \
+                     $::partition_register_delay(slow)}]
+  }
+  expr {$sum / 4.0}
+}
+
+# Each region's chain, in order from its source: {registers cells}.  The
+# always-on pads feed the branch buffer, a gate's buffers feed its tree.
+proc region_chain {region} {
+  set cells {}
+  if {$region eq "always_on"} {
+    for {set index 0} {[set cell [$::block findInst clock_trunk_always_on_pad$index]] ne "NULL"} {incr index} {
+      lappend cells $cell
+    }
+    return [list [register_pins_after clock_trunk_always_on_tap/X] $cells]
+  }
+  set gate u_gate_$region.u_icg
+  for {set index 1} {[set cell [$::block findInst ${gate}_delay$index]] ne "NULL"} {incr index} {
+    lappend cells $cell
+  }
+  list [register_pins_after $gate/GCLK] $cells
+}
+
+# Nets that were dont_touch before a chain was shortened, where they remain.
+proc hold_nets_again {} {
+  foreach name $::held_nets {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+# Takes the last count cells off a chain, and returns the nets to route again.
+proc shorten_chain {region cells count} {
+  set keep [expr {[llength $cells] - $count}]
+  set ::held_nets {}
+  foreach cell $cells {
+    $cell setDoNotTouch 0
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        lappend ::held_nets [$net getName]
+        $net setDoNotTouch 0
+      }
+    }
+  }
+  set last [lindex $cells end]
+  set last_output [$last findITerm X]
+  if {$region eq "always_on"} {
+    set sink [[$::block findInst clock_trunk_always_on_branch] findITerm A]
+    set source_net [expr {$keep == 0 ? [$::block findNet clock_trunk] : [[[lindex $cells [expr {$keep - 1}]] findITerm X] getNet]}]
+    set sink_inst [$sink getInst]
+    $sink_inst setDoNotTouch 0
+    $sink disconnect
+    foreach cell [lrange $cells $keep end] {
+      set net [[$cell findITerm X] getNet]
+      $cell setDoNotTouch 0
+      $net setDoNotTouch 0
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+    }
+    set kept [$source_net isDoNotTouch]
+    $source_net setDoNotTouch 0
+    $sink connect $source_net
+    $source_net setDoNotTouch $kept
+    $sink_inst setDoNotTouch 1
+    hold_nets_again
+    return [list $source_net]
+  }
+  set tree_net [$last_output getNet]
+  set gate_output [[$::block findInst u_gate_$region.u_icg] findITerm GCLK]
+  set driver [expr {$keep == 0 ? $gate_output : [[lindex $cells [expr {$keep - 1}]] findITerm X]}]
+  set old_net [$driver getNet]
+  foreach cell [lrange $cells $keep end] {
+    set input_net [[$cell findITerm A] getNet]
+    $cell setDoNotTouch 0
+    odb::dbInst_destroy $cell
+    if {$input_net ne $old_net} {
+      odb::dbNet_destroy $input_net
+    }
+  }
+  set kept [list [$driver getInst] [[$driver getInst] isDoNotTouch] [$tree_net isDoNotTouch]]
+  [lindex $kept 0] setDoNotTouch 0
+  $tree_net setDoNotTouch 0
+  $driver disconnect
+  odb::dbNet_destroy $old_net
+  $driver connect $tree_net
+  [lindex $kept 0] setDoNotTouch [lindex $kept 1]
+  $tree_net setDoNotTouch [lindex $kept 2]
+  hold_nets_again
+  return [list $tree_net]
+}
+
+proc route_nets {nets} {
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::drc_report -droute_end_iter 64 -verbose 0
+  puts "eco: [llength $nets] nets routed again"
+}
+
+set aim [partition_register_mean]
+foreach region {always_on combine sched} {
+  lassign [region_chain $region] pins cells
+  set mean [late_mean $pins]
+  puts [format "eco: %s registers %.3f ns against the partitions' %.3f ns, %d chain cells" \
+          $region $mean $aim [llength $cells]]
+  if {$mean - $aim <= $::region_tolerance || $cells eq {}} {
+    continue
+  }
+
+  # Arrival at the chain's end less that at each cell's input gives what
+  # taking off the cells from there on would gain.
+  set end_arrival [late_clock_arrival [get_pins [[lindex $cells end] getName]/X]]
+  set best [list [expr {$mean - $aim}] 0]
+  for {set count 1} {$count <= [llength $cells]} {incr count} {
+    set first [lindex $cells end-[expr {$count - 1}]]
+    set gain [expr {$end_arrival - [late_clock_arrival [get_pins [$first getName]/A]]}]
+    set miss [expr {abs($mean - $gain - $aim)}]
+    if {$miss < [lindex $best 0]} {
+      set best [list $miss $count]
+    }
+  }
+  set count [lindex $best 1]
+  if {$count == 0} {
+    continue
+  }
+  route_nets [shorten_chain $region $cells $count]
+  measure
+  set aim [partition_register_mean]
+  lassign [region_chain $region] pins cells
+  puts [format "eco: %s chain %d cells shorter, registers %.3f ns against %.3f ns" \
+          $region $count [late_mean $pins] $aim]
+}
+show_gates "regions balanced" [gate_arrivals]
+
 # ---- SRAM clock pins -----------------------------------------------------------------
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -280,6 +462,28 @@ proc add_sram_cell {inst_name pin buffer master} {
   return $cell
 }
 
+# Takes a trial's cell out again, so that the buffer drives the pin.
+proc remove_sram_cell {buffer} {
+  set cell [$::block findInst [$buffer getName]_eco]
+  if {$cell eq "NULL"} {
+    return
+  }
+  set output [$buffer findITerm X]
+  set net [$output getNet]
+  set pin_net [[$cell findITerm X] getNet]
+  set kept [list [$buffer isDoNotTouch] [$pin_net isDoNotTouch]]
+  $buffer setDoNotTouch 0
+  $cell setDoNotTouch 0
+  $net setDoNotTouch 0
+  $pin_net setDoNotTouch 0
+  odb::dbInst_destroy $cell
+  $output disconnect
+  odb::dbNet_destroy $net
+  $output connect $pin_net
+  $buffer setDoNotTouch [lindex $kept 0]
+  $pin_net setDoNotTouch [lindex $kept 1]
+}
+
 foreach entry [sram_clock_pins] {
   lassign $entry inst_name pin buffer registers
   set offset [sram_offset $inst_name $pin $registers]
@@ -304,7 +508,12 @@ foreach entry [sram_clock_pins] {
   }
   lassign $best miss master trial
   if {$master eq "none"} {
-    error "eco: no cell brings $inst_name/$pin nearer its window"
+    remove_sram_cell $buffer
+    reroute [list $buffer]
+    measure
+    puts [format "eco: %s/%s left at %.3f ns, since no cell brings it nearer its window" $inst_name $pin \
+            [sram_offset $inst_name $pin $registers]]
+    continue
   }
   set cell [add_sram_cell $inst_name $pin $buffer $master]
   reroute [list $cell]
@@ -312,6 +521,23 @@ foreach entry [sram_clock_pins] {
   measure
   puts [format "eco: %s/%s now behind %s, %.3f ns" $inst_name $pin $master \
           [sram_offset $inst_name $pin $registers]]
+}
+
+# ---- timing on the mended clocks -----------------------------------------------------------
+# The regions' new arrivals move setup and hold on the paths between them:
+# the always-on registers capture the sched region's read data 0.6 ns
+# earlier than the routing stage repaired them for, and scan paths join
+# registers of different regions.  The routed repair runs again with the
+# routing stage's rules and margins.
+measure
+set ::routed_repair_rules $::env(RESULTS_DIR)/rules_slow.rules
+write_corner_rules slow $::routed_repair_rules
+set ::routed_repair_hold_margin  0.08
+set ::routed_repair_setup_margin 0.1
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)]} {
+  source $::env(LAYOUT_ROUTED_REPAIR_TCL)
 }
 
 # ---- antennas, fill and supplies ---------------------------------------------------------
