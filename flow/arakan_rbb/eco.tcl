@@ -2,30 +2,23 @@
 # eco.tcl : core_clk arrivals mended on the routed top
 # ============================================================================
 
-# The routed top missed two of the clock report's bars by a little: u_port0's
-# trunk branch came 0.23 ns later than the other partitions' on extracted
-# wires, where its branch buffer (the smallest, chosen on the tree stage's
-# estimates) drives 1,400 um of trunk, and the regional gates' arrivals
-# spread over 0.279 ns against 0.25; and u_inventory.u_sram_record2's clock
-# pin was 0.327 ns ahead of its registers against 0.2 to 0.3 ns, where the
-# routed SRAM step had no cell between the delay cell that gave 0.327 ns and
-# the next one, which gave 0.023 ns.
-#
-# This stage mends both on the routed database, with every other cell
-# locked where it stands, and judges each trial by its measured arrival on
-# extracted wires, since a branch's wire is long enough for estimates to
-# land 0.2 ns away:
+# The tree stage sizes the trunk and the regions' delay chains on estimated
+# wires, and the routed top lands up to 0.25 ns away from them at a trunk
+# branch and up to 0.6 ns at a region.  This stage mends core_clk on the
+# routed database, with every other cell locked where it stands, and judges
+# each trial by its measured arrival on extracted wires:
 # - the regional gate furthest from the six gates' median arrival gets the
 #   branch buffer size and tap cell (a buffer or a delay cell, since the
 #   branch sizes alone jump by 0.4 ns) that bring it nearest the other five
-#   gates' median, so that its region's registers keep their place against the
-#   rest of core_clk (the overall skew) as well as against the other gates
-#   (a first version that only narrowed the spread put u_port0 at 0.946 ns,
-#   with a spread of 0.120 ns, but its registers 0.06 ns ahead of the rest
-#   and the overall skew at 0.720 ns against 0.7);
+#   gates' median, so that its region's registers keep their place against
+#   the rest of core_clk as well as against the other gates;
+# - each top region (always-on, combine, sched) loses the end of its delay
+#   chain that brings its registers' mean nearest the partitions' mean, so
+#   that every region lies in one window;
 # - each SRAM clock pin that is clocked too early for its window gets one
 #   more cell behind its clock buffer, the one that brings it nearest the
-#   window's middle.
+#   window's middle;
+# - the paths between regions are repaired again.
 # Only the changed cells' nets are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
