@@ -732,7 +732,7 @@ core_clk pin to the six gates (trunk)         2.0 ns, spread 0.1 ns planned, 0.2
 gate to registers                             2.8 ns, a local gate and its subtree included
 gate to SRAM clock pins                       0.2 to 0.3 ns less than to the registers on their pins
 core_clk insertion, all registers             4.8 ns planned, 5.1 ns required
-core_clk skew, all registers of every level   0.7 ns
+core_clk skew, all registers of every level   0.7 ns required, 0.55 ns in release 3.0
 adc_clk insertion                             1.5 ns planned, 3.0 ns required
 hclk insertion                                4.6 ns
 adc_clk and hclk skew                         0.5 ns
@@ -744,6 +744,25 @@ regional one (section 15.3) adds its own delay and a subtree of its own, about
 0.5 ns at the slow corner, and the tree builder balances the registers left on
 the regional gate against those behind local gates, so that skew stays within
 0.7 ns.
+
+Release 3.0 holds the overall core_clk skew to 0.55 ns, so that every region
+lies in one window. The tree stage brings each top region to the partitions'
+mean register arrival on estimated wires, and the top's routed layout misses
+that by up to 0.64 ns, most at the always-on registers, which stretch from
+the strip to the column's south end. The top's clock ECO therefore measures
+each region on extracted wires and takes off the end of its delay chain (the
+always-on branch's pads, the buffers below the combine and sched gates) the
+stages that bring its mean nearest the partitions' mean, and then repairs
+the paths between regions with the routing stage's margins.
+
+Each SRAM clock pin is hung on the built tree through a feed cell beside a
+tree net's driver and a buffer beside the pin, aimed at 0.35 ns before the
+mean of its registers, because routing can take up to 0.15 ns off the offset
+and the routed step can delay a pin but hardly bring it forward. On the
+routed layout, a pin outside 0.235 to 0.265 ns gets the buffer size and place
+that bring it nearest 0.25 ns, then, if still early, one more cell between
+its buffer and the pin. Hold into the SRAMs is repaired after this trim, on
+the clocks that stay.
 
 
 8 Rates and latencies
@@ -927,7 +946,8 @@ top row below core_clk.
 The ADC and canceller pins are on the south edge in the top's order at a
 4.80 um pitch. core_clk is at the centre of the north edge, with the register
 and reset pins west of it and the result, capture and status pins east of it,
-at a 2.88 um pitch. The twelve scan and test pins are on the west edge, the
+at a 2.40 um pitch (2.88 um in release 2.0, which the narrower die no longer
+holds). The twelve scan and test pins are on the west edge, the
 highest 30 um below the north-west corner.
 
 9.2 Width and height budget
@@ -980,26 +1000,27 @@ cells that took 46% of that area.
 9.3 Placement of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions stand on the third row, at x = 7.68, 707.52, 1,407.36 and
-2,107.20 um. The east column starts at x = 2,767.20 um. Its six SRAMs stand
+The partitions stand three rows above the south core edge (y = 18.90 um), at
+x = 7.68, 654.24, 1,300.80 and
+1,947.36 um. The east column starts at x = 2,554.08 um. Its six SRAMs stand
 flush with the east core edge as three facing pairs, each with a 14-row
 (52.92 um) register band and three rows between pairs, as listed below.
 
 =================================  ======  ========  ========
 Instance                           Orient  x (um)    y (um)
 =================================  ======  ========  ========
-u_inventory.u_sram_record2         R0      2,806.08  1,364.58
-u_inventory.u_sram_record0         MX      2,806.08  1,120.32
-u_inventory.u_sram_record3         R0      2,806.08  914.76
-u_inventory.u_sram_record1         MX      2,806.08  670.50
-u_inventory.u_sram_index           R0      3,174.24  464.94
-u_report_queue.u_sram              MX      2,904.96  192.25
+u_inventory.u_sram_record2         R0      2,594.40  1,285.20
+u_inventory.u_sram_record0         MX      2,594.40  1,040.94
+u_inventory.u_sram_record3         R0      2,594.40  835.38
+u_inventory.u_sram_record1         MX      2,594.40  591.12
+u_inventory.u_sram_index           R0      2,962.56  385.56
+u_report_queue.u_sram              MX      2,693.28  112.87
 =================================  ======  ========  ========
 
 The report queue's pair is the lowest, next to the AHB logic at the column's
 south end, and the EPC pairs stand right below the strip, next to the
 scheduler at its east end. u_gate_combine stands at the strip centre
-(x = 1,795.20 um) and u_gate_sched at its east end (x = 3,566.40 um), both on
+(x = 1,689.12 um) and u_gate_sched at its east end (x = 3,354.72 um), both on
 the strip's middle row. The west-edge pins are at a 2.52 um pitch above the
 partitions.
 
