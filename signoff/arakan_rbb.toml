@@ -16,11 +16,11 @@ def   = "build/arakan_rbb/final/6_final.def"
 gds   = "build/arakan_rbb/final/6_final.gds"
 
 # ---- power ----------------------------------------------------------------
-# Release 2.0 takes at least 20% less power on the workload than release 1.3
-# (139.9 mW in run U2), Arakan-RBB Specification, section 15.
+# Release 3.0's smaller layout takes at most 2% more power on the workload
+# than release 2.0 (88.03 mW in run Y5), Arakan-RBB Specification, section 15.
 [[goal]]
 figure = "power_mw"
-max    = 111.9
+max    = 89.8
 
 # ---- modes ----------------------------------------------------------------
 [[mode]]

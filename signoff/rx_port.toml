@@ -11,11 +11,11 @@ def   = "build/rx_port/final/6_final.def"
 gds   = "build/rx_port/final/6_final.gds"
 
 # ---- power ----------------------------------------------------------------
-# Release 2.0 takes at least 20% less power on the workload than release 1.3
-# (26.86 mW in run U1), Arakan-RBB Specification, section 15.
+# Release 3.0's smaller layout takes at most 2% more power on the workload
+# than release 2.0 (13.95 mW in run Y4), Arakan-RBB Specification, section 15.
 [[goal]]
 figure = "power_mw"
-max    = 21.5
+max    = 14.2
 
 # ---- modes ----------------------------------------------------------------
 [[mode]]
