@@ -19,11 +19,13 @@ from west to east. The abstract declares no symmetry. A mirrored or rotated
 block would reverse the port order or turn the wide interfaces away from the
 front end.
 
-The outline is a 2:1 rectangle of 3,598.56 um by 1,799.28 um (6.47 mm2), with
-its long edges north and south. It is derived in the Arakan-RBB
-Specification, section 9, from the synthesis at HYPOTHESES = 17, and is
-frozen with the sign-off limits. The core spans x = 7.68 to 3,590.88 um and
-y = 7.56 to 1,791.72 um.
+The outline is a 2:1 rectangle of 3,386.88 um by 1,693.44 um (5.74 mm2), with
+its long edges north and south. Release 3.0 took it 11.4% below release
+2.0's 3,598.56 um by 1,799.28 um (6.47 mm2), with the same function, pins,
+pin order, clocks and power structure. It is derived in the Arakan-RBB
+Specification, section 9, from the SRAM sizes and the planned densities, and
+its area is bounded by the sign-off limits. The core spans x = 7.68 to
+3,379.20 um and y = 7.56 to 1,685.88 um.
 
 The four partitions stand in a row along the south edge, above three rows of
 port buffers and separated by channels of 39.84 um. They are listed below in
@@ -32,10 +34,10 @@ the block's own coordinates.
 ========  ======  ===============  ===================
 Instance  Orient  Origin (um)      Size (um)
 ========  ======  ===============  ===================
-u_port0   R0      7.68, 18.90      660.00 x 1,538.46
-u_port1   R0      707.52, 18.90    660.00 x 1,538.46
-u_port2   R0      1,407.36, 18.90  660.00 x 1,538.46
-u_port3   R0      2,107.20, 18.90  660.00 x 1,538.46
+u_port0   R0      7.68, 18.90      606.72 x 1,459.08
+u_port1   R0      654.24, 18.90    606.72 x 1,459.08
+u_port2   R0      1,300.80, 18.90  606.72 x 1,459.08
+u_port3   R0      1,947.36, 18.90  606.72 x 1,459.08
 ========  ======  ===============  ===================
 
 A strip north of the partitions holds the clock trunk and the combining
@@ -63,7 +65,11 @@ pins. The transmit and AHB-Lite pins stand at the south end of the east column,
 east of port 3, so their paths do not cross a channel between partitions. The
 south and north pins are on Metal4 and the west-edge pins on Metal3, at a
 2.52 um pitch. Exact positions are those of the block's LEF, and the
-Arakan-RBB Interface, section 8, lists them.
+Arakan-RBB Interface, section 8, lists them. Every pin of release 3.0 stands
+in release 2.0's order, on the same edge and layer, and every position moved
+with the outline: the port pins with their partitions, the host pins with the
+east column, core_clk to the new centre of the north edge and the west-edge
+pins with the new height.
 
 
 2 Clocks at the boundary
@@ -76,15 +82,15 @@ as listed below with its frequency in each mode.
 ==========  =====  ===================  ========  ========  =============================================
 Clock       Edge   Pin x (um)           func      shift     Source and use
 ==========  =====  ===================  ========  ========  =============================================
-core_clk    north  1,799.52             128 MHz   25 MHz    chip clock, feeds a trunk to six regional gates
-adc_clk0-3  south  229.92, 929.76,      32 MHz    25 MHz    each ADC, forwarded beside its data, unknown
-                   1,629.60, 2,329.44                       phase to core_clk
-hclk        south  2,966.88             50 MHz    25 MHz    AHB fabric, AHB-Lite slave and report queue
+core_clk    north  1,693.44             128 MHz   25 MHz    chip clock, feeds a trunk to six regional gates
+adc_clk0-3  south  203.04, 849.60,      32 MHz    25 MHz    each ADC, forwarded beside its data, unknown
+                   1,496.16, 2,142.72                       phase to core_clk
+hclk        south  2,753.76             50 MHz    25 MHz    AHB fabric, AHB-Lite slave and report queue
                                                             read side
 ==========  =====  ===================  ========  ========  =============================================
 
 The insertion of each clock from its pin to the block's registers is given
-below, as read by the clock report of run Z3 on commit 592a1b9 (slow
+below, as read by the clock report of run J7 on release 3.0's layout (slow
 corner, func mode, latest rising arrival with derates) against the limits of
 the Arakan-RBB Specification, section 7.2. The insertion runs from the earliest to the
 latest register.
@@ -92,13 +98,13 @@ latest register.
 ==========  =========  ===============  =================  =========  ==========
 Clock       Registers  Insertion (ns)   Limit (ns)         Skew (ns)  Limit (ns)
 ==========  =========  ===============  =================  =========  ==========
-core_clk    18,727     2.183 to 2.559   5.1, 4.8 planned   0.376      0.7
-adc_clk0-3  301 each   0.565 to 0.583   3.0, 1.5 planned   0.018      0.5
-hclk        229        0.507 to 0.529   4.6                0.021      0.5
+core_clk    18,769     2.831 to 3.323   5.1, 4.8 planned   0.492      0.7
+adc_clk0-3  301 each   0.752 to 0.779   3.0, 1.5 planned   0.026      0.5
+hclk        229        0.474 to 0.493   4.6                0.019      0.5
 ==========  =========  ===============  =================  =========  ==========
 
 The trunk brings core_clk to the six regional gates' clock pins within
-0.167 ns of each other (Z3, limit 0.25 ns), and 98.8% of the core_clk
+0.087 ns of each other (J7, limit 0.25 ns), and 98.8% of the core_clk
 registers sit behind a gate.
 
 The constraints set no source latency. Every port budget other than the ADC
@@ -290,14 +296,14 @@ the check.
 The block has one supply, VDD and VSS, with no power domain and no power
 switch. Its supply pins are the top's TopMetal2 straps, as the abstract and
 the top's grid give them. They run east to west over the whole core width,
-from x = 7.68 to 3,590.88 um, and are listed below by the lower edge of each
+from x = 7.68 to 3,379.20 um, and are listed below by the lower edge of each
 strap.
 
 ===  =========  ==========  ==================================  =================================
 Net  Layer      Width (um)  y of the straps (um)                Use
 ===  =========  ==========  ==================================  =================================
-VSS  TopMetal2  5.0         35.06, then every 75.6 to 1,773.86  core grid, over the whole die
-VDD  TopMetal2  5.0         72.86, then every 75.6 to 1,736.06  core grid, over the whole die
+VSS  TopMetal2  5.0         35.06, then every 75.6 to 1,622.66  core grid, over the whole die
+VDD  TopMetal2  5.0         72.86, then every 75.6 to 1,660.46  core grid, over the whole die
 VSS  TopMetal2  2.0         6.86                                port buffer rows, south core edge
 VDD  TopMetal2  2.0         10.86                               port buffer rows, south core edge
 ===  =========  ==========  ==================================  =================================
@@ -508,3 +514,26 @@ timed, and the hand-off holds no test patterns.
   receives.
 * Supply joined to every TopMetal2 strap at the west and east edges, with the
   chip grid's drop budgeted outside the block's 3% (section 5).
+
+
+10 Moving from release 2.0 to release 3.0
+-----------------------------------------
+
+Release 3.0 changes the outline, the pin positions, the supply straps' extent
+and the views, and keeps the function, the pins and their order, the clocks,
+the modes, the port budgets, the reset behaviour and the register map of
+release 2.0. A chip team that integrated release 2.0 must redo the following.
+
+* Placement of the block: the outline is 3,386.88 um by 1,693.44 um in place
+  of 3,598.56 um by 1,799.28 um (section 1), still placed in R0.
+* The routes to the pins: every pin keeps its edge, layer and order and moves
+  with the outline (core_clk from x = 1,799.52 to 1,693.44 um, the port pins
+  with their partitions and the host pins with the east column). The new
+  positions are those of the release 3.0 LEF and the Arakan-RBB Interface,
+  section 8.
+* The power straps: the TopMetal2 supply straps now run from x = 7.68 to
+  3,379.20 um, and their y positions are those of section 5. The chip grid
+  must join them again at the new west and east edges.
+* Timing and clock balance: the chip's timing must be run again with the
+  release 3.0 models, and the chip's clock tree balanced to the insertion that
+  they carry (section 2).

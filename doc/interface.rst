@@ -681,7 +681,8 @@ marks a reset or a test input that is constant in func. The table is written
 from the final DEF of each level by the pin order script (make pin-order) and
 committed with the layout. The floorplan check holds each placed level to it,
 so a pin that is missing from the table, off its edge or layer, or out of
-order on its edge fails.
+order on its edge fails. Release 3.0 keeps release 2.0's order, edges,
+layers and groups, and its smaller outline moves every position.
 
 .. include:: pin_order.rst
 

@@ -1324,7 +1324,12 @@ preamble. SLOT_STATS[31:25] counts the RN16 slots that end NO_PREAMBLE.
 Release 2.0 keeps release 1.3's function and cuts its power on the
 sign-off workload (func mode, typical corner, the final netlist's activity)
 by at least 20% at each level: rx_port at most 21.5 mW and the top, with its
-four partitions, at most 111.9 mW.
+four partitions, at most 111.9 mW. Release 3.0 keeps release 2.0's gating on
+a smaller outline (section 9) and may take at most 2% more power than
+release 2.0 on the same workload: rx_port at most 14.2 mW (13.95 mW in run
+Y4) and the top at most 89.8 mW (88.03 mW in run Y5). Shorter wires save
+some clock and signal power, and denser rows cost some in detours and
+repair buffers.
 
 15.1 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~

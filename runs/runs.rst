@@ -844,6 +844,106 @@ run did not produce.
      - -
      - -
      - ci_time
+   * - A1
+     - both
+     - floorplan use
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 537,044 and 487,299
+     - floorplan_release20
+   * - J1
+     - rx_port
+     - GDS
+     - +0.256 (flow)
+     - 0
+     - -0.111
+     - 1,458
+     - 0
+     - 494,546
+     - area_release30
+   * - J2
+     - rx_port
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - area_release30
+   * - J3
+     - rx_port
+     - GDS
+     - +0.327 (flow)
+     - 0
+     - +0.090
+     - -
+     - 0
+     - 488,618
+     - area_release30
+   * - J4
+     - rx_port
+     - GDS
+     - +0.340 (flow)
+     - 0
+     - +0.098
+     - -
+     - 0
+     - 488,734
+     - area_release30
+   * - J5
+     - arakan_rbb
+     - GDS
+     - +0.184 (flow)
+     - 0
+     - +0.045
+     - -
+     - 0
+     - -
+     - area_release30
+   * - J6
+     - both
+     - clock ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - area_release30
+   * - J7
+     - rx_port
+     - GDS
+     - +0.423 (flow)
+     - 0
+     - +0.101
+     - 1,251
+     - 0
+     - 489,297
+     - area_release30
+   * - J7
+     - arakan_rbb
+     - GDS
+     - +0.310 (flow)
+     - 0
+     - +0.038
+     - 5,602
+     - 0
+     - 540,708
+     - area_release30
+   * - A2
+     - both
+     - floorplan use
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 540,708 and 489,297
+     - area_release30
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.
