@@ -62,7 +62,10 @@ export TNS_END_PERCENT    = 100
 # ---- clock tree -------------------------------------------------------------
 # Leaf clusters hold 8 registers at most, the library's fanout limit.  Skew
 # is bounded, since the tree builder would otherwise spend it on timing.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+# Clusters span 100 um at most: one that took a register in the band above
+# an SRAM together with seven below it was routed round the SRAM, and its
+# clock pin's slew reached 0.27 ns at the typical corner against 0.15 ns.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(COMMON_DIR)/cts_sram_detach.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/cts_repair.tcl
