@@ -71,6 +71,30 @@ proc serpentine {insts band} {
   return $ordered
 }
 
+# The register whose D a first stage drives, through any buffers that the
+# placement's timing repair put on the wire between them.
+proc second_stage {net registers depth} {
+  if {$net eq "NULL" || $depth > 8} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [lsearch -exact $registers $inst] >= 0} {
+      return $inst
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      set found [second_stage [[$inst findITerm X] getNet] $registers [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
 # A synchronizer's first stage must shift straight into its second stage, so
 # its output gains no load beyond the next register of the same pair.  The
 # database keeps a bus bit's brackets escaped (meta\[9\]).
@@ -85,16 +109,7 @@ proc keep_synchronizers_together {ordered} {
     }
   }
   foreach first $firsts {
-    set output [[$first findITerm Q] getNet]
-    set partner ""
-    if {$output ne "NULL"} {
-      foreach iterm [$output getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D" && [lsearch -exact $rest [$iterm getInst]] >= 0} {
-          set partner [$iterm getInst]
-          break
-        }
-      }
-    }
+    set partner [second_stage [[$first findITerm Q] getNet] $rest 0]
     if {$partner eq ""} {
       error "scan_stitch: no second stage after [$first getName]"
     }
