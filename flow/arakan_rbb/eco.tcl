@@ -521,11 +521,21 @@ foreach entry [sram_clock_pins] {
 # the always-on registers capture the sched region's read data 0.6 ns
 # earlier than the routing stage repaired them for, and scan paths join
 # registers of different regions.  The routed repair runs again with the
-# routing stage's rules and margins.
+# routing stage's rules.  The constraints are read again first, because the
+# port budgets count from the register of mean arrival, which the regions'
+# move changes: with the old one the transmit outputs' hold read 0.1 ns
+# kinder than the stage report found.  The repair reads hold on the slow
+# corner's wires, and at the top's scan paths between regions that read
+# 0.1 ns kinder than the fast corner's (+0.080 against -0.020 ns), so its
+# hold margin is 0.15 ns here.
 measure
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+read_corner_parasitics $::env(RESULTS_DIR)/5_eco_$::extractions.spef
 set ::routed_repair_rules $::env(RESULTS_DIR)/rules_slow.rules
 write_corner_rules slow $::routed_repair_rules
-set ::routed_repair_hold_margin  0.08
+set ::routed_repair_hold_margin  0.15
 set ::routed_repair_setup_margin 0.1
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
