@@ -516,6 +516,94 @@ foreach entry [sram_clock_pins] {
           [sram_offset $inst_name $pin $registers]]
 }
 
+# ---- scan chain ends ------------------------------------------------------------------------
+# A chain's last register drives its scan_out in every mode.  One that takes
+# an SRAM's read data leaves that scan_out unknown in four-state simulation
+# until the SRAM is written, as the reset check of run J9 found at
+# scan_out[20], so it trades places in the chain with the register before
+# it.  Only the three scan nets change, and the repair below times them.
+proc through_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer_inst $driver]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc sram_fed {register} {
+  set driver [through_buffers [[$register findITerm D] getNet]]
+  expr {$driver ne "" && [[$driver getMaster] isBlock]}
+}
+
+# The pin on a register's Q net from which the path to a scan_out starts.
+proc scan_out_start {bterm q_net} {
+  set net [$bterm getNet]
+  if {$net eq $q_net} {
+    return $bterm
+  }
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer_inst $driver]} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {[$input getNet] eq $q_net} {
+      return $input
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set scan_nets {}
+foreach bterm [$::block getBTerms] {
+  if {![string match {scan_out\[*} [$bterm getName]]} {
+    continue
+  }
+  set last [through_buffers [$bterm getNet]]
+  if {$last eq "" || ![is_register $last] || ![sram_fed $last]} {
+    continue
+  }
+  set previous [through_buffers [[$last findITerm SCD] getNet]]
+  if {$previous eq "" || ![is_register $previous] || [sram_fed $previous]} {
+    error "eco: [$bterm getName] ends on [$last getName], which has no register before it to trade with"
+  }
+  set q_last [[$last findITerm Q] getNet]
+  set start  [scan_out_start $bterm $q_last]
+  if {$start eq ""} {
+    error "eco: no path from [$last getName] to [$bterm getName]"
+  }
+  set into_previous [[$previous findITerm SCD] getNet]
+  set into_last     [[$last findITerm SCD] getNet]
+  foreach net [list $into_previous $into_last $q_last] {
+    $net setDoNotTouch 0
+  }
+  [$previous findITerm SCD] disconnect
+  [$previous findITerm SCD] connect $q_last
+  [$last findITerm SCD] disconnect
+  [$last findITerm SCD] connect $into_previous
+  $start disconnect
+  $start connect $into_last
+  lappend scan_nets $into_previous $into_last $q_last
+  puts "eco: [$bterm getName] now ends on [$previous getName], [$last getName] shifts into it"
+}
+if {$scan_nets ne {}} {
+  route_nets [lsort -unique $scan_nets]
+}
+
 # ---- timing on the mended clocks -----------------------------------------------------------
 # The regions' new arrivals move setup and hold on the paths between them:
 # the always-on registers capture the sched region's read data 0.6 ns
