@@ -631,6 +631,26 @@ if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)]} {
   source $::env(LAYOUT_ROUTED_REPAIR_TCL)
 }
 
+# ---- the reset in shift -----------------------------------------------------------------------
+# In shift the reset reaches every register from the core_rst_n pin through
+# the synchronizers' bypass, bounded to 7.8 ns, which the functional
+# constraints leave untimed, and after the repair above it read -0.149 ns in
+# flat timing (run J10).  The routed repair runs once more under the shift
+# constraints, without hold margin, and the functional ones are read again.
+measure
+source [file join [file dirname $::env(LEVEL_SDC)] arakan_rbb_shift.sdc]
+set_propagated_clock [all_clocks]
+read_corner_parasitics $::env(RESULTS_DIR)/5_eco_$::extractions.spef
+report_worst_slack -max -digits 3
+set ::routed_repair_hold_margin  0.0
+if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)]} {
+  source $::env(LAYOUT_ROUTED_REPAIR_TCL)
+}
+measure
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+read_corner_parasitics $::env(RESULTS_DIR)/5_eco_$::extractions.spef
+
 # ---- antennas, fill and supplies ---------------------------------------------------------
 # As the routing stage does after detailed routing.
 for {set round 1} {$round <= 2} {incr round} {
