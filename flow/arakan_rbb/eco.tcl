@@ -623,8 +623,13 @@ set_propagated_clock [all_clocks]
 read_corner_parasitics $::env(RESULTS_DIR)/5_eco_$::extractions.spef
 set ::routed_repair_rules $::env(RESULTS_DIR)/rules_slow.rules
 write_corner_rules slow $::routed_repair_rules
-set ::routed_repair_hold_margin  0.15
-set ::routed_repair_setup_margin 0.1
+# Sign-off derates cells and nets by 5% early and late, which the repair
+# does not, and on run J10 it found setup -0.073 ns on u_port0's reg_rdata
+# bus into u_core_bridge (3 mm of weak buffers with 1 ns slews) and hold
+# -0.028 ns on a scan path from an always-on register into combine, where
+# the repair had left +0.164 and +0.149 ns.  The margins here cover that.
+set ::routed_repair_hold_margin  0.25
+set ::routed_repair_setup_margin 0.4
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)]} {
