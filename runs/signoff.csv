@@ -1,19 +1,19 @@
 name,figure,value
 arakan_rbb,bench_cycles_per_sample,4
 arakan_rbb,bench_dropped_samples,0
-arakan_rbb,cell_area_um2,537044
-arakan_rbb,core_area_um2,6.393e+06
-arakan_rbb,die_area_um2,6.47482e+06
+arakan_rbb,cell_area_um2,548257
+arakan_rbb,core_area_um2,5.65849e+06
+arakan_rbb,die_area_um2,5.73548e+06
 arakan_rbb,excepted_endpoints,9580
 arakan_rbb,exceptions,10
-arakan_rbb,hold_slack_ns,0.050139
+arakan_rbb,hold_slack_ns,-0.028445
 arakan_rbb,max_delays_ns,7.8
 arakan_rbb,period_ns,7.8125
-arakan_rbb,power_mw,88.0313
-arakan_rbb,setup_slack_ns,0.18189
-arakan_rbb,synth_cells,23455
+arakan_rbb,power_mw,87.8542
+arakan_rbb,setup_slack_ns,-0.073409
+arakan_rbb,synth_cells,23430
 arakan_rbb,timed_endpoints,30545
-arakan_rbb,wire_length_um,2.41872e+06
+arakan_rbb,wire_length_um,2.52071e+06
 arakan_rbb_eco,bench_cycles_per_sample,4
 arakan_rbb_eco,bench_dropped_samples,0
 arakan_rbb_eco,cell_area_um2,542611
@@ -32,16 +32,16 @@ arakan_rbb_eco,wire_length_um,2.68436e+06
 rx_port,bench_cycles,29536
 rx_port,bench_cycles_per_sample,4
 rx_port,bench_dropped_samples,0
-rx_port,cell_area_um2,487299
-rx_port,core_area_um2,982006
-rx_port,die_area_um2,1.01538e+06
+rx_port,cell_area_um2,489206
+rx_port,core_area_um2,853900
+rx_port,die_area_um2,885253
 rx_port,excepted_endpoints,7980
 rx_port,exceptions,10
-rx_port,hold_slack_ns,0.013404
+rx_port,hold_slack_ns,0.096348
 rx_port,max_delays_ns,7.8
 rx_port,period_ns,7.8125
-rx_port,power_mw,13.9548
-rx_port,setup_slack_ns,0.62393
+rx_port,power_mw,13.7692
+rx_port,setup_slack_ns,0.26558
 rx_port,synth_cells,26382
 rx_port,timed_endpoints,23594
-rx_port,wire_length_um,1.38296e+06
+rx_port,wire_length_um,1.33005e+06
