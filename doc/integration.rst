@@ -342,26 +342,28 @@ limits hold its own share. The shares and the measured drops are given below.
 ==========  =======  ===========  ==========================================
 Level       Share    Static drop  Run
 ==========  =======  ===========  ==========================================
-rx_port     1.5%     0.051%       Y4, sign-off's IR check on commit e97965b
-arakan_rbb  1.5%     0.084%       Y5, sign-off's IR check on commit e97965b
+rx_port     1.5%     0.033%       Q3, sign-off's IR check on commit 466c6a3
+arakan_rbb  1.5%     0.131%       Q4, sign-off's IR check on commit 466c6a3
 ==========  =======  ===========  ==========================================
 
 Release 2.0 draws less power, because the partitions' registers of low
 load duty sit behind local clock gates (Arakan-RBB Specification, section
-15). For the chip's power budget the figures below hold, on the sign-off
+15), and release 3.0 keeps that on the smaller outline. Its top figure is
+that of the layout of commit 466c6a3 (run Q4), whose sign-off missed slack;
+the layout that mends it adds repair buffers, and its power is run S2's. For the chip's power budget the figures below hold, on the sign-off
 workload at the typical corner (1.2 V, 25 C), with each partition counted at
 the figure of its own run, whose workload is the partition's own testbench.
 
-============================================  ===========  ===========  ======
-Figure                                        Release 1.3  Release 2.0  Run
-============================================  ===========  ===========  ======
-rx_port, each                                 26.86 mW     13.95 mW     Y4
-Top with its four partitions                  139.9 mW     88.0 mW      Y5
-Top, ports shut, reader transmitting          10.58 mW     9.56 mW      W1, W3
-============================================  ===========  ===========  ======
+============================================  ===========  ===========  ===========  ==========
+Figure                                        Release 1.3  Release 2.0  Release 3.0  Run
+============================================  ===========  ===========  ===========  ==========
+rx_port, each                                 26.86 mW     13.95 mW     13.77 mW     Y4, Q3
+Top with its four partitions                  139.9 mW     88.0 mW      87.85 mW     Y5, Q4
+Top, ports shut, reader transmitting          10.58 mW     9.56 mW      9.94 mW      W1, W3, W4
+============================================  ===========  ===========  ===========  ==========
 
-The pins, the pin order, the outline and the supply pins of both levels are
-those of release 1.3. In run Z2 the top drew 140.3 mW on the sign-off
+In release 2.0 the pins, the pin order, the outline and the supply pins of
+both levels were those of release 1.3. In run Z2 the top drew 140.3 mW on the sign-off
 workload, each partition counted with the 26.9 mW of its own run (Z1).
 The drop of the chip's own grid up to the TopMetal2 straps comes on top of the block's 3% and is the
 integrator's.

@@ -876,7 +876,7 @@ density is its cell area over its core, less the SRAMs and their row halos
 (10 um beside and 2 um above and below each SRAM).
 
 =====================  ==============  ==========  =================  ========
-Region                 Cells (um2)     Planned     Release 3.0        Units
+Region                 Cells (um2)     Planned     Outline gives      Units
 =====================  ==============  ==========  =================  ========
 rx_port core           487,300         71%         70.9%              all of the partition's
 top strip              386,600         at most     55.2%              combine region, most of
@@ -892,7 +892,9 @@ and holds the combine region's 183,600 um2 and 28,700 um2 of q_scheduler.
 The east column holds inventory (43,800 um2), the report queue, ahb_slave,
 csr and tx_interface beside its SRAMs and at its south end, where the host
 pins are. The placer puts each cell beside its loads, so these shares are
-what release 2.0 placed, not fences.
+what release 2.0 placed, not fences. The layouts of release 3.0 came out at
+71.5% in the partition, 54.3% in the strip and 48.0% in the east column
+(run A2), the column over its plan because its logic grew with the repairs.
 
 Both cores start above the 62% of the first outline. The partition's cells
 at synthesis, their scan flops and its SRAMs fill 72.4% of its core, and the

@@ -934,6 +934,56 @@ run did not produce.
      - 0
      - 540,708
      - area_release30
+   * - Q1
+     - rx_port
+     - sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - area_release30
+   * - J8
+     - rx_port
+     - GDS
+     - +0.136 (flow)
+     - 0
+     - +0.096
+     - 1,082
+     - 0
+     - 489,206
+     - area_release30
+   * - J8
+     - arakan_rbb
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - area_release30
+   * - J9
+     - arakan_rbb
+     - GDS
+     - +0.182 (flow)
+     - 0
+     - +0.061
+     - 6,028
+     - 0
+     - 548,079
+     - area_release30
+   * - J10
+     - arakan_rbb
+     - GDS
+     - +0.164 (flow)
+     - 0
+     - +0.061
+     - 6,028
+     - 0
+     - 548,257
+     - area_release30
    * - A2
      - both
      - floorplan use
@@ -942,7 +992,107 @@ run did not produce.
      - -
      - -
      - -
-     - 540,708 and 489,297
+     - 548,257 and 489,206
+     - area_release30
+   * - Q2
+     - rx_port
+     - sign-off
+     - +0.266 (sign-off)
+     - 0
+     - +0.096
+     - -
+     - 0
+     - 489,206
+     - area_release30
+   * - C9
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - area_release30
+   * - Q3
+     - rx_port
+     - sign-off
+     - +0.266 (sign-off)
+     - 0
+     - +0.096
+     - -
+     - 0
+     - 489,206
+     - area_release30
+   * - Q4
+     - arakan_rbb
+     - sign-off
+     - -0.073 (sign-off)
+     - -0.279
+     - -0.028
+     - -
+     - 0
+     - 548,257
+     - area_release30
+   * - Q5
+     - both
+     - own checks
+     - +0.136 (flat)
+     - 0
+     - +0.039
+     - -
+     - -
+     - -
+     - area_release30
+   * - R10
+     - rx_port
+     - release
+     - +0.266 (sign-off)
+     - 0
+     - +0.096
+     - -
+     - 0
+     - 489,206
+     - area_release30
+   * - W4
+     - arakan_rbb
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - area_release30
+   * - J11
+     - arakan_rbb
+     - GDS
+     - +0.438 (flow)
+     - 0
+     - +0.163
+     - 6,028
+     - 0
+     - 604,427
+     - area_release30
+   * - S1
+     - arakan_rbb
+     - sign-off (slack)
+     - +0.192 (sign-off)
+     - 0
+     - +0.058
+     - -
+     - -
+     - 604,427
+     - area_release30
+   * - S2
+     - arakan_rbb
+     - sign-off (power)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - area_release30
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was

@@ -56,7 +56,7 @@ if {[$block getName] ne $level} {
 set tech [ord::get_db_tech]
 set dbu  [$tech getDbUnitsPerMicron]
 
-# ---- geometry helpers (database units) ------------------------------------------
+# ---- geometry in database units ------------------------------------------
 proc um {value} {
   expr {$value / double($::dbu)}
 }

@@ -10,121 +10,141 @@ each Gen2 slot, runs the Q-algorithm scheduler that issues transmit commands,
 and keeps an inventory of up to 1,024 EPC records that a host reads over
 AHB-Lite.
 
-![Routed arakan_rbb of release 2.0, with its four rx_port partitions](runs/arakan_rbb_routed.png)
+![Routed arakan_rbb of release 3.0, with its four rx_port partitions](runs/arakan_rbb_routed.png)
 
 ## Status
 
-Release 2.0 is release 1.3's function with its power cut at the cause: the
-registers that were clocked on every cycle at load duties mostly under 2%
-(runs P1, P2, runs/power_release13.rst). rtl/ and tb/ hold release 1.3's
-function directly, and both levels are laid out again from them. Each
-partition puts its banks of low load duty behind 11 local clock gates below
-its regional gate (Arakan-RBB Specification, section 15), and the top's tree
-is balanced against the partitions' deeper one. A scripted ECO on the top's
-routed database mends the two clock figures that the routed top missed.
+Release 3.0 is release 2.0's function, pins, pin order, clocks and power
+structure on a smaller outline. The top is 3,386.88 um by 1,693.44 um
+(5.74 mm2, 11.4% below release 2.0's 6.47 mm2) and each partition 606.72 um
+by 1,459.08 um (0.885 mm2, 12.8% below 1.015 mm2). The outline is derived
+from the SRAM sizes, the channel and the planned densities (Arakan-RBB
+Specification, section 9), and both levels are laid out again on it from
+release 2.0's RTL (runs J1 to J11, runs/area_release30.rst). Release 2.0's
+floorplan left the partition's die half empty and the top's strip and
+lower east column at 46% and 36% density (run A1,
+runs/floorplan_release20.rst); release 3.0 fills them to 71.5%, 54.3% and
+48.0% (run A2, layout J10).
 
-Both levels are signed off. One make signoff on a fresh clone of commit
-e97965b gave SIGNOFF PASS for rx_port (30 checks passed, 13.95 mW, 48% below
-release 1.3, run Y4) and for the top with all four partitions placed (31
-checks passed, 88.0 mW, 37% below release 1.3, run Y5), and every one of the
-project's own checks passed on the same layouts (run Y6). The sign-off
-command's release runs on that build gave SIGNOFF PASS for rx_port (run R8,
-31 checks passed) and for the top (run R9, 32 checks passed, record 17 of 17).
+rx_port is signed off on the new outline. One make signoff on a fresh clone
+of commit 466c6a3 gave SIGNOFF PASS for it (30 checks passed, 13.77 mW,
+setup +0.266 ns, hold +0.096 ns, run Q3), and the sign-off command's release
+run gave SIGNOFF PASS with 31 checks passed and record 18 of 18 (run R10).
 
-| Power on the sign-off workload | Release 1.3 | Release 2.0 | Target |
+The top is not signed off. Its whole sign-off in the same make signoff (run
+Q4, layout J10) passed 30 checks, among them power (87.85 mW against
+89.8), the die area goal, coverage, mutants, IR drop, DRC, LVS and
+equivalence, and failed slack: setup -0.073 ns on u_port0's reg_rdata bus
+into the always-on u_core_bridge and hold -0.028 ns on a scan path into
+combine, which the clock ECO's repair had left positive without sign-off's
+5% derates. Every one of the project's own checks passed on that layout (run
+Q5). The layout of commit fb0e4e0 (run J11) repairs both with wider margins
+in the ECO: sign-off's slack, electrical and clocks checks pass on it (run
+S1, setup +0.192 ns and hold +0.058 ns), and its power and IR checks run alone give 32.89 mW in the top's own cells
+(32.78 mW on J10), about 87.97 mW with the partitions at 13.77 mW each, and
+0.132% of IR drop (run S2). Its whole sign-off, a make
+signoff of its commit on a fresh clone and the top's release run were not
+run, so release 3.0 is not released and the tag v3.0 is not set.
+
+| Area | Release 2.0 | Release 3.0 | Target |
 |---|---|---|---|
-| rx_port | 26.86 mW (U1) | 13.95 mW (Y4) | at most 21.5 mW |
-| Top with four partitions | 139.9 mW (U2) | 88.03 mW (Y5, own cells 32.2 mW) | at most 111.9 mW |
-| Top, all ports shut while transmitting | 10.58 mW (W1) | 9.56 mW (W3) | recorded |
+| Top die | 6,474,817 um2 (3,598.56 x 1,799.28 um) | 5,735,478 um2 (3,386.88 x 1,693.44 um) | at most 5,827,000 um2, 2:1 |
+| Partition die | 1,015,384 um2 (660.00 x 1,538.46 um) | 885,253 um2 (606.72 x 1,459.08 um) | at most 913,800 um2 |
+| Top core, partition core | 6,393,002 and 982,006 um2 | 5,658,489 and 853,900 um2 | recorded |
+| Top's own cells, partition's cells | 537,044 and 487,299 um2 | 548,257 (J10; 604,427 in J11) and 489,206 um2 | recorded |
+| Density: partition, strip, east column | 60.0%, 46.1%, 36.1% | 71.5%, 54.3%, 48.0% (J10) | planned 71%, at most 60%, at most 45% |
 
-The figures of this file come from the build of commit e97965b (runs Y4 to
-Y6, R8, R9) unless a run named says otherwise; the later commits add run
-records and documents and change no layout. runs/runs.rst lists every run,
-and runs/power_release20.rst tells how release 2.0 got there.
+The figures of this file come from the build of commit 466c6a3 (runs J10, A2,
+Q3 to Q5) unless a run named says otherwise. Commit fb0e4e0 changes the
+top's layout (run J11), and its figures name runs J11, S1 and S2; the later
+commits add run records and documents and change no layout. runs/runs.rst lists every run.
 
 Closed:
 
-- Release 1.3's function in rtl/ and tb/ (commit 38b40e2): the patches of
-  its functional ECO are applied in place, the top's sign-off bench runs all
-  twelve tests of the locked testbench, and the ECO's patches, layout steps,
-  configuration and views left main. Releases 1.2 and 1.3 build from their
-  tags (below).
-- The power breakdown of release 1.3 by group, unit and region, with each
-  unit's register load duty (runs P1, P2, runs/power_release13.rst, written
-  by scripts/power_breakdown.py), and the Specification's section 15 on power:
-  what consumes it, each measure with its estimate, the local gates below the
-  regional ones in the clock structure and in shift, and the registers that
-  stay clocked on every cycle.
-- Local clock gates in rx_port: 11 library integrated gates behind the
-  clock_gate wrapper (10 below the port's regional gate, 1 on adc_clk) over
-  2,833 of the partition's 3,854 register bits. Each enable covers every load
-  of its bank, each gate is held open by its reset synchronizer while the
-  reset is asserted, and scan_en opens every gate in shift. The registers on
-  the SRAM pins stay on the regional clock, so the SRAMs' early clocks keep
-  their offsets.
-- Layouts of both levels from the new RTL. The top's tree is balanced to the
-  partitions' deeper one (buffer chains below the combine and sched gates,
-  pads on the always-on branch): overall core_clk skew 0.660 ns. The power
-  targets stand in both sign-off configurations as goals on power_mw.
-- The top's clock ECO (flow/arakan_rbb/eco.tcl, runs N1 to N3): on the
-  routed database, u_port0's trunk branch and tap cell are sized from
-  measured arrivals, and u_inventory.u_sram_record2's clock gets one buffer
-  more. The six regional gates now arrive within 0.050 ns (0.279 ns before)
-  and record2's clock leads its registers by 0.235 ns (0.327 ns before),
-  with the overall skew unchanged.
-- rx_port: SIGNOFF PASS, 30 checks passed, 13.95 mW on the workload, setup
-  +0.624 ns, hold +0.013 ns (run Y4, every figure equal to run Y1's).
-- arakan_rbb: SIGNOFF PASS, 31 checks passed, with all four partitions
-  placed: 88.0 mW on the workload with its partitions (32.2 mW in its own
-  cells), setup +0.182 ns, hold +0.050 ns, coverage 96.9% of lines and
-  94.5% of branches, mutants 86.7% and 90% (run Y5, 3,907 s).
-- The project's own checks on the final layouts (run Y6, runs/clock_report.txt):
-  the clock report with every figure in target, flat timing in every mode and
-  corner (worst setup +0.112 ns, hold +0.016 ns), all 50 gating checks,
-  regional and local, present and positive in both modes at both corners,
-  98.8% of core_clk registers behind a regional gate, scan shift through all
-  25 chains, the four-state reset check, the model check, both testbenches in
-  the project's simulator, and the floorplan and pin order check of both
-  final layouts with the pin order unchanged.
-- Views of both levels renewed (views/, checked by [[rebuilt]]), the power for
-  the chip's budget in the Arakan-RBB Integration Notes, section 5, pictures
-  of both layouts and of core_clk's trees (runs/), and the design review's
-  findings F1 to F3 and P1 to P6 (doc/design_review.rst).
-- CI of release 2.0 passed in 3,191 s (run C7, the last landing) and in
-  3,201 s on a fresh clone of commit 3fe9810 (run C8), within the hour.
+- The outline of release 3.0 (Arakan-RBB Specification, section 9):
+  flow/common/outline.tcl derives both levels' die and core from the SRAM
+  sizes in the kit's abstracts, the channel, the margins and the planned
+  densities, and the layout settings take them from it. The floorplan use
+  of release 2.0 and of release 3.0 by region (area by use, cells by unit,
+  density, global route use) is measured by `make floorplan-use` (runs A1,
+  A2).
+- Both levels laid out on it with release 2.0's function, pins and pin
+  order: the floorplan and pin order check of both final layouts passes
+  against release 2.0's pin order, and the rewritten pin order differs only
+  in the positions (doc/pin_order.rst). The partition's north pins stand
+  2.40 um apart (2.88 um before) to fit the narrower edge, and its leaf
+  clock clusters span 100 um at most.
+- Finding G1: the SRAM clocks are trimmed before the routed repair, which
+  then repairs hold into the SRAMs on the clocks that stay (rx_port's hold at sign-off +0.096 ns in runs Q3 and R10, against +0.013 ns
+  in release 2.0).
+- Finding G2: the top's clock ECO brings each top region to the partitions'
+  mean register arrival on extracted wires, and the clock report holds the
+  overall skew to 0.55 ns (0.428 ns in run Q5 and 0.432 ns on J11; 0.660 ns in release 2.0).
+- Finding G3: every SRAM clock chain has a feed cell, is hung 0.35 ns early
+  and trimmed on the routed layout, with one more cell where the buffer
+  alone leaves it early; the 14 means lie from 0.234 to 0.288 ns and
+  snapshot bank 1 at 0.234 ns (0.297 to 0.298 ns before).
+- Finding G4: the table of releases below names each release's commit
+  beside its tag.
+- rx_port: SIGNOFF PASS on the new outline (runs Q3, R10), 13.77 mW, 1.3%
+  below release 2.0, with every target met.
+- The top's whole sign-off of J10 passed every check but slack (run Q4), and
+  every one of the project's own checks passed on it (run Q5): the clock
+  report with every figure in target, flat timing in all eight scenes, scan
+  shift through all 25 chains, the four-state reset check, the model check,
+  both testbenches and the floorplan and pin order check.
 
 Open, and weaknesses that the runs show:
 
+- The top is not signed off (see above): the whole sign-off of J11, a make
+  signoff of its commit on a fresh clone, the top's release run, the tag
+  v3.0 and a whole CI run of the final commit remain. CI's flow, flow gate,
+  scan shift, reset, floorplan and equivalence steps were run at its thread
+  count on each ECO fix and passed (run C9 and its re-runs).
+- The ECO's repair margins of 0.4 ns for setup and 0.25 ns for hold added
+  4,322 cells to the top, whose own cells now take 604,427 um2 (548,257 um2
+  in J10, 56.4% of its free core): their power on the
+  workload is 32.89 mW, 0.12 mW more than on J10 (run S2), within the power
+  target by the sum with the partitions, not yet by a whole run.
 - The top's own units have no local gates. Two gated versions (59 and 14
-  gates) missed setup at global route by up to 1.94 ns on paths from gated
-  registers into the combiner and into the partitions' register ports (run
-  H4), and release 2.0 meets the top's target through the partitions
-  (Arakan-RBB Specification, section 15.5).
-- Every gated clock slows the sign-off simulator. With 11 gates a partition,
-  the top's test=full takes 344 s against 261 s in release 1.3 (runs H3, U2),
-  over the bench's 40 s for all runs, and the top's configuration allows the
-  tools three times their time-outs (patience = 3). CI takes 53 minutes
-  (runs C7, C8), over the aim of 30 minutes, nearly all of it in the top's
-  function checks (runs/ci_time.rst).
+  gates) missed setup at global route by up to 1.94 ns (run H4), and the
+  top meets its power target through the partitions (Arakan-RBB
+  Specification, section 15.5).
+- The denser partition leaves less setup slack: +0.136 ns in the flow on the
+  correlator's accumulators (+0.516 ns in release 2.0). The region west of
+  its SRAM pair is the tightest for routing (run A2), and the top's east
+  column holds the router's tightest gcell (138%).
+- The index SRAM's clock mean (0.288 ns) lies in its window but 38 ps from
+  the middle, because the top's ECO trims only pins outside 0.2 to 0.3 ns.
+- The routed SRAM step and the top's clock ECO judge each trial on
+  extracted wires, and a trial's route lands up to 0.1 ns from the next
+  one's at the same cells (runs J6, J7); the final route is measured before
+  each stage ends, and the clock report judges it.
+- The outline starts above the requirement's 62% utilization (the
+  partition's cells at synthesis, their scan flops and its SRAMs fill 72.4%
+  of its core), because the area recovery asks for the smaller die.
+- Every gated clock slows the sign-off simulator: the top's configuration
+  allows the tools three times their time-outs (patience = 3). CI took
+  about 53 minutes in release 2.0 (runs C7, C8), over the aim of 30
+  minutes, and release 3.0's whole CI time is not yet measured (run C9 was
+  stopped at its failed check).
+- The east column holds more cells than its plan: 48.0% on J10 and 52.6%
+  on J11 against at most 45% planned from release 2.0's cells, and J11's
+  strip reaches 60.0%, the plan's bound (run A2, and make floorplan-use on
+  J11).
 - Surviving sampled mutants, whose testbench cannot change while it is
-  locked: in rx_port a read of SRAM bank 1 held off (12), the correlator's
-  saturation that never acts at W <= 127 (13), and pass_bank between an
-  overrun and the next capture (110) (run Y4). Six of the top's survive (run
-  Y5): a product bit of port 1's decimator that moves no decision (7), the
-  reset synchronizer's hold-open signal held off (19), which only a
+  locked: in rx_port a read of SRAM bank 1
+  held off (12), the correlator's saturation that never acts at W <= 127
+  (13), and pass_bank between an overrun and the next capture (110) (run
+  Q3); in the top a product bit of port 1's decimator that moves no decision
+  (7), the reset synchronizer's hold-open signal held off (19), which only a
   simulation whose reset is low from time zero shows, dc_remove's difference
   never reset (22), the combine region's busy term held on (25), and two
-  control survivors in inventory (90) and q_scheduler's inv_ports (111).
-- The partition's hold margin is thin: +0.013 ns at the fast corner (Y4).
-- Sizing for power on paths with slack, estimated at under 0.3 mW a
-  partition (Specification, section 15.2), is not applied: the layout's
-  repairs size cells for timing only.
-- The clock ECO's trials route the trunk's long wire anew each time, and
-  the same cells read 0.1 ns apart after different trials (runs N1, N2);
-  the stage measures its final route before it ends, and the clock report
-  judges that.
-- The snapshot buffer's fill and pass counters (84 bits a partition) stay on
-  every cycle (Specification, section 15.4).
+  control survivors in inventory (90) and q_scheduler's inv_ports (111)
+  (run Q4).
+- Sizing for power on paths with slack is not applied (Specification,
+  section 15.2), and the snapshot buffer's fill and pass counters (84 bits a
+  partition) stay on every cycle (section 15.4).
 - The weaknesses that release 1.3 listed still hold: the top's shift mode is
   timed with the partitions' functional models (flat timing covers it),
   align_error is tested only by the boundary bench, the partition's model is
@@ -133,38 +153,108 @@ Open, and weaknesses that the runs show:
 
 ## Targets and results
 
-The table below holds release 2.0's targets against the figures of the make
-signoff run of commit e97965b on a fresh clone (runs Y4 to Y6) unless the run
+The table below holds release 3.0's targets against the figures of the make
+signoff run of commit 466c6a3 on a fresh clone (runs Q3 to Q5) unless the run
 named says otherwise. Each figure names the run that made it
 (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power on the workload, rx_port | at most 21.5 mW (20% below 26.86) | 13.95 mW | Y4 |
-| Power on the workload, top with partitions | at most 111.9 mW (20% below 139.9) | 88.03 mW | Y5 |
-| Worst setup slack at sign-off | at least +0.10 ns at each level | rx_port +0.624 ns, top +0.182 ns | Y4, Y5 |
-| Hold slack at sign-off | positive | rx_port +0.013 ns, top +0.050 ns | Y4, Y5 |
-| Setup and hold in func and shift, slow and fast, flat | positive | all eight scenes positive, worst setup +0.112 ns, hold +0.016 ns | Y6 |
-| core_clk insertion, all registers | at most 5.1 ns | 3.313 ns | Y6 |
-| core_clk skew, every region and overall | at most 0.7 ns | at most 0.202 ns a region, 0.660 ns overall | Y6 |
-| Regional gates' clock arrival spread | at most 0.25 ns | 0.050 ns | Y6 |
-| core_clk registers behind a regional gate | at least 90% | 98.8% | Y6 |
-| Gating checks, regional and local, both corners, both modes | all present, positive | 200 of 200, worst setup 1.311 ns, hold 0.422 ns | Y6 |
-| SRAM clock ahead of its registers | 0.2 to 0.3 ns | 14 of 14, from 0.228 to 0.298 ns | Y6 |
-| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.741 ns, 0.026 ns | Y6 |
-| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.486 ns, 0.029 ns | Y6 |
-| Die, pins and pin order | as released | unchanged, floorplan and pin order check passes | Y6 |
-| Router violations, DRC, LVS | 0, no marker | 0 and pass at both levels | Y4, Y5 |
-| Static IR drop, per level | at most 1.5% | rx_port 0.051%, top 0.084% | Y4, Y5 |
-| cycles_per_sample, dropped_samples | 4.00, 0 | 4.00 and 0 at both levels | Y4, Y5 |
-| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.6%, top 96.9% and 94.5% | Y4, Y5 |
-| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 86.7% and 90% | Y4, Y5 |
-| Equivalence of the final netlists with the RTL | proved | both levels | Y4, Y5 |
-| Scan shift, four-state reset check | every chain, no unknown | 25 chains, 28 outputs known | Y6 |
-| Cells of rx_port | about 26,500 | 26,382, of them 11 local gates | Y4 |
-| Cells of the top's own logic | about 24,000 | 23,455 after synthesis, no local gates | Y5 |
-| Power, all ports shut while transmitting | recorded | 9.56 mW (10.58 mW in release 1.3) | W3, W1 |
-| CI wall time | within an hour | 3,201 s, the top's function checks 3,201 s of it (48 minutes for release 1.3, run C6) | C8 |
+| Die area, top with all four partitions placed | at most 5,827,000 um2 | 5,735,478 um2 | Q4 |
+| Die area, rx_port | at most 913,800 um2 | 885,253 um2 | Q3 |
+| Power on the workload, rx_port | at most 14.2 mW (2% over 13.95) | 13.77 mW | Q3 |
+| Power on the workload, top with partitions | at most 89.8 mW (2% over 88.03) | 87.85 mW on J10, about 87.97 mW (own cells 32.89 mW, partitions at 13.77 mW) on J11 | Q4, S2 |
+| Worst setup slack at sign-off | at least +0.10 ns at each level | rx_port +0.266 ns; top -0.073 ns on J10 (missed), +0.192 ns on J11 | Q3, Q4, S1 |
+| Worst hold slack at sign-off | at least +0.03 ns at each level | rx_port +0.096 ns; top -0.028 ns on J10 (missed), +0.058 ns on J11 | Q3, Q4, S1 |
+| Setup and hold in func and shift, slow and fast, flat | positive | all eight scenes positive, worst setup +0.136 ns, hold +0.039 ns | Q5 |
+| core_clk insertion, all registers | at most 5.1 ns | 3.106 ns | Q5 |
+| core_clk skew overall, every region | at most 0.55 ns, 0.7 ns | 0.428 ns, at most 0.237 ns a region | Q5 |
+| Regional gates' clock arrival spread | at most 0.25 ns | 0.153 ns | Q5 |
+| core_clk registers behind a regional gate | at least 90% | 98.8% | Q5 |
+| Gating checks, regional and local, both corners, both modes | all present, positive | 200 of 200, worst setup 1.943 ns, hold 0.435 ns | Q5 |
+| SRAM clock ahead of its registers, each mean | 0.2 to 0.3 ns | 14 of 14, from 0.234 to 0.288 ns (runs/clock_report.txt) | Q5 |
+| adc_clk insertion and skew | 3.0 ns, 0.5 ns | 0.855 ns, 0.013 ns | Q5 |
+| hclk insertion and skew | 4.6 ns, 0.5 ns | 0.528 ns, 0.013 ns | Q5 |
+| Pins and pin order | order as released, positions with the outline | order unchanged at both levels, 622 positions moved | Q5 |
+| Channels between partitions | at most 40 um | 39.84 um | Q5 |
+| Router violations, DRC, LVS | 0, no marker | 0 and pass at both levels | Q3, Q4 |
+| Static IR drop, per level | at most 1.5% | rx_port 0.033%, top 0.131% (J10), 0.132% (J11) | Q3, Q4 |
+| cycles_per_sample, dropped_samples | 4.00, 0 | 4.00 and 0 at both levels | Q3, Q4 |
+| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.6%, top 96.9% and 94.5% | Q3, Q4 |
+| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 86.7% and 90% | Q3, Q4 |
+| Equivalence of the final netlists with the RTL | proved | both levels | Q3, Q4 |
+| Scan shift, four-state reset check | every chain, no unknown | 25 chains, 28 outputs known | Q5 |
+| Cells of rx_port | about 26,500 | 26,382, of them 11 local gates | Q3 |
+| Cells of the top's own logic | about 24,000 | 23,430 after synthesis, no local gates | Q4 |
+| Power, all ports shut while transmitting | recorded | 9.94 mW on J10 (9.56 mW in release 2.0) | W4, W3 |
+| CI wall time | within an hour | not measured for release 3.0: run C9 was stopped at its failed reset check, and no whole CI run of the final commit was made | C9 |
+
+Power by group on the workload (typical corner), as the sign-off runs' power
+check gives it. The top's groups count its own cells, and its SRAM row adds
+the four partitions at their own runs' figure.
+
+| Group | rx_port, release 2.0 (Y4) | rx_port, release 3.0 (Q3) | Top, release 2.0 (Y5) | Top, release 3.0 (Q4, J10) |
+|---|---|---|---|---|
+| Internal | 10.04 mW | 10.02 mW | 24.56 mW | 24.74 mW |
+| Switching | 3.91 mW | 3.74 mW | 7.64 mW | 8.03 mW |
+| Leakage | 0.006 mW | 0.006 mW | 0.009 mW | 0.009 mW |
+| Clock tree and clock pins | 3.38 mW | 3.29 mW | 9.06 mW | 9.60 mW |
+| Registers | 7.96 mW | 7.94 mW | 22.69 mW | 22.71 mW |
+| Combinational | 2.60 mW | 2.52 mW | 0.46 mW | 0.47 mW |
+| SRAMs, and at the top the four partitions | 0.02 mW | 0.02 mW | 55.82 mW | 55.08 mW |
+| Total | 13.95 mW | 13.77 mW | 88.03 mW | 87.85 mW |
+
+## Releases
+
+| Release | Tag | Commit | What it is |
+|---|---|---|---|
+| 3.0 | not set | - | the area recovery, not yet signed off at the top (this file) |
+| 2.0 | v2.0 | cea70c0 | the power recovery of release 1.3 |
+| 1.3 | v1.3 | 5ec1a5f | the top's functional ECO |
+| 1.2 | v1.2 | 0f6ed6e | release 1.1's layout with the added verification |
+| 1.1 | v1.1 | 6d822d6 | the first signed-off layout |
+| 1.0 | v1.0 | f9b4dbe | the first hand-off, not signed off |
+
+A tagged commit adds the records of its release runs to the build that they
+judged and changes no layout. Each release builds from its commit: check it
+out and run `make signoff` (with `make eco` first for release 1.3, as below).
+
+## Release 3.0
+
+Release 3.0 is the area recovery of release 2.0, with the same function,
+RTL, ports, pin order, HYPOTHESES = 17, 14 SRAMs, clock and mode structure,
+trunk with six regional gates, 11 local gates in each partition, workload
+and hand-off. What changed:
+
+- The outline: 11.4% less die at the top and 12.8% less in each partition,
+  from flow/common/outline.tcl, and pins that move with it.
+- The SRAM clocks are hung 0.35 ns early through a feed cell and trimmed on
+  the routed layout before the routed repair, with one more cell where the
+  buffer alone leaves a pin early.
+- The partition's leaf clock clusters span 100 um at most, and its north
+  pins stand 2.40 um apart.
+- The top's clock ECO also brings each top region to the partitions' mean
+  register arrival, ends no scan chain on a register that takes an SRAM's
+  read data, and repairs the paths between regions and the reset's shift
+  path after its edits, to 0.4 ns of setup and 0.25 ns of hold in its own
+  view, since sign-off's derates took 0.24 ns more on the slowest paths.
+- Scan stitching follows buffers between a synchronizer's two stages.
+- New report: `make floorplan-use`, the floorplan use by region.
+
+The build that was signed off whole is commit 466c6a3, rebuilt by one `make
+signoff` on a fresh clone into an empty build folder in 5,268 s (layouts and
+views 717 s, rx_port's sign-off 441 s, the top's 3,935 s, the own checks
+175 s; runs Q3 to Q5, runs/area_release30.rst, section 6). Its final
+databases, netlists and views equal, byte for byte, those of the working
+build at that commit, and runs/signoff.csv is recorded from it, the top's
+rows with the two slack misses. rx_port's release run (R10) ran on a fresh
+clone of commit 004b193, whose partition equals 466c6a3's byte for byte.
+Commit fb0e4e0 mends the top's two misses in the ECO (run J11), the layout
+that the repository now builds; its views and pictures are committed, and
+its sign-off so far is runs S1 and S2.
+Earlier builds of release 3.0 were signed off the same way and failed:
+commit 6eaee49 on the partition's clock slew (run Q1), and commit 004b193's
+top on the reset check in a CI trial (runs Q2 and C9).
 
 ## Release 2.0
 
@@ -199,8 +289,8 @@ committed views and pictures were written, and runs/signoff.csv is recorded
 from it (commit 9898287). The sign-off command's release runs on that build
 gave SIGNOFF PASS for rx_port (run R8, 31 checks passed, record 18 of 18)
 and for the top (run R9, 32 checks passed, record 17 of 17, 4,047 s). The tag v2.0 marks
-the commit that adds to the build the records of these runs; it changes no
-layout.
+commit cea70c0, which adds to the build the records of these runs; it
+changes no layout.
 
 Release 2.0's first build, commit 152319f, was signed off the same way
 (runs Y1 to Y3) before the clock ECO, with the two clock report misses
@@ -284,6 +374,9 @@ not reach inside the design; `make boundary-bench` runs eleven of the twelve
 tests with them (test=full takes the simulator too long there). The sign-off
 command runs both testbenches in Verilator.
 
+`make floorplan-use` reports each level's final layout by floorplan region
+(area by use, cells by unit, density and global route use) in
+build/floorplan_use/, or another build's with USE_BUILD=FOLDER.
 `make final` builds both levels to GDS and the partition's views under
 build/ (the top after its clock ECO on the routed database, `make
 eco-arakan_rbb`), and `make views` writes the hand-off views of both levels into
