@@ -521,8 +521,10 @@ timed, and the hand-off holds no test patterns.
 10 Moving from release 2.0 to release 3.0
 -----------------------------------------
 
-Release 3.0 changes the outline, the pin positions, the supply straps' extent
-and the views, and keeps the function, the pins and their order, the clocks,
+The top of release 3.0 is not yet signed off as a whole (the README gives
+its state); the figures below hold for its layout as built. Release 3.0
+changes the outline, the pin positions, the supply straps' extent and the
+views, and keeps the function, the pins and their order, the clocks,
 the modes, the port budgets, the reset behaviour and the register map of
 release 2.0. A chip team that integrated release 2.0 must redo the following.
 
