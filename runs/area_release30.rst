@@ -260,8 +260,8 @@ Not run: the whole sign-off of J11, a make signoff of its commit on a fresh
 clone, and the top's release run. Release 3.0 is therefore not signed off at
 the top, and the tag v3.0 is not set.
 
-7 CI trial (run C9) and the transmit window (run W4)
-----------------------------------------------------
+7 CI trials (runs C9 and C10) and the transmit window (run W4)
+--------------------------------------------------------------
 
 .ci/run on a fresh clone of commit 004b193 (run C9) passed its flow, flow
 gate, pictures, the early sign-off of both placed layouts, the floorplan
@@ -272,7 +272,13 @@ the CI's thread count after each fix of the top's ECO (commits baec289,
 466c6a3 and fb0e4e0): the flow, the flow gate, scan shift, the reset check,
 the floorplan checks and the equivalence proof passed each time. The top's
 function checks (bench, coverage, mutants) ran whole in run Q4 and passed.
-No whole CI run of the final commit was made.
+A second trial, .ci/run on a fresh clone of commit 63c7c70 (run C10, the
+flow of the final commit), passed every step that had ended when the
+records were written: both testbenches in the simulator (35 s), rx_port's
+function checks (150 s), the flow to final (590 s), the flow gate, the
+pictures, the early sign-off of both levels, the floorplan check, scan
+shift and the reset check, and the equivalence proofs. The top's function
+checks were still running, so no whole CI time of release 3.0 is recorded.
 
 The top's power with all four ports shut while the reader transmits is
 9.94 mW on J10 (make transmit-power, run W4), against 9.56 mW in release 2.0

@@ -1094,6 +1094,16 @@ run did not produce.
      - -
      - -
      - area_release30
+   * - C10
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - area_release30
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

@@ -187,7 +187,7 @@ named says otherwise. Each figure names the run that made it
 | Cells of rx_port | about 26,500 | 26,382, of them 11 local gates | Q3 |
 | Cells of the top's own logic | about 24,000 | 23,430 after synthesis, no local gates | Q4 |
 | Power, all ports shut while transmitting | recorded | 9.94 mW on J10 (9.56 mW in release 2.0) | W4, W3 |
-| CI wall time | within an hour | not measured for release 3.0: run C9 was stopped at its failed reset check, and no whole CI run of the final commit was made | C9 |
+| CI wall time | within an hour | not measured for release 3.0: run C9 was stopped at its failed reset check, and run C10 on commit 63c7c70 passed every step that had ended (flow 590 s) while the top's function checks still ran | C9, C10 |
 
 Power by group on the workload (typical corner), as the sign-off runs' power
 check gives it. The top's groups count its own cells, and its SRAM row adds
