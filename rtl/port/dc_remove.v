@@ -12,7 +12,8 @@ module dc_remove (
   input  [23:0] in_data,
   output        out_valid,
   output [15:0] out_i,
-  output [15:0] out_q
+  output [15:0] out_q,
+  output        busy
 );
 
   // The estimate update is split over two cycles. Samples arrive at least
@@ -95,5 +96,6 @@ module dc_remove (
   assign out_valid = update;
   assign out_i     = y_i;
   assign out_q     = y_q;
+  assign busy      = update;
 
 endmodule

@@ -14,7 +14,8 @@ module lms_canceller (
   input         in_valid,
   input  [15:0] in_i,
   input  [15:0] in_q,
-  output [19:0] canc_code
+  output [19:0] canc_code,
+  output        busy
 );
 
   wire signed [15:0] y_i = in_i;
@@ -146,5 +147,6 @@ module lms_canceller (
   end
 
   assign canc_code = code;
+  assign busy      = (|stage) | estimate_loaded;
 
 endmodule

@@ -43,6 +43,7 @@ module port_control #(
   // unit status
   input  [19:0] canc_code,
   input         sample_valid,
+  input         sample_busy,
   input         flushing,
   input         adc_stall,
   input  [31:0] dropped_gray,
@@ -416,7 +417,8 @@ module port_control #(
     if (!rst_n) begin
       busy <= 1'b1;
     end else begin
-      busy <= (req_q & ~acked) | offer | offered | store_valid | pass_busy | flushing | (capture_active & run_q);
+      busy <= (req_q & ~acked) | offer | offered | store_valid | pass_busy | flushing | sample_busy |
+              (capture_active & run_q);
     end
   end
 

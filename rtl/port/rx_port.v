@@ -106,6 +106,8 @@ module rx_port #(
   wire [47:0] result;
   wire [5:0]  select;
   wire        store_busy;
+  wire        dc_busy;
+  wire        canc_busy;
 
   port_control #(
     .HYPOTHESES (HYPOTHESES)
@@ -141,6 +143,7 @@ module rx_port #(
     .force_code        (force_code),
     .canc_code         (canc_code),
     .sample_valid      (fifo_valid),
+    .sample_busy       (dc_busy | canc_busy),
     .flushing          (fifo_flushing),
     .adc_stall         (fifo_stall),
     .dropped_gray      (dropped_gray),
@@ -217,7 +220,8 @@ module rx_port #(
     .in_data   (fifo_sample),
     .out_valid (dc_valid),
     .out_i     (dc_i),
-    .out_q     (dc_q)
+    .out_q     (dc_q),
+    .busy      (dc_busy)
   );
 
   lms_canceller u_canceller (
@@ -232,7 +236,8 @@ module rx_port #(
     .in_valid   (dc_valid),
     .in_i       (dc_i),
     .in_q       (dc_q),
-    .canc_code  (canc_code)
+    .canc_code  (canc_code),
+    .busy       (canc_busy)
   );
 
   // ---- decimator -----------------------------------------------------------

@@ -117,6 +117,7 @@ module q_scheduler (
   reg        phase_epc;
   reg        nak_sent;
   reg        start_round;
+  reg        q_load;
   reg [7:0]  qfp;
   reg [3:0]  q_sent;
   reg [1:0]  round_session;
@@ -246,7 +247,10 @@ module q_scheduler (
   wire        round_done   = (slot_count == round_length);
   wire        new_round    = start_round | round_done;
 
-  wire [31:0] query_word  = {OP_QUERY, cfg_q, cfg_session, cfg_target, cfg_dr, cfg_m, cfg_trext, 17'd0};
+  wire        q_from_cfg   = start_round | q_load;
+  wire [3:0]  q_query      = q_from_cfg ? cfg_q : q_now;
+
+  wire [31:0] query_word  = {OP_QUERY, q_query, cfg_session, cfg_target, cfg_dr, cfg_m, cfg_trext, 17'd0};
   wire [31:0] rep_word    = {OP_QUERYREP, 4'd0, round_session, 22'd0};
   wire [31:0] adjust_word = {OP_QUERYADJUST, 4'd0, round_session, 20'd0, (q_now > q_sent) ? 2'b01 : 2'b11};
   wire [31:0] ack_word    = {OP_ACK, 12'd0, result_rn16};
@@ -262,6 +266,18 @@ module q_scheduler (
   wire slot_counted   = (state == S_RESULT) & ~phase_epc;
   wire epc_store      = (state == S_RESULT) & phase_epc & result_single;
   wire query_issue    = (state == S_NEXT) & ctrl_run & new_round;
+
+  // Qfp carries over from round to round. QCFG.Q reloads it at the first
+  // QUERY after CTRL.run is set and at the first QUERY after a QCFG write.
+  always @(posedge sched_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      q_load <= 1'b1;
+    end else if (reg_write && sched_addr == ADDR_QCFG) begin
+      q_load <= 1'b1;
+    end else if (query_issue) begin
+      q_load <= 1'b0;
+    end
+  end
 
   always @(posedge sched_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
@@ -307,8 +323,10 @@ module q_scheduler (
             state     <= S_CMD;
             if (new_round) begin
               cmd_data      <= query_word;
-              qfp           <= {cfg_q, 4'd0};
-              q_sent        <= cfg_q;
+              q_sent        <= q_query;
+              if (q_from_cfg) begin
+                qfp <= {cfg_q, 4'd0};
+              end
               round_c       <= cfg_c;
               round_session <= cfg_session;
               slot_count    <= 16'd1;
