@@ -423,8 +423,9 @@ tx_cmd_*                    tx_cmd_valid low, a command on offer      commands g
 adc_dataN, adc_validN       samples discarded                         samples taken while the port runs
 AHB hclk-side registers     OKAY, with STATUS[0] = 0 and              slave in reset, hreadyout high and
                             RQ_LEVEL = 0, SCRATCH kept                hresp OKAY
-AHB core-side addresses     two-cycle ERROR, an access already        a request in flight is withdrawn, and a
-                            waiting included                          write may or may not take effect
+AHB core-side addresses     two-cycle ERROR, also for an access       a request in flight is withdrawn, and a
+                            already waiting whose answer has not      write may or may not take effect
+                            reached the hclk side
 after release               core side ready at STATUS[0] = 1, old     core-side addresses answer ERROR until
                             records cleared by the clear walk         STATUS[0] = 1
 report queue                emptied                                   emptied, new reports dropped and counted
@@ -447,6 +448,9 @@ following rule.
   edge) only while it is idle.
 * It drops tx_cmd_ready in the cycle after the transfer.
 * It holds tx_cmd_ready low until the command's last bit has left the antenna.
+* It sends the command's first bit no earlier than the Gen2 T2 minimum after
+  the end of a tag reply. The block can offer an ACK before the tag's dummy 1
+  has ended (Arakan-RBB Specification, section 14).
 
 The transmission starts at the transfer. tx_cmd_valid stays high for one cycle
 after the transfer, in which the rule keeps tx_cmd_ready low, and that cycle is
@@ -509,11 +513,13 @@ timed, and the hand-off holds no test patterns.
   every clock at 25 MHz and both resets high in scan shift (section 8).
 * A transmit encoder that follows section 7.
 * A host that reads STATUS[0] before its first core-side access after either
-  reset, writes THR_DETECT and THR_CHAN before it sets CTRL.run (and QCFG.M,
-  CAPCFG and FREQ_BASE for a BLF other than 160 kHz), and drains RQ_DATA fast
-  enough for its read rate (5 words a tag).
-* The RF vector modulator on canc_code, which changes only while the port
-  receives.
+  reset, writes THR_DETECT, THR_CHAN and each port's FREQ_STEP (for example
+  0x0148 at 160 kHz) before it sets CTRL.run (and QCFG.M, CAPCFG and
+  FREQ_BASE for a BLF other than 160 kHz), and drains RQ_DATA fast enough for
+  its read rate (5 words a tag).
+* The RF vector modulator on canc_code. The code changes only while the port
+  receives and for up to 6 core cycles after, except by a CANC_FORCE load,
+  which takes effect whether or not the port receives.
 * Supply joined to every TopMetal2 strap at the west and east edges, with the
   chip grid's drop budgeted outside the block's 3% (section 5).
 

@@ -136,9 +136,15 @@ the first cycle of the data phase, with hresp high and hreadyout low, and ends
 in the second, with both high.
 
 The core side answers ERROR for 0x130 to 0x1FC and for 0x300 to 0x3FC, after
-the wait states of the handshake. A core-side access still waiting when
-STATUS[0] falls ends in ERROR at once. hrdata reads 0 in the data phase of a
-write. A write to a read-only register is ignored and answers OKAY.
+the wait states of the handshake. When STATUS[0] falls (core_rst_n) during a
+core-side access, the access ends in ERROR at once, unless its answer reached
+the hclk side before STATUS[0] fell. In that case it completes with that
+answer, OKAY for a mapped register. A write to a read-only register is ignored
+and answers OKAY.
+
+hrdata is valid in the last cycle of a read answered OKAY, and reads 0 in the
+last cycle of a write answered OKAY. Its value is free in wait states and in
+ERROR responses.
 
 
 4 Registers
@@ -218,7 +224,7 @@ CAPCFG      [14:8]    50              window length W, at least H/8, written val
 CAPCFG      [25:16]   80              RN16 capture length in windows
 CAPCFG2     [9:0]     304             EPC capture length in windows
 CAPCFG2     [25:16]   0               reply timeout in windows from cap_start to det_valid, 0 turns it off
-QCFG        [3:0]     2               Q of each QUERY
+QCFG        [3:0]     2               Q of the first QUERY after CTRL.run is set or QCFG is written
 QCFG        [11:8]    5               C in sixteenths
 QCFG        [17:16]   0               session
 QCFG        [18]      0               target
@@ -240,17 +246,22 @@ RQ_DROPS    [31:0]    0               reports dropped for a full or cleared queu
 ==========  ========  ==============  ======================================================================
 
 CTRL[8] reads 1 after reset because the clear walk runs once after core_rst_n
-is released. The reset values of QCFG.M, CAPCFG.W and the two capture lengths
-select M = 4 at 160 kHz, which matches the ports' reset FREQ_BASE (Arakan-RBB
-Specification, section 8.2), so a host that sets only CTRL.run reads tags at
-that BLF. QCFG.TRext is sampled at cap_start for the preamble search and is
-sent in each QUERY. The reset values of THR_DETECT and THR_CHAN are starting
-points only, because the signal scale depends on the front end, and the host
-sets both. SLOT_STATS counts the slot results of RN16 captures only, each slot
-in one of its four counts, so a NO_PREAMBLE slot is not counted as collided. A
-write of any data to SLOT_STATS clears the four counts and leaves bit 24.
-INV_COUNT, ROUNDS, CYCLES and RQ_DROPS ignore writes, and CYCLES is cleared
-only by core_rst_n.
+is released. The mask CTRL[7:4] is read when the ports of each capture are
+opened, so a new mask applies from the next capture, an EPC capture included.
+
+The reset values of QCFG.M, CAPCFG.W and the two capture lengths select M = 4
+at 160 kHz, which matches the ports' reset FREQ_BASE (Arakan-RBB
+Specification, section 8.2). The reset values of THR_DETECT and THR_CHAN are
+starting points only, because the signal scale depends on the front end. The
+host therefore sets both, and also each port's FREQ_STEP (for example 0x0148
+at 160 kHz), before it sets CTRL.run. QCFG.TRext is sampled at cap_start for
+the preamble search and is sent in each QUERY.
+
+SLOT_STATS counts the slot results of RN16 captures only, each slot in one of
+its four counts, so a NO_PREAMBLE slot is not counted as collided. A write of
+any data to SLOT_STATS clears the four counts and leaves bit 24. INV_COUNT,
+ROUNDS, CYCLES and RQ_DROPS ignore writes, and CYCLES is cleared only by
+core_rst_n.
 
 4.4 Port registers
 ~~~~~~~~~~~~~~~~~~
@@ -270,7 +281,7 @@ Idx  Name         Access  Reset            Fields
 6    CANC_READ    RO      0                [19:0] canc_code as driven
 7    CANC_FORCE   RW      0                [19:0] code to load, [31] write 1 to load w_i and w_q, reads 0
 8    SAMPLES_RUN  RO      0                samples consumed from the FIFO while cap_run is high, wraps
-9    CYCLES_RUN   RO      0                core cycles with cap_run high, wraps
+9    CYCLES_RUN   RO      0                core cycles in which the port's registered cap_run is high, wraps
 10   DROPPED      RO      0                samples discarded by the FIFO write side for lack of room while running
 11   STATUS       RO      0                [0] cap_run, [1] capture active, [2] pass active, [3] stat_adc_stall,
                                            [13:4] stat_windows, [14] overrun, sticky
@@ -280,10 +291,10 @@ Idx  Name         Access  Reset            Fields
 15   reserved     RO      0
 ===  ===========  ======  ===============  =======================================================================
 
-Values outside the ranges given are not supported. A write to a read-only or
-reserved register is ignored and acknowledged. Counters 8, 9, 10 and 13 clear
-when written, with any data, and a clear wins over an increment in the same
-cycle. DROPPED is the write side's 32-bit Gray count, synchronized into
+Bits not listed read 0. Values outside the ranges given are not supported. A
+write to a read-only or reserved register is ignored and acknowledged.
+Counters 8, 9, 10 and 13 clear when written, with any data, and a clear wins
+over an increment in the same cycle. DROPPED is the write side's 32-bit Gray count, synchronized into
 core_clk, less a base taken at the last clear.
 
 STATUS[1] is high from cap_start until the fill, the pass and the serializer
@@ -334,8 +345,10 @@ cycle after sched_req.
 
 A request to a closed port or a closed sched region opens its gate through
 core_bridge's pending bit, which adds one cycle (section 6). The request is
-served normally, and the port's DSP state and canc_code do not change, because
-cap_run stays low.
+served normally, and the port's DSP state and canc_code do not change, except
+by a CANC_FORCE load. cap_run stays low, and the port's gate closes only after
+the last sample of the previous capture has left dc_remove and the canceller
+(Arakan-RBB Specification, section 4.8).
 
 The one exception to the protocol is a host reset (section 7). core_bridge then
 withdraws a request before its acknowledge. Every target must either
@@ -350,10 +363,10 @@ of them once before use.
 
 * cap_run is a level. The port's DSP advances only while it is high, and its
   fall aborts the capture (Arakan-RBB Specification, section 4.7).
-* cap_start is a one-cycle pulse, sent only while cap_run is high, one cycle
-  after cap_run rose. It starts a capture at sample 0 and latches
-  cap_windows, cap_slen_log2 and cap_wlen. A cap_start during a capture
-  restarts it.
+* cap_start is a one-cycle pulse, which q_scheduler sends one cycle after
+  cap_run rose. The port accepts it in any cycle with cap_run high, and
+  starts a capture there at sample 0, or restarts the capture under way. It
+  latches cap_windows, cap_slen_log2 and cap_wlen.
 * cap_stop is a one-cycle pulse during a capture. It loads cap_windows as the
   new window count, with the rules of the Arakan-RBB Specification,
   section 4.7.
@@ -381,9 +394,10 @@ idle cycle, so a port sends at most one result every 2 cycles. The port sees
 corr_ready through its own register, so it learns in the idle cycle whether
 the offer was taken. An offer that was not taken is repeated with the same
 fields after one idle cycle, or after two on every second miss, so that a
-corr_ready that toggles in step with the offers cannot starve the port. No
-result is sent twice or lost. corr_valid does not stay high until the result
-is taken.
+corr_ready that toggles in step with the offers cannot starve the port. The
+misses are counted over the whole capture, and the count starts again at
+cap_start, when cap_run falls and at an overrun. No result is sent twice or
+lost. corr_valid does not stay high until the result is taken.
 
 combine_xbar keeps a two-entry skid per port and drives corr_ready as "the
 skid is not full after this edge". During a flush corr_ready stays high, and a
@@ -427,8 +441,11 @@ the encoder rule below keeps tx_cmd_ready low in it.
 
 The outside encoder must obey the following rule. It accepts a command only
 while idle, drops tx_cmd_ready in the cycle after the transfer, and holds it
-low until the command's last bit has left the antenna. The transmission starts
-at the transfer. tx_busy rises one cycle after the transfer. The first edge at
+low until the command's last bit has left the antenna. It holds the Gen2 T2
+minimum between the end of a tag reply and the command's first bit on air,
+because the block can offer an ACK before the tag's dummy 1 has ended
+(Arakan-RBB Specification, section 14). The transmission starts at the
+transfer. tx_busy rises one cycle after the transfer. The first edge at
 least 2 cycles after the transfer at which tx_cmd_ready is sampled high ends
 the transmission, and tx_done pulses in the cycle in which tx_busy falls.
 
@@ -592,7 +609,7 @@ fixed by the table below, or the order is stated to be free.
    * - AHB write of CAPCFG, CAPCFG2, THR_DETECT, THR_CHAN or COLL_LIMIT in mid-capture
      - The capture in progress keeps its settings. The new values are sampled at the next cap_start.
    * - AHB write of QCFG during rounds
-     - Q, C and session are loaded at the next QUERY. Target, dr and M go into the next QUERY. QUERYREP and QUERYADJUST keep the session of the round's QUERY.
+     - Q is loaded at the first QUERY after the write, and C and session at every QUERY (Arakan-RBB Specification, section 5.4). Target, dr and M go into the next QUERY. QUERYREP and QUERYADJUST keep the session of the round's QUERY.
    * - AHB write of CTRL.run = 0 in mid-slot
      - A command already offered stays offered until it is taken and runs to tx_done. An ACK or NAK already decided is offered too. A wake or capture in progress is aborted, and no new capture or slot starts.
    * - AHB write of CTRL.run = 1 during a clear walk
@@ -622,7 +639,7 @@ fixed by the table below, or the order is stated to be free.
    * - Round finished and Q changed in the same slot
      - The new round wins and a QUERY is sent.
    * - Register access to a closed port
-     - The gate opens and the access completes one cycle later than to an open port. DSP state and canc_code do not change.
+     - The gate opens and the access completes one cycle later than to an open port. DSP state and canc_code do not change, except by a CANC_FORCE load.
    * - Register access and a capture in one port
      - The order is free, and both complete.
    * - CANC_FORCE load while a sample is in the canceller
@@ -640,9 +657,9 @@ fixed by the table below, or the order is stated to be free.
    * - cap_start in the cycle where cap_run falls
      - cap_run wins and no capture starts.
    * - cap_run falls with a pass or results in flight
-     - Fill, pass, decimator and serializer stop at once and discard their content, and busy stays high until they have. A sample already read from the FIFO still passes through dc_remove and the canceller, so canc_code can change up to 6 cycles after the port's registered cap_run falls.
+     - Fill, pass, decimator and serializer stop at once and discard their content, and busy stays high until they have. A sample already read from the FIFO still passes through dc_remove and the canceller, so canc_code can change up to 6 cycles after the port's registered cap_run falls, and busy stays high until that update has loaded. canc_code then holds until cap_run rises again, except by a CANC_FORCE load.
    * - A result transfers on an edge that samples cap_start high or cap_run low
-     - The result belongs to the capture that ends there. The port leaves it out of RESULTS and LAST_RESULT, and combine_xbar, which flushes on the same edge, drops it.
+     - The result belongs to the capture that ends there. The port leaves it out of RESULTS and LAST_RESULT, and combine_xbar, which flushes on the same edge, drops it. An offer that the port loaded on that edge still shows in the next cycle. It too belongs to the capture that ends, is left out of RESULTS and LAST_RESULT, and is not repeated.
    * - A result transfers on the edge after which the port detects an overrun
      - The port leaves it out of RESULTS and LAST_RESULT, because it counts a transfer in the cycle after its edge and the overrun ends the capture in that cycle. combine_xbar keeps it.
    * - Snapshot closes while the other bank's pass is pending
@@ -650,7 +667,7 @@ fixed by the table below, or the order is stated to be free.
    * - corr_ready low at an offer
      - The offer is repeated with the same fields (section 5.3).
    * - core_rst_n during a core-side AHB access
-     - The access ends in ERROR.
+     - The access ends in ERROR, unless its answer reached the hclk side before STATUS[0] fell. In that case it completes with that answer, OKAY for a mapped register.
    * - core_rst_n while tx_cmd_valid is high
      - tx_cmd_valid drops and the command is lost. The encoder sees no transfer.
    * - hresetn during a core-side AHB access
@@ -791,7 +808,9 @@ reply timeout ahead of the preamble's end (NO_PREAMBLE).
 
 In test=reset_settings the host writes CTRL = 0x0000_00F1 after reset and
 nothing else. The reset thresholds, COLL_LIMIT = 4 and the reset FREQ_STEP
-of 0x0042 read the tag in the first slot.
+of 0x0042 read the tag in the first slot. The run reads its tag at one fixed
+channel, and the reset FREQ_STEP reads an EPC only at some channel phases
+(Arakan-RBB Specification, section 14).
 
 In test=full a stream brings a new tag into the field at each QUERY once the
 previous one is read, and then brings the recalled tags back one at a time.

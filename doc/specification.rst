@@ -100,7 +100,9 @@ hypothesis, combined, decided into bits, and classified once per slot.
 The DSP units (dc_remove, lms_canceller, decimator, snapshot_buffer and
 correlator) advance only while the port's cap_run is high. q_scheduler holds
 cap_run low while the reader transmits, so a clock opened for a register
-access changes no DSP state and canc_code holds.
+access changes no DSP state, and canc_code holds except by a CANC_FORCE load.
+A sample read from the FIFO before cap_run fell is processed in full before
+the port's gate can close (section 4.8).
 
 
 4 Port partition (rx_port)
@@ -188,8 +190,9 @@ w_i and w_q are 28 bits wide and reset to 0.
 
 Writing CANC_FORCE with bit 31 set loads w_i = {CANC_FORCE[19:10], 18'b0} and
 w_q = {CANC_FORCE[9:0], 18'b0} one cycle after reg_ack, and canc_code shows
-the forced code one cycle later. A sample already in the last canceller stage
-at that time is still applied on top of the forced value.
+the forced code one cycle later. The load takes effect whether or not the
+port receives. A sample already in the last canceller stage at that time is
+still applied on top of the forced value.
 
 dc_remove registers its output one cycle after the FIFO output and updates its
 estimate one cycle later. The canceller is pipelined over two product stages,
@@ -197,7 +200,9 @@ a step stage, the estimate and the code register, so canc_code changes 6
 cycles after the FIFO output of the sample. The update for sample n is
 complete before sample n+1 arrives. A sample read from the FIFO while cap_run
 is high is processed in full, so canc_code can change up to 6 cycles after the
-registered cap_run falls.
+registered cap_run falls. The port stays busy until that update has loaded
+(section 4.8), so its gate never closes on a half-done update. canc_code then
+holds until cap_run rises again, except by a CANC_FORCE load.
 
 4.4 Decimator
 ~~~~~~~~~~~~~
@@ -321,9 +326,12 @@ stat_busy is registered, resets to 1, and is high while any of the following
 holds:
 
 * reg_req is high and not yet acknowledged,
-* corr_valid is high,
+* corr_valid is high, or the port is waiting to see whether its offer was
+  taken,
 * a pass or serializer content is pending, or an abort is not yet complete,
 * the FIFO flush is running,
+* a sample is in dc_remove's estimate update or in any stage of lms_canceller
+  (products, sum, step, estimate and code), or a forced code is loading,
 * a capture is active (from cap_start to its last result) while cap_run is
   high.
 
@@ -514,31 +522,38 @@ must cover T1, the pilot and the preamble. If every port of a capture has been d
 from comb_mask, the slot ends EMPTY at once. slot_valid outside a capture is
 ignored. SLOT_STATS counts the results of RN16 captures only.
 
-Q, C and the session are loaded from QCFG at every QUERY, and target, dr, M
-and TRext are placed in each QUERY. QUERYREP and QUERYADJUST carry the session of the
-round's QUERY. The reset values of THR_DETECT and THR_CHAN (Arakan-RBB
-Interface, section 4.3) assume no signal scale, so the host sets both before
-the first round. Clearing CTRL.run lets a command already offered, or an ACK or
-NAK already decided, go out and run to tx_done. It aborts a wake or a capture
-by lowering cap_run and starts no new capture or slot. Setting CTRL.run starts
-rounds only after a clear walk has finished.
+C, the session, the target, dr, M and TRext are loaded from QCFG at every
+QUERY. QUERYREP and QUERYADJUST carry the session of the round's QUERY. The
+reset values of THR_DETECT and THR_CHAN (Arakan-RBB Interface, section 4.3)
+assume no signal scale, so the host sets both before the first round.
+Clearing CTRL.run lets a command already offered, or an ACK or NAK already
+decided, go out and run to tx_done. It aborts a wake or a capture by lowering
+cap_run and starts no new capture or slot. Setting CTRL.run starts a new round
+with QUERY, after a clear walk in progress has finished. A clear and a new set
+of CTRL.run that both fall within one command's transmission are not seen,
+and the rounds go on.
 
 The Q-algorithm follows Gen2 Annex D in steps of 1/16. Qfp is an 8-bit value
-with four fraction bits, loaded with QCFG.Q when the rounds start, and C is
-QCFG.C in sixteenths. Each QUERY carries the current Q.
+with four fraction bits, and C is the QCFG.C of the round's QUERY in
+sixteenths. Qfp is loaded with QCFG.Q (16 x QCFG.Q in its bits) at the first
+QUERY after CTRL.run is set and at the first QUERY after any write to QCFG,
+and that QUERY carries QCFG.Q. Otherwise Qfp carries over from slot to slot
+and from round to round, and every other QUERY carries round(Qfp). The Q of a
+QUERY sets the length of its round.
 
 .. code-block:: text
 
-   EMPTY:     Qfp = max(0, Qfp - C)
-   COLLIDED:  Qfp = min(15.0, Qfp + C)
-   SINGLE:    Qfp unchanged
-   Q          = round(Qfp)                                    0.5 rounds up
+   EMPTY:                  Qfp = max(0, Qfp - C)
+   COLLIDED, NO_PREAMBLE:  Qfp = min(15.0, Qfp + C)
+   SINGLE:                 Qfp unchanged
+   Q                     = round(Qfp) = Qfp[7:4] + Qfp[3]      0.5 rounds up
 
-When Q changes, the next slot command is QUERYADJUST (up or down) and the slot
-count of the round starts again at 1 with 2^Q slots. Otherwise the command is
-QUERYREP. After 2^Q slots of a round, a new QUERY starts the next round, and a
-finished round takes precedence over an adjust. The round length uses the Q of
-the last QUERY or QUERYADJUST.
+Within a round, when round(Qfp) differs from the Q last sent, the next slot
+command is QUERYADJUST (up or down) and the slot count of the round starts
+again at 1 with 2^Q slots. Otherwise the command is QUERYREP. After 2^Q slots
+of a round, a new QUERY starts the next round, and a finished round takes
+precedence over an adjust. The round length uses the Q of the last QUERY or
+QUERYADJUST.
 
 The scheduler holds at most one transmit command outstanding. It offers a
 command only with cmd_ready and sends no other until tx_done. cap_run rises
@@ -706,13 +721,13 @@ register access alone changes no DSP state, because its cap_run stays low.
 
 The busy terms of the regions are listed below.
 
-==========  =========================================================================================
+==========  ============================================================================================================================================
 Region      Busy while
-==========  =========================================================================================
-port N      stat_busy of the port (section 4.8)
+==========  ============================================================================================================================================
+port N      stat_busy (section 4.8), high with a request, result, pass or flush in flight, a sample in DC removal or the canceller, or a capture running
 combine     busy_xbar, busy_mrc or busy_cd, high with a set, sum or slot class in flight or a flush not complete
 sched       a scheduler command or capture step in flight, inventory busy, or a report write in flight
-==========  =========================================================================================
+==========  ============================================================================================================================================
 
 7.2 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -805,9 +820,12 @@ Where the quotient is not a whole number (M = 2 at 320 kHz gives 12.5), the
 windows drift across the reply, and that M is not supported at that BLF.
 
 The reset values pair with the 160 kHz row. QCFG.M resets to 2 (M = 4),
-CAPCFG.W to 50 and the ports' FREQ_BASE to 0x0A3D, so a host that sets only
-CTRL.run reads tags at 160 kHz. The reset capture lengths are sized for that
-setting with TRext = 0, as shown below, and a window lasts 12.5 us.
+CAPCFG.W to 50 and the ports' FREQ_BASE to 0x0A3D. To read tags at 160 kHz the
+host sets the two thresholds (section 5.4) and also each port's FREQ_STEP
+before CTRL.run. A FREQ_STEP of 0x0148 (a quarter cycle a window at W = 50)
+suits that setting, and the reset FREQ_STEP does not (section 14). The reset
+capture lengths are sized for that setting with TRext = 0, as shown below,
+and a window lasts 12.5 us.
 
 =====================================  ============  ===========
 Part of the capture, in windows        RN16 capture  EPC capture
@@ -1189,8 +1207,10 @@ recovers without outside help.
 * canc_code goes to 0, tx_cmd_valid is low, and ADC samples are discarded.
 * core_clear_h clears the hclk side of the AHB handshake and the report
   queue's read pointer, and the write pointer is reset, so the queue is empty.
-* AHB accesses to core-side addresses, including one already waiting, end in
-  the two-cycle ERROR response. hclk-side registers answer OKAY, with
+* AHB accesses to core-side addresses end in the two-cycle ERROR response.
+  An access already waiting ends so too, unless its answer reached the hclk
+  side before STATUS[0] fell, in which case it completes with that answer
+  (OKAY for a mapped register). hclk-side registers answer OKAY, with
   STATUS[0] = 0 and RQ_LEVEL = 0, and SCRATCH keeps its value.
 * After release, STATUS[0] rises once the hclk side has seen the release, and
   core-side accesses are accepted from then on. The inventory clear walk runs
@@ -1276,17 +1296,23 @@ Interface, section 9).
   nearly tie when the lane step is small or the channel estimate is coarse,
   and a clean reply then counts many windows off h*. With port 0 alone at
   W = 4, a clean EPC reply counts more than 100 data windows off h*, against
-  a COLL_LIMIT of 4. The testbench therefore chooses FREQ_STEP for each
-  setting, trying first a quarter cycle per window below the reply
-  frequency. test=reset_settings reads a 160 kHz tag with the reset
-  FREQ_STEP.
+  a COLL_LIMIT of 4. At 160 kHz the reset FREQ_STEP (0x0042) puts
+  neighbouring frequency lanes 0.05 cycle a window apart, and a clean EPC
+  reply can count tens of its 256 data windows off h* and be classed
+  COLLIDED, so the reset FREQ_STEP reads an EPC only at some channel phases.
+  With a FREQ_STEP of a quarter cycle a window (0x0148 at W = 50) the same
+  reply is read. The testbench therefore chooses FREQ_STEP for each setting,
+  trying first a quarter cycle per window below the reply frequency.
+  test=reset_settings reads its tag with the reset FREQ_STEP at one fixed
+  channel.
 * Decisions are taken on whole windows, so a reply that starts a quarter
   window or more off the window grid puts two half symbols into some
   windows, and a clean reply is then often classed COLLIDED or NO_PREAMBLE.
   In test=preamble 6 of 16 starts in eighths of a window decode at W = 4.
 * The reader offers its ACK as soon as the last data window is decided, 211
   core cycles after the last data sample at 320 kHz (test=latency), before
-  the tag's dummy 1 has ended. The encoder must hold the Gen2 T2 minimum.
+  the tag's dummy 1 has ended. The encoder must hold the Gen2 T2 minimum
+  (Arakan-RBB Integration Notes, section 7).
 * sat_24 can never clamp, because a window of at most 127 samples of
   magnitude 32768 stays below 2^23, and the partition's sampled mutants on
   the saturation survive (run U1). The saturation is kept as specified.

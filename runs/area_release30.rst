@@ -278,7 +278,8 @@ records were written: both testbenches in the simulator (35 s), rx_port's
 function checks (150 s), the flow to final (590 s), the flow gate, the
 pictures, the early sign-off of both levels, the floorplan check, scan
 shift and the reset check, and the equivalence proofs. The top's function
-checks were still running, so no whole CI time of release 3.0 is recorded.
+checks then passed too, and the whole trial passed in 3,194 s (exit 0,
+runs/ci_time.rst). CI on the landing of commit c3b50bf passed in 3,105 s.
 
 The top's power with all four ports shut while the reader transmits is
 9.94 mW on J10 (make transmit-power, run W4), against 9.56 mW in release 2.0

@@ -85,3 +85,23 @@ jobs) set the wall time alone: every other step ended within the first
 partitions (the sign-off's bench note in runs Y5 and R9), and each sampled
 mutant reruns that bench, so the time follows the simulator's speed on the
 gated clocks (Arakan-RBB Specification, section 15.5).
+
+Run C10: CI trial of release 3.0
+--------------------------------
+
+``.ci/run`` on a fresh clone of commit 63c7c70 into an empty build folder,
+with an empty HOME and only PATH, PDK_ROOT and TERM set, passed in 3,194 s
+(exit 0). The steps that had ended when the first record was written took:
+
+::
+
+  testbenches in the simulator: 35 s, exit 0
+  function checks rx_port: 150 s, exit 0
+  flow to final: 590 s, exit 0
+
+The flow gate, the pictures, the early sign-off of both levels, the floorplan
+check, scan shift and the reset check, and the equivalence proofs also passed.
+The top's function checks set the wall time, as in C8. Their own time line
+of build/ci_times.txt was not kept, since the trial's folder was lost with
+its machine. CI on the landing of commit c3b50bf, which changed only
+documents from 63c7c70, passed in 3,105 s.
