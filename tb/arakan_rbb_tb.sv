@@ -182,8 +182,12 @@ module arakan_rbb_tb;
   bit            tags_forget = 0;
   bit            epc_corrupt = 0;
   int            reply_phase = 0;
+  int            tag_amp [int];
+  int            tag_phase [int];
   bit [3:0]      zone_mask = 4'hF;
   bit            round_known = 0;
+  bit            ref_q_load = 1;
+  bit            qcfg_writing = 0;
 
   // ---- ADC source access -----------------------------------------------------------
 
@@ -292,11 +296,17 @@ module arakan_rbb_tb;
     if (error) fail($sformatf("AHB read of %03h answered ERROR", address[11:0]));
   endtask
 
+  // A QCFG write makes the next QUERY load Qfp from QCFG.Q.
   task automatic ahb_write(input logic [31:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit error;
+    if (address == A_QCFG) qcfg_writing = 1;
     u_ahb.access(1, address, data, unused, error);
     if (error) fail($sformatf("AHB write of %03h answered ERROR", address[11:0]));
+    if (address == A_QCFG) begin
+      qcfg_writing = 0;
+      if (!error) ref_q_load = 1;
+    end
   endtask
 
   task automatic expect_read(input logic [31:0] address, input logic [31:0] expected, input string what);
@@ -691,6 +701,7 @@ module arakan_rbb_tb;
 
   task automatic start_reader(input bit [3:0] zone);
     round_known = 0;
+    ref_q_load  = 1;
     ahb_write(A_CTRL, 1 | (zone << 4));
   endtask
 
@@ -763,7 +774,9 @@ module arakan_rbb_tb;
           shape            = next_shape;
           slot_no_preamble = shape_no_preamble;
         end
-        air_reply(reply_start, reply_half, freq_word, amp, data, epc_reply[k] ? 128 : 16, shape, reply_phase);
+        air_reply(reply_start, reply_half, freq_word, tag_amp.exists(repliers[k]) ? tag_amp[repliers[k]] : amp,
+                  data, epc_reply[k] ? 128 : 16, shape,
+                  tag_phase.exists(repliers[k]) ? tag_phase[repliers[k]] : reply_phase);
         reply_data_index = reply_start + longint'(reply_half) * (shape.lead + 2 * shape.pilot + 12);
         reply_kind.push_back(epc_reply[k] ? 128 : 16);
         if (verbose)
@@ -827,10 +840,9 @@ module arakan_rbb_tb;
   function automatic void check_command_fields(bit [31:0] command);
     case (int'(command[31:28]))
       OP_QUERY:
-        if (command[27:24] != cfg_q[3:0] || command[23:22] != cfg_session[1:0] || command[21] != cfg_target ||
-            command[20] != cfg_dr || command[19:18] != cfg_mcode[1:0] || command[17] != cfg_trext ||
-            command[16:0] != 0)
-          fail($sformatf("QUERY %08h, QCFG holds Q %0d session %0d target %0d dr %0d M %0d TRext %0d", command, cfg_q,
+        if (command[23:22] != cfg_session[1:0] || command[21] != cfg_target || command[20] != cfg_dr ||
+            command[19:18] != cfg_mcode[1:0] || command[17] != cfg_trext || command[16:0] != 0)
+          fail($sformatf("QUERY %08h, QCFG holds session %0d target %0d dr %0d M %0d TRext %0d", command,
                          cfg_session, cfg_target, cfg_dr, cfg_mcode, cfg_trext));
       OP_QUERYREP:
         if (command[27:24] != 0 || command[21:0] != 0 || (round_known && command[23:22] != ref_session[1:0]))
@@ -852,6 +864,7 @@ module arakan_rbb_tb;
     bit [31:0] command;
     int        opcode;
     int        expected;
+    int        q_expected;
     int        q_now;
     command = u_tx.current;
     opcode  = command[31:28];
@@ -887,12 +900,24 @@ module arakan_rbb_tb;
       // round state after this command
       case (opcode)
         OP_QUERY: begin
-          ref_qfp        = cfg_q << 4;
-          ref_q_sent     = cfg_q;
+          if (qcfg_writing)
+            fail($sformatf("QUERY %08h sent during a QCFG write, so its Q is not known; stimulus unusable", command));
+          // Qfp carries over from round to round unless QCFG.Q reloads it
+          if (ref_q_load) begin
+            ref_qfp    = cfg_q << 4;
+            q_expected = cfg_q;
+          end else begin
+            q_expected = round_known ? rounded_q(ref_qfp) : -1;
+          end
+          if (q_expected >= 0 && command[27:24] != q_expected)
+            fail($sformatf("QUERY %08h carries Q %0d, expected %0d (%s)", command, command[27:24], q_expected,
+                           ref_q_load ? "QCFG.Q" : $sformatf("round(Qfp) of Qfp %0d/16", ref_qfp)));
+          ref_q_load     = 0;
+          ref_q_sent     = command[27:24];
           ref_c          = cfg_c;
           ref_session    = cfg_session;
           ref_slot_count = 1;
-          round_known    = 1;
+          round_known    = q_expected >= 0;
         end
         OP_QUERYADJUST: begin
           ref_q_sent     = rounded_q(ref_qfp);
@@ -910,6 +935,7 @@ module arakan_rbb_tb;
 
   always @(negedge core_rst_n) begin
     round_known     = 0;
+    ref_q_load      = 1;
     ref_empty       = 0;
     ref_single      = 0;
     ref_collided    = 0;
@@ -2057,6 +2083,61 @@ module arakan_rbb_tb;
     expect_read(port_address(3, P_PORT_ID), 32'h5250_0000 + hyp_count, "PORT_ID with every region idle");
     closed_port_sweep();
     check_unmapped();
+
+    // D: canceller codes hold through each transmission
+    check_canc_hold(3);
+  endtask
+
+  // mu 0, both loop gains at 127 and ADC noise make nearly every sample move
+  // each port's canc_code, and the ADC streams run on, so samples are in
+  // every canceller when cap_run falls. Each port is read about 40 cycles
+  // into a transmission, which opens its gate. A command can go out 2 cycles
+  // after a port registers the fall of cap_run and the canceller may finish
+  // 6 cycles after that, so the codes must hold from 8 cycles after the
+  // transfer to the end of the transmission.
+  task automatic check_canc_hold(input int count);
+    bit [31:0] command;
+    bit [19:0] held [4];
+    realtime   start;
+    realtime   settled;
+    realtime   previous_end;
+
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, P_LMS_CFG, 0);
+      port_write(p, P_LOOP_GAIN, 32'h0000_7F7F);
+    end
+    adc_set_noise(400);
+    next_command = u_tx.commands.size();
+    start_reader(4'hF);
+    wait_transfer(20000, command);
+    @(u_tx.finished);
+    previous_end = u_tx.end_time;
+
+    for (int k = 0; k < count; k++) begin
+      wait_transfer(200000, command);
+      start = u_tx.transfer_time[next_command - 1];
+      while ($realtime < start + 8 * period_ns) @(posedge core_clk);
+      #1;
+      settled = $realtime;
+      for (int p = 0; p < 4; p++) begin
+        held[p] = canc_code[p];
+        if (canc_change_time[p] <= previous_end)
+          fail($sformatf("port %0d canc_code did not move in the capture before %08h; stimulus unusable", p, command));
+      end
+      while ($realtime < start + 40 * period_ns) @(posedge core_clk);
+      for (int p = 0; p < 4; p++)
+        expect_read(port_address(p, P_PORT_ID), 32'h5250_0000 + hyp_count, "PORT_ID during a transmission");
+      if (!u_tx.busy) fail($sformatf("reads outlasted the transmission of %08h; stimulus unusable", command));
+      while (u_tx.busy) @(posedge core_clk);
+      previous_end = u_tx.end_time;
+      for (int p = 0; p < 4; p++)
+        if (canc_change_time[p] > settled)
+          fail($sformatf("port %0d canc_code changed to %05h %0d cycles into the transmission of %08h, expected %05h",
+                         p, canc_code[p], int'((canc_change_time[p] - start) / period_ns), command, held[p]));
+    end
+    stop_reader();
+    adc_set_noise(0);
+    repeat (2000) @(posedge core_clk);
   endtask
 
   // Unmapped core addresses answer ERROR from the core side, after the
@@ -2181,7 +2262,10 @@ module arakan_rbb_tb;
       expect_read(port_address(p, P_LOOP_GAIN), 32'h7F, "LOOP_GAIN reset value");
     end
 
-    // the reader works again from a clean inventory
+    // The reader works again from a clean inventory, at Q = 0 and C = 15.
+    // Both tags answer the first QUERY, in opposite phases at amplitudes 1
+    // and 0.8, and the collided slot raises Qfp to 15/16, so the next QUERY
+    // carries Q = 1 and both tags are then read.
     for (int p = 0; p < 4; p++) models[p] = new(hyp_count);
     foreach (tags.tags[i]) begin
       tags.tags[i].done = 0;
@@ -2189,16 +2273,36 @@ module arakan_rbb_tb;
       tags.tags[i].replying = 0;
     end
     reports.delete();
+    cfg_q        = 0;
+    cfg_c        = 15;
+    tag_amp[1]   = amp * 4 / 5;
+    tag_phase[1] = 32768;
     configure();
+    next_command = u_tx.commands.size();
     start_reader(4'hF);
-    wait_reports(5, 4000);
-    drain_reports();
+    wait_transfer(20000, command);
+    if (command[31:28] != OP_QUERY || command[27:24] != 0)
+      fail($sformatf("first command after core reset %08h, expected QUERY with Q 0", command));
+    wait_transfer(200000, command);
+    #1;
+    if (ended_repliers != 2)
+      fail($sformatf("%0d tags answered the first QUERY, expected 2; stimulus unusable", ended_repliers));
+    if (command[31:28] != OP_QUERY || command[27:24] != 1) begin
+      fail($sformatf("after the collided slot 0 the design sent %08h, expected QUERY with Q 1", command));
+    end else begin
+      wait_reports(10, 6000);
+      drain_reports();
+    end
     stop_reader();
-    if (reports.size() == 0) fail("no report after core reset");
+    tag_amp.delete();
+    tag_phase.delete();
+    if (reports.size() != 2) fail($sformatf("%0d reports after core reset, expected one of each tag", reports.size()));
     else begin
       check_reports(0, 4'hF);
-      if (!reports[0].is_new || reports[0].index != 0)
-        fail($sformatf("first report after core reset: new=%0d index=%0d", reports[0].is_new, reports[0].index));
+      if (!reports[0].is_new || reports[0].index != 0 || !reports[1].is_new || reports[1].index != 1 ||
+          reports[0].record == reports[1].record)
+        fail($sformatf("reports after core reset: new=%0d index=%0d, new=%0d index=%0d", reports[0].is_new,
+                       reports[0].index, reports[1].is_new, reports[1].index));
     end
   endtask
 
@@ -2375,7 +2479,11 @@ module arakan_rbb_tb;
     amp          = 2000;
     cfg_mcode    = 1;
     cfg_slen     = 5;
+
+    // C = 0 holds Q at 0 through the collided and NO_PREAMBLE cases, so the
+    // tag answers in every slot.
     cfg_q        = 0;
+    cfg_c        = 0;
     cfg_epc      = 8;
     cfg_timeout  = 0;
     zone_mask    = 4'b0100;

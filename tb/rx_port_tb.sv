@@ -167,6 +167,7 @@ module rx_port_tb;
   int        pattern_index   = 0;
   bit [19:0] code_queue [$];
   bit [19:0] code_tail       = 20'd0;
+  bit        sample_moved    = 1'b0;
 
   function automatic int clamp_12(int value);
     if (value > 2047) return 2047;
@@ -207,7 +208,8 @@ module rx_port_tb;
 
   function automatic void model_push(bit [23:0] sample);
     model.push($signed(sample[23:12]), $signed(sample[11:0]));
-    if (model.code() != code_tail) begin
+    sample_moved = model.code() != code_tail;
+    if (sample_moved) begin
       code_tail = model.code();
       code_queue.push_back(code_tail);
     end
@@ -270,6 +272,21 @@ module rx_port_tb;
     s_wlen    = cap_wlen;
   end
 
+  // ---- region gate --------------------------------------------------------------------
+
+  // With gate_modelled set, core_clk_en follows the top's region enable. An
+  // enable register loads the open decision, a pending register request and
+  // stat_busy at every edge, and the gate passes the edge after it. The
+  // register's output is applied at the falling edge, where the gate's latch
+  // takes it.
+  bit gate_modelled   = 1'b0;
+  bit port_open       = 1'b0;
+  bit enable_register = 1'b1;
+
+  always @(posedge core_clk) enable_register = port_open | reg_req | stat_busy;
+
+  always @(negedge core_clk) if (gate_modelled) core_clk_en = enable_register;
+
   // ---- result stream monitor ----------------------------------------------------------
 
   bit        capture_open    = 1'b0;
@@ -310,6 +327,7 @@ module rx_port_tb;
   bit        p_start2        = 1'b0;
   bit        p_req           = 1'b0;
   bit        p_ack           = 1'b0;
+  longint    canc_edge       = -1000;
   longint    req_edge        = -1000;
   bit        req_answered    = 1'b0;
   int        complaints      = 0;
@@ -524,9 +542,10 @@ module rx_port_tb;
     if (!s_req) req_answered = 1'b0;
   endfunction
 
-  function automatic void watch_canc();
+  function automatic void watch_canc(longint k);
     bit [19:0] expected;
     if (canc_code == p_canc) return;
+    canc_edge = k;
     if (code_queue.size() == 0) begin
       complain($sformatf("canc_code changed from %05h to %05h with no sample or load due", p_canc, canc_code));
       return;
@@ -553,7 +572,7 @@ module rx_port_tb;
         watch_offer(cycle);
         watch_status(cycle);
         watch_register(cycle);
-        watch_canc();
+        watch_canc(cycle);
         watch_inputs(cycle);
         p_start2 = p_start;
         p_start  = s_run && s_start;
@@ -872,6 +891,87 @@ module rx_port_tb;
     expect_reg(R_CANC_READ, {12'd0, canc_code}, "CANC_READ against the pins");
   endtask
 
+  // ---- gate closing after cap_run falls -----------------------------------------------
+
+  // Sends samples until one moves the model's code, then stops the stream.
+  task automatic send_moving_samples(input int count);
+    stream_on = 1'b1;
+    wait_samples(count);
+    while (!sample_moved) wait_samples(1);
+    stream_on = 1'b0;
+  endtask
+
+  // cap_run and the open decision fall together, as q_scheduler drives
+  // them, while the last sample is 1 to 6 cycles short of its canc_code
+  // change. The gate then closes once stat_busy falls. The code must settle
+  // within 6 cycles of the registered fall and hold through a register read,
+  // which opens the gate again. With mu 0 and both loop gains at 127 nearly
+  // every sample moves the code.
+  task automatic canc_gate_close();
+    logic [31:0] value;
+    longint      fall_edge;
+    longint      settled_edge;
+    bit [19:0]   settled_code;
+    int          latency;
+
+    stream_pause();
+    set_dsp(4, 0, 127, 127);
+    stream_amp    = 400;
+    stream_dc_i   = 0;
+    stream_dc_q   = 0;
+    gate_modelled = 1'b1;
+    port_open     = 1'b1;
+    tick(2);
+    run_on();
+
+    // DC estimate settled on the new stream, estimates centred
+    stream_on = 1'b1;
+    wait_samples(64);
+    stream_pause();
+    force_code(20'h0_0000);
+
+    // send to canc_code, from the last sample of a burst
+    send_moving_samples(4);
+    tick(40);
+    latency = int'(canc_edge - last_send_cycle);
+    note($sformatf("canc_code changes %0d cycles after its sample is sent", latency));
+
+    for (int remaining = 1; remaining <= 6; remaining++) begin
+      send_moving_samples(3);
+      fall_edge = last_send_cycle + latency - remaining;
+      if (cycle >= fall_edge)
+        fail($sformatf("cap_run fall at edge %0d already passed; stimulus unusable", fall_edge));
+      while (cycle < fall_edge - 1) tick();
+      cap_run   = 1'b0;
+      port_open = 1'b0;
+      tick(60);
+      if (canc_edge > fall_edge + 6)
+        fail($sformatf("canc_code moved %0d cycles after the registered cap_run fall, expected 6 at most",
+                       canc_edge - fall_edge));
+      if (canc_code != model.code())
+        fail($sformatf("canc_code %05h 60 cycles after the registered cap_run fall, expected %05h", canc_code,
+                       model.code()));
+
+      // a register read opens the gate
+      if (core_clk_en) fail("gate still open 60 cycles after the cap_run fall; stimulus unusable");
+      settled_edge = canc_edge;
+      settled_code = canc_code;
+      reg_read(R_PORT_ID, value);
+      tick(8);
+      if (canc_edge != settled_edge)
+        fail($sformatf("canc_code moved to %05h at a register read %0d cycles after the cap_run fall, expected %05h",
+                       canc_code, canc_edge - fall_edge, settled_code));
+      port_open = 1'b1;
+      tick(2);
+      run_on();
+    end
+    port_open     = 1'b0;
+    run_off();
+    gate_modelled = 1'b0;
+    core_clk_en   = 1'b1;
+    tick(2);
+  endtask
+
   task automatic test_canc();
     run_on();
     stream_amp  = 1500;
@@ -903,6 +1003,7 @@ module rx_port_tb;
     run_on();
     canc_segment(STREAM_RANDOM, 200, 3, 1, -5, 100);
     run_off();
+    canc_gate_close();
     check_counters("canceller");
   endtask
 
