@@ -330,8 +330,9 @@ holds:
   taken,
 * a pass or serializer content is pending, or an abort is not yet complete,
 * the FIFO flush is running,
-* a sample is in dc_remove's estimate update or in any stage of lms_canceller
-  (products, sum, step, estimate and code), or a forced code is loading,
+* a sample is leaving the FIFO, is in dc_remove's estimate update or is in
+  any stage of lms_canceller (products, sum, step, estimate and code), or a
+  forced code is loading,
 * a capture is active (from cap_start to its last result) while cap_run is
   high.
 
@@ -721,13 +722,15 @@ register access alone changes no DSP state, because its cap_run stays low.
 
 The busy terms of the regions are listed below.
 
-==========  ============================================================================================================================================
+==========  ==========================================================================================
 Region      Busy while
-==========  ============================================================================================================================================
-port N      stat_busy (section 4.8), high with a request, result, pass or flush in flight, a sample in DC removal or the canceller, or a capture running
-combine     busy_xbar, busy_mrc or busy_cd, high with a set, sum or slot class in flight or a flush not complete
+==========  ==========================================================================================
+port N      stat_busy (section 4.8): a request, result, pass or flush in flight, a sample leaving the
+            FIFO or in DC removal or the canceller, or a capture running
+combine     busy_xbar, busy_mrc or busy_cd, high with a set, sum or slot class in flight or a flush not
+            complete
 sched       a scheduler command or capture step in flight, inventory busy, or a report write in flight
-==========  ============================================================================================================================================
+==========  ==========================================================================================
 
 7.2 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~~~~~

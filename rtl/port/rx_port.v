@@ -143,7 +143,7 @@ module rx_port #(
     .force_code        (force_code),
     .canc_code         (canc_code),
     .sample_valid      (fifo_valid),
-    .sample_busy       (dc_busy | canc_busy),
+    .sample_busy       (fifo_valid | dc_busy | canc_busy),
     .flushing          (fifo_flushing),
     .adc_stall         (fifo_stall),
     .dropped_gray      (dropped_gray),
