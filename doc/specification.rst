@@ -333,8 +333,12 @@ holds:
 * a sample is leaving the FIFO, is in dc_remove's estimate update or is in
   any stage of lms_canceller (products, sum, step, estimate and code), or a
   forced code is loading,
-* a capture is active (from cap_start to its last result) while cap_run is
-  high.
+* the port's registered cap_run is high.
+
+The region's enable register loads stat_busy, so a term keeps the gate open
+until the third edge after it falls. The cap_run term thereby covers a sample
+that the FIFO delivers on the edge at which the registered cap_run falls, until
+the sample's own term takes over.
 
 
 5 Top (arakan_rbb)
@@ -726,7 +730,7 @@ The busy terms of the regions are listed below.
 Region      Busy while
 ==========  ==========================================================================================
 port N      stat_busy (section 4.8): a request, result, pass or flush in flight, a sample leaving the
-            FIFO or in DC removal or the canceller, or a capture running
+            FIFO or in DC removal or the canceller, or the registered cap_run high
 combine     busy_xbar, busy_mrc or busy_cd, high with a set, sum or slot class in flight or a flush not
             complete
 sched       a scheduler command or capture step in flight, inventory busy, or a report write in flight

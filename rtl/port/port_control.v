@@ -417,8 +417,7 @@ module port_control #(
     if (!rst_n) begin
       busy <= 1'b1;
     end else begin
-      busy <= (req_q & ~acked) | offer | offered | store_valid | pass_busy | flushing | sample_busy |
-              (capture_active & run_q);
+      busy <= (req_q & ~acked) | offer | offered | store_valid | pass_busy | flushing | sample_busy | run_q;
     end
   end
 
