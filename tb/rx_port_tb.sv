@@ -735,9 +735,11 @@ module rx_port_tb;
     while (model.filled < windows_filled * model.wlen + model.wlen / 2) tick();
   endtask
 
+  // With nothing in flight, stat_busy follows the registered cap_run.
   task automatic expect_idle(input string what);
     tick(12);
-    if (stat_busy) fail($sformatf("%s: stat_busy still high", what));
+    if (stat_busy && !cap_run) fail($sformatf("%s: stat_busy still high", what));
+    if (!stat_busy && cap_run) fail($sformatf("%s: stat_busy low with cap_run high", what));
     if (corr_valid) fail($sformatf("%s: corr_valid high", what));
   endtask
 
@@ -965,11 +967,64 @@ module rx_port_tb;
       tick(2);
       run_on();
     end
+    canc_lone_sample(latency, 6);
+    canc_lone_sample(latency, 7);
     port_open     = 1'b0;
     run_off();
     gate_modelled = 1'b0;
     core_clk_en   = 1'b1;
     tick(2);
+  endtask
+
+  // A lone sample, with nothing else in flight. The registered cap_run fall
+  // is placed lead cycles short of the burst latency, so at lead 7 the FIFO
+  // delivers the sample on the fall edge itself.
+  task automatic canc_lone_sample(input int latency, input int lead);
+    logic [31:0] value;
+    longint      fall_edge;
+    longint      settled_edge;
+    bit [19:0]   settled_code;
+    string       what;
+
+    what = $sformatf("lone sample, fall at latency - %0d", lead);
+
+    // one sample that moves the code
+    do begin
+      stream_pause();
+      stream_on = 1'b1;
+      wait_samples(1);
+      stream_on = 1'b0;
+    end while (!sample_moved);
+
+    fall_edge = last_send_cycle + latency - lead;
+    if (cycle >= fall_edge)
+      fail($sformatf("%s: cap_run fall at edge %0d already passed; stimulus unusable", what, fall_edge));
+    while (cycle < fall_edge - 1) tick();
+    cap_run   = 1'b0;
+    port_open = 1'b0;
+    tick(20);
+    if (canc_code != model.code())
+      fail($sformatf("%s: canc_code %05h 20 cycles after the registered cap_run fall, expected %05h", what,
+                     canc_code, model.code()));
+    else if (canc_edge > fall_edge + 6)
+      fail($sformatf("%s: canc_code moved %0d cycles after the registered cap_run fall, expected 6 at most", what,
+                     canc_edge - fall_edge));
+    else
+      note($sformatf("%s: canc_code moved %0d cycles after the registered cap_run fall", what,
+                     canc_edge - fall_edge));
+
+    // a register read opens the gate
+    if (core_clk_en) fail($sformatf("%s: gate still open 20 cycles after the cap_run fall", what));
+    settled_edge = canc_edge;
+    settled_code = canc_code;
+    reg_read(R_PORT_ID, value);
+    tick(4);
+    if (canc_edge != settled_edge)
+      fail($sformatf("%s: canc_code moved to %05h at a register read %0d cycles after the cap_run fall, expected %05h",
+                     what, canc_code, canc_edge - fall_edge, settled_code));
+    port_open = 1'b1;
+    tick(2);
+    run_on();
   endtask
 
   task automatic test_canc();
