@@ -78,8 +78,10 @@ export TNS_END_PERCENT    = 100
 # ---- clock tree -------------------------------------------------------------
 # The trunk is placed by hand (cts_trunk.tcl), which adds the tree builder's
 # nets to CTS_ARGS.  Leaf clusters hold 8 registers at most, the library's
-# fanout limit.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+# fanout limit, and span 100 um at most: a cluster of two combine registers
+# 940 um apart left both clock pins at up to 0.237 ns of slew at the typical
+# corner against 0.15 ns.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LEVEL_DIR)/cts_trunk.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/cts_balance.tcl

@@ -48,7 +48,10 @@ set ::tap_sizes         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
                          sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set ::sram_window       {0.2 0.3}
 set ::sram_aim          0.25
-set ::sram_cells        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
+set ::sram_trials       {{none sg13g2_buf_1} {none sg13g2_buf_2} {none sg13g2_buf_4} {none sg13g2_buf_8}
+                         {none sg13g2_dlygate4sd1_1} {sg13g2_buf_1 none} {sg13g2_buf_4 none}
+                         {sg13g2_dlygate4sd1_1 none} {sg13g2_dlygate4sd1_1 sg13g2_buf_8}
+                         {sg13g2_dlygate4sd1_1 sg13g2_buf_16} {sg13g2_buf_1 sg13g2_buf_4}}
 set ::sram_slew_limit   0.2
 set ::drc_report        $::env(REPORTS_DIR)/5_eco_drc.rpt
 
@@ -455,6 +458,59 @@ proc add_sram_cell {inst_name pin buffer master} {
   return $cell
 }
 
+# One more cell ahead of the pin's clock buffer, which keeps driving the
+# pin.  A small cell behind the buffer drives the SRAM's clock pin with a
+# slow edge, so where the pin needs more delay than a sharp cell there
+# gives, the delay goes in front of the buffer instead.
+proc add_sram_cell_ahead {buffer master} {
+  set name [$buffer getName]_eco_in
+  set cell [$::block findInst $name]
+  if {$cell ne "NULL"} {
+    $cell setDoNotTouch 0
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    return $cell
+  }
+  set input [$buffer findITerm A]
+  set feed_net [$input getNet]
+  set kept [list [$buffer isDoNotTouch] [$feed_net isDoNotTouch]]
+  $buffer setDoNotTouch 0
+  $feed_net setDoNotTouch 0
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  $input disconnect
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  [$cell findITerm A] connect $feed_net
+  [$cell findITerm X] connect $net
+  $input connect $net
+  $buffer setDoNotTouch [lindex $kept 0]
+  $feed_net setDoNotTouch [lindex $kept 1]
+  $net setDoNotTouch [lindex $kept 1]
+  lassign [$buffer getLocation] x y
+  place_on_nearest_row $cell [expr {double($x) / $::dbu - 4.0}] [expr {double($y) / $::dbu}]
+  return $cell
+}
+
+proc remove_sram_cell_ahead {buffer} {
+  set cell [$::block findInst [$buffer getName]_eco_in]
+  if {$cell eq "NULL"} {
+    return
+  }
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set feed_net [[$cell findITerm A] getNet]
+  set kept [list [$buffer isDoNotTouch] [$feed_net isDoNotTouch]]
+  $buffer setDoNotTouch 0
+  $cell setDoNotTouch 0
+  $net setDoNotTouch 0
+  $feed_net setDoNotTouch 0
+  odb::dbInst_destroy $cell
+  $input disconnect
+  odb::dbNet_destroy $net
+  $input connect $feed_net
+  $buffer setDoNotTouch [lindex $kept 0]
+  $feed_net setDoNotTouch [lindex $kept 1]
+}
+
 # Takes a trial's cell out again, so that the buffer drives the pin.
 proc remove_sram_cell {buffer} {
   set cell [$::block findInst [$buffer getName]_eco]
@@ -477,6 +533,24 @@ proc remove_sram_cell {buffer} {
   $pin_net setDoNotTouch [lindex $kept 1]
 }
 
+# Sets up one trial: a cell ahead of the buffer, one behind it, or both.
+proc sram_trial {inst_name pin buffer ahead behind} {
+  remove_sram_cell $buffer
+  remove_sram_cell_ahead $buffer
+  set cells [list $buffer]
+  if {$ahead ne "none"} {
+    lappend cells [add_sram_cell_ahead $buffer $ahead]
+  }
+  if {$behind ne "none"} {
+    lappend cells [add_sram_cell $inst_name $pin $buffer $behind]
+  }
+  reroute $cells
+  return $cells
+}
+
+# The slew at the pin and at its buffer's input before any trial sets the
+# bar where it already passes the SRAM limit, so a trial may keep but not
+# worsen it.
 foreach entry [sram_clock_pins] {
   lassign $entry inst_name pin buffer registers
   set offset [sram_offset $inst_name $pin $registers]
@@ -486,34 +560,38 @@ foreach entry [sram_clock_pins] {
     }
     continue
   }
-  puts [format "eco: %s/%s %.3f ns, early" $inst_name $pin $offset]
-  set best [list [expr {abs($offset - $::sram_aim)}] none $offset]
-  foreach master $::sram_cells {
-    set cell [add_sram_cell $inst_name $pin $buffer $master]
-    reroute [list $cell]
+  set slew_bar [expr {max($::sram_slew_limit, max([slow_slew [get_pins $inst_name/$pin]],
+                                                  [slow_slew [get_pins [$buffer getName]/A]]) + 0.01)}]
+  puts [format "eco: %s/%s %.3f ns, early, slew at most %.3f ns" $inst_name $pin $offset $slew_bar]
+  set best [list [expr {abs($offset - $::sram_aim)}] none none $offset]
+  foreach pair $::sram_trials {
+    lassign $pair ahead behind
+    set cells [sram_trial $inst_name $pin $buffer $ahead $behind]
     measure
     set trial [sram_offset $inst_name $pin $registers]
-    set slew [expr {max([slow_slew [get_pins $inst_name/$pin]], [slow_slew [get_pins [$cell getName]/A]])}]
-    puts [format "eco:   %s/%s with %-22s %.3f ns, slew %.3f ns" $inst_name $pin $master $trial $slew]
-    if {$slew <= $::sram_slew_limit && abs($trial - $::sram_aim) < [lindex $best 0]} {
-      set best [list [expr {abs($trial - $::sram_aim)}] $master $trial]
+    set slew [slow_slew [get_pins $inst_name/$pin]]
+    foreach cell $cells {
+      set slew [expr {max($slew, [slow_slew [get_pins [$cell getName]/A]])}]
+    }
+    puts [format "eco:   %s/%s with %-22s ahead and %-22s behind, %.3f ns, slew %.3f ns" \
+            $inst_name $pin $ahead $behind $trial $slew]
+    if {$slew <= $slew_bar && abs($trial - $::sram_aim) < [lindex $best 0]} {
+      set best [list [expr {abs($trial - $::sram_aim)}] $ahead $behind $trial]
     }
   }
-  lassign $best miss master trial
-  if {$master eq "none"} {
-    remove_sram_cell $buffer
-    reroute [list $buffer]
-    measure
+  lassign $best miss ahead behind trial
+  set cells [sram_trial $inst_name $pin $buffer $ahead $behind]
+  foreach cell [lrange $cells 1 end] {
+    $cell setDoNotTouch 1
+  }
+  measure
+  if {$ahead eq "none" && $behind eq "none"} {
     puts [format "eco: %s/%s left at %.3f ns, since no cell brings it nearer its window" $inst_name $pin \
             [sram_offset $inst_name $pin $registers]]
-    continue
+  } else {
+    puts [format "eco: %s/%s now with %s ahead and %s behind the buffer, %.3f ns" $inst_name $pin $ahead $behind \
+            [sram_offset $inst_name $pin $registers]]
   }
-  set cell [add_sram_cell $inst_name $pin $buffer $master]
-  reroute [list $cell]
-  $cell setDoNotTouch 1
-  measure
-  puts [format "eco: %s/%s now behind %s, %.3f ns" $inst_name $pin $master \
-          [sram_offset $inst_name $pin $registers]]
 }
 
 # ---- scan chain ends ------------------------------------------------------------------------
