@@ -311,6 +311,11 @@ foreach chain [sram_clock_chains] {
   # Each cell is tried behind the buffer as it stands and behind faster
   # buffers, since a cell alone moved a pin by 0.1 ns or more, past the
   # window from just above it.
+  # The slew at the pin and at the buffer's input before any trial sets the
+  # bar where it already passes the SRAM limit, so a trial may keep but not
+  # worsen it.
+  set slew_bar [expr {max($::sram_slew_limit, max([slow_slew [get_pins $inst_name/$pin]],
+                                                  [slow_slew [get_pins [$buffer getName]/A]]) + 0.01)}]
   set buffer_master [[$buffer getMaster] getName]
   set best [list [expr {abs($offset - $::sram_aim)}] none $buffer_master $offset]
   foreach master $::sram_delay_cells {
@@ -326,7 +331,7 @@ foreach chain [sram_clock_chains] {
                           [slow_slew [get_pins [$buffer getName]/A]])}]
       puts [format "route_sram_clock:   %s/%s with %-22s behind %-22s %.3f ns, slew %.3f ns" \
               $inst_name $pin $master $size $trial $slew]
-      if {$slew <= $::sram_slew_limit && abs($trial - $::sram_aim) < [lindex $best 0]} {
+      if {$slew <= $slew_bar && abs($trial - $::sram_aim) < [lindex $best 0]} {
         set best [list [expr {abs($trial - $::sram_aim)}] $master $size $trial]
       }
     }
@@ -339,8 +344,8 @@ foreach chain [sram_clock_chains] {
   route_sram_buffers [list $buffer $cell]
   $cell setDoNotTouch 1
   extract_sram_wires 5_2_route_sram_delay
-  puts [format "route_sram_clock: %s/%s %.3f ns, one more cell %s behind %s, %.3f ns" $inst_name $pin $offset \
-          $master $size [sram_offset $inst_name $pin $registers]]
+  puts [format "route_sram_clock: %s/%s %.3f ns, one more cell %s behind %s, %.3f ns (slew at most %.3f ns)" \
+          $inst_name $pin $offset $master $size [sram_offset $inst_name $pin $registers] $slew_bar]
   if {$master ne "none"} {
     lappend delayed $inst_name/$pin
   }
