@@ -300,6 +300,56 @@ proc set_sram_delay {buffer master} {
   return $cell
 }
 
+# A cell ahead of the buffer, which keeps driving the pin, delays the pin
+# without slowing its edge: a cell behind the buffer drives the SRAM's clock
+# pin itself, and in run J16 every such cell that gave the delay left the
+# pin's edge slower than the buffer alone.
+set ::sram_lead_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
+
+proc set_sram_lead {buffer master} {
+  set name [$buffer getName]_lead
+  set cell [$::block findInst $name]
+  set input [$buffer findITerm A]
+  $buffer setDoNotTouch 0
+  if {$cell eq "NULL" && $master ne "none"} {
+    set feed_net [$input getNet]
+    set kept [$feed_net isDoNotTouch]
+    $feed_net setDoNotTouch 0
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    $input disconnect
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    [$cell findITerm A] connect $feed_net
+    [$cell findITerm X] connect $net
+    $input connect $net
+    $feed_net setDoNotTouch $kept
+    lassign [$buffer getLocation] x y
+    place_on_nearest_row $cell [expr {double($x) / $::dbu - 4.0}] [expr {double($y) / $::dbu}]
+  } elseif {$cell ne "NULL" && $master eq "none"} {
+    set net [$input getNet]
+    set feed_net [[$cell findITerm A] getNet]
+    set kept [$feed_net isDoNotTouch]
+    $feed_net setDoNotTouch 0
+    $net setDoNotTouch 0
+    $cell setDoNotTouch 0
+    odb::dbInst_destroy $cell
+    $input disconnect
+    odb::dbNet_destroy $net
+    $input connect $feed_net
+    $feed_net setDoNotTouch $kept
+    $buffer setDoNotTouch 1
+    return $buffer
+  } elseif {$cell ne "NULL"} {
+    $cell setDoNotTouch 0
+    $cell swapMaster [[ord::get_db] findMaster $master]
+  } else {
+    $buffer setDoNotTouch 1
+    return $buffer
+  }
+  $buffer setDoNotTouch 1
+  return $cell
+}
+
 read_corner_parasitics $::sram_spef
 set delayed {}
 foreach chain [sram_clock_chains] {
@@ -332,20 +382,39 @@ foreach chain [sram_clock_chains] {
       puts [format "route_sram_clock:   %s/%s with %-22s behind %-22s %.3f ns, slew %.3f ns" \
               $inst_name $pin $master $size $trial $slew]
       if {$slew <= $slew_bar && abs($trial - $::sram_aim) < [lindex $best 0]} {
-        set best [list [expr {abs($trial - $::sram_aim)}] $master $size $trial]
+        set best [list [expr {abs($trial - $::sram_aim)}] $master $size $trial none]
       }
     }
   }
-  lassign $best miss master size trial
+  set cell [set_sram_delay $buffer none]
+  $buffer setDoNotTouch 0
+  $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
+  $buffer setDoNotTouch 1
+  foreach lead $::sram_lead_cells {
+    set cell [set_sram_lead $buffer $lead]
+    route_sram_buffers [list $buffer $cell]
+    extract_sram_wires 5_2_route_sram_delay
+    set trial [sram_offset $inst_name $pin $registers]
+    set slew [expr {max([slow_slew [get_pins $inst_name/$pin]], [slow_slew [get_pins [$cell getName]/A]],
+                        [slow_slew [get_pins [$buffer getName]/A]])}]
+    puts [format "route_sram_clock:   %s/%s with %-22s ahead of %-22s %.3f ns, slew %.3f ns" \
+            $inst_name $pin $lead $buffer_master $trial $slew]
+    if {$slew <= $slew_bar && abs($trial - $::sram_aim) < [lindex $best 0]} {
+      set best [list [expr {abs($trial - $::sram_aim)}] none $buffer_master $trial $lead]
+    }
+  }
+  lassign $best miss master size trial lead
+  set lead_cell [set_sram_lead $buffer $lead]
   set cell [set_sram_delay $buffer $master]
   $buffer setDoNotTouch 0
   $buffer swapMaster [[ord::get_db] findMaster $size]
   $buffer setDoNotTouch 1
-  route_sram_buffers [list $buffer $cell]
+  route_sram_buffers [lsort -unique [list $buffer $lead_cell $cell]]
   $cell setDoNotTouch 1
+  $lead_cell setDoNotTouch 1
   extract_sram_wires 5_2_route_sram_delay
-  puts [format "route_sram_clock: %s/%s %.3f ns, one more cell %s behind %s, %.3f ns (slew at most %.3f ns)" \
-          $inst_name $pin $offset $master $size [sram_offset $inst_name $pin $registers] $slew_bar]
+  puts [format "route_sram_clock: %s/%s %.3f ns, one more cell %s behind %s, %s ahead, %.3f ns (slew at most %.3f ns)" \
+          $inst_name $pin $offset $master $size $lead [sram_offset $inst_name $pin $registers] $slew_bar]
   if {$master ne "none"} {
     lappend delayed $inst_name/$pin
   }
