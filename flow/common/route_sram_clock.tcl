@@ -261,6 +261,12 @@ trim_sram_pins 5_2_route_sram
 set ::sram_delay_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set ::sram_delay_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
+# Sign-off bounds a clock pin's slew to 0.15 ns at the typical corner, where
+# edges run 1.68 times faster than at the slow one (0.114 against 0.192 ns at
+# an SRAM clock pin in run E2), so 0.24 ns at the slow corner keeps 5% in
+# hand.  The trims before this step keep to 0.2 ns.
+set ::sram_delay_slew_limit 0.24
+
 proc set_sram_delay {buffer master} {
   set name [$buffer getName]_delay
   set cell [$::block findInst $name]
@@ -364,10 +370,10 @@ foreach chain [sram_clock_chains] {
   # The slew at the pin and at the buffer's input before any trial sets the
   # bar where it already passes the SRAM limit, so a trial may keep but not
   # worsen it.
-  set slew_bar [expr {max($::sram_slew_limit, max([slow_slew [get_pins $inst_name/$pin]],
+  set slew_bar [expr {max($::sram_delay_slew_limit, max([slow_slew [get_pins $inst_name/$pin]],
                                                   [slow_slew [get_pins [$buffer getName]/A]]) + 0.01)}]
   set buffer_master [[$buffer getMaster] getName]
-  set best [list [expr {abs($offset - $::sram_aim)}] none $buffer_master $offset]
+  set best [list [expr {abs($offset - $::sram_aim)}] none $buffer_master $offset none]
   foreach master $::sram_delay_cells {
     foreach size [lsort -unique [list $buffer_master {*}$::sram_delay_buffers]] {
       set cell [set_sram_delay $buffer $master]
