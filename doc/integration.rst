@@ -359,7 +359,7 @@ Figure                                        Release 1.3  Release 2.0  Release 
 ============================================  ===========  ===========  ===========  ==========
 rx_port, each                                 26.86 mW     13.95 mW     13.77 mW     Y4, Q3
 Top with its four partitions                  139.9 mW     88.0 mW      87.85 mW     Y5, Q4
-Top, ports shut, reader transmitting          10.58 mW     9.56 mW      9.94 mW      W1, W3, W4
+Top, ports shut, reader transmitting          10.58 mW     9.56 mW      9.30 mW      W1, W3, W5
 ============================================  ===========  ===========  ===========  ==========
 
 In release 2.0 the pins, the pin order, the outline and the supply pins of

@@ -1,0 +1,175 @@
+Runs B6, J12, E1 and J13: the port's busy term and the Q-algorithm
+==================================================================
+
+Two faults of the RTL were found on release 3.0's layout (commit c3b50bf)
+and are mended before its sign-off. Both levels are laid out again with the
+mends (run J13). No ECO or metal change stands outside the flow for them.
+
+1 A port's gate closed on a sample still in the canceller
+---------------------------------------------------------
+
+A sample that the FIFO delivered shortly before the port's registered
+cap_run fell was still in dc_remove or lms_canceller when stat_busy fell, and
+the region's gate stopped with the update half done. The next register
+access to the closed port, or the next capture, finished it, so canc_code
+changed outside a capture (Arakan-RBB Specification, section 4.3). At the
+top, with every port updating on every sample, a PORT_ID read 40 cycles into
+the next transmission moved the codes.
+
+Three commits mend it, each found by a test of the one before:
+
+==========  ==================================================================
+Commit      busy term added to port_control, and what it closed
+==========  ==================================================================
+ad3c221     a sample in dc_remove's update or in any canceller stage
+            (sample_busy): samples 1 to 6 cycles short of their code change
+            at the fall
+5609627     fifo_valid in sample_busy: a sample leaving the FIFO in the cycle
+            after the fall, which had no term, so the gate skipped an edge
+8328412     the registered cap_run in place of the active capture under it:
+            a lone sample delivered on the edge of the fall, with no capture
+            active, waited at the FIFO output until a register access
+==========  ==================================================================
+
+busy and the region's enable register each add an edge, so a term keeps
+the gate open until the third edge after it falls. The registered cap_run
+bridges the edges between the fall and fifo_valid, fifo_valid the edge
+before dc_remove's update, and the stage terms the rest. Specification
+sections 4.8 and 7.1 list the terms.
+
+2 The Q-algorithm never left QCFG.Q = 0
+---------------------------------------
+
+q_scheduler loaded Qfp and Q from QCFG.Q at every QUERY. At Q = 0 a round
+has one slot, so the round ended before an adjust could act, and two tags
+colliding in slot 0 were never read. Commit ad3c221 loads Qfp from QCFG.Q
+only at the first QUERY after CTRL.run is set or QCFG is written, and every
+other QUERY carries round(Qfp) (Specification, section 5.4).
+
+3 Tests (run B6)
+----------------
+
+Each mend has a test inside an existing run, and a case under tests/cases/
+that undoes it and must fail. The top's bench keeps its twelve runs.
+
+==========================================  =============  ==================================================
+Case                                        Run            Line that refuses the undone mend
+==========================================  =============  ==================================================
+port_bench_sample_not_busy                  rx_port canc   canc_code 01c01 60 cycles after the registered
+                                                           cap_run fall, expected 017ff
+port_bench_sample_leaving_fifo              rx_port canc   lone sample, fall at latency - 7: canc_code moved
+                                                           7 cycles after the registered cap_run fall
+port_bench_busy_without_run                 rx_port canc   lone sample, fall at latency - 7: canc_code fe3fa
+                                                           20 cycles after the registered cap_run fall,
+                                                           expected fe3fc
+boundary_bench_sample_not_busy              top gating     port 0 canc_code changed to 04bfd 53 cycles into
+                                                           the transmission of 20000000, expected 047fe
+boundary_bench_q_every_query                top core_reset after the collided slot 0 the design sent
+                                                           10040000, expected QUERY with Q 1
+==========================================  =============  ==================================================
+
+The partition's bench models the top's region enable (open decision,
+pending request and stat_busy through an enable register) in test=canc, and
+places the fall with 1 to 7 cycles left before the code change. The top's
+test=gating sets LMS_CFG = 0, LOOP_GAIN = 0x7F7F and ADC noise on all four
+ports and reads PORT_ID about 40 cycles into each of three transmissions.
+Its hold window starts 8 cycles after the command's transfer, because the
+transfer can come 2 cycles after a port's registered fall and the code may
+move 6 cycles after that. test=core_reset reads two tags that collide in
+slot 0 at Q = 0, C = 15 and M = 4, and the next QUERY must carry Q = 1.
+
+The Q scoreboard follows the new rule. test=preamble now sets C = 0, so that
+its tag stays in the first slot of each round, as it did when every QUERY
+reloaded Q; its checks are unchanged. expect_idle in the partition's bench
+holds stat_busy to the cap_run input.
+
+4 Layouts (runs J12, E1 and J13)
+--------------------------------
+
+Run J12 laid both levels out from commit ad3c221 (make final views images
+clock-images, LAYOUT_THREADS=8). The sign-off command's slack, electrical
+and clocks checks passed on it alone (run E1): rx_port setup +0.648 ns and
+hold +0.066 ns, the top setup +0.177 ns and hold +0.079 ns. The two later
+busy terms then changed the partition, and run J13 laid both levels out
+again from commit 8328412.
+
+Run J13 routed both levels to GDS with 0 router violations, and rx_port's
+slack, electrical and clocks checks pass on it (setup +0.466 ns, hold
++0.107 ns). The top's clocks check failed on two clock pins:
+
+::
+
+  fail slew/func/typ_1p20V_25C: 237.41 ps (at most 150),
+       u_collision_detect.crc[3]$_DFFE_PP1P_/CLK; 2 of 4787 pins over
+
+Both pins hang on one leaf inverter (sg13g2_inv_16 at x 2863 um, y 816 um)
+whose two registers stand 940 um apart, at y 578 um and 1,240 um. The top's
+tree builder had no bound on a cluster's span, so a cluster took two
+stragglers of the combine region. The partition met the same fault in run J7
+and bounds its clusters to 100 um; the top now does too
+(flow/arakan_rbb/config.mk).
+
+J13 also left the report queue's SRAM clock 0.514 ns ahead of its registers,
+outside 0.2 to 0.3 ns. The tree stage had hung it from the sched tree's root,
+the only net of that tree with room, at 0.564 ns, and neither the routed trim
+nor the clock ECO's one cell behind the buffer could delay it without slowing
+the pin's edge past 0.2 ns. The pin's own edge was already 0.254 ns with the
+buffer alone. The clock ECO's SRAM step now also tries a cell ahead of the
+buffer, which keeps driving the pin, and pairs of cells ahead and behind,
+and it holds a trial's slew to 0.2 ns or to the pin's own slew before the
+trials, whichever is larger.
+
+Run J14 laid the top out again with both changes. The clocks check then
+passed, but the ECO's SRAM step still refused every trial for the index and
+report queue SRAMs (0.378 and 0.404 ns), since the slew of the buffer's own
+input, 0.248 ns before any trial, stood above the bar. The bar counts that
+slew too from run J15 on, which rebuilt only the top's ECO and final stages:
+
+::
+
+  eco: u_report_queue.u_sram.u_macro/A_CLK 0.404 ns, early, slew at most 0.247 ns
+  eco: u_report_queue.u_sram.u_macro/A_CLK now with sg13g2_buf_4 ahead and none behind the buffer, 0.258 ns
+
+On J15 the top's slack, electrical and clocks checks pass (run E2: setup
++0.421 ns, hold +0.106 ns), but the clock report found SRAM bank 0 of every
+partition 0.316 ns ahead of its registers. The partition's routed SRAM trim
+had refused every extra cell on the same slew bar, although the pin and its
+buffer already stood at 0.23 ns and a cell behind the buffer brought it to
+0.254 ns. flow/common/route_sram_clock.tcl takes the same bar, and run J16
+lays both levels out again from the partition's routing stage.
+
+In run J16 the partition's one more cell still found no trial: every cell
+behind the buffer that gave the delay drove the pin itself and slowed its
+edge from 0.215 to 0.234 ns. The trim also tries a cell ahead of the
+buffer since run J17, which stopped on a fault of that script (a trial list
+without a lead cell named), and its trials showed that every cell that
+delays bank 0 enough leaves 0.227 to 0.246 ns of slew at the slow corner.
+Sign-off bounds a clock pin's slew to 0.15 ns at the typical corner, where
+edges run 1.68 times faster than at the slow one (0.114 against 0.192 ns at
+an SRAM clock pin in run E2), about 0.25 ns at the slow corner, so the
+one-more-cell step keeps to 0.24 ns from run J18 on. The trims before it
+keep to 0.2 ns.
+
+Run J18 laid both levels out from commit 6396739 (partition from its routing
+stage, top from its floorplan). Its figures:
+
+==========================================  ===========  ===========  ===========
+Figure                                      J12          J15          J18
+==========================================  ===========  ===========  ===========
+rx_port setup, sign-off's slack check       +0.648 ns    +0.466 ns    +0.466 ns
+rx_port hold                                +0.066 ns    +0.107 ns    +0.104 ns
+Top setup                                   +0.177 ns    +0.421 ns    +0.345 ns
+Top hold                                    +0.079 ns    +0.106 ns    +0.136 ns
+Clocks check, top                           pass         pass         pass
+SRAM clock means (clock report)             0.203 to     bank 0 at    0.224 to
+                                            0.266 ns     0.316 ns     0.281 ns
+core_clk skew overall                       0.424 ns     0.307 ns     0.347 ns
+Regional gates' spread                      0.250 ns     0.108 ns     0.228 ns
+==========================================  ===========  ===========  ===========
+
+J12's layout predates the last two busy terms, and J13 to J17 each left one
+of the misses above. The rows of J12 and J15 come from runs E1 and E2, and
+J18's from run E3 and the clock report of make clock-report on it.
+
+The top's power with all four ports shut while the reader transmits is
+9.30 mW on J18 (make transmit-power, run W5), against 9.94 mW on J10 (W4).
