@@ -173,3 +173,26 @@ J18's from run E3 and the clock report of make clock-report on it.
 
 The top's power with all four ports shut while the reader transmits is
 9.30 mW on J18 (make transmit-power, run W5), against 9.94 mW on J10 (W4).
+
+5 Sign-off (runs Q6 and Q7)
+---------------------------
+
+A fresh clone of commit 6396739 into an empty build folder built both levels
+with make signoff's own layout step (make final images views,
+LAYOUT_THREADS=8). Its final DEFs and views equal the working build's J18
+byte for byte. The clone was then brought to commit ed747c9, which adds only
+those views, the pictures and the clock report, and `make signoff
+LAYOUT_THREADS=8 SIGNOFF_RUN_ARGS="--record -j 12"` found the layout up to
+date and ran the sign-off.
+
+::
+
+  Q6  SIGNOFF PASS rx_port: 30 passed; not applicable: frozen, levels, faults, record
+      setup +0.466 ns, hold +0.104 ns, 13.55 mW, coverage 99.844% and 98.635%,
+      mutants 28 of 30 and 19 of 20, IR 0.037%, 947 s
+  Q7  arakan_rbb: 28 checks passed, none failed, mutants still running
+      when this record was written (gatesim passed at 4,710 s)
+
+runs/signoff.csv holds Q6's rx_port rows. The top's rows, its verdict and
+the own checks (run Q8) were not recorded before landing, and signoff/pending
+lists the top's whole sign-off.

@@ -1104,6 +1104,146 @@ run did not produce.
      - -
      - -
      - area_release30
+   * - B6
+     - both
+     - testbenches
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - busy_q_release30
+   * - J12
+     - both
+     - GDS
+     - +0.414 (flow, top)
+     - 0
+     - +0.161
+     - -
+     - 0
+     - -
+     - busy_q_release30
+   * - E1
+     - both
+     - sign-off (slack)
+     - rx_port +0.648, top +0.177 (sign-off)
+     - 0
+     - +0.066, +0.079
+     - -
+     - -
+     - -
+     - busy_q_release30
+   * - J13
+     - both
+     - GDS
+     - +0.446 (flow, top)
+     - 0
+     - +0.050
+     - -
+     - 0
+     - -
+     - busy_q_release30
+   * - J14
+     - arakan_rbb
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - busy_q_release30
+   * - J15
+     - arakan_rbb
+     - GDS
+     - +0.444 (flow)
+     - 0
+     - +0.101
+     - -
+     - 0
+     - -
+     - busy_q_release30
+   * - E2
+     - arakan_rbb
+     - sign-off (slack)
+     - +0.421 (sign-off)
+     - 0
+     - +0.106
+     - -
+     - -
+     - -
+     - busy_q_release30
+   * - J16
+     - both
+     - GDS (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - busy_q_release30
+   * - J17
+     - rx_port
+     - route (failed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - busy_q_release30
+   * - J18
+     - both
+     - GDS
+     - +0.426 (flow, top)
+     - 0
+     - +0.188
+     - -
+     - 0
+     - -
+     - busy_q_release30
+   * - E3
+     - both
+     - sign-off (slack)
+     - rx_port +0.466, top +0.345 (sign-off)
+     - 0
+     - +0.104, +0.136
+     - -
+     - -
+     - -
+     - busy_q_release30
+   * - W5
+     - arakan_rbb
+     - transmit power (J18)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - busy_q_release30
+   * - Q6
+     - rx_port
+     - sign-off (whole)
+     - +0.466 (sign-off)
+     - 0
+     - +0.104
+     - -
+     - -
+     - -
+     - busy_q_release30
+   * - Q7
+     - arakan_rbb
+     - sign-off (whole, running)
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - busy_q_release30
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

@@ -32,16 +32,16 @@ arakan_rbb_eco,wire_length_um,2.68436e+06
 rx_port,bench_cycles,29536
 rx_port,bench_cycles_per_sample,4
 rx_port,bench_dropped_samples,0
-rx_port,cell_area_um2,489206
+rx_port,cell_area_um2,486927
 rx_port,core_area_um2,853900
 rx_port,die_area_um2,885253
 rx_port,excepted_endpoints,7980
 rx_port,exceptions,10
-rx_port,hold_slack_ns,0.096348
+rx_port,hold_slack_ns,0.104136
 rx_port,max_delays_ns,7.8
 rx_port,period_ns,7.8125
-rx_port,power_mw,13.7692
-rx_port,setup_slack_ns,0.26558
-rx_port,synth_cells,26382
+rx_port,power_mw,13.5536
+rx_port,setup_slack_ns,0.466182
+rx_port,synth_cells,26438
 rx_port,timed_endpoints,23594
-rx_port,wire_length_um,1.33005e+06
+rx_port,wire_length_um,1.36087e+06
