@@ -342,23 +342,22 @@ limits hold its own share. The shares and the measured drops are given below.
 ==========  =======  ===========  ==========================================
 Level       Share    Static drop  Run
 ==========  =======  ===========  ==========================================
-rx_port     1.5%     0.033%       Q3, sign-off's IR check on commit 466c6a3
-arakan_rbb  1.5%     0.131%       Q4, sign-off's IR check on commit 466c6a3
+rx_port     1.5%     0.037%       Q9, sign-off's IR check on commit 0aec650
+arakan_rbb  1.5%     0.079%       Q10, sign-off's IR check on commit 0aec650
 ==========  =======  ===========  ==========================================
 
 Release 2.0 draws less power, because the partitions' registers of low
 load duty sit behind local clock gates (Arakan-RBB Specification, section
-15), and release 3.0 keeps that on the smaller outline. Its top figure is
-that of the layout of commit 466c6a3 (run Q4), whose sign-off missed slack;
-the layout that mends it adds repair buffers, and its power is run S2's. For the chip's power budget the figures below hold, on the sign-off
+15), and release 3.0 keeps that on the smaller outline. For the chip's
+power budget the figures below hold, on the sign-off
 workload at the typical corner (1.2 V, 25 C), with each partition counted at
 the figure of its own run, whose workload is the partition's own testbench.
 
 ============================================  ===========  ===========  ===========  ==========
 Figure                                        Release 1.3  Release 2.0  Release 3.0  Run
 ============================================  ===========  ===========  ===========  ==========
-rx_port, each                                 26.86 mW     13.95 mW     13.77 mW     Y4, Q3
-Top with its four partitions                  139.9 mW     88.0 mW      87.85 mW     Y5, Q4
+rx_port, each                                 26.86 mW     13.95 mW     13.55 mW     Y4, Q9
+Top with its four partitions                  139.9 mW     88.0 mW      86.43 mW     Y5, Q10
 Top, ports shut, reader transmitting          10.58 mW     9.56 mW      9.30 mW      W1, W3, W5
 ============================================  ===========  ===========  ===========  ==========
 
@@ -527,9 +526,7 @@ timed, and the hand-off holds no test patterns.
 10 Moving from release 2.0 to release 3.0
 -----------------------------------------
 
-The top of release 3.0 is not yet signed off as a whole (the README gives
-its state); the figures below hold for its layout as built. Release 3.0
-changes the outline, the pin positions, the supply straps' extent and the
+Release 3.0 changes the outline, the pin positions, the supply straps' extent and the
 views, and keeps the function, the pins and their order, the clocks,
 the modes, the port budgets, the reset behaviour and the register map of
 release 2.0. A chip team that integrated release 2.0 must redo the following.

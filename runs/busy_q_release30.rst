@@ -174,7 +174,7 @@ J18's from run E3 and the clock report of make clock-report on it.
 The top's power with all four ports shut while the reader transmits is
 9.30 mW on J18 (make transmit-power, run W5), against 9.94 mW on J10 (W4).
 
-5 Sign-off (runs Q6 and Q7)
+5 Sign-off (runs Q6 to Q11)
 ---------------------------
 
 A fresh clone of commit 6396739 into an empty build folder built both levels
@@ -183,16 +183,122 @@ LAYOUT_THREADS=8). Its final DEFs and views equal the working build's J18
 byte for byte. The clone was then brought to commit ed747c9, which adds only
 those views, the pictures and the clock report, and `make signoff
 LAYOUT_THREADS=8 SIGNOFF_RUN_ARGS="--record -j 12"` found the layout up to
-date and ran the sign-off.
+date and ran the sign-off (runs Q6 and Q7). The top's run shared the
+machine with CI's run of the landing, which took 5,511 s.
 
 ::
 
   Q6  SIGNOFF PASS rx_port: 30 passed; not applicable: frozen, levels, faults, record
       setup +0.466 ns, hold +0.104 ns, 13.55 mW, coverage 99.844% and 98.635%,
       mutants 28 of 30 and 19 of 20, IR 0.037%, 947 s
-  Q7  arakan_rbb: 28 checks passed, none failed, mutants still running
-      when this record was written (gatesim passed at 4,710 s)
+  Q7  SIGNOFF PASS arakan_rbb: 31 passed; not applicable: frozen, faults, record
+      setup +0.345 ns, hold +0.136 ns, 86.43 mW, 7,405 s
 
-runs/signoff.csv holds Q6's rx_port rows. The top's rows, its verdict and
-the own checks (run Q8) were not recorded before landing, and signoff/pending
-lists the top's whole sign-off.
+The session ended during that make signoff's own checks (run Q8), after the
+floorplan and pin order check had passed and while the clock report ran.
+
+Since that make signoff did not build its own layout, it was made again
+from the start: a fresh clone of commit 0aec650 (the records of Q6 and Q7,
+no layout change) into an empty build folder, the same command. Its layout
+step (run J19) took 1,682 s, and its final DEFs of both levels and the
+partition's fast view equal J18's byte for byte.
+
+::
+
+  Q9   SIGNOFF PASS rx_port: 30 passed; not applicable: frozen, levels, faults, record
+       1,010 s
+  Q10  SIGNOFF PASS arakan_rbb: 31 passed; not applicable: frozen, faults, record
+       7,688 s (drc 4,843 s, mutants 7,677 s from the start)
+
+==========================================  ==============  ==============
+Figure                                      rx_port (Q9)    Top (Q10)
+==========================================  ==============  ==============
+Setup slack, worst over modes and corners   +0.466 ns       +0.345 ns
+Hold slack                                  +0.104 ns       +0.136 ns
+Power on the workload                       13.554 mW       86.430 mW
+Internal, switching, leakage                9.637, 3.910,   24.529, 7.677,
+                                            0.006 mW        0.009 mW
+Clock, registers, combinational             2.966, 7.956,   8.930, 22.693,
+                                            2.608 mW        0.590 mW
+SRAMs (top: with the four partitions)       0.023 mW        54.217 mW
+Static IR drop                              0.037%          0.079%
+Coverage, lines and branches                99.84%, 98.63%  96.92%, 94.70%
+Mutants, all and control                    93.3%, 95%      90%, 85%
+Cells after synthesis                       26,438          23,481
+Standard-cell area                          486,927 um2     591,846 um2
+Die area                                    885,253 um2     5,735,478 um2
+==========================================  ==============  ==============
+
+Every figure of Q9 and Q10 equals Q6's and Q7's, the simulators' run times aside. The top's mutants that
+survive are 7, 19, 25, 90, 110 and 111, as in Q7. The top's standard-cell
+area is 591,846 um2 against 548,257 um2 of run Q4 (commit 466c6a3); its
+final layout holds 3,391 delay cells (dlygate4sd1, sd2 and sd3) of the
+hold repair, and the growth between the two layouts was not broken down by
+cell.
+
+The own checks on the same build (run Q11), in make signoff's order:
+
+::
+
+  final-check    check_floorplan: rx_port passed, arakan_rbb passed (pin order
+                 235 and 387 pins, channels 39.84 um, die ratio 2.000)
+  clock-report   PASS: overall skew 0.347 ns, gate spread 0.228 ns, 98.8% behind
+                 a regional gate, SRAM means 0.224 to 0.281 ns (runs/clock_report.txt)
+  flat-timing    PASS: func_slow setup +0.367, hold +0.225; func_fast hold +0.109;
+                 shift_slow setup +1.586; shift_fast hold +0.109 ns; none failing
+  scan-shift     PASS (5 chains in rx_port, 25 in the top)
+  reset-check    PASS (7 and 28 outputs known over 256 cycles)
+  model-check    PASS: the partition's models against flat timing at every pin
+                 group; largest differences core_rst_n setup (1.311 ns in
+                 shift_slow) and scan_in or adc_data hold (-0.677 ns), the
+                 kinds explained in run M1
+  boundary-bench 0 errors in each of its eleven tests
+  port-bench     0 errors in each of its ten tests
+
+Every own check refused its bad cases under tests/cases, the three added
+for the busy and Q repairs among them. make signoff ended with exit 0 after
+10,984 s.
+
+runs/signoff.csv holds the record of Q9 and Q10 (commit ba31984), and
+signoff/pending is empty.
+
+6 Surviving mutants (runs Q9 and Q10)
+-------------------------------------
+
+Sign-off's mutant check caught 28 of 30 and 19 of 20 at rx_port and 27 of
+30 and 17 of 20 at the top, above the bars of 85% and 70%. Nine mutants
+survive. The reasons below were read from the RTL and the mutants'
+descriptions; none was traced in a simulation, and no test was added for
+them in release 3.0, so each stands as a miss of the testbenches.
+
+=========  =====  ===========================================================
+Level      No.    Reason read from the RTL
+=========  =====  ===========================================================
+rx_port    12     snapshot bank 1 also reads during a write (A_REN held
+                  with A_WEN); the snapshot buffer uses no read data of a
+                  write cycle
+rx_port    13     the saturation test of one correlator lane's I sum sees
+                  the sign bit as 1; the bench's signals never reach the
+                  saturation bound (the same mutant survived since
+                  release 1.2)
+rx_port    110    an overrun sets pass_bank to bank 0, where the design
+                  keeps it; a difference needs a pass after an overrun that
+                  left pass_bank at bank 1, which no run of the partition's
+                  bench makes
+top        7      bit 5 of port 1's decimator product is 0; only the high
+                  bits of a lane reach a result, and no decision moves
+top        19     port 1's local gates are not held open while its core
+                  reset is asserted; no output of the bench differs after
+                  the reset
+top        25     the combine region's busy term is 1, so its gate never
+                  closes; only power shows it
+top        90     an insert adds one record SRAM read that no output uses
+                  (as in run B4)
+top        110    nak_sent is set when S_NEXT returns to S_IDLE; S_IDLE
+                  leads only to S_NEXT, which clears nak_sent before S_TX
+                  reads it, so the mutant is equivalent to the design
+top        111    inv_ports loads on a slot_valid in any state, not only in
+                  S_CAPTURE; a slot_valid outside a capture needs a reader
+                  stop in the cycle where the slot ends, with an insert
+                  still waiting (as 108 in run B4); no run makes that
+=========  =====  ===========================================================

@@ -105,3 +105,8 @@ The top's function checks set the wall time, as in C8. Their own time line
 of build/ci_times.txt was not kept, since the trial's folder was lost with
 its machine. CI on the landing of commit c3b50bf, which changed only
 documents from 63c7c70, passed in 3,105 s.
+
+CI on the landing of commit 0aec650 passed in 5,511 s. The top's whole
+sign-off of run Q7 (12 jobs) ran on the same machine throughout it, so that
+time counts two runs sharing the cores, and it is not compared with the
+hour. Nothing else ran on the machine at the next landing.

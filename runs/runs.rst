@@ -1236,10 +1236,60 @@ run did not produce.
      - busy_q_release30
    * - Q7
      - arakan_rbb
-     - sign-off (whole, running)
+     - sign-off (whole)
+     - +0.345 (sign-off)
+     - 0
+     - +0.136
+     - -
+     - 0
+     - 591,846
+     - busy_q_release30
+   * - Q8
+     - both
+     - own checks (cut by the session's end)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - busy_q_release30
+   * - J19
+     - both
+     - GDS (make signoff, equal to J18)
+     - +0.426 (flow, top)
+     - 0
+     - +0.188
      - -
      - 0
      - -
+     - busy_q_release30
+   * - Q9
+     - rx_port
+     - sign-off (whole)
+     - +0.466 (sign-off)
+     - 0
+     - +0.104
+     - -
+     - 0
+     - 486,927
+     - busy_q_release30
+   * - Q10
+     - arakan_rbb
+     - sign-off (whole)
+     - +0.345 (sign-off)
+     - 0
+     - +0.136
+     - -
+     - 0
+     - 591,846
+     - busy_q_release30
+   * - Q11
+     - both
+     - own checks
+     - +0.367 (flat)
+     - 0
+     - +0.109
      - -
      - -
      - -
