@@ -302,3 +302,37 @@ top        111    inv_ports loads on a slot_valid in any state, not only in
                   stop in the cycle where the slot ends, with an insert
                   still waiting (as 108 in run B4); no run makes that
 =========  =====  ===========================================================
+
+7 Floorplan use of the final layout (run A3)
+--------------------------------------------
+
+make floorplan-use on the working build of layout J18 (equal to J19),
+beside run A2 on J10 (runs/area_release30.rst, section 5). The route use
+is the estimate from the guide file, which compares only between runs.
+
+============================================  ============================  ============================
+Figure                                        J10 (run A2)                  J18 (run A3)
+============================================  ============================  ============================
+top standard cells (um2)                      548,257                       591,846
+strip density (plan at most 60%)              54.3%                         60.4%
+east column density (plan at most 45%)        48.0%                         48.3%
+port buffer rows density                      14.1%                         12.6%
+top whole-level density                       51.2%                         55.3%
+rx_port standard cells (um2)                  489,206                       486,927
+rx_port density (plan 71%)                    71.5%                         71.2%
+rx_port band, west, south, north of the pair  74.8, 72.7, 71.4, 71.1%       73.2, 72.7, 70.9, 71.0%
+top route use, Metal2 to TopMetal1            41.5, 51.8, 35.9, 21.9, 5.3%  42.1, 52.9, 32.6, 22.3, 5.1%
+rx_port route use, Metal2 to Metal5           68.5, 71.7, 57.6, 25.1%       71.1, 75.2, 57.4, 24.3%
+router's usage, top (all layers)              29.88%                        30.50%
+router's usage, rx_port (all layers)          32.99%                        36.15%
+============================================  ============================  ============================
+
+The top's cells grew by 43,589 um2 from J10 to J18, and the strip holds
+most of it: buffers and delay cells take 62,414 um2 of its 422,262 um2
+(94,490 um2 and 8,579 cells over the level, 2,879 of them dlygate4sd1).
+The strip now stands 0.4 points over its planned density and the east
+column 3.3 points over; both routed with 0 violations. The router's
+tightest gcells are 136% of what detailed routing can fill in the east
+column at the top (1.4% of the die above 100%) and 112% at the
+partition's east edge beside its SRAM pair (0.8%). J10's cells were not counted by kind, so the
+growth is not split between the repairs of the later layouts.

@@ -21,37 +21,31 @@ is 3,386.88 um by 1,693.44 um (5.74 mm2, 11.4% below release 2.0's
 below 1.015 mm2). The outline is derived from the SRAM sizes, the channel and
 the planned densities (Arakan-RBB Specification, section 9), and both levels
 are laid out on it (runs J1 to J11, runs/area_release30.rst, and runs J12 to
-J15, runs/busy_q_release30.rst). Release 2.0's floorplan left the
+J19, runs/busy_q_release30.rst). Release 2.0's floorplan left the
 partition's die half empty and the top's strip and lower east column at 46%
 and 36% density (run A1, runs/floorplan_release20.rst); release 3.0 fills
-them to 71.5%, 54.3% and 48.0% (run A2, layout J10).
+them to 71.2%, 60.4% and 48.3% in its final layout (run A3, layout J18).
 
-rx_port is signed off. One make signoff on a fresh clone of commit ed747c9
-gave SIGNOFF PASS for it (30 checks passed, 13.55 mW, setup +0.466 ns, hold
-+0.104 ns, coverage 99.8% and 98.6%, mutants 93.3% and 95%, IR 0.037%, run
-Q6).
-
-The top is not yet signed off. Its whole sign-off in the same make signoff
-(run Q7, layout J18) had passed 28 checks when these records were written,
-among them slack, clocks, electrical, power, IR drop, DRC, LVS, equivalence,
-gate-level simulation, bench and coverage, and its mutant check was still
-running; the project's own checks follow it in make signoff (run Q8). On the
-working build of the same layout the sign-off command's slack, electrical
-and clocks checks give setup +0.345 ns and hold +0.136 ns (run E3), and the
-clock report passes with every figure in target. The release runs and the
-tag v3.0 are not made.
+Both levels are signed off. One `make signoff` on a fresh clone of commit
+0aec650 into an empty build folder rebuilt both levels to GDS with their
+views (layout J19, byte for byte the layout J18 of the committed views) and
+gave SIGNOFF PASS for rx_port (30 checks passed, run Q9) and for the top
+with all four partitions placed (31 checks passed, run Q10); the project's
+own checks on the same build passed (run Q11). runs/signoff.csv is recorded
+from that run. The release runs and the tag v3.0 follow in the Releases
+section below.
 
 | Area | Release 2.0 | Release 3.0 | Target |
 |---|---|---|---|
 | Top die | 6,474,817 um2 (3,598.56 x 1,799.28 um) | 5,735,478 um2 (3,386.88 x 1,693.44 um) | at most 5,827,000 um2, 2:1 |
 | Partition die | 1,015,384 um2 (660.00 x 1,538.46 um) | 885,253 um2 (606.72 x 1,459.08 um) | at most 913,800 um2 |
 | Top core, partition core | 6,393,002 and 982,006 um2 | 5,658,489 and 853,900 um2 | recorded |
-| Top's own cells, partition's cells | 537,044 and 487,299 um2 | see runs/signoff.csv once the top's run has ended, and 486,930 um2 (J18) | recorded |
-| Density: partition, strip, east column | 60.0%, 46.1%, 36.1% | 71.5%, 54.3%, 48.0% (J10) | planned 71%, at most 60%, at most 45% |
+| Top's own cells, partition's cells | 537,044 and 487,299 um2 | 591,846 and 486,927 um2 (Q10, Q9) | recorded |
+| Density: partition, strip, east column | 60.0%, 46.1%, 36.1% | 71.2%, 60.4%, 48.3% (A3, final layout) | planned 71%, at most 60%, at most 45% |
 
-The figures of this file come from the make signoff of commit ed747c9 on a
-fresh clone (runs Q6 and Q7, layout J18) and from runs E3 and W5 on the same
-layout unless a run named says otherwise.
+The figures of this file come from the make signoff of commit 0aec650 on a
+fresh clone (runs Q9 to Q11, layout J19, equal to J18) and from run W5 on
+the same layout unless a run named says otherwise.
 The later commits add run records and documents and change no layout.
 runs/runs.rst lists every run.
 
@@ -101,16 +95,13 @@ Closed:
   ahead of or behind the buffer of a pin still outside 0.2 to 0.3 ns.
 - Finding G4: the table of releases below names each release's commit
   beside its tag.
-- rx_port: SIGNOFF PASS on the new outline (run Q6), 13.55 mW, 2.8% below
-  release 2.0, with every target met.
+- Both levels: SIGNOFF PASS on the new outline (runs Q9 and Q10), rx_port
+  at 13.55 mW (2.8% below release 2.0) and the top with its partitions at
+  86.43 mW (1.8% below), with every target met. The project's own checks
+  pass on the same build (run Q11).
 
 Open, and weaknesses that the runs show:
 
-- The top's whole sign-off of J18 (run Q7) had not ended when these records
-  were written: 28 checks had passed and none had failed, and its mutant
-  check, the own checks of make signoff (run Q8), the record of its figures
-  in runs/signoff.csv, the release runs of both levels and the tag v3.0
-  remain. signoff/pending lists it.
 - A whole CI run of the final commit was not made before landing; CI runs
   it on the landing.
 - The top's own units have no local gates. Two gated versions (59 and 14
@@ -134,10 +125,11 @@ Open, and weaknesses that the runs show:
   allows the tools three times their time-outs (patience = 3). CI took
   53 minutes in release 2.0 (runs C7, C8) and 3,194 s on release 3.0's
   layout before these repairs (run C10), over the aim of 30 minutes.
-- The east column holds more cells than its plan: 48.0% on J10 and 52.6%
-  on J11 against at most 45% planned from release 2.0's cells (run A2, and
-  make floorplan-use on J11). Release 3.0's final layout was not measured
-  by floorplan use.
+- The final layout's strip and east column stand over their planned
+  densities: 60.4% against at most 60% and 48.3% against at most 45% (run
+  A3, runs/busy_q_release30.rst, section 7). The top's cells grew by
+  43,589 um2 from J10, most of it buffers and delay cells in the strip,
+  and both levels still route with 0 violations.
 - The partition's bench checks canc_code at most 6 edges after the
   registered cap_run fall, and places its lone sample from the burst
   latency. A change of the FIFO or canceller latency would move that sample
@@ -146,6 +138,10 @@ Open, and weaknesses that the runs show:
   the other busy terms have cleared. The top's Q scoreboard leaves the Q of
   a QUERY sent after a stop and before the next start unchecked, and
   test=preamble sets C = 0 to keep its tag in the first slot.
+- Nine sampled mutants survive: rx_port 12, 13 and 110, the top 7, 19, 25,
+  90, 110 and 111 (runs Q9 and Q10). Their reasons are read from the RTL
+  (runs/busy_q_release30.rst, section 6), and top 110 is equivalent to the
+  design; no test was added for the others in release 3.0.
 - A host that clears and sets CTRL.run within one command's transmission
   is not seen by the scheduler, and the rounds go on (Specification,
   section 5.4).
@@ -161,34 +157,34 @@ Open, and weaknesses that the runs show:
 ## Targets and results
 
 The table below holds release 3.0's targets against the figures of the make
-signoff of commit ed747c9 on a fresh clone (runs Q6 to Q8) unless the run
+signoff of commit 0aec650 on a fresh clone (runs Q9 to Q11) unless the run
 named says otherwise. Each figure names the run that made it
 (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Die area, top with all four partitions placed | at most 5,827,000 um2 | 5,735,478 um2 | Q7 |
-| Die area, rx_port | at most 913,800 um2 | 885,253 um2 | Q6 |
-| Power on the workload, rx_port | at most 14.2 mW (2% over 13.95) | 13.55 mW | Q6 |
-| Power on the workload, top with partitions | at most 89.8 mW (2% over 88.03) | not yet recorded (Q7 running) mW | Q7 |
-| Worst setup slack at sign-off | at least +0.10 ns at each level | rx_port +0.466 ns, top +0.345 (E3) ns | Q6, Q7 |
-| Worst hold slack at sign-off | at least +0.03 ns at each level | rx_port +0.104 ns, top +0.136 (E3) ns | Q6, Q7 |
-| Setup and hold in func and shift, slow and fast, flat | positive | not yet run on J18 (Q8 follows Q7) | Q8 |
-| core_clk insertion, all registers | at most 5.1 ns | 2.816 ns | E3 |
-| core_clk skew overall, every region | at most 0.55 ns, 0.7 ns | 0.347 ns, at most 0.136 ns a region | E3 |
-| Regional gates' clock arrival spread | at most 0.25 ns | 0.228 ns | E3 |
-| core_clk registers behind a regional gate | at least 90% | 98.8% | E3 |
-| SRAM clock ahead of its registers, each mean | 0.2 to 0.3 ns | 14 of 14, from 0.224 to 0.281 ns (runs/clock_report.txt) | E3 |
-| Pins and pin order | order as released, positions with the outline | not yet checked on J18 (Q8) | Q8 |
-| Router violations, DRC, LVS | 0, no marker | 0 and pass at both levels | Q6, Q7 |
-| Static IR drop, per level | at most 1.5% | rx_port 0.037%, top passed in Q7, figure not yet recorded | Q6, Q7 |
-| cycles_per_sample, dropped_samples | 4.00, 0 | 4.00 and 0 at both levels | Q6, Q7 |
-| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.6%, top passed in Q7, figures not yet recorded | Q6, Q7 |
-| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top running in Q7 | Q6, Q7 |
-| Equivalence of the final netlists with the RTL | proved | both levels | Q6, Q7 |
-| Scan shift, four-state reset check | every chain, no unknown | not yet run on J18 (Q8) | Q8 |
-| Cells of rx_port | about 26,500 | 26,438, of them 11 local gates | Q6 |
-| Cells of the top's own logic | about 24,000 | not yet recorded after synthesis, no local gates | Q7 |
+| Die area, top with all four partitions placed | at most 5,827,000 um2 | 5,735,478 um2 | Q10 |
+| Die area, rx_port | at most 913,800 um2 | 885,253 um2 | Q9 |
+| Power on the workload, rx_port | at most 14.2 mW (2% over 13.95) | 13.55 mW | Q9 |
+| Power on the workload, top with partitions | at most 89.8 mW (2% over 88.03) | 86.43 mW | Q10 |
+| Worst setup slack at sign-off | at least +0.10 ns at each level | rx_port +0.466 ns, top +0.345 ns | Q9, Q10 |
+| Worst hold slack at sign-off | at least +0.03 ns at each level | rx_port +0.104 ns, top +0.136 ns | Q9, Q10 |
+| Setup and hold in func and shift, slow and fast, flat | positive | setup +0.367 ns, hold +0.109 ns at worst, none failing | Q11 |
+| core_clk insertion, all registers | at most 5.1 ns | 2.816 ns | Q11 |
+| core_clk skew overall, every region | at most 0.55 ns, 0.7 ns | 0.347 ns, at most 0.136 ns a region | Q11 |
+| Regional gates' clock arrival spread | at most 0.25 ns | 0.228 ns | Q11 |
+| core_clk registers behind a regional gate | at least 90% | 98.8% | Q11 |
+| SRAM clock ahead of its registers, each mean | 0.2 to 0.3 ns | 14 of 14, from 0.224 to 0.281 ns (runs/clock_report.txt) | Q11 |
+| Pins and pin order | order as released, positions with the outline | 235 and 387 pins in order, none missing (doc/pin_order.rst) | Q11 |
+| Router violations, DRC, LVS | 0, no marker | 0 and pass at both levels | Q9, Q10 |
+| Static IR drop, per level | at most 1.5% | rx_port 0.037%, top 0.079% | Q9, Q10 |
+| cycles_per_sample, dropped_samples | 4.00, 0 | 4.00 and 0 at both levels | Q9, Q10 |
+| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.6%, top 96.9% and 94.7% | Q9, Q10 |
+| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 90% and 85% | Q9, Q10 |
+| Equivalence of the final netlists with the RTL | proved | both levels | Q9, Q10 |
+| Scan shift, four-state reset check | every chain, no unknown | 25 chains shifted, no unknown output | Q11 |
+| Cells of rx_port | about 26,500 | 26,438, of them 11 local gates | Q9 |
+| Cells of the top's own logic | about 24,000 | 23,481 after synthesis, no local gates | Q10 |
 | Power, all ports shut while transmitting | recorded | 9.30 mW on J18 (9.56 mW in release 2.0) | W5, W3 |
 | CI wall time | within an hour | 3,194 s for release 3.0 before these repairs; the final commit's is CI's landing run | C10 |
 
@@ -196,16 +192,16 @@ Power by group on the workload (typical corner), as the sign-off runs' power
 check gives it. The top's groups count its own cells, and its SRAM row adds
 the four partitions at their own runs' figure.
 
-| Group | rx_port, release 2.0 (Y4) | rx_port, release 3.0 (Q6) | Top, release 2.0 (Y5) | Top, release 3.0 (Q7) |
+| Group | rx_port, release 2.0 (Y4) | rx_port, release 3.0 (Q9) | Top, release 2.0 (Y5) | Top, release 3.0 (Q10) |
 |---|---|---|---|---|
-| Internal | 10.04 mW | 9.64 mW | 24.56 mW | not yet recorded |
-| Switching | 3.91 mW | 3.91 mW | 7.64 mW | not yet recorded |
-| Leakage | 0.006 mW | 0.006 mW | 0.009 mW | not yet recorded |
-| Clock tree and clock pins | 3.38 mW | 2.97 mW | 9.06 mW | not yet recorded |
-| Registers | 7.96 mW | 7.96 mW | 22.69 mW | not yet recorded |
-| Combinational | 2.60 mW | 2.61 mW | 0.46 mW | not yet recorded |
-| SRAMs, and at the top the four partitions | 0.02 mW | 0.02 mW | 55.82 mW | not yet recorded |
-| Total | 13.95 mW | 13.55 mW | 88.03 mW | not yet recorded |
+| Internal | 10.04 mW | 9.64 mW | 24.56 mW | 24.53 mW |
+| Switching | 3.91 mW | 3.91 mW | 7.64 mW | 7.68 mW |
+| Leakage | 0.006 mW | 0.006 mW | 0.009 mW | 0.009 mW |
+| Clock tree and clock pins | 3.38 mW | 2.97 mW | 9.06 mW | 8.93 mW |
+| Registers | 7.96 mW | 7.96 mW | 22.69 mW | 22.69 mW |
+| Combinational | 2.60 mW | 2.61 mW | 0.46 mW | 0.59 mW |
+| SRAMs, and at the top the four partitions | 0.02 mW | 0.02 mW | 55.82 mW | 54.22 mW |
+| Total | 13.95 mW | 13.55 mW | 88.03 mW | 86.43 mW |
 
 ## Releases
 
@@ -249,15 +245,19 @@ hand-off. What changed:
 - Scan stitching follows buffers between a synchronizer's two stages.
 - New report: `make floorplan-use`, the floorplan use by region.
 
-The build judged is commit ed747c9. Its layouts and views were built on a
-fresh clone into an empty build folder by make signoff's own layout step
-(make final images views at LAYOUT_THREADS=8) from commit 6396739, whose
-layout inputs equal ed747c9's, and the clone was then brought to ed747c9,
-which adds only the committed views, pictures and clock report that the
-working build wrote from the same inputs. Its final DEFs and views equal,
-byte for byte, those of the working build. make signoff on it found the
-layout up to date and gave SIGNOFF PASS for rx_port in 947 s (run Q6); the
-top's run (Q7) was still running at landing.
+Its build is commit 0aec650, rebuilt by one `make signoff` on a fresh clone
+into an empty build folder (runs J19 and Q9 to Q11,
+runs/busy_q_release30.rst, section 5): layouts and views in 1,682 s,
+rx_port's sign-off in 1,010 s (30 checks passed) and the top's in 7,688 s
+(31 checks passed), with the own checks after them. Its final DEFs and
+partition views equal, byte for byte, those of layout J18, from which the
+committed views and pictures were written, and runs/signoff.csv is recorded
+from it (commit ba31984). RELEASE_RUNS
+
+An earlier make signoff of the same layout (runs Q6 to Q8, from commit
+ed747c9 on a clone whose layout an earlier make had built) gave the same
+SIGNOFF PASS at both levels with the same figures; the session's end cut
+its own checks after the first.
 
 Earlier builds of release 3.0 were signed off the same way and failed:
 commit 6eaee49 on the partition's clock slew (run Q1), commit 004b193's top
