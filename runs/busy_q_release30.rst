@@ -336,3 +336,24 @@ tightest gcells are 136% of what detailed routing can fill in the east
 column at the top (1.4% of the die above 100%) and 112% at the
 partition's east edge beside its SRAM pair (0.8%). J10's cells were not counted by kind, so the
 growth is not split between the repairs of the later layouts.
+
+8 Release runs (runs R11 and R12)
+---------------------------------
+
+``signoff run signoff/LEVEL.toml --release -j 12`` for rx_port and
+``-j 14`` for the top, one after the other, on the build of runs J19 and
+Q9 to Q11, at commit ba31984, whose runs/signoff.csv holds the record of
+Q9 and Q10 (a release run compares its figures
+with the record, and refuses to write it in the same run):
+
+::
+
+  R11  SIGNOFF PASS rx_port: 31 passed; not applicable: frozen, levels, faults
+       record 18 of 18, 742 s
+  R12  SIGNOFF PASS arakan_rbb: 32 passed; not applicable: frozen, faults
+       record 17 of 17, 5,861 s (drc without the kit's extra rules, as
+       the release bars give it above 10,000 cells)
+
+Every figure of Q9 and Q10 came again (setup +0.466 and +0.345 ns, hold
++0.104 and +0.136 ns, 13.55 and 86.43 mW), and the same nine mutants
+survived. Nothing stood open, and signoff/pending is empty.

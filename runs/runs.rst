@@ -1294,6 +1294,36 @@ run did not produce.
      - -
      - -
      - busy_q_release30
+   * - A3
+     - both
+     - floorplan use (J18)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 591,846 and 486,927
+     - busy_q_release30
+   * - R11
+     - rx_port
+     - release
+     - +0.466 (sign-off)
+     - 0
+     - +0.104
+     - -
+     - 0
+     - 486,927
+     - busy_q_release30
+   * - R12
+     - arakan_rbb
+     - release
+     - +0.345 (sign-off)
+     - 0
+     - +0.136
+     - -
+     - 0
+     - 591,846
+     - busy_q_release30
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.
