@@ -207,7 +207,7 @@ the four partitions at their own runs' figure.
 
 | Release | Tag | Commit | What it is |
 |---|---|---|---|
-| 3.0 | v3.0 | (this commit's parent) | the area recovery of release 2.0 with the busy and Q repairs (this file) |
+| 3.0 | v3.0 | 28a411b | the area recovery of release 2.0 with the busy and Q repairs (this file) |
 | 2.0 | v2.0 | cea70c0 | the power recovery of release 1.3 |
 | 1.3 | v1.3 | 5ec1a5f | the top's functional ECO |
 | 1.2 | v1.2 | 0f6ed6e | release 1.1's layout with the added verification |
@@ -253,10 +253,10 @@ rx_port's sign-off in 1,010 s (30 checks passed) and the top's in 7,688 s
 partition views equal, byte for byte, those of layout J18, from which the
 committed views and pictures were written, and runs/signoff.csv is recorded
 from it (commit ba31984). The sign-off command's release runs on that
-build gave SIGNOFF PASS for rx_port (run R11, 31 checks passed, record 18
+build, brought to commit ba31984, gave SIGNOFF PASS for rx_port (run R11, 31 checks passed, record 18
 of 18) and for the top (run R12, 32 checks passed, record 17 of 17,
-5,861 s). The tag v3.0 marks the commit that adds to the build the records
-of these runs; it changes no layout.
+5,861 s). The tag v3.0 marks commit 28a411b, which adds to the build
+the records of these runs and documents; it changes no layout.
 
 An earlier make signoff of the same layout (runs Q6 to Q8, from commit
 ed747c9 on a clone whose layout an earlier make had built) gave the same
