@@ -784,7 +784,9 @@ latency         W = 25, 320 kHz, M = 4, S = 64                          T2 from 
                                                                         and by ports 0 and 1
 stall           port 2 loses its clock in the RN16 data                 ACK and EPC from the other three ports
 gating          ports 2 and 3 closed                                    closed-port registers, held command, unmapped addresses
-core_reset      core_rst_n in mid-traffic                               reset values, including CAPCFG, CAPCFG2 and QCFG
+core_reset      core_rst_n in mid-traffic, then Q = 0 with two          reset values, including CAPCFG, CAPCFG2 and QCFG, Q
+                tags, then with three tags in one phase quadrant        after a collided slot, every tag read after the ACK
+                at C = 8/16                                             of a summed RN16 and its NAK
 host_reset      hresetn in mid-traffic                                  first-cycle accesses, reports after the reset
 preamble        gated, port 2, W = 4 (M = 2), then W = 16 (M = 8),      preamble end at every window from r+15 to r+2P+15 for
                 S = 32, Q = 0, commands held 40 cycles, EPC replies     P = 4 and 16, NO_PREAMBLE one window beyond and for a

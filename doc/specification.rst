@@ -508,8 +508,11 @@ QUERYADJUST when Q has changed. Each slot runs as follows:
 5. SINGLE sends ACK with the RN16, waits for tx_done, and runs a second capture
    with the EPC window count and expect_bits = 128.
 6. A SINGLE EPC capture requests an inventory insert and the next slot follows.
-   Any other EPC result sends NAK, waits for tx_done, and goes on to the next
-   slot command with no capture.
+   Any other EPC result raises Qfp by C, as a collided slot does, sends NAK,
+   waits for tx_done, and goes on to the next slot command with no capture.
+   The ACK of such a slot went to more than one reply, or to a broken one:
+   replies that sum within one phase lane can pass the collision rule of
+   section 5.3 and decode as one RN16 that no tag sent.
 
 CAPCFG, CAPCFG2, QCFG.TRext, THR_DETECT, THR_CHAN and COLL_LIMIT are sampled at
 the edge that raises cap_start and hold for the whole capture. For 7 cycles after
@@ -525,7 +528,8 @@ capture. The slot then ends EMPTY, or NO_PREAMBLE if a reply was detected but
 its preamble not found. The timeout runs until the preamble is found, so it
 must cover T1, the pilot and the preamble. If every port of a capture has been dropped
 from comb_mask, the slot ends EMPTY at once. slot_valid outside a capture is
-ignored. SLOT_STATS counts the results of RN16 captures only.
+ignored. SLOT_STATS counts the results of RN16 captures only, so a slot whose
+EPC capture ends in NAK counts as SINGLE.
 
 C, the session, the target, dr, M and TRext are loaded from QCFG at every
 QUERY. QUERYREP and QUERYADJUST carry the session of the round's QUERY. The
@@ -550,7 +554,8 @@ QUERY sets the length of its round.
 
    EMPTY:                  Qfp = max(0, Qfp - C)
    COLLIDED, NO_PREAMBLE:  Qfp = min(15.0, Qfp + C)
-   SINGLE:                 Qfp unchanged
+   SINGLE, EPC SINGLE:     Qfp unchanged
+   SINGLE, EPC not SINGLE: Qfp = min(15.0, Qfp + C)   before the NAK
    Q                     = round(Qfp) = Qfp[7:4] + Qfp[3]      0.5 rounds up
 
 Within a round, when round(Qfp) differs from the Q last sent, the next slot

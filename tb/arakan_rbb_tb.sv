@@ -816,9 +816,11 @@ module arakan_rbb_tb;
   // ---- command fields and Q-algorithm reference --------------------------------------------
 
   // The class of each RN16 slot is taken from the air: an ACK means SINGLE,
-  // no reply means EMPTY, and replies that drew no ACK mean COLLIDED.
+  // no reply means EMPTY, and replies that drew no ACK mean COLLIDED. An ACK
+  // followed by NAK raises Qfp by C, as a collided slot does.
   bit slot_open      = 0;
   bit slot_acked     = 0;
+  bit slot_nak     = 0;
   int slot_repliers  = 0;
   int ref_qfp        = 0;
   int ref_q_sent     = 0;
@@ -873,6 +875,7 @@ module arakan_rbb_tb;
       if (round_known && slot_open && !slot_acked) ref_single++;
       slot_acked = 1;
     end
+    if (opcode == OP_NAK && slot_acked) slot_nak = 1;
     if (opcode inside {OP_QUERY, OP_QUERYREP, OP_QUERYADJUST}) begin
       slot_commands++;
 
@@ -884,6 +887,8 @@ module arakan_rbb_tb;
         end else if (!slot_acked) begin
           if (slot_no_preamble) ref_no_preamble++;
           else ref_collided++;
+          ref_qfp = (ref_qfp + ref_c > 240) ? 240 : ref_qfp + ref_c;
+        end else if (slot_nak) begin
           ref_qfp = (ref_qfp + ref_c > 240) ? 240 : ref_qfp + ref_c;
         end
         q_now = rounded_q(ref_qfp);
@@ -927,6 +932,7 @@ module arakan_rbb_tb;
       endcase
       slot_open         = round_known;
       slot_acked        = 0;
+      slot_nak        = 0;
       ended_repliers    = slot_repliers;
       ended_no_preamble = slot_no_preamble;
       slot_repliers     = 0;
@@ -1073,6 +1079,12 @@ module arakan_rbb_tb;
   function automatic int find_tag(bit [127:0] record);
     for (int i = 0; i < tags.tags.size(); i++)
       if (tags.record(i) == record) return i;
+    return -1;
+  endfunction
+
+  function automatic int find_rn16(bit [15:0] rn16);
+    for (int i = 0; i < tags.tags.size(); i++)
+      if (tags.tags[i].rn16 == rn16) return i;
     return -1;
   endfunction
 
@@ -2303,6 +2315,78 @@ module arakan_rbb_tb;
           reports[0].record == reports[1].record)
         fail($sformatf("reports after core reset: new=%0d index=%0d, new=%0d index=%0d", reports[0].is_new,
                        reports[0].index, reports[1].is_new, reports[1].index));
+    end
+    nak_collision();
+  endtask
+
+  // Three tags answer a QUERY with Q = 0 at amplitudes 1, 0.9 and 0.8, at
+  // phases of 69, 35 and 61 degrees, with FREQ_BASE = FREQ_STEP = one
+  // subcarrier cycle a window. Their sum stays in one phase lane, so the
+  // RN16 slot is classed SINGLE, and the ACK carries an RN16 of none of
+  // them. The EPC capture then ends in NAK, which raises Qfp by C = 8/16, so
+  // the next QUERY carries Q = 1, and every tag is read. The tags' seed and
+  // phases can be set by +nak_seed and +nak_p0 to +nak_p2. At other draws
+  // the sum may be classed COLLIDED, which this case refuses as unusable
+  // stimulus, or a later slot with one reply of amplitude 0.8 may end EMPTY,
+  // which the bench's slot classes from the air count as COLLIDED.
+  task automatic nak_collision();
+    bit [31:0] command;
+    int        phase_deg [3] = '{69, 35, 61};
+    int        seed = 60;
+    void'($value$plusargs("nak_seed=%d", seed));
+    void'($value$plusargs("nak_p0=%d", phase_deg[0]));
+    void'($value$plusargs("nak_p1=%d", phase_deg[1]));
+    void'($value$plusargs("nak_p2=%d", phase_deg[2]));
+    watchdog_ns = $realtime + 20_000_000.0;
+    tag_setup(3, seed);
+    for (int i = 0; i < 3; i++) begin
+      tag_amp[i]   = amp * (10 - i) / 10;
+      tag_phase[i] = phase_deg[i] * 65536 / 360;
+    end
+    reports.delete();
+    cfg_freq_step = 4096;
+    calibrate();
+    void'(spread_decodes());
+    // Set for the weakest tag alone: at 0.8 of the calibrated amplitude and
+    // 45 degrees off a lane, a reply window has about a third of the
+    // calibrated energy, so THR_DETECT is an eighth of it, not a quarter.
+    cfg_thr_detect = cfg_thr_detect / 2;
+    cfg_q = 0;
+    cfg_c = 8;
+    configure();
+    next_command = u_tx.commands.size();
+    start_reader(4'hF);
+    wait_transfer(20000, command);
+    if (command[31:28] != OP_QUERY || command[27:24] != 0)
+      fail($sformatf("first command of the NAK case %08h, expected QUERY with Q 0", command));
+    wait_transfer(200000, command);
+    #1;
+    if (command[31:28] != OP_ACK) begin
+      fail($sformatf("%0d tags answered the QUERY and the design sent %08h, expected an ACK of their sum; stimulus unusable",
+                     ended_repliers, command));
+    end else if (slot_repliers != 3) begin
+      fail($sformatf("%0d tags answered the QUERY, expected 3; stimulus unusable", slot_repliers));
+    end else if (find_rn16(command[15:0]) >= 0) begin
+      fail($sformatf("ACK %08h carries the RN16 of tag %0d, expected one of none; stimulus unusable", command,
+                     find_rn16(command[15:0])));
+    end else begin
+      wait_transfer(200000, command);
+      if (command[31:28] != OP_NAK) fail($sformatf("after the ACK of no tag the design sent %08h, expected NAK", command));
+      wait_transfer(200000, command);
+      if (command[31:28] != OP_QUERY || command[27:24] != 1)
+        fail($sformatf("after the NAK of slot 0 the design sent %08h, expected QUERY with Q 1", command));
+      else wait_reports(15, 15000);
+      drain_reports();
+    end
+    stop_reader();
+    tag_amp.delete();
+    tag_phase.delete();
+    if (reports.size() != 3) fail($sformatf("%0d reports in the NAK case, expected one of each of 3 tags", reports.size()));
+    else begin
+      check_reports(0, 4'hF);
+      if (reports[0].record == reports[1].record || reports[0].record == reports[2].record ||
+          reports[1].record == reports[2].record)
+        fail("the NAK case reported one tag twice");
     end
   endtask
 

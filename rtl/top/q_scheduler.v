@@ -433,6 +433,10 @@ module q_scheduler (
           end else if (result_single) begin
             state <= S_NEXT;
           end else begin
+            // An ACK that drew no clean EPC had in effect more than one
+            // reply, or a broken one, so Qfp rises by C as after a
+            // collided slot.
+            qfp       <= qfp_up;
             cmd_data  <= nak_word;
             cmd_valid <= 1'b1;
             nak_sent  <= 1'b1;
