@@ -231,17 +231,17 @@ are runs of the top's testbench.
      - The partition's hold slack at sign-off was +0.013 ns at the fast corner, on u_snapshot.mem_addr into its SRAM bank's address pins (run Y4). The routed step that trims the SRAM clocks ran after the routed repair, so hold into the SRAMs was repaired against clocks that then moved, and on the narrower partition the same path missed by 0.111 ns (run J1)
      - minor
      - The SRAM clocks are trimmed before the routed repair, which then repairs hold into the SRAMs on the clocks that stay, with its margin of 0.08 ns (Arakan-RBB Specification, section 7.2)
-     - runs J4 and J7 (flow hold +0.098 and +0.101 ns in the partition), and the partition's sign-off hold of +0.096 ns (runs Q3, R10). The top's sign-off found hold -0.028 ns on a scan path (run Q4), which run J11 mends (+0.058 ns, run S1). The final layout's sign-off hold is +0.104 ns in the partition and +0.136 ns at the top (runs Q9, Q10)
+     - runs J4 and J7 (flow hold +0.098 and +0.101 ns in the partition), and the partition's sign-off hold of +0.096 ns (runs Q3, R10). The top's sign-off found hold -0.028 ns on a scan path (run Q4), which run J11 mends (+0.058 ns, run S1). The final layout's sign-off hold is +0.104 ns in the partition and +0.165 ns at the top (runs Q12, Q13)
    * - G2
      - Overall core_clk skew was 0.660 ns of the 0.7 ns allowed, set by the always-on registers, which the tree stage balanced on estimated wires and which arrived at 3.226 to 3.313 ns, 0.35 ns after the latest partition register (run Y6)
      - minor
      - The top's clock ECO measures each top region on extracted wires and shortens its delay chain until its mean meets the partitions' mean, then repairs the paths between regions; the clock report holds overall skew to 0.55 ns
-     - the clock report of runs Q5 (overall skew 0.428 ns) and J11 (0.432 ns), and of the final layout in run Q11 (0.347 ns, runs/clock_report.txt)
+     - the clock report of runs Q5 (overall skew 0.428 ns) and J11 (0.432 ns), and of the final layout in run Q14 (0.375 ns, runs/clock_report.txt)
    * - G3
      - Snapshot bank 1's clock led its registers by 0.297 to 0.298 ns on average, 2 ps inside the 0.3 ns bound, because its chain had no feed cell and the routed step left it as it was
      - minor
      - Every SRAM clock chain has a feed cell, the tree stage aims at 0.35 ns, and the routed step trims each pin outside 0.235 to 0.265 ns, with one more cell where the buffer alone leaves it early; the clock report gives each mean
-     - the clock report of runs Q5 and J11: every SRAM clock mean from 0.234 to 0.288 ns, bank 1 at 0.234 ns; of the final layout in run Q11: every mean from 0.224 to 0.281 ns (runs/clock_report.txt)
+     - the clock report of runs Q5 and J11: every SRAM clock mean from 0.234 to 0.288 ns, bank 1 at 0.234 ns; of the final layout in run Q14: every mean from 0.233 to 0.288 ns (runs/clock_report.txt)
    * - G4
      - The README said that the tag v2.0 marks a commit without naming it, so a clone without tags could not find release 2.0
      - minor

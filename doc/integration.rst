@@ -342,8 +342,8 @@ limits hold its own share. The shares and the measured drops are given below.
 ==========  =======  ===========  ==========================================
 Level       Share    Static drop  Run
 ==========  =======  ===========  ==========================================
-rx_port     1.5%     0.037%       Q9, sign-off's IR check on commit 0aec650
-arakan_rbb  1.5%     0.079%       Q10, sign-off's IR check on commit 0aec650
+rx_port     1.5%     0.037%       Q12, sign-off's IR check on commit a55a8af
+arakan_rbb  1.5%     0.103%       Q13, sign-off's IR check on commit a55a8af
 ==========  =======  ===========  ==========================================
 
 Release 2.0 draws less power, because the partitions' registers of low
@@ -353,13 +353,13 @@ power budget the figures below hold, on the sign-off
 workload at the typical corner (1.2 V, 25 C), with each partition counted at
 the figure of its own run, whose workload is the partition's own testbench.
 
-============================================  ===========  ===========  ===========  ==========
-Figure                                        Release 1.3  Release 2.0  Release 3.0  Run
-============================================  ===========  ===========  ===========  ==========
-rx_port, each                                 26.86 mW     13.95 mW     13.55 mW     Y4, Q9
-Top with its four partitions                  139.9 mW     88.0 mW      86.43 mW     Y5, Q10
-Top, ports shut, reader transmitting          10.58 mW     9.56 mW      9.30 mW      W1, W3, W5
-============================================  ===========  ===========  ===========  ==========
+============================================  ===========  ===========  ===========  ===========  ================
+Figure                                        Release 1.3  Release 2.0  Release 3.0  Main         Run
+============================================  ===========  ===========  ===========  ===========  ================
+rx_port, each                                 26.86 mW     13.95 mW     13.55 mW     13.55 mW     Y4, Q9, Q12
+Top with its four partitions                  139.9 mW     88.0 mW      86.43 mW     86.68 mW     Y5, Q10, Q13
+Top, ports shut, reader transmitting          10.58 mW     9.56 mW      9.30 mW      9.46 mW      W1, W3, W5, W6
+============================================  ===========  ===========  ===========  ===========  ================
 
 In release 2.0 the pins, the pin order, the outline and the supply pins of
 both levels were those of release 1.3. In run Z2 the top drew 140.3 mW on the sign-off
@@ -544,3 +544,17 @@ release 2.0. A chip team that integrated release 2.0 must redo the following.
 * Timing and clock balance: the chip's timing must be run again with the
   release 3.0 models, and the chip's clock tree balanced to the insertion that
   they carry (section 2).
+
+
+11 Moving from release 3.0 to main
+----------------------------------
+
+Main keeps release 3.0's outline, pins and their positions, pin order,
+supply straps, clocks, modes, port budgets and register map, and rx_port's
+layout and views. It changes one behaviour of the scheduler: an EPC
+capture that does not end SINGLE raises Qfp by C before its NAK, as a
+collided slot does (Arakan-RBB Specification, section 5.4). The top is
+laid out again with it, so its timing models and the antenna figures of its
+LEF are new. A chip team that integrated release 3.0 must run the chip's
+timing again with main's models; placement, pin routes and the power grid
+stand.

@@ -1324,6 +1324,86 @@ run did not produce.
      - 0
      - 591,846
      - busy_q_release30
+   * - B7
+     - arakan_rbb
+     - testbenches
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - nak_q
+   * - J20
+     - arakan_rbb
+     - GDS
+     - +0.428 (flow)
+     - 0
+     - +0.183
+     - -
+     - 0
+     - 597,720
+     - nak_q
+   * - A4
+     - arakan_rbb
+     - floorplan use (J20)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 597,720
+     - nak_q
+   * - J21
+     - both
+     - GDS (make signoff, equal to J20)
+     - +0.428 (flow, top)
+     - 0
+     - +0.183
+     - -
+     - 0
+     - -
+     - nak_q
+   * - Q12
+     - rx_port
+     - sign-off (whole)
+     - +0.466 (sign-off)
+     - 0
+     - +0.104
+     - -
+     - 0
+     - 486,927
+     - nak_q
+   * - Q13
+     - arakan_rbb
+     - sign-off (whole)
+     - +0.374 (sign-off)
+     - 0
+     - +0.165
+     - -
+     - 0
+     - 597,720
+     - nak_q
+   * - Q14
+     - both
+     - own checks
+     - +0.367 (flat)
+     - 0
+     - +0.109
+     - -
+     - -
+     - -
+     - nak_q
+   * - Q15
+     - both
+     - lock
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - nak_q
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

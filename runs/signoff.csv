@@ -1,19 +1,19 @@
 name,figure,value
 arakan_rbb,bench_cycles_per_sample,4
 arakan_rbb,bench_dropped_samples,0
-arakan_rbb,cell_area_um2,591846
+arakan_rbb,cell_area_um2,597720
 arakan_rbb,core_area_um2,5.65849e+06
 arakan_rbb,die_area_um2,5.73548e+06
 arakan_rbb,excepted_endpoints,9582
 arakan_rbb,exceptions,10
-arakan_rbb,hold_slack_ns,0.135688
+arakan_rbb,hold_slack_ns,0.165373
 arakan_rbb,max_delays_ns,7.8
 arakan_rbb,period_ns,7.8125
-arakan_rbb,power_mw,86.4299
-arakan_rbb,setup_slack_ns,0.345032
-arakan_rbb,synth_cells,23481
+arakan_rbb,power_mw,86.6771
+arakan_rbb,setup_slack_ns,0.373571
+arakan_rbb,synth_cells,23370
 arakan_rbb,timed_endpoints,30551
-arakan_rbb,wire_length_um,2.61851e+06
+arakan_rbb,wire_length_um,2.54706e+06
 arakan_rbb_eco,bench_cycles_per_sample,4
 arakan_rbb_eco,bench_dropped_samples,0
 arakan_rbb_eco,cell_area_um2,542611

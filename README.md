@@ -14,45 +14,61 @@ AHB-Lite.
 
 ## Status
 
+Main holds release 3.0 with one change of the RTL: an EPC capture that does
+not end SINGLE raises Qfp by C before its NAK, as a collided slot does
+(Arakan-RBB Specification, section 5.4, step 6). The top is laid out again
+with it (layout J20, runs/nak_q.rst), and rx_port's layout and views are
+release 3.0's, byte for byte. Pins, pin order, outline, clocks and power
+structure are release 3.0's. No release is tagged for main: release 3.0
+(tag v3.0) is the latest release, and its section below describes it.
+
 Release 3.0 is release 2.0's function, pins, pin order, clocks and power
-structure on a smaller outline, with two faults of the RTL mended. The top
-is 3,386.88 um by 1,693.44 um (5.74 mm2, 11.4% below release 2.0's
-6.47 mm2) and each partition 606.72 um by 1,459.08 um (0.885 mm2, 12.8%
-below 1.015 mm2). The outline is derived from the SRAM sizes, the channel and
-the planned densities (Arakan-RBB Specification, section 9), and both levels
-are laid out on it (runs J1 to J11, runs/area_release30.rst, and runs J12 to
-J19, runs/busy_q_release30.rst). Release 2.0's floorplan left the
-partition's die half empty and the top's strip and lower east column at 46%
-and 36% density (run A1, runs/floorplan_release20.rst); release 3.0 fills
-them to 71.2%, 60.4% and 48.3% in its final layout (run A3, layout J18).
+structure on a smaller outline. The top is 3,386.88 um by 1,693.44 um
+(5.74 mm2, 11.4% below release 2.0's 6.47 mm2) and each partition 606.72 um
+by 1,459.08 um (0.885 mm2, 12.8% below 1.015 mm2). The outline is derived
+from the SRAM sizes, the channel and the planned densities (Specification,
+section 9), and both levels are laid out on it (runs J1 to J11,
+runs/area_release30.rst, runs J12 to J19, runs/busy_q_release30.rst, and
+run J20). Release 2.0's floorplan left the partition's die half empty and
+the top's strip and lower east column at 46% and 36% density (run A1,
+runs/floorplan_release20.rst); main's layout fills them to 71.2%, 60.4% and
+49.9% (run A4, layout J20).
 
-Both levels are signed off. One `make signoff` on a fresh clone of commit
-0aec650 into an empty build folder rebuilt both levels to GDS with their
-views (layout J19, byte for byte the layout J18 of the committed views) and
-gave SIGNOFF PASS for rx_port (30 checks passed, run Q9) and for the top
-with all four partitions placed (31 checks passed, run Q10); the project's
-own checks on the same build passed (run Q11). runs/signoff.csv is recorded
-from that run. The release runs of both levels on the same build
-gave SIGNOFF PASS (runs R11 and R12), and the tag v3.0 marks release 3.0.
+Both levels of main are signed off. One `make signoff` on a fresh clone of
+commit a55a8af into an empty build folder rebuilt both levels to GDS with
+their views (layout J21, whose final DEFs and views equal those of layout
+J20, from which the committed views and pictures were written) and gave
+SIGNOFF PASS for rx_port (29 checks passed, run Q12) and for the top with
+all four partitions placed (30 checks passed, run Q13); the
+project's own checks on the same build passed (run Q14). The clone had no
+locked limits beside it, so the sign-off's lock check had nothing to
+compare there and stood not applicable; `signoff run --only lock` on the
+same clone with the locked limits beside it passed at both levels (run
+Q15). runs/signoff.csv is recorded from Q12 and Q13. No release run was
+made of main.
 
-| Area | Release 2.0 | Release 3.0 | Target |
-|---|---|---|---|
-| Top die | 6,474,817 um2 (3,598.56 x 1,799.28 um) | 5,735,478 um2 (3,386.88 x 1,693.44 um) | at most 5,827,000 um2, 2:1 |
-| Partition die | 1,015,384 um2 (660.00 x 1,538.46 um) | 885,253 um2 (606.72 x 1,459.08 um) | at most 913,800 um2 |
-| Top core, partition core | 6,393,002 and 982,006 um2 | 5,658,489 and 853,900 um2 | recorded |
-| Top's own cells, partition's cells | 537,044 and 487,299 um2 | 591,846 and 486,927 um2 (Q10, Q9) | recorded |
-| Density: partition, strip, east column | 60.0%, 46.1%, 36.1% | 71.2%, 60.4%, 48.3% (A3, final layout) | planned 71%, at most 60%, at most 45% |
+| Area | Release 2.0 | Release 3.0 | Main | Target |
+|---|---|---|---|---|
+| Top die | 6,474,817 um2 (3,598.56 x 1,799.28 um) | 5,735,478 um2 (3,386.88 x 1,693.44 um) | as release 3.0 | at most 5,827,000 um2, 2:1 |
+| Partition die | 1,015,384 um2 (660.00 x 1,538.46 um) | 885,253 um2 (606.72 x 1,459.08 um) | as release 3.0 | at most 913,800 um2 |
+| Top core, partition core | 6,393,002 and 982,006 um2 | 5,658,489 and 853,900 um2 | as release 3.0 | recorded |
+| Top's own cells, partition's cells | 537,044 and 487,299 um2 | 591,846 and 486,927 um2 (Q10, Q9) | 597,720 and 486,927 um2 (Q13, Q12) | recorded |
+| Density: partition, strip, east column | 60.0%, 46.1%, 36.1% | 71.2%, 60.4%, 48.3% (A3) | 71.2%, 60.4%, 49.9% (A4) | planned 71%, at most 60%, at most 45% |
 
-The figures of this file come from the make signoff of commit 0aec650 on a
-fresh clone (runs Q9 to Q11, layout J19, equal to J18) and from run W5 on
-the same layout unless a run named says otherwise.
-The later commits add run records and documents and change no layout.
-runs/runs.rst lists every run.
+The figures of this file come from the make signoff of commit a55a8af on a
+fresh clone (runs Q12 to Q14, layout J21, equal to J20) and from run W6 on
+J20 unless a run named says otherwise. The later commits add run records
+and documents and change no layout. runs/runs.rst lists every run.
 
 Closed:
 
-- A port's clock gate no longer closes on a sample still in DC removal or
-  the canceller. stat_busy holds while the registered cap_run is high, while
+- After an ACK whose EPC capture does not end SINGLE, the scheduler raises
+  Qfp by C before the NAK, as after a collided slot, so tags whose replies
+  sum into one RN16 that none of them sent draw a larger Q and are read
+  (Specification, section 5.4, step 6). test=core_reset reads three such
+  tags at Q = 0, and a case without the step fails (runs/nak_q.rst).
+- A port's clock gate stays open while a sample is in DC removal or the
+  canceller. stat_busy holds while the registered cap_run is high, while
   a sample leaves the FIFO, and while it is in dc_remove's update or in any
   canceller stage, so canc_code settles within 6 cycles of the registered
   cap_run fall and then holds through the transmission and any register
@@ -60,7 +76,7 @@ Closed:
   test=canc of the partition's bench models the top's region enable and
   drops cap_run with 1 to 7 cycles left before a code change, and the top's
   test=gating reads PORT_ID during three transmissions with every port
-  updating on every sample; three cases that undo the mend fail
+  updating on every sample; three cases that drop a busy term fail
   (runs/busy_q_release30.rst).
 - The Q-algorithm carries Qfp from round to round. QCFG.Q loads it only at
   the first QUERY after CTRL.run is set or QCFG is written, and every other
@@ -95,10 +111,10 @@ Closed:
   ahead of or behind the buffer of a pin still outside 0.2 to 0.3 ns.
 - Finding G4: the table of releases below names each release's commit
   beside its tag.
-- Both levels: SIGNOFF PASS on the new outline (runs Q9 and Q10), rx_port
+- Both levels: SIGNOFF PASS on the new outline (runs Q12 and Q13), rx_port
   at 13.55 mW (2.8% below release 2.0) and the top with its partitions at
-  86.43 mW (1.8% below), with every target met. The project's own checks
-  pass on the same build (run Q11).
+  86.68 mW (1.5% below), with every target met. The project's own checks
+  pass on the same build (run Q14).
 
 Open, and weaknesses that the runs show:
 
@@ -126,22 +142,32 @@ Open, and weaknesses that the runs show:
   53 minutes in release 2.0 (runs C7, C8) and 3,194 s on release 3.0's
   layout before these repairs (run C10), over the aim of 30 minutes.
 - The final layout's strip and east column stand over their planned
-  densities: 60.4% against at most 60% and 48.3% against at most 45% (run
-  A3, runs/busy_q_release30.rst, section 7). The top's cells grew by
-  43,589 um2 from J10, most of it buffers and delay cells in the strip,
-  and both levels still route with 0 violations.
+  densities: 60.4% against at most 60% and 49.9% against at most 45% (run
+  A4, runs/nak_q.rst, section 3). The top's cells grew by 49,463 um2 from
+  J10 (run A2), most of it buffers and delay cells in the strip (runs A3
+  and A4), and both levels still route with 0 violations.
+- The Q step after a failed EPC capture is tested at one draw of three
+  tags (runs/nak_q.rst, section 2). In a sweep of 14 draws with that step,
+  5 never reached the case (the sum was classed COLLIDED), and in 2 one tag
+  stayed unread for 15 ms: in one of them the design acknowledged that tag
+  with its own RN16 six times and never decoded its EPC at FREQ_STEP =
+  0x1000 (46 degrees off the lanes); the other was not traced. The case
+  sets THR_DETECT to an eighth of the calibrated reply energy, since at a
+  quarter a lone reply of amplitude 0.8 near 45 degrees ended EMPTY, and
+  the bench's slot classes from the air count such a slot as COLLIDED.
 - The partition's bench checks canc_code at most 6 edges after the
   registered cap_run fall, and places its lone sample from the burst
   latency. A change of the FIFO or canceller latency would move that sample
   off the fall's edge without failing the test. expect_idle holds
-  stat_busy to cap_run, so while cap_run is high it no longer tells whether
+  stat_busy to cap_run, so while cap_run is high it does not tell whether
   the other busy terms have cleared. The top's Q scoreboard leaves the Q of
   a QUERY sent after a stop and before the next start unchecked, and
   test=preamble sets C = 0 to keep its tag in the first slot.
 - Nine sampled mutants survive: rx_port 12, 13 and 110, the top 7, 19, 25,
-  90, 110 and 111 (runs Q9 and Q10). Their reasons are read from the RTL
-  (runs/busy_q_release30.rst, section 6), and top 110 is equivalent to the
-  design; no test was added for the others in release 3.0.
+  90, 110 and 111 (runs Q12 and Q13, the same as in release 3.0's Q9 and
+  Q10). Their reasons are read from the RTL (runs/busy_q_release30.rst,
+  section 6), and top 110 is equivalent to the design; no test was added
+  for the others.
 - A host that clears and sets CTRL.run within one command's transmission
   is not seen by the scheduler, and the rounds go on (Specification,
   section 5.4).
@@ -157,51 +183,51 @@ Open, and weaknesses that the runs show:
 ## Targets and results
 
 The table below holds release 3.0's targets against the figures of the make
-signoff of commit 0aec650 on a fresh clone (runs Q9 to Q11) unless the run
+signoff of commit a55a8af on a fresh clone (runs Q12 to Q14) unless the run
 named says otherwise. Each figure names the run that made it
 (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Die area, top with all four partitions placed | at most 5,827,000 um2 | 5,735,478 um2 | Q10 |
-| Die area, rx_port | at most 913,800 um2 | 885,253 um2 | Q9 |
-| Power on the workload, rx_port | at most 14.2 mW (2% over 13.95) | 13.55 mW | Q9 |
-| Power on the workload, top with partitions | at most 89.8 mW (2% over 88.03) | 86.43 mW | Q10 |
-| Worst setup slack at sign-off | at least +0.10 ns at each level | rx_port +0.466 ns, top +0.345 ns | Q9, Q10 |
-| Worst hold slack at sign-off | at least +0.03 ns at each level | rx_port +0.104 ns, top +0.136 ns | Q9, Q10 |
-| Setup and hold in func and shift, slow and fast, flat | positive | setup +0.367 ns, hold +0.109 ns at worst, none failing | Q11 |
-| core_clk insertion, all registers | at most 5.1 ns | 2.816 ns | Q11 |
-| core_clk skew overall, every region | at most 0.55 ns, 0.7 ns | 0.347 ns, at most 0.136 ns a region | Q11 |
-| Regional gates' clock arrival spread | at most 0.25 ns | 0.228 ns | Q11 |
-| core_clk registers behind a regional gate | at least 90% | 98.8% | Q11 |
-| SRAM clock ahead of its registers, each mean | 0.2 to 0.3 ns | 14 of 14, from 0.224 to 0.281 ns (runs/clock_report.txt) | Q11 |
-| Pins and pin order | order as released, positions with the outline | 235 and 387 pins in order, none missing (doc/pin_order.rst) | Q11 |
-| Router violations, DRC, LVS | 0, no marker | 0 and pass at both levels | Q9, Q10 |
-| Static IR drop, per level | at most 1.5% | rx_port 0.037%, top 0.079% | Q9, Q10 |
-| cycles_per_sample, dropped_samples | 4.00, 0 | 4.00 and 0 at both levels | Q9, Q10 |
-| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.6%, top 96.9% and 94.7% | Q9, Q10 |
-| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 90% and 85% | Q9, Q10 |
-| Equivalence of the final netlists with the RTL | proved | both levels | Q9, Q10 |
-| Scan shift, four-state reset check | every chain, no unknown | 25 chains shifted, no unknown output | Q11 |
-| Cells of rx_port | about 26,500 | 26,438, of them 11 local gates | Q9 |
-| Cells of the top's own logic | about 24,000 | 23,481 after synthesis, no local gates | Q10 |
-| Power, all ports shut while transmitting | recorded | 9.30 mW on J18 (9.56 mW in release 2.0) | W5, W3 |
-| CI wall time | within an hour | 3,194 s for release 3.0 before these repairs; the final commit's is CI's landing run | C10 |
+| Die area, top with all four partitions placed | at most 5,827,000 um2 | 5,735,478 um2 | Q13 |
+| Die area, rx_port | at most 913,800 um2 | 885,253 um2 | Q12 |
+| Power on the workload, rx_port | at most 14.2 mW (2% over 13.95) | 13.55 mW | Q12 |
+| Power on the workload, top with partitions | at most 89.8 mW (2% over 88.03) | 86.68 mW | Q13 |
+| Worst setup slack at sign-off | at least +0.10 ns at each level | rx_port +0.466 ns, top +0.374 ns | Q12, Q13 |
+| Worst hold slack at sign-off | at least +0.03 ns at each level | rx_port +0.104 ns, top +0.165 ns | Q12, Q13 |
+| Setup and hold in func and shift, slow and fast, flat | positive | setup +0.367 ns, hold +0.109 ns at worst, none failing | Q14 |
+| core_clk insertion, all registers | at most 5.1 ns | 2.621 ns | Q14 |
+| core_clk skew overall, every region | at most 0.55 ns, 0.7 ns | 0.375 ns, at most 0.368 ns a region | Q14 |
+| Regional gates' clock arrival spread | at most 0.25 ns | 0.171 ns | Q14 |
+| core_clk registers behind a regional gate | at least 90% | 98.8% | Q14 |
+| SRAM clock ahead of its registers, each mean | 0.2 to 0.3 ns | 14 of 14, from 0.233 to 0.288 ns (runs/clock_report.txt) | Q14 |
+| Pins and pin order | order as released, positions with the outline | 235 and 387 pins in order, none missing (doc/pin_order.rst) | Q14 |
+| Router violations, DRC, LVS | 0, no marker | 0 and pass at both levels | Q12, Q13 |
+| Static IR drop, per level | at most 1.5% | rx_port 0.037%, top 0.103% | Q12, Q13 |
+| cycles_per_sample, dropped_samples | 4.00, 0 | 4.00 and 0 at both levels | Q12, Q13 |
+| Coverage, lines and branches | at least 90% | rx_port 99.8% and 98.6%, top 96.9% and 94.7% | Q12, Q13 |
+| Mutants caught | 85% and 70% | rx_port 93.3% and 95%, top 90% and 85% | Q12, Q13 |
+| Equivalence of the final netlists with the RTL | proved | both levels | Q12, Q13 |
+| Scan shift, four-state reset check | every chain, no unknown | 25 chains shifted, no unknown output | Q14 |
+| Cells of rx_port | about 26,500 | 26,438, of them 11 local gates | Q12 |
+| Cells of the top's own logic | about 24,000 | 23,370 after synthesis, no local gates | Q13 |
+| Power, all ports shut while transmitting | recorded | 9.46 mW on J20 (9.30 mW in release 3.0, 9.56 mW in release 2.0) | W6, W5, W3 |
+| CI wall time | within an hour | 3,194 s for release 3.0 before its last repairs (C10); the final commit's is CI's landing run | C10 |
 
 Power by group on the workload (typical corner), as the sign-off runs' power
 check gives it. The top's groups count its own cells, and its SRAM row adds
 the four partitions at their own runs' figure.
 
-| Group | rx_port, release 2.0 (Y4) | rx_port, release 3.0 (Q9) | Top, release 2.0 (Y5) | Top, release 3.0 (Q10) |
-|---|---|---|---|---|
-| Internal | 10.04 mW | 9.64 mW | 24.56 mW | 24.53 mW |
-| Switching | 3.91 mW | 3.91 mW | 7.64 mW | 7.68 mW |
-| Leakage | 0.006 mW | 0.006 mW | 0.009 mW | 0.009 mW |
-| Clock tree and clock pins | 3.38 mW | 2.97 mW | 9.06 mW | 8.93 mW |
-| Registers | 7.96 mW | 7.96 mW | 22.69 mW | 22.69 mW |
-| Combinational | 2.60 mW | 2.61 mW | 0.46 mW | 0.59 mW |
-| SRAMs, and at the top the four partitions | 0.02 mW | 0.02 mW | 55.82 mW | 54.22 mW |
-| Total | 13.95 mW | 13.55 mW | 88.03 mW | 86.43 mW |
+| Group | rx_port, release 2.0 (Y4) | rx_port, release 3.0 and main (Q9, Q12) | Top, release 2.0 (Y5) | Top, release 3.0 (Q10) | Top, main (Q13) |
+|---|---|---|---|---|---|
+| Internal | 10.04 mW | 9.64 mW | 24.56 mW | 24.53 mW | 24.68 mW |
+| Switching | 3.91 mW | 3.91 mW | 7.64 mW | 7.68 mW | 7.78 mW |
+| Leakage | 0.006 mW | 0.006 mW | 0.009 mW | 0.009 mW | 0.010 mW |
+| Clock tree and clock pins | 3.38 mW | 2.97 mW | 9.06 mW | 8.93 mW | 9.22 mW |
+| Registers | 7.96 mW | 7.96 mW | 22.69 mW | 22.69 mW | 22.73 mW |
+| Combinational | 2.60 mW | 2.61 mW | 0.46 mW | 0.59 mW | 0.52 mW |
+| SRAMs, and at the top the four partitions | 0.02 mW | 0.02 mW | 55.82 mW | 54.22 mW | 54.22 mW |
+| Total | 13.95 mW | 13.55 mW | 88.03 mW | 86.43 mW | 86.68 mW |
 
 ## Releases
 
@@ -227,9 +253,9 @@ hand-off. What changed:
 
 - The outline: 11.4% less die at the top and 12.8% less in each partition,
   from flow/common/outline.tcl, and pins that move with it.
-- Two faults of the RTL are mended: a port's busy term now covers the
-  registered cap_run and a sample from the FIFO output to the canceller's
-  code, and Qfp carries over from round to round (runs/busy_q_release30.rst).
+- A port's busy term covers the registered cap_run and a sample from the
+  FIFO output to the canceller's code, and Qfp carries over from round to
+  round (runs/busy_q_release30.rst).
 - The SRAM clocks are hung 0.35 ns early through a feed cell and trimmed on
   the routed layout before the routed repair, with one more cell ahead of or
   behind the buffer where the buffer alone leaves a pin early.
