@@ -196,7 +196,7 @@ are runs of the top's testbench.
      - CI took 48 minutes against an aim of 30 (run C6), most of it in the top's mutant check with test=full
      - minor
      - The ECO leaves CI, the top's function checks run on 12 jobs, and each step's time goes to build/ci_times.txt; the local gates slow the simulator (runs H1, H3), so CI may still exceed the aim
-     - runs C7 and C8: CI passed in 3,191 s and 3,201 s, within the hour, with each step's time in run C8's record (runs/ci_time.rst)
+     - runs C7 and C8: CI of release 2.0 passed in 3,191 s and 3,201 s, within the hour. Main misses the hour: 6,798 s in run C11, set by the top's mutant check, which runs test=full four times one after another (runs/ci_time.rst); the README lists it as a miss
    * - P1
      - A local gate and its subtree add about 0.5 ns to its registers' insertion, so registers left on a regional gate, those on SRAM pins and the SRAM clocks could drift apart, beyond the 0.7 ns skew and the SRAMs' 0.2 to 0.3 ns offset
      - medium

@@ -110,3 +110,67 @@ CI on the landing of commit 0aec650 passed in 5,511 s. The top's whole
 sign-off of run Q7 (12 jobs) ran on the same machine throughout it, so that
 time counts two runs sharing the cores, and it is not compared with the
 hour. Nothing else ran on the machine at the next landing.
+
+Run C11: CI of main
+-------------------
+
+``.ci/run`` on a fresh clone of commit 40090bc into an empty build folder,
+with an empty HOME and only PATH, PDK_ROOT and TERM set, passed in 6,798 s
+(113 minutes, exit 0). Every step that CI runs passed, and none was left out.
+Its steps' times (build/ci_times.txt):
+
+::
+
+  testbenches in the simulator: 147 s, exit 0
+  function checks rx_port: 324 s, exit 0
+  flow to final: 2457 s, exit 0
+  flow gate: 11 s, exit 0
+  images: 28 s, exit 0
+  early rx_port: 54 s, exit 0
+  early arakan_rbb: 60 s, exit 0
+  floorplan check: 10 s, exit 0
+  scan shift and reset: 14 s, exit 0
+  equivalence: 29 s, exit 0
+  function checks arakan_rbb: 6798 s, exit 0
+
+Beside it, for its first 37 minutes, the machine ran a 90-second profile of
+the sign-off bench's test=full and a build of that bench, one thread at a
+time, which was stopped before it ended. Nothing else ran. CI on the landing
+of the same commit, on its own machine, passed in 6,976 s, and CI on the
+landing of release 3.0's last commit (ff69358) in 6,393 s.
+
+The top's function checks set the wall time. The sign-off command runs its
+design, bench, coverage and mutant checks side by side, and the mutant check
+is the last to end. Its course in C11, in seconds from the start of CI, from
+the times of the files in its output folder:
+
+==================================================  =============  ========
+Step of the top's mutant check                      From, to       Length
+==================================================  =============  ========
+Reading the RTL and drawing the mutants             5 to 38        33
+Building and compiling the mutated bench            39 to 755      716
+The bench with no mutant on, as built               755 to 2041    1,286
+The same from random initial values                 2041 to 3250   1,209
+First round of mutants                              3271 to 5166   1,895
+Proofs and the second round (replacements)          5150 to 6776   1,626
+==================================================  =============  ========
+
+Test=full, which reads 1,025 tags over 351 ms of simulated time, sets each of
+the last four steps. In the mutated bench it runs at 240 to 296 us of
+simulated time a second, against 416 us/s in the unmutated bench of the bench
+check (846 s). Both runs with no mutant on take it in full (1,279 s and 1,209
+s). Ten of the first round's mutants reach it after the eleven other runs and
+run it in full (1,289 s to 1,467 s each): four survive, a proof then shows
+four equivalent, one is set aside by rule and test=full catches one. Three
+replacements of those set aside or proved equivalent reach it in the second
+round (1,189 s to 1,388 s each): two survive and a proof shows the third
+equivalent. The four runs of test=full one after another take about 5,300 s of
+the check's 6,793 s. Even at the speed of the unmutated bench (846 s a run),
+four such runs and the bench's build would take about 4,100 s, over the hour
+(arithmetic on C11's figures, not a run).
+
+CI therefore misses both its aim of 30 minutes and the hour: 6,798 s is 53
+minutes over the hour. The mutant check's steps and their order are the
+sign-off command's, and test=full is the only run that fills both SRAM pairs
+and reads records at index 512 and above. Nothing in the project was changed
+to shorten it.

@@ -1404,6 +1404,16 @@ run did not produce.
      - -
      - -
      - nak_q
+   * - C11
+     - both
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci_time
 
 Hold at placement is before any hold repair, with ideal clocks. Hold was
 repaired from the clock tree on.

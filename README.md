@@ -118,8 +118,13 @@ Closed:
 
 Open, and weaknesses that the runs show:
 
-- A whole CI run of the final commit was not made before landing; CI runs
-  it on the landing.
+- CI misses both its aim of 30 minutes and the hour. A whole run of main
+  (commit 40090bc) took 6,798 s (run C11), and CI on that commit's landing
+  6,976 s. The top's mutant check sets the time: it runs test=full, which
+  reads 1,025 tags over 351 ms of simulated time, four times one after
+  another (twice with no mutant on, then in each of two rounds of mutants),
+  at 1,209 s to 1,467 s each in the mutated bench (runs/ci_time.rst). No
+  check or test is left out of CI to shorten it.
 - The top's own units have no local gates. Two gated versions (59 and 14
   gates) missed setup at global route by up to 1.94 ns (run H4), and the
   top meets its power target through the partitions (Specification,
@@ -138,9 +143,7 @@ Open, and weaknesses that the runs show:
   partition's cells at synthesis, their scan flops and its SRAMs fill 72.4%
   of its core), because the area recovery asks for the smaller die.
 - Every gated clock slows the sign-off simulator: the top's configuration
-  allows the tools three times their time-outs (patience = 3). CI took
-  53 minutes in release 2.0 (runs C7, C8) and 3,194 s on release 3.0's
-  layout before these repairs (run C10), over the aim of 30 minutes.
+  allows the tools three times their time-outs (patience = 3).
 - The final layout's strip and east column stand over their planned
   densities: 60.4% against at most 60% and 49.9% against at most 45% (run
   A4, runs/nak_q.rst, section 3). The top's cells grew by 49,463 um2 from
@@ -212,7 +215,7 @@ named says otherwise. Each figure names the run that made it
 | Cells of rx_port | about 26,500 | 26,438, of them 11 local gates | Q12 |
 | Cells of the top's own logic | about 24,000 | 23,370 after synthesis, no local gates | Q13 |
 | Power, all ports shut while transmitting | recorded | 9.46 mW on J20 (9.30 mW in release 3.0, 9.56 mW in release 2.0) | W6, W5, W3 |
-| CI wall time | within an hour | 3,194 s for release 3.0 before its last repairs (C10); the final commit's is CI's landing run | C10 |
+| CI wall time | within an hour, aiming at 30 minutes | 6,798 s for commit 40090bc, over both: a miss | C11 |
 
 Power by group on the workload (typical corner), as the sign-off runs' power
 check gives it. The top's groups count its own cells, and its SRAM row adds
